@@ -1,0 +1,545 @@
+Inveraray-TWB specification
+===========================
+
+Inveraray-TWB is the fronthaul timing-window buffer of a satellite-access
+radio unit. It receives four SerDes lanes, each on its own recovered clock,
+moves their words into the 125 MHz core clock, aligns the lanes, parses
+carrier frames into a window buffer of eight SRAM banks, and releases each
+carrier's samples to the DFE at their air-interface time. On the way out,
+every sample passes an interpolator pipeline that applies the carrier's
+delay, drift and Doppler correction. The block is built on IHP SG13G2 as
+one flat level, ``twb``.
+
+Ports and registers are given in the interface document (Inveraray-TWB
+interface). This document gives the function, the formats, the rules that
+the testbench checks, and the clocking and floorplan.
+
+Size
+----
+
+The top module has one parameter.
+
+========== =========================================== ========= =======
+Parameter  Meaning                                     Value     Range
+========== =========================================== ========= =======
+``PIPES``  interpolator pipelines                      2         1 to 3
+========== =========================================== ========= =======
+
+There are always twelve carriers. Carrier ``c`` belongs to pipeline
+``c mod PIPES`` and takes slot ``c div PIPES`` in it, so a pipeline holds
+six carriers with ``PIPES = 2`` and four with ``PIPES = 3``. Each pipeline
+takes one complex sample per cycle, 125 Msps, against 92.16 Msps for six
+carriers at 15.36 Msps. One pipeline can carry only seven carriers, so
+with ``PIPES = 1`` the enable of an eighth is refused. ``PIPES`` is chosen
+from the first full synthesis as 2 or 3, whichever brings the block nearer
+105,000 cells. The block has
+9 + ``PIPES`` SRAMs.
+
+Data flow
+---------
+
+============================ ================== ====================================================
+Unit                         Clock              Function
+============================ ================== ====================================================
+``lane_rx`` (x4)             ``rx_clkN``        registers the lane word at the port, deletes skip words
+``elastic_buffer`` (x4)      ``rx_clkN``, core  16 words of 18 bits, Gray pointers, presents words to the core
+``deskew``                   core               32-word FIFO per lane, aligns the lanes on marker columns
+``frame_parser``             core               splits frames into headers and sample words
+``window_buffer``            core               eight 512x64 banks, one write queue, ``PIPES`` read ports
+``tracking_loop``            core               measures arrival latency, updates delay, drift and Doppler
+``interp_pipe`` (x PIPES)    core               schedules, fetches, interpolates, rotates, drives the DFE
+``apb_bridge``               ``pclk``, core     APB slave and a four-phase handshake into the core
+``reg_file``                 core               configuration, status, counters, sine-table access
+============================ ================== ====================================================
+
+Lane words
+----------
+
+Each lane delivers one 16-bit word per ``rx_clkN`` cycle with two K flags
+(``rxN_k[1]`` for bits 15:8, ``rxN_k[0]`` for bits 7:0). The block uses
+four control words, each a K code repeated in both bytes with both flags
+set.
+
+======== ============ ================= ===============================================
+Word     Data         K code            Meaning
+======== ============ ================= ===============================================
+SKIP     ``16'h1C1C`` K28.0, K28.0      rate-matching filler, deleted in ``lane_rx``
+ALIGN    ``16'h7C7C`` K28.3, K28.3      alignment marker
+SOF      ``16'hFBFB`` K27.7, K27.7      start of frame
+EOF      ``16'hFDFD`` K29.7, K29.7      end of frame
+======== ============ ================= ===============================================
+
+A word with both flags clear is data. Any other word with a flag set is a
+code error. ``lane_rx`` deletes SKIP words and writes every other word,
+with its flags, into the lane's elastic buffer. The far end sends SKIP and
+ALIGN words in the same column of all four lanes, so deleting skips never
+changes the lane-to-lane alignment. It sends an ALIGN column at least once
+every 4,096 columns and always between frames.
+
+Elastic buffers
+---------------
+
+Each lane has a 16-entry buffer of 18-bit words in flip-flops. The write
+pointer counts in the lane clock and the read pointer in the core clock,
+both as 5-bit Gray codes, and each crosses through a ``sync_2ff``. The
+core side pops a word in every cycle in which the buffer is not empty, as
+seen through the synchronized write pointer. Because ``core_clk`` is at
+least 1.5% faster than any lane clock, the buffer runs near empty. A
+write into a full buffer is dropped and counted as an overflow, which the
+core sees through a toggle synchronizer.
+
+Popped words pass two more register stages before they reach the deskew
+unit. These stages give the synchronized lane reset time to discard any
+word read after the lane's write pointer was reset (see Resets).
+
+Deskew
+------
+
+The deskew unit has a 32-word FIFO for each lane and an ``aligned`` state.
+
+1. While not aligned, each lane discards words from its FIFO head until
+   the head is an ALIGN word. When all four heads are ALIGN words, the
+   four are popped together and the unit becomes aligned.
+2. While aligned, one column is popped in every cycle in which all four
+   FIFOs hold a word. A column is the four lane words side by side, lane 0
+   in bits 15:0 and lane ``N`` in bits ``16N+15:16N``, with the K flags of
+   lane ``N`` in bits ``2N+1:2N`` of the K vector.
+3. An ALIGN column is consumed and not passed on. A popped column in which
+   some lanes carry ALIGN and others do not is a loss of alignment.
+
+A loss of alignment, a FIFO overflow, an elastic-buffer overflow on any
+lane, or any lane in reset flushes all four FIFOs, leaves the unit not
+aligned, and sends a flush to the parser, which aborts the frame in
+progress. The link then realigns on the next ALIGN column. With 32 words
+per FIFO and up to 24 words of lane skew, the earliest lane holds at most
+25 words when the latest lane's marker arrives.
+
+Frames
+------
+
+A frame is a sequence of columns between an SOF column and an EOF
+column. Every column of a frame must carry the same kind of word on all
+four lanes (all control words alike, or all data).
+
+====== ================ ============================================================
+Column Content          Fields
+====== ================ ============================================================
+0      SOF on all lanes
+1      carrier header   lane 0 bits 15:12 ``4'hA``, bits 3:0 carrier; lane 1 sample words in the frame
+2      timestamp header the 64-bit timestamp of the frame's first sample, lane 0 least significant
+3 ...  sample words     two samples per column (see Sample format)
+last   EOF on all lanes
+====== ================ ============================================================
+
+The sample-word count in lane 1 of the carrier header is 1 to 256. The
+parser counts a frame as good when its EOF column follows exactly that
+many sample words. It aborts a frame, drops what remains of it and counts
+a frame error when:
+
+* a column inside the frame has a control word or mixed kinds,
+* the carrier field is 12 or more, or the type nibble is not ``4'hA``,
+* EOF arrives early or late,
+* the deskew unit flushes.
+
+Sample words already written before an abort stay written. Frames of a
+disabled carrier are dropped without a count.
+
+Sample format
+-------------
+
+A sample is 16-bit signed I and 16-bit signed Q, each Q1.15. A sample word
+is 64 bits holding two consecutive samples, the earlier one in bits 63:32.
+Within a sample, I is in the upper 16 bits.
+
+Timestamps and sample grid
+--------------------------
+
+``air_time`` is a 64-bit count of the basic time unit
+Tc = 1/(480,000 x 4,096) s. One sample period at 15.36 Msps is 128 Tc and
+one sample word is 256 Tc. One core cycle (8 ns) is about 15.73 Tc.
+
+Every carrier has a base time ``BASE`` (a register, a multiple of 256 Tc).
+Input sample ``n`` of the carrier, counted from ``BASE``, has timestamp
+``BASE + 128 n``, and its word number is ``n div 2``. Word numbers are
+kept modulo 65,536 and compared by their 16-bit difference, which is valid
+while two word numbers are less than 32,768 apart.
+
+Window buffer
+-------------
+
+Ring layout
+~~~~~~~~~~~
+
+Each carrier owns a ring of 336 words (672 samples, 43.75 us). Word
+number ``w`` of carrier ``c`` lies at ring index ``r = w mod 336``, in
+bank ``(r + c) mod 8`` at row ``42 c + (r div 8)``. Consecutive words fall
+in consecutive banks, and carriers on one sample grid read different
+banks. Rows 504 to 511 of each bank are unused. The parser and the
+pipelines never compute ``w mod 336`` from a word number: each keeps the
+ring index beside the word number and advances both together, wrapping the
+index at 336.
+
+Writes
+~~~~~~
+
+The parser hands each sample word to the window buffer with its carrier,
+word number and ring index. On arrival the word is tested against the
+carrier's pointers (below), then enters an eight-entry write queue. In
+every cycle the queue issues its oldest entry whose bank is not being read
+in that cycle. Eight consecutive words of one carrier cover all eight
+banks, so at most one entry is blocked in any cycle. When an entry issues,
+the late test is repeated, and a word that has become late is dropped and
+counted instead of written. If the queue is full when a word arrives, the
+word is dropped and counted as an overrun.
+
+Pointers
+~~~~~~~~
+
+Each carrier has:
+
+* the written pointer ``WP``: all words before ``WP`` have completed their
+  bank write, or lie in the carrier's gap record. ``WP`` advances only
+  over consecutive completed words, so a word that waits in the queue
+  while a later one issues holds ``WP`` back.
+* the fetch pointer ``FP``, kept by the carrier's pipeline: the next word
+  that the pipeline will fetch. Every word before ``FP`` has been fetched
+  or given up.
+* the keep pointer ``KP``, kept by the pipeline: the oldest word still
+  needed for a sample that is not yet released.
+* the gap record: one range ``[GAP_LO, GAP_HI)`` of words that will never
+  be written, or empty.
+
+A word ``w`` arriving from the parser is:
+
+* late, and dropped, when ``w < FP``,
+* an overrun, and dropped, when ``w >= KP + 336``,
+* queued otherwise.
+
+Reads
+~~~~~
+
+Pipeline ``p`` may read only in cycles where a free-running cycle count
+modulo ``max(2, PIPES)`` equals ``p``, so no two reads meet and a read
+never waits. A read of word ``w`` returns, after a fixed latency, the word
+and a status:
+
+* *gap*, with zero data, when ``w`` lies in the gap record,
+* *unwritten*, with zero data, when ``w >= WP``,
+* *valid* otherwise.
+
+The read latency is four cycles: the address register, the bank, the
+read register at the bank's pins, and the bank select register.
+
+A write and a read of the same ring word therefore never meet: a word is
+read only after its write completed, and a word is written only while it
+is not behind ``FP``.
+
+Gaps
+~~~~
+
+The parser keeps, for each carrier, the timestamp that the next
+contiguous sample word would carry. When a timestamp header differs from
+it by ``D`` Tc:
+
+* ``D = 0``: the frame continues the ring.
+* ``D`` a positive multiple of 256 and less than 336 x 256: the
+  ``D / 256`` words from the expected word number on are missing. The
+  parser advances its word number and ring index past them and sends the
+  range to the window buffer as a gap. Fetches inside the gap return
+  *gap*, so each missing sample is released as zero and counted as an
+  underrun.
+* anything else: the frame is dropped and counted as a timestamp error,
+  and the expected timestamp is unchanged.
+
+The gap record holds one range. If a new gap arrives while the record is
+not empty, the record becomes ``[GAP_LO, new GAP_HI)``: the words written
+between the two gaps are then also released as zero and counted as
+underruns. The record empties once ``KP`` passes ``GAP_HI``.
+
+When a carrier is enabled, its expected timestamp becomes ``BASE``, its
+word number, ring index, ``WP`` and gap record are cleared, and the
+pipeline sets ``FP`` and ``KP`` from its start position.
+
+Interpolator pipeline
+---------------------
+
+Release grid
+~~~~~~~~~~~~
+
+Output sample ``k`` of carrier ``c`` has release time
+``R(k) = START + 128 k``, where ``START`` is the carrier's start time
+register. The sample is due in the first cycle in which the registered
+``air_time`` is at least ``R(k)``. Its latency is counted from that cycle
+to the cycle in which it stands on the DFE port, and is at most 22 core
+cycles.
+
+Position accumulator
+~~~~~~~~~~~~~~~~~~~~
+
+Each carrier keeps its input position ``T(k)``, the input time that output
+sample ``k`` interpolates at, in Tc with 16 fractional bits, relative to
+``BASE``. It is held as a ring sample index ``N`` (0 to 671) and a 23-bit
+fraction ``F`` (7 bits of Tc within the sample, then 16 bits below a Tc).
+
+At enable, ``T(0) = (START - BASE) x 2^16 - DELAY``, where ``DELAY`` is
+the carrier's delay register in 2^-16 Tc (48 bits, unsigned). ``T(0)``
+must lie in ``[128, 672 x 128)`` Tc, or the enable is refused with an APB
+error. The lower bound keeps the first tap ``x(n-1)`` at or after
+``BASE``. Then
+
+``T(k+1) = T(k) + 128 x 2^16 - DRIFT - CORR``
+
+where ``DRIFT`` is the carrier's drift in 2^-16 Tc per sample (signed, 32
+bits) and ``CORR`` is a pending one-shot correction from the tracking
+loop (zero in open loop). The step is computed exactly, in at least 33
+bits, and is always less than 258 samples in magnitude, so one
+correction of 672 keeps ``N`` in range. ``N`` wraps at 672. The update happens in one
+cycle, when sample ``k`` issues.
+
+The absolute sample number ``n = floor(T / 128)`` gives the four taps
+``x(n-1)``, ``x(n)``, ``x(n+1)``, ``x(n+2)`` and the fractional delay
+``mu``, the top 16 bits of ``F``, as an unsigned Q0.16.
+
+Cubic Farrow filter
+~~~~~~~~~~~~~~~~~~~
+
+The filter is the cubic Lagrange interpolator between ``x(n)`` and
+``x(n+1)``, applied to I and Q alike. With ``a = x(n-1)``, ``b = x(n)``,
+``c = x(n+1)``, ``d = x(n+2)``, all 16-bit signed:
+
+::
+
+    D1 = -2a - 3b + 6c - d          (20-bit signed)
+    D2 =  3a - 6b + 3c
+    D3 =  -a + 3b - 3c + d
+    M2 = (mu * mu) >> 16            (16-bit unsigned)
+    M3 = (M2 * mu) >> 16
+    P1 = (D1 * mu) >>> 16           (arithmetic shifts, floor)
+    P2 = (D2 * M2) >>> 16
+    P3 = (D3 * M3) >>> 16
+    S  = P1 + P2 + P3
+    Y  = b + ((S * 10923 + 32768) >>> 16)
+    y  = Y saturated to [-32768, 32767]
+
+10923 is 2^16 / 6 rounded.
+
+Phase rotator
+~~~~~~~~~~~~~
+
+Each carrier keeps a 32-bit phase ``PHI``, zero at enable, advanced by the
+Doppler step ``DOPPLER`` (signed 32 bits, 2^-32 turns per sample) when
+sample ``k`` issues, after being used for it. The pipeline's table holds
+256 words, word ``i`` being ``{cos, sin}`` of ``2 pi i / 256`` as two
+Q1.15 values, cosine in bits 31:16. Software loads the table. With
+``i = PHI[31:24]`` and the table word ``{C, S}``:
+
+::
+
+    I_out = sat16((I*C - Q*S + 2^14) >>> 15)
+    Q_out = sat16((I*S + Q*C + 2^14) >>> 15)
+
+An underrun sample (a tap from a word whose status is not *valid*, or a
+tap not fetched by the time the sample issues) is released as I = Q = 0,
+still rotated (giving zero), and counted once per sample as an underrun.
+
+Fetching and scheduling
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each carrier has a cache of four consecutive sample words ending just
+before ``FP``. The pipeline fetches word ``FP`` whenever ``FP < WP`` (as
+the window buffer reports it through the read status) and
+``FP < KP + 4``, in its own read slots, carrier by carrier. After enable,
+fetching starts once the registered ``air_time`` reaches ``R(0) - 1024``
+Tc. The window buffer's read status decides a word: a *gap* or
+*unwritten* status stores a zero word marked not valid, except that an
+*unwritten* status is retried in the next slot for that carrier, and the
+word is given up as not valid only when a sample that needs it issues.
+
+In each cycle the scheduler issues the lowest-slot carrier that is due.
+With at most six carriers due at once, the last waits five cycles.
+
+====================================================== ======
+Stage                                                  Cycles
+====================================================== ======
+``air_time`` port register and due compare             1
+scheduler wait, worst case                             5
+issue (taps, ``mu`` and table read)                    1
+Farrow sums, products by ``mu``, ``M2``, ``M3``, sum   4
+rotator products and rounding                          3
+output register                                        1
+total                                                  15
+====================================================== ======
+
+Read lead
+~~~~~~~~~
+
+A word is fetched about two sample periods before the first sample that
+needs it issues. A word that is written at least 1,024 Tc (about 65
+cycles) before the release of the first output sample that needs it is
+therefore always used. A word that arrives after the fetch pointer passed
+it is late and dropped, and the samples that needed it are underruns.
+
+Tracking loop
+-------------
+
+When a timestamp header of an enabled carrier is parsed, the tracking
+loop takes the registered ``air_time`` ``A`` of that cycle and the header
+timestamp ``H``, and measures the arrival latency
+``m = sat32(A - H)``, in Tc, where ``A - H`` is the wrapped 64-bit
+difference taken as signed. It keeps, per carrier, 16 history words and
+its state in the 256x64 SRAM.
+
+State per carrier: delay estimate ``d`` (48-bit signed, 2^-16 Tc), drift
+``s`` (32-bit signed, 2^-16 Tc per sample), Doppler step ``f`` (32-bit
+signed), a header count ``h`` (0 to 16) and a history index ``j`` (4
+bits). Each header, in order of arrival, runs these lines in sequence, so
+that ``e`` uses the old ``d`` while ``d`` and ``f`` use the new ``s``:
+
+::
+
+    e  = sat32((((m + 2048) << 16) - d) >>> 8)      error, 2^-8 Tc, exact before the shift
+    if h == 16:
+        s_meas = sat32(((m - m16) << 16) >>> (4 + L))   m16: the latency 16 headers ago
+        s  = sat32(s + ((s_meas - s) >>> GS))
+    d  = d + (s << L) + ((e << 8) >>> GD)              wraps at 48 bits
+    f  = sat32((s * DOPPLER_GAIN) >>> 16)
+    h  = min(h + 1, 16)
+    j  = j + 1 (mod 16)
+
+The loop steers ``d`` toward the arrival latency plus a margin of 2,048
+Tc, twice the read lead, so that in closed loop each word is written
+about 1,000 Tc before it is first fetched.
+
+``L`` is the log2 frame length in samples (register ``FRAME_LOG2``), and
+``GD`` and ``GS`` are the loop gains (register ``LOOP_GAIN``).
+``DOPPLER_GAIN`` is a signed 16-bit per-carrier register. All shifts of
+signed values are arithmetic. ``m`` is stored in history slot ``j`` after
+the old value ``m16`` is read from it.
+
+When the carrier is enabled, the loop first writes its state
+(``d = DELAY``, ``s = DRIFT``, ``f = DOPPLER``, ``h = 0``, ``j = 0``) and clears its 16
+history words, before any header of that carrier is processed. The
+registers ``TRACK_DELAY``, ``TRACK_DRIFT`` and ``TRACK_DOPPLER`` show the
+latest state.
+
+With the carrier's ``TRACK`` bit set (closed loop), each update also goes
+to the pipeline: ``DRIFT`` and ``DOPPLER`` are replaced by ``s`` and ``f``
+from the next sample that issues, and ``CORR = (e << 8) >>> GD``,
+limited to ``[-2^22, 2^22]`` (plus or minus 64 Tc), is applied once at
+that sample. The loop's own ``d`` takes the unlimited term, so after a
+correction larger than 64 Tc the pipeline follows over several headers. With
+``TRACK`` clear (open loop), the pipeline uses the registers alone and the
+loop only measures.
+
+Clocks, resets and modes
+------------------------
+
+Clocks
+~~~~~~
+
+============== ======== ==================== ==============================
+Clock          Edge     Period               Domain
+============== ======== ==================== ==============================
+``rx_clk0..3`` west     8.137 ns             lane write side
+``core_clk``   north    8.0 ns               core
+``pclk``       north    20.0 ns              APB bridge, pclk side
+``scan_clk``   south    40.0 ns, shift only  every flop in mode ``shift``
+============== ======== ==================== ==============================
+
+Each clock passes a ``clock_mux`` that selects ``scan_clk`` while
+``test_mode`` is high. The modes are ``func`` and ``shift``. In ``shift``,
+``test_mode`` and ``scan_en`` are high and every flop is on ``scan_clk``.
+
+Clock gating
+~~~~~~~~~~~~
+
+The core tree has root gates for each pipeline, the tracking loop, the
+deskew unit with the parser, and the window buffer. A root gate's enable
+is computed one cycle early and comes straight from a flop placed beside
+the gate. Synthesis infers leaf gates for register banks. Every gate is an
+``sg13g2_slgcp_1`` with its SCE pin on ``scan_en``.
+
+=================== ==============================================================
+Root gate           Enabled while
+=================== ==============================================================
+deskew and parser   any elastic buffer is not empty, a deskew FIFO holds a word,
+                    the parser is inside a frame, or a lane fault is pending
+window buffer       any carrier is enabled, or the write queue holds a word
+pipeline ``p``      any of its carriers is enabled, or a table access is pending
+tracking loop       any carrier is enabled, or a header or an init is pending
+=================== ==============================================================
+
+With every carrier off and only SKIP words on the lanes, only the lane
+port registers, the core trunk up to the root gates, the register file and
+the APB bridge are clocked.
+
+Resets
+~~~~~~
+
+Each domain has its own reset, asserted asynchronously and released
+through a ``reset_sync`` of its own domain: ``rx0_rst_n`` to
+``rx3_rst_n``, ``core_rst_n`` and ``presetn``, all active low. In
+``test_mode`` each ``reset_sync`` passes its port straight through.
+
+================ ===========================================================================
+Reset            Effect
+================ ===========================================================================
+``rxN_rst_n``    Lane ``N`` ignores its port and its buffer's write side is cleared at once.
+                 The core side sees the reset through a ``sync_2ff`` and clears its read
+                 side synchronously, discarding words in its two output stages. Deskew
+                 flushes all four lanes, the parser aborts its frame. After release, the
+                 link realigns on the next ALIGN column.
+``core_rst_n``   Every core register and the read sides of the elastic buffers are cleared.
+                 The lane write sides see it through a ``sync_2ff`` and stay cleared while it
+                 lasts. Carriers are disabled and ``dfe_valid`` is low. APB accesses end at
+                 once with ``apb_slverr`` until the core has left reset.
+``presetn``      The APB bridge is cleared. An access in flight to the core completes there
+                 and its answer is discarded. The core keeps running.
+================ ===========================================================================
+
+No port accepts a transfer while the logic behind it is in reset: lane
+words are ignored, APB accesses are answered with an error, and the DFE
+ports hold ``dfe_valid`` low.
+
+Crossings
+~~~~~~~~~
+
+=============================================== ===================================== ==============
+Crossing                                        Scheme                                Bound
+=============================================== ===================================== ==============
+elastic-buffer write pointer, lane to core      Gray code, ``sync_2ff``               8.0 ns, spread under 2.0 ns
+elastic-buffer read pointer, core to lane       Gray code, ``sync_2ff``               as above
+elastic-buffer words, lane to core              qualified by the write pointer        8.0 ns
+elastic-buffer overflow, lane to core           toggle, ``sync_2ff``                  8.0 ns
+lane reset into core, core reset into lane      level, ``sync_2ff``                   8.0 ns
+APB request and acknowledge                     ``sync_2ff``, four-phase              8.0 ns
+APB address, write and read data                qualified by request or acknowledge   8.0 ns
+core reset state into ``pclk``                  level, ``sync_2ff``                   8.0 ns
+resets, mode ``func``                           ``reset_sync``                        8.0 ns
+resets, mode ``shift``                          test-mode bypass                      none
+=============================================== ===================================== ==============
+
+The spread of a Gray bus is the difference between its bits' arrival
+times at the first synchronizer stage, launch clock latency included.
+
+Floorplan
+---------
+
+The die starts at about 2,550 by 2,100 um. From west to east the block
+follows the data: a lane strip about 330 um wide with the four lanes from
+north to south and deskew and parser beside them, a bank column about
+900 um wide with the eight banks as four facing pairs (upper bank R0 with
+its pins down, lower bank MX with its pins up, 80 um channels between
+them, 20 um between pairs, 50 um spines down both sides), and an east
+region holding the tracking loop and its SRAM at the north edge with the
+APB bridge and register file beside it, then pipeline 0 in the north half
+and pipeline 1 in the south half, each with its sine table beside its
+rotator. A strip about 150 um high above the bank column carries the core
+clock root and trunk. Macros are never rotated.
+
+Lanes and their clocks are on the west edge in lane order (lane 0
+northmost), the DFE ports on the east edge (pipeline 0 northmost), APB,
+time bus, ``core_clk`` and ``pclk`` on the north edge, and the test ports
+on the south edge. Signals use Metal1 to Metal5. The power grid uses
+Metal5 and TopMetal1, with Metal5 straps across each SRAM's Metal4 supply
+pins and ``VDD`` and ``VSS`` pins on TopMetal1.
