@@ -89,8 +89,17 @@ write into a full buffer is dropped and counted as an overflow, which the
 core sees through a toggle synchronizer.
 
 Popped words pass two more register stages before they reach the deskew
-unit. These stages give the synchronized lane reset time to discard any
-word read after the lane's write pointer was reset (see Resets).
+unit, and the synchronized write pointer is registered once more before
+it is compared. These stages give the synchronized lane reset time to
+discard any word read after the lane's write pointer was reset (see
+Resets).
+
+Overflow events cross as a toggle with an acknowledge back to the lane
+clock. Overflows closer together than the handshake's round trip (about
+three core and three lane cycles) give one event, so the counter counts
+events, not dropped words. After an overflow the buffer empties its
+output stages and discards the next 16 pops, so the deskew unit never
+aligns on words from before the gap.
 
 Deskew
 ------
@@ -110,7 +119,11 @@ The deskew unit has a 32-word FIFO for each lane and an ``aligned`` state.
 A loss of alignment, a FIFO overflow, an elastic-buffer overflow on any
 lane, or any lane in reset flushes all four FIFOs, leaves the unit not
 aligned, and sends a flush to the parser, which aborts the frame in
-progress. The link then realigns on the next ALIGN column. With 32 words
+progress. The flush is asserted in every cycle in which the FIFOs are
+cleared, so it stays high while a lane is in reset. A loss of alignment
+is reported one cycle after the mixed column and flushes one cycle
+later. A word that arrives at a full FIFO is an overflow even when the
+head leaves in that cycle. The link then realigns on the next ALIGN column. With 32 words
 per FIFO and up to 24 words of lane skew, the earliest lane holds at most
 25 words when the latest lane's marker arrives.
 
@@ -137,12 +150,17 @@ many sample words. It aborts a frame, drops what remains of it and counts
 a frame error when:
 
 * a column inside the frame has a control word or mixed kinds,
-* the carrier field is 12 or more, or the type nibble is not ``4'hA``,
+* the carrier field is 12 or more, the type nibble is not ``4'hA``, or
+  the sample-word count is outside 1 to 256,
 * EOF arrives early or late,
 * the deskew unit flushes.
 
-Sample words already written before an abort stay written. Frames of a
-disabled carrier are dropped without a count.
+An SOF inside a frame aborts it and starts a new frame. After any other
+abort the parser waits for the next SOF without further counts. Sample
+words already written before an abort stay written. Frames of a disabled
+carrier, or of a carrier that is started while its frame is in progress,
+are dropped without a count. A frame dropped for its timestamp counts
+only the timestamp error. Bits 7:0 of ``BASE`` are ignored.
 
 Sample format
 -------------
@@ -198,9 +216,11 @@ Pointers
 Each carrier has:
 
 * the written pointer ``WP``: all words before ``WP`` have completed their
-  bank write, or lie in the carrier's gap record. ``WP`` advances only
-  over consecutive completed words, so a word that waits in the queue
-  while a later one issues holds ``WP`` back.
+  bank write, were dropped as late, or lie in the carrier's gap record.
+  ``WP`` is the carrier's oldest queued word, or else one past the last
+  word that arrived. It therefore advances only over consecutive
+  completed words, and a word that waits in the queue while a later one
+  issues holds ``WP`` back.
 * the fetch pointer ``FP``, kept by the carrier's pipeline: the next word
   that the pipeline will fetch. Every word before ``FP`` has been fetched
   or given up.
@@ -215,12 +235,20 @@ A word ``w`` arriving from the parser is:
 * an overrun, and dropped, when ``w >= KP + 336``,
 * queued otherwise.
 
+An overrun or a word dropped at a full queue that is not late joins the
+gap record by the merge rule below, so a read of it returns *gap* and
+never the previous lap. The arrival tests use ``FP`` and ``KP`` of the
+cycle in which the word enters the buffer, and the test at issue uses
+``FP`` of the cycle before. Late words pass through the queue marked
+late and are counted as they leave it.
+
 Reads
 ~~~~~
 
 Pipeline ``p`` may read only in cycles where a free-running cycle count
 modulo ``max(2, PIPES)`` equals ``p``, so no two reads meet and a read
-never waits. A read of word ``w`` returns, after a fixed latency, the word
+never waits. A read outside its slot gets no response. The status is
+decided in the cycle of the address register. A read of word ``w`` returns, after a fixed latency, the word
 and a status:
 
 * *gap*, with zero data, when ``w`` lies in the gap record,
@@ -254,11 +282,13 @@ it by ``D`` Tc:
 The gap record holds one range. If a new gap arrives while the record is
 not empty, the record becomes ``[GAP_LO, new GAP_HI)``: the words written
 between the two gaps are then also released as zero and counted as
-underruns. The record empties once ``KP`` passes ``GAP_HI``.
+underruns. The record empties once ``KP`` is at or past ``GAP_HI``.
 
 When a carrier is enabled, its expected timestamp becomes ``BASE``, its
-word number, ring index, ``WP`` and gap record are cleared, and the
-pipeline sets ``FP`` and ``KP`` from its start position.
+word number, ring index, ``WP`` and gap record are cleared, words of the
+carrier still in flight are discarded without a count, and the pipeline
+sets ``FP`` and ``KP`` from its start position within four cycles, before
+the carrier's first word can reach the buffer.
 
 Interpolator pipeline
 ---------------------
@@ -485,13 +515,17 @@ through a ``reset_sync`` of its own domain: ``rx0_rst_n`` to
 Reset            Effect
 ================ ===========================================================================
 ``rxN_rst_n``    Lane ``N`` ignores its port and its buffer's write side is cleared at once.
-                 The core side sees the reset through a ``sync_2ff`` and clears its read
-                 side synchronously, discarding words in its two output stages. Deskew
-                 flushes all four lanes, the parser aborts its frame. After release, the
-                 link realigns on the next ALIGN column.
+                 The write side holds a flag for 10 lane cycles after release, which the
+                 core side sees through a ``sync_2ff`` and uses to clear its read side
+                 synchronously, discarding words in its two output stages. Deskew flushes
+                 all four lanes and the parser aborts its frame. Lane words are written
+                 from the first cycle after release. The link realigns on the next ALIGN
+                 column, or on the one after it when the other lanes' marker arrived
+                 during the flush.
 ``core_rst_n``   Every core register and the read sides of the elastic buffers are cleared.
-                 The lane write sides see it through a ``sync_2ff`` and stay cleared while it
-                 lasts. Carriers are disabled and ``dfe_valid`` is low. APB accesses end at
+                 The read side holds a flag for 16 core cycles after release, which the lane
+                 write sides see through a ``sync_2ff``, and they stay cleared while it
+                 lasts, so lane words are dropped until about 18 core cycles after release. Carriers are disabled and ``dfe_valid`` is low. APB accesses end at
                  once with ``apb_slverr`` until the core has left reset.
 ``presetn``      The APB bridge is cleared. An access in flight to the core completes there
                  and its answer is discarded. The core keeps running.
@@ -511,6 +545,7 @@ elastic-buffer write pointer, lane to core      Gray code, ``sync_2ff``         
 elastic-buffer read pointer, core to lane       Gray code, ``sync_2ff``               as above
 elastic-buffer words, lane to core              qualified by the write pointer        8.0 ns
 elastic-buffer overflow, lane to core           toggle, ``sync_2ff``                  8.0 ns
+elastic-buffer overflow acknowledge, back       level, ``sync_2ff``                   8.0 ns
 lane reset into core, core reset into lane      level, ``sync_2ff``                   8.0 ns
 APB request and acknowledge                     ``sync_2ff``, four-phase              8.0 ns
 APB address, write and read data                qualified by request or acknowledge   8.0 ns
