@@ -1,0 +1,293 @@
+// Interpolator carrier state
+module interp_carrier (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [63:0]      air_time,
+  input  logic [64:0]      air_lead,
+  input  logic             enable,
+  input  logic             start,
+  input  logic             track,
+  input  logic [16:0]      base_time,
+  input  logic [63:0]      start_time,
+  input  logic [32:0]      delay,
+  input  logic [31:0]      drift,
+  input  logic [31:0]      doppler,
+  input  logic             upd_hit,
+  input  logic [31:0]      upd_drift,
+  input  logic [31:0]      upd_doppler,
+  input  logic [33:0]      upd_step,
+  input  logic             issue,
+  input  logic             fetch_issue,
+  input  logic             resp_hit,
+  input  logic [1:0]       resp_status,
+  input  logic [63:0]      resp_data,
+  output logic             due,
+  output logic             want,
+  output logic [15:0]      fetch_ptr,
+  output logic [8:0]       fetch_ring,
+  output logic [15:0]      keep_ptr,
+  output logic [7:0][31:0] samples,
+  output logic [2:0]       tap_phase,
+  output logic             taps_ready,
+  output logic [15:0]      mu,
+  output logic [7:0]       phase_index
+);
+
+  localparam logic [11:0] RING_SAMPLES = 12'd672;
+  localparam logic [8:0]  RING_WORDS   = 9'd336;
+  localparam logic [33:0] NOMINAL_STEP = 34'd8388608;
+  localparam logic [1:0]  STATUS_VALID     = 2'd0;
+  localparam logic [1:0]  STATUS_UNWRITTEN = 2'd1;
+
+  logic        running;
+  logic        running_next;
+  logic        fetch_on;
+  logic [63:0] release_time;
+  logic [63:0] release_next;
+  logic [22:0] frac;
+  logic [9:0]  tap_ring;
+  logic [16:0] tap_number;
+  logic [31:0] drift_used;
+  logic [31:0] doppler_used;
+  logic [22:0] step_frac;
+  logic [10:0] step_whole;
+  logic [31:0] phase;
+  logic [3:0][63:0] entry;
+  logic [3:0]  entry_valid;
+  logic        inflight;
+  logic        cancel;
+
+  // Run state
+  assign running_next = enable & (start | running);
+
+  // Release time
+  assign release_next = start ? start_time : (issue ? release_time + 64'd128 : release_time);
+
+  // Start position T(0) = START - DELAY - BASE, known to lie below 672 samples
+  logic [16:0] start_offset;
+  logic [32:0] start_position;
+  logic [9:0]  start_tap;
+  logic [9:0]  start_tap_ring;
+  logic [16:0] start_tap_number;
+  logic        start_at_zero;
+  logic [15:0] start_fetch_ptr;
+  logic [8:0]  start_fetch_ring;
+
+  // Subtract one sample with the rest so that the top bits give the first tap x(n-1), where 1023 stands for -1
+  assign start_offset = start_time[16:0] - base_time;
+  assign start_position = {start_offset, 16'd0} - delay - 33'd8388608;
+  assign start_tap = start_position[32:23];
+  assign start_at_zero = &start_tap;
+  assign start_tap_number = start_at_zero ? 17'h1ffff : {7'd0, start_tap};
+  assign start_tap_ring = start_at_zero ? 10'd671 : start_tap;
+
+  // Skip word 65535 when n = 0, because x(-1) lies before the first word of the stream
+  assign start_fetch_ptr = start_at_zero ? 16'd0 : start_tap_number[16:1];
+  assign start_fetch_ring = start_at_zero ? 9'd0 : start_tap_ring[9:1];
+
+  // Drift and Doppler in use
+  logic        upd_take;
+  logic [31:0] drift_used_next;
+  logic [31:0] doppler_used_next;
+  logic [31:0] plain_drift;
+  logic [33:0] plain_step;
+  logic [33:0] step_next;
+
+  assign upd_take = upd_hit & track & running;
+  assign drift_used_next = (start | ~track) ? drift : (upd_take ? upd_drift : drift_used);
+  assign doppler_used_next = (start | ~track) ? doppler : (upd_take ? upd_doppler : doppler_used);
+
+  // Hold the pending correction inside the step until the sample that uses it issues
+  assign plain_drift = (track & ~start) ? drift_used : drift;
+  assign plain_step = NOMINAL_STEP - {{2{plain_drift[31]}}, plain_drift};
+  assign step_next = (upd_take & ~start) ? upd_step : ((start | issue | ~track) ? plain_step : {step_whole, step_frac});
+
+  // Position update, adders and wrap compares side by side
+  logic [23:0] frac_sum;
+  logic        frac_carry;
+  logic [11:0] step_ring;
+  /* verilator lint_off UNUSEDSIGNAL */
+  // Only the sign and the low ten bits of each candidate are read
+  logic [11:0] ring_base;
+  logic [11:0] ring_up;
+  logic [11:0] ring_down;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [9:0]  ring_next;
+  logic [16:0] number_next;
+
+  assign frac_sum = {1'b0, frac} + {1'b0, step_frac};
+  assign frac_carry = frac_sum[23];
+  assign step_ring = {step_whole[10], step_whole};
+  assign ring_base = {2'b00, tap_ring} + step_ring + {11'd0, frac_carry};
+  assign ring_up = {2'b00, tap_ring} + step_ring + RING_SAMPLES + {11'd0, frac_carry};
+  assign ring_down = {2'b00, tap_ring} + step_ring - RING_SAMPLES + {11'd0, frac_carry};
+  assign ring_next = ring_base[11] ? ring_up[9:0] : (ring_down[11] ? ring_base[9:0] : ring_down[9:0]);
+  assign number_next = tap_number + {{6{step_whole[10]}}, step_whole} + {16'd0, frac_carry};
+
+  // Taps and their words
+  logic [8:0]  keep_ring;
+  logic        parity;
+  logic [15:0] distance;
+  logic        behind;
+  logic [2:0]  need;
+  logic        short_of_taps;
+  logic [1:0]  first_entry;
+
+  assign keep_ptr = tap_number[16:1];
+  assign keep_ring = tap_ring[9:1];
+  assign parity = tap_number[0];
+  assign distance = fetch_ptr - keep_ptr;
+  assign behind = distance[15];
+  assign need = parity ? 3'd3 : 3'd2;
+  assign short_of_taps = behind | (distance < {13'd0, need});
+  assign first_entry = keep_ptr[1:0];
+
+  assign taps_ready = ~short_of_taps
+                    & (distance <= 16'd4)
+                    & entry_valid[first_entry]
+                    & entry_valid[first_entry + 2'd1]
+                    & (~parity | entry_valid[first_entry + 2'd2]);
+
+  assign tap_phase = tap_number[2:0];
+  assign mu = frac[22:7];
+  assign phase_index = phase[31:24];
+
+  // Give up missing words when a sample needs them, catch up when the taps pass FP
+  logic        give_up;
+  logic        catch_up;
+  logic        jump;
+  logic [15:0] jump_ptr;
+  logic [9:0]  jump_ring_sum;
+  logic [8:0]  jump_ring;
+  logic [15:0] jump_length;
+  logic [3:0]  jump_keep;
+
+  assign give_up = issue & short_of_taps;
+  assign catch_up = running & behind & ~issue;
+  assign jump = give_up | catch_up;
+  assign jump_ptr = give_up ? keep_ptr + {13'd0, need} : keep_ptr;
+  assign jump_ring_sum = {1'b0, keep_ring} + (give_up ? {7'd0, need} : 10'd0);
+  assign jump_ring = (jump_ring_sum >= {1'b0, RING_WORDS}) ? jump_ring_sum[8:0] - RING_WORDS : jump_ring_sum[8:0];
+  assign jump_length = jump_ptr - fetch_ptr;
+
+  // Keep only the entries whose words were fetched before the jump
+  always_comb begin
+    for (int e = 0; e < 4; e++) begin
+      logic [1:0] position;
+      position = 2'(e) - jump_ptr[1:0];
+      jump_keep[e] = (jump_length[15:2] == 14'd0) & ({1'b0, position} + {1'b0, jump_length[1:0]} < 3'd4);
+    end
+  end
+
+  // Fetch request and response
+  logic accept;
+  logic accept_word;
+  logic inflight_next;
+  logic [9:0] fetch_ring_sum;
+
+  assign want = running & fetch_on & ~inflight & ~behind & (distance < 16'd4);
+  assign accept = resp_hit & ~cancel & running & ~start & ~jump;
+  assign accept_word = accept & (resp_status != STATUS_UNWRITTEN);
+  assign inflight_next = fetch_issue | (inflight & ~resp_hit);
+  assign fetch_ring_sum = {1'b0, fetch_ring} + 10'd1;
+
+  // Due compare against the release time of the next cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+      release_time <= '0;
+      due <= 1'b0;
+      fetch_on <= 1'b0;
+    end else begin
+      running <= running_next;
+      release_time <= release_next;
+      due <= running_next & (air_time >= release_next);
+      fetch_on <= running_next & ~start & (fetch_on | (air_lead >= {1'b0, release_time}));
+    end
+  end
+
+  // Step, drift and Doppler
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drift_used <= '0;
+      doppler_used <= '0;
+      step_frac <= '0;
+      step_whole <= '0;
+    end else begin
+      drift_used <= drift_used_next;
+      doppler_used <= doppler_used_next;
+      step_frac <= step_next[22:0];
+      step_whole <= step_next[33:23];
+    end
+  end
+
+  // Position and phase accumulators
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frac <= '0;
+      tap_ring <= '0;
+      tap_number <= '0;
+      phase <= '0;
+    end else if (start) begin
+      frac <= start_position[22:0];
+      tap_ring <= start_tap_ring;
+      tap_number <= start_tap_number;
+      phase <= '0;
+    end else if (issue) begin
+      frac <= frac_sum[22:0];
+      tap_ring <= ring_next;
+      tap_number <= number_next;
+      phase <= phase + doppler_used;
+    end
+  end
+
+  // Fetch pointer and cache
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_ptr <= '0;
+      fetch_ring <= '0;
+      entry_valid <= '0;
+    end else if (start) begin
+      fetch_ptr <= start_fetch_ptr;
+      fetch_ring <= start_fetch_ring;
+      entry_valid <= '0;
+    end else if (jump) begin
+      fetch_ptr <= jump_ptr;
+      fetch_ring <= jump_ring;
+      entry_valid <= entry_valid & jump_keep;
+    end else if (accept_word) begin
+      fetch_ptr <= fetch_ptr + 16'd1;
+      fetch_ring <= (fetch_ring_sum == {1'b0, RING_WORDS}) ? 9'd0 : fetch_ring_sum[8:0];
+      entry_valid[fetch_ptr[1:0]] <= (resp_status == STATUS_VALID);
+    end
+  end
+
+  // Store valid words only
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry <= '0;
+    end else if (accept_word & (resp_status == STATUS_VALID)) begin
+      entry[fetch_ptr[1:0]] <= resp_data;
+    end
+  end
+
+  // Read in flight, cancelled when FP moves under it
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      inflight <= 1'b0;
+      cancel <= 1'b0;
+    end else begin
+      inflight <= inflight_next;
+      cancel <= inflight_next & ((cancel & ~fetch_issue) | start | jump | ~running_next);
+    end
+  end
+
+  // Present the cache as eight samples, the earlier of each word first
+  always_comb begin
+    for (int e = 0; e < 4; e++) begin
+      samples[2*e] = entry[e][63:32];
+      samples[2*e+1] = entry[e][31:0];
+    end
+  end
+
+endmodule

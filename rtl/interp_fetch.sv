@@ -1,0 +1,79 @@
+// Interpolator sample fetch
+module interp_fetch #(
+  parameter int SLOTS      = 6,
+  parameter int PIPE       = 0,
+  parameter int PIPES      = 2,
+  parameter int RD_LATENCY = 4
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic [SLOTS-1:0]       want,
+  input  logic [SLOTS-1:0][15:0] fetch_ptr,
+  input  logic [SLOTS-1:0][8:0]  fetch_ring,
+  input  logic                   rd_slot,
+  output logic                   rd_valid,
+  output logic [3:0]             rd_carrier,
+  output logic [15:0]            rd_word,
+  output logic [8:0]             rd_ring,
+  output logic [SLOTS-1:0]       fetch_issue,
+  input  logic                   resp_valid,
+  output logic [SLOTS-1:0]       resp_hit
+);
+
+  logic [SLOTS-1:0] choice;
+  logic [SLOTS-1:0] choice_next;
+  logic [SLOTS-1:0] last;
+  logic [SLOTS-1:0] above_last;
+  logic [SLOTS-1:0] want_above;
+
+  // Round robin from the slot after the last read
+  assign above_last = ~((last << 1) - {{(SLOTS-1){1'b0}}, 1'b1});
+
+  assign want_above = want & above_last;
+  assign choice_next = (|want_above) ? (want_above & (~want_above + {{(SLOTS-1){1'b0}}, 1'b1}))
+                                     : (want & (~want + {{(SLOTS-1){1'b0}}, 1'b1}));
+
+  // Issue the choice of the previous cycle if its carrier still wants the word
+  assign fetch_issue = choice & want & {SLOTS{rd_slot}};
+  assign rd_valid = |fetch_issue;
+
+  always_comb begin
+    rd_carrier = '0;
+    rd_word = '0;
+    rd_ring = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      rd_carrier = rd_carrier | (4'(s * PIPES + PIPE) & {4{choice[s]}});
+      rd_word = rd_word | (fetch_ptr[s] & {16{choice[s]}});
+      rd_ring = rd_ring | (fetch_ring[s] & {9{choice[s]}});
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      choice <= '0;
+      last <= '0;
+    end else begin
+      choice <= choice_next;
+      if (rd_valid) begin
+        last <= fetch_issue;
+      end
+    end
+  end
+
+  // Track each read until its response returns
+  logic [RD_LATENCY-1:0][SLOTS-1:0] pending;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending <= '0;
+    end else begin
+      pending[0] <= fetch_issue;
+      for (int k = 1; k < RD_LATENCY; k++) begin
+        pending[k] <= pending[k-1];
+      end
+    end
+  end
+
+  assign resp_hit = pending[RD_LATENCY-1] & {SLOTS{resp_valid}};
+
+endmodule

@@ -1,0 +1,69 @@
+// Interpolator phase rotator
+module interp_rotator (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        load,
+  input  logic [31:0] sample,
+  input  logic [31:0] table_word,
+  output logic [31:0] rotated
+);
+
+  localparam logic signed [32:0] HALF = 33'sd16384;
+
+  logic signed [15:0] in_i;
+  logic signed [15:0] in_q;
+  logic signed [15:0] cosine;
+  logic signed [15:0] sine;
+
+  assign in_i = sample[31:16];
+  assign in_q = sample[15:0];
+  assign cosine = table_word[31:16];
+  assign sine = table_word[15:0];
+
+  // Products
+  logic signed [31:0] i_cos;
+  logic signed [31:0] q_sin;
+  logic signed [31:0] i_sin;
+  logic signed [31:0] q_cos;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      i_cos <= '0;
+      q_sin <= '0;
+      i_sin <= '0;
+      q_cos <= '0;
+    end else if (load) begin
+      i_cos <= in_i * cosine;
+      q_sin <= in_q * sine;
+      i_sin <= in_i * sine;
+      q_cos <= in_q * cosine;
+    end
+  end
+
+  // Sums and rounding
+  /* verilator lint_off UNUSEDSIGNAL */
+  // The 15 fraction bits are dropped by the shift
+  logic signed [32:0] i_sum;
+  logic signed [32:0] q_sum;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign i_sum = 33'(i_cos) - 33'(q_sin) + HALF;
+  assign q_sum = 33'(i_sin) + 33'(q_cos) + HALF;
+
+  // Saturation
+  assign rotated[31:16] = saturate(i_sum[32:15]);
+  assign rotated[15:0] = saturate(q_sum[32:15]);
+
+  function automatic logic [15:0] saturate(input logic [17:0] value);
+    logic signed [17:0] number;
+    number = value;
+    if (number > 18'sd32767) begin
+      return 16'h7fff;
+    end
+    if (number < -18'sd32768) begin
+      return 16'h8000;
+    end
+    return value[15:0];
+  endfunction
+
+endmodule
