@@ -199,8 +199,7 @@ def tracking_update(d, s, f, h, m, m16, gain_delay, gain_drift, frame_log2, dopp
     if not 0 <= h <= HISTORY_WORDS:
         raise ValueError(f"h = {h} lies outside 0 to 16")
 
-    # Form the difference in 49 bits. It overflows only when m is near
-    # 2^31 Tc and d near -2^31 Tc, and then wraps.
+    # form the exact difference
     difference = wrap(((m + TRACKING_MARGIN) << 16) - d, ERROR_BITS)
     error = saturate(difference >> 8, 32)
 

@@ -1,0 +1,339 @@
+-- Window buffer ring, write queue and fetch pipelines
+
+const
+  CARRIERS: 2;
+  RING: 4;
+  BANKS: 2;
+  QUEUE: 2;
+  CACHE: 2;
+  TAPS: 2;
+  LATENCY: 4;
+  GAP_MAX: 3;
+  LEAD: 5;
+  WAIT_MAX: 8;
+
+  -- Rules under test (the model passes with NAIVE_WP false and the others true)
+  NAIVE_WP: false;
+  DROP_TO_GAP: true;
+  VALID_READS_ONLY: true;
+
+type
+  Carrier: 0..CARRIERS-1;
+  Bank: 0..BANKS-1;
+  Offset: -8..12;
+  Position: 0..RING-1;
+  Status: enum { VALID, GAP, UNWRITTEN };
+  Stage: 1..LATENCY;
+
+  -- Word numbers are offsets from the carrier's keep pointer KP
+  Pending: record
+    carrier: Carrier;
+    word: Offset;
+    wait: 0..WAIT_MAX;
+  end;
+  Read: record
+    word: Offset;
+    status: Status;
+  end;
+
+var
+  parity: 0..1;
+  phase: array [Carrier] of Bank;
+  next_word: array [Carrier] of Offset;
+  fp: array [Carrier] of 0..CACHE;
+  gap_lo: array [Carrier] of Offset;
+  gap_hi: array [Carrier] of Offset;
+  naive_wp: array [Carrier] of Offset;
+  current: array [Carrier] of array [Position] of boolean;
+  queue: array [0..QUEUE-1] of Pending;
+  queued: 0..QUEUE;
+  reads: array [Stage] of Read;
+
+-- Pipeline p reads in cycles whose parity is p, so the carrier of the
+-- read in stage s follows from the parity.
+function stage_carrier(s: Stage): Carrier;
+begin
+  return (parity + s) % 2;
+end;
+
+function bank(c: Carrier; w: Offset): Bank;
+begin
+  return ((phase[c] + w + c) % BANKS + BANKS) % BANKS;
+end;
+
+-- Every word before the written pointer has completed its bank write or
+-- has been dropped, so a word waiting in the queue holds it back.
+function written_pointer(c: Carrier): Offset;
+var
+  wp: Offset;
+begin
+  if NAIVE_WP then
+    return naive_wp[c];
+  end;
+  wp := next_word[c];
+  for i := 0 to QUEUE - 1 do
+    if i < queued then
+      if queue[i].carrier = c & queue[i].word < wp then
+        wp := queue[i].word;
+      end;
+    end;
+  end;
+  return wp;
+end;
+
+function read_status(c: Carrier; w: Offset): Status;
+begin
+  if !isundefined(gap_hi[c]) then
+    if gap_lo[c] <= w & w < gap_hi[c] then
+      return GAP;
+    end;
+  end;
+  if w >= written_pointer(c) then
+    return UNWRITTEN;
+  end;
+  return VALID;
+end;
+
+procedure add_gap(c: Carrier; lo: Offset; hi: Offset);
+begin
+  if isundefined(gap_hi[c]) then
+    gap_lo[c] := lo;
+  end;
+  gap_hi[c] := hi;
+end;
+
+procedure remove_entry(i: 0..QUEUE-1);
+begin
+  for j := 0 to QUEUE - 2 do
+    if j >= i then
+      queue[j] := queue[j + 1];
+    end;
+  end;
+  undefine queue[QUEUE - 1];
+  queued := queued - 1;
+end;
+
+-- Move the carrier's frame of reference one word on when KP advances
+procedure advance_kp(c: Carrier);
+begin
+  phase[c] := (phase[c] + 1) % BANKS;
+  next_word[c] := next_word[c] - 1;
+  fp[c] := fp[c] - 1;
+  for i := 0 to QUEUE - 1 do
+    if i < queued then
+      if queue[i].carrier = c then
+        queue[i].word := queue[i].word - 1;
+      end;
+    end;
+  end;
+  for s: Stage do
+    if !isundefined(reads[s].word) & stage_carrier(s) = c then
+      reads[s].word := reads[s].word - 1;
+    end;
+  end;
+  if !isundefined(gap_hi[c]) then
+    gap_hi[c] := gap_hi[c] - 1;
+    gap_lo[c] := gap_lo[c] - 1;
+  end;
+  if NAIVE_WP then
+    naive_wp[c] := naive_wp[c] - 1;
+  end;
+
+  -- The slot that KP leaves holds an old lap of the word now last in the ring
+  for k := 0 to RING - 2 do
+    current[c][k] := current[c][k + 1];
+  end;
+  current[c][RING - 1] := false;
+end;
+
+-- Forget what no later cycle can observe. Words before FP are never read
+-- or written again, the gap record empties once KP passes GAP_HI, and a
+-- written pointer behind FP acts like one at FP.
+procedure forget_idle(c: Carrier);
+begin
+  for k: Position do
+    if k < fp[c] then
+      current[c][k] := false;
+    end;
+  end;
+  if !isundefined(gap_hi[c]) then
+    if gap_hi[c] <= fp[c] then
+      undefine gap_lo[c];
+      undefine gap_hi[c];
+    elsif gap_lo[c] < fp[c] then
+      gap_lo[c] := fp[c];
+    end;
+  end;
+  if NAIVE_WP then
+    if naive_wp[c] < fp[c] then
+      naive_wp[c] := fp[c];
+    end;
+  end;
+  for s: Stage do
+    if !isundefined(reads[s].word) & stage_carrier(s) = c then
+      if reads[s].word < fp[c] then
+        undefine reads[s];
+      end;
+    end;
+  end;
+end;
+
+startstate "carriers enabled"
+begin
+  parity := 0;
+  for c: Carrier do
+    phase[c] := 0;
+    next_word[c] := 0;
+    fp[c] := 0;
+    undefine gap_lo[c];
+    undefine gap_hi[c];
+    if NAIVE_WP then
+      naive_wp[c] := 0;
+    else
+      undefine naive_wp[c];
+    end;
+    for k: Position do
+      current[c][k] := false;
+    end;
+  end;
+  undefine queue;
+  queued := 0;
+  undefine reads;
+end;
+
+-- One core cycle. The parser hands carrier pc a word (op 1) or a gap of
+-- op - 1 words, and each pipeline may release a sample, which moves its
+-- carrier's KP on by one word.
+ruleset pc: Carrier; op: 0..GAP_MAX+1; release0: boolean; release1: boolean do
+  rule "cycle"
+    (op > 0 | pc = 0)
+    & (op != 1 | next_word[pc] < LEAD)
+    & (op < 2 | next_word[pc] + op - 1 <= LEAD)
+    & (!release0 | next_word[0] > 0)
+    & (!release1 | next_word[1] > 0)
+  ==>
+  var
+    pipe: Carrier;
+    release: array [Carrier] of boolean;
+    fp_start: array [Carrier] of 0..CACHE;
+    fp_next: array [Carrier] of 0..CACHE;
+    fetch: Read;
+    response: Read;
+    responder: Carrier;
+    busy: Bank;
+    busy_valid: boolean;
+    chosen: 0..QUEUE;
+    entry: Pending;
+    word: Offset;
+  begin
+    pipe := parity;
+    release[0] := release0;
+    release[1] := release1;
+    for c: Carrier do
+      fp_start[c] := fp[c];
+      fp_next[c] := fp[c];
+    end;
+
+    -- Decide this slot's fetch from the state at the start of the cycle
+    undefine fetch;
+    if fp_start[pipe] < CACHE then
+      fetch.word := fp_start[pipe];
+      fetch.status := read_status(pipe, fetch.word);
+    end;
+
+    -- Access the bank for the read decided in the last cycle
+    busy_valid := false;
+    if !isundefined(reads[1].word) then
+      if reads[1].status = VALID | !VALID_READS_ONLY then
+        busy := bank(stage_carrier(1), reads[1].word);
+        busy_valid := true;
+      end;
+      if reads[1].status = VALID & !current[stage_carrier(1)][reads[1].word] then
+        error "a read with status valid returned a word of another lap";
+      end;
+    end;
+
+    -- Take the response that completes this cycle
+    response := reads[LATENCY];
+    responder := stage_carrier(LATENCY);
+    if !isundefined(response.word) then
+      if response.word = fp_start[responder] & response.status != UNWRITTEN then
+        fp_next[responder] := fp_start[responder] + 1;
+      end;
+    end;
+
+    -- Release samples, giving up taps that are not yet fetched
+    for c: Carrier do
+      if release[c] & fp_next[c] < TAPS then
+        fp_next[c] := TAPS;
+      end;
+    end;
+
+    -- Issue the oldest queued write whose bank is not being read
+    chosen := QUEUE;
+    for i := QUEUE - 1 to 0 by -1 do
+      if i < queued then
+        if !busy_valid | bank(queue[i].carrier, queue[i].word) != busy then
+          chosen := i;
+        end;
+      end;
+    end;
+    if chosen < QUEUE then
+      entry := queue[chosen];
+      remove_entry(chosen);
+      if entry.word >= fp_start[entry.carrier] then
+        if entry.word >= RING then
+          error "a write would overwrite a sample before its release";
+        end;
+        current[entry.carrier][entry.word] := true;
+        if NAIVE_WP then
+          naive_wp[entry.carrier] := entry.word + 1;
+        end;
+      end;
+    end;
+    for i := 0 to QUEUE - 1 do
+      if i < queued then
+        if queue[i].wait = WAIT_MAX then
+          error "a queued write waited too long for its bank";
+        end;
+        queue[i].wait := queue[i].wait + 1;
+      end;
+    end;
+
+    -- Test the word arriving from the parser and queue it
+    if op = 1 then
+      word := next_word[pc];
+      next_word[pc] := word + 1;
+      if word < fp_start[pc] then
+      elsif word >= RING | queued = QUEUE then
+        if DROP_TO_GAP then
+          add_gap(pc, word, word + 1);
+        end;
+      else
+        queue[queued].carrier := pc;
+        queue[queued].word := word;
+        queue[queued].wait := 0;
+        queued := queued + 1;
+      end;
+    elsif op > 1 then
+      add_gap(pc, next_word[pc], next_word[pc] + op - 1);
+      next_word[pc] := next_word[pc] + op - 1;
+    end;
+
+    -- Shift the read pipeline
+    for s := LATENCY to 2 by -1 do
+      reads[s] := reads[s - 1];
+    end;
+    reads[1] := fetch;
+    parity := 1 - parity;
+
+    -- Write FP, then move KP
+    for c: Carrier do
+      fp[c] := fp_next[c];
+      if release[c] then
+        advance_kp(c);
+      end;
+      forget_idle(c);
+    end;
+  end;
+end;
