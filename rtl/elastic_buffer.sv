@@ -10,7 +10,8 @@ module elastic_buffer (
   output logic [17:0] rd_word,
   output logic        rd_lane_reset,
   output logic        rd_overflow,
-  output logic        rd_not_empty
+  output logic        rd_not_empty,
+  input  logic        scan_en
 );
 
   // Each reset is held for some cycles of its own domain after release, so
@@ -111,10 +112,28 @@ module elastic_buffer (
     end
   end
 
-  always_ff @(posedge wr_clk) begin
-    if (wr_write) begin
-      storage[wr_ptr_bin] <= wr_word;
+  // Clock each entry only when it is written
+  for (genvar entry = 0; entry < 16; entry++) begin : g_entry
+    logic        entry_write;
+    logic        entry_clock;
+    logic [17:0] entry_word;
+
+    assign entry_write = wr_write && wr_ptr_bin == 4'(entry);
+
+    clock_gate u_gate (
+      .clk     (wr_clk),
+      .enable  (entry_write),
+      .scan_en (scan_en),
+      .gclk    (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      if (entry_write) begin
+        entry_word <= wr_word;
+      end
     end
+
+    assign storage[entry] = entry_word;
   end
 
   // Signal overflows to the core

@@ -1,0 +1,21 @@
+// Saturating event counter
+module reg_counter (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        clear,
+  input  logic        increment,
+  output logic [15:0] count
+);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count <= '0;
+    end else if (clear) begin
+      // An event in the clearing cycle is counted after the clear
+      count <= {15'd0, increment};
+    end else if (increment && count != 16'hFFFF) begin
+      count <= count + 16'd1;
+    end
+  end
+
+endmodule
