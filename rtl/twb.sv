@@ -266,7 +266,8 @@ module twb #(
   logic want_window;
   logic want_track;
 
-  assign want_deskew = (|lane_not_empty) | (|lane_reset) | (|lane_fault_pending) | deskew_busy | parser_busy;
+  assign want_deskew = (|lane_not_empty) | (|lane_reset) | (|lane_fault_pending) | deskew_busy | parser_busy |
+                       (|carrier_start) | (|(carrier_enable ^ carrier_enable_unit));
   assign want_window = (|carrier_enable) | (|carrier_enable_unit) | window_busy | wr_valid | gap_valid;
   assign want_track = (|carrier_enable) | (|carrier_enable_unit) | track_busy | ts_valid;
 
