@@ -1,0 +1,16 @@
+# Tool command lines
+
+# Synthesis, four threads (set in the script)
+SYNTHESIZE = gatesyn tools/synth.tcl
+
+# Placement and routing, eight threads
+LAYOUT = laypnr -threads 8 -exit
+
+# Pictures in the open viewer, drawn off screen
+VIEWER = QT_QPA_PLATFORM=offscreen openroad -threads 4 -no_init -gui
+
+# Floorplan check in the open tool, without its window
+CHECK = openroad -threads 4 -no_init -exit
+
+# Cell count by unit from the synthesis report
+UNIT_CELLS = tclsh tools/unit_cells.tcl
