@@ -1,0 +1,244 @@
+Inveraray-TWB floorplan
+=======================
+
+The block is laid out from west to east in the order of its data: the lane
+strip receives the four lanes, the bank column holds the window buffer, and
+the east region holds the tracking loop, the register file and the
+interpolator pipelines that drive the DFE. This document gives the
+floorplan and clocking as the layout scripts in ``flow/`` build them, with
+the sizes derived from the macros and the placed cell area. The figures
+are for ``PIPES = 2``. The requirement for each size is in the
+Inveraray-TWB specification, Floorplan.
+
+.. image:: twb_layout.png
+   :width: 100%
+
+Die and core
+------------
+
+============================ =======================================
+Item                         Value
+============================ =======================================
+die                          2,840 by 2,190 um (6.22 mm2, 1.30:1)
+core                         (10.08, 11.34) to (2,829.60, 2,177.28) um
+rows                         573, CoreSite 0.48 by 3.78 um
+utilization at start         62%
+============================ =======================================
+
+Utilization is the standard-cell area with the scan flops in, over the
+core area less the macros and their halos. Cells that placement and
+repair add (port buffers, repair buffers, later the clock tree) are left
+out. The placed netlist holds 2.83 mm2 of such cells, and the macros with
+their halos take 1.55 mm2 of the core. At 62% the free area must be
+4.57 mm2, so the core must be 6.12 mm2. The bank column fixes the least
+height (below), and the aspect limit of 1.3:1 then gives a core of about
+2,820 by 2,166 um. A margin of one row and a few sites round the core
+gives the die.
+
+A first cut of 2,550 by 2,100 um held the same cells at 77%, so the die
+was widened and raised. The outline is fixed at RTL freeze, from the cell
+area of the scan-inserted placed design. If the cell area changes, set
+``die_width`` and ``die_height`` in ``flow/settings.tcl`` (or
+``DIE_WIDTH`` and ``DIE_HEIGHT`` on the make command line) and keep the
+ratio at 1.3:1 or below. The floorplan check reports the figure after
+every placement.
+
+Regions
+-------
+
+================ ============================= ==============================================
+Region           Place (um)                    Contents
+================ ============================= ==============================================
+lane strip       x 10 to 340                   lanes 0 to 3 from north to south, deskew, parser
+bank column      x 340 to 1,240                eight window-buffer banks, their registers
+clock strip      above the column, 150 high    core clock root and trunk, ``air_time`` register
+east region      x 1,250 to 2,830              tracking loop, register file, APB bridge, pipelines
+================ ============================= ==============================================
+
+The bank column is 900 um wide: a 784.48 um bank, a 50 um write spine on
+its west side and a 50 um read spine on its east side, and 7.8 um on each
+side between spine and bank. Nothing runs north and south over a bank,
+because the SRAMs block Metal1 to Metal4, so every bus past the banks
+uses the spines on Metal2 and Metal4. The spines are partial placement
+blockages at 20% so that they hold only the buffers of those buses.
+
+The banks stand as four facing pairs. The upper bank of each pair is R0,
+with its pins on its lower edge, and the lower bank is MX, with its pins on
+its upper edge, so that both face the 80 um channel between them. The
+channel holds each bank's address, write-data and read registers. The two
+ends of every channel are partial blockages at 30% over 100 um, since the
+spine buses turn into the channel there and the first global route
+overflowed at those corners. Pairs stand 20 um apart, back to back.
+
+The column height is four pairs of 2 x 191.34 + 80 um plus three gaps of
+20 um, 1,910.7 um, and the clock strip adds 150 um. The core is 2,165.9 um
+high, so about 100 um of rows remain below the lowest bank.
+
+The east region is 1,580 um wide. The tracking-loop SRAM stands at the
+east end of the north edge, with the register file and the APB bridge
+between it and the clock strip, so that the strip opens straight into the
+register file. Below them the region is split into one band a pipeline,
+pipeline 0 to the north. Each pipeline's sine table stands at the east
+side of its band, beside the rotator and the DFE pins.
+
+Macros
+------
+
+Macros are found by their cell name and instance path, and are never
+rotated. Places are the lower-left corners, snapped to the site and row
+grid.
+
+=========================================== ================ ============= ===========
+Instance                                    Cell             Place (um)    Orientation
+=========================================== ================ ============= ===========
+``u_window_buffer.g_bank[0].u_sram.u_mem``  512x64           397.92, 1,837.08  R0
+``u_window_buffer.g_bank[1].u_sram.u_mem``  512x64           397.92, 1,564.92  MX
+``u_window_buffer.g_bank[2].u_sram.u_mem``  512x64           397.92, 1,353.24  R0
+``u_window_buffer.g_bank[3].u_sram.u_mem``  512x64           397.92, 1,081.08  MX
+``u_window_buffer.g_bank[4].u_sram.u_mem``  512x64           397.92, 869.40    R0
+``u_window_buffer.g_bank[5].u_sram.u_mem``  512x64           397.92, 597.24    MX
+``u_window_buffer.g_bank[6].u_sram.u_mem``  512x64           397.92, 385.56    R0
+``u_window_buffer.g_bank[7].u_sram.u_mem``  512x64           397.92, 113.40    MX
+``u_tracking_loop.u_history.u_mem``         256x64           2,035.20, 2,048.76 R0
+``g_pipe[0].u_interp_pipe.u_table.u_mem``   256x32           2,352.96, 1,908.90 R0
+``g_pipe[1].u_interp_pipe.u_table.u_mem``   256x32           2,352.96, 895.86   R0
+=========================================== ================ ============= ===========
+
+Each bank has a halo of 6 um on its pin side, 10 um on its back and 4 um
+on its west and east sides. The other SRAMs have 10 um all round. The
+rows under macros and halos are removed.
+
+Pins
+----
+
+Signal pins lie on Metal2 (north and south edges) and Metal3 (west and
+east edges). Each group below is kept together and in order within its
+stretch of edge.
+
+================================================ ====== ====================================
+Pins                                             Edge   Place
+================================================ ====== ====================================
+``rx_clkN``, ``rxN_rst_n``, ``rxN_data``, ``rxN_k`` west   middle half of lane N's quarter of
+                                                        the core height, lane 0 northmost,
+                                                        the clock in the middle of its word
+``dfe_iq``, ``dfe_tag``, ``dfe_valid`` of pipe p  east   level with pipeline p's band,
+                                                        pipeline 0 northmost
+``air_time``                                     north  over the bank column
+``core_clk``, ``core_rst_n``                     north  above the column's east side
+``pclk``, ``presetn``, APB                       north  over the register file
+``scan_in``, ``scan_out`` of chains 0 to 3       south  under the lane strip
+``scan_clk``, ``test_mode``, ``scan_en``         south  under the lane strip's east end
+``scan_in``, ``scan_out`` of chains 4 to 12      south  under the east region
+================================================ ====== ====================================
+
+Power grid
+----------
+
+The grid uses Metal1, Metal5 and TopMetal1. TopMetal2 is left to the
+chip.
+
+============================ ==========================================================
+Layer                        Use
+============================ ==========================================================
+Metal1                       rails on every row, 0.44 um
+TopMetal1                    vertical straps, 2.2 um, every 75.6 um for each net, from
+                             13.6 um, joined to the rails by via stacks. These are the
+                             block's ``VDD`` and ``VSS`` pins.
+Metal5                       horizontal straps over every SRAM, 2.0 um, every 24 um,
+                             joined to the SRAM's Metal4 supply pins (``VDD!``,
+                             ``VDDARRAY!``, ``VSS!``) below and to TopMetal1 above
+============================ ==========================================================
+
+The Metal5 straps take about a sixth of the Metal5 tracks over a bank,
+which leaves the rest for the signals that cross the column from east to
+west. The static IR drop limit is 3% on each rail.
+
+Clocking
+--------
+
+Every clock enters on its own pin and passes a ``clock_mux`` that selects
+``scan_clk`` in test mode. The ``core_clk`` pin and mux stand at the north
+edge above the east side of the bank column, so that the trunk runs along
+the clock strip west to the lane strip's core side and south down the read
+spine, and east into the east region. Each lane clock enters on the west
+edge beside its lane. ``pclk`` enters over the register file beside the
+APB bridge. The root clock gates are placed at the head of their region's
+branch. The clock trees are not built yet.
+
+Scan
+----
+
+Every flop except the two stages of each ``sync_2ff`` and ``reset_sync`` is
+swapped for ``sg13g2_sdfrbp_1`` after the macros and pins are placed, and
+before the power grid. After global placement the flops are sorted by the
+clock mux at the head of their tree and stitched by location, in 40 um
+horizontal stripes that turn at each end.
+
+======== =========== =============================
+Chains   Domain      Flops
+======== =========== =============================
+0 to 3   lane 0 to 3 342 each
+4        ``pclk``    82
+5 to 12  core        2,645 or 2,646 each
+======== =========== =============================
+
+``scan_en`` reaches every scan flop and every clock gate's test pin through
+a buffer tree that placement repair builds.
+
+Building and checking
+---------------------
+
+``make floorplan``, ``make place`` and ``make groute`` build the stages in
+``build/twb/``, each from the last one's database, and each writes its
+database and a DEF. ``make picture`` draws the layout and the congestion
+map from the global route. ``make check-floorplan`` holds the placed
+design to this document and to ``flow/settings.tcl``. It fails on any of
+the following:
+
+* utilization more than 3 points from 62%,
+* a macro without a halo, or rotated (anything but R0 and MX),
+* missing spine or channel-end blockages,
+* a signal pin off its edge, above Metal5 or out of lane or pipeline
+  order, or a supply pin off TopMetal1,
+* supply wiring on TopMetal2,
+* a scan chain that does not run from its ``scan_in`` to its
+  ``scan_out``, mixes domains, passes a synchronizer stage, or a scan flop
+  in no chain,
+* a clock gate whose test pin is not on ``scan_en``, directly or through
+  buffers and inverter pairs, or any ``sg13g2_lgcp_1``.
+
+Results
+-------
+
+The figures below are from the placement and first global route of the
+netlist with ``PIPES = 2`` (171,879 cells from synthesis, 22,617 scan
+flops). Timing is at the slow corner with ideal clocks, 5% derates and
+the specification's uncertainties, on estimated wires.
+
+======================================== ===================================
+Item                                     Value
+======================================== ===================================
+utilization at start, with scan flops    62.0%
+utilization with placement's buffers     66.6%
+``core_clk`` WNS, TNS after placement    -0.552 ns, -3.42 ns (27 endpoints)
+``core_clk`` WNS, TNS after global route -0.128 ns, -0.54 ns (11 endpoints)
+lane clocks, ``pclk``                    met, at least 3.28 ns to spare
+global-route overflow                    3,033 tracks, 0.4% of the die over
+                                         capacity, worst gcell at 115%
+static IR drop                           not computed
+======================================== ===================================
+
+The worst ``core_clk`` paths are inside the frame parser (from
+``column_data`` to ``ts_value`` and ``work_expected``) and from the
+``air_time`` register to the fetch compare of each carrier
+(``u_carrier.fetch_on``). Both are about 30 gates deep, so they need a
+pipeline stage in the RTL rather than placement. The overflow lies at
+the east ends of the bank channels, where the read data leaves for the
+read spine, and in the first pipeline's band.
+
+.. image:: twb_congestion.png
+   :width: 100%
+
+The clock trees and detailed routing are not built yet, so the insertion
+and skew targets of the specification are unchecked. The static IR drop
+(limit 3% on each rail) has not been computed on a workload either.

@@ -1,0 +1,55 @@
+# Database helpers
+
+# Write the stage's database and DEF
+proc save_stage {name} {
+  global build_dir
+  write_db $build_dir/$name.odb
+  write_def $build_dir/$name.def
+  puts "saved $build_dir/$name.odb and $name.def"
+}
+
+# Drop the escapes that the database keeps in names
+proc plain_name {object} {
+  string map {\\ {}} [$object getName]
+}
+
+# Name the driver of a net, or an empty string
+proc net_driver {net} {
+  if {$net eq "NULL"} { return "" }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
+# Follow a net back through buffers and inverter pairs to the net that drives it upright
+proc upright_source {net} {
+  set inverted 0
+  while {$net ne "NULL"} {
+    set driver [net_driver $net]
+    if {$driver eq ""} break
+    set master [[$driver getMaster] getName]
+    if {![regexp {^sg13g2_(buf|inv)_} $master]} break
+    set inverted [expr {$inverted ^ [string match sg13g2_inv_* $master]}]
+    set net [[$driver findITerm A] getNet]
+  }
+  expr {$inverted ? "NULL" : $net}
+}
+
+# Remove tie cells whose outputs drive nothing
+proc remove_unloaded_ties {} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+    set loads 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL"} {
+        set loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+      }
+    }
+    if {$loads == 0} {
+      odb::dbInst_destroy $inst
+    }
+  }
+}

@@ -1,0 +1,90 @@
+# Layout settings for twb
+
+# Inputs and outputs
+set design twb
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/twb"}]
+set pipes [expr {[info exists ::env(PIPES)] ? $::env(PIPES) : 2}]
+set pdk_refs $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set sram_bank RM_IHPSG13_1P_512x64_c2_bm_bist
+set sram_history RM_IHPSG13_1P_256x64_c2_bm_bist
+set sram_table RM_IHPSG13_1P_256x32_c2_bm_bist
+
+# Floorplan
+set die_width [expr {[info exists ::env(DIE_WIDTH)] ? $::env(DIE_WIDTH) : 2840.0}]
+set die_height [expr {[info exists ::env(DIE_HEIGHT)] ? $::env(DIE_HEIGHT) : 2190.0}]
+set core_margin 10.0
+set site_width 0.48
+set row_height 3.78
+set lane_strip_width 330.0
+set column_width 900.0
+set spine_width 50.0
+set pair_channel 80.0
+set pair_gap 20.0
+set clock_strip_height 150.0
+set east_margin 10.0
+set table_east_gap 60.0
+
+# Macro halos, by side of the macro as placed: pin side, back side, west and east
+set bank_halo_pins 6.0
+set bank_halo_back 10.0
+set bank_halo_side 4.0
+set macro_halo 10.0
+
+# Spines and channel ends keep room for the buses past and into the banks
+set spine_density 20.0
+set mouth_length 100.0
+set mouth_density 30.0
+
+# Pins
+set pin_layer_vertical Metal2
+set pin_layer_horizontal Metal3
+
+# Power grid
+set rail_width 0.44
+set top_strap_width 2.2
+set top_strap_pitch 75.6
+set top_strap_offset 13.6
+set sram_strap_width 2.0
+set sram_strap_pitch 24.0
+set sram_strap_offset 6.0
+
+# Scan
+set scan_flop sg13g2_sdfrbp_1
+set scan_flops {^sg13g2_sdfrbp_[12]$}
+set scan_chains 13
+set synchronizer_stage {(^|\.)u_\w*sync\.stage[12](\[\d+\])?\$}
+
+# Scan domains, by the clock mux at the head of each tree, and their chains
+set domain_roots {
+  lane0 {g_lane[0].u_clock_mux.u_cell}
+  lane1 {g_lane[1].u_clock_mux.u_cell}
+  lane2 {g_lane[2].u_clock_mux.u_cell}
+  lane3 {g_lane[3].u_clock_mux.u_cell}
+  pclk  {u_pclk_mux.u_cell}
+  core  {u_core_clock_mux.u_cell}
+}
+set domain_chains {lane0 {0} lane1 {1} lane2 {2} lane3 {3} pclk {4} core {5 6 7 8 9 10 11 12}}
+set chain_stripe 40.0
+
+# Placement
+set target_utilization 62.0
+set utilization_tolerance 3.0
+set place_density 0.70
+
+# Routing
+set signal_layers Metal2-Metal5
+set top_supply_layer TopMetal1
+set route_adjust_low 0.3
+set route_adjust_metal2 0.5
+set threads 8
+
+# Cells that placement and repair add, left out of the starting utilization
+set inserted_cells {^(rebuffer|fanout|load_slew|input|output|max_cap|max_length|split|wire|clkbuf|clkload|cts|hold|place)\d+$}
+
+# Edges of the signal pins
+set pin_edges {
+  left   {rx_clk* rx*_rst_n rx*_data* rx*_k*}
+  right  {dfe_*}
+  top    {air_time* core_clk core_rst_n pclk presetn apb_*}
+  bottom {scan_clk test_mode scan_en scan_in* scan_out*}
+}
