@@ -49,3 +49,28 @@ picture: $(BUILD_DIR)/groute.odb flow/picture.tcl
 
 check-floorplan: $(BUILD_DIR)/place.odb flow/check_floorplan
 	$(CHECK) flow/check_floorplan
+
+# Verification
+.PHONY: bench model model-check signoff-ci early ci
+
+bench:
+	tb/run_bench.sh
+
+# Protocol models, outside CI
+model:
+	model/murphi/run.sh
+
+model-check:
+	python3 model/test_model.py
+	python3 model/gen_vectors.py --check
+
+# Sign-off's function checks on the sources
+signoff-ci:
+	signoff run signoff/twb.toml --only lock,design,bench,mutants --out build/signoff-ci
+
+# Constraints and taps on the placed design
+early: $(BUILD_DIR)/place.odb
+	signoff run signoff/twb.toml --early $(BUILD_DIR)/place.def --out build/signoff-early
+
+# The README's test command
+ci: model-check signoff-ci flow check-floorplan early

@@ -14,12 +14,15 @@ module reg_start_check (
   // 672 samples of 128 Tc, in units of 2^-16 Tc
   localparam logic [32:0] POSITION_LIMIT = 33'h1_5000_0000;
 
+  // One sample period, which keeps the first tap at or after BASE
+  localparam logic [32:0] POSITION_LEAST = 33'h0_0080_0000;
+
   logic               stage_valid;
   logic [3:0]         stage_carrier;
   logic signed [64:0] stage_difference;
-  logic signed [47:0] stage_delay;
+  logic [47:0]        stage_delay;
   logic signed [64:0] selected_difference;
-  logic signed [47:0] selected_delay;
+  logic [47:0]        selected_delay;
   logic signed [81:0] position;
   logic               position_ok;
 
@@ -30,7 +33,7 @@ module reg_start_check (
     for (int c = 0; c < 12; c++) begin
       if (check_carrier == 4'(c)) begin
         selected_difference = signed'({1'b0, start_time[64*c +: 64]}) - signed'({1'b0, base_time[64*c +: 64]});
-        selected_delay = signed'(delay[48*c +: 48]);
+        selected_delay = delay[48*c +: 48];
       end
     end
   end
@@ -52,13 +55,14 @@ module reg_start_check (
   end
 
   // Take off the delay and compare against the ring length
-  assign position = (82'(stage_difference) <<< 16) - 82'(stage_delay);
-  assign position_ok = (position[81:33] == '0) && (position[32:0] < POSITION_LIMIT);
+  assign position = (82'(stage_difference) <<< 16) - signed'({34'd0, stage_delay});
+  assign position_ok = (position[81:33] == '0) && (position[32:0] < POSITION_LIMIT) &&
+                       (position[32:0] >= POSITION_LEAST);
 
-  // Registers reset to zero give a start position of zero, which is in range
+  // Registers reset to zero give a start position of zero, which is refused
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      start_ok <= '1;
+      start_ok <= '0;
     end else if (stage_valid) begin
       start_ok[stage_carrier] <= position_ok;
     end
