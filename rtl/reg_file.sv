@@ -164,10 +164,11 @@ module reg_file #(
 
   // Gate each register group with its own load condition
   // A leaf gate sits beside its flops, so unlike a root gate it takes the
-  // enable in the cycle of the load.
+  // enable in the cycle of the load. Every gate stands open in reset so that
+  // its flops also reset on a clock edge, as two-state simulation needs.
   clock_gate u_global_gate (
     .clk     (clk),
-    .enable  (global_write || enable_load || start_reg != '0),
+    .enable  (global_write || enable_load || start_reg != '0 || !rst_n),
     .scan_en (scan_en),
     .gclk    (global_clock)
   );
@@ -205,7 +206,7 @@ module reg_file #(
 
   clock_gate u_check_gate (
     .clk     (clk),
-    .enable  (carrier_write || check_busy),
+    .enable  (carrier_write || check_busy || !rst_n),
     .scan_en (scan_en),
     .gclk    (check_clock)
   );
@@ -285,21 +286,21 @@ module reg_file #(
     // Gate settings, loop state and counters apart
     clock_gate u_settings_gate (
       .clk     (clk),
-      .enable  (this_write),
+      .enable  (this_write || !rst_n),
       .scan_en (scan_en),
       .gclk    (settings_clock)
     );
 
     clock_gate u_loop_gate (
       .clk     (clk),
-      .enable  (start_reg[c] || this_update),
+      .enable  (start_reg[c] || this_update || !rst_n),
       .scan_en (scan_en),
       .gclk    (loop_clock)
     );
 
     clock_gate u_counter_gate (
       .clk     (clk),
-      .enable  (counter_clear || underrun[c] || late[c] || overrun[c]),
+      .enable  (counter_clear || underrun[c] || late[c] || overrun[c] || !rst_n),
       .scan_en (scan_en),
       .gclk    (counter_clock)
     );
@@ -415,7 +416,7 @@ module reg_file #(
 
     clock_gate u_gate (
       .clk     (clk),
-      .enable  (clear || global_events[k]),
+      .enable  (clear || global_events[k] || !rst_n),
       .scan_en (scan_en),
       .gclk    (counter_clock)
     );
@@ -481,7 +482,7 @@ module reg_file #(
 
   clock_gate u_access_gate (
     .clk     (clk),
-    .enable  (reg_req || state != IDLE || reg_ack),
+    .enable  (reg_req || state != IDLE || reg_ack || !rst_n),
     .scan_en (scan_en),
     .gclk    (access_clock)
   );

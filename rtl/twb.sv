@@ -252,7 +252,8 @@ module twb #(
   // Root clock gates
   // Each enable is registered beside its gate one cycle ahead of the logic it clocks, because the gate sees the
   // clock about 2 ns before the leaf flops. A drain count keeps a branch running for a while after its last
-  // request, so that pipelines and queues empty before their clock stops.
+  // request, so that pipelines and queues empty before their clock stops. Every gate stands open in reset so
+  // that its flops also reset on a clock edge, which two-state and gate-level simulation need.
   logic clk_deskew;
   logic clk_window;
   logic clk_track;
@@ -276,9 +277,9 @@ module twb #(
       drain_deskew <= '0;
       drain_window <= '0;
       drain_track <= '0;
-      gate_deskew_enable <= 1'b0;
-      gate_window_enable <= 1'b0;
-      gate_track_enable <= 1'b0;
+      gate_deskew_enable <= 1'b1;
+      gate_window_enable <= 1'b1;
+      gate_track_enable <= 1'b1;
     end else begin
       drain_deskew <= want_deskew ? 5'(DRAIN_CYCLES) : drain_deskew - 5'(drain_deskew != 0);
       drain_window <= want_window ? 5'(DRAIN_CYCLES) : drain_window - 5'(drain_window != 0);
@@ -444,7 +445,7 @@ module twb #(
     always_ff @(posedge clk_core or negedge rst_core_n) begin
       if (!rst_core_n) begin
         drain <= '0;
-        gate_enable <= 1'b0;
+        gate_enable <= 1'b1;
       end else begin
         drain <= want ? 5'(DRAIN_CYCLES) : drain - 5'(drain != 0);
         gate_enable <= want | (drain != 0);
