@@ -74,7 +74,9 @@ code error. ``lane_rx`` deletes SKIP words and writes every other word,
 with its flags, into the lane's elastic buffer. The far end sends SKIP and
 ALIGN words in the same column of all four lanes, so deleting skips never
 changes the lane-to-lane alignment. It sends an ALIGN column at least once
-every 4,096 columns and always between frames.
+every 4,096 columns, only between frames, and never less than 32
+columns after the previous one, so that a marker is never within the
+deskew unit's pairing window of the next.
 
 Elastic buffers
 ---------------
@@ -108,7 +110,12 @@ The deskew unit has a 32-word FIFO for each lane and an ``aligned`` state.
 
 1. While not aligned, each lane discards words from its FIFO head until
    the head is an ALIGN word. When all four heads are ALIGN words, the
-   four are popped together and the unit becomes aligned.
+   four are popped together and the unit becomes aligned. Once the first
+   lane's head is an ALIGN word, the others must show theirs within 32
+   cycles. If they do not, every lane whose head is an ALIGN word drops
+   it and the search goes on, so that markers of different columns are
+   never paired after a flush that caught some lanes' copies of a marker
+   and not others.
 2. While aligned, one column is popped in every cycle in which all four
    FIFOs hold a word. A column is the four lane words side by side, lane 0
    in bits 15:0 and lane ``N`` in bits ``16N+15:16N``, with the K flags of
