@@ -132,15 +132,32 @@ module frame_parser (
   end
 
   // Compare the timestamp with the expected one
-  logic [55:0] stamp_difference;
+  logic [9:0]  stamp_low_difference;
+  logic [8:0]  stamp_words;
   logic        stamp_aligned;
+  logic [46:0] carry_needed;
+  logic [46:0] carry_made;
+  logic        stamp_high_next;
+  logic        stamp_high_match;
+  logic        stamp_within;
   logic        stamp_same;
   logic        stamp_skip;
 
-  assign stamp_difference = column_data[63:8] - work_expected;
+  // The difference is below 336 words only when the upper 47 bits are equal, or are one apart with a
+  // borrow from the low 9 bits. Both tests are made without a wide adder to keep this path short.
+  assign stamp_low_difference = {1'b0, column_data[16:8]} - {1'b0, work_expected[8:0]};
+  assign stamp_words = stamp_low_difference[8:0];
   assign stamp_aligned = (column_data[7:0] == 8'd0);
-  assign stamp_same = stamp_aligned && (stamp_difference == 56'd0);
-  assign stamp_skip = stamp_aligned && (stamp_difference[55:9] == 47'd0) && (stamp_difference[8:0] != 9'd0) && (stamp_difference[8:0] < 9'(RING_WORDS));
+
+  // The upper stamp is the upper expected time plus one exactly when the carries that turn one into
+  // the other are those of an increment.
+  assign carry_needed = column_data[63:17] ^ work_expected[55:9];
+  assign carry_made = {work_expected[54:9] & ~column_data[62:17], 1'b1};
+  assign stamp_high_next = (carry_needed == carry_made);
+  assign stamp_high_match = stamp_low_difference[9] ? stamp_high_next : (column_data[63:17] == work_expected[55:9]);
+  assign stamp_within = stamp_aligned && stamp_high_match && (stamp_words < 9'(RING_WORDS));
+  assign stamp_same = stamp_within && (stamp_words == 9'd0);
+  assign stamp_skip = stamp_within && (stamp_words != 9'd0);
 
   // Step through the frame
   state_t state_next;
@@ -151,8 +168,10 @@ module frame_parser (
   logic   complete;
   logic   abort;
   logic   in_body;
+  logic   stamp_column;
 
   assign in_body = (state == STAMP) || (state == SAMPLES) || (state == TRAILER);
+  assign stamp_column = (state == STAMP) && column_valid;
 
   always_comb begin
     state_next = state;
@@ -267,8 +286,8 @@ module frame_parser (
       state <= state_next;
       sample_valid <= take_sample;
       skip_pending <= accept_stamp & stamp_skip;
-      if (accept_stamp) begin
-        skip_words <= stamp_difference[8:0];
+      if (stamp_column) begin
+        skip_words <= stamp_words;
       end
       if (load_header) begin
         work_carrier <= header_carrier;
@@ -282,7 +301,9 @@ module frame_parser (
         if (take_sample) begin
           work_count <= work_count - 9'd1;
         end
-        if (accept_stamp) begin
+        // Take the stamp before it is checked. A rejected frame makes no advance, so the carrier's
+        // expected time stays as it was.
+        if (stamp_column) begin
           work_expected <= column_data[63:8];
         end else if (advance) begin
           work_expected <= expected_after;
@@ -349,7 +370,8 @@ module frame_parser (
 
   always_ff @(posedge clk) begin
     wr_data <= sample_data;
-    if (accept_stamp) begin
+    // Take every stamp, rejected ones too, because ts_value is only read with ts_valid
+    if (stamp_column) begin
       ts_value <= column_data;
     end
   end

@@ -3,7 +3,6 @@ module interp_carrier (
   input  logic             clk,
   input  logic             rst_n,
   input  logic [63:0]      air_time,
-  input  logic [64:0]      air_lead,
   input  logic             enable,
   input  logic             start,
   input  logic             track,
@@ -42,6 +41,7 @@ module interp_carrier (
   logic        running;
   logic        running_next;
   logic        fetch_on;
+  logic        lead_reached;
   logic [63:0] release_time;
   logic [63:0] release_next;
   logic [22:0] frac;
@@ -62,6 +62,23 @@ module interp_carrier (
 
   // Release time
   assign release_next = start ? start_time : (issue ? release_time + 64'd128 : release_time);
+
+  // Fetch start, air_time + 1024 >= R compared without an adder. From bit 10 up the air time must be
+  // at least R's, or one below it with the low ten bits at least R's.
+  logic [53:0] carry_needed;
+  logic [53:0] carry_made;
+  logic        lead_high_reached;
+  logic        lead_high_next;
+  logic        lead_low_reached;
+
+  // The upper R is the upper air time plus one exactly when the carries that turn one into the other
+  // are those of an increment.
+  assign carry_needed = air_time[63:10] ^ release_time[63:10];
+  assign carry_made = {air_time[62:10] & ~release_time[62:10], 1'b1};
+  assign lead_high_next = (carry_needed == carry_made);
+  assign lead_high_reached = (air_time[63:10] >= release_time[63:10]);
+  assign lead_low_reached = (air_time[9:0] >= release_time[9:0]);
+  assign lead_reached = lead_high_reached | (lead_high_next & lead_low_reached);
 
   // Start position T(0) = START - DELAY - BASE, known to lie below 672 samples
   logic [16:0] start_offset;
@@ -202,7 +219,7 @@ module interp_carrier (
       running <= running_next;
       release_time <= release_next;
       due <= running_next & (air_time >= release_next);
-      fetch_on <= running_next & ~start & (fetch_on | (air_lead >= {1'b0, release_time}));
+      fetch_on <= running_next & ~start & (fetch_on | lead_reached);
     end
   end
 

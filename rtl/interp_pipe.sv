@@ -60,10 +60,8 @@ module interp_pipe #(
   /* verilator lint_on UNUSEDPARAM */
 
   // Inputs common to all carriers
-  logic [64:0] air_lead;
   logic [33:0] upd_step;
 
-  assign air_lead = {1'b0, air_time} + 65'd1024;
   assign upd_step = 34'd8388608 - {{2{upd_drift[31]}}, upd_drift} - {{2{upd_corr[31]}}, upd_corr};
 
   // Carriers
@@ -91,7 +89,6 @@ module interp_pipe #(
       .clk          (clk),
       .rst_n        (rst_n),
       .air_time     (air_time),
-      .air_lead     (air_lead),
       .enable       (carrier_enable[C]),
       .start        (carrier_start[C]),
       .track        (track_enable[C]),
