@@ -2,7 +2,7 @@
 module interp_farrow (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic [3:0]  load,
+  input  logic [4:0]  load,
   input  logic [31:0] tap_a,
   input  logic [31:0] tap_b,
   input  logic [31:0] tap_c,
@@ -12,7 +12,7 @@ module interp_farrow (
   output logic [31:0] y
 );
 
-  localparam logic signed [15:0] ONE_SIXTH = 16'sd10923;
+  localparam logic signed [37:0] ONE_SIXTH = 38'sd10923;
   localparam logic signed [37:0] HALF      = 38'sd32768;
 
   // Powers of mu, common to I and Q
@@ -105,61 +105,67 @@ module interp_farrow (
       end
     end
 
-    // Stage 3, product by mu^3 and first sum
+    // Stage 3, product by mu^3 plus the first two terms
+    // The integer terms join the product above its 16 fraction bits,
+    // which gives the same floor as shifting the product alone.
     /* verilator lint_off UNUSEDSIGNAL */
-    logic signed [36:0] p3_full;
+    logic signed [37:0] s_full;
     /* verilator lint_on UNUSEDSIGNAL */
-    logic signed [19:0] p3_3;
-    logic signed [20:0] s12_3;
+    logic signed [21:0] s_3;
     logic signed [15:0] b_3;
 
-    assign p3_full = d3_2 * signed'({1'b0, m3_2});
+    assign s_full = 38'(d3_2) * 38'(signed'({1'b0, m3_2})) + (38'(p1_2) <<< 16) + (38'(p2_2) <<< 16);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        p3_3 <= '0;
-        s12_3 <= '0;
+        s_3 <= '0;
         b_3 <= '0;
       end else if (load[2]) begin
-        p3_3 <= p3_full[35:16];
-        s12_3 <= 21'(p1_2) + 21'(p2_2);
+        s_3 <= s_full[37:16];
         b_3 <= b_2;
       end
     end
 
-    // Stage 4, scale by 1/6, round, add b and saturate
-    logic signed [21:0] s_sum;
+    // Stage 4, scale by 1/6, round and add b
     /* verilator lint_off UNUSEDSIGNAL */
     // The 16 fraction bits are dropped after rounding
     logic signed [37:0] scaled;
     /* verilator lint_on UNUSEDSIGNAL */
-    logic signed [21:0] y_wide;
-    logic signed [15:0] y_sat;
-    logic signed [15:0] y_4;
+    logic signed [21:0] y_wide_4;
 
-    assign s_sum = 22'(s12_3) + 22'(p3_3);
-    assign scaled = 38'(s_sum) * 38'(ONE_SIXTH) + HALF;
-    assign y_wide = 22'(b_3) + scaled[37:16];
+    assign scaled = 38'(s_3) * ONE_SIXTH + (38'(b_3) <<< 16) + HALF;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        y_wide_4 <= '0;
+      end else if (load[3]) begin
+        y_wide_4 <= scaled[37:16];
+      end
+    end
+
+    // Stage 5, saturate
+    logic signed [15:0] y_sat;
+    logic signed [15:0] y_5;
 
     always_comb begin
-      if (y_wide > 22'sd32767) begin
+      if (y_wide_4 > 22'sd32767) begin
         y_sat = 16'sh7fff;
-      end else if (y_wide < -22'sd32768) begin
+      end else if (y_wide_4 < -22'sd32768) begin
         y_sat = 16'sh8000;
       end else begin
-        y_sat = y_wide[15:0];
+        y_sat = y_wide_4[15:0];
       end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        y_4 <= '0;
-      end else if (load[3]) begin
-        y_4 <= zero ? 16'sd0 : y_sat;
+        y_5 <= '0;
+      end else if (load[4]) begin
+        y_5 <= zero ? 16'sd0 : y_sat;
       end
     end
 
-    assign y[16*part +: 16] = y_4;
+    assign y[16*part +: 16] = y_5;
   end
 
 endmodule

@@ -49,8 +49,8 @@ module interp_pipe #(
   localparam int SLOTS          = CARRIERS / PIPES;
   localparam int SLOT_BITS      = (SLOTS > 8) ? 4 : ((SLOTS > 4) ? 3 : 2);
   localparam int RD_LATENCY     = 4;
-  localparam int FARROW_STAGES  = 4;
-  localparam int ROTATOR_STAGES = 1;
+  localparam int FARROW_STAGES  = 5;
+  localparam int ROTATOR_STAGES = 2;
   localparam int STAGES         = 1 + FARROW_STAGES + ROTATOR_STAGES;
 
   // Cycles from due to the DFE port: due compare, longest wait, issue, datapath, output register.
@@ -240,13 +240,13 @@ module interp_pipe #(
   interp_farrow u_farrow (
     .clk   (clk),
     .rst_n (rst_n),
-    .load  (stage_live[3:0]),
+    .load  (stage_live[4:0]),
     .tap_a (issue_taps[0]),
     .tap_b (issue_taps[1]),
     .tap_c (issue_taps[2]),
     .tap_d (issue_taps[3]),
     .mu    (issue_mu),
-    .zero  (stage_underrun[3]),
+    .zero  (stage_underrun[4]),
     .y     (farrow_y)
   );
 
@@ -300,7 +300,7 @@ module interp_pipe #(
   interp_rotator u_rotator (
     .clk        (clk),
     .rst_n      (rst_n),
-    .load       (stage_live[4]),
+    .load       (stage_live[6:4]),
     .sample     (farrow_y),
     .table_word (table_word),
     .rotated    (rotated)
