@@ -393,19 +393,32 @@ Tc. The window buffer's read status decides a word: a *gap* or
 word is given up as not valid only when a sample that needs it issues.
 
 In each cycle the scheduler issues the lowest-slot carrier that is due.
+A newer closed-loop update replaces a correction that has not yet been
+applied, and clearing ``TRACK`` drops it.
 With at most six carriers due at once, the last waits five cycles.
 
 ====================================================== ======
 Stage                                                  Cycles
 ====================================================== ======
-``air_time`` port register and due compare             1
+due compare on the registered ``air_time``             1
 scheduler wait, worst case                             5
-issue (taps, ``mu`` and table read)                    1
-Farrow sums, products by ``mu``, ``M2``, ``M3``, sum   4
-rotator products and rounding                          3
-output register                                        1
+issue (taps and ``mu``)                                1
+Farrow differences and ``M2``, products by ``mu`` and
+``M2``, product by ``M3`` with the sum, scaling by 1/6,
+saturation                                             5
+rotator products, sums and rounding                    2
+output register with saturation                        1
 total                                                  15
 ====================================================== ======
+
+The count starts in the cycle after the ``air_time`` port register, so a
+testbench that counts from the port sees one cycle more (16 at most). The
+sine and cosine word is read two cycles after issue and registered at
+the table's pins and again beside the multipliers, inside the Farrow
+stages, so it adds no stage. A sample that issues after the cycle of an
+APB table write sees the new word. When a sample issues with a tap
+missing, the fetch pointer moves past the word of ``x(n+2)`` and a
+response for a word given up is dropped.
 
 Read lead
 ~~~~~~~~~
