@@ -74,9 +74,11 @@ code error. ``lane_rx`` deletes SKIP words and writes every other word,
 with its flags, into the lane's elastic buffer. The far end sends SKIP and
 ALIGN words in the same column of all four lanes, so deleting skips never
 changes the lane-to-lane alignment. It sends an ALIGN column at least once
-every 4,096 columns, only between frames, and never less than 32
-columns after the previous one, so that a marker is never within the
-deskew unit's pairing window of the next.
+every 4,096 columns, only between frames, and never less than 64
+columns (skip columns included) after the previous one. A lane may be up
+to 24 words behind another, so this keeps a lane's next marker more than
+the 32-cycle pairing window away from another lane's copy of the
+previous one (see Deskew).
 
 Elastic buffers
 ---------------
@@ -263,7 +265,10 @@ and a status:
 * *valid* otherwise.
 
 The read latency is four cycles: the address register, the bank, the
-read register at the bank's pins, and the bank select register.
+read register at the bank's pins, and the bank select register. Every
+read takes its bank for its cycle, whatever its status. Two pipelines
+that keep retrying unwritten words in one bank therefore hold back a
+queued write to that bank until a release gives the words up.
 
 A write and a read of the same ring word therefore never meet: a word is
 read only after its write completed, and a word is written only while it
@@ -285,6 +290,10 @@ it by ``D`` Tc:
   underrun.
 * anything else: the frame is dropped and counted as a timestamp error,
   and the expected timestamp is unchanged.
+
+After a link outage longer than one ring (43.75 us), every later header
+of a carrier is a timestamp error, so software must disable and enable
+the carrier again, with a new ``BASE`` and ``START``.
 
 The gap record holds one range. If a new gap arrives while the record is
 not empty, the record becomes ``[GAP_LO, new GAP_HI)``: the words written

@@ -33,9 +33,10 @@ module twb_tb;
   localparam int LOOP_MAX = 120;
 
   // After a lane fault, words sent FLUSH_REACH cycles before it may still be lost, and re-alignment
-  // may pass over the next frames until RELINK cycles after the release.
+  // may pass over the next frames until RELINK cycles after the release. Markers stand at least 64
+  // columns apart, at the first frame after that, and the first one after a release may be missed.
   localparam int FLUSH_REACH = 16;
-  localparam int RELINK      = 160;
+  localparam int RELINK      = 320;
 
   // Word states
   localparam byte UNSENT  = 0;
@@ -189,6 +190,7 @@ module twb_tb;
   longint      next_judged;
   int          skip_per_mille;
   int          idle_columns;
+  longint      last_align_column;
   logic [17:0] column_word [COLUMN_RING][LANES];
   int          column_kind [COLUMN_RING];
   int          column_frame [COLUMN_RING];
@@ -452,6 +454,7 @@ module twb_tb;
     column_sent[slot] = 0;
     column_first[slot] = 0;
     column_done[slot] = 0;
+    if (kind == COLUMN_ALIGN) last_align_column = longint'(columns_made);
     columns_made = columns_made + 1;
   endfunction
 
@@ -544,8 +547,11 @@ module twb_tb;
     if (fault == FAULT_DROP) return;
 
     // Marker, delimiter and headers
+    // Send a marker only 64 columns or more after the last one, as the far end must
     align2 = (fault == FAULT_ALIGN) ? data_word(16'h0000) : WORD_ALIGN;
-    add_column(WORD_ALIGN, WORD_ALIGN, align2, WORD_ALIGN, COLUMN_ALIGN, frame, 0);
+    if (fault == FAULT_ALIGN || longint'(columns_made) - last_align_column >= 64) begin
+      add_column(WORD_ALIGN, WORD_ALIGN, align2, WORD_ALIGN, COLUMN_ALIGN, frame, 0);
+    end
     random_skip();
     add_uniform(WORD_SOF, COLUMN_SOF, frame);
     random_skip();
@@ -586,7 +592,7 @@ module twb_tb;
       send_frame(c);
       idle_columns = 0;
     end else begin
-      if (idle_columns % 64 == 0) add_uniform(WORD_ALIGN, COLUMN_ALIGN, -1);
+      if (longint'(columns_made) - last_align_column >= 64) add_uniform(WORD_ALIGN, COLUMN_ALIGN, -1);
       else add_uniform(WORD_SKIP, COLUMN_SKIP, -1);
       idle_columns = idle_columns + 1;
     end
@@ -728,6 +734,7 @@ module twb_tb;
     int c;
     int arg;
     bit error_kind;
+    int fault_window;
     slot = int'(column % COLUMN_RING);
     frame = column_frame[slot];
     if (frame < 0) return;
@@ -739,6 +746,11 @@ module twb_tb;
       COLUMN_ALIGN: begin
         if (frame_fault[frame_slot] == FAULT_ALIGN) begin
           add_event(COUNTER_ALIGN_LOSS, column_done[slot], column_done[slot] + PATH_MAX, frame_disrupted[frame_slot]);
+
+          // Realignment waits for the next marker, so the frames until then may be lost too
+          fault_window = open_window(column_done[slot]);
+          window_to[fault_window] = column_done[slot] + RELINK;
+          lane_fault_events(fault_window);
         end
       end
       COLUMN_STAMP: begin
@@ -2559,6 +2571,7 @@ module twb_tb;
     columns_made = 0;
     next_judged = 0;
     skip_per_mille = 8;
+    last_align_column = -1000;
     idle_columns = 0;
     frame_total = 0;
     window_total = 0;

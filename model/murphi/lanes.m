@@ -6,15 +6,19 @@ const
   EB_DEPTH: 4;
   FIFO_DEPTH: 4;
   ALIGN_MIN: 8;
-  ALIGN_MAX: 8;
+  ALIGN_MAX: 10;
   TAGS: 16;
   FAULTS: 2;
   MARKER_BOUND: 3;
+  DESKEW_OVERFLOWS: 2;
   RESET_EDGES: 1;
 
   -- Rules under test (true is the rule that the model passes with)
+  -- Lane reset also resets the read side, through a reset_sync on the core clock
   READ_RESET_ASYNC: true;
+  -- Overflow discards the words ahead of the drop
   OVERFLOW_DISCARD: true;
+  -- Lane reset leaves the overflow toggle as it is
   TOGGLE_KEPT: true;
 
 type
@@ -73,6 +77,7 @@ var
   expect: Tag;
   drops: array [Lane] of boolean;
   faults_left: 0..FAULTS;
+  overflows: 0..DESKEW_OVERFLOWS;
   quiet: 0..MARKER_BOUND;
   progress: boolean;
 
@@ -154,6 +159,7 @@ end;
 procedure fault_injected();
 begin
   faults_left := faults_left - 1;
+  overflows := 0;
   quiet := 0;
   progress := false;
 end;
@@ -286,6 +292,7 @@ ruleset delay: Delay; phase: 0..ALIGN_MAX-1 do
     aligned := false;
     undefine expect;
     faults_left := FAULTS;
+    overflows := 0;
     quiet := 0;
     progress := false;
   end;
@@ -534,6 +541,12 @@ ruleset kind: Kind; late: Mask do
         for l: Lane do
           if !isundefined(incoming[l].kind) then
             if level[l] = FIFO_DEPTH then
+              if !fault then
+                if overflows = DESKEW_OVERFLOWS then
+                  error "a fault was followed by too many deskew FIFO overflows";
+                end;
+                overflows := overflows + 1;
+              end;
               fault := true;
             else
               fifo[l][level[l]] := incoming[l];

@@ -4,17 +4,20 @@ const
   CARRIERS: 2;
   RING: 4;
   BANKS: 2;
-  QUEUE: 2;
+  QUEUE: 3;
   CACHE: 2;
   TAPS: 2;
   LATENCY: 4;
   GAP_MAX: 3;
   LEAD: 5;
-  WAIT_MAX: 8;
+  WAIT_MAX: 9;
 
   -- Rules under test (the model passes with NAIVE_WP false and the others true)
+  -- WP is one past the last word written
   NAIVE_WP: false;
+  -- Overrun and full-queue drops join the gap record
   DROP_TO_GAP: true;
+  -- Only a read with status valid takes its bank
   VALID_READS_ONLY: true;
 
 type
@@ -44,7 +47,7 @@ var
   gap_lo: array [Carrier] of Offset;
   gap_hi: array [Carrier] of Offset;
   naive_wp: array [Carrier] of Offset;
-  current: array [Carrier] of array [Position] of boolean;
+  stored: array [Carrier] of array [Position] of boolean;
   queue: array [0..QUEUE-1] of Pending;
   queued: 0..QUEUE;
   reads: array [Stage] of Read;
@@ -139,21 +142,24 @@ begin
     naive_wp[c] := naive_wp[c] - 1;
   end;
 
-  -- The slot that KP leaves holds an old lap of the word now last in the ring
+  -- The ring word that KP leaves holds an old lap of the word now last
   for k := 0 to RING - 2 do
-    current[c][k] := current[c][k + 1];
+    stored[c][k] := stored[c][k + 1];
   end;
-  current[c][RING - 1] := false;
+  stored[c][RING - 1] := false;
 end;
 
--- Forget what no later cycle can observe. Words before FP are never read
--- or written again, the gap record empties once KP passes GAP_HI, and a
--- written pointer behind FP acts like one at FP.
+-- Forget what no later cycle can observe. Words before FP are never
+-- fetched or written again, the gap record empties once KP passes GAP_HI,
+-- and a written pointer behind FP acts like one at FP. A late word waiting
+-- in the queue keeps only its bank. A read of a word behind FP still takes
+-- its bank in the next cycle, and is forgotten after that, because its
+-- response will be dropped.
 procedure forget_idle(c: Carrier);
 begin
   for k: Position do
     if k < fp[c] then
-      current[c][k] := false;
+      stored[c][k] := false;
     end;
   end;
   if !isundefined(gap_hi[c]) then
@@ -169,7 +175,14 @@ begin
       naive_wp[c] := fp[c];
     end;
   end;
-  for s: Stage do
+  for i := 0 to QUEUE - 1 do
+    if i < queued then
+      if queue[i].carrier = c & queue[i].word < -BANKS then
+        queue[i].word := queue[i].word + BANKS;
+      end;
+    end;
+  end;
+  for s := 2 to LATENCY do
     if !isundefined(reads[s].word) & stage_carrier(s) = c then
       if reads[s].word < fp[c] then
         undefine reads[s];
@@ -193,7 +206,7 @@ begin
       undefine naive_wp[c];
     end;
     for k: Position do
-      current[c][k] := false;
+      stored[c][k] := false;
     end;
   end;
   undefine queue;
@@ -248,8 +261,10 @@ ruleset pc: Carrier; op: 0..GAP_MAX+1; release0: boolean; release1: boolean do
         busy := bank(stage_carrier(1), reads[1].word);
         busy_valid := true;
       end;
-      if reads[1].status = VALID & !current[stage_carrier(1)][reads[1].word] then
-        error "a read with status valid returned a word of another lap";
+      if reads[1].status = VALID & reads[1].word >= fp_start[stage_carrier(1)] then
+        if !stored[stage_carrier(1)][reads[1].word] then
+          error "a read with status valid returned a word of another lap";
+        end;
       end;
     end;
 
@@ -285,18 +300,23 @@ ruleset pc: Carrier; op: 0..GAP_MAX+1; release0: boolean; release1: boolean do
         if entry.word >= RING then
           error "a write would overwrite a sample before its release";
         end;
-        current[entry.carrier][entry.word] := true;
+        stored[entry.carrier][entry.word] := true;
         if NAIVE_WP then
           naive_wp[entry.carrier] := entry.word + 1;
         end;
       end;
     end;
-    for i := 0 to QUEUE - 1 do
-      if i < queued then
-        if queue[i].wait = WAIT_MAX then
-          error "a queued write waited too long for its bank";
+    -- Count the cycles a write waits while no sample is released. A run of
+    -- releases can move both fetch pointers along one bank, so only the
+    -- quiet cycles are bounded.
+    if !release0 & !release1 then
+      for i := 0 to QUEUE - 1 do
+        if i < queued then
+          if queue[i].wait = WAIT_MAX then
+            error "a queued write waited too long for its bank";
+          end;
+          queue[i].wait := queue[i].wait + 1;
         end;
-        queue[i].wait := queue[i].wait + 1;
       end;
     end;
 
