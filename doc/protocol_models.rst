@@ -31,7 +31,7 @@ fails if the counterexample does not appear, or if it shows a different
 error. The trace of each run is in ``build/model/NAME.log``.
 
 The whole script takes about six minutes. The figures below are from four
-threads on the shared build machine. Because the threads race, a
+threads on the build machine. Because the threads race, a
 counterexample can come out a cycle or two longer or shorter from one run
 to the next.
 
