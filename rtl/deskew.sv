@@ -33,6 +33,9 @@ module deskew (
   logic        column_loss;
   logic        column_out;
   logic        flush_now;
+  logic [4:0]  window_cycle;
+  logic        window_start;
+  logic        window_end;
 
   // Queue each lane
   // Words are written in the cycle they are presented, because the clock of
@@ -44,7 +47,7 @@ module deskew (
     assign lane_overflow[lane] = in_valid[lane] && fifo_full[lane];
 
     assign fifo_read[lane] = aligned ? column_ready
-                                     : ((head_valid[lane] && !head_align[lane]) || align_found);
+                                     : ((head_valid[lane] && (!head_align[lane] || window_end)) || align_found);
 
     deskew_fifo u_fifo (
       .clk         (clk),
@@ -70,6 +73,25 @@ module deskew (
   assign column_popped = aligned && column_ready;
   assign column_loss   = column_popped && (|head_align) && !(&head_align);
   assign column_out    = column_popped && !(|head_align);
+
+  // Time the marker window
+  // The window opens with the first ALIGN head and lasts 32 cycles, and the
+  // count is zero while no window is open. When it closes without a full
+  // ALIGN column, every ALIGN head is dropped. A marker whose copies on other
+  // lanes were flushed is then not held for the next marker column, provided
+  // that column reaches every FIFO head after the window.
+  assign window_start = !aligned && (window_cycle == 5'd0) && (|head_align) && !align_found;
+  assign window_end   = (window_cycle == 5'd31);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_cycle <= '0;
+    end else if (flush_now || align_found || window_end) begin
+      window_cycle <= '0;
+    end else if (window_start || (window_cycle != 5'd0)) begin
+      window_cycle <= window_cycle + 5'd1;
+    end
+  end
 
   // Flush on any fault
   // A mixed column flushes one cycle after it is popped, from the registered
