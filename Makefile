@@ -74,3 +74,8 @@ early: $(BUILD_DIR)/place.odb
 
 # The README's test command
 ci: model-check signoff-ci flow check-floorplan early
+
+# Unit testbenches on the RTL
+.PHONY: unit
+unit:
+	tests/unit/run.sh

@@ -1,0 +1,753 @@
+// Frame parser and window buffer unit test
+`timescale 1ns/1ps
+module tb_window #(
+  parameter int PIPES = 2
+);
+
+  logic clk = 1'b0;
+  always #4 clk = ~clk;
+
+  logic rst_n;
+  int   cycle = 0;
+  int   errors = 0;
+
+  // Parser
+  logic             in_valid = 0;
+  logic [63:0]      in_data = '0;
+  logic [7:0]       in_k = '0;
+  logic             flush = 0;
+  logic [11:0]      carrier_enable = '0;
+  logic [11:0]      carrier_start = '0;
+  logic [64*12-1:0] base_time = '0;
+
+  logic        p_wr_valid;
+  logic [3:0]  p_wr_carrier;
+  logic [15:0] p_wr_word;
+  logic [8:0]  p_wr_ring;
+  logic [63:0] p_wr_data;
+  logic        p_gap_valid;
+  logic [3:0]  p_gap_carrier;
+  logic [15:0] p_gap_lo;
+  logic [15:0] p_gap_hi;
+  logic        ts_valid;
+  logic [3:0]  ts_carrier;
+  logic [63:0] ts_value;
+  logic        frame_good;
+  logic        frame_error;
+  logic        ts_error;
+  logic        parser_busy;
+
+  frame_parser u_parser (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .in_valid       (in_valid),
+    .in_data        (in_data),
+    .in_k           (in_k),
+    .flush          (flush),
+    .carrier_enable (carrier_enable),
+    .carrier_start  (carrier_start),
+    .base_time      (base_time),
+    .wr_valid       (p_wr_valid),
+    .wr_carrier     (p_wr_carrier),
+    .wr_word        (p_wr_word),
+    .wr_ring        (p_wr_ring),
+    .wr_data        (p_wr_data),
+    .gap_valid      (p_gap_valid),
+    .gap_carrier    (p_gap_carrier),
+    .gap_lo         (p_gap_lo),
+    .gap_hi         (p_gap_hi),
+    .ts_valid       (ts_valid),
+    .ts_carrier     (ts_carrier),
+    .ts_value       (ts_value),
+    .frame_good     (frame_good),
+    .frame_error    (frame_error),
+    .ts_error       (ts_error),
+    .busy           (parser_busy)
+  );
+
+  // Drive writes directly, in place of the parser
+  logic        direct = 0;
+  logic        d_wr_valid = 0;
+  logic [3:0]  d_wr_carrier = '0;
+  logic [15:0] d_wr_word = '0;
+  logic [8:0]  d_wr_ring = '0;
+  logic [63:0] d_wr_data = '0;
+
+  logic [16*12-1:0]     fetch_ptr = '0;
+  logic [16*12-1:0]     keep_ptr = '0;
+  logic [PIPES-1:0]     rd_slot;
+  logic [PIPES-1:0]     rd_valid = '0;
+  logic [4*PIPES-1:0]   rd_carrier = '0;
+  logic [16*PIPES-1:0]  rd_word = '0;
+  logic [9*PIPES-1:0]   rd_ring = '0;
+  logic [PIPES-1:0]     resp_valid;
+  logic [64*PIPES-1:0]  resp_data;
+  logic [2*PIPES-1:0]   resp_status;
+  logic [11:0]          late;
+  logic [11:0]          overrun;
+  logic                 queue_overrun;
+  logic                 buffer_busy;
+
+  window_buffer #(.PIPES(PIPES)) u_buffer (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .carrier_start (carrier_start),
+    .wr_valid      (direct ? d_wr_valid : p_wr_valid),
+    .wr_carrier    (direct ? d_wr_carrier : p_wr_carrier),
+    .wr_word       (direct ? d_wr_word : p_wr_word),
+    .wr_ring       (direct ? d_wr_ring : p_wr_ring),
+    .wr_data       (direct ? d_wr_data : p_wr_data),
+    .gap_valid     (direct ? 1'b0 : p_gap_valid),
+    .gap_carrier   (p_gap_carrier),
+    .gap_lo        (p_gap_lo),
+    .gap_hi        (p_gap_hi),
+    .fetch_ptr     (fetch_ptr),
+    .keep_ptr      (keep_ptr),
+    .rd_slot       (rd_slot),
+    .rd_valid      (rd_valid),
+    .rd_carrier    (rd_carrier),
+    .rd_word       (rd_word),
+    .rd_ring       (rd_ring),
+    .resp_valid    (resp_valid),
+    .resp_data     (resp_data),
+    .resp_status   (resp_status),
+    .late          (late),
+    .overrun       (overrun),
+    .queue_overrun (queue_overrun),
+    .busy          (buffer_busy)
+  );
+
+  // Recorded events
+  typedef struct packed {
+    logic [3:0]  carrier;
+    logic [15:0] word;
+    logic [8:0]  ring;
+    logic [63:0] data;
+  } word_t;
+
+  typedef struct packed {
+    logic [3:0]  carrier;
+    logic [15:0] word;
+    logic [1:0]  status;
+    logic [63:0] data;
+    logic        check_data;
+  } read_t;
+
+  word_t parsed [$];
+  word_t gaps [$];
+  word_t stamps [$];
+  int    good_count = 0;
+  int    error_count = 0;
+  int    ts_error_count = 0;
+  int    late_count [12];
+  int    overrun_count [12];
+  int    queue_overrun_count = 0;
+  int    blocked_cycles = 0;
+  int    bank_writes [$];
+  int    bank_write_cycle [$];
+  read_t expected_reads [4][$];
+  int    issue_cycle [4][$];
+  int    reads_checked = 0;
+
+  function automatic logic [63:0] pattern(input int carrier, input int word, input int tag);
+    return {8'(tag), 4'(carrier), 4'h5, 16'(word), 16'(word * 3 + carrier), 16'hBEEF ^ 16'(tag)};
+  endfunction
+
+  function automatic int bank_of(input int carrier, input int ring);
+    return (ring + carrier) % 8;
+  endfunction
+
+  function automatic int row_of(input int carrier, input int ring);
+    return 42 * carrier + ring / 8;
+  endfunction
+
+  task automatic fail(input string message);
+    errors++;
+    $display("FAIL at cycle %0d: %s", cycle, message);
+  endtask
+
+  // Check and record outputs
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if ($isunknown({p_wr_valid, p_gap_valid, ts_valid, frame_good, frame_error, ts_error, parser_busy, rd_slot,
+                      resp_valid, resp_status, late, overrun, queue_overrun, buffer_busy})) begin
+        fail("control output unknown");
+      end
+      if (p_wr_valid) begin
+        parsed.push_back({p_wr_carrier, p_wr_word, p_wr_ring, p_wr_data});
+      end
+      if (p_gap_valid) begin
+        gaps.push_back({p_gap_carrier, p_gap_lo, 9'd0, {48'd0, p_gap_hi}});
+      end
+      if (ts_valid) begin
+        stamps.push_back({ts_carrier, 16'd0, 9'd0, ts_value});
+      end
+      good_count += int'(frame_good);
+      error_count += int'(frame_error);
+      ts_error_count += int'(ts_error);
+      queue_overrun_count += int'(queue_overrun);
+      for (int c = 0; c < 12; c++) begin
+        late_count[c] += int'(late[c]);
+        overrun_count[c] += int'(overrun[c]);
+      end
+      if ((u_buffer.u_queue.entry_valid & ~u_buffer.u_queue.eligible) != 0) begin
+        blocked_cycles++;
+      end
+      for (int b = 0; b < 8; b++) begin
+        if (u_buffer.write_bank[b]) begin
+          bank_writes.push_back(b * 512 + int'(u_buffer.write_row));
+          bank_write_cycle.push_back(cycle);
+        end
+      end
+      for (int p = 0; p < PIPES; p++) begin
+        if (rd_valid[p] && rd_slot[p]) begin
+          issue_cycle[p].push_back(cycle);
+        end
+        if (rd_valid[p] && !rd_slot[p]) begin
+          fail($sformatf("pipe %0d read outside its slot", p));
+        end
+        if (!resp_valid[p] && resp_data[64*p +: 64] !== 64'd0) begin
+          fail($sformatf("pipe %0d data not zero outside a response", p));
+        end
+        if (resp_valid[p]) begin
+          read_t expect_read;
+          int    issued;
+          if (expected_reads[p].size() == 0 || issue_cycle[p].size() == 0) begin
+            fail($sformatf("pipe %0d response without a read", p));
+          end else begin
+            expect_read = expected_reads[p].pop_front();
+            issued = issue_cycle[p].pop_front();
+            reads_checked++;
+            if (cycle - issued != 4) begin
+              fail($sformatf("pipe %0d latency %0d", p, cycle - issued));
+            end
+            if (expect_read.status != 2'd3 && resp_status[2*p +: 2] !== expect_read.status) begin
+              fail($sformatf("pipe %0d carrier %0d word %0d status %0d, expected %0d", p, expect_read.carrier,
+                             expect_read.word, resp_status[2*p +: 2], expect_read.status));
+            end
+            if (expect_read.check_data && resp_data[64*p +: 64] !== expect_read.data) begin
+              fail($sformatf("pipe %0d carrier %0d word %0d data %h, expected %h", p, expect_read.carrier,
+                             expect_read.word, resp_data[64*p +: 64], expect_read.data));
+            end
+          end
+        end
+      end
+    end
+    cycle <= cycle + 1;
+  end
+
+  // Stimulus tasks, each called at a falling edge
+  task automatic tick(input int count = 1);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic column(input logic [63:0] data, input logic [7:0] k);
+    in_valid = 1'b1;
+    in_data = data;
+    in_k = k;
+    tick();
+    in_valid = 1'b0;
+  endtask
+
+  task automatic send_sof();
+    column({4{16'hFBFB}}, 8'hFF);
+  endtask
+
+  task automatic send_eof();
+    column({4{16'hFDFD}}, 8'hFF);
+  endtask
+
+  task automatic send_header(input int carrier, input int count, input logic [3:0] kind = 4'hA);
+    column({32'd0, 16'(count), kind, 8'h00, 4'(carrier)}, 8'h00);
+  endtask
+
+  task automatic send_samples(input int carrier, input int first, input int count, input int tag);
+    for (int i = 0; i < count; i++) begin
+      column(pattern(carrier, first + i, tag), 8'h00);
+    end
+  endtask
+
+  // Send a whole frame, samples numbered from first
+  task automatic send_frame(input int carrier, input logic [63:0] stamp, input int first, input int count, input int tag);
+    send_sof();
+    send_header(carrier, count);
+    column(stamp, 8'h00);
+    send_samples(carrier, first, count, tag);
+    send_eof();
+    tick(2);
+  endtask
+
+  task automatic start_carriers(input logic [11:0] mask);
+    carrier_enable = carrier_enable | mask;
+    carrier_start = mask;
+    tick();
+    carrier_start = '0;
+  endtask
+
+  task automatic direct_write(input int carrier, input int word, input int ring, input logic [63:0] data);
+    d_wr_valid = 1'b1;
+    d_wr_carrier = 4'(carrier);
+    d_wr_word = 16'(word);
+    d_wr_ring = 9'(ring);
+    d_wr_data = data;
+    tick();
+    d_wr_valid = 1'b0;
+  endtask
+
+  // Issue one read in the pipeline's next slot
+  task automatic read_word(input int p, input int carrier, input int word, input int ring, input logic [1:0] status,
+                           input logic [63:0] data, input logic check_data = 1'b1);
+    while (!rd_slot[p]) begin
+      tick();
+    end
+    rd_valid[p] = 1'b1;
+    rd_carrier[4*p +: 4] = 4'(carrier);
+    rd_word[16*p +: 16] = 16'(word);
+    rd_ring[9*p +: 9] = 9'(ring);
+    expected_reads[p].push_back({4'(carrier), 16'(word), status, data, check_data});
+    tick();
+    rd_valid[p] = 1'b0;
+  endtask
+
+  task automatic drain();
+    tick(12);
+  endtask
+
+  task automatic set_pointer(input int carrier, input int fetch, input int keep);
+    fetch_ptr[16*carrier +: 16] = 16'(fetch);
+    keep_ptr[16*carrier +: 16] = 16'(keep);
+  endtask
+
+  function automatic logic [63:0] base_of(input int carrier);
+    return base_time[64*carrier +: 64];
+  endfunction
+
+  function automatic logic [63:0] stamp_of(input int carrier, input int word);
+    return base_of(carrier) + 64'(word) * 64'd256;
+  endfunction
+
+  task automatic expect_parsed(input int carrier, input int first, input int count, input int ring_first, input int tag);
+    int ring;
+    ring = ring_first;
+    for (int i = 0; i < count; i++) begin
+      word_t got;
+      if (parsed.size() == 0) begin
+        fail($sformatf("carrier %0d word %0d not written", carrier, first + i));
+        return;
+      end
+      got = parsed.pop_front();
+      if (got.carrier != 4'(carrier) || got.word != 16'(first + i) || got.ring != 9'(ring)
+          || got.data !== pattern(carrier, first + i, tag)) begin
+        fail($sformatf("written carrier %0d word %0d ring %0d, expected carrier %0d word %0d ring %0d",
+                       got.carrier, got.word, got.ring, carrier, first + i, ring));
+      end
+      ring = (ring + 1) % 336;
+    end
+  endtask
+
+  task automatic expect_counts(input int good, input int error, input int stamp_error, input string label);
+    if (good_count != good || error_count != error || ts_error_count != stamp_error) begin
+      fail($sformatf("%s: good %0d error %0d ts_error %0d, expected %0d %0d %0d", label, good_count, error_count,
+                     ts_error_count, good, error, stamp_error));
+    end
+  endtask
+
+  task automatic expect_none_parsed(input string label);
+    if (parsed.size() != 0) begin
+      fail($sformatf("%s: %0d words written, expected none", label, parsed.size()));
+      parsed.delete();
+    end
+  endtask
+
+  // Blocking reads of one bank from both pipelines
+  logic             block_bank = 1'b0;
+  logic [PIPES-1:0] block_pipes = '1;
+
+  task automatic block_reads();
+    while (block_bank) begin
+      for (int p = 0; p < PIPES; p++) begin
+        if (rd_slot[p] && block_pipes[p]) begin
+          rd_valid[p] = 1'b1;
+          rd_carrier[4*p +: 4] = 4'd0;
+          rd_word[16*p +: 16] = 16'd4;
+          rd_ring[9*p +: 9] = 9'd4;
+          expected_reads[p].push_back({4'd0, 16'd4, 2'd3, 64'd0, 1'b0});
+        end
+      end
+      tick();
+      rd_valid = rd_valid & ~block_pipes;
+    end
+  endtask
+
+  logic [63:0] stale;
+
+  initial begin
+    for (int c = 0; c < 12; c++) begin
+      late_count[c] = 0;
+      overrun_count[c] = 0;
+      base_time[64*c +: 64] = 64'h0000_0123_4500_0000 + 64'(c) * 64'h1_0000_0000;
+    end
+    $display("unit test with PIPES = %0d", PIPES);
+    rst_n = 1'b0;
+    tick(3);
+    rst_n = 1'b1;
+    tick(2);
+
+    $display("test: frame parse");
+    start_carriers(12'b0000_0010_1000);
+    send_frame(3, stamp_of(3, 0), 0, 4, 1);
+    expect_parsed(3, 0, 4, 0, 1);
+    if (stamps.size() != 1 || stamps[0].data != stamp_of(3, 0) || stamps[0].carrier != 4'd3) begin
+      fail("timestamp of the first frame not handed on");
+    end
+    stamps.delete();
+    expect_counts(1, 0, 0, "first frame");
+
+    $display("test: gap of five words");
+    send_frame(3, stamp_of(3, 9), 9, 3, 2);
+    expect_parsed(3, 9, 3, 9, 2);
+    if (gaps.size() != 1 || gaps[0].carrier != 4'd3 || gaps[0].word != 16'd4 || gaps[0].data[15:0] != 16'd9) begin
+      fail("gap [4, 9) not sent");
+    end
+    gaps.delete();
+    if (stamps.size() != 1 || stamps[0].data != stamp_of(3, 9)) begin
+      fail("timestamp of the gap frame not handed on");
+    end
+    stamps.delete();
+    expect_counts(2, 0, 0, "gap frame");
+
+    $display("test: bad header type, bad carrier, bad count");
+    send_sof();
+    send_header(3, 4, 4'hB);
+    column(stamp_of(3, 12), 8'h00);
+    send_samples(3, 12, 4, 3);
+    send_eof();
+    tick(2);
+    send_sof();
+    send_header(12, 4);
+    column(stamp_of(3, 12), 8'h00);
+    send_eof();
+    tick(2);
+    send_sof();
+    send_header(3, 257);
+    column(stamp_of(3, 12), 8'h00);
+    send_eof();
+    tick(2);
+    expect_none_parsed("bad headers");
+    expect_counts(2, 3, 0, "bad headers");
+
+    $display("test: timestamp errors");
+    send_frame(3, stamp_of(3, 12) + 64'd5, 12, 2, 4);
+    send_frame(3, stamp_of(3, 11), 12, 2, 4);
+    send_frame(3, stamp_of(3, 12 + 336), 12, 2, 4);
+    expect_none_parsed("timestamp errors");
+    if (stamps.size() != 0) begin
+      fail("timestamp of a rejected frame handed on");
+      stamps.delete();
+    end
+    expect_counts(2, 3, 3, "timestamp errors");
+    send_frame(3, stamp_of(3, 12), 12, 2, 5);
+    expect_parsed(3, 12, 2, 12, 5);
+    stamps.delete();
+    expect_counts(3, 3, 3, "after timestamp errors");
+
+    $display("test: disabled carrier");
+    send_frame(7, stamp_of(7, 0), 0, 3, 6);
+    expect_none_parsed("disabled carrier");
+    expect_counts(3, 3, 3, "disabled carrier");
+
+    $display("test: early and late EOF, mixed column, SOF inside, flush");
+    send_sof();
+    send_header(3, 4);
+    column(stamp_of(3, 14), 8'h00);
+    send_samples(3, 14, 2, 7);
+    send_eof();
+    tick(2);
+    expect_parsed(3, 14, 2, 14, 7);
+    send_sof();
+    send_header(3, 2);
+    column(stamp_of(3, 16), 8'h00);
+    send_samples(3, 16, 3, 8);
+    send_eof();
+    tick(2);
+    expect_parsed(3, 16, 2, 16, 8);
+    expect_counts(3, 5, 3, "early and late EOF");
+    send_sof();
+    send_header(3, 4);
+    column(stamp_of(3, 18), 8'h00);
+    send_samples(3, 18, 1, 9);
+    column({16'h1234, 16'h1234, 16'hFBFB, 16'h1234}, 8'b0000_1100);
+    send_samples(3, 19, 3, 9);
+    send_eof();
+    tick(2);
+    expect_parsed(3, 18, 1, 18, 9);
+    expect_counts(3, 6, 3, "mixed column");
+    send_sof();
+    send_header(3, 4);
+    column(stamp_of(3, 19), 8'h00);
+    send_samples(3, 19, 1, 10);
+    send_frame(3, stamp_of(3, 20), 20, 2, 11);
+    expect_parsed(3, 19, 1, 19, 10);
+    expect_parsed(3, 20, 2, 20, 11);
+    expect_counts(4, 7, 3, "SOF inside a frame");
+    send_sof();
+    send_header(3, 4);
+    column(stamp_of(3, 22), 8'h00);
+    send_samples(3, 22, 2, 12);
+    flush = 1'b1;
+    tick();
+    flush = 1'b0;
+    send_samples(3, 24, 2, 12);
+    send_eof();
+    tick(2);
+    expect_parsed(3, 22, 2, 22, 12);
+    expect_counts(4, 8, 3, "flush");
+    stamps.delete();
+
+    $display("test: ring wrap at 336");
+    send_frame(5, stamp_of(5, 330), 330, 10, 13);
+    expect_parsed(5, 330, 10, 330, 13);
+    send_frame(5, stamp_of(5, 340 + 333), 340 + 333, 4, 14);
+    expect_parsed(5, 340 + 333, 4, (340 + 333) % 336, 14);
+    if (gaps.size() != 2 || gaps[0].word != 16'd0 || gaps[0].data[15:0] != 16'd330
+        || gaps[1].word != 16'd340 || gaps[1].data[15:0] != 16'd673) begin
+      fail("ring-wrap gaps wrong");
+    end
+    gaps.delete();
+    stamps.delete();
+    expect_counts(6, 8, 3, "ring wrap");
+    drain();
+
+    $display("test: writes and reads through the banks with slot conflicts");
+    direct = 1'b1;
+    start_carriers(12'b0000_0000_0011);
+    fork
+      begin
+        for (int w = 0; w < 24; w++) begin
+          direct_write(0, w, w, pattern(0, w, 20));
+          direct_write(1, w, w, pattern(1, w, 20));
+        end
+      end
+      begin
+        for (int i = 0; i < 20; i++) begin
+          read_word(0, 1, 3, 3, 2'd3, 64'd0, 1'b0);
+          read_word(1, 0, 4, 4, 2'd3, 64'd0, 1'b0);
+        end
+      end
+    join
+    drain();
+    for (int w = 0; w < 24; w++) begin
+      read_word(w % 2, 0, w, w, 2'd0, pattern(0, w, 20));
+      read_word((w + 1) % 2, 1, w, w, 2'd0, pattern(1, w, 20));
+    end
+    read_word(0, 0, 24, 24, 2'd1, 64'd0);
+    drain();
+    if (blocked_cycles == 0) begin
+      fail("no write was ever blocked by a read");
+    end
+    $display("  %0d cycles with a blocked queue entry", blocked_cycles);
+
+    $display("test: written pointer held back by an out-of-order issue");
+    start_carriers(12'b0000_0000_0100);
+    direct_write(2, 10, 10, pattern(2, 10, 30));
+    direct_write(2, 11, 11, pattern(2, 11, 30));
+    drain();
+    stale = pattern(2, 10, 30);
+    start_carriers(12'b0000_0000_0100);
+    bank_writes.delete();
+    bank_write_cycle.delete();
+    block_pipes = ~PIPES'(1);
+    block_bank = 1'b1;
+    fork
+      block_reads();
+      begin
+        for (int i = 0; i < 6; i++) begin
+          read_word(0, 0, 4, 4, 2'd3, 64'd0, 1'b0);
+        end
+        read_word(0, 2, 10, 10, 2'd1, 64'd0);
+        read_word(0, 2, 11, 11, 2'd1, 64'd0);
+        block_bank = 1'b0;
+      end
+      begin
+        tick();
+        direct_write(2, 10, 10, pattern(2, 10, 31));
+        direct_write(2, 11, 11, pattern(2, 11, 31));
+      end
+    join
+    block_pipes = '1;
+    drain();
+    if (bank_writes.size() != 2 || bank_writes[0] != 5 * 512 + row_of(2, 11) || bank_writes[1] != 4 * 512 + row_of(2, 10)) begin
+      fail("words 10 and 11 were not written out of order");
+    end
+    read_word(0, 2, 10, 10, 2'd0, pattern(2, 10, 31));
+    read_word(1, 2, 11, 11, 2'd0, pattern(2, 11, 31));
+    drain();
+
+    $display("test: late and overrun words");
+    start_carriers(12'b0000_0001_0000);
+    set_pointer(4, 100, 100);
+    tick();
+    direct_write(4, 50, 50, pattern(4, 50, 40));
+    direct_write(4, 100, 100, pattern(4, 100, 40));
+    direct_write(4, 435, 435 % 336, pattern(4, 435, 40));
+    direct_write(4, 436, 436 % 336, pattern(4, 436, 40));
+    drain();
+    if (late_count[4] != 1 || overrun_count[4] != 1) begin
+      fail($sformatf("late %0d overrun %0d, expected 1 and 1", late_count[4], overrun_count[4]));
+    end
+    read_word(0, 4, 100, 100, 2'd0, pattern(4, 100, 40));
+    read_word(0, 4, 437, 437 % 336, 2'd1, 64'd0);
+    read_word(0, 4, 436, 436 % 336, 2'd2, 64'd0);
+    drain();
+
+    $display("test: word late at issue");
+    bank_writes.delete();
+    block_bank = 1'b1;
+    fork
+      block_reads();
+      begin
+        tick(3);
+        direct_write(4, 120, 120, pattern(4, 120, 41));
+        tick(4);
+        set_pointer(4, 121, 100);
+        tick(4);
+        block_bank = 1'b0;
+      end
+    join
+    drain();
+    if (late_count[4] != 2) begin
+      fail($sformatf("late %0d, expected 2", late_count[4]));
+    end
+    foreach (bank_writes[i]) begin
+      if (bank_writes[i] == bank_of(4, 120) * 512 + row_of(4, 120)) begin
+        fail("late word written");
+      end
+    end
+
+    $display("test: full queue");
+    start_carriers(12'b0000_0100_0000);
+    block_bank = 1'b1;
+    fork
+      block_reads();
+      begin
+        tick(3);
+        for (int i = 0; i < 9; i++) begin
+          direct_write(6, 6 + 8 * i, 6 + 8 * i, pattern(6, 6 + 8 * i, 50));
+        end
+        tick(4);
+        if (!u_buffer.u_queue.full) begin
+          fail("queue not full");
+        end
+        block_bank = 1'b0;
+      end
+    join
+    drain();
+    if (queue_overrun_count != 1) begin
+      fail($sformatf("queue overruns %0d, expected 1", queue_overrun_count));
+    end
+    read_word(0, 6, 62, 62, 2'd0, pattern(6, 62, 50));
+    read_word(0, 6, 70, 70, 2'd2, 64'd0);
+    drain();
+
+    $display("test: oldest entry issues first");
+    start_carriers(12'b0100_0000_0000);
+    bank_writes.delete();
+    block_bank = 1'b1;
+    fork
+      block_reads();
+      begin
+        tick(3);
+        direct_write(10, 3, 3, pattern(10, 3, 55));
+        direct_write(10, 10, 10, pattern(10, 10, 55));
+        direct_write(10, 18, 18, pattern(10, 18, 55));
+        tick(4);
+        block_bank = 1'b0;
+      end
+    join
+    drain();
+    if (bank_writes.size() != 3 || bank_writes[0] != 5 * 512 + row_of(10, 3) || bank_writes[1] != 4 * 512 + row_of(10, 10)
+        || bank_writes[2] != 4 * 512 + row_of(10, 18)) begin
+      fail("queue did not issue its oldest eligible entry first");
+    end
+
+    $display("test: gap after a frame aborted at word 120");
+    direct = 1'b0;
+    start_carriers(12'b0001_0000_0000);
+    send_frame(8, stamp_of(8, 0), 0, 50, 60);
+    send_frame(8, stamp_of(8, 50), 50, 50, 60);
+    send_sof();
+    send_header(8, 50);
+    column(stamp_of(8, 100), 8'h00);
+    send_samples(8, 100, 20, 60);
+    column({4{16'h7C7C}}, 8'hFF);
+    send_samples(8, 120, 30, 60);
+    send_eof();
+    tick(2);
+    send_frame(8, stamp_of(8, 150), 150, 10, 61);
+    drain();
+    expect_parsed(8, 0, 120, 0, 60);
+    expect_parsed(8, 150, 10, 150, 61);
+    if (gaps.size() != 1 || gaps[0].carrier != 4'd8 || gaps[0].word != 16'd120 || gaps[0].data[15:0] != 16'd150) begin
+      fail("gap [120, 150) not sent");
+    end
+    gaps.delete();
+    for (int w = 100; w < 160; w++) begin
+      if (w < 120) begin
+        read_word(w % 2, 8, w, w, 2'd0, pattern(8, w, 60));
+      end else if (w < 150) begin
+        read_word(w % 2, 8, w, w, 2'd2, 64'd0);
+      end else begin
+        read_word(w % 2, 8, w, w, 2'd0, pattern(8, w, 61));
+      end
+    end
+    read_word(0, 8, 160, 160, 2'd1, 64'd0);
+    drain();
+
+    $display("test: second gap merges with the open record");
+    start_carriers(12'b0010_0000_0000);
+    send_frame(9, stamp_of(9, 0), 0, 10, 70);
+    send_frame(9, stamp_of(9, 20), 20, 10, 70);
+    send_frame(9, stamp_of(9, 40), 40, 5, 70);
+    drain();
+    expect_parsed(9, 0, 10, 0, 70);
+    expect_parsed(9, 20, 10, 20, 70);
+    expect_parsed(9, 40, 5, 40, 70);
+    gaps.delete();
+    stamps.delete();
+    for (int w = 0; w < 46; w++) begin
+      if (w < 10) begin
+        read_word(w % 2, 9, w, w, 2'd0, pattern(9, w, 70));
+      end else if (w < 40) begin
+        read_word(w % 2, 9, w, w, 2'd2, 64'd0);
+      end else if (w < 45) begin
+        read_word(w % 2, 9, w, w, 2'd0, pattern(9, w, 70));
+      end else begin
+        read_word(w % 2, 9, w, w, 2'd1, 64'd0);
+      end
+    end
+    drain();
+
+    $display("test: gap record empties once KP passes it");
+    set_pointer(8, 150, 150);
+    tick(2);
+    read_word(0, 8, 130, 130, 2'd0, 64'd0, 1'b0);
+    drain();
+
+    for (int p = 0; p < PIPES; p++) begin
+      if (expected_reads[p].size() != 0) begin
+        fail($sformatf("pipe %0d: %0d reads without a response", p, expected_reads[p].size()));
+      end
+    end
+    if (parsed.size() != 0) begin
+      fail($sformatf("%0d unexpected words written", parsed.size()));
+    end
+    $display("%0d reads checked", reads_checked);
+    if (errors == 0) begin
+      $display("PASS");
+    end else begin
+      $fatal(1, "FAIL: %0d errors", errors);
+    end
+    $finish;
+  end
+
+endmodule
