@@ -115,9 +115,11 @@ The deskew unit has a 32-word FIFO for each lane and an ``aligned`` state.
    four are popped together and the unit becomes aligned. Once the first
    lane's head is an ALIGN word, the others must show theirs within 32
    cycles. If they do not, every lane whose head is an ALIGN word drops
-   it and the search goes on, so that markers of different columns are
-   never paired after a flush that caught some lanes' copies of a marker
-   and not others.
+   it and the search goes on. Together with the marker spacing of Lane
+   words, this keeps markers of different columns from being paired
+   after a flush that caught some lanes' copies of a marker and not
+   others. The spacing does the main work: with markers 37 columns apart
+   and more than 6 words of skew, no window can tell the columns apart.
 2. While aligned, one column is popped in every cycle in which all four
    FIFOs hold a word. A column is the four lane words side by side, lane 0
    in bits 15:0 and lane ``N`` in bits ``16N+15:16N``, with the K flags of
