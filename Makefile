@@ -73,7 +73,7 @@ early: $(BUILD_DIR)/place.odb
 	signoff run signoff/twb.toml --early $(BUILD_DIR)/place.def --out build/signoff-early
 
 # The README's test command
-ci: model-check signoff-ci flow check-floorplan early
+ci: model-check unit signoff-ci flow check-floorplan early
 
 # Unit testbenches on the RTL
 .PHONY: unit
