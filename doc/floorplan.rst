@@ -210,31 +210,29 @@ the following:
 Results
 -------
 
-The figures below are from the placement and first global route of the
-netlist with ``PIPES = 2`` (171,879 cells from synthesis, 22,617 scan
-flops). Timing is at the slow corner with ideal clocks, 5% derates and
-the specification's uncertainties, on estimated wires.
+The figures below are from the placement and first global route of
+commit ``21d9a9e`` with ``PIPES = 2`` (172,175 cells from synthesis,
+159,349 without buffers and ties). Timing is at the slow corner with
+ideal clocks, 5% derates and the specification's uncertainties, on
+estimated wires. The run is recorded in runs/.
 
 ======================================== ===================================
 Item                                     Value
 ======================================== ===================================
-utilization at start, with scan flops    62.0%
-utilization with placement's buffers     66.6%
-``core_clk`` WNS, TNS after placement    -0.552 ns, -3.42 ns (27 endpoints)
-``core_clk`` WNS, TNS after global route -0.128 ns, -0.54 ns (11 endpoints)
-lane clocks, ``pclk``                    met, at least 3.28 ns to spare
-global-route overflow                    3,033 tracks, 0.4% of the die over
-                                         capacity, worst gcell at 115%
+utilization at start, with scan flops    62.3%
+utilization with placement's buffers     67.3%
+``core_clk`` WNS after placement         +0.385 ns, no violation
+``core_clk`` WNS, TNS after global route -0.054 ns, -0.06 ns (2 endpoints)
+lane clocks, ``pclk``                    met, at least 3.47 ns to spare
+global-route overflow                    1,173 tracks on 768 gcell edges
 static IR drop                           not computed
 ======================================== ===================================
 
-The worst ``core_clk`` paths are inside the frame parser (from
-``column_data`` to ``ts_value`` and ``work_expected``) and from the
-``air_time`` register to the fetch compare of each carrier
-(``u_carrier.fetch_on``). Both are about 30 gates deep, so they need a
-pipeline stage in the RTL rather than placement. The overflow lies at
-the east ends of the bank channels, where the read data leaves for the
-read spine, and in the first pipeline's band.
+The two paths left after global route run from the window buffer's
+read-bank register to a bank SRAM's pins. The overflow lies at the east
+ends of the bank channels, where the read data leaves for the read
+spine, and in the pipelines' bands, and it must be cleared before
+detailed routing.
 
 .. image:: twb_congestion.png
    :width: 100%

@@ -1,0 +1,31 @@
+Clock gates that synthesis would not infer
+==========================================
+
+The plan has synthesis infer leaf clock gates on register banks. On the
+full block it inferred none:
+
+::
+
+    Note: [SEQ-011] module twb: 0 clock gates for 0 bits, of which 0 keep a
+    multiplexer; no gate for 0 bits in small sets and 4 with a late or
+    untimed enable
+
+The register file alone, with its clock straight from a port, got 528
+gates. Small test designs narrowed the cause down: a register behind the
+clock mux, or behind an instantiated root gate, still got its gate, but
+one whose asynchronous reset comes from ``reset_sync`` (whose output is
+``test_mode ? rst_in_n : stage2``) got none, with or without case
+analysis on ``test_mode`` and ``set_reset_inputs``. Every register of the
+block has such a reset.
+
+The fix is in the RTL: the register file's groups (49 gates) and each
+elastic-buffer entry (64 gates) now have an instantiated ``clock_gate``
+with SCE on ``scan_en``. With every carrier off and only skip words on
+the lanes, these were the banks that still saw the clock. Every gate,
+leaf and root, stands open while its reset is asserted, because a flop
+behind a closed gate saw neither a clock edge nor a reset edge in
+two-state simulation (the bench's idle run read ``LOOP_GAIN`` as zero).
+
+The register file's flops still keep their load multiplexers, so the
+gates save clock power only. The idle-to-full power ratio is not
+measured yet.

@@ -1,0 +1,27 @@
+Runs
+====
+
+One row for each run that decided something, newest last. Timing is
+``core_clk`` at the slow corner with ideal clocks (no tree is built yet),
+5% derates and the specification's uncertainties. Hold, DRC counts and
+routed area wait for the clock tree and detailed routing. Area is the
+standard-cell area of the placed design with scan flops, placement's
+buffers left out.
+
+=== ======================== ============ ========== ========== ==== ============ ===== ============ ======================
+Run Commit                   Stage        WNS (ns)   TNS (ns)   Hold Overflow     DRC   Area (mm2)   Record
+=== ======================== ============ ========== ========== ==== ============ ===== ============ ======================
+1   ``fd9c492`` and control  synthesis    -1.39      -524                                3.90         01_first_synthesis
+2   ``cbf55ff``              synthesis                                                             02_clock_gate_inference
+3   ``d779b90``, 2,550 um    placement                                                   76.7% util.  03_first_placement
+4   ``d779b90``              placement    -0.552     -3.42                               2.83         03_first_placement
+5   ``d779b90``              global route -0.128     -0.54           3,033 tracks        2.83         03_first_placement
+6   ``5929a7a``              placement    -1.782                                         2.83         04_pipeline_timing
+7   ``5929a7a``              global route -0.111                     not kept            2.83         04_pipeline_timing
+8   ``d6938b9``              placement    +0.385     0                                   2.84         04_pipeline_timing
+9   ``21d9a9e``              global route -0.054     -0.06           1,173 tracks        2.84         06_ci_rehearsal
+=== ======================== ============ ========== ========== ==== ============ ===== ============ ======================
+
+Runs 8 and 9 are one flow run; run 9 was repeated on a clean checkout
+and gave the same figures (06_ci_rehearsal). Testbench and mutant runs
+are in 05_testbench_findings.
