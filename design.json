@@ -116,7 +116,8 @@
       "+test=reset_core",
       "+test=reset_apb",
       "+test=apb_errors",
-      "+test=tracking"
+      "+test=tracking",
+      "+test=late_wrap"
     ]
   },
   "spec": "doc/specification.rst",

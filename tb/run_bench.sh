@@ -17,6 +17,7 @@ runs=(
   "+test=reset_apb"
   "+test=apb_errors"
   "+test=tracking"
+  "+test=late_wrap"
 )
 
 if [[ "${1:-}" == "--list" ]]; then

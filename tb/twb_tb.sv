@@ -1109,6 +1109,28 @@ module twb_tb;
   //--------------------------------------------------------------------------
   // APB master
 
+  // Check APB outputs only change after rising edges of pclk
+  int presetn_falls = 0;
+
+  always @(negedge presetn) presetn_falls = presetn_falls + 1;
+
+  initial begin
+    logic [33:0] held;
+    int falls;
+    wait (clocks_running);
+    forever begin
+      @(posedge pclk);
+      #5.0;
+      held = {apb_ready, apb_slverr, apb_rdata};
+      falls = presetn_falls;
+      #10.0;
+      if (presetn && falls == presetn_falls && {apb_ready, apb_slverr, apb_rdata} != held) begin
+        fail($sformatf("APB outputs changed while pclk was low: ready, slverr and rdata %09h before, %09h after",
+                       held, {apb_ready, apb_slverr, apb_rdata}));
+      end
+    end
+  end
+
   // One process runs the protocol so that each call site stays small
   initial begin
     wait (clocks_running);
@@ -1328,14 +1350,15 @@ module twb_tb;
     apb_write_ok(REG_LOOP_GAIN, {20'h0, 4'(gs), 4'h0, 4'(gd)});
   endtask
 
-  // Choose a carrier's timing around a start time, with T(0) in its first word
-  function automatic void plan_carrier(int c, logic [63:0] start, longint delay_tc, longint lead);
+  // Choose a carrier's timing around a start time, with T(0) at a given position in Tc
+  function automatic void plan_carrier(int c, logic [63:0] start, longint delay_tc, longint lead,
+                                       longint position_tc = 160);
     longint delay;
     longint target;
     logic [63:0] base;
     carrier_start[c] = start;
     delay = (delay_tc <<< 16) + random_range(0, 65535);
-    target = (longint'(start) <<< 16) - delay - (64'sd160 <<< 16);
+    target = (longint'(start) <<< 16) - delay - (position_tc <<< 16);
     base = 64'(target >>> 16) & ~64'hFF;
     carrier_base[c] = base;
     carrier_delay[c] = delay;
@@ -1537,7 +1560,11 @@ module twb_tb;
     logic [63:0] previous;
     logic [63:0] air;
     longint m;
-    if (track_field(state, field) == value) keep_found(c, candidate, state, index, depth);
+    // Require every header older than LOOP_MAX cycles to be processed
+    if (track_field(state, field) == value &&
+        (index >= header_total[c] || header_cycle[c][index] + LOOP_MAX >= read_lo)) begin
+      keep_found(c, candidate, state, index, depth);
+    end
     if (index >= header_total[c] || depth >= 3) return;
     if (header_cycle[c][index] + PATH_MIN > read_hi) return;
     if (header_maybe[c][index]) track_search(c, candidate, state, index + 1, depth, field, value, read_lo, read_hi);
@@ -2057,8 +2084,9 @@ module twb_tb;
     lane_reals_t ppm;
     lane_ints_t skew;
     logic [63:0] start;
-    int window;
+    int overflow_order [5];
     ppm = '{-70.0, 20.0, 90.0, -35.0};
+    overflow_order = '{3, 0, 1, 2, 0};
     skew = '{10, 0, 4, 19};
     standard_bring_up(ppm, skew);
     set_loop(6, 4, 6);
@@ -2084,16 +2112,11 @@ module twb_tb;
     pulse_lane_reset(3, 150.0, 1'b0);
     wait_cycles(900);
 
-    // Elastic-buffer overflow on the latest lane
-    note("lane 3 runs at twice its rate");
-    window = open_window(cycle - FLUSH_REACH);
-    rx_period_ps[3] = rx_period_ps[3] / 2.0;
-    #(200.0);
-    rx_period_ps[3] = rx_period_ps[3] * 2.0;
-    window_to[window] = cycle + RELINK;
-    for (int i = 0; i < 40; i++) add_event(COUNTER_EB + 3, window_from[window], cycle + 20, i > 0);
-    lane_fault_events(window);
-    wait_cycles(1200);
+    // Overflow every lane, lane 0 twice
+    foreach (overflow_order[i]) begin
+      overflow_lane(overflow_order[i]);
+      wait_cycles(1200);
+    end
 
     // Stop headers so that the final reads see a settled loop
     sending[0] = 1'b0;
@@ -2104,6 +2127,39 @@ module twb_tb;
     read_track_all(3);
     final_counters(12'hFFF);
     wait_cycles(200);
+  endtask
+
+  // Overflow a lane's elastic buffer at three times its rate, from the start of a frame. The lane is then
+  // held back by the columns it gained, which keeps the lane skew within the deskew range.
+  task automatic overflow_lane(input int lane);
+    int window;
+    int reference;
+    longint lane_from;
+    longint reference_from;
+    longint gained;
+
+    // Wait for the lane to send an SOF
+    forever begin
+      @(posedge rx_clk[lane]);
+      #2.5;
+      if (lane_hold[lane] == 0 && lane_column[lane] > 0 &&
+          column_kind[int'((lane_column[lane] - 1) % COLUMN_RING)] == COLUMN_SOF) break;
+    end
+
+    // Speed the lane up and count its lead
+    reference = (lane + 1) % LANES;
+    lane_from = lane_column[lane];
+    reference_from = lane_column[reference];
+    note($sformatf("lane %0d runs at three times its rate", lane));
+    window = open_window(cycle - FLUSH_REACH);
+    rx_period_ps[lane] = rx_period_ps[lane] / 3.0;
+    #(160.0);
+    rx_period_ps[lane] = rx_period_ps[lane] * 3.0;
+    gained = (lane_column[lane] - lane_from) - (lane_column[reference] - reference_from);
+    if (gained > 0) lane_hold[lane] = lane_hold[lane] + int'(gained);
+    window_to[window] = cycle + RELINK;
+    for (int i = 0; i < 40; i++) add_event(COUNTER_EB + lane, window_from[window], cycle + 20, i > 0);
+    lane_fault_events(window);
   endtask
 
   task automatic test_reset_core();
@@ -2432,8 +2488,9 @@ module twb_tb;
     lane_reals_t ppm;
     lane_ints_t skew;
     logic [63:0] start;
-    logic [31:0] data;
-    int readback;
+    longint loop_drift [3];
+    longint loop_gain [3];
+    longint loop_offset [3];
     ppm = '{25.0, -55.0, 35.0, -5.0};
     skew = '{0, 9, 3, 6};
     start_clocks(ppm, skew);
@@ -2450,44 +2507,179 @@ module twb_tb;
     end
     wait_aligned();
     set_loop(4, 4, 6);
-    start = start_after(2, 20000);
-    for (int c = 0; c < 2; c++) begin
+    start = start_after(5, 20000);
+
+    // Closed loop on carriers 0 and 1, open loop on carrier 2
+    loop_drift = '{900, -800, 700};
+    loop_gain = '{4660, -4340, 3100};
+    loop_offset = '{0, 1024, 512};
+    for (int c = 0; c < 3; c++) begin
       random_style(c);
       frame_words[c] = 8;
-      carrier_gain[c] = 4660 - 9000 * c;
-      carrier_drift[c] = 900 - 1700 * c;
-      plan_carrier(c, start + 64'(c * 1024), c == 0 ? 9000 : 24000, c == 0 ? 6000 : 20000);
-      need_slack[c] = (c == 1) ? 2500 : 0;
+      carrier_gain[c] = loop_gain[c];
+      carrier_drift[c] = loop_drift[c];
+      plan_carrier(c, start + 64'(loop_offset[c]), c == 1 ? 24000 : 9000, c == 1 ? 20000 : 6000);
+      need_slack[c] = (c < 2) ? 2500 : 0;
+      closed_loop[c] = c < 2;
+      deferred[c] = c < 2;
       tracked[c] = 1'b1;
     end
-    closed_loop[1] = 1'b1;
-    deferred[1] = 1'b1;
-    apb_write_ok(REG_TRACK_ENABLE, 32'h0000_0002);
-    for (int c = 0; c < 2; c++) write_carrier(c);
-    for (int c = 0; c < 2; c++) check_start(c);
-    for (int c = 0; c < 2; c++) new_session(c);
+
+    // Send back-to-back headers on carriers 3 and 4
+    // Both share one grid and send two frames of two words, so the header of carrier 4 arrives while the
+    // loop still works on the one of carrier 3.
+    for (int c = 3; c < 5; c++) begin
+      random_style(c);
+      frame_words[c] = 2;
+      tracked[c] = 1'b1;
+    end
+    plan_carrier(3, start + 64'd3000, 12000, 6000);
+    carrier_drift[4] = carrier_drift[3];
+    carrier_start[4] = carrier_start[3];
+    carrier_base[4] = carrier_base[3];
+    carrier_delay[4] = carrier_delay[3];
+    send_lead[4] = send_lead[3];
+    need_slack[4] = 0;
+    start_position[4] = start_position[3];
+
+    apb_write_ok(REG_TRACK_ENABLE, 32'h0000_0003);
+    for (int c = 0; c < 5; c++) write_carrier(c);
+    for (int c = 0; c < 5; c++) check_start(c);
+    for (int c = 0; c < 5; c++) new_session(c);
     for (int f = 0; f < 40; f++) begin
-      for (int c = 0; c < 2; c++) add_fault(c, longint'(f) * 8 + (((start_position[c] >>> 23) - 1) >>> 1), FAULT_DELAY,
+      for (int c = 0; c < 3; c++) add_fault(c, longint'(f) * 8 + (((start_position[c] >>> 23) - 1) >>> 1), FAULT_DELAY,
                                             f * (3 + 2 * c) - int'(random_range(0, 25)));
     end
-    enable_after_session(12'h003);
-    note("carrier 0 in open loop, carrier 1 in closed loop");
+    enable_after_session(12'h01F);
+    for (int c = 3; c < 5; c++) end_word[c] = next_word[c] + 4;
+    note("carriers 0 and 1 in closed loop, carriers 2 to 4 in open loop");
     fork
-      track_reader(12'h003, 80);
+      track_reader(12'h007, 80);
     join_none
-    while (header_total[0] < 20 || header_total[1] < 20) wait_cycles(64);
-    sending[0] = 1'b0;
-    sending[1] = 1'b0;
+    while (header_total[0] < 20 || header_total[1] < 20 || header_total[2] < 20) wait_cycles(64);
+    for (int c = 0; c < 3; c++) sending[c] = 1'b0;
     wait_cycles(300);
     disable fork;
-    for (int c = 0; c < 2; c++) read_track_all(c);
-    for (int c = 0; c < 2; c++) begin
+    for (int c = 0; c < 5; c++) read_track_all(c);
+    for (int c = 0; c < 5; c++) begin
       note($sformatf("carrier %0d: %0d headers, d=%0d s=%0d f=%0d", c, header_total[c], candidate_state[c][0].d,
                      candidate_state[c][0].s, candidate_state[c][0].f));
     end
-    final_counters(12'h003);
+    if (header_total[3] != 2 || header_total[4] != 2) fail("carriers 3 and 4 did not send two headers each");
+    final_counters(12'h01F);
     wait_cycles(200);
+    replay_closed_loop(0);
     replay_closed_loop(1);
+  endtask
+
+  // Late words near the ring wrap, counter clears, and writes held back by reads
+  task automatic test_late_wrap();
+    lane_reals_t ppm;
+    lane_ints_t skew;
+    logic [63:0] start;
+    logic [11:0] sweep;
+    logic [11:0] slow;
+    logic [11:0] held;
+    logic [63:0] base;
+    longint first;
+    longint word;
+    ppm = '{30.0, -40.0, -75.0, 55.0};
+    skew = '{6, 15, 0, 9};
+    standard_bring_up(ppm, skew);
+    set_loop(6, 4, 6);
+    sweep = 12'h5A1;
+    slow = 12'h006;
+    start = start_after(7, 5000);
+
+    // Sweep the lateness of each frame
+    // These carriers start 640 samples into their rings. The first word of each frame arrives a little later
+    // against its need than the one before, across the range where words turn from used to given up.
+    for (int c = 0; c < CARRIERS; c++) begin
+      if (sweep[c]) begin
+        random_style(c);
+        frame_words[c] = 4;
+        plan_carrier(c, start + 64'(c * 211), random_range(20000, 40000), 5000, SAMPLE_TC * (640 + 2 * c));
+        write_carrier(c);
+      end
+    end
+
+    // Give up the last ring word
+    // These carriers step 1/16 sample per output sample from word 331. Word 335 arrives after its need and
+    // word 336 long before the need of its own, so the fetch pointer wraps to ring word 0 with that word
+    // already written.
+    for (int c = 0; c < CARRIERS; c++) begin
+      if (slow[c]) begin
+        random_style(c);
+        carrier_drift[c] = 120 <<< 16;
+        frame_words[c] = 4;
+        plan_carrier(c, start + 64'(c * 211), random_range(20000, 40000), 5000, SAMPLE_TC * 663);
+        write_carrier(c);
+      end
+    end
+    for (int c = 0; c < CARRIERS; c++) if (sweep[c] || slow[c]) check_start(c);
+
+    // Plan the late frames and start
+    for (int c = 0; c < CARRIERS; c++) begin
+      if (sweep[c] || slow[c]) begin
+        new_session(c);
+        first = ((start_position[c] >>> 23) - 1) >>> 1;
+        for (int f = 0; f < 64; f++) begin
+          word = first + 4 * f;
+          if (slow[c] && word <= 335 && 335 < word + 4) add_fault(c, word, FAULT_DELAY, 5000 + 1500);
+          if (sweep[c]) add_fault(c, word, FAULT_DELAY, 5000 - 560 + (f * 6 + c * 2) % 384);
+        end
+      end
+    end
+    enable_after_session(sweep | slow);
+    note($sformatf("carriers %03h enabled near the end of their rings, with late frames", sweep | slow));
+    wait_air(start + 64'(64 * 8 * SAMPLE_TC + 4000));
+    final_counters(12'hFFF);
+
+    // Clear each carrier's counters
+    // The next carrier's counters are read after each clear, and must keep their counts.
+    note("clearing the counters of every carrier");
+    for (int c = 0; c < CARRIERS; c++) begin
+      for (int j = 0; j < 3; j++) clear_counter(COUNTER_CARRIER + 3 * c + j);
+      for (int j = 0; j < 3; j++) read_counter(COUNTER_CARRIER + 3 * c + j);
+      if (c + 1 < CARRIERS) for (int j = 0; j < 3; j++) read_counter(COUNTER_CARRIER + 3 * (c + 1) + j);
+    end
+    for (int c = 0; c < CARRIERS; c++) sending[c] = 1'b0;
+    wait_cycles(400);
+    disable_carriers(sweep | slow);
+    wait_cycles(100);
+
+    // Hold back writes to one bank
+    // Six slow carriers without frames keep retrying unwritten words, three per pipeline, so one bank is
+    // read in every cycle. Carrier c starts c words behind carrier 0 to land in the same bank. The frames
+    // of carrier 2 meanwhile queue up to six writes to that bank, which must all land intact.
+    held = 12'h333;
+    start = start_after(7, 12000);
+    base = (start - 64'd24000) & ~64'hFF;
+    for (int c = 0; c < CARRIERS; c++) begin
+      if (held[c]) begin
+        random_style(c);
+        carrier_drift[c] = 124 <<< 16;
+        carrier_start[c] = start;
+        carrier_base[c] = base + 64'(WORD_TC * c);
+        carrier_delay[c] = 64'sd20000 <<< 16;
+        send_lead[c] = 5000;
+        need_slack[c] = 0;
+        start_position[c] = ((longint'(start) - longint'(carrier_base[c])) <<< 16) - carrier_delay[c];
+        write_carrier(c);
+      end
+    end
+    random_style(2);
+    frame_words[2] = 44;
+    plan_carrier(2, start + 64'd20000, 20000, 30000);
+    write_carrier(2);
+    for (int c = 0; c < CARRIERS; c++) if (held[c] || c == 2) check_start(c);
+    for (int c = 0; c < CARRIERS; c++) if (held[c] || c == 2) new_session(c);
+    enable_after_session(held | 12'h004);
+    for (int c = 0; c < CARRIERS; c++) if (held[c]) sending[c] = 1'b0;
+    note("carrier 2 writes into a bank that six other carriers keep reading");
+    wait_air(start + 64'd46000);
+    final_counters(held | 12'h004);
+    wait_cycles(200);
   endtask
 
   task automatic run_test();
@@ -2503,6 +2695,7 @@ module twb_tb;
       "reset_apb": test_reset_apb();
       "apb_errors": test_apb_errors();
       "tracking": test_tracking();
+      "late_wrap": test_late_wrap();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
