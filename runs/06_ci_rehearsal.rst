@@ -39,3 +39,9 @@ pipeline 0's band and beside pipeline 1's sine table. The northern
 channels carry the same partial blockages at their ends but no overflow,
 so the southern ones are the place to look first, before detailed
 routing: their buses run furthest along the spines.
+
+A second run of the CI script on a fresh clone of the final commit of
+this round (after the mutant tests, the pending row and the README) went
+through to the end and passed in 12 minutes 42 seconds: the mutant check
+reports OPEN (25 of 30, listed in ``signoff/pending``), and the layout
+figures above came out unchanged.
