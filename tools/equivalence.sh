@@ -6,11 +6,12 @@ cd "$(dirname "$0")/.."
 
 usage() {
   cat <<'EOF'
-usage: tools/equivalence.sh [--fault] [--stages DIR] [--out DIR] [--wall SECONDS] NETLIST
+usage: tools/equivalence.sh [--fault] [--stages DIR] [--synth FILE] [--out DIR] [--wall SECONDS] NETLIST
   NETLIST       a netlist of the flow (place.v, route.v, final.v) with the scan chains stitched
   --stages DIR  the stages that synthesis wrote for this netlist (default: stages beside NETLIST)
+  --synth FILE  the synthesized netlist that the layout started from (default: synth.v beside DIR)
   --out DIR     the working folder (default: build/equivalence)
-  --wall S      eqcheck's wall-time budget in seconds (default: 1800)
+  --wall S      eqcheck's wall-time budget in seconds for each of the two proofs (default: 900)
   --fault       prove a copy in which one sg13g2_nand2_1 is made a sg13g2_nor2_1, which must end
                 with a difference (FAULT_CELL: the gate, or the start of its name; default u_apb_bridge.)
 PIPES (default 2) must match the synthesis.
@@ -19,12 +20,14 @@ EOF
 
 fault=0
 stages=""
+synth=""
 out=build/equivalence
-wall=1800
+wall=900
 while [[ $# -gt 0 ]]; do
   case "$1" in
     --fault) fault=1; shift ;;
     --stages) stages=$2; shift 2 ;;
+    --synth) synth=$2; shift 2 ;;
     --out) out=$2; shift 2 ;;
     --wall) wall=$2; shift 2 ;;
     -h | --help) usage; exit 0 ;;
@@ -51,10 +54,13 @@ netlist=$(realpath "$netlist")
 [[ -n "$stages" ]] || stages=$(dirname "$netlist")/stages
 [[ -f "$stages/ladder.txt" ]] || fail "no synthesis stages in $stages (synthesis must write them beside its netlist)"
 stages=$(realpath "$stages")
+[[ -n "$synth" ]] || synth=$(dirname "$stages")/synth.v
+[[ -f "$synth" ]] || fail "no synthesized netlist $synth (give it with --synth)"
+synth=$(realpath "$synth")
 mkdir -p "$out" || fail "cannot make $out"
 work=$(realpath "$out")
 inputs=$work/in
-rm -rf "$inputs" "$work/report.json" "$work/eqcheck.log" "$work/eqcheck.out"
+rm -rf "$inputs" "$work"/rtl.* "$work"/layout.*
 mkdir -p "$inputs"
 
 kit=${PDK_ROOT:?PDK_ROOT must point at the PDK root}/ihp-sg13g2/libs.ref
@@ -83,6 +89,7 @@ for library in "${libraries[@]}"; do
 done
 echo "equivalence: top $top, PIPES=$pipes, clocks ${clocks[*]}"
 echo "equivalence: netlist $netlist"
+echo "equivalence: synthesized netlist $synth"
 echo "equivalence: stages $stages"
 
 # Write the reference without the scan outputs, which the RTL ties low
@@ -97,9 +104,9 @@ gatesyn ref --top "$top" -G "PIPES=$pipes" "${library_flags[@]}" --remove-port s
   > "$work/ref.log" 2>&1 || { tail -5 "$work/ref.log"; fail "the reference could not be written"; }
 grep -E '^(stop|x|z|undriven|latch|full_case|parallel_case) ' "$inputs/ref.findings" | sed 's/^/  finding: /'
 
-# Copy the netlist without its scan outputs, and with one gate changed for --fault
-echo "equivalence: copying the netlist without scan_out"
-FAULT=$fault FAULT_CELL=${FAULT_CELL:-u_apb_bridge.} python3 - "$netlist" "$inputs/net.v" "$top" <<'EOF' || fail "the netlist copy failed"
+# Copy both netlists without their scan outputs, and the layout's with one gate changed for --fault
+copy_netlist() {
+  FAULT=$3 FAULT_CELL=${FAULT_CELL:-u_apb_bridge.} python3 - "$1" "$2" "$top" <<'EOF'
 import os
 import re
 import sys
@@ -136,9 +143,16 @@ if os.environ["FAULT"] == "1":
 
 open(copy, "w").write(text)
 EOF
+}
+echo "equivalence: copying the netlists without scan_out"
+copy_netlist "$synth" "$inputs/synth.v" 0 || fail "the copy of the synthesized netlist failed"
+copy_netlist "$netlist" "$inputs/net.v" "$fault" || fail "the netlist copy failed"
 
-# Write the job, with scan held off and the SRAMs compared at their pins.
-# The stages of synthesis guide the search: without them the full design was still undecided after 30 minutes.
+# Write the jobs, with scan held off and the SRAMs compared at their pins.
+# The proof goes in two steps, as write_hints in gatesyn's help does for netlists that its stages do not
+# reach: the RTL against the synthesized netlist with the stages as hints, then that netlist against the
+# layout's. In one job the stages did not fit the cones that the layout's repair rebuilt (remap), and the
+# Farrow products stayed open after 25 minutes.
 quoted() {
   local list="" item
   for item in "$@"; do
@@ -146,34 +160,42 @@ quoted() {
   done
   echo "[$list]"
 }
-cat > "$work/job.yaml" <<EOF
+write_job() {
+  local name=$1 golden=$2 candidate=$3
+  shift 3
+  cat > "$work/$name.yaml" <<EOF
 input_paths:
-  - ['in/ref.v', 'in/ref.v.boxes']
-  - ['in/net.v', 'in/ref.v.boxes']
+  - ['in/$golden', 'in/ref.v.boxes']
+  - ['in/$candidate', 'in/ref.v.boxes']
 verilog_design1_top: '$top'
 verilog_design2_top: '$top'
 liberty_files: $(quoted "${libraries[@]}")
 mode: replace
-golden_x: free
-coarse_cells: true
 clock: $(quoted "${clocks[@]}")
 constants: {scan_en: 0, test_mode: 0}
 control_rule: off
-hints: ['$stages']
 threads: 4
 budget_wall_s: $wall
 budget_rss_gb: 8
-report_json: report.json
-log_file: eqcheck.log
+report_json: $name.json
+log_file: $name.log
 EOF
+  printf '%s\n' "$@" >> "$work/$name.yaml"
+}
 
-# Run in the working folder, with a hard stop a little after the budget
-echo "equivalence: proving in $work (budget ${wall} s, 4 threads, 8 GB)"
-(cd "$work" && timeout --kill-after=30 $((wall + 300)) eqcheck --config job.yaml > eqcheck.out 2>&1)
-status=$?
+# Keep golden_x free, the stricter claim. The reference's only x are the default arms of the choices that it
+# writes for if-else and case chains (the pointers in elastic_buffer.sv, the states in apb_bridge.sv), and
+# no state selects them, since the register holds where no arm applies.
+write_job rtl ref.v synth.v "golden_x: free" "coarse_cells: true" "hints: ['$stages']"
+write_job layout synth.v net.v
 
-# Read the verdict and the resources from the report
-python3 - "$work/report.json" <<'EOF'
+# Run a job in the working folder, with a hard stop a little after the budget, and print its report
+prove() {
+  local name=$1
+  echo "equivalence: proving the $2 in $work (budget ${wall} s, 4 threads, 8 GB)"
+  (cd "$work" && timeout --kill-after=30 $((wall + 300)) eqcheck --config "$name.yaml" > "$name.out" 2>&1)
+  status=$?
+  python3 - "$work/$name.json" <<'EOF' || tail -5 "$work/$name.out" | cut -c1-300 | sed 's/^/  /'
 import json
 import sys
 
@@ -187,6 +209,8 @@ comparison = report.get("comparison") or {}
 print(f"equivalence: verdict {report.get('verdict')}, "
       f"{comparison.get('compare_points_compared', 0)} points compared, "
       f"{resources.get('wall_s', 0):.0f} s, {resources.get('peak_rss_mb', 0)} MB")
+if report.get("hints"):
+    print(f"  hints: {report['hints']}")
 for assumption in report.get("assumes") or []:
     print(f"  assumes: {assumption}")
 for difference in (comparison.get("differences") or [])[:8]:
@@ -194,10 +218,18 @@ for difference in (comparison.get("differences") or [])[:8]:
 if report.get("why"):
     print(f"  {report['why']}")
 EOF
-[[ $? -eq 0 ]] || tail -5 "$work/eqcheck.out" | cut -c1-300 | sed 's/^/  /'
+  verdict=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1])).get("verdict", ""))' \
+    "$work/$name.json" 2>/dev/null)
+}
 
-verdict=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1])).get("verdict", ""))' \
-  "$work/report.json" 2>/dev/null)
+# Prove the synthesized netlist against the RTL
+prove rtl "synthesized netlist against the RTL"
+if [[ $status -ne 0 || "$verdict" != EQUIVALENT ]]; then
+  fail "no proof of the synthesized netlist (exit $status, verdict ${verdict:-none}): see $work/rtl.out"
+fi
+
+# Prove the layout's netlist against the synthesized one
+prove layout "layout netlist against the synthesized one"
 
 if [[ $fault -eq 1 ]]; then
   if [[ $status -eq 1 && "$verdict" == NOT* ]]; then
@@ -212,4 +244,4 @@ if [[ $status -eq 0 && "$verdict" == EQUIVALENT ]]; then
   echo "EQUIVALENCE PASS"
   exit 0
 fi
-fail "no proof (exit $status, verdict ${verdict:-none}): see $work/eqcheck.out"
+fail "no proof of the layout netlist (exit $status, verdict ${verdict:-none}): see $work/layout.out"
