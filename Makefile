@@ -20,7 +20,7 @@ $(STAMPS)/%.sha: % FORCE
 .PHONY: FORCE
 FORCE:
 
-.PHONY: flow synth floorplan place cts shift-hold groute route final final-timing gds routed-picture \
+.PHONY: flow synth floorplan place cts shift-hold groute route eco final final-timing gds routed-picture \
 	picture check-floorplan check-route
 
 flow: final-timing gds
@@ -32,6 +32,7 @@ cts: $(BUILD_DIR)/cts.odb
 shift-hold: $(BUILD_DIR)/shift_hold.odb
 groute: $(BUILD_DIR)/groute.odb
 route: $(BUILD_DIR)/route.odb
+eco: $(BUILD_DIR)/eco.odb
 final: $(BUILD_DIR)/final.def
 gds: $(BUILD_DIR)/final.gds
 
@@ -72,8 +73,14 @@ $(BUILD_DIR)/groute.odb: $(BUILD_DIR)/shift_hold.odb $(call src,$(FLOW_COMMON) f
 $(BUILD_DIR)/route.odb: $(BUILD_DIR)/groute.odb $(call src,$(FLOW_COMMON) flow/route.tcl)
 	$(LAYOUT) flow/route.tcl > $(BUILD_DIR)/route.log 2>&1 || (tail -20 $(BUILD_DIR)/route.log; false)
 
+# Hold repair of the scan shift on the routed wires
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/route.odb \
+		$(call src,$(FLOW_COMMON) constraints/twb_shift.sdc flow/eco.tcl flow/timing_report.tcl)
+	$(LAYOUT) flow/eco.tcl > $(BUILD_DIR)/eco.log 2>&1 || (tail -20 $(BUILD_DIR)/eco.log; false)
+	cat $(BUILD_DIR)/eco_before_timing_summary.rpt
+
 # Views for sign-off: layout, netlists, parasitics and constraints
-$(BUILD_DIR)/final.def: $(BUILD_DIR)/route.odb $(call src,$(FLOW_COMMON) flow/final.tcl)
+$(BUILD_DIR)/final.def: $(BUILD_DIR)/eco.odb $(call src,$(FLOW_COMMON) flow/final.tcl)
 	$(LAYOUT) flow/final.tcl > $(BUILD_DIR)/final.log 2>&1 || (tail -20 $(BUILD_DIR)/final.log; false)
 
 # Routed timing on the extracted parasitics, each mode and corner in a session of its own
@@ -133,7 +140,8 @@ $(HANDOFF)/twb_%.lib: $(BUILD_DIR)/final.def $(call src,$(FLOW_COMMON) flow/hand
 # Clock tree and Gray crossing reports on the final layout, one corner a session
 REPORT_DIR ?= $(BUILD_DIR)/reports
 .PHONY: clock-report crossing-report
-clock-report crossing-report: %-report: $(BUILD_DIR)/final.def flow/report_setup.tcl flow/%_report.tcl
+clock-report crossing-report: %-report: $(BUILD_DIR)/final.def \
+		$(call src,flow/report_setup.tcl flow/clock_report.tcl flow/crossing_report.tcl)
 	mkdir -p $(REPORT_DIR)
 	status=0; for corner in slow fast; do \
 	  DEF=$(BUILD_DIR)/final.def SPEF=$(BUILD_DIR)/final.spef CORNER=$$corner REPORT_DIR=$(REPORT_DIR) \
@@ -184,16 +192,17 @@ model-check:
 	python3 model/test_model.py
 	python3 model/gen_vectors.py --check
 
-# Sign-off's function checks on the sources
+# Sign-off's function checks on the sources, coverage included from RTL freeze on
 signoff-ci:
-	signoff run signoff/twb.toml --only lock,design,bench,mutants --out build/signoff-ci
+	signoff run signoff/twb.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
 # Constraints and taps on the placed design
 early: $(BUILD_DIR)/place.odb
 	signoff run signoff/twb.toml --early $(BUILD_DIR)/place.def --out build/signoff-early
 
 # The README's test command
-ci: model-check unit signoff-ci flow check-floorplan early check-route scan-shift reset-states gate-faults
+ci: model-check unit signoff-ci flow check-floorplan early check-route scan-shift reset-states gate-faults \
+	equivalence equivalence-fault
 
 # Scan shift through every chain, and the four-state reset run, on the RTL and the final netlist.
 # The netlist is no prerequisite, so that a missing one fails rather than being built or skipped.

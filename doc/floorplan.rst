@@ -19,29 +19,28 @@ Die and core
 ============================ =======================================
 Item                         Value
 ============================ =======================================
-die                          2,840 by 2,190 um (6.22 mm2, 1.30:1)
-core                         (10.08, 11.34) to (2,829.60, 2,177.28) um
-rows                         573, CoreSite 0.48 by 3.78 um
-utilization at start         62%
+die                          2,862 by 2,207 um (6.32 mm2, 1.30:1)
+core                         (10.08, 11.34) to (2,851.68, 2,196.18) um
+rows                         578, CoreSite 0.48 by 3.78 um
+utilization at start         61.9% (62% planned)
 ============================ =======================================
 
-Utilization is the standard-cell area with the scan flops in, over the
-core area less the macros and their halos. Cells that placement and
-repair add (port buffers, repair buffers, later the clock tree) are left
-out. The placed netlist holds 2.83 mm2 of such cells, and the macros with
-their halos take 1.55 mm2 of the core. At 62% the free area must be
-4.57 mm2, so the core must be 6.12 mm2. The bank column fixes the least
-height (below), and the aspect limit of 1.3:1 then gives a core of about
-2,820 by 2,166 um. A margin of one row and a few sites round the core
-gives the die.
+Utilization is the standard-cell area with the scan flops and the tie
+cells in, over the core area less the macros and their halos. Cells that
+placement and repair add (port buffers, repair buffers, later the clock
+tree) are left out. At RTL freeze the placed netlist holds 2.88 mm2 of
+such cells, and the macros with their halos take 1.55 mm2 of the core.
+At 62% the free area must be 4.65 mm2, so the core must be 6.20 mm2. The
+bank column fixes the least height (below), and at the aspect ratio of
+1.297:1, with one row and a few sites of margin round the core, the die
+is 2,862 by 2,207 um. The floorplan check reads 61.9%.
 
 A first cut of 2,550 by 2,100 um held the same cells at 77%, so the die
-was widened and raised. The outline is fixed at RTL freeze, from the cell
-area of the scan-inserted placed design. If the cell area changes, set
-``die_width`` and ``die_height`` in ``flow/settings.tcl`` (or
-``DIE_WIDTH`` and ``DIE_HEIGHT`` on the make command line) and keep the
-ratio at 1.3:1 or below. The floorplan check reports the figure after
-every placement.
+was widened and raised. The outline is fixed at RTL freeze. If the cell
+area changes, set ``die_width`` and ``die_height`` in
+``flow/settings.tcl`` (or ``DIE_WIDTH`` and ``DIE_HEIGHT`` on the make
+command line) and keep the ratio at 1.3:1 or below. The floorplan check
+reports the figure after every placement.
 
 Regions
 -------
@@ -52,7 +51,7 @@ Region           Place (um)                    Contents
 lane strip       x 10 to 340                   lanes 0 to 3 from north to south, deskew, parser
 bank column      x 340 to 1,240                eight window-buffer banks, their registers
 clock strip      above the column, 150 high    core clock root and trunk, ``air_time`` register
-east region      x 1,250 to 2,830              tracking loop, register file, APB bridge, pipelines
+east region      x 1,250 to 2,852              tracking loop, register file, APB bridge, pipelines
 ================ ============================= ==============================================
 
 The bank column is 900 um wide: a 784.48 um bank, a 50 um write spine on
@@ -71,10 +70,10 @@ spine buses turn into the channel there and the first global route
 overflowed at those corners. Pairs stand 20 um apart, back to back.
 
 The column height is four pairs of 2 x 191.34 + 80 um plus three gaps of
-20 um, 1,910.7 um, and the clock strip adds 150 um. The core is 2,165.9 um
-high, so about 100 um of rows remain below the lowest bank.
+20 um, 1,910.7 um, and the clock strip adds 150 um. The core is 2,184.8 um
+high, so about 120 um of rows remain below the lowest bank.
 
-The east region is 1,580 um wide. The tracking-loop SRAM stands at the
+The east region is 1,600 um wide. The tracking-loop SRAM stands at the
 east end of the north edge, with the register file and the APB bridge
 between it and the clock strip, so that the strip opens straight into the
 register file. Below them the region is split into one band a pipeline,

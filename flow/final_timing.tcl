@@ -6,8 +6,10 @@ source flow/setup.tcl
 set_thread_count 4
 read_db $build_dir/final.odb
 set ::clock_tree_built 1
-read_sdc constraints/twb_$mode.sdc
+
+# Read the parasitics ahead of the constraints, whose port budgets count from the clock arrivals
 read_spef $build_dir/final.spef
+read_sdc constraints/twb_$mode.sdc
 
 set stage final_${mode}_[lindex $corners 0]
 source flow/timing_report.tcl

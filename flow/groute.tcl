@@ -11,10 +11,12 @@ routing_layers
 
 global_route -allow_congestion
 
-# Repair on the routed wires, which detour around the banks, then route again. Keep a fifth of each
+# Repair on the routed wires, which detour around the banks, then route again. The constraints are read
+# again on those wires, since the port budgets count from the clock arrivals. Keep a fifth of each
 # capacitance limit and a tenth of each slew limit in hand, since sign-off's slow corner takes the
 # extracted capacitance 12% higher.
 estimate_parasitics -global_routing
+read_sdc constraints/twb_func.sdc
 repair_design -cap_margin $repair_cap_margin -slew_margin $repair_slew_margin
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin

@@ -24,6 +24,6 @@ foreach line [split [read $source] "\n"] {
 }
 close $source
 close $target
-read_sdc $plain_sdc
 read_spef $build_dir/final.spef
+read_sdc $plain_sdc
 write_timing_model -library_name twb_[lindex $corners 0] $handoff_dir/twb_[lindex $corners 0].lib

@@ -12,8 +12,8 @@ set cell_corners {slow slow_1p08V_125C fast fast_1p32V_m40C typ typ_1p20V_25C}
 set sram_corners {slow slow_1p08V_125C fast fast_1p32V_m55C typ typ_1p20V_25C}
 
 # Floorplan
-set die_width [expr {[info exists ::env(DIE_WIDTH)] ? $::env(DIE_WIDTH) : 2840.0}]
-set die_height [expr {[info exists ::env(DIE_HEIGHT)] ? $::env(DIE_HEIGHT) : 2190.0}]
+set die_width [expr {[info exists ::env(DIE_WIDTH)] ? $::env(DIE_WIDTH) : 2862.0}]
+set die_height [expr {[info exists ::env(DIE_HEIGHT)] ? $::env(DIE_HEIGHT) : 2207.0}]
 set core_margin 10.0
 set site_width 0.48
 set row_height 3.78
@@ -24,6 +24,7 @@ set pair_channel 80.0
 set pair_gap 20.0
 set clock_strip_height 150.0
 set east_margin 10.0
+set tie_separation 1.0
 set table_east_gap 60.0
 
 # Macro halos, by side of the macro as placed: pin side, back side, west and east
@@ -78,6 +79,9 @@ set clock_root_inset 20.0
 set root_gate_pitch 12.0
 set tree_max_skew 0.3
 set hold_margin 0.05
+# Sign-off's port budgets in shift count from another reference pin than the flow's, and read the lane
+# inputs up to 0.06 ns worse, so the routed repair keeps 0.1 ns in hand
+set eco_hold_margin 0.1
 set shift_setup_margin 0.4
 set scan_balance_rounds 12
 set scan_balance_tolerance 0.1

@@ -13,9 +13,12 @@ set dbu [$block getDbUnitsPerMicron]
 # Balance scan_clk over the domains
 source flow/scan_clock.tcl
 
-# Repair recovery from the reset ports, which reach the flops through the synchronizers' bypass in one
-# period, then hold on the chains, where neighbours in one chain can sit on branches far apart
+# Read the constraints again on the balanced tree and its wires, since the port budgets count from the
+# clock arrivals. Then repair recovery from the reset ports, which reach the flops through the
+# synchronizers' bypass in one period, then hold on the chains, where neighbours in one chain can sit on
+# branches far apart.
 estimate_parasitics -placement
+read_sdc constraints/twb_shift.sdc
 repair_timing -setup -setup_margin $shift_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
