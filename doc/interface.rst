@@ -69,27 +69,27 @@ Registers
 Global registers
 ~~~~~~~~~~~~~~~~
 
-========= ======================== ==== ============== ===========================================
-Address   Name                     Type Reset          Fields
-========= ======================== ==== ============== ===========================================
-``0x000`` ``ID``                   RO   ``0x54574201`` block identifier
-``0x004`` ``CONFIG``               RO                  [3:0] ``PIPES``, [11:8] carriers (12)
-``0x008`` ``LOOP_GAIN``            RW   ``0x0604``     [3:0] ``GD``, [11:8] ``GS``
-``0x00C`` ``FRAME_LOG2``           RW   ``0x5``        [3:0] ``L``, log2 of the frame length in samples
-``0x010`` ``LINK_STATUS``          RO                  [0] aligned, [7:4] lane ``N`` in reset (core view)
-``0x014`` ``ALIGN_LOSS_COUNT``     RC                  losses of alignment
-``0x018`` ``DESKEW_OVERFLOW_COUNT`` RC                 deskew FIFO overflows
-``0x01C`` ``FRAME_GOOD_COUNT``     RC                  frames parsed in full
-``0x020`` ``FRAME_ERROR_COUNT``    RC                  frames aborted
-``0x024`` ``TS_ERROR_COUNT``       RC                  frames dropped for their timestamp
-``0x028`` ``EB_OVERFLOW_COUNT0``   RC                  lane 0 elastic-buffer overflows
-``0x02C`` ``EB_OVERFLOW_COUNT1``   RC                  lane 1
-``0x030`` ``EB_OVERFLOW_COUNT2``   RC                  lane 2
-``0x034`` ``EB_OVERFLOW_COUNT3``   RC                  lane 3
-``0x038`` ``QUEUE_OVERRUN_COUNT``  RC                  words dropped at a full write queue
-``0x040`` ``CARRIER_ENABLE``       RW   0              [11:0] carrier ``c`` enabled
-``0x044`` ``TRACK_ENABLE``         RW   0              [11:0] carrier ``c`` in closed loop
-========= ======================== ==== ============== ===========================================
+========= ========================= ==== ============== ===========================================
+Address   Name                      Type Reset          Fields
+========= ========================= ==== ============== ===========================================
+``0x000`` ``ID``                    RO   ``0x54574201`` block identifier
+``0x004`` ``CONFIG``                RO                  [3:0] ``PIPES``, [11:8] carriers (12)
+``0x008`` ``LOOP_GAIN``             RW   ``0x0604``     [3:0] ``GD``, [11:8] ``GS``
+``0x00C`` ``FRAME_LOG2``            RW   ``0x5``        [3:0] ``L``, log2 of the frame length in samples
+``0x010`` ``LINK_STATUS``           RO                  [0] aligned, [7:4] lane ``N`` in reset (core view)
+``0x014`` ``ALIGN_LOSS_COUNT``      RC                  losses of alignment
+``0x018`` ``DESKEW_OVERFLOW_COUNT`` RC                  deskew FIFO overflows
+``0x01C`` ``FRAME_GOOD_COUNT``      RC                  frames parsed in full
+``0x020`` ``FRAME_ERROR_COUNT``     RC                  frames aborted
+``0x024`` ``TS_ERROR_COUNT``        RC                  frames dropped for their timestamp
+``0x028`` ``EB_OVERFLOW_COUNT0``    RC                  lane 0 elastic-buffer overflows
+``0x02C`` ``EB_OVERFLOW_COUNT1``    RC                  lane 1
+``0x030`` ``EB_OVERFLOW_COUNT2``    RC                  lane 2
+``0x034`` ``EB_OVERFLOW_COUNT3``    RC                  lane 3
+``0x038`` ``QUEUE_OVERRUN_COUNT``   RC                  words dropped at a full write queue
+``0x040`` ``CARRIER_ENABLE``        RW   0              [11:0] carrier ``c`` enabled
+``0x044`` ``TRACK_ENABLE``          RW   0              [11:0] carrier ``c`` in closed loop
+========= ========================= ==== ============== ===========================================
 
 Counters (RC) are 16 bits wide, read in bits 15:0, and stop at
 ``0xFFFF``. A write of any value clears a counter. An event in the cycle
@@ -101,26 +101,26 @@ Carrier registers
 
 Carrier ``c`` (0 to 11) has its registers at ``0x100 + 0x40 c``.
 
-======= ===================== ==== ====== ===================================================
-Offset  Name                  Type Reset  Fields
-======= ===================== ==== ====== ===================================================
-``0x00`` ``BASE_LO``          RW   0      ``BASE`` bits 31:0 (bits 7:0 must be zero)
-``0x04`` ``BASE_HI``          RW   0      ``BASE`` bits 63:32
-``0x08`` ``START_LO``         RW   0      ``START`` bits 31:0
-``0x0C`` ``START_HI``         RW   0      ``START`` bits 63:32
-``0x10`` ``DELAY_LO``         RW   0      ``DELAY`` bits 31:0 (bits 15:0 are the fraction)
-``0x14`` ``DELAY_HI``         RW   0      [15:0] ``DELAY`` bits 47:32
-``0x18`` ``DRIFT``            RW   0      drift, 2^-16 Tc per sample, signed
-``0x1C`` ``DOPPLER``          RW   0      phase step, 2^-32 turns per sample, signed
-``0x20`` ``DOPPLER_GAIN``     RW   0      [15:0] signed gain from drift to Doppler
-``0x24`` ``UNDERRUN_COUNT``   RC          samples released as underruns
-``0x28`` ``LATE_COUNT``       RC          sample words dropped as late
-``0x2C`` ``OVERRUN_COUNT``    RC          sample words dropped as overruns
-``0x30`` ``TRACK_DELAY_LO``   RO          loop state ``d`` bits 31:0
-``0x34`` ``TRACK_DELAY_HI``   RO          [15:0] ``d`` bits 47:32
-``0x38`` ``TRACK_DRIFT``      RO          loop state ``s``
-``0x3C`` ``TRACK_DOPPLER``    RO          loop state ``f``
-======= ===================== ==== ====== ===================================================
+======== ===================== ==== ====== ===================================================
+Offset   Name                  Type Reset  Fields
+======== ===================== ==== ====== ===================================================
+``0x00`` ``BASE_LO``           RW   0      ``BASE`` bits 31:0 (bits 7:0 must be zero)
+``0x04`` ``BASE_HI``           RW   0      ``BASE`` bits 63:32
+``0x08`` ``START_LO``          RW   0      ``START`` bits 31:0
+``0x0C`` ``START_HI``          RW   0      ``START`` bits 63:32
+``0x10`` ``DELAY_LO``          RW   0      ``DELAY`` bits 31:0 (bits 15:0 are the fraction)
+``0x14`` ``DELAY_HI``          RW   0      [15:0] ``DELAY`` bits 47:32
+``0x18`` ``DRIFT``             RW   0      drift, 2^-16 Tc per sample, signed
+``0x1C`` ``DOPPLER``           RW   0      phase step, 2^-32 turns per sample, signed
+``0x20`` ``DOPPLER_GAIN``      RW   0      [15:0] signed gain from drift to Doppler
+``0x24`` ``UNDERRUN_COUNT``    RC          samples released as underruns
+``0x28`` ``LATE_COUNT``        RC          sample words dropped as late
+``0x2C`` ``OVERRUN_COUNT``     RC          sample words dropped as overruns
+``0x30`` ``TRACK_DELAY_LO``    RO          loop state ``d`` bits 31:0
+``0x34`` ``TRACK_DELAY_HI``    RO          [15:0] ``d`` bits 47:32
+``0x38`` ``TRACK_DRIFT``       RO          loop state ``s``
+``0x3C`` ``TRACK_DOPPLER``     RO          loop state ``f``
+======== ===================== ==== ====== ===================================================
 
 Sine tables
 ~~~~~~~~~~~

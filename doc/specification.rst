@@ -410,19 +410,17 @@ A newer closed-loop update replaces a correction that has not yet been
 applied, and clearing ``TRACK`` drops it.
 With at most six carriers due at once, the last waits five cycles.
 
-====================================================== ======
-Stage                                                  Cycles
-====================================================== ======
-due compare on the registered ``air_time``             1
-scheduler wait, worst case                             5
-issue (taps and ``mu``)                                1
-Farrow differences and ``M2``, products by ``mu`` and
-``M2``, product by ``M3`` with the sum, scaling by 1/6,
-saturation                                             5
-rotator products, sums and rounding                    2
-output register with saturation                        1
-total                                                  15
-====================================================== ======
+======================================================================================================================== ======
+Stage                                                                                                                    Cycles
+======================================================================================================================== ======
+due compare on the registered ``air_time``                                                                               1
+scheduler wait, worst case                                                                                               5
+issue (taps and ``mu``)                                                                                                  1
+Farrow differences and ``M2``, products by ``mu`` and ``M2``, product by ``M3`` with the sum, scaling by 1/6, saturation 5
+rotator products, sums and rounding                                                                                      2
+output register with saturation                                                                                          1
+total                                                                                                                    15
+======================================================================================================================== ======
 
 The count starts in the cycle after the ``air_time`` port register, so a
 testbench that counts from the port sees one cycle more (16 at most). The

@@ -7,22 +7,22 @@ with the control units in their first form (before the explicit clock
 gates of ``b59378c``). Cells are counted by unit from the synthesis
 report, buffers and ties apart.
 
-============== ========== ========== ======================
-Unit           PIPES = 2  PIPES = 3  Note
-============== ========== ========== ======================
-lane_rx (x4)   362        362
-elastic_buffer 6,575      6,449      four lanes
-deskew         11,674     11,607
-frame_parser   7,114      7,222
-window_buffer  12,293     12,497
-tracking_loop  9,694      9,507
-interp_pipe    92,966     114,025    two or three pipelines
-reg_file       29,902     29,967
-apb_bridge     574        574
-top            1,614      1,696
-all            172,768    193,906
-without buffers and ties  160,859    182,125
-============== ========== ========== ======================
+======================== ========== ========== ======================
+Unit                     PIPES = 2  PIPES = 3  Note
+======================== ========== ========== ======================
+lane_rx (x4)             362        362
+elastic_buffer           6,575      6,449      four lanes
+deskew                   11,674     11,607
+frame_parser             7,114      7,222
+window_buffer            12,293     12,497
+tracking_loop            9,694      9,507
+interp_pipe              92,966     114,025    two or three pipelines
+reg_file                 29,902     29,967
+apb_bridge               574        574
+top                      1,614      1,696
+all                      172,768    193,906
+without buffers and ties 160,859    182,125
+======================== ========== ========== ======================
 
 Both are far above the plan's 105,000. ``PIPES = 2`` is nearer, so it is
 the built value. A pipeline came out at about 46,000 cells against the

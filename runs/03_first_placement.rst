@@ -7,14 +7,14 @@ utilization against the 62% start. The die was widened and raised to
 4.56 mm2 of core less macros and halos). The floorplan and its sizes are
 in the floorplan document.
 
-=================================== ============== ==============
-Item                                After placement After global route
-=================================== ============== ==============
-``core_clk`` WNS                    -0.552 ns      -0.128 ns
-``core_clk`` TNS                    -3.42 ns       -0.54 ns
+=================================== ============================= ==============
+Item                                After placement               After global route
+=================================== ============================= ==============
+``core_clk`` WNS                    -0.552 ns                     -0.128 ns
+``core_clk`` TNS                    -3.42 ns                      -0.54 ns
 lane clocks, ``pclk``               met, 3.28 ns or more to spare
-global-route overflow                              3,033 tracks
-=================================== ============== ==============
+global-route overflow                                             3,033 tracks
+=================================== ============================= ==============
 
 The worst paths were about 30 gates deep, inside the frame parser::
 

@@ -19,13 +19,13 @@ difference.
   (commit ``d6938b9``). Release latency grew from 13 to 15 cycles, the
   specification's stage-table total; the bench counts 16 from the port.
 
-===================== ============ ============== ================
-Run                   Synthesis    Placement WNS  Global route WNS
-===================== ============ ============== ================
-before (``d779b90``)  -1.64 ns     -0.731 ns      +0.386 ns
-parser and fetch      -1.55 ns     -1.782 ns      -0.111 ns
-all three (``d6938b9``) -1.48 ns   +0.385 ns      -0.054 ns
-===================== ============ ============== ================
+======================= ============ ============== ================
+Run                     Synthesis    Placement WNS  Global route WNS
+======================= ============ ============== ================
+before (``d779b90``)    -1.64 ns     -0.731 ns      +0.386 ns
+parser and fetch        -1.55 ns     -1.782 ns      -0.111 ns
+all three (``d6938b9``) -1.48 ns     +0.385 ns      -0.054 ns
+======================= ============ ============== ================
 
 Placement varies by several tenths of a nanosecond between runs on
 nearly the same netlist, so single runs are compared with care. The two
