@@ -87,21 +87,21 @@ Macros are found by their cell name and instance path, and are never
 rotated. Places are the lower-left corners, snapped to the site and row
 grid.
 
-=========================================== ================ ============= ===========
-Instance                                    Cell             Place (um)    Orientation
-=========================================== ================ ============= ===========
-``u_window_buffer.g_bank[0].u_sram.u_mem``  512x64           397.92, 1,837.08  R0
-``u_window_buffer.g_bank[1].u_sram.u_mem``  512x64           397.92, 1,564.92  MX
-``u_window_buffer.g_bank[2].u_sram.u_mem``  512x64           397.92, 1,353.24  R0
-``u_window_buffer.g_bank[3].u_sram.u_mem``  512x64           397.92, 1,081.08  MX
-``u_window_buffer.g_bank[4].u_sram.u_mem``  512x64           397.92, 869.40    R0
-``u_window_buffer.g_bank[5].u_sram.u_mem``  512x64           397.92, 597.24    MX
-``u_window_buffer.g_bank[6].u_sram.u_mem``  512x64           397.92, 385.56    R0
-``u_window_buffer.g_bank[7].u_sram.u_mem``  512x64           397.92, 113.40    MX
-``u_tracking_loop.u_history.u_mem``         256x64           2,035.20, 2,048.76 R0
-``g_pipe[0].u_interp_pipe.u_table.u_mem``   256x32           2,352.96, 1,908.90 R0
-``g_pipe[1].u_interp_pipe.u_table.u_mem``   256x32           2,352.96, 895.86   R0
-=========================================== ================ ============= ===========
+=========================================== ================ ================== ===========
+Instance                                    Cell             Place (um)         Orientation
+=========================================== ================ ================== ===========
+``u_window_buffer.g_bank[0].u_sram.u_mem``  512x64           398.34, 1,855.98   R0
+``u_window_buffer.g_bank[1].u_sram.u_mem``  512x64           398.34, 1,583.82   MX
+``u_window_buffer.g_bank[2].u_sram.u_mem``  512x64           398.34, 1,372.14   R0
+``u_window_buffer.g_bank[3].u_sram.u_mem``  512x64           398.34, 1,099.98   MX
+``u_window_buffer.g_bank[4].u_sram.u_mem``  512x64           398.34, 888.30     R0
+``u_window_buffer.g_bank[5].u_sram.u_mem``  512x64           398.34, 616.14     MX
+``u_window_buffer.g_bank[6].u_sram.u_mem``  512x64           398.34, 404.46     R0
+``u_window_buffer.g_bank[7].u_sram.u_mem``  512x64           398.34, 132.30     MX
+``u_tracking_loop.u_history.u_mem``         256x64           2,057.70, 2,067.66 R0
+``g_pipe[0].u_interp_pipe.u_table.u_mem``   256x32           2,375.46, 1,927.80 R0
+``g_pipe[1].u_interp_pipe.u_table.u_mem``   256x32           2,375.46, 907.20   R0
+=========================================== ================ ================== ===========
 
 Each bank has a halo of 6 um on its pin side, 10 um on its back and 4 um
 on its west and east sides. The other SRAMs have 10 um all round. The
@@ -114,21 +114,21 @@ Signal pins lie on Metal2 (north and south edges) and Metal3 (west and
 east edges). Each group below is kept together and in order within its
 stretch of edge.
 
-================================================ ====== ====================================
-Pins                                             Edge   Place
-================================================ ====== ====================================
+=================================================== ====== ====================================
+Pins                                                Edge   Place
+=================================================== ====== ====================================
 ``rx_clkN``, ``rxN_rst_n``, ``rxN_data``, ``rxN_k`` west   middle half of lane N's quarter of
-                                                        the core height, lane 0 northmost,
-                                                        the clock in the middle of its word
-``dfe_iq``, ``dfe_tag``, ``dfe_valid`` of pipe p  east   level with pipeline p's band,
-                                                        pipeline 0 northmost
-``air_time``                                     north  over the bank column
-``core_clk``, ``core_rst_n``                     north  above the column's east side
-``pclk``, ``presetn``, APB                       north  over the register file
-``scan_in``, ``scan_out`` of chains 0 to 3       south  under the lane strip
-``scan_clk``, ``test_mode``, ``scan_en``         south  under the lane strip's east end
-``scan_in``, ``scan_out`` of chains 4 to 12      south  under the east region
-================================================ ====== ====================================
+                                                           the core height, lane 0 northmost,
+                                                           the clock in the middle of its word
+``dfe_iq``, ``dfe_tag``, ``dfe_valid`` of pipe p    east   level with pipeline p's band,
+                                                           pipeline 0 northmost
+``air_time``                                        north  over the bank column
+``core_clk``, ``core_rst_n``                        north  above the column's east side
+``pclk``, ``presetn``, APB                          north  over the register file
+``scan_in``, ``scan_out`` of chains 0 to 3          south  under the lane strip
+``scan_clk``, ``test_mode``, ``scan_en``            south  under the lane strip's east end
+``scan_in``, ``scan_out`` of chains 4 to 12         south  under the east region
+=================================================== ====== ====================================
 
 Power grid
 ----------

@@ -12,8 +12,8 @@ buffers left out.
 Run Commit                   Stage        WNS (ns)   TNS (ns)   Hold Overflow     DRC   Area (mm2)   Record
 === ======================== ============ ========== ========== ==== ============ ===== ============ ======================
 1   ``fd9c492`` and control  synthesis    -1.39      -524                                3.90         01_first_synthesis
-2   ``cbf55ff``              synthesis                                                             02_clock_gate_inference
-3   ``d779b90``, 2,550 um    placement                                                   76.7% util.  03_first_placement
+2   ``cbf55ff``              synthesis                                                               02_clock_gate_inference
+3   ``d779b90``              placement                                                   76.7% util.  03_first_placement
 4   ``d779b90``              placement    -0.552     -3.42                               2.83         03_first_placement
 5   ``d779b90``              global route -0.128     -0.54           3,033 tracks        2.83         03_first_placement
 6   ``5929a7a``              placement    -1.782                                         2.83         04_pipeline_timing
@@ -22,6 +22,11 @@ Run Commit                   Stage        WNS (ns)   TNS (ns)   Hold Overflow   
 9   ``21d9a9e``              global route -0.054     -0.06           1,173 tracks        2.84         06_ci_rehearsal
 10  ``523c058``              routed       +0.011                     648 tracks   0     3.22         07_first_route
 11  ``ed20b15``              routed       +0.265                     329 tracks   0     3.22         08_first_signoff
+12  ``520acb7``              routed       +0.265                     329 tracks   0     3.22         09_ties_outline_eco
+13  ties in floorplan        routed       +0.141                     306 tracks   0                  09_ties_outline_eco
+14  2,862 x 2,207 um         global route -0.137     -0.37           560 tracks                      09_ties_outline_eco
+15  ties, ECO                routed       +0.015                     567 tracks   0     3.24         09_ties_outline_eco
+16  lane regions             global route -14.555    -14604          21,938                          09_ties_outline_eco
 === ======================== ============ ========== ========== ==== ============ ===== ============ ======================
 
 Runs 8 and 9 are one flow run; run 9 was repeated on a clean checkout
@@ -31,3 +36,11 @@ are in 05_testbench_findings.
 Runs 10 and 11 give routed, extracted timing at the slow corner; overflow is the global route's count against the adjusted
 capacity before detailed routing. Routed hold at the fast corner was
 +0.052 ns (func) in both runs; the Hold column is too narrow for it.
+
+Run 3 was the first cut of 2,550 by 2,100 um. Runs 13 and 14 ran on
+working trees between ``520acb7`` and the commit that adds record 09;
+run 13 failed sign-off's electrical check on 30 SRAM pins, and run 14
+was stopped in detailed routing once run 13 showed the same tie fault.
+Run 15 is the flow of ``3dd0ee0``, the layout that the second whole
+sign-off read. Run 16 added lane regions on a working tree after it and
+was stopped after global route.
