@@ -55,6 +55,8 @@ Gray crossings (``make crossing-report``) pass: spread at most 0.790 ns and dela
                                           3.665 ns (slow), 0.352 ns and 1.601 ns (fast)
 equivalence (``make equivalence``)        EQUIVALENCE PASS: 3,324 points in 51 s, then
                                           72,090 points in 7 s
+idle power (``power/run_power.sh`` on the POWER PASS: idle 9.82 mW, workload 168.8 mW of
+views)                                    standard-cell power at the typical corner, 5.81%
 ========================================= ===================================================
 
 A later attempt split the ECO into a functional session (setup with
@@ -62,3 +64,7 @@ A later attempt split the ECO into a functional session (setup with
 functional repair resized 80 cells and gained nothing (``core_clk``
 +0.000 ns), and the shift repair padded 3,811 endpoints with 3,385 hold
 buffers, so it was dropped without a sign-off run.
+
+CI on a clean clone of ``ebf4e64`` (``.ci/run`` with an empty HOME)
+passed in 31 minutes. Its final DEF is byte for byte the one that this
+sign-off read.
