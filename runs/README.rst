@@ -25,7 +25,7 @@ Run Commit                   Stage        WNS (ns)   TNS (ns)   Hold Overflow   
 12  ``520acb7``              routed       +0.265                     329 tracks   0     3.22         09_ties_outline_eco
 13  ties in floorplan        routed       +0.141                     306 tracks   0                  09_ties_outline_eco
 14  2,862 x 2,207 um         global route -0.137     -0.37           560 tracks                      09_ties_outline_eco
-15  ties, ECO                routed       +0.015                     567 tracks   0     3.24         09_ties_outline_eco
+15  ties, ECO                routed       +0.015                     567 tracks   0     3.23         09_ties_outline_eco
 16  lane regions             global route -14.555    -14604          21,938                          09_ties_outline_eco
 === ======================== ============ ========== ========== ==== ============ ===== ============ ======================
 
