@@ -73,7 +73,7 @@ $(BUILD_DIR)/groute.odb: $(BUILD_DIR)/shift_hold.odb $(call src,$(FLOW_COMMON) f
 $(BUILD_DIR)/route.odb: $(BUILD_DIR)/groute.odb $(call src,$(FLOW_COMMON) flow/route.tcl)
 	$(LAYOUT) flow/route.tcl > $(BUILD_DIR)/route.log 2>&1 || (tail -20 $(BUILD_DIR)/route.log; false)
 
-# Hold repair of the scan shift on the routed wires
+# Load, slew and scan-shift hold repair on the routed wires
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/route.odb \
 		$(call src,$(FLOW_COMMON) constraints/twb_shift.sdc flow/eco.tcl flow/timing_report.tcl)
 	$(LAYOUT) flow/eco.tcl > $(BUILD_DIR)/eco.log 2>&1 || (tail -20 $(BUILD_DIR)/eco.log; false)

@@ -1,4 +1,4 @@
-# Hold ECO of twb on the routed layout
+# Timing ECO of twb on the routed layout
 
 set corners {slow fast}
 source flow/setup.tcl
