@@ -27,6 +27,8 @@ Run Commit                   Stage        WNS (ns)   TNS (ns)   Hold Overflow   
 14  2,862 x 2,207 um         global route -0.137     -0.37           560 tracks                      09_ties_outline_eco
 15  ties, ECO                routed       +0.015                     567 tracks   0     3.23         09_ties_outline_eco
 16  lane regions             global route -14.555    -14604          21,938                          09_ties_outline_eco
+17  ECO at 0.05 ns          routed       +0.015                     567 tracks   0                  09_ties_outline_eco
+18  ECO split by mode        routed       +0.000                     567 tracks   0                  10_second_signoff
 === ======================== ============ ========== ========== ==== ============ ===== ============ ======================
 
 Runs 8 and 9 are one flow run; run 9 was repeated on a clean checkout
@@ -42,5 +44,8 @@ working trees between ``520acb7`` and the commit that adds record 09;
 run 13 failed sign-off's electrical check on 30 SRAM pins, and run 14
 was stopped in detailed routing once run 13 showed the same tie fault.
 Run 15 is the flow of ``3dd0ee0``, the layout that the second whole
-sign-off read. Run 16 added lane regions on a working tree after it and
-was stopped after global route.
+sign-off read. Run 17 was the ECO before it, with a hold margin of
+0.05 ns and no load repair, whose sign-off electrical and slack checks
+failed. Runs 16 and 18 ran on working trees after ``3dd0ee0`` and were
+dropped: run 16 added lane regions and was stopped after global route,
+and run 18 split the ECO by mode with margins of 0.15 ns.
