@@ -27,7 +27,7 @@ Run Commit                   Stage        WNS (ns)   TNS (ns)   Hold Overflow   
 14  2,862 x 2,207 um         global route -0.137     -0.37           560 tracks                      09_ties_outline_eco
 15  ties, ECO                routed       +0.015                     567 tracks   0     3.23         09_ties_outline_eco
 16  lane regions             global route -14.555    -14604          21,938                          09_ties_outline_eco
-17  ECO at 0.05 ns          routed       +0.015                     567 tracks   0                  09_ties_outline_eco
+17  ECO at 0.05 ns           routed       +0.015                     567 tracks   0                  09_ties_outline_eco
 18  ECO split by mode        routed       +0.000                     567 tracks   0                  10_second_signoff
 === ======================== ============ ========== ========== ==== ============ ===== ============ ======================
 
