@@ -93,3 +93,8 @@ min = 184.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 22
+
+# Outline at RTL freeze: 62% starting utilization gives 2,862 by 2,207 um (1.297:1)
+[[goal]]
+figure = "die_area_um2"
+max = 6317000
