@@ -511,6 +511,47 @@ Each clock passes a ``clock_mux`` that selects ``scan_clk`` while
 ``test_mode`` is high. The modes are ``func`` and ``shift``. In ``shift``,
 ``test_mode`` and ``scan_en`` are high and every flop is on ``scan_clk``.
 
+Clock trees
+~~~~~~~~~~~
+
+Each functional clock has its own tree behind its ``clock_mux``. A sink's
+insertion is its clock arrival from the block's clock pin, midway between
+the early and late arrival, and the tree's skew is the spread of these
+over every flop and SRAM clock pin of the tree, gated ones included. The
+tree is built for the target, and ``make clock-report`` holds it to the
+limit at the slow and the fast corner.
+
+Each entry gives the skew, then the largest insertion, in ns. The
+measured figures are from the layout of ``3dd0ee0``, read by
+``make clock-report`` in mode ``func`` (second whole sign-off, runs/,
+record 10).
+
+============== ============ ============ ============== ==============
+Tree           Target       Limit        Measured, slow Measured, fast
+============== ============ ============ ============== ==============
+``rx_clk0``    0.35, 1.2    0.5, 1.5     0.023, 1.272   0.015, 0.573
+``rx_clk1``    0.35, 1.2    0.5, 1.5     0.032, 1.112   0.015, 0.485
+``rx_clk2``    0.35, 1.2    0.5, 1.5     0.014, 1.295   0.010, 0.592
+``rx_clk3``    0.35, 1.2    0.5, 1.5     0.027, 1.501   0.023, 0.712
+``core_clk``   0.5, 2.7     0.6, 3.0     0.353, 2.230   0.207, 1.042
+``pclk``       0.4, 2.2     0.6, 2.7     0.005, 0.633   0.006, 0.271
+``scan_clk``   see below    none         see below      see below
+============== ============ ============ ============== ==============
+
+``rx_clk3`` misses its insertion limit by 1 ps at the slow corner, and
+lanes 0, 2 and 3 are above the 1.2 ns target there. The lane trees are
+kept short because the lane inputs' minimum delay of 1.6 ns, counted at
+the clock pin, must cover the insertion.
+
+In ``shift``, ``scan_clk`` reaches each domain through that domain's
+mux and functional tree. The flow adds delay ahead of the muxes of the
+shorter domains until each domain's mean arrival lies within 0.1 ns of
+the latest. The specification sets no limit on this tree beyond
+sign-off's bound on the spread over port registers, which is 1.2 ns in
+``shift``. The clock report was not run in ``shift``. On the same layout,
+sign-off gives the mean arrival at the 312 port registers as 3.993 ns
+slow and 1.603 ns fast, with a spread of 0.225 ns and 0.206 ns over them.
+
 Clock gating
 ~~~~~~~~~~~~
 
