@@ -1,0 +1,418 @@
+Inveraray-TWB integration
+=========================
+
+``twb`` is one flat hard block on IHP SG13G2. It sits between the chip's
+four SerDes lanes and its DFE, takes each lane on its own recovered
+clock, does its work on the 125 MHz core clock, and is set up over APB
+on ``pclk``. You connect the SerDes on its west edge, the DFE on its east
+edge, and the clock generator, the air-interface time bus and the APB
+on its north edge. The test ports are on the south edge.
+
+The block is not signed off. Its views come from the best routed layout,
+that of commit ``3dd0ee0``, and every measured figure in this guide is
+from that layout and its second whole sign-off (runs/, record 10). The
+items still open are listed at the end.
+
+Ports and registers are given in the Inveraray-TWB interface, and the
+function behind them in the Inveraray-TWB specification.
+
+Outline and pins
+----------------
+
+The die is 2,862 by 2,207 um (6.316 mm2, 1.297:1) with its origin at the
+lower-left corner. The core runs from (10.08, 11.34) to
+(2,851.68, 2,196.18) um. Signals use Metal1 to Metal5 inside the block,
+the power grid uses Metal5 and TopMetal1, and TopMetal2 is left to the
+chip. The abstract blocks every layer from Metal1 to TopMetal1 over the
+whole block, so you can route over it on TopMetal2 only.
+
+Signal pins lie on Metal2 on the north and south edges and on Metal3 on
+the west and east edges. Each group below is kept together and in order.
+The places are those of the layout of ``3dd0ee0``, and the abstract
+gives each pin's shape and place.
+
+===== ====== ===================================================== ======= =========================
+Edge  Layer  Pins                                                  Count   Place along the edge (um)
+===== ====== ===================================================== ======= =========================
+west  Metal3 lane 0: ``rx0_data``, ``rx0_k``, ``rx0_rst_n``,       20      y 1,787.1 to 1,803.1
+             ``rx_clk0``
+west  Metal3 lane 1                                                20      y 1,241.1 to 1,257.1
+west  Metal3 lane 2                                                20      y 694.3 to 710.2
+west  Metal3 lane 3                                                20      y 254.1 to 270.1
+east  Metal3 pipeline 0: ``dfe_iq[31:0]``, ``dfe_tag[3:0]``,       37      y 1,239.4 to 1,269.7
+             ``dfe_valid[0]``
+east  Metal3 pipeline 1: ``dfe_iq[63:32]``, ``dfe_tag[7:4]``,      37      y 594.3 to 624.5
+             ``dfe_valid[1]``
+north Metal2 ``air_time``                                          64      x 1,067.0 to 1,127.5
+north Metal2 ``core_rst_n``, ``core_clk``                          2       x 1,225.4 to 1,226.4
+north Metal2 ``pclk``, ``presetn``, APB                            83      x 1,881.1 to 1,959.8
+south Metal2 ``scan_in``, ``scan_out`` of chains 0 to 3            8       x 253.0 to 259.7
+south Metal2 ``scan_clk``, ``test_mode``, ``scan_en``              3       x 280.8 to 282.7
+south Metal2 ``scan_in``, ``scan_out`` of chains 4 to 12           18      x 1,290.7 to 1,307.0
+===== ====== ===================================================== ======= =========================
+
+Each lane's clock pin stands in the middle of its word, between
+``rxN_rst_n`` and the K flags. With ``VDD`` and ``VSS`` the block has
+334 pins.
+
+Power
+-----
+
+The block has one supply, ``VDD`` at 1.2 V, and ``VSS``. The SRAMs'
+array and periphery supplies are joined to the same grid inside the
+block. Its supply pins are the vertical TopMetal1 straps of its grid,
+2.2 um wide at a pitch of 75.6 um for each net. ``VSS`` straps are
+centred from x 23.68 um and ``VDD`` straps from x 61.48 um, and both run
+the height of the core.
+
+========== ============ =============================================
+Net        Pin shapes   Form
+========== ============ =============================================
+``VDD``    39           37 full-height straps and two short ones at
+                        x 2,827.9 um, beside the sine-table SRAMs
+``VSS``    38           full-height straps
+========== ============ =============================================
+
+Connect every strap from TopMetal2. The block's drop was computed with
+every pin shape held at the ideal supply, so a strap that you leave
+unconnected raises it.
+
+The specification allows a static IR drop of 3% of the supply (36 mV)
+on each rail, and the chip's drop and the block's add. Sign-off computed
+the block's own drop at the power of its workload run (76.7 mW at the
+typical corner) on the layout of ``3dd0ee0`` (runs/, record 10).
+
+========== ================= ====== =====================================
+Rail       Drop              Limit  Worst place (um)
+========== ================= ====== =====================================
+``VDD``    0.072%, 0.86 mV   3%     clock leaf buffer at (22.5, 1,293.2)
+``VSS``    0.057%, 0.68 mV   3%     clock buffer at (2,353.2, 1,031.6)
+========== ================= ====== =====================================
+
+At sustained full load on all twelve carriers the standard cells draw
+168.8 mW at the typical corner (the project's power script, same
+layout), about 140 mA. Scaled to that power, the block's drop is about
+0.16%, which is an estimate and was not run. With 0.2% of the limit
+left to the block, the chip's grid must hold its own drop to the
+block's pins within 2.8% (33.6 mV) on each rail at the block's
+full-load current.
+
+Clocks
+------
+
+Every clock enters on its own pin and passes a ``clock_mux`` that
+selects ``scan_clk`` while ``test_mode`` is high. The functional clocks
+have no phase relation to one another, and every crossing between them
+is synchronized inside the block.
+
+============== ======= ======================= =====================================================
+Clock          Edge    Frequency               Relation and source
+============== ======= ======================= =====================================================
+``rx_clk0..3`` west    122.88 MHz +/-100 ppm   recovered by each lane's SerDes, one frequency at
+                                               unknown phase, asynchronous to the other clocks
+``core_clk``   north   125 MHz                 from the chip's clock generator, and the clock of
+                                               ``air_time`` and the DFE ports
+``pclk``       north   50 MHz                  APB clock, asynchronous to the other clocks
+``scan_clk``   south   25 MHz                  mode ``shift`` only, every domain on it
+============== ======= ======================= =====================================================
+
+``core_clk`` must stay at least 1.5% faster than the fastest lane
+clock, because each elastic buffer is read on every cycle in which it
+holds a word and runs near empty only while the core side is faster. At
+125 MHz against 122.88 MHz +100 ppm the margin is 1.7%. The block is
+timed with a setup uncertainty of 3% of each period and 50 ps for hold,
+which must cover the jitter of your clocks.
+
+Insertion and skew
+~~~~~~~~~~~~~~~~~~
+
+Use these figures to balance the chip's trees against the block. A
+sink's insertion is its clock arrival from the block's clock pin, midway
+between early and late arrival, and skew is the spread over every flop
+and SRAM clock pin of the tree. The figures were read by
+``make clock-report`` in mode ``func`` on the layout of ``3dd0ee0``
+(runs/, record 10), in ns.
+
+============== ====== ============================ ============================
+Clock          Sinks  Slow: min, mean, max, skew   Fast: min, mean, max, skew
+============== ====== ============================ ============================
+``rx_clk0``    358    1.249, 1.264, 1.272, 0.023   0.558, 0.566, 0.573, 0.015
+``rx_clk1``    358    1.080, 1.095, 1.112, 0.032   0.470, 0.476, 0.485, 0.015
+``rx_clk2``    358    1.281, 1.288, 1.295, 0.014   0.581, 0.586, 0.592, 0.010
+``rx_clk3``    358    1.474, 1.487, 1.501, 0.027   0.688, 0.696, 0.712, 0.023
+``core_clk``   21,411 1.877, 2.073, 2.230, 0.353   0.835, 0.947, 1.042, 0.207
+``pclk``       90     0.627, 0.630, 0.633, 0.005   0.265, 0.269, 0.271, 0.006
+============== ====== ============================ ============================
+
+The port budgets below count from the mean clock arrival at the block's
+port registers, which sign-off measured on the same layout. The offset
+is the largest distance of one port register from that mean, in ns.
+
+============== ========= =============== =============== ===============
+Clock          Port      Slow: mean,     Fast: mean,     Typical: mean,
+               registers offset          offset          offset
+============== ========= =============== =============== ===============
+``rx_clk0``    19        1.278, 0.004    0.555, 0.010    0.816, 0.009
+``rx_clk1``    19        1.109, 0.008    0.466, 0.009    0.699, 0.010
+``rx_clk2``    19        1.315, 0.013    0.573, 0.003    0.842, 0.005
+``rx_clk3``    19        1.530, 0.015    0.671, 0.010    0.986, 0.013
+``core_clk``   154       2.140, 0.061    0.912, 0.054    1.362, 0.055
+``pclk``       82        0.636, 0.003    0.264, 0.003    0.398, 0.002
+``scan_clk``   312       3.993, 0.225    1.603, 0.206    2.477, 0.183
+============== ========= =============== =============== ===============
+
+For ``core_clk`` and ``pclk``, balance the chip's flops that drive and
+take these ports against the mean arrival at the port registers, since
+any difference comes out of the port budget. The lane inputs count from
+the lane clock at the block's pin, so the lane trees need no balancing
+against the SerDes, but their insertion must stay inside the 1.6 ns
+minimum input delay. ``scan_clk`` reaches each domain through that
+domain's functional tree, with delay added ahead of the shorter domains'
+muxes, so its insertion in ``shift`` is longer than that of any
+functional tree.
+
+Resets
+------
+
+Each domain has its own active-low reset. It is asserted asynchronously
+and released through a ``reset_sync`` of its own domain, so each reset
+can be asserted and released on its own, at any time. Inside the
+block, the path from each reset pin to its synchronizer is held to 8 ns.
+While ``test_mode`` is high, each ``reset_sync`` passes its pin straight
+through, so the reset pins drive their domains directly.
+
+================ ============== ============================================================
+Reset            Domain         A reset of this domain alone
+================ ============== ============================================================
+``rxN_rst_n``    lane ``N``     Lane ``N`` ignores its port and its elastic buffer is
+                                cleared. The deskew unit flushes all four lanes and the
+                                parser aborts its frame, so no frame is parsed while the
+                                reset lasts. The link realigns on the next ALIGN column
+                                after release, and the carriers stay enabled.
+``core_rst_n``   ``core_clk``   Every core register returns to its reset value, every
+                                carrier is disabled and ``dfe_valid`` is low. Lane words
+                                are dropped until about 18 core cycles after release, and
+                                APB accesses end with ``apb_slverr`` until the core has
+                                left reset. Software must then set the block up again.
+``presetn``      ``pclk``       The APB bridge is cleared. An access in flight to the core
+                                completes there and its answer is discarded. The core and
+                                its carriers keep running.
+================ ============== ============================================================
+
+No port accepts a transfer while the logic behind it is in reset. The
+testbench's runs ``reset_lane``, ``reset_core`` and ``reset_apb`` each
+reset one domain alone in mid-traffic, and they passed in sign-off's
+bench check (runs/, record 10). The Inveraray-TWB
+specification, Resets, gives each case cycle by cycle.
+
+Port budgets
+------------
+
+These are the specification's budgets. Each input delay is the time
+after the clock edge at which the chip's data reaches the block's pin,
+latest (max) and earliest (min). An output's max is the chip's longest
+path from the pin to its capture flop plus that flop's setup, and its
+min the shortest path less the hold. Every input is timed with an
+``sg13g2_buf_4`` driving it, and every output with a load of 10 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 30 14 14
+
+   * - Ports
+     - Clock
+     - Counted from
+     - Input (ns)
+     - Output (ns)
+   * - ``rxN_data``, ``rxN_k``
+     - ``rx_clkN``
+     - the clock at the block's pin
+     - 1.6 to 2.85
+     -
+   * - ``air_time``
+     - ``core_clk``
+     - mean arrival at the port registers
+     - 0 to 4.0
+     -
+   * - ``dfe_iq``, ``dfe_tag``, ``dfe_valid``
+     - ``core_clk``
+     - mean arrival at the port registers
+     -
+     - 0 to 3.6
+   * - ``apb_addr``, ``apb_sel``, ``apb_enable``, ``apb_write``,
+       ``apb_wdata``
+     - ``pclk``
+     - mean arrival at the port registers
+     - 0 to 10.0
+     -
+   * - ``apb_rdata``, ``apb_ready``, ``apb_slverr``
+     - ``pclk``
+     - mean arrival at the port registers
+     -
+     - 0 to 10.0
+
+The block's own constraints add budgets that the specification does not
+set. In mode ``func`` each ``scan_in`` and ``scan_out`` is timed at 2.0 ns
+against the clock of its chain's domain. In mode ``shift`` every port
+except the clocks and resets is timed at 8.0 ns against ``scan_clk``. The
+reset pins are asynchronous and have no budget.
+
+If your drivers are weaker than ``sg13g2_buf_4`` or your loads heavier
+than 10 fF, the block's port paths must be timed again in the chip, with
+the timing model or with the netlist and its parasitics.
+
+Crossings
+---------
+
+Every crossing between clocks is inside the block, and the
+Inveraray-TWB specification, Crossings, lists each one with its scheme.
+The constraints bound each crossing path to one core period (8 ns,
+clock latency ignored) and drop its hold check. The eight Gray pointer
+buses of the elastic buffers are checked further by the crossing report,
+one file for each corner (``crossings_slow.rpt`` and
+``crossings_fast.rpt``).
+
+The report opens with the layout, corner, mode and parasitics it read.
+Then, for each bus, a line per bit names the launch flop and the first
+synchronizer stage, and gives three times in ns. The latency is the
+launch clock's insertion at the launch flop. The early and late times are
+the data's arrival at the synchronizer's input, counted from the source
+clock's edge at its pin, latency included. The line ``spread and delay``
+closes each bus. The spread is the latest late arrival less the earliest
+early arrival over the bus, and must stay under 2.0 ns. The delay is the
+latest late arrival, and must stay under the source clock's period. A
+summary table and the verdict (``Gray crossings slow: PASS``) end the
+file.
+
+On the layout of ``3dd0ee0`` (runs/, record 10) every bus passed at both
+corners, in ns:
+
+============== ========== ========== ========== ========== ========
+Bus            Spread,    Delay,     Spread,    Delay,     Period
+               slow       slow       fast       fast
+============== ========== ========== ========== ========== ========
+lane 0 write   0.370      2.467      0.171      1.083      8.137
+lane 0 read    0.544      3.649      0.252      1.601      8.000
+lane 1 write   0.401      2.348      0.176      1.010      8.137
+lane 1 read    0.499      3.620      0.227      1.592      8.000
+lane 2 write   0.790      3.082      0.352      1.353      8.137
+lane 2 read    0.527      3.647      0.243      1.596      8.000
+lane 3 write   0.446      3.034      0.204      1.355      8.137
+lane 3 read    0.569      3.665      0.257      1.591      8.000
+============== ========== ========== ========== ========== ========
+
+A write bus runs from a lane clock to ``core_clk`` and a read bus back.
+
+APB
+---
+
+The bridge is an APB3 slave on ``pclk``. It takes an access on
+``apb_sel`` in the access's first (setup) cycle and does not read
+``apb_enable``. Each access crosses into the core and back, so
+``apb_ready`` rises four to eight ``pclk`` cycles after the access
+starts and stays high for one cycle. ``apb_rdata`` and ``apb_slverr`` are
+valid in that cycle. ``apb_slverr`` is set for an unaligned or unmapped
+address, a write to a read-only register, a refused carrier enable, and
+any access while the core is in reset. An access during core reset ends
+in its second cycle without reaching the core. A read that ends with an
+error returns zero.
+
+``apb_ready`` is registered and never rises in the setup cycle, so it is
+safe to leave ``apb_enable`` unread for a master that keeps the APB
+protocol:
+
+* one setup cycle with ``apb_enable`` low, then ``apb_enable`` high from
+  the second cycle until ``apb_ready``,
+* ``apb_sel``, ``apb_addr``, ``apb_write`` and ``apb_wdata`` held from the
+  setup cycle until ``apb_ready``, because the bridge may take the address
+  and data some cycles after the setup cycle,
+* no access abandoned before ``apb_ready``.
+
+A master that drops ``apb_sel`` early, or keeps it high with
+``apb_enable`` after ``apb_ready``, is not supported. In the second case
+the bridge starts a new access.
+
+Scan
+----
+
+The block has full scan. Every flop except the two stages of each
+``sync_2ff`` and ``reset_sync`` is a scan flop (22,790 of 22,922
+registers), stitched by location into 13 chains that never mix domains.
+Every clock gate is an ``sg13g2_slgcp_1`` with its test pin on
+``scan_en``.
+
+======== ============== ============ ============================
+Chain    Domain         Flops        ``scan_in``, ``scan_out``
+======== ============== ============ ============================
+0 to 3   lane 0 to 3    342 each     south, under the lane strip
+4        ``pclk``       82           south, under the east region
+5 to 12  ``core_clk``   2,667 (odd), south, under the east region
+                        2,668 (even)
+======== ============== ============ ============================
+
+To shift, hold ``test_mode`` high (it is static) and ``scan_en`` high,
+and clock ``scan_clk`` at 25 MHz. ``test_mode`` puts every domain on
+``scan_clk`` and bypasses the reset synchronizers, and ``scan_en`` opens
+every clock gate. Keep the six reset pins high while you shift, because
+they reach their flops directly. A load of the longest chain takes
+2,668 cycles, 106.7 us at 25 MHz. The chain lengths are those of the
+layout of ``3dd0ee0``.
+
+The modes that are timed are ``func`` and ``shift``. A capture cycle
+(``test_mode`` high, ``scan_en`` low) is not constrained as a mode of its
+own. ``make scan-shift`` simulates a flush through every chain on the
+RTL and on the final netlist without delays, and it passed on the
+netlist of ``3dd0ee0``.
+
+Views
+-----
+
+``make handoff`` writes the views into ``build/twb/handoff/``.
+
+=========================== =============================== =====================================================
+File                        Corner or mode                  Content
+=========================== =============================== =====================================================
+``twb.gds``                 all                             layout, standard cells and SRAMs merged
+``twb.lef``                 all                             abstract: outline, pins, obstructions
+``twb.v``                   all                             netlist of the routed layout, scan stitched
+``twb_slow.lib``            slow, 1.08 V, 125 C             timing model, mode ``func``
+``twb_fast.lib``            fast, 1.32 V, -40 C             timing model, mode ``func``
+``twb_slow.spef``           slow, maximum RC                parasitics of the routed layout
+``twb_fast.spef``           fast, minimum RC                parasitics of the routed layout
+``twb_func.sdc``            mode ``func``                   the block's clocks, case analysis, exceptions and
+                                                            port budgets, reading no other file
+``twb_shift.sdc``           mode ``shift``                  the same for scan shift
+``crossings_slow.rpt``      slow                            Gray crossing report
+``crossings_fast.rpt``      fast                            Gray crossing report
+=========================== =============================== =====================================================
+
+The timing models are made without the driving cells of the block's own
+constraints, since your drivers take their place. Sign-off also ran the
+typical corner (1.2 V, 25 C), which is used for power and clock slew and
+has no view of its own.
+
+Open items
+----------
+
+These items stand open on the layout of ``3dd0ee0``. The first two are
+the misses of its second whole sign-off, which ended SIGNOFF FAIL
+(runs/, record 10).
+
+* Setup at the slow corner in ``func``. Two of 46,575 endpoints miss by
+  up to 0.058 ns, from the window buffer's read-bank registers to bank
+  7's data inputs. No port is on these paths.
+* Hold at the fast corner in ``shift``. One lane input misses by
+  0.0045 ns (``rx2_data[4]`` to lane 2's port register). The flop takes
+  its scan input, not this pin, while ``scan_en`` is high.
+* ``rx_clk3`` insertion is 1.501 ns at the slow corner, 1 ps over its
+  limit of 1.5 ns, and lanes 0, 2 and 3 are above the 1.2 ns target.
+  In ``func``, hold on the lane inputs is met at every corner.
+* The outline's goal of at most 6.317 mm2 joined the specification's
+  limits after this sign-off, so no sign-off run has held it yet. The
+  layout measures 6.316 mm2.
+* Not run on this layout: the kit's extra DRC rules and the metal
+  density check. Power, and with it the IR drop, is computed at the
+  typical corner only.
+
+Every figure in this guide will be read again from the layout that
+closes these items, and the views will change with it.
