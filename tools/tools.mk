@@ -12,6 +12,10 @@ TIMING = laypnr -threads 4 -exit
 # Pictures in the open viewer, drawn off screen
 VIEWER = QT_QPA_PLATFORM=offscreen openroad -threads 4 -no_init -gui
 
+# Parasitic extraction in the open tool, which sign-off extracts with. The router's own extraction read
+# the window buffer's worst path 0.1 ns slower than sign-off at the slow corner.
+EXTRACT = openroad -threads 4 -no_init -exit
+
 # Clock tree and crossing reports in the open tool
 REPORT = openroad -threads 4 -no_init -exit
 
