@@ -45,7 +45,8 @@ $(BUILD_DIR)/synth.v: $(call src,$(RTL) tools/synth.tcl tools/unit_cells.tcl con
 	$(UNIT_CELLS) $(BUILD_DIR)/synth_cells.rpt | tee $(BUILD_DIR)/synth_units.rpt
 
 # Floorplan, macros, pins, scan swap and power grid
-$(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/synth.v $(call src,$(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl flow/power_grid.tcl)
+$(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/synth.v $(call src,$(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl \
+		flow/ties.tcl flow/lane_regions.tcl flow/power_grid.tcl)
 	$(LAYOUT) flow/floorplan.tcl > $(BUILD_DIR)/floorplan.log 2>&1 || (tail -20 $(BUILD_DIR)/floorplan.log; false)
 
 # Global placement, scan stitching, repair and detailed placement
@@ -73,13 +74,25 @@ $(BUILD_DIR)/groute.odb: $(BUILD_DIR)/shift_hold.odb $(call src,$(FLOW_COMMON) f
 $(BUILD_DIR)/route.odb: $(BUILD_DIR)/groute.odb $(call src,$(FLOW_COMMON) flow/route.tcl)
 	$(LAYOUT) flow/route.tcl > $(BUILD_DIR)/route.log 2>&1 || (tail -20 $(BUILD_DIR)/route.log; false)
 
-# Load, slew and scan-shift hold repair on the routed wires
-$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/route.odb \
+# Parasitics of a routed stage, extracted as sign-off extracts them, with a copy scaled for each corner
+EXTRACTION := $(call src,flow/settings.tcl flow/procs.tcl flow/extract.tcl)
+$(BUILD_DIR)/route.def: $(BUILD_DIR)/route.odb ;
+$(BUILD_DIR)/eco_func.def: $(BUILD_DIR)/eco_func.odb ;
+$(BUILD_DIR)/%.spef: $(BUILD_DIR)/%.def $(EXTRACTION)
+	STAGE=$* $(EXTRACT) flow/extract.tcl > $(BUILD_DIR)/$*_extract.log 2>&1 || (tail -20 $(BUILD_DIR)/$*_extract.log; false)
+
+# Repair on the routed wires: load, slew, setup and hold in the functional mode, then hold in shift
+$(BUILD_DIR)/eco_func.odb: $(BUILD_DIR)/route.odb $(BUILD_DIR)/route.spef \
+		$(call src,$(FLOW_COMMON) flow/eco.tcl flow/timing_report.tcl)
+	MODE=func $(LAYOUT) flow/eco.tcl > $(BUILD_DIR)/eco_func.log 2>&1 || (tail -20 $(BUILD_DIR)/eco_func.log; false)
+	cat $(BUILD_DIR)/eco_func_before_timing_summary.rpt
+
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco_func.odb $(BUILD_DIR)/eco_func.spef \
 		$(call src,$(FLOW_COMMON) constraints/twb_shift.sdc flow/eco.tcl flow/timing_report.tcl)
-	$(LAYOUT) flow/eco.tcl > $(BUILD_DIR)/eco.log 2>&1 || (tail -20 $(BUILD_DIR)/eco.log; false)
+	MODE=shift $(LAYOUT) flow/eco.tcl > $(BUILD_DIR)/eco.log 2>&1 || (tail -20 $(BUILD_DIR)/eco.log; false)
 	cat $(BUILD_DIR)/eco_before_timing_summary.rpt
 
-# Views for sign-off: layout, netlists, parasitics and constraints
+# Final layout and netlists
 $(BUILD_DIR)/final.def: $(BUILD_DIR)/eco.odb $(call src,$(FLOW_COMMON) flow/final.tcl)
 	$(LAYOUT) flow/final.tcl > $(BUILD_DIR)/final.log 2>&1 || (tail -20 $(BUILD_DIR)/final.log; false)
 
@@ -92,7 +105,7 @@ final-timing:
 	$(MAKE) -j4 $(FINAL_TIMING)
 	cat $(FINAL_TIMING)
 
-$(BUILD_DIR)/final_%_timing_summary.rpt: $(BUILD_DIR)/final.def \
+$(BUILD_DIR)/final_%_timing_summary.rpt: $(BUILD_DIR)/final.def $(BUILD_DIR)/final.spef \
 		$(call src,$(FLOW_COMMON) constraints/twb_shift.sdc flow/final_timing.tcl flow/timing_report.tcl)
 	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) $(TIMING) flow/final_timing.tcl \
 		> $(BUILD_DIR)/final_$*_timing.log 2>&1 || (tail -20 $(BUILD_DIR)/final_$*_timing.log; false)
@@ -137,25 +150,30 @@ handoff: $(BUILD_DIR)/final.gds $(HANDOFF)/twb_slow.lib $(HANDOFF)/twb_fast.lib
 $(HANDOFF)/twb_%.lib: $(BUILD_DIR)/final.def $(call src,$(FLOW_COMMON) flow/handoff.tcl)
 	CORNER=$* $(TIMING) flow/handoff.tcl > $(BUILD_DIR)/handoff_$*.log 2>&1 || (tail -20 $(BUILD_DIR)/handoff_$*.log; false)
 
-# Clock tree and Gray crossing reports on the final layout, one corner a session
+# Clock tree and Gray crossing reports on the final layout, one corner a session. Each keeps its result,
+# which is made again only when the layout or the report's scripts change.
 REPORT_DIR ?= $(BUILD_DIR)/reports
 .PHONY: clock-report crossing-report
-clock-report crossing-report: %-report: $(BUILD_DIR)/final.def \
-		$(call src,flow/report_setup.tcl flow/clock_report.tcl flow/crossing_report.tcl)
+clock-report crossing-report: %-report: $(REPORT_DIR)/%.result
+	cat $<
+	tail -1 $< | grep -qx 'exit 0'
+
+$(REPORT_DIR)/%.result: $(BUILD_DIR)/final.def $(BUILD_DIR)/final.spef \
+		$(call src,flow/settings.tcl flow/procs.tcl flow/report_setup.tcl flow/%_report.tcl)
 	mkdir -p $(REPORT_DIR)
 	status=0; for corner in slow fast; do \
-	  DEF=$(BUILD_DIR)/final.def SPEF=$(BUILD_DIR)/final.spef CORNER=$$corner REPORT_DIR=$(REPORT_DIR) \
+	  DEF=$(BUILD_DIR)/final.def SPEF=$(BUILD_DIR)/final_$$corner.spef CORNER=$$corner REPORT_DIR=$(REPORT_DIR) \
 	    $(REPORT) flow/$*_report.tcl > $(REPORT_DIR)/$*_$$corner.log 2>&1 || status=1; \
 	  tail -1 $(REPORT_DIR)/$*_$$corner.log; \
-	done; exit $$status
+	done > $@.new; echo "exit $$status" >> $@.new; mv $@.new $@
 
 # Views for sign-off, copied so that a sign-off run reads one layout while the flow goes on
 VIEWS := build/views
 .PHONY: views signoff
-views: $(BUILD_DIR)/final.gds
+views: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.spef
 	mkdir -p $(VIEWS)
 	cp $(BUILD_DIR)/synth.v $(BUILD_DIR)/final.def $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.v \
-		$(BUILD_DIR)/final.spef $(BUILD_DIR)/final.sdc $(VIEWS)/
+		$(BUILD_DIR)/final.spef $(VIEWS)/
 
 # The whole sign-off, and the project's own scripts, from the sources. Each runs even if one before it
 # fails, and the target fails if any did.
@@ -174,9 +192,19 @@ equivalence:
 equivalence-fault:
 	$(EQUIVALENCE) --fault --stages $(BUILD_DIR)/hints --out build/equivalence-fault $(EQUIV_NETLIST)
 
-# Idle and sustained power on the routed netlist with its parasitics, at the typical corner
-power:
-	power/run_power.sh $(BUILD_DIR)/final.v $(BUILD_DIR)/final.def $(BUILD_DIR)/final.spef
+# Idle and sustained power on the routed netlist with its parasitics, at the typical corner, kept until
+# the layout, the testbench or the power scripts change
+POWER_RESULT := build/power/power.result
+power: $(POWER_RESULT)
+	cat $<
+	tail -1 $< | grep -qx 'exit 0'
+
+$(POWER_RESULT): $(BUILD_DIR)/final.v $(BUILD_DIR)/final.def $(BUILD_DIR)/final.spef \
+		$(call src,$(RTL) tb/twb_tb.sv tb/twb_tb_pkg.sv $(wildcard power/*))
+	mkdir -p $(dir $@)
+	status=0; power/run_power.sh $(BUILD_DIR)/final.v $(BUILD_DIR)/final.def $(BUILD_DIR)/final.spef \
+	  > build/power/power.log 2>&1 || status=1; tail -5 build/power/power.log > $@.new; \
+	  echo "exit $$status" >> $@.new; mv $@.new $@
 
 # Verification
 .PHONY: bench model model-check signoff-ci early ci

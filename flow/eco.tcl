@@ -1,21 +1,20 @@
-# Timing ECO of twb on the routed layout
+# Timing ECO of twb on the routed layout, one mode a round
 
+set mode $::env(MODE)
+set rounds {func {route eco_func} shift {eco_func eco}}
+lassign [dict get $rounds $mode] source_stage stage_name
 set corners {slow fast}
 source flow/setup.tcl
-read_db $build_dir/route.odb
+read_db $build_dir/$source_stage.odb
 set ::clock_tree_built 1
 set block [ord::get_db_block]
 routing_layers
 
-# Time the scan shift on the routed wires. The shift stage repairs hold on placement estimates, and the
-# routed lane trees and lane inputs can come out slower than those by more than its margin. The repairs
-# read parasitics from a SPEF, not from extraction, and the constraints come last, because their port
-# budgets count from the clock arrivals that the parasitics give.
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $build_dir/eco_before.spef
-read_spef $build_dir/eco_before.spef
-read_sdc constraints/twb_shift.sdc
-set stage eco_before
+# Time the mode on the routed wires as sign-off extracts them. The constraints come after the parasitics,
+# because their port budgets count from the clock arrivals that the parasitics give.
+read_corner_parasitics $source_stage
+read_sdc constraints/twb_$mode.sdc
+set stage ${stage_name}_before
 source flow/timing_report.tcl
 
 # Note every cell's master, place and status, so that only new, resized or moved cells lose their wires
@@ -26,13 +25,22 @@ foreach inst [$block getInsts] {
   dict set status [$inst getName] [$inst getPlacementStatus]
 }
 
-# Repair load and slew on the extracted wires, then hold in shift, with the fill taken out so that the
-# new cells find room. Only the ends that miss the margin get delay, since the repair otherwise pads
-# hundreds of ends that already meet it.
+# Repair with the fill taken out, so that new cells find room. In the functional round that is load, slew,
+# setup and hold; in shift, hold alone. Only the ends that miss the margin get delay, since the repair
+# otherwise pads hundreds of ends that already meet it.
+# No cell is made smaller, because its nets are routed again and can come out longer than the wires that
+# the repair saw.
+set cap_margin 5
+set slew_margin 5
+set setup_margin 0.05
+set hold_margin 0.02
 remove_fillers
 global_route -start_incremental
-repair_design -cap_margin $repair_cap_margin -slew_margin $repair_slew_margin
-repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -skip_cell_moves
+if {$mode eq "func"} {
+  repair_design -cap_margin $cap_margin -slew_margin $slew_margin
+  repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_size_down
+}
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves -skip_size_down
 
 # Lock the cells that were there, legalize the new ones beside them, then free the old ones again
 set changed {}
@@ -44,7 +52,7 @@ foreach inst [$block getInsts] {
     lappend changed $inst
   }
 }
-puts "eco: [llength $changed] new, resized or moved cells"
+puts "eco $mode: [llength $changed] new, resized or moved cells"
 detailed_placement
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -66,15 +74,15 @@ foreach inst $changed {
     }
   }
 }
-puts "eco: wires taken off $rerouted nets"
+puts "eco $mode: wires taken off $rerouted nets"
 
 filler_placement $fill_cells
 global_connect
 check_placement
 
 # Route the changed nets
-global_route -end_incremental -congestion_report_file $build_dir/eco_overflow.rpt
-detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1
-check_antennas -report_file $build_dir/eco_antenna.rpt
+global_route -end_incremental -congestion_report_file $build_dir/${stage_name}_overflow.rpt
+detailed_route -output_drc $build_dir/${stage_name}_drc.rpt -verbose 1
+check_antennas -report_file $build_dir/${stage_name}_antenna.rpt
 
-save_stage eco
+save_stage $stage_name

@@ -7,9 +7,10 @@ set_thread_count 4
 read_db $build_dir/final.odb
 set ::clock_tree_built 1
 
-# Read the parasitics ahead of the constraints, whose port budgets count from the clock arrivals
-read_spef $build_dir/final.spef
+# Read the corner's parasitics ahead of the constraints, whose port budgets count from the clock arrivals
+read_corner_parasitics final
 read_sdc constraints/twb_$mode.sdc
+write_sdc $build_dir/final_${mode}_[lindex $corners 0].sdc
 
 set stage final_${mode}_[lindex $corners 0]
 source flow/timing_report.tcl
@@ -20,3 +21,18 @@ tee -file $build_dir/${stage}_check_setup.rpt -quiet "check_setup -verbose -unco
 set check_file [open $build_dir/${stage}_check_setup.rpt a]
 puts $check_file "check_setup done"
 close $check_file
+
+# Note the worst setup and hold at register and macro pins, which sign-off reports apart from the ports
+set worst_file [open $build_dir/${stage}_worst.rpt w]
+foreach {check delay} {setup max hold min} {
+  foreach path [find_timing_paths -path_delay $delay -group_path_count 200 -endpoint_path_count 1 -sort_by_slack] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin is_port]} continue
+    puts $worst_file [format "%s %.4f %s" $check [get_property $path slack] [get_full_name $pin]]
+    break
+  }
+}
+close $worst_file
+
+# List the ten worst register paths of each clock, with their end points, for the run records
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end > $build_dir/${stage}_ends.rpt

@@ -33,47 +33,8 @@ source flow/macros.tcl
 source flow/pins.tcl
 source flow/scan_swap.tcl
 
-# Hang the loads of the buffers that synthesis put behind ties on the ties themselves, all but the scan-out
-# port buffers, which scan stitching rewires
-foreach inst [$block getInsts] {
-  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
-  set constant [[$inst findITerm A] getNet]
-  set driver [net_driver $constant]
-  if {$driver eq "" || ![string match sg13g2_tie* [[$driver getMaster] getName]]} continue
-  set output [[$inst findITerm X] getNet]
-  if {[llength [$output getBTerms]] > 0} continue
-  foreach load [$output getITerms] {
-    if {[$load isInputSignal]} {
-      $load disconnect
-      $load connect $constant
-    }
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output
-}
-
-# Give every constant input its own tie cell, before timing-driven placement buffers the shared ones. The
-# timer computes no slew behind a tie, which has no arcs, so a buffer tree there goes unrepaired and the
-# SRAMs' mask and test pins miss their slew limit.
-repair_tie_fanout -separation $tie_separation sg13g2_tiehi/L_HI
-repair_tie_fanout -separation $tie_separation sg13g2_tielo/L_LO
-
-# Keep each tie with its one load, since timing-driven placement would merge them into buffer trees again.
-# Ties into the scan-out buffers stay free, because scan stitching rewires those buffers.
-foreach inst [$block getInsts] {
-  if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {![$iterm isOutputSignal] || $net eq "NULL" || [llength [$net getBTerms]] > 0} continue
-    set into_buffer 0
-    foreach load [$net getITerms] {
-      if {[string match sg13g2_buf_* [[[$load getInst] getMaster] getName]]} { set into_buffer 1 }
-    }
-    if {!$into_buffer} {
-      $net setDoNotTouch 1
-    }
-  }
-}
+source flow/ties.tcl
+source flow/lane_regions.tcl
 
 source flow/power_grid.tcl
 

@@ -8,13 +8,13 @@ read_sdc constraints/twb_func.sdc
 set block [ord::get_db_block]
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold}
 routing_layers
+corner_layer_rc
 
 global_route -allow_congestion
 
-# Repair on the routed wires, which detour around the banks, then route again. The constraints are read
-# again on those wires, since the port budgets count from the clock arrivals. Keep a fifth of each
-# capacitance limit and a tenth of each slew limit in hand, since sign-off's slow corner takes the
-# extracted capacitance 12% higher.
+# Repair on the routed wires, which detour around the banks, then route again. Each corner's wire
+# capacitance is scaled as sign-off scales its extraction. The constraints are read again on those wires,
+# since the port budgets count from the clock arrivals.
 estimate_parasitics -global_routing
 read_sdc constraints/twb_func.sdc
 repair_design -cap_margin $repair_cap_margin -slew_margin $repair_slew_margin

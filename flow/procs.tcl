@@ -63,3 +63,51 @@ proc routing_layers {} {
   set_global_routing_layer_adjustment Metal2 $route_adjust_metal2
   set_global_routing_layer_adjustment Metal4-Metal5 $route_adjust_upper
 }
+
+# Copy a SPEF with its capacitance unit scaled, which scales every capacitance in it
+proc scale_spef {source target scale} {
+  set in [open $source]
+  set out [open $target w]
+  while {[gets $in line] >= 0} {
+    if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit]} {
+      puts $out "*C_UNIT [expr {$value * $scale}] $unit"
+      break
+    }
+    puts $out $line
+  }
+  if {[eof $in]} {
+    error "no C_UNIT line in $source"
+  }
+  fcopy $in $out
+  close $in
+  close $out
+}
+
+# Read a stage's extracted parasitics for each loaded corner
+proc read_corner_parasitics {stage} {
+  global corners build_dir
+  foreach corner $corners {
+    if {[llength $corners] > 1} {
+      read_spef -corner $corner $build_dir/${stage}_$corner.spef
+    } else {
+      read_spef $build_dir/${stage}_$corner.spef
+    }
+  }
+}
+
+# Scale the estimated wire capacitance of each corner by the same factors
+proc corner_layer_rc {} {
+  global corners corner_cap_scale estimate_cap_fit
+  set tech [ord::get_db_tech]
+  set dbu [$tech getDbUnitsPerMicron]
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > 5} continue
+    set width [expr {[$layer getWidth] / double($dbu)}]
+    set resistance [expr {[$layer getResistance] / $width / 1000.0}]
+    set capacitance [expr {[$layer getCapacitance] * $width + 2.0 * [$layer getEdgeCapacitance]}]
+    foreach corner $corners {
+      set scaled [expr {$capacitance * $estimate_cap_fit * [dict get $corner_cap_scale $corner]}]
+      set_layer_rc -corner $corner -layer [$layer getName] -resistance $resistance -capacitance $scaled
+    }
+  }
+}

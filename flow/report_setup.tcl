@@ -34,7 +34,7 @@ read_lef $pdk_refs/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 foreach macro [list $sram_bank $sram_history $sram_table] {
   read_lef $pdk_refs/sg13g2_sram/lef/$macro.lef
 }
-read_liberty $pdk_refs/sg13g2_stdcell/lib/$cell_view.lib
+read_liberty $cell_liberty/$cell_view.lib
 foreach macro [list $sram_bank $sram_history $sram_table] {
   read_liberty $pdk_refs/sg13g2_sram/lib/${macro}_$macro_view.lib
 }
@@ -54,7 +54,6 @@ foreach net [$block getNets] {
 }
 
 # Annotate the parasitics before the constraints, whose port budgets follow the clock arrival
-# Both corners extract with the one set of rules that the kit gives, as sign-off timing does.
 if {$spef_file ne ""} {
   read_spef $spef_file
   set parasitics "read from $spef_file"

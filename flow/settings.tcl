@@ -9,6 +9,10 @@ set sram_bank RM_IHPSG13_1P_512x64_c2_bm_bist
 set sram_history RM_IHPSG13_1P_256x64_c2_bm_bist
 set sram_table RM_IHPSG13_1P_256x32_c2_bm_bist
 set cell_corners {slow slow_1p08V_125C fast fast_1p32V_m40C typ typ_1p20V_25C}
+
+# Time the cells with the installed flow's copy of their Liberty, which sign-off reads. It is an older
+# release than the kit's own, whose slow corner reads up to 0.2 ns slower on the window buffer's paths.
+set cell_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set sram_corners {slow slow_1p08V_125C fast fast_1p32V_m55C typ typ_1p20V_25C}
 
 # Floorplan
@@ -18,6 +22,7 @@ set core_margin 10.0
 set site_width 0.48
 set row_height 3.78
 set lane_strip_width 330.0
+set lane_region_width 130.0
 set column_width 900.0
 set spine_width 50.0
 set pair_channel 80.0
@@ -79,9 +84,6 @@ set clock_root_inset 20.0
 set root_gate_pitch 12.0
 set tree_max_skew 0.3
 set hold_margin 0.05
-# Sign-off's port budgets in shift count from another reference pin than the flow's, and read the lane
-# inputs up to 0.06 ns worse, so the routed repair keeps 0.1 ns in hand
-set eco_hold_margin 0.1
 set shift_setup_margin 0.4
 set scan_balance_rounds 12
 set scan_balance_tolerance 0.1
@@ -91,7 +93,7 @@ set scan_trim_cell sg13g2_buf_2
 set scan_trim_step 0.1
 
 # Routing
-set repair_cap_margin 20
+set repair_cap_margin 10
 set repair_slew_margin 10
 set signal_layers Metal2-Metal5
 set top_supply_layer TopMetal1
@@ -102,6 +104,14 @@ set threads 8
 
 # Extraction rules of the kit, as the installed flow gives them
 set extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+
+# Sign-off times the slow corner with maximum and the fast one with minimum RC, which it takes as the
+# nominal extraction with the wire capacitance scaled by these factors
+set corner_cap_scale {slow 1.12 fast 0.88 typ 1.0}
+
+# Each layer's area and edge capacitance from the LEF read 9% below the router's own estimate, which the
+# extraction matched, over a sample of nets of the routed layout
+set estimate_cap_fit 1.10
 
 # Row fill
 set fill_cells {sg13g2_fill_2 sg13g2_fill_1}

@@ -19,7 +19,7 @@ if {[llength $corners] > 1} {
 }
 foreach corner $corners {
   set corner_option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
-  read_liberty {*}$corner_option $pdk_refs/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $cell_corners $corner].lib
+  read_liberty {*}$corner_option $cell_liberty/sg13g2_stdcell_[dict get $cell_corners $corner].lib
   foreach macro [list $sram_bank $sram_history $sram_table] {
     read_liberty {*}$corner_option $pdk_refs/sg13g2_sram/lib/${macro}_[dict get $sram_corners $corner].lib
   }
