@@ -103,9 +103,18 @@ clock. The first overflow is sent at once. Overflows that follow before
 its acknowledge returns, about three core and three lane cycles later,
 are held and sent together as one more event when it returns. Two or
 more overflows within one round trip therefore count exactly two events,
-and the counter counts events, not dropped words. After an overflow the buffer empties its
-output stages and discards the next 16 pops, so the deskew unit never
-aligns on words from before the gap.
+and the counter counts events, not dropped words. While the core clock
+is stopped the acknowledge cannot return, so all the overflows of that
+time fall into one round trip.
+
+Each event flushes the deskew unit, and the buffer empties its output
+stages and discards the next 16 pops, so the deskew unit never aligns
+on words from before the gap. The second event of a round trip reaches
+the core within eight core cycles of the first, while the first one's
+pops are still being discarded, and starts the count of 16 again. The
+buffer never holds more than 16 words, so no word written before the
+last held overflow reaches the deskew unit. Words written after it can
+be discarded too, up to 16 pops after the second event.
 
 Deskew
 ------
@@ -405,6 +414,26 @@ Tc. The window buffer's read status decides a word: a *gap* or
 *unwritten* status is retried in the next slot for that carrier, and the
 word is given up as not valid only when a sample that needs it issues.
 
+A carrier has at most one read in flight, and its next read leaves two
+cycles after the response at the earliest, so it fetches at most one
+word every six cycles (about 1.35 words per sample period). Carriers
+that want a word are served in turn, so every carrier gets a read slot
+at least once in each round of its pipeline's slots.
+
+An issue moves ``KP`` on by the step. When the taps advance by six
+samples or more, ``KP`` can pass ``FP``. In the next cycle in which the
+carrier does not issue, ``FP`` then moves to ``KP`` (catch-up): the
+words between are never fetched, a read in flight is dropped, and the
+cache holds none of the new taps. If the carrier issues in that cycle
+instead, the sample gives its taps up as above. At six or more samples
+per output sample every sample needs two or three words that the one
+before did not, and fetching them takes at least twelve cycles against
+about 8.1 between releases. Such a carrier therefore releases nearly
+all its samples as underruns for as long as the step lasts, each one
+zero and counted, while the other carriers of its pipeline keep their
+read lead. A step above about 2.7 samples outruns the fetch as well,
+because each sample then needs more than 1.35 new words.
+
 In each cycle the scheduler issues the lowest-slot carrier that is due.
 A newer closed-loop update replaces a correction that has not yet been
 applied, and clearing ``TRACK`` drops it.
@@ -437,7 +466,8 @@ Read lead
 A word is fetched about two sample periods before the first sample that
 needs it issues. A word that is written at least 1,024 Tc (about 65
 cycles) before the release of the first output sample that needs it is
-therefore always used. A word that arrives after the fetch pointer passed
+therefore always used, as long as the carrier's step stays below the
+2.7 samples that the fetch can follow. A word that arrives after the fetch pointer passed
 it is late and dropped, and the samples that needed it are underruns.
 
 Tracking loop

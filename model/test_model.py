@@ -36,6 +36,11 @@ MUTANTS = {
     "history_order": ("m16 = self.history[self.j]\n        self.history[self.j] = m\n",
                       "self.history[self.j] = m\n        m16 = self.history[self.j]\n"),
     "history_index": ("(self.j + 1) % HISTORY_WORDS", "(self.j + 1) % (HISTORY_WORDS - 1)"),
+    "overflow_join": ("joined = time == back", "joined = False"),
+    "overflow_unheld": ("            held = True\n", "            events.append(time)\n"),
+    "discard_restart": ("remaining = discard\n", "remaining = remaining or discard\n"),
+    "no_catch_up": ("caught = fetch < keep\n", "caught = False\n"),
+    "give_up_point": ("fetch = keep + need\n", "fetch = keep\n"),
 }
 
 
@@ -371,6 +376,114 @@ def check_carrier(generator):
             continue
         raise AssertionError(f"start {start} base {base} delay {delay} was accepted")
     return 109
+
+
+# Elastic-buffer overflow checks
+
+@check("overflow_merge")
+def check_overflow_merge(generator):
+    round_trip = 6
+    cases = 0
+
+    # one overflow alone is one event
+    for time in (0, 17, 250):
+        events = model.overflow_events([time], round_trip)
+        expect(events == [time], f"one overflow at {time} gave events {events}")
+        cases += 1
+
+    # two or more within one round trip give exactly two
+    for _ in range(200):
+        first = generator.randint(0, 1000)
+        count = generator.randint(2, 8)
+        drops = [first] + [first + generator.randint(1, round_trip - 1) for _ in range(count - 1)]
+        events = model.overflow_events(drops, round_trip)
+        expect(events == [first, first + round_trip], f"overflows at {drops} gave events {events}")
+        cases += 1
+
+    # an overflow in the cycle that the acknowledge returns goes with the held ones
+    events = model.overflow_events([0, 3, round_trip], round_trip)
+    expect(events == [0, round_trip], f"overflow at the return cycle gave events {events}")
+
+    # overflows every cycle give one event per round trip
+    events = model.overflow_events(range(3 * round_trip), round_trip)
+    expect(events == [0, round_trip, 2 * round_trip, 3 * round_trip], f"steady overflows gave events {events}")
+
+    # overflows a round trip or more apart are one event each
+    events = model.overflow_events([0, round_trip, 3 * round_trip + 1], round_trip)
+    expect(events == [0, round_trip, 3 * round_trip + 1], f"spaced overflows gave events {events}")
+    return cases + 3
+
+
+@check("overflow_discard")
+def check_overflow_discard(generator):
+    cases = 0
+    for drops in range(1, 6):
+        for gap in range(1, 9):
+            # the core stops with the buffer full of words 0 to 15, and drops follow
+            dropped = list(range(16, 16 + drops))
+            events = [2, 2 + gap] if drops > 1 else [2]
+
+            # after the restart the core pops one word a cycle, old words first
+            pops = list(range(3, 60))
+            kept = model.kept_pops(pops, events)
+            words = {cycle: 16 + drops + (cycle - 3 - 16) for cycle in pops}
+            kept_words = [words[cycle] for cycle in kept]
+            expect(all(word > dropped[-1] for word in kept_words),
+                   f"{drops} drops, events {gap} apart: kept words {kept_words[:4]}")
+
+            # the second event starts the count again, so 16 pops after it are discarded
+            expect(kept[0] == events[-1] + model.DISCARD_POPS + 1,
+                   f"{drops} drops, events {gap} apart: first kept pop at {kept[0]}")
+            cases += 1
+    return cases
+
+
+# Catch-up checks
+
+@check("fetch_catch_up")
+def check_catch_up(generator):
+    sample = 1 << model.FRACTION_BITS
+    cases = 0
+
+    # taps that advance by five samples or less never pass FP
+    for _ in range(300):
+        step = generator.randint(sample // 2, 5 * sample)
+        position = generator.randint(200 * sample, 201 * sample)
+        trace, _ = model.fetch_trace(position, step, 40, generator.randint(0, 3))
+        expect(not any(caught for _, caught in trace), f"step {step / sample:.3f} caught up")
+        cases += 1
+
+    # from six samples on it catches up, and from eight on no word between two samples' taps is fetched
+    caught_any = False
+    for _ in range(300):
+        step = generator.randint(6 * sample, 40 * sample)
+        position = generator.randint(200 * sample, 201 * sample)
+        trace, fetched = model.fetch_trace(position, step, 40, 1)
+        caught_any = caught_any or any(caught for _, caught in trace)
+        needed = set()
+        for k in range(41):
+            keep, need = model.tap_words(position + k * step)
+            needed.update(range(keep, keep + need))
+        first = model.tap_words(position)[0]
+        extra = sorted(word for word in fetched - needed if word >= first + model.CACHE_WORDS)
+        expect(step < 8 * sample or not extra, f"step {step / sample:.3f} fetched words {extra[:4]} that no sample needs")
+        cases += 1
+    expect(caught_any, "no step of six samples or more caught up")
+
+    # one word between releases, as the pipeline fetches, leaves every sample after the first short
+    for step in (6 * sample, 13 * sample // 2, 29 * sample // 4, 12 * sample + 12345):
+        for start in range(200, 208):
+            trace, _ = model.fetch_trace(start * sample + 4321, step, 30, 1)
+            found = [k for k, (underrun, _) in enumerate(trace) if k >= 2 and not underrun]
+            expect(not found, f"step {step / sample:.3f} from {start}: samples {found[:4]} found their taps")
+            cases += 1
+
+    # with three words between releases the same steps find every tap
+    for step in (6 * sample, 13 * sample // 2):
+        trace, _ = model.fetch_trace(300 * sample, step, 30, 3)
+        expect(not any(underrun for underrun, _ in trace), f"step {step / sample:.3f} short with three reads")
+        cases += 1
+    return cases
 
 
 def run_checks(mutant):

@@ -24,6 +24,9 @@ HISTORY_WORDS = 16
 TRACKING_MARGIN = 2048
 ERROR_BITS = 50
 
+DISCARD_POPS = 16
+CACHE_WORDS = 4
+
 
 # Fixed-width arithmetic
 
@@ -175,7 +178,86 @@ def row(index, carrier):
     return ROWS_PER_CARRIER * carrier + index // 8
 
 
-# Tracking loop
+# Elastic-buffer overflow events
+
+def overflow_events(drops, round_trip):
+    events = []
+    back = None
+    held = False
+    for time in sorted(set(drops)):
+        # send the held overflows when the acknowledge is back
+        if held and time >= back:
+            events.append(back)
+            joined = time == back
+            back += round_trip
+            held = False
+            if joined:
+                continue
+
+        if back is None or time >= back:
+            events.append(time)
+            back = time + round_trip
+        else:
+            held = True
+    if held:
+        events.append(back)
+    return events
+
+
+def kept_pops(pops, events, discard=DISCARD_POPS):
+    pops = set(pops)
+    events = set(events)
+    remaining = 0
+    kept = []
+    for cycle in sorted(pops | events):
+        if cycle in events:
+            remaining = discard
+        elif remaining:
+            remaining -= 1
+        else:
+            kept.append(cycle)
+    return kept
+
+
+# Fetch pointer
+
+def tap_words(position):
+    oldest = sample_number(position) - 1
+    return oldest >> 1, 3 if oldest & 1 else 2
+
+
+def fetch_trace(position, step, count, reads_between, fetch=None):
+    keep, need = tap_words(position)
+    if fetch is None:
+        fetch = keep + CACHE_WORDS
+    cached = set(range(max(keep, fetch - CACHE_WORDS), fetch))
+    fetched = set(cached)
+    trace = []
+    for _ in range(count):
+        # fetch in order while the cache has room
+        for _ in range(reads_between):
+            if fetch >= keep + CACHE_WORDS:
+                break
+            cached.add(fetch)
+            fetched.add(fetch)
+            fetch += 1
+
+        # issue, giving up missing taps
+        ready = fetch - keep <= CACHE_WORDS and all(word in cached for word in range(keep, keep + need))
+        if not ready:
+            fetch = keep + need
+            cached = set()
+        position += step
+        keep, need = tap_words(position)
+
+        # catch up when the taps passed FP
+        caught = fetch < keep
+        if caught:
+            fetch = keep
+            cached = set()
+        cached = {word for word in cached if word >= keep}
+        trace.append((not ready, caught))
+    return trace, fetched
 
 def arrival_latency(air_time, header_time):
     require_unsigned(air_time, 64, "A")
