@@ -81,6 +81,9 @@ module tb_interp;
   bit     never_written[12];
   bit     streaming[12];
   bit     flaky[12];
+  bit     fast[12];
+  longint good_seen[12];
+  longint catch_ups[12];
   longint late_word[12];
   bit     tried[12][0:4095];
   logic [31:0] table_model[256];
@@ -338,6 +341,12 @@ module tb_interp;
       is_underrun = 1'b1;
       expected = 32'd0;
     end
+    // A carrier that steps six samples or more may miss its taps at any sample
+    if (fast[c] && underrun[c] === 1'b1 && dfe_iq === 32'd0) begin
+      is_underrun = 1'b1;
+      expected = 32'd0;
+    end
+    if (!is_underrun) good_seen[c]++;
     if (dfe_iq !== expected) fail($sformatf("carrier %0d sample %0d: got %08h expected %08h", c, ref_k[c] - 1, dfe_iq, expected));
     if (underrun[c] !== is_underrun) fail($sformatf("carrier %0d sample %0d: underrun %0b expected %0b", c, ref_k[c] - 1, underrun[c], is_underrun));
     if (underrun[c]) underruns_seen[c]++;
@@ -364,6 +373,47 @@ module tb_interp;
       if (c % PIPES != PIPE && (fetch_ptr[16*c +: 16] !== 16'd0 || keep_ptr[16*c +: 16] !== 16'd0)) fail($sformatf("pointer of carrier %0d driven", c));
     end
   endtask
+
+  // Catch-up and give-up of the fetch pointer, seen from the pointer ports
+  // The issue cycle comes from inside the pipeline, so a netlist run leaves this check out.
+  logic [15:0] last_fp[12];
+  logic [15:0] last_kp[12];
+  bit          last_behind[12];
+  bit          last_issue[12];
+  bit          last_live[12];
+
+`ifndef NETLIST
+  task automatic check_catch_up();
+    logic [15:0] fp;
+    logic [15:0] kp;
+    logic [15:0] distance;
+    int c;
+    for (int s = 0; s < SLOTS; s++) begin
+      c = mine(s);
+      fp = fetch_ptr[16*c +: 16];
+      kp = keep_ptr[16*c +: 16];
+      if (last_live[c] && carrier_enable[c] && !carrier_start[c] && last_behind[c]) begin
+        distance = fp - last_kp[c];
+        if (!last_issue[c]) begin
+          catch_ups[c]++;
+          if (fp !== last_kp[c]) fail($sformatf("carrier %0d: FP %0d behind KP %0d did not catch up (FP now %0d)", c, last_fp[c], last_kp[c], fp));
+        end else if (distance != 16'd2 && distance != 16'd3) begin
+          fail($sformatf("carrier %0d: a sample issued with FP %0d behind KP %0d, FP now %0d", c, last_fp[c], last_kp[c], fp));
+        end
+      end
+      distance = fp - kp;
+      last_fp[c] = fp;
+      last_kp[c] = kp;
+      last_behind[c] = distance[15];
+      last_issue[c] = u_dut.grant[s];
+      last_live[c] = carrier_enable[c] && !carrier_start[c];
+    end
+  endtask
+`endif
+
+  function automatic int mine(int slot);
+    return slot * PIPES + PIPE;
+  endfunction
 
   // Configuration
   task automatic drive_config();
@@ -428,6 +478,9 @@ module tb_interp;
       score_output();
       log_hand();
       check_pointers();
+`ifndef NETLIST
+      check_catch_up();
+`endif
     end
     air_time = 64'(air_at(cycle));
     rd_slot = (int'(cycle % ((PIPES > 2) ? PIPES : 2)) == PIPE);
@@ -470,6 +523,9 @@ module tb_interp;
       never_written[c] = 1'b0;
       streaming[c] = 1'b0;
       flaky[c] = 1'b0;
+      fast[c] = 1'b0;
+      good_seen[c] = 0;
+      catch_ups[c] = 0;
       late_word[c] = -1;
       for (int w = 0; w < 4096; w++) tried[c][w] = 1'b0;
       seen[c] = 0;
@@ -480,10 +536,6 @@ module tb_interp;
       hand_count[c] = 0;
     end
   endtask
-
-  function automatic int mine(int slot);
-    return slot * PIPES + PIPE;
-  endfunction
 
   // Check a few outputs against values worked out by hand
   task automatic hand_checks();
@@ -736,6 +788,35 @@ module tb_interp;
     $display("reads %0d, of them unwritten %0d", reads, read_unwritten);
   endtask
 
+  // Carriers that step six samples or more, where the taps can pass FP between two issues
+  task automatic test_fast();
+    longint grid;
+    longint steps[6] = '{8388608 + 839, 6 * 8388608, 29 * 2097152, 103_397_000, 13 * 4194304, 8388608 - 839};
+    defaults();
+    grid = ((air_at(cycle + 400) + 2000) / 256) * 256;
+    for (int s = 0; s < SLOTS; s++) begin
+      start_c[mine(s)] = grid;
+      base_c[mine(s)] = grid - 38400;
+      delay_c[mine(s)] = (64'(128 * (30 + 9 * s) + 5 * s) <<< 16) + 321 * s;
+      drift_c[mine(s)] = int'(8388608 - steps[s]);
+      doppler_c[mine(s)] = 32'(s * 7_000_003);
+      fast[mine(s)] = (steps[s] >= 6 * 8388608);
+    end
+    drive_config();
+    for (int s = 0; s < SLOTS; s++) start_carrier(mine(s));
+    running_checks = 1'b1;
+    wait_air(grid + 128 * 500);
+    wait_cycles(40);
+    check_counts(SLOTS);
+    for (int s = 0; s < SLOTS; s++) begin
+      $display("carrier %0d: step %0d/2^23, %0d exact, %0d catch-ups", mine(s), steps[s], good_seen[mine(s)], catch_ups[mine(s)]);
+`ifndef NETLIST
+      if (steps[s] >= 7 * 8388608 && catch_ups[mine(s)] == 0) fail($sformatf("carrier %0d never caught up", mine(s)));
+      if (steps[s] <= 5 * 8388608 && catch_ups[mine(s)] != 0) fail($sformatf("carrier %0d caught up below six samples per step", mine(s)));
+`endif
+    end
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "basic";
     $display("interp_pipe PIPES=%0d PIPE=%0d test %s", PIPES, PIPE, test_name);
@@ -753,6 +834,7 @@ module tb_interp;
       "lead": test_lead();
       "events": test_events();
       "storm": test_storm();
+      "fast": test_fast();
       default: fail("unknown test");
     endcase
 `ifdef NETLIST
