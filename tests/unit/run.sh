@@ -103,6 +103,11 @@ test_lanes() {
     done
   done
 
+  # Overflows merged within one handshake while the core clock is stopped
+  for seed in 1 2 3; do
+    check "lanes overflow merge seed $seed" "$dir/merge_seed$seed.log" '^BENCH PASS' "$obj/tb_lanes" +merge=1 +seed=$seed
+  done
+
   # Flush that splits a marker, at the closest marker spacing and a wider one
   for period in 64 100; do
     for seed in 1 2 3; do

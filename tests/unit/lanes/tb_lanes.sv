@@ -20,6 +20,7 @@ module tb_lanes;
   int errors = 0;
   int marker_period = 100;
   int split = 0;
+  int merge = 0;
   string skew_list;
   bit [3:0] inject = '0;
 
@@ -147,6 +148,7 @@ module tb_lanes;
     void'($value$plusargs("debug=%d", debug));
     void'($value$plusargs("marker_period=%d", marker_period));
     void'($value$plusargs("split=%d", split));
+    void'($value$plusargs("merge=%d", merge));
     void'($urandom(seed));
     if (meta >= 1) reset_lane = 3;
     if (reset_lane < 0) reset_lane = $urandom % 4;
@@ -500,6 +502,108 @@ module tb_lanes;
     dk_aligned_last = dk_aligned;
   end
 
+  // Overflows placed while the core clock is stopped
+  // Each lane's source is held once the words already on their way fill the
+  // buffer's last place and make exactly the wanted number of drops.
+  int  drop_target [4] = '{-1, -1, -1, -1};
+  int  drops_made [4];
+  int  drop_column [4];
+  int  input_column [4];
+  int  round_events [4];
+  int  event_cycle [4][2];
+  bit  after_event [4];
+
+  for (genvar n = 0; n < 4; n++) begin : g_drops
+    always @(negedge rx_clk[n]) begin
+      int fill;
+      int coming;
+      logic [17:0] word;
+      if (drop_target[n] >= 0 && wr_rst_n[n]) begin
+        // count the words on their way into the buffer
+        fill = (gray_to_bin(g_lane[n].u_eb.wr_ptr_gray) - gray_to_bin(g_lane[n].u_eb.wr_rd_ptr_gray)) & 31;
+        coming = int'(g_lane[n].wr_valid) + int'(g_lane[n].u_rx.port_keep) + int'({rx_k[n], rx_data[n]} != {2'b11, 16'h1C1C});
+        if (drops_made[n] + ((fill + coming > 16) ? fill + coming - 16 : 0) >= drop_target[n]) pause[n] = 1'b1;
+
+        // note the newest data column at the buffer input, and keep it at each drop
+        word = g_lane[n].wr_word;
+        if (g_lane[n].wr_valid && word[17:16] == 2'b00) input_column[n] = decode_column(word[15:0], n);
+        if (g_lane[n].u_eb.wr_overflow) begin
+          drops_made[n]++;
+          drop_column[n] = input_column[n];
+        end
+      end
+    end
+  end
+
+  always @(posedge core_clk) begin
+    for (int n = 0; n < 4; n++) begin
+      logic [17:0] word;
+      word = eb_word[18*n +: 18];
+      if (drop_target[n] >= 0) begin
+        if (eb_valid[n] && after_event[n] && word[17:16] == 2'b00 && decode_column(word[15:0], n) <= drop_column[n]) begin
+          $display("%t ERROR lane %0d: column %0d from before the last drop (column %0d) presented", $realtime, n, decode_column(word[15:0], n), drop_column[n]);
+          errors++;
+        end
+        if (eb_overflow[n]) begin
+          if (round_events[n] < 2) event_cycle[n][round_events[n]] = core_edges;
+          round_events[n]++;
+          after_event[n] = 1'b1;
+        end
+      end
+    end
+  end
+
+  task automatic overflow_round(int targets [4]);
+    int expected;
+    for (int n = 0; n < 4; n++) begin
+      drops_made[n] = 0;
+      drop_column[n] = -1;
+      input_column[n] = -1;
+      round_events[n] = 0;
+      after_event[n] = 1'b0;
+    end
+    // Stop the core once its side has seen every buffer empty, so that all
+    // the 16 words ahead of the first drop are popped after its event.
+    for (int n = 0; n < 4; n++) pause[n] = 1'b1;
+    repeat (8) @(posedge core_clk);
+    @(negedge core_clk);
+    core_run = 1'b0;
+    #(5 * 8.2);
+    for (int n = 0; n < 4; n++) begin
+      drop_target[n] = targets[n];
+      pause[n] = 1'b0;
+    end
+    #(60 * 8.2);
+    core_run = 1'b1;
+    repeat (80) @(posedge core_clk);
+    for (int n = 0; n < 4; n++) begin
+      expected = (targets[n] < 2) ? targets[n] : 2;
+      $display("%t lane %0d: %0d drops, %0d events, last dropped column %0d", $realtime, n, drops_made[n], round_events[n], drop_column[n]);
+      if (drops_made[n] != targets[n]) begin
+        $display("%t ERROR lane %0d: %0d drops placed, %0d wanted", $realtime, n, drops_made[n], targets[n]);
+        errors++;
+      end
+      if (round_events[n] != expected) begin
+        $display("%t ERROR lane %0d: %0d overflow events for %0d drops in one round trip, expected %0d", $realtime, n, round_events[n], drops_made[n], expected);
+        errors++;
+      end
+      if (round_events[n] >= 2 && event_cycle[n][1] - event_cycle[n][0] > 8) begin
+        $display("%t ERROR lane %0d: second event %0d cycles after the first", $realtime, n, event_cycle[n][1] - event_cycle[n][0]);
+        errors++;
+      end else if (round_events[n] >= 2) begin
+        $display("%t lane %0d: second event %0d cycles after the first", $realtime, n, event_cycle[n][1] - event_cycle[n][0]);
+      end
+    end
+
+    // Send again and realign
+    for (int n = 0; n < 4; n++) begin
+      drop_target[n] = -1;
+      pause[n] = 1'b0;
+    end
+    wait_aligned("after the overflow round", 4000);
+    repeat (300 + $urandom_range(200, 0)) @(posedge core_clk);
+  endtask
+
   // Wait until aligned with columns flowing
   task automatic wait_aligned(string what, int limit_cycles);
     int start;
@@ -613,6 +717,25 @@ module tb_lanes;
       $write("aligned on marker columns:");
       foreach (realigns[i]) $write(" %0d", realigns[i]);
       $write("\n");
+      if (losses != 0) begin
+        $display("ERROR %0d alignment losses, expected none", losses);
+        errors++;
+      end
+      if (errors == 0) $display("BENCH PASS");
+      else $display("BENCH FAIL: %0d errors", errors);
+      $finish;
+      @(posedge core_clk);
+    end
+
+    // Merge overflows within one handshake, then stop
+    if (merge != 0) begin
+      int rounds [3][4];
+      rounds = '{'{1, 2, 5, 3}, '{2, 1, 1, 4}, '{7, 3, 2, 1}};
+      foreach (rounds[r]) begin
+        $display("phase M%0d: core clock stopped, drops %0d %0d %0d %0d on lanes 0 to 3", r + 1, rounds[r][0], rounds[r][1], rounds[r][2], rounds[r][3]);
+        overflow_round(rounds[r]);
+      end
+      $display("columns %0d, flushes %0d, alignment losses %0d, deskew overflows %0d", columns, flushes, losses, overflows);
       if (losses != 0) begin
         $display("ERROR %0d alignment losses, expected none", losses);
         errors++;
