@@ -201,10 +201,12 @@ module tb_control;
     .busy           (loop_busy)
   );
 
-  // Air time advances about one core cycle in Tc
+  // Air time advances about one core cycle in Tc, or stands still while headers are sent
+  bit air_hold = 0;
+
   always @(posedge core_clk) begin
     #1;
-    air_time = air_time + 16;
+    if (!air_hold) air_time = air_time + 16;
   end
 
   // Register file driven directly, for cases the bridge cannot make
@@ -293,12 +295,23 @@ module tb_control;
 
   // No update without a header
   int loop_updates = 0;
+  int headers_sent = 0;
+  logic [3:0]  seen_carrier;
+  logic [47:0] seen_delay;
+  logic [31:0] seen_drift;
+  logic [31:0] seen_doppler;
 
   always @(posedge core_clk) begin
     if (upd_valid) begin
       loop_updates++;
-      $display("ERROR loop update for carrier %0d without a header", upd_carrier);
-      errors++;
+      seen_carrier = upd_carrier;
+      seen_delay = upd_delay;
+      seen_drift = upd_drift;
+      seen_doppler = upd_doppler;
+      if (loop_updates > headers_sent) begin
+        $display("ERROR loop update for carrier %0d without a header", upd_carrier);
+        errors++;
+      end
     end
   end
 

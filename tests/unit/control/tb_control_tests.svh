@@ -606,6 +606,81 @@
     end
   endtask
 
+  // Send one timestamp header and wait for the loop's update
+  task automatic send_header(int c, logic [63:0] header, output int updates);
+    int count_before;
+    count_before = loop_updates;
+    air_hold = 1;
+    @(negedge core_clk);
+    headers_sent++;
+    ts_valid = 1;
+    ts_carrier = 4'(c);
+    ts_value = header;
+    @(negedge core_clk);
+    ts_valid = 0;
+    for (int i = 0; i < 200 && loop_updates == count_before; i++) @(negedge core_clk);
+    air_hold = 0;
+    updates = loop_updates - count_before;
+  endtask
+
+  // Loop state from one header, as the specification gives it
+  function automatic void track_step(inout longint d, inout longint s, inout longint f, input longint m,
+                                     input int gd, input int log2_length, input longint gain);
+    longint e;
+    e = ((((m + 2048) <<< 16) - d) <<< 14) >>> 22;
+    if (e > 64'sd2147483647) e = 64'sd2147483647;
+    if (e < -64'sd2147483648) e = -64'sd2147483648;
+    d = d + (s <<< log2_length) + ((e <<< 8) >>> gd);
+    d = (d <<< 16) >>> 16;
+    f = (s * gain) >>> 16;
+    if (f > 64'sd2147483647) f = 64'sd2147483647;
+    if (f < -64'sd2147483648) f = -64'sd2147483648;
+  endfunction
+
+  task automatic test_track_registers();
+    longint d;
+    longint s;
+    longint f;
+    int updates;
+    logic [63:0] header;
+    $display("control: loop state registers");
+    set_carrier(8, 64'h0_F000, 64'h1_0000, 48'h0000_0012_3456, 32'h0000_0321, 32'hFFF0_0000, 16'h0100);
+    set_carrier(9, 64'h0_F000, 64'h1_0000, 48'h0000_0123_4567, 32'hFFFF_F000, 32'h0100_0000, 16'h1234);
+    enable_write(12'h300, 0, 12'h300);
+    apb_idle(40);
+
+    // Headers 3,000 and 3,100 Tc old, with the reset gains (GD 4, L 5)
+    d = 64'h0123_4567;
+    s = -64'sd4096;
+    f = 64'h0100_0000;
+    for (int k = 0; k < 2; k++) begin
+      header = air_time - 64'(3000 + 100 * k);
+      send_header(9, header, updates);
+      track_step(d, s, f, 3000 + 100 * k, 4, 5, 64'h1234);
+      if (updates != 1 || seen_carrier != 4'd9) begin
+        $display("ERROR header %0d of carrier 9 gave %0d updates, the last for carrier %0d", k, updates, seen_carrier);
+        errors++;
+      end
+      if (seen_delay != 48'(d) || seen_drift != 32'(s) || seen_doppler != 32'(f)) begin
+        $display("ERROR header %0d: loop gave d %012h s %08h f %08h, expected %012h %08h %08h", k, seen_delay,
+                 seen_drift, seen_doppler, 48'(d), 32'(s), 32'(f));
+        errors++;
+      end
+      apb_read_check(carrier_reg(9, 48), 32'(d), 0);
+      apb_read_check(carrier_reg(9, 52), {16'd0, 16'(d >>> 32)}, 0);
+      apb_read_check(carrier_reg(9, 56), 32'(s), 0);
+      apb_read_check(carrier_reg(9, 60), 32'(f), 0);
+    end
+
+    // The other carrier keeps the state of its start
+    apb_read_check(carrier_reg(8, 48), 32'h0012_3456, 0);
+    apb_read_check(carrier_reg(8, 52), 0, 0);
+    apb_read_check(carrier_reg(8, 56), 32'h0000_0321, 0);
+    apb_read_check(carrier_reg(8, 60), 32'hFFF0_0000, 0);
+    enable_write(12'h000, 0, 0);
+    for (int c = 8; c < 10; c++) set_carrier(c, 0, 0, 0, 0, 0, 0);
+  endtask
+
   // Fail rather than hang when an awaited event never comes
   initial begin
     #10ms;
@@ -627,6 +702,7 @@
     test_tables();
     test_enable();
     test_direct();
+    test_track_registers();
     test_latency();
     test_presetn();
     test_core_reset();
