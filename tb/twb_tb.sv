@@ -264,6 +264,7 @@ module twb_tb;
   // Scoreboard
   bit          releasing [CARRIERS];
   bit          deferred [CARRIERS];
+  bit          fast_carrier [CARRIERS];
   longint      stop_cycle [CARRIERS];
   longint      optional_from [CARRIERS];
   longint      due_k [CARRIERS];
@@ -906,6 +907,7 @@ module twb_tb;
       if (state == UNSENT || state == DROPPED || state == LATE) return EXPECT_ZERO;
       if (state != GOOD) mode = EXPECT_EITHER;
     end
+    if (fast_carrier[c]) return EXPECT_EITHER;
     return mode;
   endfunction
 
@@ -2792,6 +2794,10 @@ module twb_tb;
     wait_cycles(200);
     replay_closed_loop(0);
     replay_closed_loop(1);
+
+    // Fast carrier once the loop carriers have stopped
+    disable_carriers(12'h01F);
+    fast_session();
   endtask
 
   // Late words near the ring wrap, counter clears, and writes held back by reads
@@ -2902,6 +2908,50 @@ module twb_tb;
     wait_air(start + 64'd46000);
     final_counters(held | 12'h004);
     wait_cycles(200);
+  endtask
+
+  // Carrier that steps six samples or more
+  // Carrier 7 steps 7.25 samples per output sample between nominal carriers on both pipelines, so its
+  // taps pass the fetch pointer at nearly every issue. Each of its samples must be exact or a counted
+  // zero, nearly all zeros, and the carriers beside it keep every sample.
+  task automatic fast_session();
+    logic [11:0] fast;
+    logic [11:0] nominal;
+    logic [63:0] start;
+    int zeros_before;
+    longint released;
+    int zeros;
+    fast = 12'h080;
+    nominal = 12'h920;
+    start = start_after(4, 5000);
+    for (int c = 0; c < CARRIERS; c++) begin
+      if (fast[c] || nominal[c]) begin
+        random_style(c);
+        plan_carrier(c, start + 64'(c * 53), random_range(20000, 40000), 5000);
+        if (fast[c]) carrier_drift[c] = ONE_SAMPLE - 29 * ONE_SAMPLE / 4;
+        fast_carrier[c] = fast[c];
+        write_carrier(c);
+      end
+    end
+    for (int c = 0; c < CARRIERS; c++) if (fast[c] || nominal[c]) check_start(c);
+    for (int c = 0; c < CARRIERS; c++) if (fast[c] || nominal[c]) new_session(c);
+    zeros_before = carrier_zeros[7];
+    enable_after_session(fast | nominal);
+    note("carrier 7 steps 7.25 samples per output sample beside carriers 5, 8 and 11");
+    wait_air(start + 64'(160 * SAMPLE_TC));
+    for (int c = 0; c < CARRIERS; c++) if (fast[c] || nominal[c]) sending[c] = 1'b0;
+    final_counters(fast | nominal);
+    wait_cycles(100);
+
+    // Count what the fast carrier released
+    released = out_k[7];
+    zeros = carrier_zeros[7] - zeros_before;
+    note($sformatf("carrier 7: %0d samples, %0d of them zero", released, zeros));
+    if (released < 150) fail($sformatf("carrier 7 released %0d samples, at least 150 due", released));
+    if (zeros * 10 < released * 9) fail($sformatf("carrier 7: only %0d of %0d samples zero at 7.25 samples per step", zeros, released));
+    disable_carriers(fast | nominal);
+    fast_carrier[7] = 1'b0;
+    wait_cycles(100);
   endtask
 
   task automatic run_test();
@@ -3064,6 +3114,7 @@ module twb_tb;
       end_word[c] = 0;
       releasing[c] = 1'b0;
       deferred[c] = 1'b0;
+      fast_carrier[c] = 1'b0;
       stop_cycle[c] = -1;
       optional_from[c] = 0;
       due_k[c] = 0;
