@@ -417,8 +417,8 @@ word is given up as not valid only when a sample that needs it issues.
 A carrier has at most one read in flight, and its next read leaves two
 cycles after the response at the earliest, so it fetches at most one
 word every six cycles (about 1.35 words per sample period). Carriers
-that want a word are served in turn, so every carrier gets a read slot
-at least once in each round of its pipeline's slots.
+that want a word are served in turn, from the slot after the one served
+last.
 
 An issue moves ``KP`` on by the step. When the taps advance by six
 samples or more, ``KP`` can pass ``FP``. In the next cycle in which the
@@ -467,8 +467,9 @@ A word is fetched about two sample periods before the first sample that
 needs it issues. A word that is written at least 1,024 Tc (about 65
 cycles) before the release of the first output sample that needs it is
 therefore always used, as long as the carrier's step stays below the
-2.7 samples that the fetch can follow. A word that arrives after the fetch pointer passed
-it is late and dropped, and the samples that needed it are underruns.
+2.7 samples that the fetch can follow. A word that arrives after the
+fetch pointer passed it is late and dropped, and the samples that needed
+it are underruns.
 
 Tracking loop
 -------------

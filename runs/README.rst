@@ -29,6 +29,7 @@ Run Commit                   Stage        WNS (ns)   TNS (ns)   Hold Overflow   
 16  lane regions             global route -14.555    -14604          21,938                          09_ties_outline_eco
 17  ECO at 0.05 ns           routed       +0.015                     567 tracks   0                  09_ties_outline_eco
 18  ECO split by mode        routed       +0.000                     567 tracks   0                  10_second_signoff
+19  ``b3f625f``              RTL tests                                                                13_open_behaviour_tests
 === ======================== ============ ========== ========== ==== ============ ===== ============ ======================
 
 Runs 8 and 9 are one flow run; run 9 was repeated on a clean checkout
@@ -49,3 +50,6 @@ sign-off read. Run 17 was the ECO before it, with a hold margin of
 failed. Runs 16 and 18 ran on working trees after ``3dd0ee0`` and were
 dropped: run 16 added lane regions and was stopped after global route,
 and run 18 split the ECO by mode with margins of 0.15 ns.
+
+Run 19 is no flow run. It ran the unit tests, the model checks, the
+bench and sign-off's coverage check on the RTL of ``21d9a9e``.
