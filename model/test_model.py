@@ -385,13 +385,13 @@ def check_overflow_merge(generator):
     round_trip = 6
     cases = 0
 
-    # one overflow alone is one event
+    # count a lone overflow as one event
     for time in (0, 17, 250):
         events = model.overflow_events([time], round_trip)
         expect(events == [time], f"one overflow at {time} gave events {events}")
         cases += 1
 
-    # two or more within one round trip give exactly two
+    # count exactly two for two or more within one round trip
     for _ in range(200):
         first = generator.randint(0, 1000)
         count = generator.randint(2, 8)
@@ -400,15 +400,15 @@ def check_overflow_merge(generator):
         expect(events == [first, first + round_trip], f"overflows at {drops} gave events {events}")
         cases += 1
 
-    # an overflow in the cycle that the acknowledge returns goes with the held ones
+    # send an overflow of the acknowledge's cycle with the held ones
     events = model.overflow_events([0, 3, round_trip], round_trip)
     expect(events == [0, round_trip], f"overflow at the return cycle gave events {events}")
 
-    # overflows every cycle give one event per round trip
+    # give steady overflows one event per round trip
     events = model.overflow_events(range(3 * round_trip), round_trip)
     expect(events == [0, round_trip, 2 * round_trip, 3 * round_trip], f"steady overflows gave events {events}")
 
-    # overflows a round trip or more apart are one event each
+    # count overflows a round trip apart one event each
     events = model.overflow_events([0, round_trip, 3 * round_trip + 1], round_trip)
     expect(events == [0, round_trip, 3 * round_trip + 1], f"spaced overflows gave events {events}")
     return cases + 3
@@ -419,11 +419,11 @@ def check_overflow_discard(generator):
     cases = 0
     for drops in range(1, 6):
         for gap in range(1, 9):
-            # the core stops with the buffer full of words 0 to 15, and drops follow
+            # stop the core with words 0 to 15 in the buffer, then drop
             dropped = list(range(16, 16 + drops))
             events = [2, 2 + gap] if drops > 1 else [2]
 
-            # after the restart the core pops one word a cycle, old words first
+            # pop one word a cycle after the restart, old words first
             pops = list(range(3, 60))
             kept = model.kept_pops(pops, events)
             words = {cycle: 16 + drops + (cycle - 3 - 16) for cycle in pops}
@@ -431,7 +431,7 @@ def check_overflow_discard(generator):
             expect(all(word > dropped[-1] for word in kept_words),
                    f"{drops} drops, events {gap} apart: kept words {kept_words[:4]}")
 
-            # the second event starts the count again, so 16 pops after it are discarded
+            # discard 16 pops after the second event, which restarts the count
             expect(kept[0] == events[-1] + model.DISCARD_POPS + 1,
                    f"{drops} drops, events {gap} apart: first kept pop at {kept[0]}")
             cases += 1
@@ -445,7 +445,7 @@ def check_catch_up(generator):
     sample = 1 << model.FRACTION_BITS
     cases = 0
 
-    # taps that advance by five samples or less never pass FP
+    # never catch up when the taps advance five samples or less
     for _ in range(300):
         step = generator.randint(sample // 2, 5 * sample)
         position = generator.randint(200 * sample, 201 * sample)
@@ -453,7 +453,7 @@ def check_catch_up(generator):
         expect(not any(caught for _, caught in trace), f"step {step / sample:.3f} caught up")
         cases += 1
 
-    # from six samples on it catches up, and from eight on no word between two samples' taps is fetched
+    # catch up from six samples on, and from eight on fetch no word between two samples' taps
     caught_any = False
     for _ in range(300):
         step = generator.randint(6 * sample, 40 * sample)
@@ -470,7 +470,7 @@ def check_catch_up(generator):
         cases += 1
     expect(caught_any, "no step of six samples or more caught up")
 
-    # one word between releases, as the pipeline fetches, leaves every sample after the first short
+    # leave every sample after the first short with one word between releases, as the pipeline fetches
     for step in (6 * sample, 13 * sample // 2, 29 * sample // 4, 12 * sample + 12345):
         for start in range(200, 208):
             trace, _ = model.fetch_trace(start * sample + 4321, step, 30, 1)
@@ -478,7 +478,7 @@ def check_catch_up(generator):
             expect(not found, f"step {step / sample:.3f} from {start}: samples {found[:4]} found their taps")
             cases += 1
 
-    # with three words between releases the same steps find every tap
+    # find every tap at the same steps with three words between releases
     for step in (6 * sample, 13 * sample // 2):
         trace, _ = model.fetch_trace(300 * sample, step, 30, 3)
         expect(not any(underrun for underrun, _ in trace), f"step {step / sample:.3f} short with three reads")
