@@ -259,6 +259,9 @@ def fetch_trace(position, step, count, reads_between, fetch=None):
         trace.append((not ready, caught))
     return trace, fetched
 
+
+# Tracking loop
+
 def arrival_latency(air_time, header_time):
     require_unsigned(air_time, 64, "A")
     require_unsigned(header_time, 64, "H")
