@@ -67,10 +67,17 @@ interpolator unit runs             20                   25
 ``tracking`` run, simulated time   215 us               243 us
 bench, all 12 runs, CPU            not measured         22.8 s
 coverage, lines and branches       not measured         98.94% and 98.34%
+mutants caught, all and control    not measured         26 of 30, 20 of 20
 ================================== ==================== ====================
 
-Coverage is from ``signoff run --only coverage`` on ``b3f625f``
-(13 of 13 items passed, 44 s).
+Coverage and mutants are from ``signoff run --only coverage`` (13 of 13
+items passed, 44 s) and ``--only mutants`` (2 of 2 items passed,
+1,193 s) on ``b3f625f``. The survivors are numbers 1, 13, 29 and 30:
+
+::
+
+   survivor 29 (all): rtl/interp_carrier.sv:183: '~issue' inverted in 'running & behind & ~issue', ...
+   survivor 30 (all): rtl/interp_carrier.sv:212: g_pipe[0].u_interp_pipe.g_carrier[3].u_carrier.running stuck at 1
 
 Mutants 29 and 30
 -----------------
