@@ -1,22 +1,52 @@
-# Hand-off views of twb: abstract and timing model, one corner a session
+# Hand-off views of twb
 
+set mode $::env(MODE)
 set corners [list $::env(CORNER)]
 source flow/setup.tcl
 set_thread_count 4
+set corner [lindex $corners 0]
 set handoff_dir $build_dir/handoff
 file mkdir $handoff_dir
 read_db $build_dir/final.odb
 
-# Write the abstract once, from the slow session
-if {[lindex $corners 0] eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $handoff_dir/twb.lef
+# Write the abstract once, from the functional session at the slow corner
+# Every layer that the block uses is closed over the whole die. TopMetal1 carries nothing but the supply
+# straps, which are the VDD and VSS pins, so its obstruction is taken out to leave the straps open to the
+# chip's vias from TopMetal2.
+if {$mode eq "func" && $corner eq "slow"} {
+  set raw_lef $build_dir/handoff_twb_closed.lef
+  write_abstract_lef -bloat_occupied_layers $raw_lef
+  set source [open $raw_lef]
+  set target [open $handoff_dir/twb.lef w]
+  set in_obstruction 0
+  set skipping 0
+  foreach line [split [string trimright [read $source] "\n"] "\n"] {
+    set words [string trim $line]
+    if {$words eq "OBS"} {
+      set in_obstruction 1
+    } elseif {$in_obstruction && $words eq "END"} {
+      set in_obstruction 0
+      set skipping 0
+    } elseif {$in_obstruction && [string match "LAYER *" $words]} {
+      set skipping [expr {$words eq "LAYER TopMetal1 ;"}]
+    }
+    if {!$skipping} {
+      puts $target $line
+    }
+  }
+  close $source
+  close $target
+  puts "handoff: abstract in $handoff_dir/twb.lef"
 }
 
-# Time the block without the driving cells of the block's own constraints, since the chip's drivers replace them
+# Read the corner's parasitics ahead of the constraints, whose port budgets count from the clock arrivals
+read_spef $build_dir/final_$corner.spef
+
+# Leave out the driving cells of the block's constraints, which the timing model would fold into every arc
 set ::clock_tree_built 1
-set plain_sdc $handoff_dir/twb_func_undriven.sdc
-set source [open constraints/twb_func.sdc]
-set target [open $plain_sdc w]
+set undriven_sdc $build_dir/handoff_${mode}_${corner}_undriven.sdc
+set source [open constraints/twb_$mode.sdc]
+set target [open $undriven_sdc w]
 foreach line [split [read $source] "\n"] {
   if {![string match "set_driving_cell*" [string trim $line]]} {
     puts $target $line
@@ -24,6 +54,23 @@ foreach line [split [read $source] "\n"] {
 }
 close $source
 close $target
-read_spef $build_dir/final.spef
-read_sdc $plain_sdc
-write_timing_model -library_name twb_[lindex $corners 0] $handoff_dir/twb_[lindex $corners 0].lib
+read_sdc $undriven_sdc
+
+# Write the timing model of the functional mode
+if {$mode eq "func"} {
+  write_timing_model -library_name twb_$corner $handoff_dir/twb_$corner.lib
+  puts "handoff: timing model in $handoff_dir/twb_$corner.lib"
+}
+
+# Record each clock's mean insertion at its registers, which the port budgets count from
+set insertion_file $build_dir/handoff_${mode}_${corner}_insertion.txt
+set target [open $insertion_file.part w]
+puts $target "# Mean clock insertion (ns) at the registers, $mode mode, $corner corner, written by flow/handoff.tcl"
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set insertion [mean_clock_arrival $name]
+  puts $target [format "%s %.4f" $name $insertion]
+  puts [format "handoff: %s mean insertion %.4f ns" $name $insertion]
+}
+close $target
+file rename -force $insertion_file.part $insertion_file
