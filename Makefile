@@ -137,19 +137,6 @@ check-floorplan: $(BUILD_DIR)/place.odb flow/check_floorplan
 check-route: final-timing flow/check_route
 	$(CHECK) flow/check_route
 
-# Hand-off views for the chip: GDS, abstract, timing models at both corners, netlist, parasitics and constraints
-HANDOFF := $(BUILD_DIR)/handoff
-.PHONY: handoff
-handoff: $(BUILD_DIR)/final.gds $(HANDOFF)/twb_slow.lib $(HANDOFF)/twb_fast.lib
-	cp $(BUILD_DIR)/final.gds $(HANDOFF)/twb.gds
-	cp $(BUILD_DIR)/final.v $(HANDOFF)/twb.v
-	cp $(BUILD_DIR)/final.spef $(HANDOFF)/twb.spef
-	cp constraints/twb_func.sdc constraints/twb_shift.sdc $(HANDOFF)/
-	ls -l $(HANDOFF)
-
-$(HANDOFF)/twb_%.lib: $(BUILD_DIR)/final.def $(call src,$(FLOW_COMMON) flow/handoff.tcl)
-	CORNER=$* $(TIMING) flow/handoff.tcl > $(BUILD_DIR)/handoff_$*.log 2>&1 || (tail -20 $(BUILD_DIR)/handoff_$*.log; false)
-
 # Clock tree and Gray crossing reports on the final layout, one corner a session. Each keeps its result,
 # which is made again only when the layout or the report's scripts change.
 REPORT_DIR ?= $(BUILD_DIR)/reports
@@ -166,6 +153,56 @@ $(REPORT_DIR)/%.result: $(BUILD_DIR)/final.def $(BUILD_DIR)/final.spef \
 	    $(REPORT) flow/$*_report.tcl > $(REPORT_DIR)/$*_$$corner.log 2>&1 || status=1; \
 	  tail -1 $(REPORT_DIR)/$*_$$corner.log; \
 	done > $@.new; echo "exit $$status" >> $@.new; mv $@.new $@
+
+# Hand-off views for the chip, from the routed and extracted layout: GDS, abstract, timing models, netlist,
+# parasitics, constraints and the crossing report
+HANDOFF := $(BUILD_DIR)/handoff
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,twb.gds twb.lef twb_slow.lib twb_fast.lib twb.v twb_slow.spef \
+	twb_fast.spef twb_func.sdc twb_shift.sdc crossings_slow.rpt crossings_fast.rpt)
+.PHONY: handoff
+handoff: $(HANDOFF_VIEWS) $(BUILD_DIR)/handoff_abstract.check
+	ls -l $(HANDOFF)
+
+# One timing session for each mode and corner: the timing model in the functional mode, the abstract in
+# the slow one, and each clock's mean insertion for the constraints
+HANDOFF_SESSIONS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(BUILD_DIR)/handoff_$(mode)_$(corner)_insertion.txt))
+$(HANDOFF_SESSIONS): $(BUILD_DIR)/handoff_%_insertion.txt: $(BUILD_DIR)/final.def \
+		$(call src,$(FLOW_COMMON) constraints/twb_shift.sdc flow/handoff.tcl)
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) $(TIMING) flow/handoff.tcl \
+		> $(BUILD_DIR)/handoff_$*.log 2>&1 || (tail -20 $(BUILD_DIR)/handoff_$*.log; false)
+
+$(HANDOFF)/twb.lef: $(BUILD_DIR)/handoff_func_slow_insertion.txt
+	test -s $@
+
+$(HANDOFF)/twb_%.lib: $(BUILD_DIR)/handoff_func_%_insertion.txt
+	test -s $@
+
+$(BUILD_DIR)/handoff_abstract.check: $(HANDOFF)/twb.lef $(call src,flow/check_abstract.tcl flow/settings.tcl)
+	tclsh flow/check_abstract.tcl $< $(BUILD_DIR)/final.def > $@.log || (cat $@.log; false)
+	tail -1 $@.log | tee $@
+
+# Constraints for the chip, with the port budgets as numbers against the clocks at the ports
+$(HANDOFF)/twb_%.sdc: $(BUILD_DIR)/handoff_%_slow_insertion.txt $(BUILD_DIR)/handoff_%_fast_insertion.txt \
+		$(call src,constraints/twb_%.sdc flow/handoff_sdc.tcl)
+	tclsh flow/handoff_sdc.tcl $* constraints/twb_$*.sdc $(wordlist 1,2,$^) $@
+
+# Copies of the layout's own views
+$(HANDOFF)/twb.gds: $(BUILD_DIR)/final.gds
+	mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/twb.v: $(BUILD_DIR)/final.def
+	mkdir -p $(HANDOFF)
+	cp $(BUILD_DIR)/final.v $@
+
+$(HANDOFF)/twb_%.spef: $(BUILD_DIR)/final.def
+	mkdir -p $(HANDOFF)
+	cp $(BUILD_DIR)/final_$*.spef $@
+
+# The crossing report, run afresh since its target follows no stamps
+$(HANDOFF)/crossings_%.rpt: crossing-report
+	mkdir -p $(HANDOFF)
+	cp $(REPORT_DIR)/crossings_$*.rpt $@
 
 # Views for sign-off, copied so that a sign-off run reads one layout while the flow goes on
 VIEWS := build/views
