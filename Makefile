@@ -204,6 +204,25 @@ $(HANDOFF)/crossings_%.rpt: crossing-report
 	mkdir -p $(HANDOFF)
 	cp $(REPORT_DIR)/crossings_$*.rpt $@
 
+# Read-back of the hand-off views in the open tools: the GDS against the DEF, and at each corner the
+# block's own port timing from the netlist and parasitics against a small top with the abstract and the
+# timing model. It runs by hand, outside CI.
+READBACK := $(BUILD_DIR)/readback
+.PHONY: handoff-readback
+handoff-readback:
+	mkdir -p $(READBACK)
+	python3 handoff/readback_gds.py $(HANDOFF)/twb.gds $(BUILD_DIR)/final.def > $(READBACK)/gds.log 2>&1 \
+		|| (cat $(READBACK)/gds.log; false)
+	tail -1 $(READBACK)/gds.log
+	for corner in $(CORNERS); do \
+	  for side in block top; do \
+	    CORNER=$$corner $(CHECK) handoff/readback_$$side.tcl > $(READBACK)/$${side}_$$corner.log 2>&1 \
+	      || { tail -20 $(READBACK)/$${side}_$$corner.log; exit 1; }; \
+	    grep "^readback: " $(READBACK)/$${side}_$$corner.log; \
+	  done; \
+	done
+	tclsh handoff/compare_windows.tcl $(READBACK)
+
 # Views for sign-off, copied so that a sign-off run reads one layout while the flow goes on
 VIEWS := build/views
 .PHONY: views signoff
