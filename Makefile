@@ -199,10 +199,14 @@ $(HANDOFF)/twb_%.spef: $(BUILD_DIR)/final.def
 	mkdir -p $(HANDOFF)
 	cp $(BUILD_DIR)/final_$*.spef $@
 
-# The crossing report, run afresh since its target follows no stamps
-$(HANDOFF)/crossings_%.rpt: crossing-report
+# The crossing report of both corners
+$(REPORT_DIR)/crossings_slow.rpt $(REPORT_DIR)/crossings_fast.rpt &: $(BUILD_DIR)/final.def \
+		$(call src,flow/report_setup.tcl flow/crossing_report.tcl)
+	$(MAKE) crossing-report
+
+$(HANDOFF)/crossings_%.rpt: $(REPORT_DIR)/crossings_%.rpt
 	mkdir -p $(HANDOFF)
-	cp $(REPORT_DIR)/crossings_$*.rpt $@
+	cp $< $@
 
 # Read-back of the hand-off views in the open tools: the GDS against the DEF, and at each corner the
 # block's own port timing from the netlist and parasitics against a small top with the abstract and the
