@@ -30,6 +30,7 @@ Run Commit                   Stage        WNS (ns)   TNS (ns)   Hold Overflow   
 17  ECO at 0.05 ns           routed       +0.015                     567 tracks   0                  09_ties_outline_eco
 18  ECO split by mode        routed       +0.000                     567 tracks   0                  10_second_signoff
 19  ``b3f625f``              RTL tests                                                                13_open_behaviour_tests
+20  ``3dd0ee0`` views        hand-off                                                                12_handoff_readback
 === ======================== ============ ========== ========== ==== ============ ===== ============ ======================
 
 Runs 8 and 9 are one flow run; run 9 was repeated on a clean checkout
@@ -53,3 +54,7 @@ and run 18 split the ECO by mode with margins of 0.15 ns.
 
 Run 19 is no flow run. It ran the unit tests, the model checks, the
 bench and sign-off's coverage check on the RTL of ``21d9a9e``.
+
+Run 20 built the hand-off views from the build folder of run 15 and read
+them back. It changed no layout, so its figures are the port windows in
+record 12.
