@@ -72,5 +72,29 @@ foreach clock [all_clocks] {
   puts $target [format "%s %.4f" $name $insertion]
   puts [format "handoff: %s mean insertion %.4f ns" $name $insertion]
 }
+
+# Record the same for the registers behind each data port, which sign-off holds near the clock's mean
+set clock_ports {}
+foreach clock [all_clocks] {
+  lappend clock_ports {*}[lmap source [get_property $clock sources] { get_full_name $source }]
+}
+foreach port [concat [all_inputs] [all_outputs]] {
+  if {[get_full_name $port] in $clock_ports} continue
+  if {[get_property $port direction] eq "input"} {
+    set registers [get_fanout -from $port -endpoints_only -only_cells -flat]
+  } else {
+    set registers [get_fanin -to $port -startpoints_only -only_cells -flat]
+  }
+  set arrivals {}
+  foreach register $registers {
+    if {[get_property $register is_macro]} continue
+    set clock_pin [get_pins -quiet [get_full_name $register]/CLK]
+    if {![llength $clock_pin] || [llength [get_pins -quiet [get_full_name $register]/GCLK]]} continue
+    lappend arrivals [expr {([get_property $clock_pin arrival_min_rise] + [get_property $clock_pin arrival_max_rise]) / 2}]
+  }
+  if {[llength $arrivals]} {
+    puts $target [format "port %s %.4f" [get_full_name $port] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+  }
+}
 close $target
 file rename -force $insertion_file.part $insertion_file
