@@ -5,7 +5,7 @@ if {[llength $argv] != 5} {
   exit 2
 }
 lassign $argv mode block_sdc slow_file fast_file output
-set helper /opt/signoff/sdc.tcl
+set signoff_procedures /opt/signoff/sdc.tcl
 
 # Read the mean insertion of each clock at both corners, and that of the registers behind each port
 proc read_insertion {path} {
@@ -159,7 +159,7 @@ $replay eval {
   set ::clock_tree_built 1
 }
 proc replay_source {path} {
-  if {$path ne $::helper} {
+  if {$path ne $::signoff_procedures} {
     error "the block's constraints source $path, which the chip's copy cannot carry"
   }
 }
@@ -195,7 +195,7 @@ if {$chunk ne ""} {
   exit 1
 }
 
-# Drop the blank lines that the sign-off helper's line left behind
+# Drop the blank lines left where the sign-off command's procedures were sourced
 set kept {}
 foreach line $lines {
   if {$line eq "" && [lindex $kept end] eq ""} continue
@@ -204,7 +204,7 @@ foreach line $lines {
 
 # Check that the result stands alone
 set body [join $kept "\n"]
-foreach word [list at_mean_arrival mean_clock_arrival -reference_pin $helper] {
+foreach word [list at_mean_arrival mean_clock_arrival -reference_pin $signoff_procedures] {
   if {[string first $word $body] >= 0} {
     puts stderr "handoff_sdc: FAIL: the result still holds $word"
     exit 1
