@@ -10,7 +10,9 @@ run by setting its ``C_UNIT`` to 1.12 and 0.88 pF, as sign-off's maximum
 and minimum RC corners take it. The four timing sessions (two modes, two
 corners) took one to two minutes each on three cores, and the crossing
 report about eight minutes a corner. ``make handoff-readback`` then read
-every view back in the open tools.
+every view back in the open tools. It ran twice, before and after the
+comments on the registers behind each port group were added to the
+constraints, and gave the same figures both times.
 
 Views
 -----
@@ -67,6 +69,12 @@ number now takes the tighter of the two corners: the smaller for ``-max``
 and the larger for ``-min``. The time bus must then arrive within
 4.902 ns and hold until 2.116 ns.
 
+The numbers take the mean over all of a clock's registers, from which
+the block's own budgets count. The comment above each group also gives
+the mean over the registers behind the group's own ports. The two lie
+within 56 ps of each other, the widest at the ``core_clk`` scan input
+``scan_in[9]`` (2.074 and 0.846 ns against 2.116 and 0.902 ns).
+
 ========================= ================================== ==================
 Test top                  slow arrival for -max, fast for    tighter corner
                           -min                               (now)
@@ -94,10 +102,13 @@ stayed untimed, since the block's constraints give them no input delay
 
 The block's own timing came from the hand-off netlist and the SPEF of
 each corner with ``constraints/twb_func.sdc``, about nine minutes and
-2.6 GB a corner. For each group of ports it gives, against the clock at
-the pin, the latest input arrival that meets setup and the earliest that
-meets hold, and an output's latest and earliest change. The test top
-gives the same from the model. Excerpt of ``windows.rpt``:
+2.6 GB a corner. The SPEF left 22,797 drivers unannotated, all of them
+pins that drive nothing: 22,788 unused ``Q_N`` outputs of flops and 9
+unused SRAM data outputs. For each group of ports the session gives,
+against the clock at the pin, the latest input arrival that meets setup
+and the earliest that meets hold, and an output's latest and earliest
+change. The test top gives the same from the model. Excerpt of
+``windows.rpt``:
 
 .. code-block:: text
 
