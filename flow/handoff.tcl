@@ -1,5 +1,6 @@
 # Hand-off views of twb
 
+# Load one corner alone, because with both loaded the fast model takes the slow corner's clock-to-output
 set mode $::env(MODE)
 set corners [list $::env(CORNER)]
 source flow/setup.tcl
