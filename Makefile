@@ -166,7 +166,7 @@ handoff: $(HANDOFF_VIEWS) $(BUILD_DIR)/handoff_abstract.check
 # One timing session for each mode and corner: the timing model in the functional mode, the abstract in
 # the slow one, and each clock's mean insertion for the constraints
 HANDOFF_SESSIONS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(BUILD_DIR)/handoff_$(mode)_$(corner)_insertion.txt))
-$(HANDOFF_SESSIONS): $(BUILD_DIR)/handoff_%_insertion.txt: $(BUILD_DIR)/final.def \
+$(HANDOFF_SESSIONS): $(BUILD_DIR)/handoff_%_insertion.txt: $(BUILD_DIR)/final.def $(BUILD_DIR)/final.spef \
 		$(call src,$(FLOW_COMMON) constraints/twb_shift.sdc flow/handoff.tcl)
 	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) $(TIMING) flow/handoff.tcl \
 		> $(BUILD_DIR)/handoff_$*.log 2>&1 || (tail -20 $(BUILD_DIR)/handoff_$*.log; false)
@@ -195,18 +195,15 @@ $(HANDOFF)/twb.v: $(BUILD_DIR)/final.def
 	mkdir -p $(HANDOFF)
 	cp $(BUILD_DIR)/final.v $@
 
-$(HANDOFF)/twb_%.spef: $(BUILD_DIR)/final.def
+$(HANDOFF)/twb_%.spef: $(BUILD_DIR)/final.spef
 	mkdir -p $(HANDOFF)
 	cp $(BUILD_DIR)/final_$*.spef $@
 
-# The crossing report of both corners
-$(REPORT_DIR)/crossings_slow.rpt $(REPORT_DIR)/crossings_fast.rpt &: $(BUILD_DIR)/final.def \
-		$(call src,flow/report_setup.tcl flow/crossing_report.tcl)
-	$(MAKE) crossing-report
-
-$(HANDOFF)/crossings_%.rpt: $(REPORT_DIR)/crossings_%.rpt
+# The crossing report of both corners, once it passes
+$(HANDOFF)/crossings_%.rpt: $(REPORT_DIR)/crossing.result
+	tail -1 $< | grep -qx 'exit 0'
 	mkdir -p $(HANDOFF)
-	cp $< $@
+	cp $(REPORT_DIR)/crossings_$*.rpt $@
 
 # Read-back of the hand-off views in the open tools: the GDS against the DEF, and at each corner the
 # block's own port timing from the netlist and parasitics against a small top with the abstract and the
