@@ -1,34 +1,37 @@
-# Constant inputs of twb
+# Ties of twb
 
-# Find the buffers that synthesis put behind tie cells. Those into scan-out ports stay, because scan
+# Hang the loads of the buffers that synthesis put behind tie cells on the ties themselves, a level of
+# buffers at a time, since buffers can stand in chains. Those into scan-out ports stay, because scan
 # stitching rewires them, and their ties stay free for the same reason.
 set scan_out_buffers {}
-set tie_buffers {}
-foreach inst [$block getInsts] {
-  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
-  set constant [[$inst findITerm A] getNet]
-  set driver [net_driver $constant]
-  if {$driver eq "" || ![string match sg13g2_tie* [[$driver getMaster] getName]]} continue
-  set output [[$inst findITerm X] getNet]
-  if {[llength [$output getBTerms]] > 0} {
-    lappend scan_out_buffers [$inst getName]
-  } else {
-    lappend tie_buffers $inst
-  }
-}
-
-# Hang the other buffers' loads on their ties
-foreach inst $tie_buffers {
-  set constant [[$inst findITerm A] getNet]
-  set output [[$inst findITerm X] getNet]
-  foreach load [$output getITerms] {
-    if {[$load isInputSignal]} {
-      $load disconnect
-      $load connect $constant
+while {1} {
+  set tie_buffers {}
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    set driver [net_driver [[$inst findITerm A] getNet]]
+    if {$driver eq "" || ![string match sg13g2_tie* [[$driver getMaster] getName]]} continue
+    if {[llength [[[$inst findITerm X] getNet] getBTerms]] > 0} {
+      if {[$inst getName] ni $scan_out_buffers} {
+        lappend scan_out_buffers [$inst getName]
+      }
+    } else {
+      lappend tie_buffers $inst
     }
   }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output
+  if {[llength $tie_buffers] == 0} break
+  puts "ties: [llength $tie_buffers] buffers behind ties taken out"
+  foreach inst $tie_buffers {
+    set constant [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    foreach load [$output getITerms] {
+      if {[$load isInputSignal]} {
+        $load disconnect
+        $load connect $constant
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
 }
 
 # Give every constant input its own tie cell, before timing-driven placement buffers the shared ones. The
