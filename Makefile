@@ -264,10 +264,14 @@ $(POWER_RESULT): $(BUILD_DIR)/final.v $(BUILD_DIR)/final.def $(BUILD_DIR)/final.
 	  echo "exit $$status" >> $@.new; mv $@.new $@
 
 # Verification
-.PHONY: bench model model-check signoff-ci early ci
+.PHONY: bench bench-seeds model model-check signoff-ci early ci
 
 bench:
 	tb/run_bench.sh
+
+# Every bench run at seeds 1 to 8, outside CI
+bench-seeds:
+	tb/run_seeds.sh
 
 # Protocol models, outside CI
 model:

@@ -52,13 +52,16 @@ if [[ "${1:-}" != "--no-build" ]]; then
   echo "building the testbench in $out"
   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY \
     --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
-    --top-module twb_tb --prefix Vbench -o bench --Mdir "$out/obj" -j 4 \
+    --top-module twb_tb --prefix Vbench -o bench --Mdir "$out/obj" -j "${BENCH_JOBS:-4}" \
     --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
     "${models[@]}" rtl/*.sv tb/twb_tb_pkg.sv tb/twb_tb.sv > "$out/build.log" 2>&1 || {
       grep -m 5 '%Error' "$out/build.log" || tail -5 "$out/build.log"
       echo "testbench build failed, see $out/build.log"
       exit 1
     }
+fi
+if [[ "${1:-}" == "--build-only" ]]; then
+  exit 0
 fi
 
 # Run each entry with the core period last
