@@ -21,9 +21,15 @@ module twb_tb;
   localparam int CANDIDATES    = 8;
   localparam int HEADERS       = 256;
   localparam int SEARCH_STACK  = 64;
-  localparam int LATENCY_LIMIT = 22;
   localparam longint READ_LEAD = 1024;
   localparam longint RING_WORDS = 336;
+
+  // Release latency counts from the cycle in which the bench drives air_time, one cycle ahead of the
+  // specification's count: ten stages without a wait, and up to five cycles of scheduler wait. A sample
+  // waits only while its pipeline issues carriers of lower slots.
+  localparam int LATENCY_MIN   = 11;
+  localparam int LATENCY_LIMIT = 16;
+  localparam int RELEASE_LOG   = 16;
 
   // Receive path bounds in core cycles, from the last lane's word to the parser. They are set wide
   // because the specification gives no figure; a word is judged only outside them.
@@ -266,6 +272,7 @@ module twb_tb;
   bit          deferred [CARRIERS];
   bit          fast_carrier [CARRIERS];
   longint      stop_cycle [CARRIERS];
+  longint      stop_from [CARRIERS];
   longint      optional_from [CARRIERS];
   longint      due_k [CARRIERS];
   longint      out_k [CARRIERS];
@@ -285,6 +292,9 @@ module twb_tb;
   longint      change_first [CARRIERS][CHANGES];
   longint      change_last [CARRIERS][CHANGES];
   int          mismatches [CARRIERS];
+  longint      release_log_cycle [PIPES][RELEASE_LOG];
+  int          release_log_slot [PIPES][RELEASE_LOG];
+  int          min_latency;
   longint      overdue [CARRIERS];
   int          carrier_zeros [CARRIERS];
 
@@ -935,8 +945,15 @@ module twb_tb;
   endfunction
 
   function automatic void stop_scoreboard(int c, longint from_cycle, longint to_cycle);
+    expect_stop(c, from_cycle);
     releasing[c] = 1'b0;
     stop_cycle[c] = to_cycle + LATENCY_LIMIT + 2;
+  endfunction
+
+  // Samples may stop from a cycle on, while the disabling write is on its way
+  function automatic void expect_stop(int c, longint from_cycle);
+    stop_from[c] = from_cycle;
+    stop_cycle[c] = 64'sh3FFF_FFFF_FFFF_FFFF;
     optional_from[c] = due_k[c];
     for (longint k = out_k[c]; k < due_k[c]; k++) begin
       if (due_cycle[c][int'(k % DUE_RING)] >= from_cycle - LATENCY_LIMIT) begin
@@ -1130,6 +1147,27 @@ module twb_tb;
     return interpolate(c, position, entry) == value;
   endfunction
 
+  // First cycle of a sample's wait in which its pipeline released no carrier of a lower slot, or -1. A lower
+  // slot that is being stopped may issue a sample that never reaches the port, so it also explains a wait.
+  function automatic longint unexplained_wait(int p, int slot, longint wait_cycles);
+    longint at;
+    bit explained;
+    for (longint j = 1; j <= wait_cycles; j++) begin
+      at = cycle - j;
+      explained = release_log_cycle[p][int'(at % RELEASE_LOG)] == at && release_log_slot[p][int'(at % RELEASE_LOG)] < slot;
+      for (int lower = p; lower < slot * PIPES; lower += PIPES) begin
+        if (at >= stop_from[lower] && at <= stop_cycle[lower]) explained = 1'b1;
+      end
+      if (!explained) return at;
+    end
+    return -1;
+  endfunction
+
+  function automatic void log_release(int p, int c);
+    release_log_cycle[p][int'(cycle % RELEASE_LOG)] = cycle;
+    release_log_slot[p][int'(cycle % RELEASE_LOG)] = c / PIPES;
+  endfunction
+
   function automatic void monitor_outputs();
     int c;
     longint k;
@@ -1150,6 +1188,7 @@ module twb_tb;
           fail($sformatf("pipeline %0d released tag %0d", p, tag));
           continue;
         end
+        log_release(p, c);
         if (out_k[c] >= due_k[c]) begin
           fail($sformatf("carrier %0d released a sample with none due (next %0d)", c, out_k[c]));
           continue;
@@ -1166,7 +1205,14 @@ module twb_tb;
         end
         latency = cycle - due_cycle[c][int'(k % DUE_RING)];
         if (latency > LATENCY_LIMIT) fail($sformatf("carrier %0d sample %0d: latency %0d cycles", c, k, latency));
+        if (latency < LATENCY_MIN) begin
+          fail($sformatf("carrier %0d sample %0d: latency %0d cycles, below %0d", c, k, latency, LATENCY_MIN));
+        end else if (unexplained_wait(p, c / PIPES, latency - LATENCY_MIN) >= 0) begin
+          fail($sformatf("carrier %0d sample %0d: latency %0d cycles, but pipeline %0d released no lower slot at cycle %0d",
+                         c, k, latency, p, unexplained_wait(p, c / PIPES, latency - LATENCY_MIN)));
+        end
         if (latency > max_latency) max_latency = int'(latency);
+        if (latency < min_latency) min_latency = int'(latency);
         samples_seen = samples_seen + 1;
         release_time = carrier_start[c] + 64'(SAMPLE_TC * k);
         if (release_time >= measure_from && release_time < measure_to) measure_count = measure_count + 1;
@@ -1506,6 +1552,7 @@ module twb_tb;
 
   task automatic disable_carriers(input logic [11:0] mask);
     for (int c = 0; c < CARRIERS; c++) if (mask[c]) sending[c] = 1'b0;
+    for (int c = 0; c < CARRIERS; c++) if (mask[c] && releasing[c]) expect_stop(c, cycle);
     apb_write_ok(REG_CARRIER_ENABLE, {20'h0, enable_mask & ~mask});
     enable_mask = enable_mask & ~mask;
     for (int c = 0; c < CARRIERS; c++) if (mask[c] && releasing[c]) stop_scoreboard(c, access_from, access_to);
@@ -3003,8 +3050,8 @@ module twb_tb;
                        out_k[c], carrier_zeros[c], mismatches[c], frames_of(c)));
       end
     end
-    note($sformatf("%0d samples checked, %0d of them zero, worst latency %0d cycles", samples_seen, zeros_seen,
-                   max_latency));
+    note($sformatf("%0d samples checked, %0d of them zero, latency %0d to %0d cycles", samples_seen, zeros_seen,
+                   min_latency, max_latency));
     if (samples_seen > 0) $display("FIGURE latency_cycles %0d", max_latency);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", errors);
@@ -3027,6 +3074,7 @@ module twb_tb;
     monitor_on = 1'b0;
     core_in_reset = 1'b0;
     max_latency = 0;
+    min_latency = LATENCY_LIMIT + 1;
     samples_seen = 0;
     zeros_seen = 0;
     measure_from = 64'hFFFF_FFFF_FFFF_FFFF;
@@ -3084,6 +3132,10 @@ module twb_tb;
       clear_to[i] = -1;
     end
     for (int p = 0; p < PIPES; p++) begin
+      for (int i = 0; i < RELEASE_LOG; i++) begin
+        release_log_cycle[p][i] = -1;
+        release_log_slot[p][i] = 0;
+      end
       for (int i = 0; i < 256; i++) begin
         table_value[p][i] = 32'h0;
         table_previous[p][i] = 32'h0;
@@ -3116,6 +3168,7 @@ module twb_tb;
       deferred[c] = 1'b0;
       fast_carrier[c] = 1'b0;
       stop_cycle[c] = -1;
+      stop_from[c] = -1;
       optional_from[c] = 0;
       due_k[c] = 0;
       out_k[c] = 0;
