@@ -2955,6 +2955,77 @@ module twb_tb;
     wait_air(start + 64'd46000);
     final_counters(held | 12'h004);
     wait_cycles(200);
+    overrun_queue();
+  endtask
+
+  // Fill the write queue with words of one bank, then overrun it
+  // Six carriers whose drift nearly cancels their step stay at sample 33 of their rings, one word behind
+  // each other. Their first sample gives up the two words of its taps, and each then retries the next word
+  // for good, which lies in bank 2 for all six, so their pipelines read bank 2 in every cycle. Carrier 3
+  // starts long after the run, so it fetches nothing, and sends one-word frames into bank 2 well ahead of
+  // need. The first eight fill the queue, and each later one must be dropped and counted.
+  task automatic overrun_queue();
+    logic [11:0] held;
+    logic [63:0] start;
+    logic [63:0] base;
+    longint      from;
+    longint      columns;
+    int          frames;
+    int          dropped;
+    held = 12'h333;
+    frames = 12;
+    for (int c = 0; c < CARRIERS; c++) sending[c] = 1'b0;
+    disable_carriers(enable_mask);
+    wait_cycles(200);
+
+    // Plan the held carriers and carrier 3
+    start = start_after(7, 12000);
+    base = (start - 64'd24000) & ~64'hFF;
+    for (int c = 0; c < CARRIERS; c++) begin
+      if (held[c]) begin
+        random_style(c);
+        carrier_drift[c] = (64'sd128 <<< 16) - 1;
+        carrier_start[c] = start;
+        carrier_base[c] = base + 64'(WORD_TC * c);
+        start_position[c] = (64'sd4288 - 64'(WORD_TC * c)) <<< 16;
+        carrier_delay[c] = (longint'(start - carrier_base[c]) <<< 16) - start_position[c];
+        send_lead[c] = 5000;
+        need_slack[c] = 0;
+        write_carrier(c);
+      end
+    end
+    random_style(3);
+    frame_words[3] = 1;
+    plan_carrier(3, start + 64'd100000, 20000, 200000);
+    write_carrier(3);
+    for (int c = 0; c < CARRIERS; c++) if (held[c]) check_start(c);
+    for (int c = 0; c < CARRIERS; c++) if (held[c] || c == 3) new_session(c);
+    enable_after_session(held | 12'h008);
+    for (int c = 0; c < CARRIERS; c++) sending[c] = 1'b0;
+    wait_air(start + 64'(4 * SAMPLE_TC));
+
+    // Send frames at words 15, 23 and on, one at a time
+    note($sformatf("carrier 3 sends %0d one-word frames into the bank that six carriers keep reading", frames));
+    from = cycle;
+    for (int f = 0; f < frames; f++) begin
+      next_word[3] = 15 + 8 * f;
+      end_word[3] = next_word[3] + 1;
+      sending[3] = 1'b1;
+      while (next_word[3] < end_word[3]) @(posedge core_clk);
+    end
+    sending[3] = 1'b0;
+    columns = columns_made;
+    for (int lane = 0; lane < LANES; lane++) while (lane_column[lane] < columns) @(posedge core_clk);
+    wait_cycles(PATH_MAX + 8);
+
+    // Every frame after the eighth finds the queue full
+    dropped = frames - 8;
+    for (int f = 0; f < dropped; f++) add_event(COUNTER_QUEUE, from, cycle - 1, 1'b0);
+    read_counter(COUNTER_QUEUE);
+    note($sformatf("QUEUE_OVERRUN_COUNT reads %0d, %0d expected", read_value[read_total - 1], dropped));
+    read_counter(COUNTER_CARRIER + 3 * 3 + 2);
+    disable_carriers(held | 12'h008);
+    wait_cycles(100);
   endtask
 
   // Carrier that steps six samples or more
