@@ -31,11 +31,13 @@ Run Commit                   Stage        WNS (ns)   TNS (ns)   Hold Overflow   
 18  ECO split by mode        routed       +0.000                     567 tracks   0                  10_second_signoff
 19  ``b3f625f``              RTL tests                                                                13_open_behaviour_tests
 20  ``3dd0ee0`` views        hand-off                                                                12_handoff_readback
+21  ``3570ec0``              bench                                                                   11_bench_seeds
 === ======================== ============ ========== ========== ==== ============ ===== ============ ======================
 
 Runs 8 and 9 are one flow run; run 9 was repeated on a clean checkout
 and gave the same figures (06_ci_rehearsal). Testbench and mutant runs
-are in 05_testbench_findings.
+are in 05_testbench_findings and 11_bench_seeds. Run 19 is the bench
+at eight seeds, with no layout.
 
 Runs 10 and 11 give routed, extracted timing at the slow corner; overflow is the global route's count against the adjusted
 capacity before detailed routing. Routed hold at the fast corner was
@@ -58,3 +60,7 @@ bench and sign-off's coverage check on the RTL of ``21d9a9e``.
 Run 20 built the hand-off views from the build folder of run 15 and read
 them back. It changed no layout, so its figures are the port windows in
 record 12.
+
+Run 21 is no flow run either. It ran the bench at eight seeds and
+sign-off's bench and mutant checks after the bench's latency and queue
+checks were tightened (record 11).
