@@ -4,7 +4,10 @@ Bench seeds, release latency and queue overrun
 These runs took the top-level bench of ``7d4f247`` through eight seeds,
 held each released sample to the latency that the specification states,
 added a write-queue overrun with an exact count, and looked at two of the
-four surviving mutants. The RTL is unchanged since ``21d9a9e``.
+four surviving mutants. The RTL is unchanged since ``21d9a9e``. The runs
+named ``f691372`` below used this record's bench changes alone, before
+the fast-carrier check of record 13 joined the same bench file; on main,
+``f691372`` holds both.
 
 The apb_errors run at seed 2
 ----------------------------
@@ -47,7 +50,7 @@ each of the 12 runs of the bench script at ``+seed=1`` to ``+seed=8``,
 prints each run and seed as it ends, and exits 1 if any fails. It stays
 out of ``make ci``. On the bench of ``7d4f247`` all 96 runs passed, in
 about 3 minutes of runs after a 2.5 minute build at two jobs. On the
-final bench of this record (``3570ec0``) all 96 passed again, in 4.7
+final bench of this record (``f691372``) all 96 passed again, in 4.7
 minutes with the build, and the queue phase read 4 at every seed. No run
 and seed fails, so ``signoff/pending`` gains no row.
 
@@ -157,7 +160,7 @@ minutes), so this mutant's equivalence rests on the reasoning above and
 is not proved. The apb_errors run stops carrier 3 inside a frame, so
 mutant 13 fires in the bench.
 
-``signoff run signoff/twb.toml --only bench,mutants`` on ``3570ec0`` at one
+``signoff run signoff/twb.toml --only bench,mutants`` on ``f691372`` at one
 core took 41 minutes:
 
 .. code-block:: text

@@ -72,7 +72,7 @@ mutants caught, all and control    not measured         26 of 30, 20 of 20
 
 Coverage and mutants are from ``signoff run --only coverage`` (13 of 13
 items passed, 44 s) and ``--only mutants`` (2 of 2 items passed,
-1,193 s) on ``b3f625f``. The survivors are numbers 1, 13, 29 and 30:
+1,193 s) on ``60cb80f``. The survivors are numbers 1, 13, 29 and 30:
 
 ::
 

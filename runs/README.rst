@@ -29,9 +29,9 @@ Run Commit                   Stage        WNS (ns)   TNS (ns)   Hold Overflow   
 16  lane regions             global route -14.555    -14604          21,938                          09_ties_outline_eco
 17  ECO at 0.05 ns           routed       +0.015                     567 tracks   0                  09_ties_outline_eco
 18  ECO split by mode        routed       +0.000                     567 tracks   0                  10_second_signoff
-19  ``b3f625f``              RTL tests                                                                13_open_behaviour_tests
+19  ``60cb80f``              RTL tests                                                                13_open_behaviour_tests
 20  ``3dd0ee0`` views        hand-off                                                                12_handoff_readback
-21  ``3570ec0``              bench                                                                   11_bench_seeds
+21  ``f691372``              bench                                                                   11_bench_seeds
 === ======================== ============ ========== ========== ==== ============ ===== ============ ======================
 
 Runs 8 and 9 are one flow run; run 9 was repeated on a clean checkout
