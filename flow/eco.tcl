@@ -25,19 +25,18 @@ foreach inst [$block getInsts] {
   dict set status [$inst getName] [$inst getPlacementStatus]
 }
 
-# Repair with the fill taken out, so that new cells find room. In the functional round that is load, slew,
-# setup and hold; in shift, hold alone. Only the ends that miss the margin get delay, since the repair
-# otherwise pads hundreds of ends that already meet it.
-# No cell is made smaller, because its nets are routed again and can come out longer than the wires that
-# the repair saw.
+# Repair with the fill taken out, so that new cells find room: load and slew in both rounds, since the
+# first round's new wires can come out longer than those its repairs saw, then setup in the functional
+# round and hold in both. Only the ends that miss the margin get delay, since the repair otherwise pads
+# hundreds of ends that already meet it. No cell is made smaller, because a resized cell is routed again.
 set cap_margin 5
 set slew_margin 5
 set setup_margin 0.05
 set hold_margin 0.02
 remove_fillers
 global_route -start_incremental
+repair_design -cap_margin $cap_margin -slew_margin $slew_margin
 if {$mode eq "func"} {
-  repair_design -cap_margin $cap_margin -slew_margin $slew_margin
   repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_size_down
 }
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves -skip_size_down
