@@ -236,7 +236,7 @@ views: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.spef
 # fails, and the target fails if any did.
 OWN_CHECKS := scan-shift reset-states clock-report crossing-report power equivalence
 signoff: flow views
-	status=0; signoff run signoff/twb.toml --out build/signoff/twb || status=1; \
+	status=0; signoff run signoff/twb.toml --record --out build/signoff/twb || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; exit $$status
 
 # Equivalence of the final netlist with the RTL, and the same proof on a copy with one gate changed,
