@@ -48,11 +48,40 @@ Regions
 ================ ============================= ==============================================
 Region           Place (um)                    Contents
 ================ ============================= ==============================================
-lane strip       x 10 to 340                   lanes 0 to 3 from north to south, deskew, parser
+lane strip       x 10 to 340                   lanes 0 to 3 from north to south, deskew
 bank column      x 340 to 1,240                eight window-buffer banks, their registers
 clock strip      above the column, 150 high    core clock root and trunk, ``air_time`` register
 east region      x 1,250 to 2,852              tracking loop, register file, APB bridge, pipelines
 ================ ============================= ==============================================
+
+Lane strip
+----------
+
+Each lane's own-clock logic must stand beside its pins, or its clock tree
+runs the length of the strip. With nothing to hold it there, placement
+put lane 3's receive registers and elastic buffer 1,400 um north of its
+clock pin, and its insertion reached 1.50 ns. The strip is therefore
+split across its width. Against the west edge, each lane has an
+inclusive placement region a quarter of the core height tall (546 um),
+level with its pins, and 130 um wide. It holds the lane's receive logic,
+its whole elastic buffer (the entries, both pointer sides and their
+synchronizers) and its reset synchronizer, about 2,040 cells and
+0.042 mm2, so the region starts at 59% before the clock tree and repair
+add their cells. Because the regions are inclusive, other cells may
+still enter them.
+
+The rest of the strip, 200 um by the core height (0.44 mm2), is left to
+the deskew unit (0.26 mm2, 60%), whose four lane FIFOs take their words
+from the elastic buffers' core side at the regions' east edge. The frame
+parser (0.15 mm2) does not fit beside it, and placement puts it east of
+the bank column (its cells centre at about 1,550 um, 1,650 um). A first try gave each lane the whole quarter of the strip. That
+left no room for the deskew unit, which spread into the bank column's
+west spine, and global route overflowed by 21,938 tracks.
+
+With the narrow regions, every lane tree has about 1.1 ns of insertion
+and at most 0.05 ns of skew at the slow corner, under the plan's target
+of 1.2 ns and 0.35 ns, and global route overflow fell from 567 to 239
+tracks.
 
 The bank column is 900 um wide: a 784.48 um bank, a 50 um write spine on
 its west side and a 50 um read spine on its east side, and 7.8 um on each
