@@ -74,18 +74,18 @@ Fix
 Runs
 ----
 
-The first flow with these changes (run 21) met timing at global route
+The first flow with these changes (run 22) met timing at global route
 (``core_clk`` +0.073 ns) but read -1.474 ns on the routed, extracted
 layout before the ECO, on register-file and deskew paths whose routed
 wires came out up to twice the global route's estimate. The functional
 round repaired that to -0.195 ns (14 endpoints), and the worst path was
 then one that global route had met by 0.74 ns: the ECO's setup repair
 had sized its ``a21oi_2`` down to ``a21oi_1`` to pay for other repairs,
-and the router then laid the net again 25% longer. Run 22 repeated the
+and the router then laid the net again 25% longer. Run 23 repeated the
 ECO with no cell sized down and a setup margin of 0.05 ns: 2,048
 buffers and 128 upsized cells, and the final timing met in both modes.
 
-Sign-off's slack check on the views of run 22 (``signoff run
+Sign-off's slack check on the views of run 23 (``signoff run
 --only slack,electrical``) against the flow's final timing, worst
 register or macro endpoint of each check:
 
@@ -105,14 +105,39 @@ agree within 14 ps everywhere and within 4 ps at the fast corner, where
 the hold margins are smallest. On the layout of ``3dd0ee0`` they
 differed by 73 ps of setup (+0.015 against -0.058 ns) and about 55 ps of
 shift hold (+0.05 against -0.0045 ns, the first session of the table
-above). The slack check passed with every endpoint met (setup +0.051 ns,
-hold +0.019 ns) and failed only on the two rows of
-``signoff/pending`` that nothing matched any more.
+above). The slack check passed with every endpoint met (setup
++0.051 ns, hold +0.019 ns) and failed only on the two rows of
+``signoff/pending`` that nothing matched any more, which were then
+removed.
 
 The electrical check of that run failed on 40 SRAM pins (the sine tables'
 and the history SRAM's BIST data and mask inputs, slew up to 1.43 ns
 against 0.595 ns): each was driven by a buffer behind a tie cell. The
 floorplan's tie pass took out one level of such buffers only, and
 synthesis had left chains of up to four. It now repeats until none is
-left (12, 69, 82 and 141 buffers in the four levels), and run 23 is the
-flow with that fix.
+left (12, 69, 82 and 141 buffers in the four levels). Run 24 is the flow
+with that fix. Its netlist placed differently, global route read
+-0.728 ns (write queue to bank 5's address) with 612 tracks of overflow,
+and the ECO closed it again (+0.063 ns). The flow's own load and slew
+report, which reads the same Liberty and parasitics as sign-off, and
+sign-off's electrical check both found two pins 16 ps over a cell's
+slew limit of 2.507 ns, on nets that the functional round had routed
+again after its load repair.
+
+Run 25 repaired load and slew in the shift round too, with the same 5%
+margin. That buffered nets of the write queue's bus to bank 6, whose
+functional setup the shift round cannot see, and the final timing fell
+to -0.354 ns; the run was dropped. Run 26 keeps 15% of each limit in
+hand in the functional round and mends only true violations in the
+shift round (3 slew violations, 7 buffers):
+
+========================= =============== =============== ===============
+Flow's final timing       Run 23          Run 24          Run 26
+========================= =============== =============== ===============
+setup, func, slow         +0.039          +0.063          +0.071
+hold, func, fast          +0.050          +0.055          +0.055
+hold, shift, fast         +0.022          +0.022          +0.023
+load, slew, fanout        40 SRAM pins    2 slew pins     none
+========================= =============== =============== ===============
+
+Run 26 is the layout that the third whole sign-off read (record 15).

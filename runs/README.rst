@@ -32,6 +32,11 @@ Run Commit                   Stage        WNS (ns)   TNS (ns)   Hold Overflow   
 19  ``60cb80f``              RTL tests                                                                13_open_behaviour_tests
 20  ``3dd0ee0`` views        hand-off                                                                12_handoff_readback
 21  ``f691372``              bench                                                                   11_bench_seeds
+22  ``fedb8e4``, sizing down routed       -0.195     -0.86           239 tracks   0                  14_flow_against_signoff
+23  ``fedb8e4``              routed       +0.039                     239 tracks   0                  14_flow_against_signoff
+24  ``70c6cb5``              routed       +0.063                     612 tracks                      14_flow_against_signoff
+25  ``5c711b3``              routed       -0.354                     612 tracks                      14_flow_against_signoff
+26  ``6814b0c``              routed       +0.071                     612 tracks   0                  14_flow_against_signoff
 === ======================== ============ ========== ========== ==== ============ ===== ============ ======================
 
 Runs 8 and 9 are one flow run; run 9 was repeated on a clean checkout
@@ -64,3 +69,8 @@ record 12.
 Run 21 is no flow run either. It ran the bench at eight seeds and
 sign-off's bench and mutant checks after the bench's latency and queue
 checks were tightened (record 11).
+
+Runs 22 to 26 give the flow's final timing, which reads the open
+extraction scaled for the slow corner and the Liberty that sign-off
+reads (record 14). Run 22 ran on the working tree of ``fedb8e4`` before
+its ECO stopped sizing cells down, and run 25 was dropped.
