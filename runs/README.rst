@@ -37,6 +37,7 @@ Run Commit                   Stage        WNS (ns)   TNS (ns)   Hold Overflow   
 24  ``70c6cb5``              routed       +0.063                     612 tracks                      14_flow_against_signoff
 25  ``5c711b3``              routed       -0.354                     612 tracks                      14_flow_against_signoff
 26  ``6814b0c``              routed       +0.071                     612 tracks   0                  14_flow_against_signoff
+27  ``6814b0c``              sign-off     +0.071                     612 tracks   0     3.24         15_third_signoff
 === ======================== ============ ========== ========== ==== ============ ===== ============ ======================
 
 Runs 8 and 9 are one flow run; run 9 was repeated on a clean checkout
@@ -74,3 +75,7 @@ Runs 22 to 26 give the flow's final timing, which reads the open
 extraction scaled for the slow corner and the Liberty that sign-off
 reads (record 14). Run 22 ran on the working tree of ``fedb8e4`` before
 its ECO stopped sizing cells down, and run 25 was dropped.
+
+Run 27 is the third whole sign-off on the layout of run 26, with
+SIGNOFF PASS; its WNS is sign-off's own (setup +0.071 ns, hold
++0.019 ns) and its area sign-off's cell area.
