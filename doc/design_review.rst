@@ -189,6 +189,9 @@ the RTL.
        sign-off, so the flow's repair stops short of a real violation
      - high
      - From global route on, the flow reads parasitics scaled for each
-       corner as sign-off extracts them, so repair and the flow's timing
-       reports see the same wire loads as sign-off
-     - sign-off slack at the slow and fast corners (runs/, record 10)
+       corner, extracted on the routed stages by the open tool that
+       sign-off extracts with, and times the cells with the Liberty that
+       sign-off reads, so repair and the flow's timing reports see what
+       sign-off sees (within 4 ps)
+     - sign-off slack at the slow and fast corners (runs/, records 14
+       and 15)
