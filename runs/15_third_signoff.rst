@@ -38,6 +38,24 @@ to lane 0's ``port_word[9]`` (+0.019 ns, shift, fast corner). The
 mutant check caught 26 of 30 (bar 26); the survivors are numbers 1, 13,
 29 and 30, each argued in records 11 and 13.
 
+The flow's final timing of run 26 against sign-off's slack check, worst
+register or macro endpoint of each check, in ns:
+
+========================= =========== =========== ==========================================
+Check                     Flow        Sign-off    Endpoint (both)
+========================= =========== =========== ==========================================
+setup, func, slow         +0.0708     +0.0713     a pipeline's ``due`` register
+hold, func, slow          +0.1846     +0.1850     lane 1 ``u_lane_reset_sync.stage2``
+setup, func, fast         +3.1224     +3.1189     ``air_time_reg[0]``
+hold, func, fast          +0.0553     +0.0554     lane 1 ``u_lane_reset_sync.stage2``
+hold, shift, slow         +0.1846     +0.1850     lane 1 ``u_lane_reset_sync.stage2``
+hold, shift, fast         +0.0225     +0.0188     lane 0 ``port_word[9]``
+========================= =========== =========== ==========================================
+
+Setup in shift is 3.5 ns or more at both corners; the flow's list of its
+worst ends gives recovery paths there, which sign-off reports apart, so
+that row is left out.
+
 Project scripts on the same layout
 ----------------------------------
 
