@@ -67,8 +67,8 @@ four-state reset (``make reset-states``)  RESET PASS on the RTL and the final ne
 clock trees (``make clock-report``)       pass at both corners: lanes at most 1.195 ns and
                                           0.109 ns skew, ``core_clk`` 2.217 ns and
                                           0.408 ns, ``pclk`` 0.607 ns and 0.008 ns (slow)
-Gray crossings (``make crossing-report``) pass: spread at most 0.685 ns and delay at most
-                                          3.431 ns (slow), 0.228 ns and 1.441 ns (fast)
+Gray crossings (``make crossing-report``) pass: spread at most 0.712 ns and delay at most
+                                          3.439 ns (slow), 0.228 ns and 1.442 ns (fast)
 idle power (``make power``)               POWER PASS: idle 9.21 mW, workload 168.83 mW of
                                           standard-cell power at the typical corner, 5.46%
 equivalence (``make equivalence``)        EQUIVALENCE PASS: 3,324 points in 38 s, then
