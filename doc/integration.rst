@@ -8,10 +8,10 @@ on ``pclk``. You connect the SerDes on its west edge, the DFE on its east
 edge, and the clock generator, the air-interface time bus and the APB
 on its north edge. The test ports are on the south edge.
 
-The block is not signed off. Its views come from the best routed layout,
-that of commit ``3dd0ee0``, and every measured figure in this guide is
-from that layout and its second whole sign-off (runs/, record 10). The
-items still open are listed at the end.
+The block is signed off (SIGNOFF PASS, runs/, record 15). Its views come
+from the routed layout of run 26 at commit ``6814b0c``, which the third
+whole sign-off (run 27) read, and every measured figure in this guide is
+from that layout. The few items that stay open are listed at the end.
 
 Ports and registers are given in the Inveraray-TWB interface, and the
 function behind them in the Inveraray-TWB specification.
@@ -23,13 +23,14 @@ The die is 2,862 by 2,207 um (6.316 mm2, 1.297:1) with its origin at the
 lower-left corner. The core runs from (10.08, 11.34) to
 (2,851.68, 2,196.18) um. Signals use Metal1 to Metal5 inside the block,
 the power grid uses Metal5 and TopMetal1, and TopMetal2 is left to the
-chip. The abstract blocks every layer from Metal1 to TopMetal1 over the
-whole block, so you can route over it on TopMetal2 only.
+chip. The abstract blocks Metal1 to Metal5 over the whole block and
+leaves TopMetal1 open only at the supply straps, so you can route over it
+on TopMetal2 only.
 
 Signal pins lie on Metal2 on the north and south edges and on Metal3 on
 the west and east edges. Each group below is kept together and in order.
-The places are those of the layout of ``3dd0ee0``, and the abstract
-gives each pin's shape and place.
+The places are those of the layout of run 26, and the abstract gives
+each pin's shape and place.
 
 ===== ====== ===================================================== ======= =========================
 Edge  Layer  Pins                                                  Count   Place along the edge (um)
@@ -79,20 +80,21 @@ unconnected raises it.
 
 The specification allows a static IR drop of 3% of the supply (36 mV)
 on each rail, and the chip's drop and the block's add. Sign-off computed
-the block's own drop at the power of its workload run (76.7 mW at the
-typical corner) on the layout of ``3dd0ee0`` (runs/, record 10).
+the block's own drop at the power of its workload run (76.5 mW at the
+typical corner) on the layout of run 26 (runs/, record 15).
 
 ========== ================= ====== =====================================
 Rail       Drop              Limit  Worst place (um)
 ========== ================= ====== =====================================
-``VDD``    0.072%, 0.86 mV   3%     clock leaf buffer at (22.5, 1,293.2)
-``VSS``    0.057%, 0.68 mV   3%     clock buffer at (2,353.2, 1,031.6)
+``VDD``    0.059%, 0.71 mV   3%     lane 3 elastic-buffer flop at
+                                    (19.6, 552.4)
+``VSS``    0.057%, 0.69 mV   3%     repair buffer at (393.1, 1,621.8)
 ========== ================= ====== =====================================
 
 At sustained full load on all twelve carriers the standard cells draw
-168.8 mW at the typical corner (the project's power script, same
+168.8 mW at the typical corner (the project's power script on the same
 layout), about 140 mA. Scaled to that power, the block's drop is about
-0.16%, which is an estimate and was not run. With 0.2% of the limit
+0.13%, which is an estimate and was not run. With 0.2% of the limit
 left to the block, the chip's grid must hold its own drop to the
 block's pins within 2.8% (33.6 mV) on each rail at the block's
 full-load current.
@@ -130,46 +132,46 @@ Use these figures to balance the chip's trees against the block. A
 sink's insertion is its clock arrival from the block's clock pin, midway
 between early and late arrival, and skew is the spread over every flop
 and SRAM clock pin of the tree. The figures were read by
-``make clock-report`` in mode ``func`` on the layout of ``3dd0ee0``
-(runs/, record 10), in ns.
+``make clock-report`` in mode ``func`` on the layout of run 26 during the
+third whole sign-off (runs/, record 15), in ns.
 
 ============== ====== ============================ ============================
 Clock          Sinks  Slow: min, mean, max, skew   Fast: min, mean, max, skew
 ============== ====== ============================ ============================
-``rx_clk0``    358    1.249, 1.264, 1.272, 0.023   0.558, 0.566, 0.573, 0.015
-``rx_clk1``    358    1.080, 1.095, 1.112, 0.032   0.470, 0.476, 0.485, 0.015
-``rx_clk2``    358    1.281, 1.288, 1.295, 0.014   0.581, 0.586, 0.592, 0.010
-``rx_clk3``    358    1.474, 1.487, 1.501, 0.027   0.688, 0.696, 0.712, 0.023
-``core_clk``   21,411 1.877, 2.073, 2.230, 0.353   0.835, 0.947, 1.042, 0.207
-``pclk``       90     0.627, 0.630, 0.633, 0.005   0.265, 0.269, 0.271, 0.006
+``rx_clk0``    358    1.124, 1.148, 1.195, 0.071   0.467, 0.477, 0.489, 0.022
+``rx_clk1``    358    1.024, 1.066, 1.115, 0.092   0.431, 0.444, 0.461, 0.030
+``rx_clk2``    358    1.033, 1.077, 1.142, 0.109   0.439, 0.449, 0.467, 0.028
+``rx_clk3``    358    1.033, 1.061, 1.125, 0.093   0.425, 0.439, 0.456, 0.031
+``core_clk``   21,411 1.809, 2.002, 2.222, 0.413   0.738, 0.874, 1.009, 0.271
+``pclk``       90     0.599, 0.603, 0.607, 0.008   0.262, 0.266, 0.271, 0.009
 ============== ====== ============================ ============================
 
-The port budgets below count from the mean clock arrival at the block's
-port registers, which sign-off measured on the same layout. The offset
-is the largest distance of one port register from that mean, in ns.
+The port budgets count from the mean clock arrival over all the
+registers of the clock, which sign-off measured on the same layout and
+which matches the mean insertion above. The offset is the largest
+distance of one port register from that mean, in ns.
 
 ============== ========= =============== =============== ===============
 Clock          Port      Slow: mean,     Fast: mean,     Typical: mean,
                registers offset          offset          offset
 ============== ========= =============== =============== ===============
-``rx_clk0``    19        1.278, 0.004    0.555, 0.010    0.816, 0.009
-``rx_clk1``    19        1.109, 0.008    0.466, 0.009    0.699, 0.010
-``rx_clk2``    19        1.315, 0.013    0.573, 0.003    0.842, 0.005
-``rx_clk3``    19        1.530, 0.015    0.671, 0.010    0.986, 0.013
-``core_clk``   154       2.140, 0.061    0.912, 0.054    1.362, 0.055
-``pclk``       82        0.636, 0.003    0.264, 0.003    0.398, 0.002
-``scan_clk``   312       3.993, 0.225    1.603, 0.206    2.477, 0.183
+``rx_clk0``    20        1.148, 0.010    0.477, 0.005    0.721, 0.007
+``rx_clk1``    20        1.066, 0.042    0.444, 0.011    0.670, 0.023
+``rx_clk2``    20        1.077, 0.043    0.449, 0.009    0.678, 0.021
+``rx_clk3``    20        1.061, 0.024    0.439, 0.011    0.664, 0.017
+``core_clk``   154       2.002, 0.057    0.874, 0.072    1.285, 0.060
+``pclk``       82        0.603, 0.005    0.266, 0.005    0.387, 0.004
+``scan_clk``   316       4.356, 0.171    1.746, 0.184    2.663, 0.185
 ============== ========= =============== =============== ===============
 
 For ``core_clk`` and ``pclk``, balance the chip's flops that drive and
-take these ports against the mean arrival at the port registers, since
-any difference comes out of the port budget. The lane inputs count from
-the lane clock at the block's pin, so the lane trees need no balancing
-against the SerDes, but their insertion must stay inside the 1.6 ns
-minimum input delay. ``scan_clk`` reaches each domain through that
-domain's functional tree, with delay added ahead of the shorter domains'
-muxes, so its insertion in ``shift`` is longer than that of any
-functional tree.
+take these ports against that mean arrival, since any difference comes
+out of the port budget. The lane inputs count from the lane clock at the
+block's pin, so the lane trees need no balancing against the SerDes, but
+their insertion must stay inside the 1.6 ns minimum input delay.
+``scan_clk`` reaches each domain through that domain's functional tree,
+with delay added ahead of the shorter domains' muxes, so its insertion in
+``shift`` is longer than that of any functional tree.
 
 Resets
 ------
@@ -202,8 +204,8 @@ Reset            Domain         A reset of this domain alone
 No port accepts a transfer while the logic behind it is in reset. The
 testbench's runs ``reset_lane``, ``reset_core`` and ``reset_apb`` each
 reset one domain alone in mid-traffic, and they passed in sign-off's
-bench check (runs/, record 10). The Inveraray-TWB
-specification, Resets, gives each case cycle by cycle.
+bench check and on the final netlist (runs/, record 15). The
+Inveraray-TWB specification, Resets, gives each case cycle by cycle.
 
 Port budgets
 ------------
@@ -231,23 +233,23 @@ min the shortest path less the hold. Every input is timed with an
      -
    * - ``air_time``
      - ``core_clk``
-     - mean arrival at the port registers
+     - mean arrival at the clock's registers
      - 0 to 4.0
      -
    * - ``dfe_iq``, ``dfe_tag``, ``dfe_valid``
      - ``core_clk``
-     - mean arrival at the port registers
+     - mean arrival at the clock's registers
      -
      - 0 to 3.6
    * - ``apb_addr``, ``apb_sel``, ``apb_enable``, ``apb_write``,
        ``apb_wdata``
      - ``pclk``
-     - mean arrival at the port registers
+     - mean arrival at the clock's registers
      - 0 to 10.0
      -
    * - ``apb_rdata``, ``apb_ready``, ``apb_slverr``
      - ``pclk``
-     - mean arrival at the port registers
+     - mean arrival at the clock's registers
      -
      - 0 to 10.0
 
@@ -256,6 +258,13 @@ set. In mode ``func`` each ``scan_in`` and ``scan_out`` is timed at 2.0 ns
 against the clock of its chain's domain. In mode ``shift`` every port
 except the clocks and resets is timed at 8.0 ns against ``scan_clk``. The
 reset pins are asynchronous and have no budget.
+
+On the layout of run 26, sign-off's worst setup slack is 0.071 ns (mode
+``func``, slow corner), on a path inside the core from
+``carrier_start_unit[0]`` to a pipeline's ``due`` register. The worst hold
+slack is 0.055 ns in ``func`` at the fast corner and 0.019 ns in
+``shift`` at the fast corner, the latter from ``rx0_data[9]`` to lane 0's
+port register.
 
 If your drivers are weaker than ``sg13g2_buf_4`` or your loads heavier
 than 10 fF, the block's port paths must be timed again in the chip, with
@@ -284,21 +293,21 @@ latest late arrival, and must stay under the source clock's period. A
 summary table and the verdict (``Gray crossings slow: PASS``) end the
 file.
 
-On the layout of ``3dd0ee0`` (runs/, record 10) every bus passed at both
+On the layout of run 26 (runs/, record 15) every bus passed at both
 corners, in ns:
 
 ============== ========== ========== ========== ========== ========
 Bus            Spread,    Delay,     Spread,    Delay,     Period
                slow       slow       fast       fast
 ============== ========== ========== ========== ========== ========
-lane 0 write   0.370      2.467      0.171      1.083      8.137
-lane 0 read    0.544      3.649      0.252      1.601      8.000
-lane 1 write   0.401      2.348      0.176      1.010      8.137
-lane 1 read    0.499      3.620      0.227      1.592      8.000
-lane 2 write   0.790      3.082      0.352      1.353      8.137
-lane 2 read    0.527      3.647      0.243      1.596      8.000
-lane 3 write   0.446      3.034      0.204      1.355      8.137
-lane 3 read    0.569      3.665      0.257      1.591      8.000
+lane 0 write   0.399      2.533      0.156      1.041      8.137
+lane 0 read    0.554      3.439      0.228      1.440      8.000
+lane 1 write   0.320      2.399      0.128      0.993      8.137
+lane 1 read    0.488      3.426      0.204      1.442      8.000
+lane 2 write   0.712      2.861      0.222      1.124      8.137
+lane 2 read    0.446      3.367      0.184      1.407      8.000
+lane 3 write   0.373      2.899      0.153      1.212      8.137
+lane 3 read    0.466      3.374      0.190      1.408      8.000
 ============== ========== ========== ========== ========== ========
 
 A write bus runs from a lane clock to ``core_clk`` and a read bus back.
@@ -356,13 +365,13 @@ and clock ``scan_clk`` at 25 MHz. ``test_mode`` puts every domain on
 every clock gate. Keep the six reset pins high while you shift, because
 they reach their flops directly. A load of the longest chain takes
 2,668 cycles, 106.7 us at 25 MHz. The chain lengths are those of the
-layout of ``3dd0ee0``.
+layout of run 26.
 
 The modes that are timed are ``func`` and ``shift``. A capture cycle
 (``test_mode`` high, ``scan_en`` low) is not constrained as a mode of its
 own. ``make scan-shift`` simulates a flush through every chain on the
-RTL and on the final netlist without delays, and it passed on the
-netlist of ``3dd0ee0``.
+final netlist without delays, and it passed on the netlist of run 26
+(runs/, record 15).
 
 Views
 -----
@@ -377,8 +386,8 @@ File                        Corner or mode                  Content
 ``twb.v``                   all                             netlist of the routed layout, scan stitched
 ``twb_slow.lib``            slow, 1.08 V, 125 C             timing model, mode ``func``
 ``twb_fast.lib``            fast, 1.32 V, -40 C             timing model, mode ``func``
-``twb_slow.spef``           slow, maximum RC                parasitics of the routed layout
-``twb_fast.spef``           fast, minimum RC                parasitics of the routed layout
+``twb_slow.spef``           slow, capacitance x 1.12        parasitics of the routed layout
+``twb_fast.spef``           fast, capacitance x 0.88        parasitics of the routed layout
 ``twb_func.sdc``            mode ``func``                   the block's clocks, case analysis, exceptions and
                                                             port budgets, reading no other file
 ``twb_shift.sdc``           mode ``shift``                  the same for scan shift
@@ -386,7 +395,9 @@ File                        Corner or mode                  Content
 ``crossings_fast.rpt``      fast                            Gray crossing report
 =========================== =============================== =====================================================
 
-The timing models are made without the driving cells of the block's own
+The SPEF files are one nominal extraction of the layout with every
+capacitance scaled for its corner, as sign-off reads the layout. The
+timing models are made without the driving cells of the block's own
 constraints, since your drivers take their place. Sign-off also ran the
 typical corner (1.2 V, 25 C), which is used for power and clock slew and
 has no view of its own.
@@ -394,25 +405,23 @@ has no view of its own.
 Open items
 ----------
 
-These items stand open on the layout of ``3dd0ee0``. The first two are
-the misses of its second whole sign-off, which ended SIGNOFF FAIL
-(runs/, record 10).
+These items stay open on the signed-off layout of run 26.
 
-* Setup at the slow corner in ``func``. Two of 46,575 endpoints miss by
-  up to 0.058 ns, from the window buffer's read-bank registers to bank
-  7's data inputs. No port is on these paths.
-* Hold at the fast corner in ``shift``. One lane input misses by
-  0.0045 ns (``rx2_data[4]`` to lane 2's port register). The flop takes
-  its scan input, not this pin, while ``scan_en`` is high.
-* ``rx_clk3`` insertion is 1.501 ns at the slow corner, 1 ps over its
-  limit of 1.5 ns, and lanes 0, 2 and 3 are above the 1.2 ns target.
-  In ``func``, hold on the lane inputs is met at every corner.
-* The outline's goal of at most 6.317 mm2 joined the specification's
-  limits after this sign-off, so no sign-off run has held it yet. The
-  layout measures 6.316 mm2.
-* Not run on this layout: the kit's extra DRC rules and the metal
-  density check. Power, and with it the IR drop, is computed at the
-  typical corner only.
+* Not run: the kit's extra DRC rules and the metal density check.
+  Sign-off runs only the kit's main rules on a design of over 10,000
+  cells.
+* Power, and with it the IR drop, is computed from the nominal
+  extraction at the typical corner only.
+* The write queue's bus to the banks, and several other paths that
+  cross more than 1 mm of the block, run through chains of repair
+  buffers. They meet timing in both modes at both corners but were not
+  restructured.
+* The APB bridge does not read ``apb_enable``, which is allowed for a
+  master that keeps the protocol (see APB above). Sign-off lists it as an
+  unread input.
+* ``make handoff`` and the read-back of its views have not been run on
+  this layout. The last read-back (runs/, record 12) was of an earlier
+  layout.
 
-Every figure in this guide will be read again from the layout that
-closes these items, and the views will change with it.
+The views change with any change to the layout, and every figure in
+this guide must then be read again.
