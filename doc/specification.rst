@@ -553,26 +553,27 @@ tree is built for the target, and ``make clock-report`` holds it to the
 limit at the slow and the fast corner.
 
 Each entry gives the skew, then the largest insertion, in ns. The
-measured figures are from the layout of ``3dd0ee0``, read by
-``make clock-report`` in mode ``func`` (second whole sign-off, runs/,
-record 10).
+measured figures are from the signed-off layout of run 26, read by
+``make clock-report`` in mode ``func`` during the third whole sign-off
+(runs/, record 15).
 
 ============== ============ ============ ============== ==============
 Tree           Target       Limit        Measured, slow Measured, fast
 ============== ============ ============ ============== ==============
-``rx_clk0``    0.35, 1.2    0.5, 1.5     0.023, 1.272   0.015, 0.573
-``rx_clk1``    0.35, 1.2    0.5, 1.5     0.032, 1.112   0.015, 0.485
-``rx_clk2``    0.35, 1.2    0.5, 1.5     0.014, 1.295   0.010, 0.592
-``rx_clk3``    0.35, 1.2    0.5, 1.5     0.027, 1.501   0.023, 0.712
-``core_clk``   0.5, 2.7     0.6, 3.0     0.353, 2.230   0.207, 1.042
-``pclk``       0.4, 2.2     0.6, 2.7     0.005, 0.633   0.006, 0.271
+``rx_clk0``    0.35, 1.2    0.5, 1.5     0.071, 1.195   0.022, 0.489
+``rx_clk1``    0.35, 1.2    0.5, 1.5     0.092, 1.115   0.030, 0.461
+``rx_clk2``    0.35, 1.2    0.5, 1.5     0.109, 1.142   0.028, 0.467
+``rx_clk3``    0.35, 1.2    0.5, 1.5     0.093, 1.125   0.031, 0.456
+``core_clk``   0.5, 2.7     0.6, 3.0     0.413, 2.222   0.271, 1.009
+``pclk``       0.4, 2.2     0.6, 2.7     0.008, 0.607   0.009, 0.271
 ``scan_clk``   see below    none         see below      see below
 ============== ============ ============ ============== ==============
 
-``rx_clk3`` misses its insertion limit by 1 ps at the slow corner, and
-lanes 0, 2 and 3 are above the 1.2 ns target there. The lane trees are
-kept short because the lane inputs' minimum delay of 1.6 ns, counted at
-the clock pin, must cover the insertion.
+Every tree meets its target at both corners. The lane trees are kept
+short because the lane inputs' minimum delay of 1.6 ns, counted at the
+clock pin, must cover the insertion. To keep them short, each lane's
+own-clock logic is placed in a region beside its pins (Inveraray-TWB
+floorplan, Lane strip).
 
 In ``shift``, ``scan_clk`` reaches each domain through that domain's
 mux and functional tree. The flow adds delay ahead of the muxes of the
@@ -580,8 +581,9 @@ shorter domains until each domain's mean arrival lies within 0.1 ns of
 the latest. The specification sets no limit on this tree beyond
 sign-off's bound on the spread over port registers, which is 1.2 ns in
 ``shift``. The clock report was not run in ``shift``. On the same layout,
-sign-off gives the mean arrival at the 312 port registers as 3.993 ns
-slow and 1.603 ns fast, with a spread of 0.225 ns and 0.206 ns over them.
+sign-off gives the mean arrival of ``scan_clk`` as 4.356 ns slow and
+1.746 ns fast, and its 316 port registers lie within 0.171 ns and
+0.184 ns of that mean.
 
 Clock gating
 ~~~~~~~~~~~~
