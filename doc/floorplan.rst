@@ -60,10 +60,10 @@ Lane strip
 Each lane's own-clock logic must stand beside its pins, or its clock tree
 runs the length of the strip. With nothing to hold it there, placement
 put lane 3's receive registers and elastic buffer 1,400 um north of its
-clock pin, and its insertion reached 1.50 ns. The strip is therefore
-split across its width. Against the west edge, each lane has an
-inclusive placement region a quarter of the core height tall (546 um),
-level with its pins, and 130 um wide. It holds the lane's receive logic,
+clock pin, and its insertion reached 1.50 ns (run 15). The strip is
+therefore split across its width. Against the west edge, each lane has
+an inclusive placement region a quarter of the core height tall
+(546 um), level with its pins, and 130 um wide. It holds the lane's receive logic,
 its whole elastic buffer (the entries, both pointer sides and their
 synchronizers) and its reset synchronizer, about 2,040 cells and
 0.042 mm2, so the region starts at 59% before the clock tree and repair
@@ -74,14 +74,16 @@ The rest of the strip, 200 um by the core height (0.44 mm2), is left to
 the deskew unit (0.26 mm2, 60%), whose four lane FIFOs take their words
 from the elastic buffers' core side at the regions' east edge. The frame
 parser (0.15 mm2) does not fit beside it, and placement puts it east of
-the bank column (its cells centre at about 1,550 um, 1,650 um). A first try gave each lane the whole quarter of the strip. That
-left no room for the deskew unit, which spread into the bank column's
-west spine, and global route overflowed by 21,938 tracks.
+the bank column (its cells centre at about 1,550 um, 1,630 um in run 26).
+A first try gave each lane the whole quarter of the strip. That left no
+room for the deskew unit, which spread into the bank column's west spine,
+and global route overflowed by 21,938 tracks (run 16).
 
-With the narrow regions, every lane tree has about 1.1 ns of insertion
-and at most 0.05 ns of skew at the slow corner, under the plan's target
-of 1.2 ns and 0.35 ns, and global route overflow fell from 567 to 239
-tracks.
+With the narrow regions, every lane tree of the closing layout (run 26)
+is under the plan's target of 1.2 ns of insertion and 0.35 ns of skew at
+the slow corner. The Inveraray-TWB specification, Clock trees, gives
+the figures. Global route overflow fell from 567 tracks (run 15) to 239
+(run 23).
 
 The bank column is 900 um wide: a 784.48 um bank, a 50 um write spine on
 its west side and a 50 um read spine on its east side, and 7.8 um on each
@@ -191,7 +193,8 @@ the clock strip west to the lane strip's core side and south down the read
 spine, and east into the east region. Each lane clock enters on the west
 edge beside its lane. ``pclk`` enters over the register file beside the
 APB bridge. The root clock gates are placed at the head of their region's
-branch. The clock trees are not built yet.
+branch. The trees are built after placement, and the Inveraray-TWB
+specification, Clock trees, gives their measured insertion and skew.
 
 Scan
 ----
@@ -207,7 +210,7 @@ Chains   Domain      Flops
 ======== =========== =============================
 0 to 3   lane 0 to 3 342 each
 4        ``pclk``    82
-5 to 12  core        2,645 or 2,646 each
+5 to 12  core        2,667 or 2,668 each
 ======== =========== =============================
 
 ``scan_en`` reaches every scan flop and every clock gate's test pin through
@@ -238,33 +241,36 @@ the following:
 Results
 -------
 
-The figures below are from the placement and first global route of
-commit ``21d9a9e`` with ``PIPES = 2`` (172,175 cells from synthesis,
-159,349 without buffers and ties). Timing is at the slow corner with
-ideal clocks, 5% derates and the specification's uncertainties, on
-estimated wires. The run is recorded in runs/.
+The figures below are from the closing layout, run 26 at commit
+``6814b0c`` with ``PIPES = 2`` (172,164 cells from synthesis, 159,338
+without buffers and ties). Utilization is counted as in Die and core.
+The flow's final timing on this layout is given in runs/, record 14, and
+the third whole sign-off, which passed on it (run 27), in runs/,
+record 15.
 
-======================================== ===================================
+======================================== ====================================
 Item                                     Value
-======================================== ===================================
-utilization at start, with scan flops    62.3%
-utilization with placement's buffers     67.3%
-``core_clk`` WNS after placement         +0.385 ns, no violation
-``core_clk`` WNS, TNS after global route -0.054 ns, -0.06 ns (2 endpoints)
-lane clocks, ``pclk``                    met, at least 3.47 ns to spare
-global-route overflow                    1,173 tracks on 768 gcell edges
-static IR drop                           not computed
-======================================== ===================================
+======================================== ====================================
+utilization at start, with scan flops    61.9%
+utilization with placement's cells       66.4%
+global-route overflow                    612 tracks on 354 gcell edges,
+                                         every edge with free tracks left
+detailed routing                         0 violations, 12.05 m of wire
+static IR drop (sign-off, run 27)        0.059% on ``VDD``, 0.057% on ``VSS``
+======================================== ====================================
 
-The two paths left after global route run from the window buffer's
-read-bank register to a bank SRAM's pins. The overflow lies at the east
-ends of the bank channels, where the read data leaves for the read
-spine, and in the pipelines' bands, and it must be cleared before
-detailed routing.
+The overflow is counted against the adjusted capacity before detailed
+routing, which clears it. The tightest gcells lie at the east end of the
+channel between banks 4 and 5, where the read data leaves for the read
+spine, at 118% of what detailed routing can fill. The picture below is
+the routed layout of run 26.
+
+.. image:: twb_routed.png
+   :width: 100%
+
+The first global route, of ``21d9a9e`` (run 9), was made before the clock
+trees and the lane regions, and overflowed by 1,173 tracks with two bank
+paths at -0.054 ns on estimated wires. Its congestion map is shown below.
 
 .. image:: twb_congestion.png
    :width: 100%
-
-The clock trees and detailed routing are not built yet, so the insertion
-and skew targets of the specification are unchecked. The static IR drop
-(limit 3% on each rail) has not been computed on a workload either.
