@@ -20,6 +20,9 @@ $(STAMPS)/%.sha: % FORCE
 .PHONY: FORCE
 FORCE:
 
+# Keep the stamps that pattern rules name, which make would otherwise delete as intermediate files
+.PRECIOUS: $(STAMPS)/%.sha
+
 .PHONY: flow synth floorplan place cts shift-hold groute route eco final final-timing gds routed-picture \
 	picture check-floorplan check-route
 
