@@ -8,13 +8,13 @@ file mkdir $result_dir
 set cell_views {slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C} fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}}
 lassign [dict get $cell_views $corner] cell_view macro_view
 
-# Read the kit's cells and SRAMs
+# Read the cells with the Liberty that the views were made with, and the SRAMs
 read_lef $pdk_refs/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $pdk_refs/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 foreach macro [list $sram_bank $sram_history $sram_table] {
   read_lef $pdk_refs/sg13g2_sram/lef/$macro.lef
 }
-read_liberty $pdk_refs/sg13g2_stdcell/lib/$cell_view.lib
+read_liberty $cell_liberty/$cell_view.lib
 foreach macro [list $sram_bank $sram_history $sram_table] {
   read_liberty $pdk_refs/sg13g2_sram/lib/${macro}_$macro_view.lib
 }

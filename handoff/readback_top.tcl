@@ -7,11 +7,11 @@ set result_dir $build_dir/readback
 file mkdir $result_dir
 set cell_views {slow sg13g2_stdcell_slow_1p08V_125C fast sg13g2_stdcell_fast_1p32V_m40C}
 
-# Read the kit's cells and the block's abstract and timing model
+# Read the cells with the block's own Liberty, and the block's abstract and timing model
 read_lef $pdk_refs/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $pdk_refs/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 read_lef $handoff_dir/twb.lef
-read_liberty $pdk_refs/sg13g2_stdcell/lib/[dict get $cell_views $corner].lib
+read_liberty $cell_liberty/[dict get $cell_views $corner].lib
 read_liberty $handoff_dir/twb_$corner.lib
 read_verilog handoff/top.v
 link_design twb_top
