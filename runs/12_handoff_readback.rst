@@ -171,3 +171,26 @@ Not run or unchecked
   tighter. No port window differed for it.
 * The top was not routed, so neither router DRC against the abstract nor
   the chip's grid on the TopMetal1 pins was tried.
+
+Release layout
+--------------
+
+``make handoff`` and ``make handoff-readback`` ran again on a clean
+clone of ``6814b0c`` after ``.ci/run`` had built its flow (the layout of
+run 26, which the third whole sign-off read, record 15), with the
+read-back scripts of ``c8843e7``. Every view was built and the abstract
+check passed. The GDS check passed. A first read-back timed the block
+with the kit's own Liberty while the timing models had been made with
+the Liberty that the flow and sign-off read (record 14), and the port
+windows differed by up to 0.168 ns (APB inputs, slow). With the same
+Liberty on both sides the largest difference is 0.019 ns:
+
+========================== ======== ========
+Ports                      Slow     Fast
+========================== ======== ========
+lanes against ``rx_clkN``  0.004    0.003
+``air_time``               0.006    0.001
+DFE against ``core_clk``   0.019    0.008
+APB inputs against pclk    0.001    0.001
+APB outputs against pclk   0.018    0.007
+========================== ======== ========
