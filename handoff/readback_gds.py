@@ -8,6 +8,9 @@ import time
 
 import klayout.db as db
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
+from gds_merge import read_layer_map  # noqa: E402
+
 ROUTE_LAYER = re.compile(r"(?:ROUTED|NEW|LAYER|FIXED|COVER)\s+(\w+)")
 CHIP_LAYERS = ["TopMetal2", "TopVia2"]
 
@@ -16,16 +19,12 @@ def say(message):
     print(f"readback_gds: {message}", flush=True)
 
 
-def read_layer_map(path):
+def wiring_layers(path):
     numbers = {}
-    with open(path) as stream:
-        for line in stream:
-            fields = line.split()
-            if len(fields) != 4 or line.startswith("#"):
-                continue
-            name, purposes, layer, datatype = fields
-            if "NET" in purposes.split(",") or purposes == "VIA":
-                numbers[name] = (int(layer), int(datatype))
+    for name, purposes in read_layer_map(path).items():
+        for purpose, number in purposes.items():
+            if "NET" in purpose.split(",") or purpose == "VIA":
+                numbers[name] = number
     return numbers
 
 
@@ -67,7 +66,7 @@ def main():
     # Read the layer map of the kit
     layer_map = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.tech", "klayout", "tech",
                              "sg13g2.map")
-    numbers = read_layer_map(layer_map)
+    numbers = wiring_layers(layer_map)
     if "Metal1" not in numbers:
         print(f"readback_gds: FAIL: no Metal1 in {layer_map}", file=sys.stderr)
         return 1
