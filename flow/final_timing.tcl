@@ -10,7 +10,6 @@ set ::clock_tree_built 1
 # Read the corner's parasitics ahead of the constraints, whose port budgets count from the clock arrivals
 read_corner_parasitics final
 read_sdc constraints/twb_$mode.sdc
-write_sdc $build_dir/final_${mode}_[lindex $corners 0].sdc
 
 set stage final_${mode}_[lindex $corners 0]
 source flow/timing_report.tcl
