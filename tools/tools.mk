@@ -6,6 +6,9 @@ SYNTHESIZE = gatesyn tools/synth.tcl
 # Placement and routing, eight threads
 LAYOUT = laypnr -threads 8 -exit
 
+# The router's options beyond OpenROAD's, which the layout scripts read from this file; empty for OpenROAD
+export ROUTER_OPTIONS = tools/router_options.tcl
+
 # Timing sessions, four threads, so that four run side by side
 TIMING = laypnr -threads 4 -exit
 

@@ -1,0 +1,11 @@
+# Router options beyond OpenROAD's
+
+# Bound the trees' skew, which the tree builder otherwise spends on timing, and copy no clock gate
+set tree_options [list -max_skew $tree_max_skew -no_gate_clones]
+
+# Buffer the ports under case analysis too, which repair_design otherwise leaves with all their loads
+set port_repair_options {-case_ports}
+
+# Move no placed cell in the routed repair, and pad only the ends that miss the hold margin
+set eco_setup_options {-skip_cell_moves}
+set eco_hold_options {-hold_missed_only -skip_cell_moves}
