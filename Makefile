@@ -7,6 +7,7 @@ FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/procs.tcl constraints/twb_f
 export BUILD_DIR PIPES
 
 include tools/tools.mk
+FLOW_COMMON += $(ROUTER_OPTIONS)
 
 # Stages follow their sources' content, not their dates: each source has a checksum stamp in the build
 # folder that is rewritten only when the content changes, and the stages depend on the stamps.

@@ -18,7 +18,7 @@ foreach inst $clock_root_cells {
 }
 
 # Build the trees, keeping the root gates single so that each branch has one enable
-clock_tree_synthesis -max_skew $tree_max_skew -no_gate_clones -apply_ndr root_only
+clock_tree_synthesis {*}$tree_options -apply_ndr root_only
 set_propagated_clock [all_clocks]
 
 # Read the constraints again, so that port budgets count from the built tree

@@ -28,20 +28,20 @@ foreach inst [$block getInsts] {
 # Repair with the fill taken out, so that new cells find room. The functional round repairs load and slew
 # with 15% of each limit in hand, since its new wires can come out longer than those its repairs saw, then
 # setup. The shift round mends only what still breaks a limit, because it cannot see the functional
-# round's setup paths. Both repair hold, and only the ends that miss the margin get delay, since the
-# repair otherwise pads hundreds of ends that already meet it. No cell is made smaller, because a resized
-# cell is routed again.
+# round's setup paths. Both repair hold. Where the router has options for it, placed cells stay where they
+# stand and only the ends that miss the margin get delay, since the repair otherwise pads hundreds of ends
+# that already meet it. No cell is made smaller, because a resized cell is routed again.
 set setup_margin 0.05
 set hold_margin 0.02
 remove_fillers
 global_route -start_incremental
 if {$mode eq "func"} {
   repair_design -cap_margin 15 -slew_margin 15
-  repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_size_down
+  repair_timing -setup -setup_margin $setup_margin {*}$eco_setup_options -skip_size_down
 } else {
   repair_design -cap_margin 0 -slew_margin 0
 }
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves -skip_size_down
+repair_timing -hold -hold_margin $hold_margin {*}$eco_hold_options -skip_size_down
 
 # Lock the cells that were there, legalize the new ones beside them, then free the old ones again
 set changed {}

@@ -15,7 +15,7 @@ source flow/scan_stitch.tcl
 
 # Buffer the ports and repair slew, load and fanout, scan_en included
 buffer_ports
-repair_design -case_ports
+repair_design {*}$port_repair_options
 
 # Repair setup on the placement's wires
 estimate_parasitics -placement

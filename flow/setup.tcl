@@ -26,3 +26,12 @@ foreach corner $corners {
 }
 
 source flow/procs.tcl
+
+# Options that only some routers take, empty for OpenROAD, from the file that the tool setup names
+set tree_options {}
+set port_repair_options {}
+set eco_setup_options {}
+set eco_hold_options {}
+if {[info exists ::env(ROUTER_OPTIONS)] && $::env(ROUTER_OPTIONS) ne ""} {
+  source $::env(ROUTER_OPTIONS)
+}
