@@ -128,11 +128,23 @@ routed-picture: $(BUILD_DIR)/final.def $(call src,flow/routed_picture.py flow/gd
 	convert $(BUILD_DIR)/pictures/twb_routed.png -resize 800x -colors 64 PNG8:doc/twb_routed.png
 	convert $(BUILD_DIR)/pictures/twb_routed_window.png -resize 600x -colors 64 PNG8:doc/twb_routed_window.png
 
-picture: $(BUILD_DIR)/groute.odb flow/picture.tcl
-	mkdir -p $(BUILD_DIR)/pictures
-	PICTURE_DIR=$(BUILD_DIR)/pictures $(VIEWER) flow/picture.tcl > $(BUILD_DIR)/picture.log 2>&1 || (tail -20 $(BUILD_DIR)/picture.log; false)
+# Placed layout picture and the global route's congestion map, drawn again only when the two stages'
+# content or the drawing script changes
+PICTURES := $(BUILD_DIR)/pictures/twb_layout.png $(BUILD_DIR)/pictures/twb_congestion.png
+$(BUILD_DIR)/place.def: $(BUILD_DIR)/place.odb ;
+$(BUILD_DIR)/groute.def: $(BUILD_DIR)/groute.odb ;
+$(BUILD_DIR)/groute_overflow.rpt: $(BUILD_DIR)/groute.odb ;
+picture: $(PICTURES)
 	convert $(BUILD_DIR)/pictures/twb_layout.png -resize 800x -colors 64 PNG8:doc/twb_layout.png
 	convert $(BUILD_DIR)/pictures/twb_congestion.png -resize 1000x -colors 64 PNG8:doc/twb_congestion.png
+
+$(PICTURES) &: $(call src,$(BUILD_DIR)/place.def $(BUILD_DIR)/groute.def $(BUILD_DIR)/groute_overflow.rpt \
+		flow/picture.tcl flow/settings.tcl)
+	mkdir -p $(BUILD_DIR)/pictures
+	for picture in layout:place congestion:groute; do \
+	  PICTURE=$${picture%:*} STAGE=$${picture#*:} PICTURE_DIR=$(BUILD_DIR)/pictures $(VIEWER) flow/picture.tcl \
+	    > $(BUILD_DIR)/picture_$${picture%:*}.log 2>&1 || { tail -20 $(BUILD_DIR)/picture_$${picture%:*}.log; exit 1; }; \
+	done
 
 check-floorplan: $(BUILD_DIR)/place.odb flow/check_floorplan
 	$(CHECK) flow/check_floorplan

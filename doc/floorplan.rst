@@ -10,8 +10,11 @@ the sizes derived from the macros and the placed cell area. The figures
 are for ``PIPES = 2``. The requirement for each size is in the
 Inveraray-TWB specification, Floorplan.
 
-.. image:: twb_layout.png
+.. figure:: twb_layout.png
    :width: 100%
+
+   The placed stage of the release layout (run 26, ``6814b0c``), drawn by
+   ``make picture``.
 
 Die and core
 ------------
@@ -268,9 +271,13 @@ the routed layout of run 26.
 .. image:: twb_routed.png
    :width: 100%
 
-The first global route, of ``21d9a9e`` (run 9), was made before the clock
-trees and the lane regions, and overflowed by 1,173 tracks with two bank
-paths at -0.054 ns on estimated wires. Its congestion map is shown below.
+The congestion map below marks the gcells that the global route of the
+same run left over the adjusted capacity. Most of them lie at the east
+end of the channel between banks 4 and 5, and a few at the history
+SRAM's corners.
 
-.. image:: twb_congestion.png
+.. figure:: twb_congestion.png
    :width: 100%
+
+   Global-route overflow of the release layout (run 26, ``6814b0c``),
+   236 marked gcells, drawn by ``make picture``.

@@ -1,8 +1,9 @@
 # Layout picture and congestion map
 
 source flow/settings.tcl
-set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "groute"}]
-set picture_dir [expr {[info exists ::env(PICTURE_DIR)] ? $::env(PICTURE_DIR) : "doc"}]
+set picture $::env(PICTURE)
+set stage $::env(STAGE)
+set picture_dir $::env(PICTURE_DIR)
 
 read_lef $pdk_refs/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $pdk_refs/sg13g2_stdcell/lef/sg13g2_stdcell.lef
@@ -20,15 +21,18 @@ gui::set_display_controls "Misc/Instances/*" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 gui::set_display_controls "Layers/*" visible true
 gui::fit
-save_image -area $die_box -width 1000 $picture_dir/twb_layout.png
-puts "wrote $picture_dir/twb_layout.png"
 
-# Mark the gcells that the global route overflowed
-set overflow [odb::dbMarkerCategory_fromTR [[ord::get_db] getChip] Congestion $build_dir/${stage}_overflow.rpt]
-puts "congestion markers: [$overflow getMarkerCount]"
-gui::set_display_controls "Layers/*" visible false
-gui::select_marker_category $overflow
-save_image -area $die_box -width 1000 $picture_dir/twb_congestion.png
-puts "wrote $picture_dir/twb_congestion.png"
+if {$picture eq "layout"} {
+  save_image -area $die_box -width 1000 $picture_dir/twb_layout.png
+  puts "wrote $picture_dir/twb_layout.png from $stage.def"
+} else {
+  # Mark the gcells that the global route overflowed
+  set overflow [odb::dbMarkerCategory_fromTR [[ord::get_db] getChip] Congestion $build_dir/${stage}_overflow.rpt]
+  puts "congestion markers: [$overflow getMarkerCount]"
+  gui::set_display_controls "Layers/*" visible false
+  gui::select_marker_category $overflow
+  save_image -area $die_box -width 1000 $picture_dir/twb_congestion.png
+  puts "wrote $picture_dir/twb_congestion.png from $stage.def and ${stage}_overflow.rpt"
+}
 
 exit
