@@ -299,15 +299,52 @@ model-check:
 
 # Sign-off's function checks on the sources, coverage included from RTL freeze on
 signoff-ci:
-	signoff run signoff/twb.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
+	signoff run signoff/twb.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CI_CORES) --out build/signoff-ci
 
 # Constraints and taps on the placed design
 early: $(BUILD_DIR)/place.odb
-	signoff run signoff/twb.toml --early $(BUILD_DIR)/place.def --out build/signoff-early
+	signoff run signoff/twb.toml --early $(BUILD_DIR)/place.def -j $(SIGNOFF_EARLY_CORES) --out build/signoff-early
 
-# The README's test command
-ci: model-check unit signoff-ci flow check-floorplan early check-route scan-shift reset-states gate-faults \
-	equivalence equivalence-fault
+# Cores for the sign-off runs in CI, which share the machine's 15 with the flow's eight
+SIGNOFF_CI_CORES ?= 5
+SIGNOFF_EARLY_CORES ?= 2
+
+# The README's test command. The checks of the sources need no layout, so they run beside the flow, and the
+# checks of the placed design beside the later stages. The checks of the final netlist run in two groups side
+# by side. A group that runs in the background keeps its output in build/ci/ until the end.
+CI_DIR := build/ci
+.PHONY: ci-sources ci-placed ci-final-sim ci-final-equivalence
+ci-sources: model-check unit signoff-ci
+ci-placed: check-floorplan early
+ci-final-sim: scan-shift reset-states gate-faults
+ci-final-equivalence: equivalence equivalence-fault
+
+ci:
+	mkdir -p $(CI_DIR)
+	status=0; \
+	echo "ci: checks of the sources beside the flow, output in $(CI_DIR)/sources.log"; \
+	$(MAKE) ci-sources > $(CI_DIR)/sources.log 2>&1 & sources=$$!; \
+	if $(MAKE) place; then \
+	  echo "ci: checks of the placed design beside the flow, output in $(CI_DIR)/placed.log"; \
+	  $(MAKE) ci-placed > $(CI_DIR)/placed.log 2>&1 & placed=$$!; \
+	  if $(MAKE) flow check-route; then \
+	    echo "ci: simulations of the final netlist beside its proof, output in $(CI_DIR)/final-sim.log"; \
+	    $(MAKE) ci-final-sim > $(CI_DIR)/final-sim.log 2>&1 & simulation=$$!; \
+	    $(MAKE) ci-final-equivalence || status=1; \
+	    wait $$simulation || status=1; \
+	    cat $(CI_DIR)/final-sim.log; \
+	  else \
+	    status=1; \
+	  fi; \
+	  wait $$placed || status=1; \
+	  cat $(CI_DIR)/placed.log; \
+	else \
+	  status=1; \
+	fi; \
+	wait $$sources || status=1; \
+	cat $(CI_DIR)/sources.log; \
+	echo "ci: exit $$status"; \
+	exit $$status
 
 # Scan shift through every chain, and the four-state reset run, on the RTL and the final netlist.
 # The netlist is no prerequisite, so that a missing one fails rather than being built or skipped.

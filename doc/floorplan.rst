@@ -280,4 +280,4 @@ SRAM's corners.
    :width: 100%
 
    Global-route overflow of the release layout (run 26, ``6814b0c``),
-   236 marked gcells, drawn by ``make picture``.
+   236 congestion markers, drawn by ``make picture``.
