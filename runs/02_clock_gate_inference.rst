@@ -2,13 +2,9 @@ Clock gates that synthesis would not infer
 ==========================================
 
 The plan has synthesis infer leaf clock gates on register banks. On the
-full block it inferred none:
-
-::
-
-    Note: [SEQ-011] module twb: 0 clock gates for 0 bits, of which 0 keep a
-    multiplexer; no gate for 0 bits in small sets and 4 with a late or
-    untimed enable
+full block it inferred none. Its report counted no clock gates and no
+gated bits for the module ``twb``, and four bits whose enable was late or
+untimed (the line is kept in tools/, log excerpts).
 
 The register file alone, with its clock straight from a port, got 528
 gates. Small test designs narrowed the cause down: a register behind the

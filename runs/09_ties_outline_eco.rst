@@ -71,7 +71,8 @@ Cells that were there are locked while the new ones are legalized, and
 only the nets of new, resized or moved cells lose their wires before the
 incremental global route and the detailed route. The first version added
 1,828 hold buffers for 39 endpoints, because the repair also padded ends
-that met the margin. With ``-hold_missed_only`` and ``-skip_cell_moves``
+that met the margin. With the router's options that pad only the ends
+that miss the margin and move no placed cell (tools/, router options),
 at a margin of 0.05 ns it added 12 buffers, but sign-off's electrical and slack checks on that
 layout still read -0.016 ns at seven lane 2 inputs in shift and four
 load misses up to 360 fF against 300 fF. The stage now repairs load and
