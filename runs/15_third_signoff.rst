@@ -65,8 +65,8 @@ Script                                    Result
 scan flush (``make scan-shift``)          SCAN PASS, 13 chains, 22,790 scan flops
 four-state reset (``make reset-states``)  RESET PASS on the RTL and the final netlist
 clock trees (``make clock-report``)       pass at both corners: lanes at most 1.195 ns and
-                                          0.109 ns skew, ``core_clk`` 2.217 ns and
-                                          0.408 ns, ``pclk`` 0.607 ns and 0.008 ns (slow)
+                                          0.109 ns skew, ``core_clk`` 2.222 ns and
+                                          0.413 ns, ``pclk`` 0.607 ns and 0.008 ns (slow)
 Gray crossings (``make crossing-report``) pass: spread at most 0.712 ns and delay at most
                                           3.439 ns (slow), 0.228 ns and 1.442 ns (fast)
 idle power (``make power``)               POWER PASS: idle 9.21 mW, workload 168.83 mW of
@@ -74,6 +74,11 @@ idle power (``make power``)               POWER PASS: idle 9.21 mW, workload 168
 equivalence (``make equivalence``)        EQUIVALENCE PASS: 3,324 points in 38 s, then
                                           72,090 points in 5 s
 ========================================= ===================================================
+
+The ``core_clk`` figures are those of the clock report of this layout
+(``build/twb/reports/clock_tree_func_slow.rpt``: 21,411 sinks, 1.809 to
+2.222 ns, 0.413 ns of skew). An earlier version of this record gave
+2.217 and 0.408 ns, which no report of this layout gives.
 
 Before and after
 ----------------
