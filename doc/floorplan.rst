@@ -224,8 +224,9 @@ Building and checking
 
 ``make floorplan``, ``make place`` and ``make groute`` build the stages in
 ``build/twb/``, each from the last one's database, and each writes its
-database and a DEF. ``make picture`` draws the layout and the congestion
-map from the global route. ``make check-floorplan`` holds the placed
+database and a DEF. ``make picture`` draws the layout from the placement
+and the congestion map from the global route, and draws them again only
+when one of the two stages changes. ``make check-floorplan`` holds the placed
 design to this document and to ``flow/settings.tcl``. It fails on any of
 the following:
 
