@@ -173,14 +173,15 @@ $(REPORT_DIR)/%.result: $(BUILD_DIR)/final.def $(BUILD_DIR)/final.spef \
 # Hand-off views for the chip, from the routed and extracted layout: GDS, abstract, timing models, netlist,
 # parasitics, constraints and the crossing report
 HANDOFF := $(BUILD_DIR)/handoff
-HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,twb.gds twb.lef twb_slow.lib twb_fast.lib twb.v twb_slow.spef \
-	twb_fast.spef twb_func.sdc twb_shift.sdc crossings_slow.rpt crossings_fast.rpt)
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,twb.gds twb.lef twb_slow.lib twb_fast.lib twb_shift_slow.lib \
+	twb_shift_fast.lib twb.v twb_slow.spef twb_fast.spef twb_func.sdc twb_shift.sdc crossings_slow.rpt \
+	crossings_fast.rpt)
 .PHONY: handoff
 handoff: $(HANDOFF_VIEWS) $(BUILD_DIR)/handoff_abstract.check
 	ls -l $(HANDOFF)
 
-# One timing session for each mode and corner: the timing model in the functional mode, the abstract in
-# the slow one, and each clock's mean insertion for the constraints
+# One timing session for each mode and corner: the timing model of the mode, the abstract in the functional
+# session at the slow corner, and each clock's mean insertion for the constraints
 HANDOFF_SESSIONS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(BUILD_DIR)/handoff_$(mode)_$(corner)_insertion.txt))
 $(HANDOFF_SESSIONS): $(BUILD_DIR)/handoff_%_insertion.txt: $(BUILD_DIR)/final.def $(BUILD_DIR)/final.spef \
 		$(call src,$(FLOW_COMMON) constraints/twb_shift.sdc flow/handoff.tcl)
@@ -191,6 +192,10 @@ $(HANDOFF)/twb.lef: $(BUILD_DIR)/handoff_func_slow_insertion.txt
 	test -s $@
 
 $(HANDOFF)/twb_%.lib: $(BUILD_DIR)/handoff_func_%_insertion.txt
+	test -s $@
+
+# The shift models match the rule above too, but make takes this one for its shorter stem
+$(HANDOFF)/twb_shift_%.lib: $(BUILD_DIR)/handoff_shift_%_insertion.txt
 	test -s $@
 
 $(BUILD_DIR)/handoff_abstract.check: $(HANDOFF)/twb.lef $(call src,flow/check_abstract.tcl flow/settings.tcl)
@@ -221,9 +226,9 @@ $(HANDOFF)/crossings_%.rpt: $(REPORT_DIR)/crossing.result
 	mkdir -p $(HANDOFF)
 	cp $(REPORT_DIR)/crossings_$*.rpt $@
 
-# Read-back of the hand-off views in the open tools: the GDS against the DEF, and at each corner the
-# block's own port timing from the netlist and parasitics against a small top with the abstract and the
-# timing model. It runs by hand, outside CI.
+# Read-back of the hand-off views in the open tools: the GDS against the DEF, and in each mode at each
+# corner the block's own port timing from the netlist and parasitics against a small top with the abstract
+# and the timing model. It runs by hand, outside CI.
 READBACK := $(BUILD_DIR)/readback
 .PHONY: handoff-readback
 handoff-readback:
@@ -231,11 +236,14 @@ handoff-readback:
 	python3 handoff/readback_gds.py $(HANDOFF)/twb.gds $(BUILD_DIR)/final.def > $(READBACK)/gds.log 2>&1 \
 		|| (cat $(READBACK)/gds.log; false)
 	tail -1 $(READBACK)/gds.log
-	for corner in $(CORNERS); do \
-	  for side in block top; do \
-	    CORNER=$$corner $(CHECK) handoff/readback_$$side.tcl > $(READBACK)/$${side}_$$corner.log 2>&1 \
-	      || { tail -20 $(READBACK)/$${side}_$$corner.log; exit 1; }; \
-	    grep "^readback: " $(READBACK)/$${side}_$$corner.log; \
+	for mode in $(MODES); do \
+	  for corner in $(CORNERS); do \
+	    for side in block top; do \
+	      session=$${side}_$${mode}_$$corner; \
+	      MODE=$$mode CORNER=$$corner $(CHECK) handoff/readback_$$side.tcl > $(READBACK)/$$session.log 2>&1 \
+	        || { tail -20 $(READBACK)/$$session.log; exit 1; }; \
+	      grep "^readback: " $(READBACK)/$$session.log; \
+	    done; \
 	  done; \
 	done
 	tclsh handoff/compare_windows.tcl $(READBACK)

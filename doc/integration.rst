@@ -268,7 +268,7 @@ port register.
 
 If your drivers are weaker than ``sg13g2_buf_4`` or your loads heavier
 than 10 fF, the block's port paths must be timed again in the chip, with
-the timing model or with the netlist and its parasitics.
+the timing model of the mode or with the netlist and its parasitics.
 
 Crossings
 ---------
@@ -373,6 +373,10 @@ own. ``make scan-shift`` simulates a flush through every chain on the
 final netlist without delays, and it passed on the netlist of run 26
 (runs/, record 15).
 
+To time shift across the chip, you read ``twb_shift_slow.lib`` or
+``twb_shift_fast.lib`` with ``twb_shift.sdc``, in place of the netlist
+and its parasitics.
+
 Views
 -----
 
@@ -386,6 +390,8 @@ File                        Corner or mode                  Content
 ``twb.v``                   all                             netlist of the routed layout, scan stitched
 ``twb_slow.lib``            slow, 1.08 V, 125 C             timing model, mode ``func``
 ``twb_fast.lib``            fast, 1.32 V, -40 C             timing model, mode ``func``
+``twb_shift_slow.lib``      slow, 1.08 V, 125 C             timing model, mode ``shift``
+``twb_shift_fast.lib``      fast, 1.32 V, -40 C             timing model, mode ``shift``
 ``twb_slow.spef``           slow, capacitance x 1.12        parasitics of the routed layout
 ``twb_fast.spef``           fast, capacitance x 0.88        parasitics of the routed layout
 ``twb_func.sdc``            mode ``func``                   the block's clocks, case analysis, exceptions and
@@ -398,9 +404,11 @@ File                        Corner or mode                  Content
 The SPEF files are one nominal extraction of the layout with every
 capacitance scaled for its corner, as sign-off reads the layout. The
 timing models are made without the driving cells of the block's own
-constraints, since your drivers take their place. Sign-off also ran the
-typical corner (1.2 V, 25 C), which is used for power and clock slew and
-has no view of its own.
+constraints, since your drivers take their place. Every arc of a shift
+model is on ``scan_clk``, and the model holds only while ``test_mode``
+and ``scan_en`` are high, which it neither shows nor checks (Hand-off
+views, Timing models). Sign-off also ran the typical corner (1.2 V,
+25 C), which is used for power and clock slew and has no view of its own.
 
 Open items
 ----------
@@ -420,9 +428,12 @@ These items stay open on the signed-off layout of run 26.
   master that keeps the protocol (see APB above). Sign-off lists it as an
   unread input.
 * The hand-off views of this layout were built by ``make handoff`` on a
-  clean checkout and read back: the timing models' port windows lie
+  clean checkout and read back: the functional models' port windows lie
   within 0.019 ns of the block's own timing at both corners (runs/,
-  record 12). The test top was not routed, so pin access against the
+  record 12). The shift models were written later from the same layout
+  by the hand-off's timing sessions, not by ``make handoff`` on a clean
+  checkout, and their port windows lie within 0.034 ns (runs/,
+  record 17). The test top was not routed, so pin access against the
   abstract and your grid on the TopMetal1 pins are untried.
 
 The views change with any change to the layout, and every figure in

@@ -57,11 +57,10 @@ close $source
 close $target
 read_sdc $undriven_sdc
 
-# Write the timing model of the functional mode
-if {$mode eq "func"} {
-  write_timing_model -library_name twb_$corner $handoff_dir/twb_$corner.lib
-  puts "handoff: timing model in $handoff_dir/twb_$corner.lib"
-}
+# Write the timing model of the mode. The functional models keep their first names, which the chip reads.
+set model_name [expr {$mode eq "func" ? "twb_$corner" : "twb_${mode}_$corner"}]
+write_timing_model -library_name $model_name $handoff_dir/$model_name.lib
+puts "handoff: timing model in $handoff_dir/$model_name.lib"
 
 # Record each clock's mean insertion at its registers, which the port budgets count from
 set insertion_file $build_dir/handoff_${mode}_${corner}_insertion.txt

@@ -1,15 +1,29 @@
 # Port windows of the block's boundary
 
-# Name the port groups: direction, clock and ports
+# Name the port groups of each mode: direction, clock and ports
 set port_groups {
-  lane0    in  rx_clk0  {rx0_data* rx0_k*}
-  lane1    in  rx_clk1  {rx1_data* rx1_k*}
-  lane2    in  rx_clk2  {rx2_data* rx2_k*}
-  lane3    in  rx_clk3  {rx3_data* rx3_k*}
-  air_time in  core_clk {air_time*}
-  dfe      out core_clk {dfe_*}
-  apb_in   in  pclk     {apb_addr* apb_sel apb_enable apb_write apb_wdata*}
-  apb_out  out pclk     {apb_rdata* apb_ready apb_slverr}
+  func {
+    lane0    in  rx_clk0  {rx0_data* rx0_k*}
+    lane1    in  rx_clk1  {rx1_data* rx1_k*}
+    lane2    in  rx_clk2  {rx2_data* rx2_k*}
+    lane3    in  rx_clk3  {rx3_data* rx3_k*}
+    air_time in  core_clk {air_time*}
+    dfe      out core_clk {dfe_*}
+    apb_in   in  pclk     {apb_addr* apb_sel apb_enable apb_write apb_wdata*}
+    apb_out  out pclk     {apb_rdata* apb_ready apb_slverr}
+  }
+  shift {
+    lane0    in  scan_clk {rx0_data* rx0_k*}
+    lane1    in  scan_clk {rx1_data* rx1_k*}
+    lane2    in  scan_clk {rx2_data* rx2_k*}
+    lane3    in  scan_clk {rx3_data* rx3_k*}
+    air_time in  scan_clk {air_time*}
+    dfe      out scan_clk {dfe_*}
+    apb_in   in  scan_clk {apb_addr* apb_sel apb_enable apb_write apb_wdata*}
+    apb_out  out scan_clk {apb_rdata* apb_ready apb_slverr}
+    scan_in  in  scan_clk {scan_in*}
+    scan_out out scan_clk {scan_out*}
+  }
 }
 
 proc point_arrival {path end} {
@@ -19,10 +33,10 @@ proc point_arrival {path end} {
 
 # Write each group's window against the clock at the port: for an input, the latest arrival that meets
 # setup and the earliest that meets hold; for an output, its latest and earliest change
-proc write_port_windows {file_name corner} {
+proc write_port_windows {file_name mode corner} {
   set target [open $file_name w]
-  puts $target "# group direction clock corner latest latest_port earliest earliest_port timed untimed"
-  foreach {group direction clock patterns} $::port_groups {
+  puts $target "# group direction clock mode corner latest latest_port earliest earliest_port timed untimed"
+  foreach {group direction clock patterns} [dict get $::port_groups $mode] {
     set latest {}
     set earliest {}
     set timed 0
@@ -73,10 +87,10 @@ proc write_port_windows {file_name corner} {
     if {!$timed} {
       error "no port of $group is timed"
     }
-    puts $target [format "%s %s %s %s %.4f %s %.4f %s %d %s" $group $direction $clock $corner \
+    puts $target [format "%s %s %s %s %s %.4f %s %.4f %s %d %s" $group $direction $clock $mode $corner \
       [lindex $latest 0] [lindex $latest 1] [lindex $earliest 0] [lindex $earliest 1] $timed \
       [expr {[llength $untimed] ? [join $untimed ,] : "-"}]]
-    puts [format "readback: %-8s %s latest %.3f, earliest %.3f, %d ports timed" $group $corner \
+    puts [format "readback: %-8s %s %s latest %.3f, earliest %.3f, %d ports timed" $group $mode $corner \
       [lindex $latest 0] [lindex $earliest 0] $timed]
   }
   close $target

@@ -1,6 +1,7 @@
 # Block timing from the hand-off netlist and parasitics
 
 source flow/settings.tcl
+set mode $::env(MODE)
 set corner $::env(CORNER)
 set handoff_dir $build_dir/handoff
 set result_dir $build_dir/readback
@@ -20,17 +21,18 @@ foreach macro [list $sram_bank $sram_history $sram_table] {
 }
 
 # Read the hand-off netlist and the corner's parasitics, then the block's own constraints
-puts "readback: block netlist and $corner parasitics"
+puts "readback: block netlist and $corner parasitics, mode $mode"
 read_verilog $handoff_dir/twb.v
 link_design twb
 read_spef $handoff_dir/twb_$corner.spef
 set ::clock_tree_built 1
-read_sdc constraints/twb_func.sdc
+read_sdc constraints/twb_$mode.sdc
 report_parasitic_annotation
 
 # Record the port windows
 source handoff/port_windows.tcl
-write_port_windows $result_dir/block_$corner.txt $corner
-report_checks -from [get_ports {rx0_data[0]}] -path_delay min_max -format full_clock_expanded > $result_dir/block_${corner}_paths.rpt
-report_checks -to [get_ports {dfe_valid[0]}] -path_delay min_max -format full_clock_expanded >> $result_dir/block_${corner}_paths.rpt
-puts "readback: block windows in $result_dir/block_$corner.txt"
+set session ${mode}_$corner
+write_port_windows $result_dir/block_$session.txt $mode $corner
+report_checks -from [get_ports {rx0_data[0]}] -path_delay min_max -format full_clock_expanded > $result_dir/block_${session}_paths.rpt
+report_checks -to [get_ports {dfe_valid[0]}] -path_delay min_max -format full_clock_expanded >> $result_dir/block_${session}_paths.rpt
+puts "readback: block windows in $result_dir/block_$session.txt"

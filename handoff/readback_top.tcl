@@ -1,6 +1,7 @@
 # Test top with the hand-off abstract and timing model
 
 source flow/settings.tcl
+set mode $::env(MODE)
 set corner $::env(CORNER)
 set handoff_dir $build_dir/handoff
 set result_dir $build_dir/readback
@@ -12,7 +13,8 @@ read_lef $pdk_refs/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $pdk_refs/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 read_lef $handoff_dir/twb.lef
 read_liberty $cell_liberty/[dict get $cell_views $corner].lib
-read_liberty $handoff_dir/twb_$corner.lib
+set model_name [expr {$mode eq "func" ? "twb_$corner" : "twb_${mode}_$corner"}]
+read_liberty $handoff_dir/$model_name.lib
 read_verilog handoff/top.v
 link_design twb_top
 
@@ -41,6 +43,7 @@ set_wire_rc -clock -layer Metal4
 estimate_parasitics -placement
 
 # Time the top against its own constraints
+puts "readback: top with the $mode model at $corner"
 read_sdc handoff/top.sdc
 check_setup -verbose
 report_tns
@@ -49,7 +52,8 @@ report_worst_slack -min
 
 # Record the port windows
 source handoff/port_windows.tcl
-write_port_windows $result_dir/top_$corner.txt $corner
-report_checks -from [get_ports {rx0_data[0]}] -path_delay min_max -format full_clock_expanded > $result_dir/top_${corner}_paths.rpt
-report_checks -to [get_ports {dfe_valid[0]}] -path_delay min_max -format full_clock_expanded >> $result_dir/top_${corner}_paths.rpt
-puts "readback: top windows in $result_dir/top_$corner.txt"
+set session ${mode}_$corner
+write_port_windows $result_dir/top_$session.txt $mode $corner
+report_checks -from [get_ports {rx0_data[0]}] -path_delay min_max -format full_clock_expanded > $result_dir/top_${session}_paths.rpt
+report_checks -to [get_ports {dfe_valid[0]}] -path_delay min_max -format full_clock_expanded >> $result_dir/top_${session}_paths.rpt
+puts "readback: top windows in $result_dir/top_$session.txt"
