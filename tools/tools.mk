@@ -12,6 +12,9 @@ export ROUTER_OPTIONS = tools/router_options.tcl
 # Timing sessions, four threads, so that four run side by side
 TIMING = laypnr -threads 4 -exit
 
+# Test top routed to the abstract's pins, four threads
+PIN_ACCESS = laypnr -threads 4 -exit
+
 # Pictures in the open viewer, drawn off screen
 VIEWER = QT_QPA_PLATFORM=offscreen openroad -threads 4 -no_init -gui
 
