@@ -248,6 +248,17 @@ handoff-readback:
 	done
 	tclsh handoff/compare_windows.tcl $(READBACK)
 
+# A test top routed to every signal pin of the abstract from outside the block, with the router's checks.
+# It runs by hand, outside CI.
+PIN_ACCESS_DIR := $(BUILD_DIR)/pin_access
+.PHONY: handoff-pin-access
+handoff-pin-access:
+	mkdir -p $(PIN_ACCESS_DIR)
+	ABSTRACT=$(HANDOFF)/twb.lef PIN_ACCESS_DIR=$(PIN_ACCESS_DIR) $(PIN_ACCESS) handoff/pin_access.tcl \
+		> $(PIN_ACCESS_DIR)/pin_access.log 2>&1 \
+		|| { grep -E "^(pin_access|FAIL)" $(PIN_ACCESS_DIR)/pin_access.log; tail -5 $(PIN_ACCESS_DIR)/pin_access.log; exit 1; }
+	grep "^pin_access: " $(PIN_ACCESS_DIR)/pin_access.log
+
 # Views for sign-off, copied so that a sign-off run reads one layout while the flow goes on
 VIEWS := build/views
 .PHONY: views signoff

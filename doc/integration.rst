@@ -56,6 +56,18 @@ Each lane's clock pin stands in the middle of its word, between
 ``rxN_rst_n`` and the K flags. With ``VDD`` and ``VSS`` the block has
 334 pins.
 
+The abstract closes Metal1 to Metal5 over the whole block, so you reach
+each signal pin on its own layer from outside the outline. A via onto a
+pin would put its other metal inside the obstruction. A test top routed
+all 332 signal pins this way on Metal2 to Metal5 with no router
+violation, both with its pins opposite the block's and with them held to
+the middle of each edge (runs/, record 16). The abstract gives each pin's
+antenna figures. Most inputs drive one gate of 0.109 um2 with no diode
+inside the block, and some lane inputs already carry a cumulative
+antenna ratio of about 195 against the kit's 200, so your router must
+read those figures and add a layer jump or a diode near such pins. On
+the test top 32 nets needed one.
+
 Power
 -----
 
@@ -433,8 +445,9 @@ These items stay open on the signed-off layout of run 26.
   record 12). The shift models were written later from the same layout
   by the hand-off's timing sessions, not by ``make handoff`` on a clean
   checkout, and their port windows lie within 0.034 ns (runs/,
-  record 17). The test top was not routed, so pin access against the
-  abstract and your grid on the TopMetal1 pins are untried.
+  record 17). A test top was routed to every signal pin of the abstract
+  with no violation (runs/, record 16). Your grid on the TopMetal1 pins
+  is untried.
 
 The views change with any change to the layout, and every figure in
 this guide must then be read again.
