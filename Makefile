@@ -340,7 +340,7 @@ ci-final-equivalence: equivalence equivalence-fault
 
 ci:
 	mkdir -p $(CI_DIR)
-	status=0; \
+	@status=0; \
 	echo "ci: checks of the sources beside the flow, output in $(CI_DIR)/sources.log"; \
 	$(MAKE) ci-sources > $(CI_DIR)/sources.log 2>&1 & sources=$$!; \
 	if $(MAKE) place; then \
