@@ -125,8 +125,8 @@ routed-picture: $(BUILD_DIR)/final.def $(call src,flow/routed_picture.py flow/gd
 	mkdir -p $(BUILD_DIR)/pictures
 	python3 flow/routed_picture.py $(BUILD_DIR)/final.def $(BUILD_DIR)/pictures/twb_routed.png --window $(ROUTED_WINDOW) \
 		> $(BUILD_DIR)/routed_picture.log 2>&1 || (tail -20 $(BUILD_DIR)/routed_picture.log; false)
-	convert $(BUILD_DIR)/pictures/twb_routed.png -resize 800x -colors 64 PNG8:doc/twb_routed.png
-	convert $(BUILD_DIR)/pictures/twb_routed_window.png -resize 600x -colors 64 PNG8:doc/twb_routed_window.png
+	convert $(BUILD_DIR)/pictures/twb_routed.png -resize 800x -colors 64 -strip PNG8:doc/twb_routed.png
+	convert $(BUILD_DIR)/pictures/twb_routed_window.png -resize 600x -colors 64 -strip PNG8:doc/twb_routed_window.png
 
 # Placed layout picture and the global route's congestion map, drawn again only when the two stages'
 # content or the drawing script changes
@@ -135,8 +135,8 @@ $(BUILD_DIR)/place.def: $(BUILD_DIR)/place.odb ;
 $(BUILD_DIR)/groute.def: $(BUILD_DIR)/groute.odb ;
 $(BUILD_DIR)/groute_overflow.rpt: $(BUILD_DIR)/groute.odb ;
 picture: $(PICTURES)
-	convert $(BUILD_DIR)/pictures/twb_layout.png -resize 800x -colors 64 PNG8:doc/twb_layout.png
-	convert $(BUILD_DIR)/pictures/twb_congestion.png -resize 1000x -colors 64 PNG8:doc/twb_congestion.png
+	convert $(BUILD_DIR)/pictures/twb_layout.png -resize 800x -colors 64 -strip PNG8:doc/twb_layout.png
+	convert $(BUILD_DIR)/pictures/twb_congestion.png -resize 1000x -colors 64 -strip PNG8:doc/twb_congestion.png
 
 $(PICTURES) &: $(call src,$(BUILD_DIR)/place.def $(BUILD_DIR)/groute.def $(BUILD_DIR)/groute_overflow.rpt \
 		flow/picture.tcl flow/settings.tcl)
