@@ -2,7 +2,7 @@ Pin access of the hand-off abstract
 ===================================
 
 A test top was routed to every signal pin of the hand-off abstract of
-the release layout, which is the abstract that ``make handoff`` built at
+the release layout (run 28), which is the abstract that ``make handoff`` built at
 ``532660d`` from the final DEF of ``6814b0c``. ``handoff/pin_access.tcl``
 reads the abstract and ``handoff/top.v``, places the block with a margin
 round it, puts each top pin on the edge of its block pin, routes the 332

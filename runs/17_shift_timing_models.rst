@@ -5,7 +5,7 @@ The hand-off now carries a timing model of mode ``shift`` at each
 corner, ``twb_shift_slow.lib`` and ``twb_shift_fast.lib``, beside the
 functional models ``twb_slow.lib`` and ``twb_fast.lib``. Until now the
 chip had to time scan shift on the block's netlist and parasitics. The
-models were written from the release layout, the views of the build of
+models were written (run 29) from the release layout, the views of the build of
 ``532660d``, whose final DEF is that of ``6814b0c`` (run 26, which the
 third whole sign-off read, record 15).
 

@@ -38,6 +38,11 @@ Run Commit                   Stage        WNS (ns)   TNS (ns)   Hold Overflow   
 25  ``5c711b3``              routed       -0.354                     612 tracks                      14_flow_against_signoff
 26  ``6814b0c``              routed       +0.071                     612 tracks   0                  14_flow_against_signoff
 27  ``6814b0c``              sign-off     +0.071                     612 tracks   0     3.24         15_third_signoff
+28  ``532660d`` views        pin access                              none         0                  16_pin_access
+29  ``532660d`` views        hand-off                                                                17_shift_timing_models
+30  ``d6bf2bb``              routed       +0.071                     612 tracks   0                  18_release_1_0_1
+31  ``219413e``              hand-off                                                                18_release_1_0_1
+32  ``d24a667``              routed       +0.071                     612 tracks   0                  18_release_1_0_1
 === ======================== ============ ========== ========== ==== ============ ===== ============ ======================
 
 Runs 8 and 9 are one flow run; run 9 was repeated on a clean checkout
@@ -79,3 +84,11 @@ its ECO stopped sizing cells down, and run 25 was dropped.
 Run 27 is the third whole sign-off on the layout of run 26, with
 SIGNOFF PASS; its WNS is sign-off's own (setup +0.071 ns, hold
 +0.019 ns) and its area sign-off's cell area.
+
+Run 28 routed a test top to the pins of the hand-off abstract of the
+release layout; its overflow and DRC columns are the top's. Run 29 wrote
+the timing models of mode shift from the same views and read them back.
+Runs 30 and 32 are CI on clean clones, whose flow built the final DEF of
+run 26 byte for byte, so their timing is run 26's. Run 31 built the
+hand-off views on run 30's build folder and read them back.
+
