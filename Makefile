@@ -298,6 +298,17 @@ $(POWER_RESULT): $(BUILD_DIR)/final.v $(BUILD_DIR)/final.def $(BUILD_DIR)/final.
 	  > build/power/power.log 2>&1 || status=1; tail -5 build/power/power.log > $@.new; \
 	  echo "exit $$status" >> $@.new; mv $@.new $@
 
+# Power, area and wire by unit and group, the bank column's crossings and the congestion by place, on the
+# final layout and the workload's trace of the power run. It runs by hand, outside CI.
+MEASURE_DIR := build/measure
+.PHONY: measure
+measure: $(POWER_RESULT)
+	mkdir -p $(MEASURE_DIR)
+	MEASURE_OUT=$(MEASURE_DIR) $(REPORT) flow/measure_units.tcl > $(MEASURE_DIR)/measure_units.log 2>&1 \
+		|| (tail -20 $(MEASURE_DIR)/measure_units.log; false)
+	grep "^measure: " $(MEASURE_DIR)/measure_units.log
+	python3 flow/measure_layout.py --power $(MEASURE_DIR)/cell_power.tsv --out $(MEASURE_DIR)
+
 # Verification
 .PHONY: bench bench-seeds model model-check signoff-ci early ci
 

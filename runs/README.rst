@@ -43,6 +43,7 @@ Run Commit                   Stage        WNS (ns)   TNS (ns)   Hold Overflow   
 30  ``d6bf2bb``              routed       +0.071                     612 tracks   0                  18_release_1_0_1
 31  ``219413e``              hand-off                                                                18_release_1_0_1
 32  ``d24a667``              routed       +0.071                     612 tracks   0                  18_release_1_0_1
+33  ``532660d`` build        measurement                             612 tracks         3.24         19_release_measurements
 === ======================== ============ ========== ========== ==== ============ ===== ============ ======================
 
 Runs 8 and 9 are one flow run; run 9 was repeated on a clean checkout
@@ -92,3 +93,5 @@ Runs 30 and 32 are CI on clean clones, whose flow built the final DEF of
 run 26 byte for byte, so their timing is run 26's. Run 31 built the
 hand-off views on run 30's build folder and read them back.
 
+Run 33 measured the release layout by unit and group on the build of
+``532660d`` and the power run's trace. It changed nothing.
