@@ -40,6 +40,20 @@ the tool setup, and the clock-tree and ECO stages read the others. Since
 every option list holds the options that the scripts named before, in
 the same order, the commands are unchanged.
 
+The options were found by taking every command and option that the
+scripts in ``flow/``, ``handoff/`` and ``power/`` give and looking each
+up in OpenROAD's own ``help``. Every command is OpenROAD's, and five
+options were not: the tree builder's skew bound and its gate cloning
+(``flow/cts.tcl``), the port repair under case analysis
+(``flow/place.tcl``), and the ECO's fixed cells and its hold padding of
+missing ends alone (``flow/eco.tcl``). No script reads a message of the
+router, synthesis, the simulator or the equivalence checker. The same
+look-up on the scripts added in this release (``handoff/pin_access.tcl``,
+``flow/measure_units.tcl``) found only OpenROAD's commands and options,
+``drt::check_drc -output_file`` among them, which OpenROAD's help leaves
+out but its own script defines. Outside ``tools/``, record 02 quoted a
+line of synthesis's log, which now stands in ``tools/logs/``.
+
 CI time
 -------
 
