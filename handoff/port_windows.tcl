@@ -1,30 +1,23 @@
 # Port windows of the block's boundary
 
-# Name the port groups of each mode: direction, clock and ports
-set port_groups {
-  func {
-    lane0    in  rx_clk0  {rx0_data* rx0_k*}
-    lane1    in  rx_clk1  {rx1_data* rx1_k*}
-    lane2    in  rx_clk2  {rx2_data* rx2_k*}
-    lane3    in  rx_clk3  {rx3_data* rx3_k*}
-    air_time in  core_clk {air_time*}
-    dfe      out core_clk {dfe_*}
-    apb_in   in  pclk     {apb_addr* apb_sel apb_enable apb_write apb_wdata*}
-    apb_out  out pclk     {apb_rdata* apb_ready apb_slverr}
-  }
-  shift {
-    lane0    in  scan_clk {rx0_data* rx0_k*}
-    lane1    in  scan_clk {rx1_data* rx1_k*}
-    lane2    in  scan_clk {rx2_data* rx2_k*}
-    lane3    in  scan_clk {rx3_data* rx3_k*}
-    air_time in  scan_clk {air_time*}
-    dfe      out scan_clk {dfe_*}
-    apb_in   in  scan_clk {apb_addr* apb_sel apb_enable apb_write apb_wdata*}
-    apb_out  out scan_clk {apb_rdata* apb_ready apb_slverr}
-    scan_in  in  scan_clk {scan_in*}
-    scan_out out scan_clk {scan_out*}
-  }
+# Name the port groups of each mode: direction, clock and ports. In shift every group is on scan_clk,
+# and the scan ports form two more.
+set functional_groups {
+  lane0    in  rx_clk0  {rx0_data* rx0_k*}
+  lane1    in  rx_clk1  {rx1_data* rx1_k*}
+  lane2    in  rx_clk2  {rx2_data* rx2_k*}
+  lane3    in  rx_clk3  {rx3_data* rx3_k*}
+  air_time in  core_clk {air_time*}
+  dfe      out core_clk {dfe_*}
+  apb_in   in  pclk     {apb_addr* apb_sel apb_enable apb_write apb_wdata*}
+  apb_out  out pclk     {apb_rdata* apb_ready apb_slverr}
 }
+set shift_groups {}
+foreach {name direction clock ports} $functional_groups {
+  lappend shift_groups $name $direction scan_clk $ports
+}
+lappend shift_groups scan_in in scan_clk {scan_in*} scan_out out scan_clk {scan_out*}
+set port_groups [dict create func $functional_groups shift $shift_groups]
 
 proc point_arrival {path end} {
   set points [get_property $path points]
