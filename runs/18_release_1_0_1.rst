@@ -76,6 +76,12 @@ final checks                   not kept       6 min, in turn 2.5 min        2.5 
 whole CI                       46 min         35 min         29 min         25 min
 ============================== ============== ============== ============== ==============
 
+A failure in any group must fail the target. The target ran once for
+each group with ``MAKE`` replaced by a stub that fails on that group
+alone (the source checks, placement, the placed checks, the flow and
+route check, the final simulations, the equivalence proofs), and it
+failed every time, and passed with no group failing.
+
 The first two columns are the CI runs that landed those commits. With
 the source checks beside it, the flow sets the time. In run 30 the
 clock-tree stage took 5 minutes against 4 in the CI of ``532660d``,
