@@ -19,7 +19,10 @@ four threads each, the pin access and shift model runs, shared the
 machine for most of that time. A second clean clone, of ``d24a667``,
 which adds the hand-off changes and the pin access target, passed in
 1,512 s (25 minutes, run 32) with one report run of four threads beside
-it, and built the same final DEF.
+it, and built the same final DEF. A third, of ``c3b451b``, which adds
+the measurement of record 19 and the picture and hand-off changes, ran
+alone on the machine and passed in 1,349 s (22.5 minutes, run 34), with
+the same final DEF.
 
 Every stage's DEF came out byte-identical to the build of ``532660d``,
 the clean build of release 1.0, so the layout is the one that the third
@@ -64,17 +67,17 @@ floorplan check and the early sign-off start when placement ends, and
 the scan and reset simulations run beside the equivalence proofs. The
 flow sets the time.
 
-============================== ============== ============== ============== ==============
-Part                           ``6814b0c``    ``532660d``    run 30         run 32
-============================== ============== ============== ============== ==============
-model checks and unit tests    not kept       about 2.5 min  beside the     beside the
-                                                             flow           flow
-sign-off's source checks       not kept       5.3 min, 15    13.5 min, 5    12 min, 5
-                                              cores          cores          cores
-flow, synthesis to GDS         not kept       21 min         26 min         22.5 min
-final checks                   not kept       6 min, in turn 2.5 min        2.5 min
-whole CI                       46 min         35 min         29 min         25 min
-============================== ============== ============== ============== ==============
+============================== ============== ============== ============== ============== ==============
+Part                           ``6814b0c``    ``532660d``    run 30         run 32         run 34
+============================== ============== ============== ============== ============== ==============
+model checks and unit tests    not kept       about 2.5 min  beside the     beside the     beside the
+                                                             flow           flow           flow
+sign-off's source checks       not kept       5.3 min, 15    13.5 min, 5    12 min, 5      11.5 min, 5
+                                              cores          cores          cores          cores
+flow, synthesis to GDS         not kept       21 min         26 min         22.5 min       20 min
+final checks                   not kept       6 min, in turn 2.5 min        2.5 min        2 min
+whole CI                       46 min         35 min         29 min         25 min         22.5 min
+============================== ============== ============== ============== ============== ==============
 
 A failure in any group must fail the target. The target ran once for
 each group with ``MAKE`` replaced by a stub that fails on that group
@@ -127,5 +130,5 @@ and 17 (abstract, the four timing models and both constraint files).
 Not run
 -------
 
-No sign-off ran on runs 30 to 32, since their layout is that of run 27,
+No sign-off ran on runs 30 to 34, since their layout is that of run 27,
 which passed.

@@ -44,6 +44,7 @@ Run Commit                   Stage        WNS (ns)   TNS (ns)   Hold Overflow   
 31  ``219413e``              hand-off                                                                18_release_1_0_1
 32  ``d24a667``              routed       +0.071                     612 tracks   0                  18_release_1_0_1
 33  ``532660d`` build        measurement                             612 tracks         3.24         19_release_measurements
+34  ``c3b451b``              routed       +0.071                     612 tracks   0                  18_release_1_0_1
 === ======================== ============ ========== ========== ==== ============ ===== ============ ======================
 
 Runs 8 and 9 are one flow run; run 9 was repeated on a clean checkout
@@ -89,7 +90,7 @@ SIGNOFF PASS; its WNS is sign-off's own (setup +0.071 ns, hold
 Run 28 routed a test top to the pins of the hand-off abstract of the
 release layout; its overflow and DRC columns are the top's. Run 29 wrote
 the timing models of mode shift from the same views and read them back.
-Runs 30 and 32 are CI on clean clones, whose flow built the final DEF of
+Runs 30, 32 and 34 are CI on clean clones, whose flow built the final DEF of
 run 26 byte for byte, so their timing is run 26's. Run 31 built the
 hand-off views on run 30's build folder and read them back.
 
