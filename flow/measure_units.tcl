@@ -18,21 +18,9 @@ foreach file [list $def_file $spef_file $trace_file] {
   }
 }
 
-# Read the layout
+# Read the layout and the typical corner, as the power check reads them
 puts "measure: reading $def_file"
-set srams [list $sram_bank $sram_history $sram_table]
-read_lef $pdk_refs/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $pdk_refs/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-foreach macro $srams {
-  read_lef $pdk_refs/sg13g2_sram/lef/$macro.lef
-}
-read_def $def_file
-
-# Read the kit's typical corner, which the power check reads, not the flow's timing Liberty
-read_liberty $pdk_refs/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-foreach macro $srams {
-  read_liberty $pdk_refs/sg13g2_sram/lib/${macro}_typ_1p20V_25C.lib
-}
+source power/typical_views.tcl
 
 # Propagate the clocks through the built trees
 set ::clock_tree_built 1
