@@ -35,6 +35,15 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# Release 1.1 holds the sustained workload's power and the cell area below release 1.0's
+[[goal]]
+figure = "power_mw"
+max = 76.5
+
+[[goal]]
+figure = "cell_area_um2"
+max = 3140000
+
 # Scan ports are timed in both modes, each chain on its own domain's clock in func
 [[timing.port]]
 name = "scan_*"
