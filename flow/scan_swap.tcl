@@ -1,6 +1,7 @@
 # Scan flop swap
 
 set scan_master [[ord::get_db] findMaster $scan_flop]
+set scan_master_inverted [[ord::get_db] findMaster $scan_flop_inverted]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
 # Swap every flop but the synchronizer stages, keeping its name and nets
@@ -21,15 +22,19 @@ foreach inst [$block getInsts] {
       dict set nets [[$iterm getMTerm] getName] $net
     }
   }
+  set scan_cell $scan_master
+  if {[dict exists $nets Q_N]} {
+    set scan_cell $scan_master_inverted
+  }
   odb::dbInst_destroy $inst
-  set scan_inst [odb::dbInst_create $block $scan_master $name]
+  set scan_inst [odb::dbInst_create $block $scan_cell $name]
   dict for {pin net} $nets {
     [$scan_inst findITerm $pin] connect $net
   }
   [$scan_inst findITerm SCE] connect $scan_enable
   incr swapped
 }
-puts "scan swap: $swapped flops to $scan_flop, [llength $kept] synchronizer stages kept"
+puts "scan swap: $swapped flops to $scan_flop or, with Q_N in use, $scan_flop_inverted, [llength $kept] synchronizer stages kept"
 
 # Move gate test pins that synthesis tied off onto scan_en
 set moved 0

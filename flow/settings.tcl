@@ -57,8 +57,10 @@ set sram_strap_pitch 24.0
 set sram_strap_offset 6.0
 
 # Scan
-set scan_flop sg13g2_sdfrbp_1
-set scan_flops {^sg13g2_sdfrbp_[12]$}
+# Flops whose Q_N is unused take the scan flop without it, which is smaller and draws less power an edge
+set scan_flop sg13g2_sdfrbpq_1
+set scan_flop_inverted sg13g2_sdfrbp_1
+set scan_flops {^sg13g2_sdfrbpq?_[12]$}
 set scan_chains 13
 set synchronizer_stage {(^|\.)u_\w*sync\.stage[12](\[\d+\])?\$}
 

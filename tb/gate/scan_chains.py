@@ -8,7 +8,7 @@ import time
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdDoO][0-9a-fA-FxXzZ_]+|\d+|/\*.*?\*/|//[^\n]*|\S",
                    re.S)
-SCAN_FLOP = re.compile(r"^sg13g2_sdfrbp_\d+$")
+SCAN_FLOP = re.compile(r"^sg13g2_sdfrbpq?_\d+$")
 BUFFER = re.compile(r"^(sg13g2_(buf|dlygate\w*|dlyhold\w*)_\d+|assign)$")
 INVERTER = re.compile(r"^sg13g2_inv_\d+$")
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO"}
