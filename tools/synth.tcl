@@ -28,7 +28,7 @@ set_keep_registers
 # Infer leaf clock gates with the scan gate only
 set_clock_gating -cells sg13g2_slgcp_1 -min_bits 4
 
-set_keep_hierarchy {lane_rx elastic_buffer deskew frame_parser window_buffer tracking_loop interp_pipe apb_bridge reg_file}
+set_keep_hierarchy {lane_rx elastic_buffer deskew frame_parser window_buffer window_write_queue tracking_loop interp_pipe apb_bridge reg_file}
 read_rtl -top twb -parameter PIPES=$pipes {*}$sources
 read_sdc -read_dir /opt/signoff constraints/twb_func.sdc
 
