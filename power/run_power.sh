@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Idle-to-full power ratio
+# Idle-to-full power ratio and sustained power
 set -euo pipefail
 
 cd "$(dirname "$0")/.."
@@ -13,6 +13,9 @@ layout=$2
 spef=${3:-}
 out=${POWER_BUILD:-build/power}
 limit=15.0
+
+# Release 1.1 holds the sustained workload 10% under release 1.0's 168.8 mW
+workload_limit=0.152
 
 fail() {
   echo "POWER FAIL: $*"
@@ -196,14 +199,20 @@ for run in "${runs[@]}"; do
     "$(awk '$2 == "group" && $3 == "Total" { print $4 }' "$log")" "$macro" "${cell_power[$run]}"
 done
 
-# Judge the ratio
+# Judge the ratio and the sustained power
 ratio=$(awk -v idle="${cell_power[idle]}" -v full="${cell_power[workload]}" \
   'BEGIN { printf "%.2f", 100 * idle / full }')
 echo "idle to full standard-cell power: ${cell_power[idle]} W / ${cell_power[workload]} W = $ratio%" \
   "(limit $limit%)"
-if awk -v ratio="$ratio" -v limit="$limit" 'BEGIN { exit !(ratio <= limit) }'; then
-  echo "POWER PASS"
-else
+echo "sustained standard-cell power: ${cell_power[workload]} W (limit $workload_limit W)"
+verdict=0
+if ! awk -v ratio="$ratio" -v limit="$limit" 'BEGIN { exit !(ratio <= limit) }'; then
   echo "POWER FAIL: the ratio is above $limit%"
-  exit 1
+  verdict=1
 fi
+if ! awk -v full="${cell_power[workload]}" -v limit="$workload_limit" 'BEGIN { exit !(full <= limit) }'; then
+  echo "POWER FAIL: the sustained power is above $workload_limit W"
+  verdict=1
+fi
+[[ $verdict -eq 0 ]] || exit 1
+echo "POWER PASS"
