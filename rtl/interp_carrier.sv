@@ -29,7 +29,8 @@ module interp_carrier (
   output logic [2:0]       tap_phase,
   output logic             taps_ready,
   output logic [15:0]      mu,
-  output logic [7:0]       phase_index
+  output logic [7:0]       phase_index,
+  input  logic             scan_en
 );
 
   localparam logic [11:0] RING_SAMPLES = 12'd672;
@@ -104,20 +105,22 @@ module interp_carrier (
 
   // Drift and Doppler in use
   logic        upd_take;
-  logic [31:0] drift_used_next;
-  logic [31:0] doppler_used_next;
+  logic        used_load;
   logic [31:0] plain_drift;
   logic [33:0] plain_step;
-  logic [33:0] step_next;
+  logic        step_load;
 
   assign upd_take = upd_hit & track & running;
-  assign drift_used_next = (start | ~track) ? drift : (upd_take ? upd_drift : drift_used);
-  assign doppler_used_next = (start | ~track) ? doppler : (upd_take ? upd_doppler : doppler_used);
+
+  // Without tracking the values in use follow the registers, so they can change only when a register differs
+  assign used_load = start | upd_take | (~track & ((drift != drift_used) | (doppler != doppler_used)));
 
   // Hold the pending correction inside the step until the sample that uses it issues
   assign plain_drift = (track & ~start) ? drift_used : drift;
   assign plain_step = NOMINAL_STEP - {{2{plain_drift[31]}}, plain_drift};
-  assign step_next = (upd_take & ~start) ? upd_step : ((start | issue | ~track) ? plain_step : {step_whole, step_frac});
+
+  // Without tracking the step follows the drift register, so it can change only when it differs from the plain step
+  assign step_load = start | issue | upd_take | (~track & (plain_step != {step_whole, step_frac}));
 
   // Position update, adders and wrap compares side by side
   logic [23:0] frac_sum;
@@ -212,34 +215,98 @@ module interp_carrier (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
-      release_time <= '0;
       due <= 1'b0;
       fetch_on <= 1'b0;
     end else begin
       running <= running_next;
-      release_time <= release_next;
       due <= running_next & (air_time >= release_next);
       fetch_on <= running_next & ~start & (fetch_on | lead_reached);
     end
   end
 
-  // Step, drift and Doppler
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Gate each register group with its own load condition
+  // Every gate stands open in reset so that its flops also reset on a clock
+  // edge, as two-state simulation needs.
+  logic release_clock;
+  logic used_clock;
+  logic step_clock;
+  logic position_clock;
+  logic fetch_clock;
+
+  clock_gate u_release_gate (
+    .clk     (clk),
+    .enable  (start || issue || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (release_clock)
+  );
+
+  clock_gate u_used_gate (
+    .clk     (clk),
+    .enable  (used_load || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (used_clock)
+  );
+
+  clock_gate u_step_gate (
+    .clk     (clk),
+    .enable  (step_load || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (step_clock)
+  );
+
+  clock_gate u_position_gate (
+    .clk     (clk),
+    .enable  (start || issue || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (position_clock)
+  );
+
+  clock_gate u_fetch_gate (
+    .clk     (clk),
+    .enable  (start || jump || accept_word || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (fetch_clock)
+  );
+
+  // Release time
+  always_ff @(posedge release_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      release_time <= '0;
+    end else begin
+      release_time <= release_next;
+    end
+  end
+
+  // Drift and Doppler in use
+  always_ff @(posedge used_clock or negedge rst_n) begin
     if (!rst_n) begin
       drift_used <= '0;
       doppler_used <= '0;
+    end else if (start | ~track) begin
+      drift_used <= drift;
+      doppler_used <= doppler;
+    end else begin
+      drift_used <= upd_drift;
+      doppler_used <= upd_doppler;
+    end
+  end
+
+  // Step
+  always_ff @(posedge step_clock or negedge rst_n) begin
+    if (!rst_n) begin
       step_frac <= '0;
       step_whole <= '0;
+    end else if (upd_take & ~start) begin
+      step_frac <= upd_step[22:0];
+      step_whole <= upd_step[33:23];
     end else begin
-      drift_used <= drift_used_next;
-      doppler_used <= doppler_used_next;
-      step_frac <= step_next[22:0];
-      step_whole <= step_next[33:23];
+      step_frac <= plain_step[22:0];
+      step_whole <= plain_step[33:23];
     end
   end
 
   // Position and phase accumulators
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge position_clock or negedge rst_n) begin
     if (!rst_n) begin
       frac <= '0;
       tap_ring <= '0;
@@ -250,7 +317,7 @@ module interp_carrier (
       tap_ring <= start_tap_ring;
       tap_number <= start_tap_number;
       phase <= '0;
-    end else if (issue) begin
+    end else begin
       frac <= frac_sum[22:0];
       tap_ring <= ring_next;
       tap_number <= number_next;
@@ -259,7 +326,7 @@ module interp_carrier (
   end
 
   // Fetch pointer and cache
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge fetch_clock or negedge rst_n) begin
     if (!rst_n) begin
       fetch_ptr <= '0;
       fetch_ring <= '0;
@@ -272,20 +339,38 @@ module interp_carrier (
       fetch_ptr <= jump_ptr;
       fetch_ring <= jump_ring;
       entry_valid <= entry_valid & jump_keep;
-    end else if (accept_word) begin
+    end else begin
       fetch_ptr <= fetch_ptr + 16'd1;
       fetch_ring <= (fetch_ring_sum == {1'b0, RING_WORDS}) ? 9'd0 : fetch_ring_sum[8:0];
       entry_valid[fetch_ptr[1:0]] <= (resp_status == STATUS_VALID);
     end
   end
 
-  // Store valid words only
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      entry <= '0;
-    end else if (accept_word & (resp_status == STATUS_VALID)) begin
-      entry[fetch_ptr[1:0]] <= resp_data;
+  // Store valid words only, each word behind its own gate
+  logic store_word;
+
+  assign store_word = accept_word & (resp_status == STATUS_VALID);
+
+  for (genvar e = 0; e < 4; e++) begin : g_entry
+    logic        word_clock;
+    logic [63:0] word;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .enable  ((store_word && fetch_ptr[1:0] == 2'(e)) || !rst_n),
+      .scan_en (scan_en),
+      .gclk    (word_clock)
+    );
+
+    always_ff @(posedge word_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        word <= '0;
+      end else begin
+        word <= resp_data;
+      end
     end
+
+    assign entry[e] = word;
   end
 
   // Read in flight, cancelled when FP moves under it

@@ -42,7 +42,8 @@ module interp_pipe #(
   output logic              dfe_valid,
   output logic [3:0]        dfe_tag,
   output logic [31:0]       dfe_iq,
-  output logic [11:0]       underrun
+  output logic [11:0]       underrun,
+  input  logic              scan_en
 );
 
   localparam int CARRIERS       = 12;
@@ -115,7 +116,8 @@ module interp_pipe #(
       .tap_phase    (tap_phase[s]),
       .taps_ready   (taps_ready[s]),
       .mu           (mu[s]),
-      .phase_index  (phase_index[s])
+      .phase_index  (phase_index[s]),
+      .scan_en      (scan_en)
     );
   end
 

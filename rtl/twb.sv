@@ -499,7 +499,8 @@ module twb #(
       .dfe_valid      (dfe_valid[pipe]),
       .dfe_tag        (dfe_tag[4*pipe +: 4]),
       .dfe_iq         (dfe_iq[32*pipe +: 32]),
-      .underrun       (pipe_underrun[pipe])
+      .underrun       (pipe_underrun[pipe]),
+      .scan_en        (scan_en)
     );
   end
 

@@ -129,10 +129,10 @@ test_interp() {
     local pipe=${pipes_pipe#*:}
     local obj=$dir/obj_pipes${pipes}_pipe$pipe
     echo "interp: building with PIPES=$pipes PIPE=$pipe"
-    build "interp PIPES=$pipes PIPE=$pipe" "$obj" tb_interp -GPIPES=$pipes -GPIPE=$pipe \
-      "$rtl/interp_pipe.sv" "$rtl/interp_carrier.sv" "$rtl/interp_scheduler.sv" "$rtl/interp_fetch.sv" \
-      "$rtl/interp_farrow.sv" "$rtl/interp_rotator.sv" "$rtl/sram_256x32.sv" "$sram_256x32" "$sram_core" \
-      tests/unit/interp/tb_interp.sv || continue
+    build "interp PIPES=$pipes PIPE=$pipe" "$obj" tb_interp -GPIPES=$pipes -GPIPE=$pipe -Wno-UNOPTFLAT \
+      -Wno-TIMESCALEMOD "${cells[@]}" "$rtl/clock_gate.sv" "$rtl/interp_pipe.sv" "$rtl/interp_carrier.sv" \
+      "$rtl/interp_scheduler.sv" "$rtl/interp_fetch.sv" "$rtl/interp_farrow.sv" "$rtl/interp_rotator.sv" \
+      "$rtl/sram_256x32.sv" "$sram_256x32" "$sram_core" tests/unit/interp/tb_interp.sv || continue
     for test in basic lead events storm fast; do
       check "interp PIPES=$pipes PIPE=$pipe $test" "$dir/pipes${pipes}_pipe${pipe}_$test.log" '^PASS ' \
         "$obj/tb_interp" +test=$test

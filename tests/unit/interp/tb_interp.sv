@@ -58,6 +58,7 @@ module tb_interp;
   logic [3:0]       dfe_tag;
   logic [31:0]      dfe_iq;
   logic [11:0]      underrun;
+  logic             scan_en = 1'b0;
 
 `ifdef NETLIST
   interp_pipe u_dut (.*);
