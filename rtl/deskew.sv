@@ -12,7 +12,8 @@ module deskew (
   output logic        flush,
   output logic        align_loss,
   output logic        overflow,
-  output logic        busy
+  output logic        busy,
+  input  logic        scan_en
 );
 
   localparam logic [17:0] ALIGN_WORD = {2'b11, 16'h7C7C};
@@ -60,7 +61,8 @@ module deskew (
       .head_valid  (head_valid[lane]),
       .head_word   (head_word[lane]),
       .head_align  (head_align[lane]),
-      .full        (fifo_full[lane])
+      .full        (fifo_full[lane]),
+      .scan_en     (scan_en)
     );
 
     assign column_data[16*lane +: 16] = head_word[lane][15:0];
@@ -124,11 +126,23 @@ module deskew (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Clock the column register only when a column is popped
+  // The gate stands open in reset so that these flops also reset on a clock
+  // edge, as two-state simulation needs.
+  logic column_clock;
+
+  clock_gate u_column_gate (
+    .clk     (clk),
+    .enable  (column_popped || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (column_clock)
+  );
+
+  always_ff @(posedge column_clock or negedge rst_n) begin
     if (!rst_n) begin
       out_data <= '0;
       out_k    <= '0;
-    end else if (column_popped) begin
+    end else begin
       out_data <= column_data;
       out_k    <= column_k;
     end

@@ -10,7 +10,8 @@ module deskew_fifo (
   output logic        head_valid,
   output logic [17:0] head_word,
   output logic        head_align,
-  output logic        full
+  output logic        full,
+  input  logic        scan_en
 );
 
   logic [17:0] storage [32];
@@ -21,14 +22,28 @@ module deskew_fifo (
   logic [5:0]  read_next;
   logic        last_word;
 
-  // Store written words
+  // Store written words, clocking each entry only when it is written
   // Marking markers as they are written keeps the compare off the path from
   // the read pointer to the pop decision.
-  always_ff @(posedge clk) begin
-    if (write) begin
-      storage[write_ptr[4:0]]       <= write_word;
-      storage_align[write_ptr[4:0]] <= write_align;
+  for (genvar entry = 0; entry < 32; entry++) begin : g_entry
+    logic        entry_clock;
+    logic [17:0] entry_word;
+    logic        entry_align;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .enable  (write && write_ptr[4:0] == 5'(entry)),
+      .scan_en (scan_en),
+      .gclk    (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      entry_word  <= write_word;
+      entry_align <= write_align;
     end
+
+    assign storage[entry]       = entry_word;
+    assign storage_align[entry] = entry_align;
   end
 
   // Move the pointers

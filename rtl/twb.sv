@@ -334,7 +334,8 @@ module twb #(
     .flush      (link_flush),
     .align_loss (align_loss),
     .overflow   (deskew_overflow),
-    .busy       (deskew_busy)
+    .busy       (deskew_busy),
+    .scan_en    (scan_en)
   );
 
   frame_parser u_frame_parser (

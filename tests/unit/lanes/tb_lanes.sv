@@ -289,7 +289,8 @@ module tb_lanes;
     .flush      (dk_flush),
     .align_loss (dk_loss),
     .overflow   (dk_overflow),
-    .busy       (dk_busy)
+    .busy       (dk_busy),
+    .scan_en    (1'b0)
   );
 
   // Record the first word taken after a lane reset
