@@ -24,7 +24,8 @@ module frame_parser (
   output logic             frame_good,
   output logic             frame_error,
   output logic             ts_error,
-  output logic             busy
+  output logic             busy,
+  input  logic             scan_en
 );
 
   localparam int CARRIERS = 12;
@@ -275,9 +276,6 @@ module frame_parser (
       state <= IDLE;
       work_carrier <= '0;
       work_count <= '0;
-      work_expected <= '0;
-      work_word <= '0;
-      work_ring <= '0;
       work_live <= 1'b0;
       sample_valid <= 1'b0;
       skip_pending <= 1'b0;
@@ -292,27 +290,60 @@ module frame_parser (
       if (load_header) begin
         work_carrier <= header_carrier;
         work_count <= header_count[8:0];
-        work_expected <= header_expected;
-        work_word <= header_word;
-        work_ring <= header_ring;
         work_live <= 1'b1;
       end else begin
         work_live <= live_now;
         if (take_sample) begin
           work_count <= work_count - 9'd1;
         end
-        // Take the stamp before it is checked. A rejected frame makes no advance, so the carrier's
-        // expected time stays as it was.
-        if (stamp_column) begin
-          work_expected <= column_data[63:8];
-        end else if (advance) begin
-          work_expected <= expected_after;
-        end
-        if (advance) begin
-          work_word <= word_after;
-          work_ring <= ring_after;
-        end
       end
+    end
+  end
+
+  // Gate the frame position registers with their loads
+  // Both gates stand open in reset so that their flops also reset on a clock
+  // edge, as two-state simulation needs.
+  logic expected_clock;
+  logic position_clock;
+
+  clock_gate u_expected_gate (
+    .clk     (clk),
+    .enable  (load_header || stamp_column || advance || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (expected_clock)
+  );
+
+  clock_gate u_position_gate (
+    .clk     (clk),
+    .enable  (load_header || advance || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (position_clock)
+  );
+
+  // Take the stamp before it is checked. A rejected frame makes no advance, so the carrier's expected time
+  // stays as it was.
+  always_ff @(posedge expected_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      work_expected <= '0;
+    end else if (load_header) begin
+      work_expected <= header_expected;
+    end else if (stamp_column) begin
+      work_expected <= column_data[63:8];
+    end else begin
+      work_expected <= expected_after;
+    end
+  end
+
+  always_ff @(posedge position_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      work_word <= '0;
+      work_ring <= '0;
+    end else if (load_header) begin
+      work_word <= header_word;
+      work_ring <= header_ring;
+    end else begin
+      work_word <= word_after;
+      work_ring <= ring_after;
     end
   end
 
@@ -320,19 +351,35 @@ module frame_parser (
     sample_data <= column_data;
   end
 
-  // Keep each carrier's position, restarting it at BASE
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < CARRIERS; c++) begin
+  // Keep each carrier's position, restarting it at BASE, behind a gate per carrier
+  for (genvar c = 0; c < CARRIERS; c++) begin : g_carrier
+    logic        carrier_clock;
+    logic [55:0] carrier_expected;
+    logic [15:0] carrier_word;
+    logic [8:0]  carrier_ring;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .enable  (carrier_start[c] || (advance && work_carrier == 4'(c))),
+      .scan_en (scan_en),
+      .gclk    (carrier_clock)
+    );
+
+    always_ff @(posedge carrier_clock) begin
       if (carrier_start[c]) begin
-        expected_time[c] <= base_time[64*c+8 +: 56];
-        next_word[c] <= '0;
-        next_ring[c] <= '0;
-      end else if (advance && work_carrier == 4'(c)) begin
-        expected_time[c] <= expected_after;
-        next_word[c] <= word_after;
-        next_ring[c] <= ring_after;
+        carrier_expected <= base_time[64*c+8 +: 56];
+        carrier_word <= '0;
+        carrier_ring <= '0;
+      end else begin
+        carrier_expected <= expected_after;
+        carrier_word <= word_after;
+        carrier_ring <= ring_after;
       end
     end
+
+    assign expected_time[c] = carrier_expected;
+    assign next_word[c] = carrier_word;
+    assign next_ring[c] = carrier_ring;
   end
 
   // Hand words, gaps and timestamps on
@@ -370,10 +417,20 @@ module frame_parser (
 
   always_ff @(posedge clk) begin
     wr_data <= sample_data;
-    // Take every stamp, rejected ones too, because ts_value is only read with ts_valid
-    if (stamp_column) begin
-      ts_value <= column_data;
-    end
+  end
+
+  // Take every stamp, rejected ones too, because ts_value is only read with ts_valid
+  logic stamp_clock;
+
+  clock_gate u_stamp_gate (
+    .clk     (clk),
+    .enable  (stamp_column),
+    .scan_en (scan_en),
+    .gclk    (stamp_clock)
+  );
+
+  always_ff @(posedge stamp_clock) begin
+    ts_value <= column_data;
   end
 
   assign busy = (state != IDLE) | column_valid | column_flush | sample_valid | skip_pending | wr_valid | gap_valid

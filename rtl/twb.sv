@@ -363,7 +363,8 @@ module twb #(
     .frame_good     (frame_good),
     .frame_error    (frame_error),
     .ts_error       (ts_error),
-    .busy           (parser_busy)
+    .busy           (parser_busy),
+    .scan_en        (scan_en)
   );
 
   // Window buffer
@@ -395,7 +396,8 @@ module twb #(
     .late          (late),
     .overrun       (overrun),
     .queue_overrun (queue_overrun),
-    .busy          (window_busy)
+    .busy          (window_busy),
+    .scan_en       (scan_en)
   );
 
   // Tracking loop

@@ -27,7 +27,8 @@ module window_buffer #(
   output logic [11:0]         late,
   output logic [11:0]         overrun,
   output logic                queue_overrun,
-  output logic                busy
+  output logic                busy,
+  input  logic                scan_en
 );
 
   localparam int CARRIERS = 12;
@@ -240,7 +241,8 @@ module window_buffer #(
     .late          (late),
     .probe_carrier (read_carrier),
     .probe_word    (read_word),
-    .probe_pending (queue_pending)
+    .probe_pending (queue_pending),
+    .scan_en       (scan_en)
   );
 
   // Written pointers and gap records
@@ -277,26 +279,71 @@ module window_buffer #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int c = 0; c < CARRIERS; c++) begin
-        next_word[c] <= '0;
         gap_open[c] <= 1'b0;
-        gap_start[c] <= '0;
-        gap_end[c] <= '0;
       end
     end else begin
       for (int c = 0; c < CARRIERS; c++) begin
         if (carrier_start[c]) begin
-          next_word[c] <= '0;
           gap_open[c] <= 1'b0;
         end else begin
-          if (arrival_live && arrival_carrier == 4'(c)) begin
-            next_word[c] <= arrival_word + 16'd1;
-          end
           gap_open[c] <= gap_open_next[c];
-          gap_start[c] <= gap_start_next[c];
-          gap_end[c] <= gap_end_next[c];
         end
       end
     end
+  end
+
+  // Clock each carrier's pointer and gap bounds only when they load
+  // Both gates stand open in reset so that their flops also reset on a clock
+  // edge, as two-state simulation needs.
+  for (genvar c = 0; c < CARRIERS; c++) begin : g_carrier
+    logic        arrival_here;
+    logic        gap_here;
+    logic        written_clock;
+    logic        gap_clock;
+    logic [15:0] written;
+    logic [15:0] start_word;
+    logic [15:0] end_word;
+
+    assign arrival_here = arrival_live && arrival_carrier == 4'(c);
+    assign gap_here = (gap_pending && gap_pending_carrier == 4'(c)) || (gap_insert && arrival_carrier == 4'(c));
+
+    clock_gate u_written_gate (
+      .clk     (clk),
+      .enable  (carrier_start[c] || arrival_here || !rst_n),
+      .scan_en (scan_en),
+      .gclk    (written_clock)
+    );
+
+    clock_gate u_gap_gate (
+      .clk     (clk),
+      .enable  ((gap_here && !carrier_start[c]) || !rst_n),
+      .scan_en (scan_en),
+      .gclk    (gap_clock)
+    );
+
+    always_ff @(posedge written_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        written <= '0;
+      end else if (carrier_start[c]) begin
+        written <= '0;
+      end else begin
+        written <= arrival_word + 16'd1;
+      end
+    end
+
+    always_ff @(posedge gap_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        start_word <= '0;
+        end_word <= '0;
+      end else begin
+        start_word <= gap_start_next[c];
+        end_word <= gap_end_next[c];
+      end
+    end
+
+    assign next_word[c] = written;
+    assign gap_start[c] = start_word;
+    assign gap_end[c] = end_word;
   end
 
   // Drop counts

@@ -20,7 +20,8 @@ module window_write_queue (
   output logic [11:0]      late,
   input  logic [3:0]       probe_carrier,
   input  logic [15:0]      probe_word,
-  output logic             probe_pending
+  output logic             probe_pending,
+  input  logic             scan_en
 );
 
   localparam int ENTRIES = 8;
@@ -121,8 +122,6 @@ module window_write_queue (
       entry_late <= '0;
       late <= '0;
       for (int e = 0; e < ENTRIES; e++) begin
-        entry_carrier[e] <= '0;
-        entry_word[e] <= '0;
         entry_older[e] <= '0;
       end
     end else begin
@@ -132,8 +131,6 @@ module window_write_queue (
           entry_valid[e] <= 1'b1;
           entry_live[e] <= 1'b1;
           entry_late[e] <= push_late;
-          entry_carrier[e] <= push_carrier;
-          entry_word[e] <= push_word;
           entry_older[e] <= entry_valid & ~grant;
         end else begin
           if (grant[e]) begin
@@ -147,15 +144,56 @@ module window_write_queue (
     end
   end
 
-  // Store the payload
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      if (allocate && free_slot[e]) begin
-        entry_bank[e] <= push_bank;
-        entry_row[e] <= push_row;
-        entry_data[e] <= push_data;
+  // Store the tag and payload, clocking each entry only when it is allocated
+  // The tag gate stands open in reset so that its flops also reset on a clock
+  // edge, as two-state simulation needs.
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_store
+    logic        store;
+    logic        tag_clock;
+    logic        payload_clock;
+    logic [3:0]  carrier;
+    logic [15:0] word;
+    logic [7:0]  bank;
+    logic [8:0]  row;
+    logic [63:0] data;
+
+    assign store = allocate && free_slot[e];
+
+    clock_gate u_tag_gate (
+      .clk     (clk),
+      .enable  (store || !rst_n),
+      .scan_en (scan_en),
+      .gclk    (tag_clock)
+    );
+
+    clock_gate u_payload_gate (
+      .clk     (clk),
+      .enable  (store),
+      .scan_en (scan_en),
+      .gclk    (payload_clock)
+    );
+
+    always_ff @(posedge tag_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        carrier <= '0;
+        word <= '0;
+      end else begin
+        carrier <= push_carrier;
+        word <= push_word;
       end
     end
+
+    always_ff @(posedge payload_clock) begin
+      bank <= push_bank;
+      row <= push_row;
+      data <= push_data;
+    end
+
+    assign entry_carrier[e] = carrier;
+    assign entry_word[e] = word;
+    assign entry_bank[e] = bank;
+    assign entry_row[e] = row;
+    assign entry_data[e] = data;
   end
 
 endmodule

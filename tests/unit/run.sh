@@ -77,9 +77,10 @@ test_window() {
   for pipes in 2 3; do
     local obj=$dir/obj_pipes$pipes
     echo "window: building with PIPES=$pipes"
-    build "window PIPES=$pipes" "$obj" tb_window -GPIPES=$pipes \
-      "$rtl/frame_parser.sv" "$rtl/window_write_queue.sv" "$rtl/window_buffer.sv" "$rtl/sram_512x64.sv" \
-      "$sram_512x64" "$sram_core" tests/unit/window/tb_window.sv || continue
+    build "window PIPES=$pipes" "$obj" tb_window -GPIPES=$pipes -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
+      "${cells[@]}" "$rtl/clock_gate.sv" "$rtl/frame_parser.sv" "$rtl/window_write_queue.sv" \
+      "$rtl/window_buffer.sv" "$rtl/sram_512x64.sv" "$sram_512x64" "$sram_core" tests/unit/window/tb_window.sv \
+      || continue
     check "window PIPES=$pipes" "$dir/pipes$pipes.log" '^PASS$' "$obj/tb_window"
   done
 }

@@ -62,7 +62,8 @@ module tb_window #(
     .frame_good     (frame_good),
     .frame_error    (frame_error),
     .ts_error       (ts_error),
-    .busy           (parser_busy)
+    .busy           (parser_busy),
+    .scan_en        (1'b0)
   );
 
   // Drive writes directly, in place of the parser
@@ -114,7 +115,8 @@ module tb_window #(
     .late          (late),
     .overrun       (overrun),
     .queue_overrun (queue_overrun),
-    .busy          (buffer_busy)
+    .busy          (buffer_busy),
+    .scan_en       (1'b0)
   );
 
   // Recorded events
