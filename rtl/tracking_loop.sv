@@ -24,7 +24,8 @@ module tracking_loop (
   output logic [31:0]      upd_drift,
   output logic [31:0]      upd_doppler,
   output logic [31:0]      upd_corr,
-  output logic             busy
+  output logic             busy,
+  input  logic             scan_en
 );
 
   localparam int CARRIERS = 12;
@@ -90,7 +91,8 @@ module tracking_loop (
     .head_valid   (head_valid),
     .head_live    (head_live),
     .head_carrier (head_carrier),
-    .head_latency (head_latency)
+    .head_latency (head_latency),
+    .scan_en      (scan_en)
   );
 
   // Choose the next init or update
@@ -270,24 +272,34 @@ module tracking_loop (
   assign multiplier_drift = step == 5'd7 ? signed'({1'b0, drift_new[15:0]}) : 17'(signed'(drift_new[31:16]));
   assign product = multiplier_drift * gain;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Gate the working registers by the step that loads them
+  // Every gate stands open in reset so that its flops also reset on a clock
+  // edge, as two-state simulation needs.
+  logic       head_clock;
+  logic [8:1] step_clock;
+
+  clock_gate u_head_gate (
+    .clk     (clk),
+    .enable  (begin_update || begin_init || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (head_clock)
+  );
+
+  for (genvar k = 1; k <= 8; k++) begin : g_step
+    clock_gate u_gate (
+      .clk     (clk),
+      .enable  ((state == UPDATE && step == 5'(k)) || !rst_n),
+      .scan_en (scan_en),
+      .gclk    (step_clock[k])
+    );
+  end
+
+  // Take the head's header, or the carrier to initialize
+  always_ff @(posedge head_clock or negedge rst_n) begin
     if (!rst_n) begin
       carrier <= '0;
       measured <= '0;
       gain <= '0;
-      delay_state <= '0;
-      count <= '0;
-      slot <= '0;
-      drift_state <= '0;
-      error <= '0;
-      measured_old <= '0;
-      correction_limited <= '0;
-      drift_measured <= '0;
-      drift_step <= '0;
-      drift_new <= '0;
-      product_low <= '0;
-      delay_new <= '0;
-      doppler_new <= '0;
     end else begin
       if (begin_update) begin
         carrier <= head_carrier;
@@ -297,69 +309,105 @@ module tracking_loop (
       if (begin_init) begin
         carrier <= init_choice;
       end
-      if (state == UPDATE) begin
-        case (step)
-          // Take d, count and slot from the state word
-          5'd1: begin
-            delay_state <= memory_rdata[47:0];
-            count <= memory_rdata[COUNT_LSB +: 5];
-            slot <= memory_rdata[SLOT_LSB +: 4];
-          end
-          // Take s and form the error against d
-          5'd2: begin
-            drift_state <= memory_rdata[31:0];
-            if (error_shifted[41:31] == '0 || error_shifted[41:31] == '1) begin
-              error <= error_shifted[31:0];
-            end else if (error_shifted[41]) begin
-              error <= 32'sh8000_0000;
-            end else begin
-              error <= 32'sh7FFF_FFFF;
-            end
-          end
-          // Take the latency of 16 headers ago and limit the correction
-          5'd3: begin
-            measured_old <= memory_rdata[31:0];
-            if (correction > CORRECTION_LIMIT) begin
-              correction_limited <= 32'(CORRECTION_LIMIT);
-            end else if (correction < -CORRECTION_LIMIT) begin
-              correction_limited <= 32'(-CORRECTION_LIMIT);
-            end else begin
-              correction_limited <= 32'(correction);
-            end
-          end
-          // Scale the latency change to a drift and saturate it
-          5'd4: begin
-            if (latency_change_shifted[48:31] == '0 || latency_change_shifted[48:31] == '1) begin
-              drift_measured <= latency_change_shifted[31:0];
-            end else if (latency_change_shifted[48]) begin
-              drift_measured <= 32'sh8000_0000;
-            end else begin
-              drift_measured <= 32'sh7FFF_FFFF;
-            end
-          end
-          5'd5: begin
-            drift_step <= 32'(drift_difference >>> gain_s);
-          end
-          // Run the drift loop only once 16 latencies are held. The new s lies between s and the
-          // saturated s_meas, so the 32-bit sum is exact and its saturation can never trigger.
-          5'd6: begin
-            if (count == HISTORY_FULL) begin
-              drift_new <= drift_state + drift_step;
-            end else begin
-              drift_new <= drift_state;
-            end
-          end
-          5'd7: begin
-            product_low <= product;
-          end
-          // The product stays within 47 bits, so its saturation to 32 bits can never trigger
-          5'd8: begin
-            delay_new <= delay_sum;
-            doppler_new <= 32'(product) + 32'(product_low >>> 16);
-          end
-          default: ;
-        endcase
+    end
+  end
+
+  // Take d, count and slot from the state word
+  always_ff @(posedge step_clock[1] or negedge rst_n) begin
+    if (!rst_n) begin
+      delay_state <= '0;
+      count <= '0;
+      slot <= '0;
+    end else begin
+      delay_state <= memory_rdata[47:0];
+      count <= memory_rdata[COUNT_LSB +: 5];
+      slot <= memory_rdata[SLOT_LSB +: 4];
+    end
+  end
+
+  // Take s and form the error against d
+  always_ff @(posedge step_clock[2] or negedge rst_n) begin
+    if (!rst_n) begin
+      drift_state <= '0;
+      error <= '0;
+    end else begin
+      drift_state <= memory_rdata[31:0];
+      if (error_shifted[41:31] == '0 || error_shifted[41:31] == '1) begin
+        error <= error_shifted[31:0];
+      end else if (error_shifted[41]) begin
+        error <= 32'sh8000_0000;
+      end else begin
+        error <= 32'sh7FFF_FFFF;
       end
+    end
+  end
+
+  // Take the latency of 16 headers ago and limit the correction
+  always_ff @(posedge step_clock[3] or negedge rst_n) begin
+    if (!rst_n) begin
+      measured_old <= '0;
+      correction_limited <= '0;
+    end else begin
+      measured_old <= memory_rdata[31:0];
+      if (correction > CORRECTION_LIMIT) begin
+        correction_limited <= 32'(CORRECTION_LIMIT);
+      end else if (correction < -CORRECTION_LIMIT) begin
+        correction_limited <= 32'(-CORRECTION_LIMIT);
+      end else begin
+        correction_limited <= 32'(correction);
+      end
+    end
+  end
+
+  // Scale the latency change to a drift and saturate it
+  always_ff @(posedge step_clock[4] or negedge rst_n) begin
+    if (!rst_n) begin
+      drift_measured <= '0;
+    end else if (latency_change_shifted[48:31] == '0 || latency_change_shifted[48:31] == '1) begin
+      drift_measured <= latency_change_shifted[31:0];
+    end else if (latency_change_shifted[48]) begin
+      drift_measured <= 32'sh8000_0000;
+    end else begin
+      drift_measured <= 32'sh7FFF_FFFF;
+    end
+  end
+
+  always_ff @(posedge step_clock[5] or negedge rst_n) begin
+    if (!rst_n) begin
+      drift_step <= '0;
+    end else begin
+      drift_step <= 32'(drift_difference >>> gain_s);
+    end
+  end
+
+  // Run the drift loop only once 16 latencies are held. The new s lies between s and the saturated s_meas,
+  // so the 32-bit sum is exact and its saturation can never trigger.
+  always_ff @(posedge step_clock[6] or negedge rst_n) begin
+    if (!rst_n) begin
+      drift_new <= '0;
+    end else if (count == HISTORY_FULL) begin
+      drift_new <= drift_state + drift_step;
+    end else begin
+      drift_new <= drift_state;
+    end
+  end
+
+  always_ff @(posedge step_clock[7] or negedge rst_n) begin
+    if (!rst_n) begin
+      product_low <= '0;
+    end else begin
+      product_low <= product;
+    end
+  end
+
+  // The product stays within 47 bits, so its saturation to 32 bits can never trigger
+  always_ff @(posedge step_clock[8] or negedge rst_n) begin
+    if (!rst_n) begin
+      delay_new <= '0;
+      doppler_new <= '0;
+    end else begin
+      delay_new <= delay_sum;
+      doppler_new <= 32'(product) + 32'(product_low >>> 16);
     end
   end
 

@@ -10,7 +10,8 @@ module tracking_queue (
   output logic        head_valid,
   output logic        head_live,
   output logic [3:0]  head_carrier,
-  output logic [31:0] head_latency
+  output logic [31:0] head_latency,
+  input  logic        scan_en
 );
 
   localparam int DEPTH = 8;
@@ -50,26 +51,47 @@ module tracking_queue (
   end
 
   // Entries, marked dead when their carrier starts again
+  // The gate stands open in reset so that its flops also reset on a clock
+  // edge, as two-state simulation needs.
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic write_here;
-    logic killed;
+    logic        write_here;
+    logic        killed;
+    logic        entry_clock;
+    logic [3:0]  carrier;
+    logic [31:0] latency;
 
     assign write_here = take && write_pointer == 3'(i);
     assign killed = (kill & (12'd1 << entry_carrier[i])) != '0;
 
+    clock_gate u_gate (
+      .clk     (clk),
+      .enable  (write_here || !rst_n),
+      .scan_en (scan_en),
+      .gclk    (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        carrier <= '0;
+        latency <= '0;
+      end else begin
+        carrier <= push_carrier;
+        latency <= push_latency;
+      end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        entry_carrier[i] <= '0;
-        entry_latency[i] <= '0;
         entry_live[i] <= 1'b0;
       end else if (write_here) begin
-        entry_carrier[i] <= push_carrier;
-        entry_latency[i] <= push_latency;
         entry_live[i] <= 1'b1;
       end else if (killed) begin
         entry_live[i] <= 1'b0;
       end
     end
+
+    assign entry_carrier[i] = carrier;
+    assign entry_latency[i] = latency;
   end
 
   assign head_valid = fill != 4'd0;

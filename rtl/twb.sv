@@ -423,7 +423,8 @@ module twb #(
     .upd_drift      (upd_drift),
     .upd_doppler    (upd_doppler),
     .upd_corr       (upd_corr),
-    .busy           (track_busy)
+    .busy           (track_busy),
+    .scan_en        (scan_en)
   );
 
   // Interpolator pipelines

@@ -152,8 +152,9 @@ test_tracking() {
     return
   fi
   echo "tracking: building"
-  build tracking "$obj" tb_tracking "$rtl/tracking_loop.sv" "$rtl/tracking_queue.sv" "$rtl/sram_256x64.sv" \
-    "$sram_256x64" "$sram_core" tests/unit/tracking/tb_tracking.sv || return
+  build tracking "$obj" tb_tracking -Wno-UNOPTFLAT -Wno-TIMESCALEMOD "${cells[@]}" "$rtl/clock_gate.sv" \
+    "$rtl/tracking_loop.sv" "$rtl/tracking_queue.sv" "$rtl/sram_256x64.sv" "$sram_256x64" "$sram_core" \
+    tests/unit/tracking/tb_tracking.sv || return
   check "tracking vectors" "$dir/vectors.log" '^tracking: PASS' "$obj/tb_tracking" +rows="$dir/tracking_rows.txt"
 }
 

@@ -198,7 +198,8 @@ module tb_control;
     .upd_drift      (upd_drift),
     .upd_doppler    (upd_doppler),
     .upd_corr       (upd_corr),
-    .busy           (loop_busy)
+    .busy           (loop_busy),
+    .scan_en        (1'b0)
   );
 
   // Air time advances about one core cycle in Tc, or stands still while headers are sent

@@ -54,7 +54,8 @@ module tb_tracking;
     .upd_drift      (upd_drift),
     .upd_doppler    (upd_doppler),
     .upd_corr       (upd_corr),
-    .busy           (busy)
+    .busy           (busy),
+    .scan_en        (1'b0)
   );
 
   // Advance the air time every cycle
