@@ -119,7 +119,7 @@ module interp_carrier (
   assign plain_drift = (track & ~start) ? drift_used : drift;
   assign plain_step = NOMINAL_STEP - {{2{plain_drift[31]}}, plain_drift};
 
-  // Without tracking the step follows the drift register, so it can change only when it differs from the plain step
+  // Without tracking the step follows the drift register, so it changes only when it differs from the plain step
   assign step_load = start | issue | upd_take | (~track & (plain_step != {step_whole, step_frac}));
 
   // Position update, adders and wrap compares side by side
@@ -227,17 +227,16 @@ module interp_carrier (
   // Gate each register group with its own load condition
   // Every gate stands open in reset so that its flops also reset on a clock
   // edge, as two-state simulation needs.
-  logic release_clock;
+  logic sample_clock;
   logic used_clock;
   logic step_clock;
-  logic position_clock;
   logic fetch_clock;
 
-  clock_gate u_release_gate (
+  clock_gate u_sample_gate (
     .clk     (clk),
     .enable  (start || issue || !rst_n),
     .scan_en (scan_en),
-    .gclk    (release_clock)
+    .gclk    (sample_clock)
   );
 
   clock_gate u_used_gate (
@@ -254,13 +253,6 @@ module interp_carrier (
     .gclk    (step_clock)
   );
 
-  clock_gate u_position_gate (
-    .clk     (clk),
-    .enable  (start || issue || !rst_n),
-    .scan_en (scan_en),
-    .gclk    (position_clock)
-  );
-
   clock_gate u_fetch_gate (
     .clk     (clk),
     .enable  (start || jump || accept_word || !rst_n),
@@ -269,7 +261,7 @@ module interp_carrier (
   );
 
   // Release time
-  always_ff @(posedge release_clock or negedge rst_n) begin
+  always_ff @(posedge sample_clock or negedge rst_n) begin
     if (!rst_n) begin
       release_time <= '0;
     end else begin
@@ -306,7 +298,7 @@ module interp_carrier (
   end
 
   // Position and phase accumulators
-  always_ff @(posedge position_clock or negedge rst_n) begin
+  always_ff @(posedge sample_clock or negedge rst_n) begin
     if (!rst_n) begin
       frac <= '0;
       tap_ring <= '0;
