@@ -126,12 +126,12 @@ from = ["u_core_reset_sync.stage2"]
 modes = ["func"]
 reason = "the synchronized core reset clears the core-up synchronizers of the lanes and of the APB bridge at once, and they release on their own clocks"
 
-# Synthesis splits the window buffer's gap arrays (a flag and a 16-bit start word for each carrier) into
-# one-bit registers that the rtl check cannot pair with the arrays. The project's two-step equivalence
-# proof (tools/, make equivalence) proves the final netlist equal to the RTL, these registers included.
+# Synthesis splits the window buffer's gap flag array (one flag for each carrier) into one-bit registers
+# that the rtl check cannot pair with the array. The project's two-step equivalence proof (tools/, make
+# equivalence) proves the final netlist equal to the RTL, these registers included.
 [[retimed]]
-registers = ["u_window_buffer.gap_open*", "u_window_buffer.gap_start*"]
-reason = "synthesis splits the gap flag and start arrays into one-bit registers named by carrier and bit; the final netlist is proved equal to the RTL by make equivalence"
+registers = ["u_window_buffer.gap_open*"]
+reason = "synthesis splits the gap flag array into one-bit registers named by carrier; the final netlist is proved equal to the RTL by make equivalence"
 
 [[inserted]]
 hold = { scan_en = 0 }
