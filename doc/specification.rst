@@ -591,8 +591,13 @@ Clock gating
 The core tree has root gates for each pipeline, the tracking loop, the
 deskew unit with the parser, and the window buffer. A root gate's enable
 is computed one cycle early and comes straight from a flop placed beside
-the gate. Synthesis infers leaf gates for register banks. Every gate is an
-``sg13g2_slgcp_1`` with its SCE pin on ``scan_en``.
+the gate. Leaf gates are instantiated in the RTL, each in front of a group
+of registers that loads seldom, and each opens only in the cycles in which
+its group can load, so the group needs no load multiplexer. A gate in
+front of registers with an asynchronous reset also stands open while the
+reset is asserted, because two-state simulation gives a flop behind a
+closed gate no reset edge. Every gate is an ``sg13g2_slgcp_1`` with its
+SCE pin on ``scan_en``, 415 in all.
 
 =================== ==============================================================
 Root gate           Enabled while
@@ -603,6 +608,30 @@ window buffer       any carrier is enabled, or the write queue holds a word
 pipeline ``p``      any of its carriers is enabled, or a table access is pending
 tracking loop       any carrier is enabled, or a header or an init is pending
 =================== ==============================================================
+
+=================================== ============= ===================================================
+Leaf gate in front of               Gates         Open when
+=================================== ============= ===================================================
+elastic-buffer entries              16 per lane   that entry is written
+deskew FIFO entries                 32 per lane   that entry is written
+deskew column register              1             a column is popped
+parser position of a carrier        1 per carrier the carrier starts or its frame advances
+parser stamp and frame position     3             a stamp column, a header or an advance
+write-queue entry, tag and payload  2 per entry   the entry is allocated
+written pointer and gap bounds      2 per carrier the carrier starts or its word arrives, or a gap
+                                                  is recorded for it
+tracking queue entries              1 per entry   that entry is written
+tracking loop working registers     9             their update step, or the start of an init or
+                                                  update
+carrier sample words                4 per carrier a valid word is taken into that entry
+carrier release time and position   1 per carrier the carrier starts or issues a sample
+carrier drift and Doppler in use    1 per carrier the carrier starts or takes an update, or in open
+                                                  loop a register differs from the value in use
+carrier step                        1 per carrier the carrier starts, issues or takes an update, or
+                                                  in open loop the step from ``DRIFT`` differs
+carrier fetch pointer               1 per carrier the carrier starts, jumps or takes a word
+register file                       49            a write, an update or a counted event
+=================================== ============= ===================================================
 
 With every carrier off and only SKIP words on the lanes, only the lane
 port registers, the core trunk up to the root gates, the register file and
