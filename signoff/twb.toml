@@ -133,6 +133,12 @@ reason = "the synchronized core reset clears the core-up synchronizers of the la
 registers = ["u_window_buffer.gap_open*"]
 reason = "synthesis splits the gap flag array into one-bit registers named by carrier; the final netlist is proved equal to the RTL by make equivalence"
 
+# Open-loop Doppler writes on every carrier, which the main bench makes on one carrier only
+[[extra_bench]]
+top = "tb_open_loop"
+files = ["tests/unit/top/tb_open_loop.sv"]
+plusargs = ["+test=open_loop"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

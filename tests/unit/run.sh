@@ -8,7 +8,7 @@ cd "$(dirname "$0")/../.."
 rtl=${RTL:-rtl}
 out=${OUT:-build/unit}
 units=("$@")
-[[ ${#units[@]} -eq 0 ]] && units=(window lanes interp tracking control)
+[[ ${#units[@]} -eq 0 ]] && units=(window lanes interp tracking control top)
 
 kit=${PDK_ROOT:?PDK_ROOT must point at the PDK root}/ihp-sg13g2/libs.ref
 cells=(
@@ -158,6 +158,17 @@ test_tracking() {
   check "tracking vectors" "$dir/vectors.log" '^tracking: PASS' "$obj/tb_tracking" +rows="$dir/tracking_rows.txt"
 }
 
+# Whole block, open-loop Doppler writes on every carrier
+test_top() {
+  local dir=$out/top
+  local obj=$dir/obj
+  echo "top: building"
+  build top "$obj" tb_open_loop --timescale 1ns/1ps -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY \
+    "${cells[@]}" "$sram_core" "$sram_512x64" "$sram_256x64" "$sram_256x32" "$rtl"/*.sv \
+    tests/unit/top/tb_open_loop.sv || return
+  check "top open loop" "$dir/open_loop.log" '^BENCH PASS' "$obj/tb_open_loop"
+}
+
 # APB bridge and register file
 test_control() {
   local dir=$out/control
@@ -176,7 +187,7 @@ test_control() {
 # Run the chosen units
 for unit in "${units[@]}"; do
   case $unit in
-    window | lanes | interp | tracking | control) "test_$unit" ;;
+    window | lanes | interp | tracking | control | top) "test_$unit" ;;
     *) report "$unit" "NOT BUILT" "no such unit" ;;
   esac
 done
