@@ -45,6 +45,7 @@ Run Commit                   Stage        WNS (ns)   TNS (ns)   Hold Overflow   
 32  ``d24a667``              routed       +0.071                     612 tracks   0                  18_release_1_0_1
 33  ``532660d`` build        measurement                             612 tracks         3.24         19_release_measurements
 34  ``c3b451b``              routed       +0.071                     612 tracks   0                  18_release_1_0_1
+35  ``ae598b3``              synthesis                                                               20_leaf_clock_gates
 === ======================== ============ ========== ========== ==== ============ ===== ============ ======================
 
 Runs 8 and 9 are one flow run; run 9 was repeated on a clean checkout
@@ -96,3 +97,6 @@ hand-off views on run 30's build folder and read them back.
 
 Run 33 measured the release layout by unit and group on the build of
 ``532660d`` and the power run's trace. It changed nothing.
+
+Run 35 is no flow run. It synthesized the RTL with leaf clock gates and
+ran the unit tests, the bench and sign-off's function checks on it.
