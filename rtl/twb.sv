@@ -334,7 +334,8 @@ module twb #(
     .flush      (link_flush),
     .align_loss (align_loss),
     .overflow   (deskew_overflow),
-    .busy       (deskew_busy)
+    .busy       (deskew_busy),
+    .scan_en    (scan_en)
   );
 
   frame_parser u_frame_parser (
@@ -362,7 +363,8 @@ module twb #(
     .frame_good     (frame_good),
     .frame_error    (frame_error),
     .ts_error       (ts_error),
-    .busy           (parser_busy)
+    .busy           (parser_busy),
+    .scan_en        (scan_en)
   );
 
   // Window buffer
@@ -394,7 +396,8 @@ module twb #(
     .late          (late),
     .overrun       (overrun),
     .queue_overrun (queue_overrun),
-    .busy          (window_busy)
+    .busy          (window_busy),
+    .scan_en       (scan_en)
   );
 
   // Tracking loop
@@ -420,7 +423,8 @@ module twb #(
     .upd_drift      (upd_drift),
     .upd_doppler    (upd_doppler),
     .upd_corr       (upd_corr),
-    .busy           (track_busy)
+    .busy           (track_busy),
+    .scan_en        (scan_en)
   );
 
   // Interpolator pipelines
@@ -499,7 +503,8 @@ module twb #(
       .dfe_valid      (dfe_valid[pipe]),
       .dfe_tag        (dfe_tag[4*pipe +: 4]),
       .dfe_iq         (dfe_iq[32*pipe +: 32]),
-      .underrun       (pipe_underrun[pipe])
+      .underrun       (pipe_underrun[pipe]),
+      .scan_en        (scan_en)
     );
   end
 

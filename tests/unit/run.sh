@@ -8,7 +8,7 @@ cd "$(dirname "$0")/../.."
 rtl=${RTL:-rtl}
 out=${OUT:-build/unit}
 units=("$@")
-[[ ${#units[@]} -eq 0 ]] && units=(window lanes interp tracking control)
+[[ ${#units[@]} -eq 0 ]] && units=(window lanes interp tracking control top)
 
 kit=${PDK_ROOT:?PDK_ROOT must point at the PDK root}/ihp-sg13g2/libs.ref
 cells=(
@@ -77,9 +77,10 @@ test_window() {
   for pipes in 2 3; do
     local obj=$dir/obj_pipes$pipes
     echo "window: building with PIPES=$pipes"
-    build "window PIPES=$pipes" "$obj" tb_window -GPIPES=$pipes \
-      "$rtl/frame_parser.sv" "$rtl/window_write_queue.sv" "$rtl/window_buffer.sv" "$rtl/sram_512x64.sv" \
-      "$sram_512x64" "$sram_core" tests/unit/window/tb_window.sv || continue
+    build "window PIPES=$pipes" "$obj" tb_window -GPIPES=$pipes -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
+      "${cells[@]}" "$rtl/clock_gate.sv" "$rtl/frame_parser.sv" "$rtl/window_write_queue.sv" \
+      "$rtl/window_buffer.sv" "$rtl/sram_512x64.sv" "$sram_512x64" "$sram_core" tests/unit/window/tb_window.sv \
+      || continue
     check "window PIPES=$pipes" "$dir/pipes$pipes.log" '^PASS$' "$obj/tb_window"
   done
 }
@@ -129,10 +130,10 @@ test_interp() {
     local pipe=${pipes_pipe#*:}
     local obj=$dir/obj_pipes${pipes}_pipe$pipe
     echo "interp: building with PIPES=$pipes PIPE=$pipe"
-    build "interp PIPES=$pipes PIPE=$pipe" "$obj" tb_interp -GPIPES=$pipes -GPIPE=$pipe \
-      "$rtl/interp_pipe.sv" "$rtl/interp_carrier.sv" "$rtl/interp_scheduler.sv" "$rtl/interp_fetch.sv" \
-      "$rtl/interp_farrow.sv" "$rtl/interp_rotator.sv" "$rtl/sram_256x32.sv" "$sram_256x32" "$sram_core" \
-      tests/unit/interp/tb_interp.sv || continue
+    build "interp PIPES=$pipes PIPE=$pipe" "$obj" tb_interp -GPIPES=$pipes -GPIPE=$pipe -Wno-UNOPTFLAT \
+      -Wno-TIMESCALEMOD "${cells[@]}" "$rtl/clock_gate.sv" "$rtl/interp_pipe.sv" "$rtl/interp_carrier.sv" \
+      "$rtl/interp_scheduler.sv" "$rtl/interp_fetch.sv" "$rtl/interp_farrow.sv" "$rtl/interp_rotator.sv" \
+      "$rtl/sram_256x32.sv" "$sram_256x32" "$sram_core" tests/unit/interp/tb_interp.sv || continue
     for test in basic lead events storm fast; do
       check "interp PIPES=$pipes PIPE=$pipe $test" "$dir/pipes${pipes}_pipe${pipe}_$test.log" '^PASS ' \
         "$obj/tb_interp" +test=$test
@@ -151,9 +152,21 @@ test_tracking() {
     return
   fi
   echo "tracking: building"
-  build tracking "$obj" tb_tracking "$rtl/tracking_loop.sv" "$rtl/tracking_queue.sv" "$rtl/sram_256x64.sv" \
-    "$sram_256x64" "$sram_core" tests/unit/tracking/tb_tracking.sv || return
+  build tracking "$obj" tb_tracking -Wno-UNOPTFLAT -Wno-TIMESCALEMOD "${cells[@]}" "$rtl/clock_gate.sv" \
+    "$rtl/tracking_loop.sv" "$rtl/tracking_queue.sv" "$rtl/sram_256x64.sv" "$sram_256x64" "$sram_core" \
+    tests/unit/tracking/tb_tracking.sv || return
   check "tracking vectors" "$dir/vectors.log" '^tracking: PASS' "$obj/tb_tracking" +rows="$dir/tracking_rows.txt"
+}
+
+# Whole block, open-loop Doppler writes on every carrier
+test_top() {
+  local dir=$out/top
+  local obj=$dir/obj
+  echo "top: building"
+  build top "$obj" tb_open_loop --timescale 1ns/1ps -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY \
+    "${cells[@]}" "$sram_core" "$sram_512x64" "$sram_256x64" "$sram_256x32" "$rtl"/*.sv \
+    tests/unit/top/tb_open_loop.sv || return
+  check "top open loop" "$dir/open_loop.log" '^BENCH PASS' "$obj/tb_open_loop"
 }
 
 # APB bridge and register file
@@ -174,7 +187,7 @@ test_control() {
 # Run the chosen units
 for unit in "${units[@]}"; do
   case $unit in
-    window | lanes | interp | tracking | control) "test_$unit" ;;
+    window | lanes | interp | tracking | control | top) "test_$unit" ;;
     *) report "$unit" "NOT BUILT" "no such unit" ;;
   esac
 done
