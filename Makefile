@@ -36,7 +36,7 @@ cts: $(BUILD_DIR)/cts.odb
 shift-hold: $(BUILD_DIR)/shift_hold.odb
 groute: $(BUILD_DIR)/groute.odb
 route: $(BUILD_DIR)/route.odb
-eco: $(BUILD_DIR)/eco.odb
+eco: $(BUILD_DIR)/eco2.odb
 final: $(BUILD_DIR)/final.def
 gds: $(BUILD_DIR)/final.gds
 
@@ -96,8 +96,21 @@ $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco_func.odb $(BUILD_DIR)/eco_func.spef \
 	MODE=shift $(LAYOUT) flow/eco.tcl > $(BUILD_DIR)/eco.log 2>&1 || (tail -20 $(BUILD_DIR)/eco.log; false)
 	cat $(BUILD_DIR)/eco_before_timing_summary.rpt
 
+# A second pair of rounds on the extraction of the first pair's wires
+$(BUILD_DIR)/eco.def: $(BUILD_DIR)/eco.odb ;
+$(BUILD_DIR)/eco2_func.def: $(BUILD_DIR)/eco2_func.odb ;
+$(BUILD_DIR)/eco2_func.odb: $(BUILD_DIR)/eco.odb $(BUILD_DIR)/eco.spef \
+		$(call src,$(FLOW_COMMON) flow/eco.tcl flow/timing_report.tcl)
+	MODE=func ROUND=2 $(LAYOUT) flow/eco.tcl > $(BUILD_DIR)/eco2_func.log 2>&1 || (tail -20 $(BUILD_DIR)/eco2_func.log; false)
+	cat $(BUILD_DIR)/eco2_func_before_timing_summary.rpt
+
+$(BUILD_DIR)/eco2.odb: $(BUILD_DIR)/eco2_func.odb $(BUILD_DIR)/eco2_func.spef \
+		$(call src,$(FLOW_COMMON) constraints/twb_shift.sdc flow/eco.tcl flow/timing_report.tcl)
+	MODE=shift ROUND=2 $(LAYOUT) flow/eco.tcl > $(BUILD_DIR)/eco2.log 2>&1 || (tail -20 $(BUILD_DIR)/eco2.log; false)
+	cat $(BUILD_DIR)/eco2_before_timing_summary.rpt
+
 # Final layout and netlists
-$(BUILD_DIR)/final.def: $(BUILD_DIR)/eco.odb $(call src,$(FLOW_COMMON) flow/final.tcl)
+$(BUILD_DIR)/final.def: $(BUILD_DIR)/eco2.odb $(call src,$(FLOW_COMMON) flow/final.tcl)
 	$(LAYOUT) flow/final.tcl > $(BUILD_DIR)/final.log 2>&1 || (tail -20 $(BUILD_DIR)/final.log; false)
 
 # Routed timing on the extracted parasitics, each mode and corner in a session of its own

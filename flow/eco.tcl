@@ -1,8 +1,10 @@
 # Timing ECO of twb on the routed layout, one mode a round
 
+# The second pair of rounds repairs what the first pair's new wires still miss, on their extraction
 set mode $::env(MODE)
-set rounds {func {route eco_func} shift {eco_func eco}}
-lassign [dict get $rounds $mode] source_stage stage_name
+set round [expr {[info exists ::env(ROUND)] ? $::env(ROUND) : 1}]
+set rounds {func,1 {route eco_func} shift,1 {eco_func eco} func,2 {eco eco2_func} shift,2 {eco2_func eco2}}
+lassign [dict get $rounds $mode,$round] source_stage stage_name
 set corners {slow fast}
 source flow/setup.tcl
 read_db $build_dir/$source_stage.odb
@@ -32,6 +34,12 @@ foreach inst [$block getInsts] {
 # stand and only the ends that miss the margin get delay, since the repair otherwise pads hundreds of ends
 # that already meet it. No cell is made smaller, because a resized cell is routed again.
 set setup_margin 0.05
+
+# The first round's repaired paths came out up to 0.12 ns slower once routed than its estimate, so the
+# second round keeps more in hand
+if {$round == 2} {
+  set setup_margin 0.2
+}
 set hold_margin 0.02
 remove_fillers
 global_route -start_incremental
