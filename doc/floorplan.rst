@@ -13,7 +13,7 @@ Inveraray-TWB specification, Floorplan.
 .. figure:: twb_layout.png
    :width: 100%
 
-   The placed stage of the release layout (run 26, ``6814b0c``), drawn by
+   The placed stage of release 1.1's layout (run 45, ``de45c61``), drawn by
    ``make picture``.
 
 Die and core
@@ -78,6 +78,11 @@ the deskew unit (0.26 mm2, 60%), whose four lane FIFOs take their words
 from the elastic buffers' core side at the regions' east edge. The frame
 parser (0.15 mm2) does not fit beside it, and placement puts it east of
 the bank column (its cells centre at about 1,550 um, 1,630 um in run 26).
+A strip of 380 or 440 um holding the parser, the write queue and the
+carriers' base registers was tried for release 1.1. The buses between
+those units and the east region then had to cross the column over the
+banks, where only Metal5 is free, and global route overflowed by about
+140,000 tracks (runs/, record 21), so the strip keeps its width.
 A first try gave each lane the whole quarter of the strip. That left no
 room for the deskew unit, which spread into the bank column's west spine,
 and global route overflowed by 21,938 tracks (run 16).
@@ -203,8 +208,10 @@ Scan
 ----
 
 Every flop except the two stages of each ``sync_2ff`` and ``reset_sync`` is
-swapped for ``sg13g2_sdfrbp_1`` after the macros and pins are placed, and
-before the power grid. After global placement the flops are sorted by the
+swapped for ``sg13g2_sdfrbpq_1`` after the macros and pins are placed, and
+before the power grid. A flop whose ``Q_N`` is used would take
+``sg13g2_sdfrbp_1``, but synthesis maps every flop to one with ``Q`` alone,
+so the smaller cell serves all of them (63.5 um2 against 68.9 um2). After global placement the flops are sorted by the
 clock mux at the head of their tree and stitched by location, in 40 um
 horizontal stripes that turn at each end.
 
@@ -245,40 +252,39 @@ the following:
 Results
 -------
 
-The figures below are from the closing layout, run 26 at commit
-``6814b0c`` with ``PIPES = 2`` (172,164 cells from synthesis, 159,338
-without buffers and ties). Utilization is counted as in Die and core.
-The flow's final timing on this layout is given in runs/, record 14, and
-the third whole sign-off, which passed on it (run 27), in runs/,
-record 15.
+The figures below are from release 1.1's layout, run 45 at commit
+``de45c61`` with ``PIPES = 2``, and from the closing layout of release
+1.0 (run 26 at ``6814b0c``). Utilization is counted as in Die and core.
+The flow's final timing on release 1.0 is given in runs/, record 14, and
+release 1.1's in record 22.
 
-======================================== ====================================
-Item                                     Value
-======================================== ====================================
-utilization at start, with scan flops    61.9%
-utilization with placement's cells       66.4%
-global-route overflow                    612 tracks on 354 gcell edges,
-                                         every edge with free tracks left
-detailed routing                         0 violations, 12.05 m of wire
-static IR drop (sign-off, run 27)        0.059% on ``VDD``, 0.057% on ``VSS``
-======================================== ====================================
+======================================== ====================== ======================
+Item                                     Release 1.0 (run 26)   Release 1.1 (run 45)
+======================================== ====================== ======================
+cells from synthesis                     172,164                153,231
+utilization at start, with scan flops    61.9%                  56.6%
+utilization with placement's cells       66.4%                  60.4%
+global-route overflow                    612 tracks             669 tracks
+detailed routing                         0 violations, 12.05 m  0 violations, 12.02 m
+======================================== ====================== ======================
 
-The overflow is counted against the adjusted capacity before detailed
-routing, which clears it. The tightest gcells lie at the east end of the
-channel between banks 4 and 5, where the read data leaves for the read
-spine, at 118% of what detailed routing can fill. The picture below is
-the routed layout of run 26.
+Release 1.1 keeps the outline, so the leaf clock gates and the smaller
+scan flop leave the start utilization below the 62% that sized it. The
+overflow is counted against the adjusted capacity before detailed
+routing, which clears it. In both releases the tightest gcells lie at
+the east end of the channel between banks 4 and 5, where the read data
+leaves for the read spine (119% of what detailed routing can fill in run
+45). The picture below is the routed layout of run 26.
 
 .. image:: twb_routed.png
    :width: 100%
 
-The congestion map below marks the gcells that the global route of the
-same run left over the adjusted capacity. Most of them lie at the east
-end of the channel between banks 4 and 5, and a few at the history
-SRAM's corners.
+The congestion map below marks the gcells that the global route of run 45
+left over the adjusted capacity. Most of them lie at the east end of the
+channel between banks 4 and 5, and a few at the history SRAM's corners.
 
 .. figure:: twb_congestion.png
    :width: 100%
 
-   Global-route overflow of the release layout (run 26, ``6814b0c``),
-   236 congestion markers, drawn by ``make picture``.
+   Global-route overflow of release 1.1's layout (run 45, ``de45c61``),
+   drawn by ``make picture``.

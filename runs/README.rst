@@ -46,6 +46,16 @@ Run Commit                   Stage        WNS (ns)   TNS (ns)   Hold Overflow   
 33  ``532660d`` build        measurement                             612 tracks         3.24         19_release_measurements
 34  ``c3b451b``              routed       +0.071                     612 tracks   0                  18_release_1_0_1
 35  ``ae598b3``              synthesis                                                               20_leaf_clock_gates
+36  strip 380 um             global route -4.123     -326.39         145,562                         21_write_path_west
+37  strip 440 um             global route -10.327    -8138.23        139,076                         21_write_path_west
+38  queue east, deskew reg.  global route -0.912     -13.15          64,097                          22_release_1_1_layout
+39  both spines east         global route -4.743     -1334.20        45,359                          22_release_1_1_layout
+40  deskew region            global route -6.642     -2972.63        42,984                          22_release_1_1_layout
+41  ``3a20178``, no gates    global route -0.023     -0.02           84                              22_release_1_1_layout
+42  gated, 1.0 floorplan     global route +0.060     0               669                             22_release_1_1_layout
+43  queue east               global route -0.338     -1.31           1,251                           22_release_1_1_layout
+44  ``532660d`` build        estimate     -0.82                                                      22_release_1_1_layout
+45  ``de45c61``              routed       +0.149                     669 tracks   0                  22_release_1_1_layout
 === ======================== ============ ========== ========== ==== ============ ===== ============ ======================
 
 Runs 8 and 9 are one flow run; run 9 was repeated on a clean checkout
@@ -100,3 +110,8 @@ Run 33 measured the release layout by unit and group on the build of
 
 Run 35 is no flow run. It synthesized the RTL with leaf clock gates and
 ran the unit tests, the bench and sign-off's function checks on it.
+
+Runs 36 to 44 ran on working trees after ``3a20178`` and are not kept as
+layouts. Their WNS is the global route's in ``func`` at the slow corner
+(run 44 times release 1.0's global route with another estimate). Run 45
+is release 1.1's layout, with the final timing of the flow.
