@@ -144,18 +144,18 @@ Use these figures to balance the chip's trees against the block. A
 sink's insertion is its clock arrival from the block's clock pin, midway
 between early and late arrival, and skew is the spread over every flop
 and SRAM clock pin of the tree. The figures were read by
-``make clock-report`` in mode ``func`` on the layout of run 26 during the
-third whole sign-off (runs/, record 15), in ns.
+``make clock-report`` in mode ``func`` on release 1.1's layout (run 45,
+runs/, record 23), in ns.
 
 ============== ====== ============================ ============================
 Clock          Sinks  Slow: min, mean, max, skew   Fast: min, mean, max, skew
 ============== ====== ============================ ============================
-``rx_clk0``    358    1.124, 1.148, 1.195, 0.071   0.467, 0.477, 0.489, 0.022
-``rx_clk1``    358    1.024, 1.066, 1.115, 0.092   0.431, 0.444, 0.461, 0.030
-``rx_clk2``    358    1.033, 1.077, 1.142, 0.109   0.439, 0.449, 0.467, 0.028
-``rx_clk3``    358    1.033, 1.061, 1.125, 0.093   0.425, 0.439, 0.456, 0.031
-``core_clk``   21,411 1.809, 2.002, 2.222, 0.413   0.738, 0.874, 1.009, 0.271
-``pclk``       90     0.599, 0.603, 0.607, 0.008   0.262, 0.266, 0.271, 0.009
+``rx_clk0``    358    1.097, 1.136, 1.188, 0.091   0.454, 0.471, 0.486, 0.032
+``rx_clk1``    358    1.044, 1.068, 1.089, 0.046   0.436, 0.447, 0.456, 0.021
+``rx_clk2``    358    0.989, 1.057, 1.097, 0.108   0.417, 0.441, 0.455, 0.038
+``rx_clk3``    358    0.990, 1.010, 1.038, 0.048   0.414, 0.424, 0.439, 0.025
+``core_clk``   21,411 2.182, 2.338, 2.597, 0.415   0.931, 1.004, 1.193, 0.261
+``pclk``       90     0.595, 0.598, 0.601, 0.007   0.258, 0.263, 0.269, 0.011
 ============== ====== ============================ ============================
 
 The port budgets count from the mean clock arrival over all the
@@ -305,21 +305,21 @@ latest late arrival, and must stay under the source clock's period. A
 summary table and the verdict (``Gray crossings slow: PASS``) end the
 file.
 
-On the layout of run 26 (runs/, record 15) every bus passed at both
-corners, in ns:
+On release 1.1's layout (run 45, runs/, record 23) every bus passed at
+both corners, in ns:
 
 ============== ========== ========== ========== ========== ========
 Bus            Spread,    Delay,     Spread,    Delay,     Period
                slow       slow       fast       fast
 ============== ========== ========== ========== ========== ========
-lane 0 write   0.399      2.533      0.156      1.041      8.137
-lane 0 read    0.554      3.439      0.228      1.440      8.000
-lane 1 write   0.320      2.399      0.128      0.993      8.137
-lane 1 read    0.488      3.426      0.204      1.442      8.000
-lane 2 write   0.712      2.861      0.222      1.124      8.137
-lane 2 read    0.446      3.367      0.184      1.407      8.000
-lane 3 write   0.373      2.899      0.153      1.212      8.137
-lane 3 read    0.466      3.374      0.190      1.408      8.000
+lane 0 write   0.303      2.335      0.123      0.967      8.137
+lane 0 read    0.345      3.103      0.144      1.304      8.000
+lane 1 write   0.332      2.364      0.131      0.985      8.137
+lane 1 read    0.358      3.001      0.150      1.264      8.000
+lane 2 write   0.412      2.401      0.160      0.996      8.137
+lane 2 read    0.421      3.120      0.172      1.303      8.000
+lane 3 write   0.400      2.310      0.160      0.965      8.137
+lane 3 read    0.455      3.831      0.178      1.595      8.000
 ============== ========== ========== ========== ========== ========
 
 A write bus runs from a lane clock to ``core_clk`` and a read bus back.
