@@ -274,7 +274,7 @@ overflow is counted against the adjusted capacity before detailed
 routing, which clears it. In both releases the tightest gcells lie at
 the east end of the channel between banks 4 and 5, where the read data
 leaves for the read spine (119% of what detailed routing can fill in run
-45). The picture below is the routed layout of run 26.
+45). The picture below is the routed layout of run 45.
 
 .. image:: twb_routed.png
    :width: 100%

@@ -40,5 +40,23 @@ The shift models' read-back difference grew from 0.034 to 0.053 ns at
 the slow corner. It stays within the views' purpose but was not
 analysed further.
 
+Lines of the sign-off log:
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed, 1994 s
+   PASS  drc          3 of 3 items passed, 2569 s
+   PASS  power        8 of 8 items passed, 2710 s
+   PASS  gatesim      24 of 24 items passed, 2733 s
+   PASS  mutants      2 of 2 items passed, 2892 s
+   PASS  ir           2 of 2 items passed, 3026 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF PASS twb: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The figures that changed in ``runs/signoff.csv``: setup slack 0.148964 ns
+(0.071284), hold slack 0.021748 ns (0.018789), ``power_mw`` 35.1719
+(76.5074), ``cell_area_um2`` 2.97288e+06 (3.2356e+06), ``synth_cells``
+153,220 (172,164), wire 12.02 m (12.05 m).
+
 Not run: the kit's extra DRC rules and metal density, and the measurement
 of record 19 on this layout.

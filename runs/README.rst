@@ -56,6 +56,7 @@ Run Commit                   Stage        WNS (ns)   TNS (ns)   Hold Overflow   
 43  queue east               global route -0.338     -1.31           1,251                           22_release_1_1_layout
 44  ``532660d`` build        estimate     -0.82                                                      22_release_1_1_layout
 45  ``de45c61``              routed       +0.149                     669 tracks   0                  22_release_1_1_layout
+46  ``de45c61`` views        sign-off     +0.149                     669 tracks   0     2.97         23_release_1_1_signoff
 === ======================== ============ ========== ========== ==== ============ ===== ============ ======================
 
 Runs 8 and 9 are one flow run; run 9 was repeated on a clean checkout
