@@ -111,9 +111,11 @@ set extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 # nominal extraction with the wire capacitance scaled by these factors
 set corner_cap_scale {slow 1.12 fast 0.88 typ 1.0}
 
-# Each layer's area and edge capacitance from the LEF read 9% below the router's own estimate, which the
-# extraction matched, over a sample of nets of the routed layout
-set estimate_cap_fit 1.10
+# Global route's estimate scales each layer's area and edge capacitance from the LEF by this fit. Over
+# 2,000 nets of release 1.1's first routed layout, the extraction read 1.6 times an estimate fitted at 1.10
+# on nets above 200 um (0.18 against 0.11 fF/um at the slow corner) and 1.3 times on nets of 20 to 100 um,
+# alike on Metal2 to Metal5 (runs/, record 24). The fit is set for the long nets, whose delay the estimate missed.
+set estimate_cap_fit 1.75
 
 # Row fill
 set fill_cells {sg13g2_fill_2 sg13g2_fill_1}
