@@ -322,6 +322,19 @@ measure: $(POWER_RESULT)
 	grep "^measure: " $(MEASURE_DIR)/measure_units.log
 	python3 flow/measure_layout.py --power $(MEASURE_DIR)/cell_power.tsv --out $(MEASURE_DIR)
 
+# Global route's wire capacitance against the routed extraction, on a fixed sample of nets of the routed
+# layout. It runs by hand, outside CI.
+ESTIMATE_DIR := $(BUILD_DIR)/estimate
+.PHONY: estimate-fit
+estimate-fit: $(BUILD_DIR)/groute.odb $(BUILD_DIR)/route.spef
+	mkdir -p $(ESTIMATE_DIR)
+	python3 flow/estimate_fit.py select $(BUILD_DIR)
+	for stage in groute route; do \
+	  STAGE=$$stage $(TIMING) flow/estimate_caps.tcl > $(ESTIMATE_DIR)/$$stage.log 2>&1 \
+	    || { tail -20 $(ESTIMATE_DIR)/$$stage.log; exit 1; }; \
+	done
+	python3 flow/estimate_fit.py compare $(BUILD_DIR) | tee $(ESTIMATE_DIR)/fit.rpt
+
 # Verification
 .PHONY: bench bench-seeds model model-check signoff-ci early ci
 
