@@ -8,10 +8,14 @@ on ``pclk``. You connect the SerDes on its west edge, the DFE on its east
 edge, and the clock generator, the air-interface time bus and the APB
 on its north edge. The test ports are on the south edge.
 
-The block is signed off (SIGNOFF PASS, runs/, record 15). Its views come
-from the routed layout of run 26 at commit ``6814b0c``, which the third
-whole sign-off (run 27) read, and every measured figure in this guide is
-from that layout. The few items that stay open are listed at the end.
+The block is signed off (SIGNOFF PASS, runs/, record 24). Its views come
+from release 1.1's routed layout, run 52 (the flow of ``54b51df`` on a
+clean checkout), which release 1.1's sign-off (run 53) read, and every
+measured figure in this guide is from that layout unless it names another
+run. Release 1.1 keeps
+release 1.0's outline, pin edges, pin groups and their order, ports,
+registers and function; its pins moved along their stretches of edge
+(below). The few items that stay open are listed at the end.
 
 Ports and registers are given in the Inveraray-TWB interface, and the
 function behind them in the Inveraray-TWB specification.
@@ -29,28 +33,31 @@ on TopMetal2 only.
 
 Signal pins lie on Metal2 on the north and south edges and on Metal3 on
 the west and east edges. Each group below is kept together and in order.
-The places are those of the layout of run 26, and the abstract gives
-each pin's shape and place.
+The places are those of the layout of run 52, and the abstract gives
+each pin's shape and place. The pin placer sets each group inside the
+stretch that the floorplan gives it, so the places follow the netlist:
+several groups lie elsewhere along their stretch than in release 1.0
+(run 26), whose places are in the last column.
 
-===== ====== ===================================================== ======= =========================
-Edge  Layer  Pins                                                  Count   Place along the edge (um)
-===== ====== ===================================================== ======= =========================
-west  Metal3 lane 0: ``rx0_data``, ``rx0_k``, ``rx0_rst_n``,       20      y 1,787.1 to 1,803.1
+===== ====== ===================================================== ======= ========================= =========================
+Edge  Layer  Pins                                                  Count   Place along the edge (um) Release 1.0 (um)
+===== ====== ===================================================== ======= ========================= =========================
+west  Metal3 lane 0: ``rx0_data``, ``rx0_k``, ``rx0_rst_n``,       20      y 2,043.3 to 2,059.3      y 1,787.1 to 1,803.1
              ``rx_clk0``
-west  Metal3 lane 1                                                20      y 1,241.1 to 1,257.1
-west  Metal3 lane 2                                                20      y 694.3 to 710.2
-west  Metal3 lane 3                                                20      y 254.1 to 270.1
-east  Metal3 pipeline 0: ``dfe_iq[31:0]``, ``dfe_tag[3:0]``,       37      y 1,239.4 to 1,269.7
+west  Metal3 lane 1                                                20      y 1,368.8 to 1,384.7      y 1,241.1 to 1,257.1
+west  Metal3 lane 2                                                20      y 942.1 to 958.0          y 694.3 to 710.2
+west  Metal3 lane 3                                                20      y 360.8 to 376.7          y 254.1 to 270.1
+east  Metal3 pipeline 0: ``dfe_iq[31:0]``, ``dfe_tag[3:0]``,       37      y 1,239.4 to 1,269.7      y 1,239.4 to 1,269.7
              ``dfe_valid[0]``
-east  Metal3 pipeline 1: ``dfe_iq[63:32]``, ``dfe_tag[7:4]``,      37      y 594.3 to 624.5
+east  Metal3 pipeline 1: ``dfe_iq[63:32]``, ``dfe_tag[7:4]``,      37      y 414.5 to 444.8          y 594.3 to 624.5
              ``dfe_valid[1]``
-north Metal2 ``air_time``                                          64      x 1,067.0 to 1,127.5
-north Metal2 ``core_rst_n``, ``core_clk``                          2       x 1,225.4 to 1,226.4
-north Metal2 ``pclk``, ``presetn``, APB                            83      x 1,881.1 to 1,959.8
-south Metal2 ``scan_in``, ``scan_out`` of chains 0 to 3            8       x 253.0 to 259.7
-south Metal2 ``scan_clk``, ``test_mode``, ``scan_en``              3       x 280.8 to 282.7
-south Metal2 ``scan_in``, ``scan_out`` of chains 4 to 12           18      x 1,290.7 to 1,307.0
-===== ====== ===================================================== ======= =========================
+north Metal2 ``air_time``                                          64      x 1,072.8 to 1,133.3      x 1,067.0 to 1,127.5
+north Metal2 ``core_rst_n``, ``core_clk``                          2       x 1,225.4 to 1,226.4      x 1,225.4 to 1,226.4
+north Metal2 ``pclk``, ``presetn``, APB                            83      x 1,938.7 to 2,017.4      x 1,881.1 to 1,959.8
+south Metal2 ``scan_in``, ``scan_out`` of chains 0 to 3            8       x 253.0 to 259.7          x 253.0 to 259.7
+south Metal2 ``scan_clk``, ``test_mode``, ``scan_en``              3       x 327.8 to 329.8          x 280.8 to 282.7
+south Metal2 ``scan_in``, ``scan_out`` of chains 4 to 12           18      x 1,291.7 to 1,308.0      x 1,290.7 to 1,307.0
+===== ====== ===================================================== ======= ========================= =========================
 
 Each lane's clock pin stands in the middle of its word, between
 ``rxN_rst_n`` and the K flags. With ``VDD`` and ``VSS`` the block has
@@ -61,7 +68,8 @@ each signal pin on its own layer from outside the outline. A via onto a
 pin would put its other metal inside the obstruction. A test top routed
 all 332 signal pins this way on Metal2 to Metal5 with no router
 violation, both with its pins opposite the block's and with them held to
-the middle of each edge (runs/, record 16). The abstract gives each pin's
+the middle of each edge (runs/, record 16), and, with its pins opposite
+the block's, again on release 1.1's abstract (run 54, record 24). The abstract gives each pin's
 antenna figures. Most inputs drive one gate of 0.109 um2 with no diode
 inside the block, and some lane inputs already carry a cumulative
 antenna ratio of about 195 against the kit's 200, so your router must
@@ -92,24 +100,25 @@ unconnected raises it.
 
 The specification allows a static IR drop of 3% of the supply (36 mV)
 on each rail, and the chip's drop and the block's add. Sign-off computed
-the block's own drop at the power of its workload run (76.5 mW at the
-typical corner) on the layout of run 26 (runs/, record 15).
+the block's own drop at the power of its workload run (35.3 mW at the
+typical corner) on the layout of run 52 (run 53, runs/, record 24).
 
 ========== ================= ====== =====================================
 Rail       Drop              Limit  Worst place (um)
 ========== ================= ====== =====================================
-``VDD``    0.059%, 0.71 mV   3%     lane 3 elastic-buffer flop at
-                                    (19.6, 552.4)
-``VSS``    0.057%, 0.69 mV   3%     repair buffer at (393.1, 1,621.8)
+``VDD``    0.072%, 0.87 mV   3%     lane 1 elastic-buffer cell at
+                                    (11.0, 1,126.0)
+``VSS``    0.054%, 0.65 mV   3%     lane 2 reset synchronizer flop at
+                                    (64.4, 562.9)
 ========== ================= ====== =====================================
 
 At sustained full load on all twelve carriers the standard cells draw
-168.8 mW at the typical corner (the project's power script on the same
-layout), about 140 mA. Scaled to that power, the block's drop is about
-0.13%, which is an estimate and was not run. With 0.2% of the limit
-left to the block, the chip's grid must hold its own drop to the
-block's pins within 2.8% (33.6 mV) on each rail at the block's
-full-load current.
+105.5 mW at the typical corner (``make power`` on the same layout,
+run 53; 168.8 mW in release 1.0), about 88 mA. Scaled to that power, the
+block's drop is about 0.22%, which is an estimate and was not run. With
+0.3% of the limit left to the block, the chip's grid must hold its own
+drop to the block's pins within 2.7% (32.4 mV) on each rail at the
+block's full-load current.
 
 Clocks
 ------
@@ -144,36 +153,36 @@ Use these figures to balance the chip's trees against the block. A
 sink's insertion is its clock arrival from the block's clock pin, midway
 between early and late arrival, and skew is the spread over every flop
 and SRAM clock pin of the tree. The figures were read by
-``make clock-report`` in mode ``func`` on release 1.1's layout (run 45,
-runs/, record 23), in ns.
+``make clock-report`` in mode ``func`` on release 1.1's layout (run 53,
+runs/, record 24), in ns.
 
 ============== ====== ============================ ============================
 Clock          Sinks  Slow: min, mean, max, skew   Fast: min, mean, max, skew
 ============== ====== ============================ ============================
-``rx_clk0``    358    1.097, 1.136, 1.188, 0.091   0.454, 0.471, 0.486, 0.032
-``rx_clk1``    358    1.044, 1.068, 1.089, 0.046   0.436, 0.447, 0.456, 0.021
-``rx_clk2``    358    0.989, 1.057, 1.097, 0.108   0.417, 0.441, 0.455, 0.038
-``rx_clk3``    358    0.990, 1.010, 1.038, 0.048   0.414, 0.424, 0.439, 0.025
-``core_clk``   21,411 2.182, 2.338, 2.597, 0.415   0.931, 1.004, 1.193, 0.261
-``pclk``       90     0.595, 0.598, 0.601, 0.007   0.258, 0.263, 0.269, 0.011
+``rx_clk0``    358    1.097, 1.134, 1.176, 0.078   0.454, 0.471, 0.485, 0.031
+``rx_clk1``    358    1.046, 1.070, 1.095, 0.050   0.435, 0.447, 0.458, 0.023
+``rx_clk2``    358    0.977, 1.045, 1.086, 0.108   0.411, 0.436, 0.448, 0.037
+``rx_clk3``    358    0.995, 1.015, 1.037, 0.042   0.414, 0.424, 0.438, 0.025
+``core_clk``   21,411 2.161, 2.304, 2.544, 0.383   0.917, 0.989, 1.163, 0.246
+``pclk``       90     0.595, 0.599, 0.602, 0.007   0.258, 0.264, 0.269, 0.011
 ============== ====== ============================ ============================
 
 The port budgets count from the mean clock arrival over all the
-registers of the clock, which sign-off measured on the same layout and
-which matches the mean insertion above. The offset is the largest
+registers of the clock, which sign-off measured on the same layout (run
+53) and which matches the mean insertion above. The offset is the largest
 distance of one port register from that mean, in ns.
 
 ============== ========= =============== =============== ===============
 Clock          Port      Slow: mean,     Fast: mean,     Typical: mean,
                registers offset          offset          offset
 ============== ========= =============== =============== ===============
-``rx_clk0``    20        1.148, 0.010    0.477, 0.005    0.721, 0.007
-``rx_clk1``    20        1.066, 0.042    0.444, 0.011    0.670, 0.023
-``rx_clk2``    20        1.077, 0.043    0.449, 0.009    0.678, 0.021
-``rx_clk3``    20        1.061, 0.024    0.439, 0.011    0.664, 0.017
-``core_clk``   154       2.002, 0.057    0.874, 0.072    1.285, 0.060
-``pclk``       82        0.603, 0.005    0.266, 0.005    0.387, 0.004
-``scan_clk``   316       4.356, 0.171    1.746, 0.184    2.663, 0.185
+``rx_clk0``    20        1.134, 0.032    0.471, 0.015    0.711, 0.022
+``rx_clk1``    20        1.070, 0.018    0.447, 0.007    0.674, 0.014
+``rx_clk2``    20        1.045, 0.012    0.436, 0.006    0.656, 0.005
+``rx_clk3``    20        1.015, 0.012    0.424, 0.007    0.638, 0.011
+``core_clk``   154       2.304, 0.186    0.989, 0.053    1.470, 0.096
+``pclk``       82        0.599, 0.004    0.264, 0.006    0.383, 0.005
+``scan_clk``   316       4.773, 0.186    1.843, 0.240    2.892, 0.194
 ============== ========= =============== =============== ===============
 
 For ``core_clk`` and ``pclk``, balance the chip's flops that drive and
@@ -216,7 +225,8 @@ Reset            Domain         A reset of this domain alone
 No port accepts a transfer while the logic behind it is in reset. The
 testbench's runs ``reset_lane``, ``reset_core`` and ``reset_apb`` each
 reset one domain alone in mid-traffic, and they passed in sign-off's
-bench check and on the final netlist (runs/, record 15). The
+bench check and in its gate-level runs on the synthesized and final
+netlists from four starting states (run 53, runs/, record 24). The
 Inveraray-TWB specification, Resets, gives each case cycle by cycle.
 
 Port budgets
@@ -271,12 +281,14 @@ against the clock of its chain's domain. In mode ``shift`` every port
 except the clocks and resets is timed at 8.0 ns against ``scan_clk``. The
 reset pins are asynchronous and have no budget.
 
-On the layout of run 26, sign-off's worst setup slack is 0.071 ns (mode
-``func``, slow corner), on a path inside the core from
-``carrier_start_unit[0]`` to a pipeline's ``due`` register. The worst hold
-slack is 0.055 ns in ``func`` at the fast corner and 0.019 ns in
-``shift`` at the fast corner, the latter from ``rx0_data[9]`` to lane 0's
-port register.
+On the layout of run 52, sign-off's worst setup slack is 0.425 ns (mode
+``func``, slow corner, run 53), on bank 7's read path from ``A_DOUT[58]``
+to its read register. The worst hold slack is 0.056 ns in ``func`` at the
+fast corner, into the second stage of lane 0's core-side reset
+synchronizer, and 0.019 ns in ``shift`` at the fast corner, from lane 1's
+``rd_ptr_gray[4]`` to the first stage of its synchronizer. The worst port
+paths in ``func`` at the slow corner keep 1.23 ns of output setup (to
+``scan_out[6]``) and 0.41 ns of output hold (to ``dfe_iq[63]``).
 
 If your drivers are weaker than ``sg13g2_buf_4`` or your loads heavier
 than 10 fF, the block's port paths must be timed again in the chip, with
@@ -305,21 +317,21 @@ latest late arrival, and must stay under the source clock's period. A
 summary table and the verdict (``Gray crossings slow: PASS``) end the
 file.
 
-On release 1.1's layout (run 45, runs/, record 23) every bus passed at
+On release 1.1's layout (run 53, runs/, record 24) every bus passed at
 both corners, in ns:
 
 ============== ========== ========== ========== ========== ========
 Bus            Spread,    Delay,     Spread,    Delay,     Period
                slow       slow       fast       fast
 ============== ========== ========== ========== ========== ========
-lane 0 write   0.303      2.335      0.123      0.967      8.137
-lane 0 read    0.345      3.103      0.144      1.304      8.000
-lane 1 write   0.332      2.364      0.131      0.985      8.137
-lane 1 read    0.358      3.001      0.150      1.264      8.000
-lane 2 write   0.412      2.401      0.160      0.996      8.137
-lane 2 read    0.421      3.120      0.172      1.303      8.000
-lane 3 write   0.400      2.310      0.160      0.965      8.137
-lane 3 read    0.455      3.831      0.178      1.595      8.000
+lane 0 write   0.305      2.339      0.122      0.968      8.137
+lane 0 read    0.345      3.061      0.142      1.279      8.000
+lane 1 write   0.328      2.368      0.130      0.986      8.137
+lane 1 read    0.522      3.203      0.213      1.340      8.000
+lane 2 write   0.408      2.387      0.159      0.989      8.137
+lane 2 read    0.410      3.282      0.168      1.363      8.000
+lane 3 write   0.411      2.325      0.164      0.969      8.137
+lane 3 read    0.457      3.889      0.193      1.624      8.000
 ============== ========== ========== ========== ========== ========
 
 A write bus runs from a lane clock to ``core_clk`` and a read bus back.
@@ -377,13 +389,13 @@ and clock ``scan_clk`` at 25 MHz. ``test_mode`` puts every domain on
 every clock gate. Keep the six reset pins high while you shift, because
 they reach their flops directly. A load of the longest chain takes
 2,668 cycles, 106.7 us at 25 MHz. The chain lengths are those of the
-layout of run 26.
+layout of run 52, the same as release 1.0's.
 
 The modes that are timed are ``func`` and ``shift``. A capture cycle
 (``test_mode`` high, ``scan_en`` low) is not constrained as a mode of its
 own. ``make scan-shift`` simulates a flush through every chain on the
-final netlist without delays, and it passed on the netlist of run 26
-(runs/, record 15).
+final netlist without delays, and it passed on the netlist of run 52
+(run 53, runs/, record 24).
 
 To time shift across the chip, you read ``twb_shift_slow.lib`` or
 ``twb_shift_fast.lib`` with ``twb_shift.sdc``, in place of the netlist
@@ -425,28 +437,29 @@ views, Timing models). Sign-off also ran the typical corner (1.2 V,
 Open items
 ----------
 
-These items stay open on the signed-off layout of run 26.
+These items stay open on the signed-off layout of run 52.
 
 * Not run: the kit's extra DRC rules and the metal density check.
   Sign-off runs only the kit's main rules on a design of over 10,000
   cells.
 * Power, and with it the IR drop, is computed from the nominal
   extraction at the typical corner only.
-* The write queue's bus to the banks, and several other paths that
+* The write path still crosses the bank column twice (deskew unit to
+  parser, and write queue to the write spine), and global route
+  overflows by 607 tracks at the east end of the channel of banks 4 and
+  5. The write queue's bus to the banks, and several other paths that
   cross more than 1 mm of the block, run through chains of repair
-  buffers. They meet timing in both modes at both corners but were not
-  restructured.
+  buffers. They meet timing in both modes at both corners.
 * The APB bridge does not read ``apb_enable``, which is allowed for a
   master that keeps the protocol (see APB above). Sign-off lists it as an
   unread input.
-* The hand-off views of this layout were built by ``make handoff`` on a
-  clean checkout and read back: the functional models' port windows lie
-  within 0.019 ns of the block's own timing at both corners (runs/,
-  record 12). The shift models, added later, were built by
-  ``make handoff`` on a clean build of the same layout, and their port
-  windows lie within 0.034 ns (runs/, records 17 and 18). A test top was routed to every signal pin of the abstract
-  with no violation (runs/, record 16). Your grid on the TopMetal1 pins
-  is untried.
+* The hand-off views of this layout were built by ``make handoff`` and
+  read back (run 54): the functional models' port windows lie within
+  0.019 ns of the block's own timing at both corners, and the shift
+  models' within 0.055 ns (runs/, record 24). The test top of record 16
+  routed all 332 signal pins of this abstract with no router or check
+  violation and no net over the antenna ratios (run 54). Your grid on the
+  TopMetal1 pins is untried.
 
 The views change with any change to the layout, and every figure in
 this guide must then be read again.

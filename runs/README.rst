@@ -57,6 +57,15 @@ Run Commit                   Stage        WNS (ns)   TNS (ns)   Hold Overflow   
 44  ``532660d`` build        estimate     -0.82                                                      22_release_1_1_layout
 45  ``de45c61``              routed       +0.149                     669 tracks   0                  22_release_1_1_layout
 46  ``de45c61`` views        sign-off     +0.149                     669 tracks   0     2.97         23_release_1_1_signoff
+47  channel 4/5 at 140 um    global route -0.605     -0.61           746                             24_estimate_fit
+48  queue in clock strip     global route -0.826     -49.75          15,579                          24_estimate_fit
+49  2,500 um die             floorplan                                                   70.9% util.  24_estimate_fit
+50  ``de45c61`` build        estimate                                                                24_estimate_fit
+51  fit 1.75 on run 45       routed       +0.412     0               607 tracks   0                  24_estimate_fit
+52  ``54b51df`` clean        routed       +0.414     0               607 tracks   0                  24_estimate_fit
+53  ``54b51df`` views        sign-off     +0.425     0               607 tracks   0     3.00         24_estimate_fit
+54  ``54b51df`` views        hand-off                                                                24_estimate_fit
+55  ``54b51df`` build        measurement                             607 tracks         3.00         24_estimate_fit
 === ======================== ============ ========== ========== ==== ============ ===== ============ ======================
 
 Runs 8 and 9 are one flow run; run 9 was repeated on a clean checkout
@@ -116,3 +125,14 @@ Runs 36 to 44 ran on working trees after ``3a20178`` and are not kept as
 layouts. Their WNS is the global route's in ``func`` at the slow corner
 (run 44 times release 1.0's global route with another estimate). Run 45
 is release 1.1's layout, with the final timing of the flow.
+
+Runs 47 to 49 ran on the working tree of ``a5aa1d9`` with variables that
+were not kept (record 24). Run 50 is ``make estimate-fit``'s scripts on
+run 45's build. Run 51 took run 45's clock-tree stage through global
+route, routing and the first ``func`` repair round with the fitted
+estimate; its WNS is the routed timing before the repair. Run 52 is the
+flow of one ``make signoff`` on a clean checkout of ``54b51df``, and run
+53 the sign-off and the project's scripts of that same command; run 54
+built the hand-off views on that build and read them back, and routed
+the test top to the new abstract. Run 55 measured that layout by unit
+and group (``make measure``).
