@@ -553,19 +553,19 @@ tree is built for the target, and ``make clock-report`` holds it to the
 limit at the slow and the fast corner.
 
 Each entry gives the skew, then the largest insertion, in ns. The
-measured figures are from the signed-off layout of run 26, read by
-``make clock-report`` in mode ``func`` during the third whole sign-off
-(runs/, record 15).
+measured figures are from release 1.1's signed-off layout (run 52),
+read by ``make clock-report`` in mode ``func`` during its sign-off
+(run 53, runs/, record 24). Release 1.0's are in runs/, record 15.
 
 ============== ============ ============ ============== ==============
 Tree           Target       Limit        Measured, slow Measured, fast
 ============== ============ ============ ============== ==============
-``rx_clk0``    0.35, 1.2    0.5, 1.5     0.071, 1.195   0.022, 0.489
-``rx_clk1``    0.35, 1.2    0.5, 1.5     0.092, 1.115   0.030, 0.461
-``rx_clk2``    0.35, 1.2    0.5, 1.5     0.109, 1.142   0.028, 0.467
-``rx_clk3``    0.35, 1.2    0.5, 1.5     0.093, 1.125   0.031, 0.456
-``core_clk``   0.5, 2.7     0.6, 3.0     0.413, 2.222   0.271, 1.009
-``pclk``       0.4, 2.2     0.6, 2.7     0.008, 0.607   0.009, 0.271
+``rx_clk0``    0.35, 1.2    0.5, 1.5     0.078, 1.176   0.031, 0.485
+``rx_clk1``    0.35, 1.2    0.5, 1.5     0.050, 1.095   0.023, 0.458
+``rx_clk2``    0.35, 1.2    0.5, 1.5     0.108, 1.086   0.037, 0.448
+``rx_clk3``    0.35, 1.2    0.5, 1.5     0.042, 1.037   0.025, 0.438
+``core_clk``   0.5, 2.7     0.6, 3.0     0.383, 2.544   0.246, 1.163
+``pclk``       0.4, 2.2     0.6, 2.7     0.007, 0.602   0.011, 0.269
 ``scan_clk``   see below    none         see below      see below
 ============== ============ ============ ============== ==============
 
@@ -581,9 +581,9 @@ shorter domains until each domain's mean arrival lies within 0.1 ns of
 the latest. The specification sets no limit on this tree beyond
 sign-off's bound on the spread over port registers, which is 1.2 ns in
 ``shift``. The clock report was not run in ``shift``. On the same layout,
-sign-off gives the mean arrival of ``scan_clk`` as 4.356 ns slow and
-1.746 ns fast, and its 316 port registers lie within 0.171 ns and
-0.184 ns of that mean.
+sign-off gives the mean arrival of ``scan_clk`` as 4.773 ns slow and
+1.843 ns fast, and its 316 port registers lie within 0.186 ns and
+0.240 ns of that mean.
 
 Clock gating
 ~~~~~~~~~~~~
