@@ -247,4 +247,8 @@ across the column) and the overflow (607 tracks) stay open in
 ``signoff/pending``; the step from global route to the routed wires and
 the ECO's size meet their targets.
 
+Run 56 is ``.ci/run`` on a clean clone of ``cb2a193`` with an empty
+``HOME``, alone on the machine: it passed (``ci: exit 0``) in 30
+minutes, and its final DEF is byte-identical to run 52's.
+
 Not run: the kit's extra DRC rules and metal density.

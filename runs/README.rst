@@ -66,6 +66,7 @@ Run Commit                   Stage        WNS (ns)   TNS (ns)   Hold Overflow   
 53  ``54b51df`` views        sign-off     +0.425     0               607 tracks   0     3.00         24_estimate_fit
 54  ``54b51df`` views        hand-off                                                                24_estimate_fit
 55  ``54b51df`` build        measurement                             607 tracks         3.00         24_estimate_fit
+56  ``cb2a193`` CI           routed       +0.414     0               607 tracks   0                  24_estimate_fit
 === ======================== ============ ========== ========== ==== ============ ===== ============ ======================
 
 Runs 8 and 9 are one flow run; run 9 was repeated on a clean checkout
@@ -135,4 +136,5 @@ flow of one ``make signoff`` on a clean checkout of ``54b51df``, and run
 53 the sign-off and the project's scripts of that same command; run 54
 built the hand-off views on that build and read them back, and routed
 the test top to the new abstract. Run 55 measured that layout by unit
-and group (``make measure``).
+and group (``make measure``). Run 56 is CI on a clean clone, whose
+final DEF is run 52's byte for byte.
