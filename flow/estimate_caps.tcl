@@ -15,9 +15,7 @@ if {$stage eq "groute"} {
 } elseif {$stage eq "route"} {
   read_db $build_dir/route.odb
   read_sdc constraints/twb_func.sdc
-  foreach corner $corners {
-    read_spef -corner $corner $build_dir/route_$corner.spef
-  }
+  read_corner_parasitics route
 } else {
   error "STAGE must be groute or route, not $stage"
 }

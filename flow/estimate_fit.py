@@ -8,61 +8,29 @@ compare BUILD_DIR  reads the logs of flow/estimate_caps.tcl for both stages and 
 
 Any net of the sample that a log does not give, or a log without its closing count, stops the script.
 """
+import os
 import random
 import re
 import sys
 from pathlib import Path
+
+from measure_layout import Layout, read_lef, read_settings
 
 LONG, SHORT = 1500, 500
 BINS = [(20, 100), (100, 200), (200, 500), (500, 1000), (1000, None)]
 
 
 def routed_lengths(def_file):
-    """Routed length in um of every net in the NETS section of a DEF."""
-    lengths = {}
-    units = None
-    in_nets = False
-    name = None
-    routed = False
-    last = None
-    with open(def_file) as source:
-        for line in source:
-            if units is None:
-                found = re.match(r"UNITS DISTANCE MICRONS (\d+)", line)
-                if found:
-                    units = float(found.group(1))
-                continue
-            if not in_nets:
-                in_nets = line.startswith("NETS ")
-                continue
-            if line.startswith("END NETS"):
-                break
-            text = line.strip()
-            if text.startswith("- "):
-                name = text.split()[1].replace("\\", "")
-                lengths[name] = 0.0
-                routed = False
-                last = None
-                continue
-            wire = re.match(r"(?:\+ ROUTED|NEW) Metal\d\b(.*)", text)
-            if wire:
-                text = wire.group(1)
-                routed = True
-                last = None
-            elif not routed or not text.startswith("("):
-                continue
-            for point in re.finditer(r"\( (\S+) (\S+)(?: \S+)? \)", text):
-                x, y = point.group(1), point.group(2)
-                if last is None:
-                    last = (float(x), float(y))
-                    continue
-                nx = last[0] if x == "*" else float(x)
-                ny = last[1] if y == "*" else float(y)
-                lengths[name] += (abs(nx - last[0]) + abs(ny - last[1])) / units
-                last = (nx, ny)
-    if units is None or not in_nets:
-        sys.exit(f"estimate_fit: no units or no NETS section in {def_file}")
-    return lengths
+    """Routed length in um of every net of a DEF, as the layout measurement reads it."""
+    settings = read_settings("flow/settings.tcl")
+    kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
+    lefs = [os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef")]
+    lefs += [os.path.join(kit, "sg13g2_sram", "lef", settings[name] + ".lef")
+             for name in ("sram_bank", "sram_history", "sram_table")]
+    layout = Layout(str(def_file), read_lef(lefs), wires=True)
+    if not layout.nets:
+        sys.exit(f"estimate_fit: no nets in {def_file}")
+    return {net["name"]: net["length"] for net in layout.nets}
 
 
 def select(build):
