@@ -94,7 +94,8 @@ min = 184.0
 figure = "bench_max_latency_cycles"
 max = 22
 
-# Outline at RTL freeze: 62% starting utilization gives 2,862 by 2,207 um (1.297:1)
+# Outline at 62% starting utilization on the netlist with leaf clock gates and the registered write bus:
+# about 2,770 by 2,144 um (1.29:1, 5.94 mm2)
 [[goal]]
 figure = "die_area_um2"
-max = 6317000
+max = 5950000
