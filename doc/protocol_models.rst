@@ -5,11 +5,11 @@ Two Murphi models check the rules that carry lane words to the frame
 parser and sample words through the window buffer to the pipelines. The
 lane model follows two lanes from the far end through their elastic
 buffers into the deskew unit. The ring model follows two carriers through
-the write queue into their rings and out through the fetches of both
-interpolator pipelines, cycle by cycle. Both are small instances of the
-design in the Inveraray-TWB specification (sections Elastic buffers,
-Deskew, Frames and Window buffer), cut down until the checker can visit
-every state.
+the write queue and the write register into their rings and out through
+the fetches of both interpolator pipelines, cycle by cycle. Both are small
+instances of the design in the Inveraray-TWB specification (sections
+Elastic buffers, Deskew, Frames and Window buffer), cut down until the
+checker can visit every state.
 
 Each model carries a few constants under the heading "Rules under test".
 With the values in the files, both models pass. Setting one of them back
@@ -30,34 +30,49 @@ start because a tool is missing. A run that must end in a counterexample
 fails if the counterexample does not appear, or if it shows a different
 error. The trace of each run is in ``build/model/NAME.log``.
 
-The whole script takes about six minutes. The figures below are from four
-threads on the build machine. Because the threads race, a
+The whole script takes about fourteen minutes. The figures below are from
+four threads on the build machine. Because the threads race, a
 counterexample can come out a cycle or two longer or shorter from one run
 to the next.
 
-============================== =================================================== ================================
-Run                            Constants changed                                   Result
-============================== =================================================== ================================
-``lanes``                      none                                                passes, 9,589,949 states in 78 s
-``ring``                       none                                                passes, 3,564,790 states in 174 s
-``lanes_marker_spacing``       ``FAULTS=1 ALIGN_MIN=6``                            counterexample after 13 cycles
-``lanes_marker_livelock``      ``FAULTS=1 ALIGN_MIN=7 ALIGN_MAX=7``                counterexample after 23 cycles
-``lanes_overflow_keeps_words`` ``FAULTS=1 OVERFLOW_DISCARD=false``                 counterexample after 8 cycles
-``lanes_reset_missed``         ``FAULTS=1 READ_RESET_ASYNC=false``                 counterexample after 6 cycles
-``lanes_reset_restart``        ``FAULTS=1 READ_RESET_ASYNC=false RESET_EDGES=2``   counterexample after 7 cycles
-``lanes_toggle_cleared``       ``TOGGLE_KEPT=false``                               counterexample after 4 cycles
-``lanes_marker_bound``         ``FAULTS=1 MARKER_BOUND=2``                         counterexample after 16 cycles
-``lanes_overflow_bound``       ``FAULTS=1 DESKEW_OVERFLOWS=1``                     counterexample after 19 cycles
-``ring_naive_wp``              ``NAIVE_WP=true``                                   counterexample after 11 cycles
-``ring_overrun_passed``        ``DROP_TO_GAP=false``                               counterexample after 8 cycles
-``ring_retry_holds_bank``      ``VALID_READS_ONLY=false QUEUE=2 GAP_MAX=1 LEAD=4`` counterexample after 14 cycles
-============================== =================================================== ================================
+================================== =========================================================== =================================
+Run                                Constants changed                                           Result
+================================== =========================================================== =================================
+``lanes``                          none                                                        passes, 9,589,949 states in 77 s
+``ring``                           none                                                        passes, 3,433,622 states in 164 s
+``ring_direct_write``              ``REGISTERED_WRITE=false LOOKAHEAD_GRANT=false WAIT_MAX=9`` passes, 3,564,790 states in 174 s
+``lanes_marker_spacing``           ``FAULTS=1 ALIGN_MIN=6``                                    counterexample after 14 cycles
+``lanes_marker_livelock``          ``FAULTS=1 ALIGN_MIN=7 ALIGN_MAX=7``                        counterexample after 24 cycles
+``lanes_overflow_keeps_words``     ``FAULTS=1 OVERFLOW_DISCARD=false``                         counterexample after 8 cycles
+``lanes_reset_missed``             ``FAULTS=1 READ_RESET_ASYNC=false``                         counterexample after 6 cycles
+``lanes_reset_restart``            ``FAULTS=1 READ_RESET_ASYNC=false RESET_EDGES=2``           counterexample after 7 cycles
+``lanes_toggle_cleared``           ``TOGGLE_KEPT=false``                                       counterexample after 4 cycles
+``lanes_marker_bound``             ``FAULTS=1 MARKER_BOUND=2``                                 counterexample after 16 cycles
+``lanes_overflow_bound``           ``FAULTS=1 DESKEW_OVERFLOWS=1``                             counterexample after 19 cycles
+``ring_naive_wp``                  ``NAIVE_WP=true``                                           counterexample after 11 cycles
+``ring_overrun_passed``            ``DROP_TO_GAP=false``                                       counterexample after 8 cycles
+``ring_retry_holds_bank``          ``VALID_READS_ONLY=false QUEUE=2 GAP_MAX=1 LEAD=4``         counterexample after 14 cycles
+``ring_grant_current_read``        ``LOOKAHEAD_GRANT=false``                                   counterexample after 6 cycles
+``ring_lookahead_direct_write``    ``REGISTERED_WRITE=false``                                  counterexample after 4 cycles
+``ring_grant_any_read``            ``GRANT_ANY_READ=true QUEUE=2 GAP_MAX=1 LEAD=4``            counterexample after 15 cycles
+``ring_chosen_grant``              ``CHOSEN_GRANT=true QUEUE=2 GAP_MAX=1 LEAD=4``              counterexample after 14 cycles
+``ring_chosen_grant_retry_reads``  ``CHOSEN_GRANT=true VALID_READS_ONLY=false``                counterexample after 16 cycles
+                                   ``QUEUE=2 GAP_MAX=1 LEAD=4``
+================================== =========================================================== =================================
 
-The counterexample runs stop within a minute. The two bound runs show that
-the lane model's recovery bounds cannot be tightened. The ring's wait bound
-is tight too, since ``WAIT_MAX=8`` gives a counterexample, but that run
-takes two and a half minutes and is left out of the script. The last run
-uses a smaller queue and shorter gaps only to find its trace sooner.
+The counterexample runs stop within a minute and a half. The two bound
+runs show that the lane model's recovery bounds cannot be tightened. The
+ring's wait bound is tight too. With the write register it is ten cycles,
+and ``WAIT_MAX=9`` gives a counterexample after 24 cycles (3,078,620
+states in 154 s). With the direct write it is nine, and ``WAIT_MAX=8``
+gives a counterexample after 20 cycles (3,306,952 states in 166 s). Both
+bound runs are left out of the script. ``ring_direct_write`` keeps the
+direct write checked with its own bound. ``ring_retry_holds_bank`` uses a
+smaller queue and shorter gaps only to find its trace sooner.
+``ring_grant_any_read`` uses them because at full size it ran past 15
+minutes (25 million states) without a result, and the two
+``ring_chosen_grant`` runs use them for the same reason. Under the chosen
+grant no wait bound holds, because the word waits until a release.
 
 Lane model
 ----------
@@ -121,22 +136,39 @@ gives up any of its tap words not yet fetched and moves KP on by one word.
 Pipeline ``p`` decides a fetch of FP only in cycles of parity ``p``. The
 read status comes from WP and the gap record of that cycle. The bank is
 accessed in the next cycle, and the response is used four cycles after the
-decision, when FP is written. The write queue issues its oldest entry
-whose bank is not being read, with the late test repeated at issue.
+decision, when FP is written. The write queue grants its oldest entry
+whose bank the read decided in that cycle will not take, and repeats the
+late test at the grant. The granted word is held for one cycle in the
+write register and reaches its bank in the next cycle, together with that
+read. Because the word has left the queue, it no longer holds WP back
+while it waits in the register. Set ``REGISTERED_WRITE`` and
+``LOOKAHEAD_GRANT`` to false for the direct write, which writes the word
+in the cycle of its grant and grants against the read in the bank in that
+cycle.
 
-============================ ================== ===============
-Quantity                     Design             Model
-============================ ================== ===============
-carriers                     12                 2
-pipelines                    2                  2
-words in a ring              336                4
-banks                        8                  2
-write queue entries          8                  3
-fetch cache words            4                  2
-words needed by a sample     2 or 3             2
-read latency                 4 cycles           4 cycles
-gap                          up to 335 words    up to 3 words
-============================ ================== ===============
+Set ``CHOSEN_GRANT`` for the grant that the RTL makes. Each pipeline
+chooses its carrier in the cycle before its slot, from the carriers that
+want a word in that cycle, and in the slot it reads that carrier's FP word
+only if the carrier still wants it. The grant in the slot cycle keeps free
+the bank of the chosen carrier's FP word whenever a carrier is chosen,
+whether or not the read goes ahead and whatever its status. The RTL also
+lets every read take its bank, which is ``VALID_READS_ONLY=false``. A
+carrier in the model wants a word while ``FP < KP + 2``.
+
+============================ ==================== ===============
+Quantity                     Design               Model
+============================ ==================== ===============
+carriers                     12                   2
+pipelines                    2                    2
+words in a ring              336                  4
+banks                        8                    2
+write queue entries          8                    3
+write registers              4, one per bank pair 1
+fetch cache words            4                    2
+words needed by a sample     2 or 3               2
+read latency                 4 cycles             4 cycles
+gap                          up to 335 words      up to 3 words
+============================ ==================== ===============
 
 Word numbers are kept as offsets from the carrier's KP, so the model has
 no word-number wrap. The model checks that:
@@ -144,12 +176,18 @@ no word-number wrap. The model checks that:
 * a read whose status is valid returns the word written for it, never
   another lap, so every other read gives a zero sample that counts as an
   underrun,
+* no bank is read and written in the same cycle,
 * no write lands on a ring word that an unreleased sample still needs,
 * a queued word leaves the queue only by its write or by a late count,
-  and no queued write waits more than nine cycles for its bank, counting
-  only cycles in which no sample is released (a run of releases can move
-  both fetch pointers along one bank in a model with two banks),
+  and no word waits more than ten cycles after its arrival for its bank
+  write, counting only cycles in which no sample is released (a run of
+  releases can move both fetch pointers along one bank in a model with
+  two banks),
 * no state is without a successor.
+
+A word in the write register is covered by the same checks. Its write is
+checked in the cycle in which it reaches the bank, and its cycle in the
+register counts toward its wait.
 
 Reads never wait, because a pipeline reads only in its own slot and the
 model has no way to delay it. The gap case is part of every run: a frame
@@ -160,7 +198,11 @@ The model leaves out the sample position arithmetic (a release moves KP by
 exactly one word), the release schedule (a sample may fall due in any
 cycle), more than one carrier per pipeline, enable and disable, the 16-bit
 word-number wrap and the separate ring index, counter values, and the
-tracking loop.
+tracking loop. It also leaves out the limit of one read in flight for each
+carrier, so a carrier can be chosen in every slot of its pipeline. In the
+RTL a carrier is chosen in at most one slot of three, and the model's
+carrier stands for a pipeline with three or more carriers that want words
+in one bank.
 
 Findings
 --------
@@ -179,6 +221,12 @@ WP held to the last word written lets a read return the      Window buffer, Poin
 previous lap
 A word dropped ahead of FP is later read as valid            Window buffer, Pointers               ``DROP_TO_GAP``
 Retry reads of unwritten words keep a bank busy forever      Window buffer, Reads                  ``VALID_READS_ONLY``
+A registered write granted against the bank being read       Window buffer, Writes                 ``LOOKAHEAD_GRANT``
+meets the next cycle's read in its bank
+A look-ahead grant that also tests reads which take no bank  Window buffer, Writes                 ``GRANT_ANY_READ=false``
+keeps a bank from writes until a release
+A grant against the chosen carrier, as the RTL makes it,     Window buffer, Writes, and            ``CHOSEN_GRANT=false``
+keeps a bank from writes while that carrier retries          Fetching and scheduling
 ============================================================ ===================================== =========================================
 
 **Marker spacing.** A flush cuts the lanes at different far-end columns,
@@ -260,7 +308,78 @@ late word that holds WP back. It waits until a release gives the word up,
 so a word that arrived in time is lost. The model passes when a read whose
 status is not valid leaves its bank free. Its status is known from WP and
 the gap record without the bank, and its data is zero. With that rule no
-queued write waited more than nine cycles without a release.
+queued write waited more than nine cycles without a release, or ten with
+the write register. The RTL follows the specification here
+(``VALID_READS_ONLY=false``), so the finding stands for the RTL.
+
+**Write register.** With the registered write, a word granted in cycle
+``k`` reaches its bank in cycle ``k + 1``, so the grant must keep free the
+bank that is read in ``k + 1``. That is the bank of the read decided in
+cycle ``k``. A grant that tests the bank being read in cycle ``k``, as the
+grant of the direct write does, fails within six cycles. In the shortest
+trace, carrier 1's word 0 is granted, and is written in the next cycle. In
+that cycle carrier 0's word 1 is granted, because the read in the bank in
+that cycle has status *gap* and takes no bank. In the same cycle pipeline
+1 decides a read of carrier 1's word 0, with status valid because the word
+has left the queue. Carrier 1's word ``w`` and carrier 0's word ``w + 1``
+lie in one bank, so the read and the write of carrier 0's word 1 meet
+there in the cycle after. The look-ahead grant passes. It is not safe for
+the direct write, which fails the same way after four cycles, so the grant
+test must change together with the write.
+
+A read decided while its word waits in the write register gets status
+valid from the queue, and takes the bank one cycle later, after the write.
+The model found no read that returns another lap this way. The
+specification's definition of WP, under which every word before WP has
+completed its bank write, must allow for the word in the write register.
+The register also adds one cycle to a word's wait, which raises the tight
+bound in the model from nine to ten cycles. Note that the grant now
+depends on the read decided in its own cycle, status included, because
+only a read with status valid takes its bank.
+
+**Grant against retries.** The look-ahead grant must keep free only a bank
+that the next read will take. If it keeps free the bank of the slot's next
+word whether or not that word is read with status valid, the retry reads
+described above come back through the grant. In a counterexample of 14
+cycles with the sizes of ``ring_retry_holds_bank``, carrier 1's word 0
+waits in the queue while pipeline 0 retries a word of carrier 0 that has
+not yet arrived. Both words lie in one bank, and pipeline 1 retries word 0
+itself, so that bank is kept from writes in every cycle and word 0 waits
+until a release. The model passes when the grant tests only a read that is
+fetched in its cycle and takes its bank, which is a wanted word with
+status valid. The bench test Retries on one bank covers this case as well.
+
+**Chosen grant.** The RTL cannot test the read itself, because whether the
+chosen carrier still wants its word is known too late in the cycle to
+reach the write registers. Its grant keeps free the bank of the chosen
+carrier's FP word whenever a carrier is chosen (``CHOSEN_GRANT``). This
+grant never lets a write meet a read in its bank. With the wait count held
+at zero, ``CHOSEN_GRANT=true`` passes at full size with either read rule
+(5,240,586 states in 250 s with ``VALID_READS_ONLY=true`` and in 263 s
+with ``VALID_READS_ONLY=false``). Those two runs need the edit to the wait
+count and are left out of the script.
+
+The chosen grant fails the wait bound, in both runs through retries. It tests
+the chosen carrier whatever the status of its word, so it keeps the bank
+of a retried word from writes even where the read takes no bank, as
+``GRANT_ANY_READ`` does. Both ``ring_chosen_grant`` runs end in the loop
+of ``ring_retry_holds_bank``. One carrier's FP word waits in the queue,
+and the other carrier's FP word, which lies in the same bank, has not
+arrived. Each pipeline chooses its carrier in every slot and retries, so
+the grant keeps that bank from writes in every cycle, and the queued word
+waits until a release gives it up. In ``ring_chosen_grant`` (14 cycles)
+both reads return *unwritten* and take no bank, and the grant alone holds
+the bank. With the reads of the RTL (``ring_chosen_grant_retry_reads``,
+16 cycles) the reads hold the bank themselves, and the grant adds no
+failure of its own.
+
+Changing the RTL's reads to ``VALID_READS_ONLY`` will therefore not remove
+the retry finding unless the grant also leaves the bank free when the
+chosen carrier's word is not valid. Note that the model lets a
+carrier retry in every slot of its pipeline. In the RTL, which holds a
+carrier to one read in flight, the loop needs three or more carriers of
+each pipeline waiting on words of one bank, for example at the start of
+fetching before the first frames arrive.
 
 Decisions
 ---------
@@ -287,10 +406,9 @@ Ring:
 * FP is written at the end of the cycle in which the response is used,
   with no bypass into that cycle's fetch decision. A pipeline that fetches
   for one carrier in consecutive slots therefore reads the same word three
-  times before FP moves, and each of those reads takes its bank. Each
-  pipeline should turn to its next carrier in every slot, as "carrier by
-  carrier" in the specification should be read, or keep a separate issue
-  pointer.
+  times before FP moves, and each of those reads takes its bank. The RTL
+  holds each carrier to one read in flight instead, which the model leaves
+  out.
 * A response carries its word number, and only a response for FP is used.
   Repeated reads and reads of words already given up are dropped.
 * A release gives up every tap word not yet fetched, and a response for
@@ -299,7 +417,12 @@ Ring:
   word can issue from the cycle after it arrives. The queue is full when
   it has no free entry after that cycle's issue.
 * A late entry leaves the queue only when it is chosen for issue, so it
-  still waits for its bank.
+  still waits for its bank. The RTL issues an entry marked late whatever
+  its bank, which the model does not check.
+* The late test is made at the grant. A word that FP passes while it
+  waits in the write register is still written, and is not counted as
+  late.
+* A word in the write register does not hold WP back.
 * A gap that arrives while the record is not empty extends the record to
   the new end. The record empties once FP, and so KP, has passed its end.
 
@@ -347,6 +470,16 @@ written. Carrier 0's frame comes first, so that pipeline 0 reads carrier
 that would write ``w``. Expected: every DFE sample of carrier 1 is its input
 sample or a zero counted as an underrun, and none carries the marker
 pattern.
+
+**Write register against the next read.** Enable carriers 0 and 1 on one
+grid with equal ``DELAY``, fill the rings, and let frames arrive inside
+the read lead, so that pipeline 1 reads each word of carrier 1 soon after
+it is granted. Give carrier 0 a one-word gap at word ``w``, so that its
+read of ``w`` takes no bank, and send carrier 1's word ``w`` one cycle
+before carrier 0's word ``w + 1``. Repeat with the offset between the two
+carriers' frames swept over 16 cycles. Expected: every DFE sample of both
+carriers is its input sample or a zero counted as an underrun, and none
+carries the marker pattern.
 
 **Overrun then fetch.** Fill the rings, then send carrier 0 a frame whose
 last words lie 336 or more words ahead of KP when they arrive. Expected:

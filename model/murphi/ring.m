@@ -10,15 +10,29 @@ const
   LATENCY: 4;
   GAP_MAX: 3;
   LEAD: 5;
-  WAIT_MAX: 9;
+  WAIT_MAX: 10;
 
-  -- Rules under test (the model passes with NAIVE_WP false and the others true)
+  -- Rules under test (the model passes with NAIVE_WP, GRANT_ANY_READ and
+  -- CHOSEN_GRANT false and the others true)
   -- WP is one past the last word written
   NAIVE_WP: false;
   -- Overrun and full-queue drops join the gap record
   DROP_TO_GAP: true;
   -- Only a read with status valid takes its bank
   VALID_READS_ONLY: true;
+  -- A granted word waits in the write register and is written in the next cycle
+  REGISTERED_WRITE: true;
+  -- The grant keeps free the bank of the read decided in its cycle, which
+  -- is accessed in the next cycle, not the bank being read
+  LOOKAHEAD_GRANT: true;
+  -- The look-ahead grant tests the bank of the slot's next word even when
+  -- that word is not read or its read takes no bank
+  GRANT_ANY_READ: false;
+  -- Grant of the RTL. The pipeline chooses its carrier in the cycle before
+  -- the slot and reads only if that carrier still wants the word, and the
+  -- grant keeps free the bank of the chosen carrier's FP whether or not the
+  -- read goes ahead or takes its bank.
+  CHOSEN_GRANT: false;
 
 type
   Carrier: 0..CARRIERS-1;
@@ -50,6 +64,8 @@ var
   stored: array [Carrier] of array [Position] of boolean;
   queue: array [0..QUEUE-1] of Pending;
   queued: 0..QUEUE;
+  held: Pending;
+  choice: boolean;
   reads: array [Stage] of Read;
 
 -- Pipeline p reads in cycles whose parity is p, so the carrier of the
@@ -65,7 +81,8 @@ begin
 end;
 
 -- Every word before the written pointer has completed its bank write or
--- has been dropped, so a word waiting in the queue holds it back.
+-- has been dropped, so a word waiting in the queue holds it back. A word
+-- in the write register has left the queue and no longer does.
 function written_pointer(c: Carrier): Offset;
 var
   wp: Offset;
@@ -105,6 +122,21 @@ begin
   gap_hi[c] := hi;
 end;
 
+-- Write a granted word to its bank. FP can pass a word while it waits in
+-- the write register, and its write then changes nothing that is read.
+procedure write_word(entry: Pending; fp_now: 0..CACHE);
+begin
+  if entry.word >= RING then
+    error "a write would overwrite a sample before its release";
+  end;
+  if entry.word >= fp_now then
+    stored[entry.carrier][entry.word] := true;
+    if NAIVE_WP then
+      naive_wp[entry.carrier] := entry.word + 1;
+    end;
+  end;
+end;
+
 procedure remove_entry(i: 0..QUEUE-1);
 begin
   for j := 0 to QUEUE - 2 do
@@ -127,6 +159,11 @@ begin
       if queue[i].carrier = c then
         queue[i].word := queue[i].word - 1;
       end;
+    end;
+  end;
+  if !isundefined(held.word) then
+    if held.carrier = c then
+      held.word := held.word - 1;
     end;
   end;
   for s: Stage do
@@ -211,6 +248,12 @@ begin
   end;
   undefine queue;
   queued := 0;
+  undefine held;
+  if CHOSEN_GRANT then
+    choice := false;
+  else
+    undefine choice;
+  end;
   undefine reads;
 end;
 
@@ -235,6 +278,8 @@ ruleset pc: Carrier; op: 0..GAP_MAX+1; release0: boolean; release1: boolean do
     responder: Carrier;
     busy: Bank;
     busy_valid: boolean;
+    blocked: Bank;
+    blocked_valid: boolean;
     chosen: 0..QUEUE;
     entry: Pending;
     word: Offset;
@@ -249,7 +294,7 @@ ruleset pc: Carrier; op: 0..GAP_MAX+1; release0: boolean; release1: boolean do
 
     -- Decide this slot's fetch from the state at the start of the cycle
     undefine fetch;
-    if fp_start[pipe] < CACHE then
+    if fp_start[pipe] < CACHE & (!CHOSEN_GRANT | choice) then
       fetch.word := fp_start[pipe];
       fetch.status := read_status(pipe, fetch.word);
     end;
@@ -268,6 +313,15 @@ ruleset pc: Carrier; op: 0..GAP_MAX+1; release0: boolean; release1: boolean do
       end;
     end;
 
+    -- Write the word granted in the last cycle
+    if !isundefined(held.word) then
+      if busy_valid & bank(held.carrier, held.word) = busy then
+        error "a bank is read and written in one cycle";
+      end;
+      write_word(held, fp_start[held.carrier]);
+      undefine held;
+    end;
+
     -- Take the response that completes this cycle
     response := reads[LATENCY];
     responder := stage_carrier(LATENCY);
@@ -284,11 +338,35 @@ ruleset pc: Carrier; op: 0..GAP_MAX+1; release0: boolean; release1: boolean do
       end;
     end;
 
-    -- Issue the oldest queued write whose bank is not being read
+    -- Choose the bank that the grant keeps free
+    if CHOSEN_GRANT then
+      blocked_valid := choice;
+      if choice then
+        blocked := bank(pipe, fp_start[pipe]);
+      end;
+    elsif LOOKAHEAD_GRANT & GRANT_ANY_READ then
+      blocked := bank(pipe, fp_start[pipe]);
+      blocked_valid := true;
+    elsif LOOKAHEAD_GRANT then
+      blocked_valid := false;
+      if !isundefined(fetch.word) then
+        if fetch.status = VALID | !VALID_READS_ONLY then
+          blocked := bank(pipe, fetch.word);
+          blocked_valid := true;
+        end;
+      end;
+    else
+      blocked_valid := busy_valid;
+      if busy_valid then
+        blocked := busy;
+      end;
+    end;
+
+    -- Grant the oldest queued write whose bank is free
     chosen := QUEUE;
     for i := QUEUE - 1 to 0 by -1 do
       if i < queued then
-        if !busy_valid | bank(queue[i].carrier, queue[i].word) != busy then
+        if !blocked_valid | bank(queue[i].carrier, queue[i].word) != blocked then
           chosen := i;
         end;
       end;
@@ -297,15 +375,17 @@ ruleset pc: Carrier; op: 0..GAP_MAX+1; release0: boolean; release1: boolean do
       entry := queue[chosen];
       remove_entry(chosen);
       if entry.word >= fp_start[entry.carrier] then
-        if entry.word >= RING then
-          error "a write would overwrite a sample before its release";
-        end;
-        stored[entry.carrier][entry.word] := true;
-        if NAIVE_WP then
-          naive_wp[entry.carrier] := entry.word + 1;
+        if REGISTERED_WRITE then
+          held := entry;
+        else
+          if busy_valid & bank(entry.carrier, entry.word) = busy then
+            error "a bank is read and written in one cycle";
+          end;
+          write_word(entry, fp_start[entry.carrier]);
         end;
       end;
     end;
+
     -- Count the cycles a write waits while no sample is released. A run of
     -- releases can move both fetch pointers along one bank, so only the
     -- quiet cycles are bounded.
@@ -318,7 +398,15 @@ ruleset pc: Carrier; op: 0..GAP_MAX+1; release0: boolean; release1: boolean do
           queue[i].wait := queue[i].wait + 1;
         end;
       end;
+      if !isundefined(held.word) then
+        if held.wait = WAIT_MAX then
+          error "a queued write waited too long for its bank";
+        end;
+      end;
     end;
+
+    -- Drop the register's wait count, which no later cycle reads
+    undefine held.wait;
 
     -- Test the word arriving from the parser and queue it
     if op = 1 then
@@ -338,6 +426,11 @@ ruleset pc: Carrier; op: 0..GAP_MAX+1; release0: boolean; release1: boolean do
     elsif op > 1 then
       add_gap(pc, next_word[pc], next_word[pc] + op - 1);
       next_word[pc] := next_word[pc] + op - 1;
+    end;
+
+    -- Choose the other pipeline's carrier for its slot in the next cycle
+    if CHOSEN_GRANT then
+      choice := fp_start[1 - pipe] < CACHE;
     end;
 
     -- Shift the read pipeline

@@ -106,6 +106,16 @@ check ring_naive_wp ring "another lap" NAIVE_WP=true
 check ring_overrun_passed ring "another lap" DROP_TO_GAP=false
 check ring_retry_holds_bank ring "waited too long" VALID_READS_ONLY=false QUEUE=2 GAP_MAX=1 LEAD=4
 
+# Write register and grant test
+check ring_direct_write ring pass REGISTERED_WRITE=false LOOKAHEAD_GRANT=false WAIT_MAX=9
+check ring_grant_current_read ring "read and written in one cycle" LOOKAHEAD_GRANT=false
+check ring_lookahead_direct_write ring "read and written in one cycle" REGISTERED_WRITE=false
+check ring_grant_any_read ring "waited too long" GRANT_ANY_READ=true QUEUE=2 GAP_MAX=1 LEAD=4
+
+# Grant against the chosen carrier, with either read rule
+check ring_chosen_grant ring "waited too long" CHOSEN_GRANT=true QUEUE=2 GAP_MAX=1 LEAD=4
+check ring_chosen_grant_retry_reads ring "waited too long" CHOSEN_GRANT=true VALID_READS_ONLY=false QUEUE=2 GAP_MAX=1 LEAD=4
+
 if [ $failed -ne 0 ]; then
   echo "model: $failed check(s) failed"
   exit 1
