@@ -224,10 +224,21 @@ Writes
 
 The parser hands each sample word to the window buffer with its carrier,
 word number and ring index. On arrival the word is tested against the
-carrier's pointers (below), then enters an eight-entry write queue. In
-every cycle the queue issues its oldest entry whose bank is not being read
-in that cycle. Eight consecutive words of one carrier cover all eight
-banks, so at most one entry is blocked in any cycle. When an entry issues,
+carrier's pointers (below), then enters an eight-entry write queue. The
+queue stands beside the parser, east of the bank column, and each bank
+pair has a write register of its own at the west end of its channel,
+which holds the word, the row and the pair's two bank enables. An entry
+that issues in one cycle is taken into its pair's register at the end of
+that cycle and written to its bank in the next. In every cycle the queue
+therefore issues its oldest entry that is dropped or whose bank is not the
+bank that the pipeline owning the cycle's read slot may read in the next
+cycle: the bank
+of the next word of the carrier that the pipeline has chosen for the slot
+(``rd_chosen``). The test holds whether or not the chosen carrier still
+wants the word, because the want test is too late in the cycle to reach
+the write registers, so a bank can be kept from writes in a cycle in which
+it is not read. Only entries of that one bank are passed over. When an
+entry issues,
 the late test is repeated, and a word that has become late is dropped and
 counted instead of written. If the queue is full when a word arrives, the
 word is dropped and counted as an overrun.
@@ -238,7 +249,9 @@ Pointers
 Each carrier has:
 
 * the written pointer ``WP``: all words before ``WP`` have completed their
-  bank write, were dropped as late, or lie in the carrier's gap record.
+  bank write, stand in a write register, were dropped as late, or lie in
+  the carrier's gap record. A word in a write register is written at the
+  next clock edge, at which no read of its bank takes place.
   ``WP`` is the carrier's oldest queued word, or else one past the last
   word that arrived. It therefore advances only over consecutive
   completed words, and a word that waits in the queue while a later one
@@ -261,7 +274,9 @@ An overrun or a word dropped at a full queue that is not late joins the
 gap record by the merge rule below, so a read of it returns *gap* and
 never the previous lap. The arrival tests use ``FP`` and ``KP`` of the
 cycle in which the word enters the buffer, and the test at issue uses
-``FP`` of the cycle before. Late words pass through the queue marked
+``FP`` of the cycle before. An entry that issues in its first cycle in the
+queue has only the arrival test, which uses ``FP`` of two cycles before
+the issue. Late words pass through the queue marked
 late and are counted as they leave it.
 
 Reads
@@ -281,11 +296,15 @@ The read latency is four cycles: the address register, the bank, the
 read register at the bank's pins, and the bank select register. Every
 read takes its bank for its cycle, whatever its status. Two pipelines
 that keep retrying unwritten words in one bank therefore hold back a
-queued write to that bank until a release gives the words up.
+queued write to that bank until a release gives the words up. A chosen
+carrier that gives up its read (at a disable, a start, or when an issue
+moves ``KP`` past ``FP``) keeps its bank from writes for that one cycle.
 
 A write and a read of the same ring word therefore never meet: a word is
-read only after its write completed, and a word is written only while it
-is not behind ``FP``.
+read only after its write completed, and a word is written at most three
+cycles after ``FP`` has passed it, when it will never be fetched again.
+Words ``w`` and ``w + 336`` share a bank and a write register, so they are
+written in order.
 
 Gaps
 ~~~~
@@ -317,7 +336,10 @@ When a carrier is enabled, its expected timestamp becomes ``BASE``, its
 word number, ring index, ``WP`` and gap record are cleared, words of the
 carrier still in flight are discarded without a count, and the pipeline
 sets ``FP`` and ``KP`` from its start position within four cycles, before
-the carrier's first word can reach the buffer.
+the carrier's first word can reach the buffer. A word that issued in the
+cycle of the enable or the cycle before is still written from its write
+register or counted as late, which is harmless because ``WP`` and the gap record are cleared
+and the new first word reaches a bank at least three cycles later.
 
 Interpolator pipeline
 ---------------------
@@ -418,7 +440,10 @@ A carrier has at most one read in flight, and its next read leaves two
 cycles after the response at the earliest, so it fetches at most one
 word every six cycles (about 1.35 words per sample period). Carriers
 that want a word are served in turn, from the slot after the one served
-last.
+last. The pipeline chooses the carrier in the cycle before its slot and
+reads in the slot if that carrier still wants the word. It signals the
+choice on ``rd_chosen``, with the carrier and its next word's ring index
+on ``rd_carrier`` and ``rd_ring``, throughout the slot.
 
 An issue moves ``KP`` on by the step. When the taps advance by six
 samples or more, ``KP`` can pass ``FP``. In the next cycle in which the
@@ -597,14 +622,14 @@ its group can load, so the group needs no load multiplexer. A gate in
 front of registers with an asynchronous reset also stands open while the
 reset is asserted, because two-state simulation gives a flop behind a
 closed gate no reset edge. Every gate is an ``sg13g2_slgcp_1`` with its
-SCE pin on ``scan_en``, 415 in all.
+SCE pin on ``scan_en``, 419 in all with two pipelines.
 
 =================== ==============================================================
 Root gate           Enabled while
 =================== ==============================================================
 deskew and parser   any elastic buffer is not empty, a deskew FIFO holds a word,
                     the parser is inside a frame, or a lane fault is pending
-window buffer       any carrier is enabled, or the write queue holds a word
+window buffer       any carrier is enabled, or the write queue or a write register holds a word
 pipeline ``p``      any of its carriers is enabled, or a table access is pending
 tracking loop       any carrier is enabled, or a header or an init is pending
 =================== ==============================================================
@@ -618,6 +643,7 @@ deskew column register              1             a column is popped
 parser position of a carrier        1 per carrier the carrier starts or its frame advances
 parser stamp and frame position     3             a stamp column, a header or an advance
 write-queue entry, tag and payload  2 per entry   the entry is allocated
+bank pair write word and row        1 per pair    a word that is not dropped issues to that pair's banks
 written pointer and gap bounds      2 per carrier the carrier starts or its word arrives, or a gap
                                                   is recorded for it
 tracking queue entries              1 per entry   that entry is written

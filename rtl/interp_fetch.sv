@@ -12,6 +12,7 @@ module interp_fetch #(
   input  logic [SLOTS-1:0][8:0]  fetch_ring,
   input  logic                   rd_slot,
   output logic                   rd_valid,
+  output logic                   rd_chosen,
   output logic [3:0]             rd_carrier,
   output logic [15:0]            rd_word,
   output logic [8:0]             rd_ring,
@@ -36,6 +37,7 @@ module interp_fetch #(
   // Issue the choice of the previous cycle if its carrier still wants the word
   assign fetch_issue = choice & want & {SLOTS{rd_slot}};
   assign rd_valid = |fetch_issue;
+  assign rd_chosen = |choice;
 
   always_comb begin
     rd_carrier = '0;

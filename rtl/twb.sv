@@ -228,6 +228,7 @@ module twb #(
   logic [16*CARRIERS-1:0] keep_ptr;
   logic [PIPES-1:0]       rd_slot;
   logic [PIPES-1:0]       rd_valid;
+  logic [PIPES-1:0]       rd_chosen;
   logic [4*PIPES-1:0]     rd_carrier;
   logic [16*PIPES-1:0]    rd_word;
   logic [9*PIPES-1:0]     rd_ring;
@@ -387,6 +388,7 @@ module twb #(
     .keep_ptr      (keep_ptr),
     .rd_slot       (rd_slot),
     .rd_valid      (rd_valid),
+    .rd_chosen     (rd_chosen),
     .rd_carrier    (rd_carrier),
     .rd_word       (rd_word),
     .rd_ring       (rd_ring),
@@ -485,6 +487,7 @@ module twb #(
       .upd_corr       (upd_corr),
       .rd_slot        (rd_slot[pipe]),
       .rd_valid       (rd_valid[pipe]),
+      .rd_chosen      (rd_chosen[pipe]),
       .rd_carrier     (rd_carrier[4*pipe +: 4]),
       .rd_word        (rd_word[16*pipe +: 16]),
       .rd_ring        (rd_ring[9*pipe +: 9]),

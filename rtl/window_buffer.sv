@@ -18,6 +18,7 @@ module window_buffer #(
   input  logic [16*12-1:0]    keep_ptr,
   output logic [PIPES-1:0]    rd_slot,
   input  logic [PIPES-1:0]    rd_valid,
+  input  logic [PIPES-1:0]    rd_chosen,
   input  logic [4*PIPES-1:0]  rd_carrier,
   input  logic [16*PIPES-1:0] rd_word,
   input  logic [9*PIPES-1:0]  rd_ring,
@@ -106,6 +107,15 @@ module window_buffer #(
     end
   end
 
+  // Bank that the slot's pipeline may read in the next cycle
+  // The grant takes it from the pipeline's chosen carrier, whether or not that carrier still wants the word,
+  // because the want test is too slow to reach the write registers in the same cycle.
+  logic [7:0] request_bank;
+  logic [7:0] blocked_bank;
+
+  assign request_bank = bank_of(request_carrier[2:0], request_ring[2:0]);
+  assign blocked_bank = request_bank & {8{|(rd_chosen & rd_slot)}};
+
   // Address register
   logic             read_valid;
   logic [PIPES-1:0] read_pipe;
@@ -127,7 +137,7 @@ module window_buffer #(
       read_pipe <= request_pipe;
       read_carrier <= request_carrier;
       read_word <= request_word;
-      read_bank <= bank_of(request_carrier[2:0], request_ring[2:0]) & {8{|request_pipe}};
+      read_bank <= request_bank & {8{|request_pipe}};
       read_row <= row_of(request_carrier, request_ring[8:3]);
     end
   end
@@ -214,6 +224,8 @@ module window_buffer #(
   assign gap_insert = overrun_drop | (full_drop & ~arrival_late);
 
   // Write queue
+  // A granted word reaches its bank one cycle later, through its pair's write register, so the grant
+  // keeps clear of the bank that the slot's pipeline may read in that cycle.
   logic       queue_empty;
   logic [7:0] write_bank;
   logic [8:0] write_row;
@@ -234,7 +246,7 @@ module window_buffer #(
     .push_data     (arrival_data),
     .full          (queue_full),
     .empty         (queue_empty),
-    .read_bank     (read_bank),
+    .blocked_bank  (blocked_bank),
     .write_bank    (write_bank),
     .write_row     (write_row),
     .write_data    (write_data),
@@ -396,6 +408,49 @@ module window_buffer #(
     end
   end
 
+  // Write registers, one a bank pair
+  // Each pair's register is placed at its channel's west end, so that the queue's bus reaches the
+  // banks without sharing a channel's east end with the read data.
+  localparam int PAIRS = BANKS / 2;
+
+  logic [BANKS-1:0] pair_write;
+  logic [8:0]       pair_row  [PAIRS];
+  logic [63:0]      pair_data [PAIRS];
+
+  for (genvar p = 0; p < PAIRS; p++) begin : g_pair
+    logic       load;
+    logic       word_clock;
+    logic [1:0] write;
+    logic [8:0] row;
+    logic [63:0] data;
+
+    assign load = |write_bank[2*p +: 2];
+
+    clock_gate u_word_gate (
+      .clk     (clk),
+      .enable  (load),
+      .scan_en (scan_en),
+      .gclk    (word_clock)
+    );
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        write <= '0;
+      end else begin
+        write <= write_bank[2*p +: 2];
+      end
+    end
+
+    always_ff @(posedge word_clock) begin
+      row <= write_row;
+      data <= write_data;
+    end
+
+    assign pair_write[2*p +: 2] = write;
+    assign pair_row[p] = row;
+    assign pair_data[p] = data;
+  end
+
   // Banks
   logic [63:0] bank_read_data [BANKS];
 
@@ -407,15 +462,15 @@ module window_buffer #(
     logic [63:0] read_data;
 
     assign read_hit = read_bank[b];
-    assign enable = read_hit | write_bank[b];
-    assign address = read_hit ? read_row : write_row;
+    assign enable = read_hit | pair_write[b];
+    assign address = read_hit ? read_row : pair_row[b/2];
 
     sram_512x64 u_sram (
       .clk    (clk),
       .enable (enable),
-      .write  (write_bank[b]),
+      .write  (pair_write[b]),
       .addr   (address),
-      .wdata  (write_data),
+      .wdata  (pair_data[b/2]),
       .rdata  (memory_out)
     );
 
@@ -494,6 +549,6 @@ module window_buffer #(
     end
   end
 
-  assign busy = ~queue_empty | arrival_valid | gap_pending | read_in_flight | (|late) | (|overrun) | queue_overrun;
+  assign busy = ~queue_empty | (|pair_write) | arrival_valid | gap_pending | read_in_flight | (|late) | (|overrun) | queue_overrun;
 
 endmodule

@@ -13,7 +13,7 @@ module window_write_queue (
   input  logic [63:0]      push_data,
   output logic             full,
   output logic             empty,
-  input  logic [7:0]       read_bank,
+  input  logic [7:0]       blocked_bank,
   output logic [7:0]       write_bank,
   output logic [8:0]       write_row,
   output logic [63:0]      write_data,
@@ -80,9 +80,9 @@ module window_write_queue (
     end
   end
 
-  // Pick the oldest entry whose bank is free
+  // Pick the oldest entry whose bank is free in the next cycle
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
-    assign eligible[e] = entry_valid[e] & (entry_drop[e] | ~|(entry_bank[e] & read_bank));
+    assign eligible[e] = entry_valid[e] & (entry_drop[e] | ~|(entry_bank[e] & blocked_bank));
     assign grant[e] = eligible[e] & ~|(entry_older[e] & eligible);
     assign behind_fetch[e] = precedes(entry_word[e], entry_fetch[e]);
     assign probe_hit[e] = entry_valid[e] & ~entry_drop[e] & (entry_carrier[e] == probe_carrier) & ~precedes(probe_word, entry_word[e]);
@@ -90,7 +90,7 @@ module window_write_queue (
 
   assign probe_pending = |probe_hit;
 
-  // Drive the granted entry to the banks
+  // Drive the granted entry to the write registers
   always_comb begin
     write_bank = '0;
     write_row = '0;

@@ -35,14 +35,14 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
-# Release 1.1 holds the sustained workload's power and the cell area below release 1.0's
+# Release 1.2 holds power and cell area near release 1.1's, with the write registers of the bank pairs in
 [[goal]]
 figure = "power_mw"
-max = 76.5
+max = 35.6
 
 [[goal]]
 figure = "cell_area_um2"
-max = 3140000
+max = 3030000
 
 # Scan ports are timed in both modes, each chain on its own domain's clock in func
 [[timing.port]]
@@ -138,6 +138,12 @@ reason = "synthesis splits the gap flag array into one-bit registers named by ca
 top = "tb_open_loop"
 files = ["tests/unit/top/tb_open_loop.sv"]
 plusargs = ["+test=open_loop"]
+
+# Gap records held against a frozen keep pointer on every carrier, which the main bench does not reach
+[[extra_bench]]
+top = "tb_gap_hold"
+files = ["tests/unit/top/tb_gap_hold.sv"]
+plusargs = ["+test=gap_hold"]
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -8,7 +8,7 @@ cd "$(dirname "$0")/../.."
 rtl=${RTL:-rtl}
 out=${OUT:-build/unit}
 units=("$@")
-[[ ${#units[@]} -eq 0 ]] && units=(window lanes interp tracking control top)
+[[ ${#units[@]} -eq 0 ]] && units=(window lanes interp tracking control top proofs)
 
 kit=${PDK_ROOT:?PDK_ROOT must point at the PDK root}/ihp-sg13g2/libs.ref
 cells=(
@@ -139,6 +139,16 @@ test_interp() {
         "$obj/tb_interp" +test=$test
     done
   done
+
+  # One carrier's pointers against a cycle model, through catch-ups and stops
+  local obj=$dir/obj_carrier
+  echo "interp: building the carrier bench"
+  build "interp carrier" "$obj" tb_carrier -Wno-UNOPTFLAT -Wno-TIMESCALEMOD "${cells[@]}" "$rtl/clock_gate.sv" \
+    "$rtl/interp_carrier.sv" tests/unit/interp/tb_carrier.sv || return
+  for seed in 1 2 3; do
+    check "interp carrier seed $seed" "$dir/carrier_seed$seed.log" '^carrier: PASS' "$obj/tb_carrier" \
+      +verilator+seed+$seed
+  done
 }
 
 # Tracking loop against the reference vectors
@@ -167,6 +177,41 @@ test_top() {
     "${cells[@]}" "$sram_core" "$sram_512x64" "$sram_256x64" "$sram_256x32" "$rtl"/*.sv \
     tests/unit/top/tb_open_loop.sv || return
   check "top open loop" "$dir/open_loop.log" '^BENCH PASS' "$obj/tb_open_loop"
+
+  # Root clock gates against their drain counts, and closed while idle
+  local gates_obj=$dir/obj_root_gates
+  echo "top: building the root gate bench"
+  build "top root gates" "$gates_obj" tb_root_gates --timescale 1ns/1ps -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
+    -Wno-ZERODLY "${cells[@]}" "$sram_core" "$sram_512x64" "$sram_256x64" "$sram_256x32" "$rtl"/*.sv \
+    tests/unit/top/tb_root_gates.sv || return
+  check "top root gates" "$dir/root_gates.log" '^BENCH PASS' "$gates_obj/tb_root_gates"
+
+  # Gap record with KP held inside the gap and at its end
+  local gap_obj=$dir/obj_gap_hold
+  echo "top: building the gap record bench"
+  build "top gap hold" "$gap_obj" tb_gap_hold --timescale 1ns/1ps -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY \
+    "${cells[@]}" "$sram_core" "$sram_512x64" "$sram_256x64" "$sram_256x32" "$rtl"/*.sv \
+    tests/unit/top/tb_gap_hold.sv || return
+  check "top gap hold" "$dir/gap_hold.log" '^BENCH PASS' "$gap_obj/tb_gap_hold"
+}
+
+# Changes that no bench can see, proved equal to the RTL
+test_proofs() {
+  local dir=$out/proofs
+  mkdir -p "$dir"
+  local zero_test="if (error_shifted[41:31] == '0 ||"
+
+  # Bit 41 of the error's zero test, which the widths of its operands make redundant
+  echo "proofs: tracking loop, bit 41 of the error's zero test held at 0"
+  check "proof error zero test bit 41" "$dir/error_bit41.log" '^MUTANT EQUIVALENT$' \
+    tools/mutant_equivalence.sh --out "$dir/error_bit41" tracking_loop rtl/tracking_loop.sv "$zero_test" \
+    "if ({1'b0, error_shifted[40:31]} == '0 ||"
+
+  # Bit 40 of the same test, which matters, so the proof must find the difference
+  echo "proofs: tracking loop, bit 40 of the error's zero test held at 0"
+  check "proof error zero test bit 40 differs" "$dir/error_bit40.log" '^MUTANT DIFFERS$' \
+    bash -c 'tools/mutant_equivalence.sh "$@"; [[ $? -eq 1 ]]' differs --out "$dir/error_bit40" tracking_loop \
+    rtl/tracking_loop.sv "$zero_test" "if ({error_shifted[41], 1'b0, error_shifted[39:31]} == '0 ||"
 }
 
 # APB bridge and register file
@@ -187,7 +232,7 @@ test_control() {
 # Run the chosen units
 for unit in "${units[@]}"; do
   case $unit in
-    window | lanes | interp | tracking | control | top) "test_$unit" ;;
+    window | lanes | interp | tracking | control | top | proofs) "test_$unit" ;;
     *) report "$unit" "NOT BUILT" "no such unit" ;;
   esac
 done

@@ -39,6 +39,7 @@ module tb_interp;
   logic [31:0]      upd_corr = '0;
   logic             rd_slot = 1'b0;
   logic             rd_valid;
+  logic             rd_chosen;
   logic [3:0]       rd_carrier;
   logic [15:0]      rd_word;
   logic [8:0]       rd_ring;
@@ -296,9 +297,58 @@ module tb_interp;
     end
   endtask
 
+  // Chosen carrier of the cycle, as announced before the slot is known
+  bit          announced_chosen;
+  logic [3:0]  announced_carrier;
+  logic [15:0] announced_word;
+  logic [8:0]  announced_ring;
+  int          idle_cycles[12];
+  longint      chosen_slots = 0;
+  longint      chosen_unread = 0;
+
+  task automatic record_announce();
+    announced_chosen = rd_chosen;
+    announced_carrier = rd_carrier;
+    announced_word = rd_word;
+    announced_ring = rd_ring;
+  endtask
+
+  // Check the chosen carrier against its own fetch pointer
+  task automatic check_choice();
+    int c;
+    longint w;
+    if (rd_valid && !rd_chosen) fail("read without a chosen carrier");
+    if (rd_valid && (!announced_chosen || rd_carrier !== announced_carrier || rd_word !== announced_word
+                     || rd_ring !== announced_ring)) begin
+      fail($sformatf("read of carrier %0d word %0d ring %0d, announced carrier %0d word %0d ring %0d", rd_carrier,
+                     rd_word, rd_ring, announced_carrier, announced_word, announced_ring));
+    end
+    if (rd_chosen && rd_slot) begin
+      chosen_slots++;
+      if (!rd_valid) chosen_unread++;
+    end
+    if (rd_chosen !== 1'b1) return;
+    c = int'(rd_carrier);
+    if (c >= 12 || c % PIPES != PIPE) begin
+      fail($sformatf("chosen carrier %0d is not on pipeline %0d", c, PIPE));
+      return;
+    end
+    if (idle_cycles[c] > 3) fail($sformatf("carrier %0d chosen %0d cycles after it stopped", c, idle_cycles[c]));
+    if (rd_word !== fetch_ptr[16*c +: 16]) fail($sformatf("chosen word %0d of carrier %0d, FP %0d", rd_word, c, fetch_ptr[16*c +: 16]));
+    w = longint'(rd_word);
+    if (w < 32768 && int'(rd_ring) != int'(w % 336)) fail($sformatf("chosen ring index %0d for word %0d", rd_ring, rd_word));
+  endtask
+
+  task automatic count_idle();
+    for (int c = 0; c < 12; c++) begin
+      idle_cycles[c] = carrier_enable[c] ? 0 : idle_cycles[c] + 1;
+    end
+  endtask
+
   task automatic buffer_capture();
     int slot;
     longint w;
+    check_choice();
     if (rd_valid) begin
       reads++;
       if (!rd_slot) fail("read outside the pipeline's slot");
@@ -472,9 +522,12 @@ module tb_interp;
   int upd_target = 0;
 
   always @(negedge clk) begin
-    if (rst_n && $isunknown({dfe_valid, dfe_tag, underrun, rd_valid, tbl_ack, fetch_ptr, keep_ptr, ptr_mine})) begin
+    if (rst_n && $isunknown({dfe_valid, dfe_tag, underrun, rd_valid, rd_chosen, tbl_ack, fetch_ptr, keep_ptr, ptr_mine})) begin
       fail("a control output is unknown");
     end
+    if (rst_n && rd_chosen === 1'b1 && $isunknown({rd_carrier, rd_word, rd_ring})) fail("chosen carrier unknown");
+    record_announce();
+    count_idle();
     if (running_checks) begin
       score_output();
       log_hand();
@@ -845,6 +898,8 @@ module tb_interp;
     $display("checks %0d, worst latency %0d cycles (DUT LATENCY %0d)", checks, max_latency, u_dut.LATENCY);
     if (max_latency > u_dut.LATENCY) fail("latency above the stated figure");
 `endif
+    $display("slots with a chosen carrier %0d, of them without a read %0d", chosen_slots, chosen_unread);
+    if (chosen_slots == 0) fail("no carrier was ever chosen");
     if (checks == 0) fail("nothing was checked");
     if (errors == 0) begin
       $display("PASS %s", test_name);

@@ -78,6 +78,7 @@ module tb_window #(
   logic [16*12-1:0]     keep_ptr = '0;
   logic [PIPES-1:0]     rd_slot;
   logic [PIPES-1:0]     rd_valid = '0;
+  logic [PIPES-1:0]     rd_chosen = '0;
   logic [4*PIPES-1:0]   rd_carrier = '0;
   logic [16*PIPES-1:0]  rd_word = '0;
   logic [9*PIPES-1:0]   rd_ring = '0;
@@ -106,6 +107,7 @@ module tb_window #(
     .keep_ptr      (keep_ptr),
     .rd_slot       (rd_slot),
     .rd_valid      (rd_valid),
+    .rd_chosen     (rd_chosen),
     .rd_carrier    (rd_carrier),
     .rd_word       (rd_word),
     .rd_ring       (rd_ring),
@@ -145,6 +147,7 @@ module tb_window #(
   int    overrun_count [12];
   int    queue_overrun_count = 0;
   int    blocked_cycles = 0;
+  int    chosen_held_cycles = 0;
   int    bank_writes [$];
   int    bank_write_cycle [$];
   read_t expected_reads [4][$];
@@ -167,6 +170,62 @@ module tb_window #(
     errors++;
     $display("FAIL at cycle %0d: %s", cycle, message);
   endtask
+
+  // Bank macro pins
+  logic [7:0]  pin_write;
+  logic [7:0]  pin_read;
+  logic [8:0]  pin_address [8];
+  logic [63:0] pin_data [8];
+
+  for (genvar b = 0; b < 8; b++) begin : g_pins
+    assign pin_write[b] = u_buffer.g_bank[b].u_sram.u_mem.A_MEN & u_buffer.g_bank[b].u_sram.u_mem.A_WEN;
+    assign pin_read[b] = u_buffer.g_bank[b].u_sram.u_mem.A_MEN & u_buffer.g_bank[b].u_sram.u_mem.A_REN;
+    assign pin_address[b] = u_buffer.g_bank[b].u_sram.u_mem.A_ADDR;
+    assign pin_data[b] = u_buffer.g_bank[b].u_sram.u_mem.A_DIN;
+  end
+
+  // Bank accesses against the issued words and reads
+  // A word issued by the queue must reach its bank in the next cycle at its own row, and a read request
+  // must reach its bank in the next cycle with no write beside it.
+  logic [7:0]  issued_bank = '0;
+  logic [8:0]  issued_row = '0;
+  logic [63:0] issued_data = '0;
+  int          requested_bank = -1;
+  int          requested_row = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      issued_bank <= '0;
+      requested_bank <= -1;
+    end else begin
+      for (int b = 0; b < 8; b++) begin
+        if (pin_write[b] && (pin_read[b] || b == requested_bank)) begin
+          fail($sformatf("bank %0d read and written in one cycle", b));
+        end else if (b == requested_bank && (!pin_read[b] || pin_address[b] != 9'(requested_row))) begin
+          fail($sformatf("bank %0d not read at row %0d", b, requested_row));
+        end else if (b != requested_bank && pin_read[b]) begin
+          fail($sformatf("bank %0d read without a request", b));
+        end
+        if (pin_write[b] != issued_bank[b]) begin
+          fail($sformatf("bank %0d write %0d, issued %0d in the cycle before", b, pin_write[b], issued_bank[b]));
+        end else if (pin_write[b] && (pin_address[b] != issued_row || pin_data[b] !== issued_data)) begin
+          fail($sformatf("bank %0d written at row %0d with %h, issued word's row %0d with %h", b, pin_address[b],
+                         pin_data[b], issued_row, issued_data));
+        end
+      end
+
+      issued_bank <= u_buffer.write_bank;
+      issued_row <= u_buffer.write_row;
+      issued_data <= u_buffer.write_data;
+      requested_bank <= -1;
+      for (int p = 0; p < PIPES; p++) begin
+        if (rd_valid[p] && rd_slot[p]) begin
+          requested_bank <= bank_of(int'(rd_carrier[4*p +: 4]), int'(rd_ring[9*p +: 9]));
+          requested_row <= row_of(int'(rd_carrier[4*p +: 4]), int'(rd_ring[9*p +: 9]));
+        end
+      end
+    end
+  end
 
   // Check and record outputs
   always @(posedge clk) begin
@@ -194,10 +253,13 @@ module tb_window #(
       end
       if ((u_buffer.u_queue.entry_valid & ~u_buffer.u_queue.eligible) != 0) begin
         blocked_cycles++;
+        if (slot_owner() >= 0 && rd_chosen[slot_owner()] && !rd_valid[slot_owner()]) begin
+          chosen_held_cycles++;
+        end
       end
       for (int b = 0; b < 8; b++) begin
-        if (u_buffer.write_bank[b]) begin
-          bank_writes.push_back(b * 512 + int'(u_buffer.write_row));
+        if (pin_write[b]) begin
+          bank_writes.push_back(b * 512 + int'(pin_address[b]));
           bank_write_cycle.push_back(cycle);
         end
       end
@@ -207,6 +269,9 @@ module tb_window #(
         end
         if (rd_valid[p] && !rd_slot[p]) begin
           fail($sformatf("pipe %0d read outside its slot", p));
+        end
+        if (rd_valid[p] && !rd_chosen[p]) begin
+          fail($sformatf("pipe %0d read without a chosen carrier", p));
         end
         if (!resp_valid[p] && resp_data[64*p +: 64] !== 64'd0) begin
           fail($sformatf("pipe %0d data not zero outside a response", p));
@@ -296,6 +361,14 @@ module tb_window #(
     d_wr_valid = 1'b0;
   endtask
 
+  // Name the carrier and word that a pipeline has chosen for its slot
+  task automatic choose(input int p, input int carrier, input int word, input int ring);
+    rd_chosen[p] = 1'b1;
+    rd_carrier[4*p +: 4] = 4'(carrier);
+    rd_word[16*p +: 16] = 16'(word);
+    rd_ring[9*p +: 9] = 9'(ring);
+  endtask
+
   // Issue one read in the pipeline's next slot
   task automatic read_word(input int p, input int carrier, input int word, input int ring, input logic [1:0] status,
                            input logic [63:0] data, input logic check_data = 1'b1);
@@ -303,12 +376,41 @@ module tb_window #(
       tick();
     end
     rd_valid[p] = 1'b1;
-    rd_carrier[4*p +: 4] = 4'(carrier);
-    rd_word[16*p +: 16] = 16'(word);
-    rd_ring[9*p +: 9] = 9'(ring);
+    choose(p, carrier, word, ring);
     expected_reads[p].push_back({4'(carrier), 16'(word), status, data, check_data});
     tick();
     rd_valid[p] = 1'b0;
+    rd_chosen[p] = 1'b0;
+  endtask
+
+  // Choose a word in the pipeline's next slot and then give it up without a read
+  task automatic choose_word(input int p, input int carrier, input int word, input int ring);
+    while (!rd_slot[p]) begin
+      tick();
+    end
+    choose(p, carrier, word, ring);
+    tick();
+    rd_chosen[p] = 1'b0;
+  endtask
+
+  // Return the pipeline that owns the slot of this cycle
+  function automatic int slot_owner();
+    for (int p = 0; p < PIPES; p++) begin
+      if (rd_slot[p]) begin
+        return p;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Issue one read in this cycle, from the pipeline that owns the slot
+  task automatic read_now(input int carrier, input int word, input logic [1:0] status, input logic [63:0] data);
+    if (slot_owner() < 0) begin
+      fail("no pipeline owns the slot");
+      tick();
+    end else begin
+      read_word(slot_owner(), carrier, word, word, status, data);
+    end
   endtask
 
   task automatic drain();
@@ -370,19 +472,21 @@ module tb_window #(
       for (int p = 0; p < PIPES; p++) begin
         if (rd_slot[p] && block_pipes[p]) begin
           rd_valid[p] = 1'b1;
-          rd_carrier[4*p +: 4] = 4'd0;
-          rd_word[16*p +: 16] = 16'd4;
-          rd_ring[9*p +: 9] = 9'd4;
+          choose(p, 0, 4, 4);
           expected_reads[p].push_back({4'd0, 16'd4, 2'd3, 64'd0, 1'b0});
         end
       end
       tick();
       rd_valid = rd_valid & ~block_pipes;
+      rd_chosen = rd_chosen & ~block_pipes;
     end
   endtask
 
-  logic [63:0] stale;
+  logic parser_done = 1'b0;
+  int   first_queued;
+  int   chooser;
 
+  // Parser tests
   initial begin
     for (int c = 0; c < 12; c++) begin
       late_count[c] = 0;
@@ -519,6 +623,14 @@ module tb_window #(
     stamps.delete();
     expect_counts(6, 8, 3, "ring wrap");
     drain();
+    parser_done = 1'b1;
+  end
+
+  // Window buffer tests, after the parser tests
+  // They run in a process of their own because the simulator splits an oversized initial block into
+  // functions and can lose the state of a fork at the split.
+  initial begin
+    wait (parser_done);
 
     $display("test: writes and reads through the banks with slot conflicts");
     direct = 1'b1;
@@ -532,7 +644,11 @@ module tb_window #(
       end
       begin
         for (int i = 0; i < 20; i++) begin
-          read_word(0, 1, 3, 3, 2'd3, 64'd0, 1'b0);
+          if (i % 4 == 3) begin
+            choose_word(0, 1, 3, 3);
+          end else begin
+            read_word(0, 1, 3, 3, 2'd3, 64'd0, 1'b0);
+          end
           read_word(1, 0, 4, 4, 2'd3, 64'd0, 1'b0);
         end
       end
@@ -547,15 +663,15 @@ module tb_window #(
     if (blocked_cycles == 0) begin
       fail("no write was ever blocked by a read");
     end
-    $display("  %0d cycles with a blocked queue entry", blocked_cycles);
+    $display("  %0d cycles with a blocked queue entry, %0d of them beside a bank chosen without a read", blocked_cycles,
+             chosen_held_cycles);
 
     $display("test: written pointer held back by an out-of-order issue");
     start_carriers(12'b0000_0000_0100);
     direct_write(2, 10, 10, pattern(2, 10, 30));
     direct_write(2, 11, 11, pattern(2, 11, 30));
     drain();
-    stale = pattern(2, 10, 30);
-    start_carriers(12'b0000_0000_0100);
+    start_carriers(12'b1000_0000_0100);
     bank_writes.delete();
     bank_write_cycle.delete();
     block_pipes = ~PIPES'(1);
@@ -572,17 +688,88 @@ module tb_window #(
       end
       begin
         tick();
+
+        // Queue an older word of bank 4 ahead of word 10
+        // It takes the grant in the cycle of word 11's read request, so word 10 is still queued when that
+        // read's status is decided.
+        direct_write(11, 1, 1, pattern(11, 1, 31));
         direct_write(2, 10, 10, pattern(2, 10, 31));
         direct_write(2, 11, 11, pattern(2, 11, 31));
       end
     join
     block_pipes = '1;
     drain();
-    if (bank_writes.size() != 2 || bank_writes[0] != 5 * 512 + row_of(2, 11) || bank_writes[1] != 4 * 512 + row_of(2, 10)) begin
+    if (bank_writes.size() != 3 || bank_writes[0] != 5 * 512 + row_of(2, 11) || bank_writes[1] != 4 * 512 + row_of(11, 1)
+        || bank_writes[2] != 4 * 512 + row_of(2, 10)) begin
       fail("words 10 and 11 were not written out of order");
     end
     read_word(0, 2, 10, 10, 2'd0, pattern(2, 10, 31));
     read_word(1, 2, 11, 11, 2'd0, pattern(2, 11, 31));
+    drain();
+
+    $display("test: write issued the cycle before a read of its bank");
+    start_carriers(12'b0000_1000_0000);
+    direct_write(7, 21, 21, pattern(7, 21, 90));
+    drain();
+    start_carriers(12'b0000_1000_0000);
+    for (int w = 13; w < 21; w++) begin
+      direct_write(7, w, w, pattern(7, w, 91));
+    end
+    drain();
+    bank_writes.delete();
+    bank_write_cycle.delete();
+
+    // Queue word 21 (bank 4) behind a cycle with no read request
+    direct_write(7, 21, 21, pattern(7, 21, 91));
+    tick();
+    first_queued = cycle;
+
+    // Request bank 4, then bank 3
+    // Word 21 must wait in its first cycle in the queue, although no bank is read then, and issue in the
+    // next, while bank 4 is read.
+    read_now(7, 13, 2'd0, pattern(7, 13, 91));
+    read_now(7, 20, 2'd0, pattern(7, 20, 91));
+
+    // Read word 21 while it stands in its write register
+    read_now(7, 21, 2'd0, pattern(7, 21, 91));
+    drain();
+    if (bank_writes.size() != 1 || bank_writes[0] != 4 * 512 + row_of(7, 21)) begin
+      fail("word 21 not written once at its row");
+    end else if (bank_write_cycle[0] != first_queued + 2) begin
+      fail($sformatf("word 21 written in cycle %0d, expected %0d", bank_write_cycle[0], first_queued + 2));
+    end
+
+    // Read back both words of bank 4
+    read_word(1, 7, 13, 13, 2'd0, pattern(7, 13, 91));
+    read_word(0, 7, 21, 21, 2'd0, pattern(7, 21, 91));
+    drain();
+    bank_writes.delete();
+    bank_write_cycle.delete();
+
+    // Queue word 29 (bank 4) and choose it in its first cycle in the queue without a read
+    direct_write(7, 29, 29, pattern(7, 29, 92));
+    tick();
+    first_queued = cycle;
+    chooser = slot_owner();
+    choose(chooser, 7, 29, 29);
+    tick();
+
+    // Hold the choice into the next slot, which another pipeline owns
+    // Word 29 may wait for the chosen bank in the first cycle, though that bank is never read, but not in the
+    // second, because a choice counts only in its own slot.
+    tick();
+    rd_chosen[chooser] = 1'b0;
+    drain();
+    if (bank_writes.size() != 1 || bank_writes[0] != 4 * 512 + row_of(7, 29)) begin
+      fail("word 29 not written once at its row");
+    end else if (bank_write_cycle[0] > first_queued + 2) begin
+      fail($sformatf("word 29 written in cycle %0d, expected by %0d", bank_write_cycle[0], first_queued + 2));
+    end else if (bank_write_cycle[0] == first_queued + 2) begin
+      $display("  word 29 waited one cycle beside its chosen bank");
+    end else begin
+      $display("  word 29 issued beside its chosen bank");
+    end
+    read_now(7, 29, 2'd0, pattern(7, 29, 92));
     drain();
 
     $display("test: late and overrun words");
