@@ -50,7 +50,8 @@ $(BUILD_DIR)/synth.v: $(call src,$(RTL) tools/synth.tcl tools/unit_cells.tcl con
 
 # Floorplan, macros, pins, scan swap and power grid
 $(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/synth.v $(call src,$(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl \
-		flow/ties.tcl flow/lane_regions.tcl flow/power_grid.tcl)
+		flow/ties.tcl flow/lane_regions.tcl flow/write_regions.tcl flow/write_bus.tcl \
+		flow/power_grid.tcl)
 	$(LAYOUT) flow/floorplan.tcl > $(BUILD_DIR)/floorplan.log 2>&1 || (tail -20 $(BUILD_DIR)/floorplan.log; false)
 
 # Global placement, scan stitching, repair and detailed placement

@@ -35,6 +35,8 @@ source flow/scan_swap.tcl
 
 source flow/ties.tcl
 source flow/lane_regions.tcl
+source flow/write_regions.tcl
+source flow/write_bus.tcl
 
 source flow/power_grid.tcl
 

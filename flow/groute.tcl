@@ -10,7 +10,7 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold}
 routing_layers
 corner_layer_rc
 
-global_route -allow_congestion
+global_route -allow_congestion {*}$groute_options
 
 # Repair on the routed wires, which detour around the banks, then route again. Each corner's wire
 # capacitance is scaled as sign-off scales its extraction. The constraints are read again on those wires,
@@ -24,7 +24,7 @@ detailed_placement
 check_placement
 
 tee -file $build_dir/groute_congestion.rpt -quiet \
-  "global_route -congestion_report_file $build_dir/groute_overflow.rpt -allow_congestion -verbose"
+  "global_route -congestion_report_file $build_dir/groute_overflow.rpt -allow_congestion -verbose $groute_options"
 
 estimate_parasitics -global_routing
 set stage groute

@@ -52,14 +52,16 @@ set column_x1 [expr {$column_x0 + $column_width}]
 set column_top [expr {$core_y1 - $clock_strip_height}]
 set bank_x [snap_x [expr {$column_x0 + ($column_width - $bank_width) / 2.0}]]
 set pair_top $column_top
+set channels {}
 for {set pair 0} {$pair < 4} {incr pair} {
   set upper_y [snap_y [expr {$pair_top - $bank_height}]]
-  set lower_y [snap_y [expr {$upper_y - $pair_channel - $bank_height}]]
+  set lower_y [snap_y [expr {$upper_y - [lindex $pair_channels $pair] - $bank_height}]]
   put_macro [dict get $banks [expr {2 * $pair}]] $bank_x $upper_y R0 \
     $bank_halo_side $bank_halo_pins $bank_halo_side $bank_halo_back
   put_macro [dict get $banks [expr {2 * $pair + 1}]] $bank_x $lower_y MX \
     $bank_halo_side $bank_halo_back $bank_halo_side $bank_halo_pins
   set channel_y0 [expr {$lower_y + $bank_height}]
+  lappend channels [list $channel_y0 $upper_y]
   foreach {x0 x1} [list [expr {$bank_x - $bank_halo_side}] [expr {$bank_x + $mouth_length}] \
       [expr {$bank_x + $bank_width - $mouth_length}] [expr {$bank_x + $bank_width + $bank_halo_side}]] {
     create_blockage -region [list $x0 $channel_y0 $x1 $upper_y] -max_density $mouth_density
@@ -98,7 +100,8 @@ set band_height [expr {($bands_top - $core_y0) / $pipes}]
 set table_x [snap_x [expr {$core_x1 - $table_east_gap - $table_width}]]
 for {set pipe 0} {$pipe < $pipes} {incr pipe} {
   set band_top [expr {$bands_top - $pipe * $band_height}]
-  set table_y [snap_y [expr {$band_top - $macro_halo - $table_height}]]
+  set drop [expr {$pipes > 1 ? $table_drop * $pipe / ($pipes - 1.0) : 0.0}]
+  set table_y [snap_y [expr {$band_top - $macro_halo - $table_height - $drop * ($band_height - $table_height - 2 * $macro_halo)}]]
   put_macro [dict get $tables $pipe] $table_x $table_y R0 \
     $macro_halo $macro_halo $macro_halo $macro_halo
 }

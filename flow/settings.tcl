@@ -15,22 +15,39 @@ set cell_corners {slow slow_1p08V_125C fast fast_1p32V_m40C typ typ_1p20V_25C}
 set cell_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set sram_corners {slow slow_1p08V_125C fast fast_1p32V_m55C typ typ_1p20V_25C}
 
-# Floorplan
-set die_width [expr {[info exists ::env(DIE_WIDTH)] ? $::env(DIE_WIDTH) : 2862.0}]
-set die_height [expr {[info exists ::env(DIE_HEIGHT)] ? $::env(DIE_HEIGHT) : 2207.0}]
+# Floorplan, with a few sizes that the environment can override to try a variant
+proc flow_setting {name default} {
+  expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
+}
+set die_width [expr {[info exists ::env(DIE_WIDTH)] ? $::env(DIE_WIDTH) : 2770.0}]
+set die_height [expr {[info exists ::env(DIE_HEIGHT)] ? $::env(DIE_HEIGHT) : 2146.0}]
 set core_margin 10.0
 set site_width 0.48
 set row_height 3.78
-set lane_strip_width 330.0
+set lane_strip_width [flow_setting LANE_STRIP_WIDTH 270.0]
 set lane_region_width 130.0
 set column_width 900.0
 set spine_width 50.0
-set pair_channel 80.0
+set pair_channels [flow_setting PAIR_CHANNELS {80.0 80.0 110.0 80.0}]
 set pair_gap 20.0
-set clock_strip_height 150.0
+set clock_strip_height [flow_setting CLOCK_STRIP_HEIGHT 150.0]
 set east_margin 10.0
 set tie_separation 1.0
-set table_east_gap 60.0
+set table_east_gap [flow_setting TABLE_EAST_GAP 100.0]
+set table_drop [flow_setting TABLE_DROP 1.0]
+
+# The lane strip gives 60 um to the east region, the channel of banks 4 and 5 is the widest, and the sine tables
+# stand at the outer corners of the pipeline bands, each 100 um from the east edge (runs/, record 25)
+
+# Write path regions: each pair's write register at its channel's west end, the queue beside the parser
+# under the north edge, and the bus buffered at the top of the write spine
+set pair_region_width [flow_setting PAIR_REGION_WIDTH 300.0]
+set write_region_width [flow_setting WRITE_REGION_WIDTH 400.0]
+set write_region_height [flow_setting WRITE_REGION_HEIGHT 350.0]
+set write_region_offset [flow_setting WRITE_REGION_OFFSET 0.0]
+set write_bus_buffer sg13g2_buf_4
+set write_bus_inset 4.0
+set write_region_cells [flow_setting WRITE_REGION_CELLS {^u_window_buffer\.u_queue\.}]
 
 # Macro halos, by side of the macro as placed: pin side, back side, west and east
 set bank_halo_pins 6.0
@@ -78,7 +95,7 @@ set chain_stripe 40.0
 
 # Placement
 set target_utilization 62.0
-set utilization_tolerance 3.0
+set utilization_tolerance 0.5
 set place_density 0.70
 
 # Clock trees

@@ -32,6 +32,7 @@ set tree_options {}
 set port_repair_options {}
 set eco_setup_options {}
 set eco_hold_options {}
+set groute_options {}
 if {[info exists ::env(ROUTER_OPTIONS)] && $::env(ROUTER_OPTIONS) ne ""} {
   source $::env(ROUTER_OPTIONS)
 }
