@@ -11,7 +11,8 @@ settles.
 
 Cases L1 and L2 were found on the layout after RTL freeze. Each is a
 fault of the flow that a run showed, and each fix changes the flow, not
-the RTL.
+the RTL. Case L3 was found on the global-route overflow of release 1.1
+and changes the RTL of the window buffer for release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -195,3 +196,24 @@ the RTL.
        sign-off sees (within 4 ps)
      - sign-off slack at the slow and fast corners (runs/, records 14
        and 15)
+
+   * - L3
+     - The write queue drives the banks directly, so placement splits its
+       cells into a group east of the read spine and a group over the
+       column's north half. The nets between the two groups cross the
+       column at the east end of the channel of banks 4 and 5, beside
+       those banks' read data, and global route overflows there by 607
+       tracks after seven floorplans (runs/, records 19 and 24). With a
+       write register at each bank pair, a word issued in the cycle before
+       a read of its bank meets that read in the bank
+     - medium
+     - Each bank pair has a write register at its channel's west end, and
+       the queue stands as one group beside the parser. The queue issues
+       against the bank of the carrier that the slot's pipeline has chosen
+       (``rd_chosen``), which covers the read of the next cycle whether or
+       not it goes ahead. A chosen carrier that keeps retrying unwritten
+       words holds a write back until a release, as the retry finding of
+       the ring model shows (Protocol models, Findings), which stands
+     - ring protocol model runs ``ring``, ``ring_grant_current_read`` and
+       ``ring_chosen_grant``, window unit test "write issued the cycle
+       before a read of its bank" and its bank-pin assertion

@@ -720,17 +720,21 @@ times at the first synchronizer stage, launch clock latency included.
 Floorplan
 ---------
 
-The die starts at about 2,550 by 2,100 um. From west to east the block
-follows the data: a lane strip about 330 um wide with the four lanes from
-north to south and deskew and parser beside them, a bank column about
-900 um wide with the eight banks as four facing pairs (upper bank R0 with
-its pins down, lower bank MX with its pins up, 80 um channels between
-them, 20 um between pairs, 50 um spines down both sides), and an east
-region holding the tracking loop and its SRAM at the north edge with the
-APB bridge and register file beside it, then pipeline 0 in the north half
-and pipeline 1 in the south half, each with its sine table beside its
-rotator. A strip about 150 um high above the bank column carries the core
-clock root and trunk. Macros are never rotated.
+The die is sized for 62% utilization at the start of placement, and
+release 1.2's is 2,770 by 2,146 um. From west to east the block follows
+the data: a lane strip about 270 um wide with the four lanes from north
+to south and the deskew unit beside them, a bank column about 900 um wide
+with the eight banks as four facing pairs (upper bank R0 with its pins
+down, lower bank MX with its pins up, channels of 80 um between them and
+110 um for banks 4 and 5, 20 um between pairs, 50 um spines down both
+sides), and an east region holding the write queue and the parser next to
+the column, the tracking loop and its SRAM at the north edge with the APB
+bridge and register file beside it, then pipeline 0 in the north half and
+pipeline 1 in the south half, each with its sine table beside its
+rotator. Each bank pair's write register stands at its channel's west end
+on the write spine. A strip about 150 um high above the bank column
+carries the core clock root and trunk and the queue's bus to the write
+spine. Macros are never rotated.
 
 Lanes and their clocks are on the west edge in lane order (lane 0
 northmost), the DFE ports on the east edge (pipeline 0 northmost), APB,
