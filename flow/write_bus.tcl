@@ -32,7 +32,7 @@ foreach net $bus_nets {
   if {$y + $row_height > $core_y1} {
     error "write bus: [llength $bus_nets] buffers do not fit at the top of the write spine"
   }
-  set buffer [odb::dbInst_create $block $bus_master write_bus_$index]
+  set buffer [odb::dbInst_create $block $bus_master write_bus_buffer_$index]
   set bus_net [odb::dbNet_create $block write_bus_$index]
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
