@@ -131,7 +131,9 @@ def follow(netlist, net, parity, want_pin):
 def source(netlist, net):
     """The net's source through buffers and inverters, as (net, parity)."""
     odd = False
-    for _ in range(64):
+    seen = set()
+    while net not in seen:
+        seen.add(net)
         if net not in netlist.driver:
             return net, odd
         inst, _pin = netlist.driver[net]
