@@ -13,7 +13,7 @@ Inveraray-TWB specification, Floorplan.
 .. figure:: twb_layout.png
    :width: 100%
 
-   The placed stage of release 1.1's layout (run 52, ``54b51df``), drawn by
+   The placed stage of release 1.2's layout (run 78), drawn by
    ``make picture``.
 
 Die and core
@@ -22,28 +22,34 @@ Die and core
 ============================ =======================================
 Item                         Value
 ============================ =======================================
-die                          2,862 by 2,207 um (6.32 mm2, 1.30:1)
-core                         (10.08, 11.34) to (2,851.68, 2,196.18) um
-rows                         578, CoreSite 0.48 by 3.78 um
-utilization at start         61.9% (62% planned)
+die                          2,770 by 2,146 um (5.94 mm2, 1.29:1)
+core                         (10.08, 11.34) to (2,760.00, 2,135.70) um
+rows                         562, CoreSite 0.48 by 3.78 um
+utilization at start         62.0% (62% planned)
 ============================ =======================================
 
 Utilization is the standard-cell area with the scan flops and the tie
 cells in, over the core area less the macros and their halos. Cells that
 placement and repair add (port buffers, repair buffers, later the clock
-tree) are left out. At RTL freeze the placed netlist holds 2.88 mm2 of
-such cells, and the macros with their halos take 1.55 mm2 of the core.
-At 62% the free area must be 4.65 mm2, so the core must be 6.20 mm2. The
-bank column fixes the least height (below), and at the aspect ratio of
-1.297:1, with one row and a few sites of margin round the core, the die
-is 2,862 by 2,207 um. The floorplan check reads 61.9%.
+tree) are left out. Release 1.2 derives the outline by the method of RTL
+freeze from its own placed netlist, which carries the leaf clock gates,
+the smaller scan flop and the bank pairs' write registers: 2,660,879 um2
+of such cells (the netlist of run 58 placed on release 1.1's die, where it read 57.1%),
+and the macros with their halos take 1,547,063 um2 of the core. At 62%
+the free area must be 4,291,740 um2, so the core must be 5,838,803 um2.
+At 1.29:1, with one row and a few sites of margin round the core, the die
+is 2,770 by 2,146 um, and the floorplan check reads 62.0%. The bank
+column still fits its height, with 13 um of rows below the lowest bank.
 
-A first cut of 2,550 by 2,100 um held the same cells at 77%, so the die
-was widened and raised. The outline is fixed at RTL freeze. If the cell
-area changes, set ``die_width`` and ``die_height`` in
+At RTL freeze the outline was 2,862 by 2,207 um (6.32 mm2) for 2.88 mm2
+of cells. Release 1.1 kept it while the leaf gates and the smaller scan
+flop took 8% of the cell area away, so its placement started at 56.6%.
+If the cell area changes, set ``die_width`` and ``die_height`` in
 ``flow/settings.tcl`` (or ``DIE_WIDTH`` and ``DIE_HEIGHT`` on the make
 command line) and keep the ratio at 1.3:1 or below. The floorplan check
-reports the figure after every placement.
+reports the figure after every placement and fails when it is more than
+0.5 points from 62%. On release 1.1's layout it failed as it must:
+``FAIL utilization 56.6% is more than 0.5 from 62.0%`` (run 57).
 
 Regions
 -------
@@ -51,10 +57,13 @@ Regions
 ================ ============================= ==============================================
 Region           Place (um)                    Contents
 ================ ============================= ==============================================
-lane strip       x 10 to 340                   lanes 0 to 3 from north to south, deskew
-bank column      x 340 to 1,240                eight window-buffer banks, their registers
-clock strip      above the column, 150 high    core clock root and trunk, ``air_time`` register
-east region      x 1,250 to 2,852              tracking loop, register file, APB bridge, pipelines
+lane strip       x 10 to 280                   lanes 0 to 3 from north to south, deskew
+bank column      x 280 to 1,180                eight window-buffer banks, their read and write
+                                               registers
+clock strip      above the column, 150 high    core clock root and trunk, ``air_time`` register,
+                                               the write bus buffers at its west end
+east region      x 1,190 to 2,760              write queue, parser, tracking loop, register
+                                               file, APB bridge, pipelines
 ================ ============================= ==============================================
 
 Lane strip
@@ -66,15 +75,15 @@ put lane 3's receive registers and elastic buffer 1,400 um north of its
 clock pin, and its insertion reached 1.50 ns (run 15). The strip is
 therefore split across its width. Against the west edge, each lane has
 an inclusive placement region a quarter of the core height tall
-(546 um), level with its pins, and 130 um wide. It holds the lane's receive logic,
+(531 um), level with its pins, and 130 um wide. It holds the lane's receive logic,
 its whole elastic buffer (the entries, both pointer sides and their
 synchronizers) and its reset synchronizer, about 2,040 cells and
-0.042 mm2, so the region starts at 59% before the clock tree and repair
+0.040 mm2, so the region starts at 57% before the clock tree and repair
 add their cells. Because the regions are inclusive, other cells may
 still enter them.
 
-The rest of the strip, 200 um by the core height (0.44 mm2), is left to
-the deskew unit (0.26 mm2, 60%), whose four lane FIFOs take their words
+The rest of the strip, 140 um by the core height (0.30 mm2), is left to
+the deskew unit (0.21 mm2, 71%), whose four lane FIFOs take their words
 from the elastic buffers' core side at the regions' east edge. The frame
 parser (0.15 mm2) does not fit beside it, and placement puts it east of
 the bank column (its cells centre at about 1,550 um, 1,630 um in run 26).
@@ -82,7 +91,8 @@ A strip of 380 or 440 um holding the parser, the write queue and the
 carriers' base registers was tried for release 1.1. The buses between
 those units and the east region then had to cross the column over the
 banks, where only Metal5 is free, and global route overflowed by about
-140,000 tracks (runs/, record 21), so the strip keeps its width.
+140,000 tracks (runs/, record 21). Release 1.2 narrows the strip from
+330 to 270 um and gives the 60 um to the east region (runs/, record 25).
 A first try gave each lane the whole quarter of the strip. That left no
 room for the deskew unit, which spread into the bank column's west spine,
 and global route overflowed by 21,938 tracks (run 16).
@@ -102,22 +112,58 @@ blockages at 20% so that they hold only the buffers of those buses.
 
 The banks stand as four facing pairs. The upper bank of each pair is R0,
 with its pins on its lower edge, and the lower bank is MX, with its pins on
-its upper edge, so that both face the 80 um channel between them. The
-channel holds each bank's address, write-data and read registers. The two
-ends of every channel are partial blockages at 30% over 100 um, since the
-spine buses turn into the channel there and the first global route
-overflowed at those corners. Pairs stand 20 um apart, back to back.
+its upper edge, so that both face the channel between them. The channels
+are 80 um high, except that of banks 4 and 5, which is 110 um. A channel
+holds each bank's address multiplexer and read registers, and at its west
+end the pair's write register (row, word and two bank enables, 75 flops),
+which an inclusive region 300 um wide over the write spine and the
+channel's west end keeps there. The two ends of every channel are partial
+blockages at 30% over 100 um, since the spine buses turn into the channel
+there. Pairs stand 20 um apart, back to back.
 
-The column height is four pairs of 2 x 191.34 + 80 um plus three gaps of
-20 um, 1,910.7 um, and the clock strip adds 150 um. The core is 2,184.8 um
-high, so about 120 um of rows remain below the lowest bank.
+The write queue stands as one group in an inclusive region 400 by 350 um
+in the north-west corner of the east region, beside the parser, and its
+granted word, row and bank enables go on to the four write registers.
+The flow buffers each of those 85 nets once at the top of the write spine,
+in the clock strip, with a fixed buffer, so that the bus crosses the column
+through the strip and runs down the write spine to each channel's west
+end. A channel's east end then carries the read data alone.
 
-The east region is 1,600 um wide. The tracking-loop SRAM stands at the
+The column height is four pairs of 2 x 191.34 um, channels of 350 um in
+all and three gaps of 20 um, 1,940.7 um, and the clock strip adds 150 um.
+The core is 2,124.4 um high, so about 30 um of rows remain below the
+lowest bank.
+
+The east region is 1,570 um wide. The tracking-loop SRAM stands at the
 east end of the north edge, with the register file and the APB bridge
 between it and the clock strip, so that the strip opens straight into the
 register file. Below them the region is split into one band a pipeline,
-pipeline 0 to the north. Each pipeline's sine table stands at the east
-side of its band, beside the rotator and the DFE pins.
+pipeline 0 to the north. Each pipeline's sine table stands 100 um from the
+east edge, beside the rotator and the DFE pins, at the outer corner of its
+band: pipeline 0's at the top of its band and pipeline 1's at the bottom.
+A table at the boundary between the bands made the nets between the
+pipelines and the register file go round it, and global route overflowed
+on both its sides (runs 62 to 64).
+
+Start densities
+~~~~~~~~~~~~~~~
+
+Each region's start density is its own cells' area, with scan flops and
+ties, over its rows less macros and halos. The figures below were derived
+from the placed netlist of run 58 before the release floorplan was run,
+first on the plan's widths and then on the release's.
+
+================================ ============== ============== =============
+Region                           Cells (mm2)    Plan widths    Release
+================================ ============== ============== =============
+each lane region, 130 by 531 um  0.040          57%            57%
+deskew strip                     0.210          49% (200 um)   71% (140 um)
+bank column, less banks, halos   0.165          28%            28%
+east region, less SRAMs, halos   2.033          68%            66%
+east region with the write queue 2.126          71%            69%
+================================ ============== ============== =============
+
+The east region stood at 61% in release 1.1 and at 66% in release 1.0.
 
 Macros
 ------
@@ -129,17 +175,17 @@ grid.
 =========================================== ================ ================== ===========
 Instance                                    Cell             Place (um)         Orientation
 =========================================== ================ ================== ===========
-``u_window_buffer.g_bank[0].u_sram.u_mem``  512x64           398.34, 1,855.98   R0
-``u_window_buffer.g_bank[1].u_sram.u_mem``  512x64           398.34, 1,583.82   MX
-``u_window_buffer.g_bank[2].u_sram.u_mem``  512x64           398.34, 1,372.14   R0
-``u_window_buffer.g_bank[3].u_sram.u_mem``  512x64           398.34, 1,099.98   MX
-``u_window_buffer.g_bank[4].u_sram.u_mem``  512x64           398.34, 888.30     R0
-``u_window_buffer.g_bank[5].u_sram.u_mem``  512x64           398.34, 616.14     MX
-``u_window_buffer.g_bank[6].u_sram.u_mem``  512x64           398.34, 404.46     R0
-``u_window_buffer.g_bank[7].u_sram.u_mem``  512x64           398.34, 132.30     MX
-``u_tracking_loop.u_history.u_mem``         256x64           2,057.70, 2,067.66 R0
-``g_pipe[0].u_interp_pipe.u_table.u_mem``   256x32           2,375.46, 1,927.80 R0
-``g_pipe[1].u_interp_pipe.u_table.u_mem``   256x32           2,375.46, 907.20   R0
+``u_window_buffer.g_bank[0].u_sram.u_mem``  512x64           337.92, 1,795.50   R0
+``u_window_buffer.g_bank[1].u_sram.u_mem``  512x64           337.92, 1,523.34   MX
+``u_window_buffer.g_bank[2].u_sram.u_mem``  512x64           337.92, 1,311.66   R0
+``u_window_buffer.g_bank[3].u_sram.u_mem``  512x64           337.92, 1,039.50   MX
+``u_window_buffer.g_bank[4].u_sram.u_mem``  512x64           337.92, 827.82     R0
+``u_window_buffer.g_bank[5].u_sram.u_mem``  512x64           337.92, 525.42     MX
+``u_window_buffer.g_bank[6].u_sram.u_mem``  512x64           337.92, 313.74     R0
+``u_window_buffer.g_bank[7].u_sram.u_mem``  512x64           337.92, 41.58      MX
+``u_tracking_loop.u_history.u_mem``         256x64           1,965.60, 2,007.18 R0
+``g_pipe[0].u_interp_pipe.u_table.u_mem``   256x32           2,243.52, 1,867.32 R0
+``g_pipe[1].u_interp_pipe.u_table.u_mem``   256x32           2,243.52, 22.68    R0
 =========================================== ================ ================== ===========
 
 Each bank has a halo of 6 um on its pin side, 10 um on its back and 4 um
@@ -220,7 +266,7 @@ Chains   Domain      Flops
 ======== =========== =============================
 0 to 3   lane 0 to 3 342 each
 4        ``pclk``    82
-5 to 12  core        2,667 or 2,668 each
+5 to 12  core        2,705 each
 ======== =========== =============================
 
 ``scan_en`` reaches every scan flop and every clock gate's test pin through
@@ -237,9 +283,7 @@ when one of the two stages changes. ``make check-floorplan`` holds the placed
 design to this document and to ``flow/settings.tcl``. It fails on any of
 the following:
 
-* utilization more than 3 points above 62% (a start more than 3 points
-  below is reported as a note, since release 1.1 keeps the outline of
-  RTL freeze with less cell area),
+* utilization more than 0.5 points from 62%,
 * a macro without a halo, or rotated (anything but R0 and MX),
 * missing spine or channel-end blockages,
 * a signal pin off its edge, above Metal5 or out of lane or pipeline
@@ -254,46 +298,42 @@ the following:
 Results
 -------
 
-The figures below are from release 1.1's layout, run 52 at commit
-``54b51df`` with ``PIPES = 2`` (a clean checkout), and from the closing
-layout of release 1.0 (run 26 at ``6814b0c``). Utilization is counted as
-in Die and core. The flow's final timing on release 1.0 is given in
-runs/, record 14, and release 1.1's in records 22 and 24. Run 52 has the
-placement and clock tree of run 45 (``de45c61``), and its global route
-estimates wire capacitance with the fit of record 24.
+The figures below are from release 1.2's layout, run 77 (one
+``make signoff`` on a clean checkout of ``ae28f6d``), from release 1.1's,
+run 52 at ``54b51df``, and from the closing layout of release 1.0 (run 26
+at ``6814b0c``), all with ``PIPES = 2``. Utilization is counted as in Die
+and core. Release 1.2's global route keeps to its tracks, so its overflow
+is counted against the same capacity as every floorplan tried for it
+(runs/, record 25).
 
-======================================== ====================== ======================
-Item                                     Release 1.0 (run 26)   Release 1.1 (run 52)
-======================================== ====================== ======================
-cells from synthesis                     172,164                153,231
-utilization at start, with scan flops    61.9%                  56.6%
-utilization with placement's cells       66.4%                  60.4%
-global-route overflow                    612 tracks             607 tracks
-detailed routing                         0 violations, 12.05 m  0 violations, 11.99 m
-======================================== ====================== ======================
+======================================== ====================== ====================== ======================
+Item                                     Release 1.0 (run 26)   Release 1.1 (run 52)   Release 1.2 (run 77)
+======================================== ====================== ====================== ======================
+die                                      2,862 x 2,207 um       2,862 x 2,207 um       2,770 x 2,146 um
+cells from synthesis                     172,164                153,231                153,805
+utilization at start, with scan flops    61.9%                  56.6%                  62.0%
+utilization with placement's cells       66.4%                  60.4%                  66.3%
+global-route overflow                    612 tracks             607 tracks             241 tracks
+detailed routing                         0 violations, 12.05 m  0 violations, 11.99 m  0 violations, 12.30 m
+======================================== ====================== ====================== ======================
 
-Release 1.1 keeps the outline, so the leaf clock gates and the smaller
-scan flop leave the start utilization below the 62% that sized it. The
-overflow is counted against the adjusted capacity before detailed
-routing, which clears it. In both releases the tightest gcells lie at
-the east end of the channel between banks 4 and 5, where the read data
-leaves for the read spine (117% of what detailed routing can fill in run
-52). The write queue's nets cross there too: about 2,000 of its cells
-stand east of the read spine level with that channel and the rest over
-the column's north half, the clock strip and the lane strip, and the nets
-between the two groups take the same channel (runs/, record 24). A taller channel there
-and a region for the queue in the clock strip both overflowed more
-(runs 47 and 48). The picture below is the routed layout of run 52.
+The overflow is counted against the adjusted capacity before detailed
+routing, which clears it. The channels' east ends no longer carry the
+write queue's nets. What is left lies at the east ends of the channels of
+banks 2 to 5, where those banks' read data and the window buffer's
+response data leave for the read spine and the pipelines, and at the
+read spine's north end, where the parser's nets meet the clock strip
+(115% of what detailed routing can fill at the tightest gcell). The
+picture below is the routed layout of run 77.
 
 .. image:: twb_routed.png
    :width: 100%
 
-The congestion map below marks the gcells that the global route of run 52
-left over the adjusted capacity. Most of them lie at the east end of the
-channel between banks 4 and 5, and a few at the history SRAM's corners.
+The congestion map below marks the gcells that the global route of run 77
+left over the adjusted capacity.
 
 .. figure:: twb_congestion.png
    :width: 100%
 
-   Global-route overflow of release 1.1's layout (run 52, ``54b51df``),
-   drawn by ``make picture``.
+   Global-route overflow of release 1.2's layout (run 77), drawn by
+   ``make picture``.

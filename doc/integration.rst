@@ -8,14 +8,16 @@ on ``pclk``. You connect the SerDes on its west edge, the DFE on its east
 edge, and the clock generator, the air-interface time bus and the APB
 on its north edge. The test ports are on the south edge.
 
-The block is signed off (SIGNOFF PASS, runs/, record 24). Its views come
-from release 1.1's routed layout, run 52 (the flow of ``54b51df`` on a
-clean checkout), which release 1.1's sign-off (run 53) read, and every
-measured figure in this guide is from that layout unless it names another
-run. Release 1.1 keeps
-release 1.0's outline, pin edges, pin groups and their order, ports,
-registers and function; its pins moved along their stretches of edge
-(below). The few items that stay open are listed at the end.
+The block is signed off (SIGNOFF PASS, runs/, record 25). Its views come
+from release 1.2's routed layout, run 77 (one ``make signoff`` on a clean
+checkout of ``23492ff``). The outline, the pin table and the hand-off
+read-back below are from that layout. Figures that name runs 52 to 55
+are release 1.1's, on the former outline, and were not measured again.
+Release 1.2 has a smaller outline and registers the window buffer's
+write bus at each bank pair. It keeps the pin edges, pin groups and their
+order, ports, registers and function of releases 1.0 and 1.1, and its
+pins moved along their stretches of edge (below). The few items that
+stay open are listed at the end.
 
 Ports and registers are given in the Inveraray-TWB interface, and the
 function behind them in the Inveraray-TWB specification.
@@ -23,9 +25,9 @@ function behind them in the Inveraray-TWB specification.
 Outline and pins
 ----------------
 
-The die is 2,862 by 2,207 um (6.316 mm2, 1.297:1) with its origin at the
+The die is 2,770 by 2,146 um (5.944 mm2, 1.291:1) with its origin at the
 lower-left corner. The core runs from (10.08, 11.34) to
-(2,851.68, 2,196.18) um. Signals use Metal1 to Metal5 inside the block,
+(2,760.00, 2,135.70) um. Signals use Metal1 to Metal5 inside the block,
 the power grid uses Metal5 and TopMetal1, and TopMetal2 is left to the
 chip. The abstract blocks Metal1 to Metal5 over the whole block and
 leaves TopMetal1 open only at the supply straps, so you can route over it
@@ -33,30 +35,30 @@ on TopMetal2 only.
 
 Signal pins lie on Metal2 on the north and south edges and on Metal3 on
 the west and east edges. Each group below is kept together and in order.
-The places are those of the layout of run 52, and the abstract gives
+The places are those of the layout of run 77, and the abstract gives
 each pin's shape and place. The pin placer sets each group inside the
 stretch that the floorplan gives it, so the places follow the netlist:
-several groups lie elsewhere along their stretch than in release 1.0
-(run 26), whose places are in the last column.
+every group lies elsewhere along its stretch than in release 1.1
+(run 52), whose places are in the last column.
 
 ===== ====== ===================================================== ======= ========================= =========================
-Edge  Layer  Pins                                                  Count   Place along the edge (um) Release 1.0 (um)
+Edge  Layer  Pins                                                  Count   Place along the edge (um) Release 1.1 (um)
 ===== ====== ===================================================== ======= ========================= =========================
-west  Metal3 lane 0: ``rx0_data``, ``rx0_k``, ``rx0_rst_n``,       20      y 2,043.3 to 2,059.3      y 1,787.1 to 1,803.1
+west  Metal3 lane 0: ``rx0_data``, ``rx0_k``, ``rx0_rst_n``,       20      y 1,986.2 to 2,002.1      y 2,043.3 to 2,059.3
              ``rx_clk0``
-west  Metal3 lane 1                                                20      y 1,368.8 to 1,384.7      y 1,241.1 to 1,257.1
-west  Metal3 lane 2                                                20      y 942.1 to 958.0          y 694.3 to 710.2
-west  Metal3 lane 3                                                20      y 360.8 to 376.7          y 254.1 to 270.1
-east  Metal3 pipeline 0: ``dfe_iq[31:0]``, ``dfe_tag[3:0]``,       37      y 1,239.4 to 1,269.7      y 1,239.4 to 1,269.7
+west  Metal3 lane 1                                                20      y 1,297.4 to 1,313.3      y 1,368.8 to 1,384.7
+west  Metal3 lane 2                                                20      y 675.8 to 691.7          y 942.1 to 958.0
+west  Metal3 lane 3                                                20      y 354.1 to 370.0          y 360.8 to 376.7
+east  Metal3 pipeline 0: ``dfe_iq[31:0]``, ``dfe_tag[3:0]``,       37      y 1,397.3 to 1,427.6      y 1,239.4 to 1,269.7
              ``dfe_valid[0]``
-east  Metal3 pipeline 1: ``dfe_iq[63:32]``, ``dfe_tag[7:4]``,      37      y 414.5 to 444.8          y 594.3 to 624.5
+east  Metal3 pipeline 1: ``dfe_iq[63:32]``, ``dfe_tag[7:4]``,      37      y 576.7 to 606.9          y 414.5 to 444.8
              ``dfe_valid[1]``
-north Metal2 ``air_time``                                          64      x 1,072.8 to 1,133.3      x 1,067.0 to 1,127.5
-north Metal2 ``core_rst_n``, ``core_clk``                          2       x 1,225.4 to 1,226.4      x 1,225.4 to 1,226.4
-north Metal2 ``pclk``, ``presetn``, APB                            83      x 1,938.7 to 2,017.4      x 1,881.1 to 1,959.8
-south Metal2 ``scan_in``, ``scan_out`` of chains 0 to 3            8       x 253.0 to 259.7          x 253.0 to 259.7
-south Metal2 ``scan_clk``, ``test_mode``, ``scan_en``              3       x 327.8 to 329.8          x 280.8 to 282.7
-south Metal2 ``scan_in``, ``scan_out`` of chains 4 to 12           18      x 1,291.7 to 1,308.0      x 1,290.7 to 1,307.0
+north Metal2 ``air_time``                                          64      x 850.1 to 910.6          x 1,072.8 to 1,133.3
+north Metal2 ``core_rst_n``, ``core_clk``                          2       x 1,165.9 to 1,166.9      x 1,225.4 to 1,226.4
+north Metal2 ``pclk``, ``presetn``, APB                            83      x 1,838.9 to 1,917.6      x 1,938.7 to 2,017.4
+south Metal2 ``scan_in``, ``scan_out`` of chains 0 to 3            8       x 192.5 to 199.2          x 253.0 to 259.7
+south Metal2 ``scan_clk``, ``test_mode``, ``scan_en``              3       x 267.4 to 269.3          x 327.8 to 329.8
+south Metal2 ``scan_in``, ``scan_out`` of chains 4 to 12           18      x 1,230.2 to 1,246.6      x 1,291.7 to 1,308.0
 ===== ====== ===================================================== ======= ========================= =========================
 
 Each lane's clock pin stands in the middle of its word, between
@@ -153,23 +155,25 @@ Use these figures to balance the chip's trees against the block. A
 sink's insertion is its clock arrival from the block's clock pin, midway
 between early and late arrival, and skew is the spread over every flop
 and SRAM clock pin of the tree. The figures were read by
-``make clock-report`` in mode ``func`` on release 1.1's layout (run 53,
-runs/, record 24), in ns.
+``make clock-report`` in mode ``func`` on release 1.2's layout (run 77,
+runs/, record 25), in ns. ``core_clk``'s skew at the slow corner is over
+the specification's limit of 0.60 ns, because the bank pairs' write
+registers are clocked 0.62 ns after the banks (``signoff/pending``).
 
 ============== ====== ============================ ============================
 Clock          Sinks  Slow: min, mean, max, skew   Fast: min, mean, max, skew
 ============== ====== ============================ ============================
-``rx_clk0``    358    1.097, 1.134, 1.176, 0.078   0.454, 0.471, 0.485, 0.031
-``rx_clk1``    358    1.046, 1.070, 1.095, 0.050   0.435, 0.447, 0.458, 0.023
-``rx_clk2``    358    0.977, 1.045, 1.086, 0.108   0.411, 0.436, 0.448, 0.037
-``rx_clk3``    358    0.995, 1.015, 1.037, 0.042   0.414, 0.424, 0.438, 0.025
-``core_clk``   21,411 2.161, 2.304, 2.544, 0.383   0.917, 0.989, 1.163, 0.246
-``pclk``       90     0.595, 0.599, 0.602, 0.007   0.258, 0.264, 0.269, 0.011
+``rx_clk0``    358    1.072, 1.087, 1.113, 0.042   0.440, 0.449, 0.458, 0.018
+``rx_clk1``    358    1.200, 1.246, 1.292, 0.092   0.490, 0.506, 0.517, 0.026
+``rx_clk2``    358    1.104, 1.148, 1.206, 0.102   0.464, 0.475, 0.494, 0.031
+``rx_clk3``    358    1.034, 1.053, 1.083, 0.049   0.426, 0.436, 0.450, 0.024
+``core_clk``   21,711 2.248, 2.483, 2.873, 0.624   0.907, 1.035, 1.198, 0.291
+``pclk``       90     0.580, 0.584, 0.587, 0.007   0.251, 0.254, 0.259, 0.008
 ============== ====== ============================ ============================
 
 The port budgets count from the mean clock arrival over all the
-registers of the clock, which sign-off measured on the same layout (run
-53) and which matches the mean insertion above. The offset is the largest
+registers of the clock, which sign-off measured on release 1.1's layout
+(run 53). The table below is release 1.1's and was not measured again. The offset is the largest
 distance of one port register from that mean, in ns.
 
 ============== ========= =============== =============== ===============
@@ -281,14 +285,12 @@ against the clock of its chain's domain. In mode ``shift`` every port
 except the clocks and resets is timed at 8.0 ns against ``scan_clk``. The
 reset pins are asynchronous and have no budget.
 
-On the layout of run 52, sign-off's worst setup slack is 0.425 ns (mode
-``func``, slow corner, run 53), on bank 7's read path from ``A_DOUT[58]``
-to its read register. The worst hold slack is 0.056 ns in ``func`` at the
-fast corner, into the second stage of lane 0's core-side reset
-synchronizer, and 0.019 ns in ``shift`` at the fast corner, from lane 1's
-``rd_ptr_gray[4]`` to the first stage of its synchronizer. The worst port
-paths in ``func`` at the slow corner keep 1.23 ns of output setup (to
-``scan_out[6]``) and 0.41 ns of output hold (to ``dfe_iq[63]``).
+On the layout of run 77, sign-off's worst setup slack is 0.282 ns (mode
+``func``, slow corner), on bank 0's read path from ``A_DOUT[8]`` to its
+read register. The worst hold slack is 0.027 ns in both modes at the fast
+corner, from pair 0's write register to bank 1's ``A_DIN[41]``. The worst
+port paths in ``func`` at the slow corner keep 2.22 ns of output setup
+(to ``scan_out[5]``) and 0.51 ns of output hold (to ``dfe_iq[51]``).
 
 If your drivers are weaker than ``sg13g2_buf_4`` or your loads heavier
 than 10 fF, the block's port paths must be timed again in the chip, with
@@ -437,7 +439,7 @@ views, Timing models). Sign-off also ran the typical corner (1.2 V,
 Open items
 ----------
 
-These items stay open on the signed-off layout of run 52.
+These items stay open on the signed-off layout of run 77.
 
 * Not run: the kit's extra DRC rules and the metal density check.
   Sign-off runs only the kit's main rules on a design of over 10,000
@@ -445,21 +447,25 @@ These items stay open on the signed-off layout of run 52.
 * Power, and with it the IR drop, is computed from the nominal
   extraction at the typical corner only.
 * The write path still crosses the bank column twice (deskew unit to
-  parser, and write queue to the write spine), and global route
-  overflows by 607 tracks at the east end of the channel of banks 4 and
-  5. The write queue's bus to the banks, and several other paths that
-  cross more than 1 mm of the block, run through chains of repair
-  buffers. They meet timing in both modes at both corners.
+  parser, and write queue to the write spine through the clock strip),
+  and global route overflows by 241 tracks at the east ends of the
+  channels of banks 2 to 5 and at the read spine's north end. Detailed
+  routing clears it. The write queue's bus to the bank pairs' write
+  registers, and several other paths that cross more than 1 mm of the
+  block, run through chains of repair buffers. They meet timing in both
+  modes at both corners.
 * The APB bridge does not read ``apb_enable``, which is allowed for a
   master that keeps the protocol (see APB above). Sign-off lists it as an
   unread input.
 * The hand-off views of this layout were built by ``make handoff`` and
-  read back (run 54): the functional models' port windows lie within
-  0.019 ns of the block's own timing at both corners, and the shift
-  models' within 0.055 ns (runs/, record 24). The test top of record 16
+  read back (run 78): the functional models' port windows lie within
+  0.018 ns of the block's own timing at both corners, and the shift
+  models' within 0.070 ns (runs/, record 25). The test top of record 16
   routed all 332 signal pins of this abstract with no router or check
-  violation and no net over the antenna ratios (run 54). Your grid on the
+  violation and no net over the antenna ratios (run 78). Your grid on the
   TopMetal1 pins is untried.
+* The other measured figures of this guide that name runs 52 to 55 are
+  release 1.1's and were not measured again on release 1.2's layout.
 
 The views change with any change to the layout, and every figure in
 this guide must then be read again.

@@ -67,6 +67,29 @@ Run Commit                   Stage        WNS (ns)   TNS (ns)   Hold Overflow   
 54  ``54b51df`` views        hand-off                                                                24_estimate_fit
 55  ``54b51df`` build        measurement                             607 tracks         3.00         24_estimate_fit
 56  ``cb2a193`` CI           routed       +0.414     0               607 tracks   0                  24_estimate_fit
+57  ``258fec5`` build        floorplan                                                   56.6% util.  25_release_1_2_write_register
+58  2,770 x 2,146 um         global route -1.106     -3.19           2,188                           25_release_1_2_write_register
+59  queue and write side     global route -0.569     -5.02           5,329                           25_release_1_2_write_register
+60  queue region north       global route -1.175     -7.09           2,338                           25_release_1_2_write_register
+61  bus buffered in strip    global route +0.067     0               1,826                           25_release_1_2_write_register
+62  lane strip 300 um        global route +0.100     0               1,816                           25_release_1_2_write_register
+63  tables mid-band          global route -0.477     -2.47           1,880                           25_release_1_2_write_register
+64  tables 100 um from edge  global route -0.095     -0.09           1,383                           25_release_1_2_write_register
+65  tables at outer corners  global route -0.000     0               517                             25_release_1_2_write_register
+66  lane strip 270 um        global route +0.342     0               417                             25_release_1_2_write_register
+67  pipeline band regions    placement    stopped                                                    25_release_1_2_write_register
+68  pipeline band regions    placement    stopped                                                    25_release_1_2_write_register
+69  channel 4/5 at 110 um    global route +0.041     0               241                             25_release_1_2_write_register
+70  queue 150 um east        global route +0.013     0               752                             25_release_1_2_write_register
+71  69 and 70                global route +0.177     0               396                             25_release_1_2_write_register
+72  channel 2/3 at 100 um    global route +0.074     0               456                             25_release_1_2_write_register
+73  channels 90, 90, 110, 80 global route -0.050     -0.05           810                             25_release_1_2_write_register
+74  channels, strip 130 um   global route +0.050     0               275                             25_release_1_2_write_register
+75  working tree, mutants    sign-off                                                                25_release_1_2_write_register
+76  ``23492ff`` CI checks    sign-off                                                                25_release_1_2_write_register
+77  ``ae28f6d`` clean        sign-off     +0.282     0               241 tracks   0     3.02         25_release_1_2_write_register
+78  ``ae28f6d`` views        hand-off                                                                25_release_1_2_write_register
+79  ``dceef0c`` on run 77    scan flush                                                              25_release_1_2_write_register
 === ======================== ============ ========== ========== ==== ============ ===== ============ ======================
 
 Runs 8 and 9 are one flow run; run 9 was repeated on a clean checkout
@@ -138,3 +161,21 @@ built the hand-off views on that build and read them back, and routed
 the test top to the new abstract. Run 55 measured that layout by unit
 and group (``make measure``). Run 56 is CI on a clean clone, whose
 final DEF is run 52's byte for byte.
+
+Runs 57 to 78 are release 1.2's (record 25). Run 57 is the floorplan check
+on release 1.1's layout, which fails on its 56.6% start. Runs 58 to 74
+ran on working trees between ``c65ddb3`` and ``23492ff``, with the
+floorplan variants set by environment variables, and are not kept as
+layouts except that run 69's variant became the release floorplan. Their
+WNS is global route's in ``func`` at the slow corner. Runs 58 to 61
+counted their overflow against the capacity of the router's closer
+Metal4 pitch; from run 62 on global route keeps to its tracks. Run 75 is
+sign-off's mutant check alone on the working tree, and run 76 the checks
+that CI runs from sign-off (``make signoff-ci``). Run 77 is one
+``make signoff`` on a clean checkout of ``ae28f6d`` with the
+specification's lock beside it; its WNS is sign-off's and its global
+route and ECO are those of run 69. Run 78 built the hand-off views on
+that build folder, read them back and routed the test top to the new
+abstract. Run 79 is the scan flush with the corrected chain tracer of
+``dceef0c`` on run 77's netlist.
+
