@@ -90,6 +90,7 @@ Run Commit                   Stage        WNS (ns)   TNS (ns)   Hold Overflow   
 77  ``ae28f6d`` clean        sign-off     +0.282     0               241 tracks   0     3.02         25_release_1_2_write_register
 78  ``ae28f6d`` views        hand-off                                                                25_release_1_2_write_register
 79  ``dceef0c`` on run 77    scan flush                                                              25_release_1_2_write_register
+80  ``9bbf964`` CI           routed       +0.268     0               241 tracks   0                  25_release_1_2_write_register
 === ======================== ============ ========== ========== ==== ============ ===== ============ ======================
 
 Runs 8 and 9 are one flow run; run 9 was repeated on a clean checkout
@@ -177,5 +178,7 @@ specification's lock beside it; its WNS is sign-off's and its global
 route and ECO are those of run 69. Run 78 built the hand-off views on
 that build folder, read them back and routed the test top to the new
 abstract. Run 79 is the scan flush with the corrected chain tracer of
-``dceef0c`` on run 77's netlist.
+``dceef0c`` on run 77's netlist. Run 80 is CI on a clean clone of
+``9bbf964`` with an empty HOME (33 minutes), whose final DEF is run 77's
+byte for byte.
 
