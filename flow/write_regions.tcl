@@ -31,9 +31,7 @@ for {set pair 0} {$pair < 4} {incr pair} {
     "^u_window_buffer\\.g_pair\\\[$pair\\\]\\."
 }
 
-# Keep the write queue and the window buffer's write-side registers in one group beside the parser, under
-# the north edge, so that the queue's bus reaches the write spine through the clock strip
+# Keep the write queue in one group beside the parser, under the north edge
 set write_x0 [expr {$column_x1 + $east_margin + $write_region_offset}]
 region_group write [list [list $write_x0 [expr {$core_y1 - $write_region_height}] \
   [expr {$write_x0 + $write_region_width}] $core_y1]] $write_region_cells
-
