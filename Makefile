@@ -60,7 +60,8 @@ $(BUILD_DIR)/place.odb: $(BUILD_DIR)/floorplan.odb $(call src,$(FLOW_COMMON) flo
 	cat $(BUILD_DIR)/place_timing_summary.rpt
 
 # Clock trees, with setup and hold repair in the functional mode
-$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/place.odb $(call src,$(FLOW_COMMON) flow/cts.tcl flow/clock_roots.tcl flow/timing_report.tcl)
+$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/place.odb $(call src,$(FLOW_COMMON) flow/cts.tcl flow/clock_roots.tcl flow/balance_gates.tcl \
+		flow/timing_report.tcl)
 	$(LAYOUT) flow/cts.tcl > $(BUILD_DIR)/cts.log 2>&1 || (tail -20 $(BUILD_DIR)/cts.log; false)
 	cat $(BUILD_DIR)/cts_timing_summary.rpt
 

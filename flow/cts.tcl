@@ -25,6 +25,17 @@ set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc constraints/twb_func.sdc
 
+# Bring the late branches behind leaf gates forward, such as the bank pairs' write registers at the
+# channels' west ends, which the tree builder otherwise clocks after the banks by more than the skew
+# limit. The wires are estimated as global route estimates them, each corner's capacitance scaled as
+# sign-off scales its extraction, since the default values read those branches about 0.6 ns early.
+source flow/balance_gates.tcl
+corner_layer_rc
+foreach round {1 2} {
+  estimate_parasitics -placement
+  balance_gated_branches core_clk $balance_quantile $balance_margin $balance_reach
+}
+
 # Repair setup, then hold at both corners
 estimate_parasitics -placement
 repair_timing -setup

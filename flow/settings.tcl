@@ -102,6 +102,11 @@ set place_density 0.70
 set clock_root_inset 20.0
 set root_gate_pitch 12.0
 set tree_max_skew 0.3
+# Leaf gates whose latest register comes more than the margin (ns) after this quantile of the clock's
+# registers take their clock from an earlier net of the tree, at most the reach (um) from its driver
+set balance_quantile 0.99
+set balance_margin 0.03
+set balance_reach 700.0
 set hold_margin 0.05
 set shift_setup_margin 0.4
 set scan_balance_rounds 12

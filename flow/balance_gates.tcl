@@ -1,0 +1,229 @@
+# Bring the latest branches behind leaf clock gates forward in a built tree
+#
+# The tree builder balances the branches behind clock gates against the rest of the tree only coarsely.
+# A leaf gate that stands far from its clock's trunk, and whose own branch is long, takes its clock at
+# the same level as the registers beside it, and its registers then come last by the gate's delay and
+# its branch's depth. This moves such a gate's clock pin up the tree, to the nearest net of the same
+# polarity that is early enough, within a given distance of the gate. It adds no cell. A tree cell that
+# then drives nothing is removed.
+#
+# Arrivals are the late rising ones of the session's parasitics, at the slowest corner loaded.
+
+# Role of an instance in a clock network: gate, buffer, inverter or other
+proc clock_cell_role {inst} {
+  set master [$inst getMaster]
+  set name [$master getName]
+  set cell [lindex [get_lib_cells -quiet */$name] 0]
+  if {$cell eq ""} {
+    return other
+  }
+  if {[get_property $cell is_inverter]} {
+    return inverter
+  }
+  if {[get_property $cell is_buffer]} {
+    return buffer
+  }
+  foreach lib_pin [get_lib_pins -of_objects $cell] {
+    if {[get_property $lib_pin is_clock] && ![get_property $lib_pin is_register_clock]} {
+      return gate
+    }
+  }
+  return other
+}
+
+# Late rising arrival at an instance's pin, or an empty string
+proc pin_arrival {inst pin} {
+  set sta_pin [get_pins -quiet "[plain_name $inst]/$pin"]
+  if {$sta_pin eq ""} {
+    return ""
+  }
+  set arrival [get_property $sta_pin arrival_max_rise]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+    return ""
+  }
+  return $arrival
+}
+
+# The clock input and output of a tree cell or gate
+proc clock_cell_pins {inst} {
+  set in {}
+  set out {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} continue
+    set name [[$iterm getMTerm] getName]
+    if {[$iterm isOutputSignal]} {
+      set out $iterm
+    } elseif {[clock_cell_role $inst] ne "gate" || $name eq "CLK"} {
+      set in $iterm
+    }
+  }
+  list $in $out
+}
+
+# Sinks behind a gate's output through buffers and inverters: each as {instance pin}, and whether
+# another gate stands among them
+proc gate_branch_sinks {gate} {
+  lassign [clock_cell_pins $gate] in out
+  set sinks {}
+  set nested 0
+  set front [list [$out getNet]]
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set role [clock_cell_role $inst]
+        if {$role in {buffer inverter}} {
+          lassign [clock_cell_pins $inst] cell_in cell_out
+          if {$cell_out ne ""} {
+            lappend next [$cell_out getNet]
+          }
+        } elseif {$role eq "gate"} {
+          set nested 1
+        } else {
+          lappend sinks [list $inst [[$iterm getMTerm] getName]]
+        }
+      }
+    }
+    set front $next
+  }
+  list $sinks $nested
+}
+
+# Driver instance of a net, or NULL
+proc net_driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Remove tree cells left with no load, up the tree
+proc remove_unloaded_tree_cells {net} {
+  while {$net ne "NULL"} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads > 0} {
+      return
+    }
+    set driver [net_driver_inst $net]
+    if {$driver eq "NULL" || [clock_cell_role $driver] ni {buffer inverter}} {
+      return
+    }
+    lassign [clock_cell_pins $driver] in out
+    set parent [expr {$in eq "" ? "NULL" : [$in getNet]}]
+    puts "balance: removing [$driver getName], which drives nothing now"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $parent
+  }
+}
+
+# Move the clock pins of leaf gates whose latest register comes more than `margin` after the quantile
+# `quantile` of all register arrivals of the clock, at most `reach` microns from the new driver
+proc balance_gated_branches {clock_name quantile margin reach} {
+  global block dbu
+  set clock [get_clocks $clock_name]
+
+  # Arrivals of every register of the clock
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set member([get_full_name $pin]) 1
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+      lappend arrivals $arrival
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  if {[llength $arrivals] == 0} {
+    error "balance: no register arrivals for $clock_name"
+  }
+  set target [lindex $arrivals [expr {int($quantile * ([llength $arrivals] - 1))}]]
+  puts [format "balance: %s, %d registers, latest %.3f ns, quantile %.3f at %.3f ns" $clock_name \
+    [llength $arrivals] [lindex $arrivals end] $quantile $target]
+
+  # Take the gates first, since the moves below remove tree cells
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[clock_cell_role $inst] eq "gate"} {
+      lappend gates $inst
+    }
+  }
+  set moved 0
+  foreach gate $gates {
+    lassign [clock_cell_pins $gate] gate_in gate_out
+    if {$gate_in eq "" || $gate_out eq ""} continue
+    lassign [gate_branch_sinks $gate] sinks nested
+    if {$nested || [llength $sinks] == 0} continue
+    lassign [lindex $sinks 0] first_inst first_pin
+    if {![info exists member([plain_name $first_inst]/$first_pin)]} continue
+    set latest -1e9
+    foreach sink $sinks {
+      set arrival [pin_arrival {*}$sink]
+      if {$arrival ne "" && $arrival > $latest} {
+        set latest $arrival
+      }
+    }
+    set excess [expr {$latest - $target}]
+    if {$excess <= $margin} continue
+
+    # Walk up the tree from the gate's clock net, keeping the nets of the same polarity
+    set now [pin_arrival $gate [[$gate_in getMTerm] getName]]
+    lassign [inst_centre $gate] gx gy
+    set net [$gate_in getNet]
+    set inverted 0
+    set best ""
+    set best_gain 0
+    while {1} {
+      set driver [net_driver_inst $net]
+      if {$driver eq "NULL" || [clock_cell_role $driver] ni {buffer inverter}} break
+      lassign [clock_cell_pins $driver] driver_in driver_out
+      if {$driver_in eq ""} break
+      if {[clock_cell_role $driver] eq "inverter"} {
+        set inverted [expr {!$inverted}]
+      }
+      set net [$driver_in getNet]
+      set up_driver [net_driver_inst $net]
+      if {$up_driver eq "NULL" || [clock_cell_role $up_driver] ni {buffer inverter}} break
+      if {$inverted} continue
+      lassign [inst_centre $up_driver] dx dy
+      set distance [expr {(abs($dx - $gx) + abs($dy - $gy)) / double($dbu)}]
+      if {$distance > $reach} continue
+      lassign [clock_cell_pins $up_driver] up_in up_out
+      set arrival [pin_arrival $up_driver [[$up_out getMTerm] getName]]
+      if {$arrival eq ""} continue
+      set gain [expr {$now - $arrival}]
+      if {$gain > $best_gain} {
+        set best $net
+        set best_gain $gain
+      }
+      if {$gain >= $excess} break
+    }
+    if {$best eq ""} {
+      puts [format "balance: %s is %.3f ns late, with no earlier net of its polarity within %d um" \
+        [$gate getName] $excess $reach]
+      continue
+    }
+    set old [$gate_in getNet]
+    puts [format "balance: %s is %.3f ns late; its clock pin moves from %s to %s, %.3f ns earlier" \
+      [$gate getName] $excess [$old getName] [$best getName] $best_gain]
+    $gate_in disconnect
+    $gate_in connect $best
+    remove_unloaded_tree_cells $old
+    incr moved
+  }
+  puts "balance: $clock_name, $moved gates moved"
+  return $moved
+}
