@@ -212,7 +212,7 @@ proc balance_gated_branches {clock_name quantile margin reach} {
       if {$gain >= $excess} break
     }
     if {$best eq ""} {
-      puts [format "balance: %s is %.3f ns late, with no earlier net of its polarity within %d um" \
+      puts [format "balance: %s is %.3f ns late, with no earlier net of its polarity within %.0f um" \
         [$gate getName] $excess $reach]
       continue
     }
