@@ -36,7 +36,7 @@ cts: $(BUILD_DIR)/cts.odb
 shift-hold: $(BUILD_DIR)/shift_hold.odb
 groute: $(BUILD_DIR)/groute.odb
 route: $(BUILD_DIR)/route.odb
-eco: $(BUILD_DIR)/eco2.odb
+eco: $(BUILD_DIR)/eco3_func.odb
 final: $(BUILD_DIR)/final.def
 gds: $(BUILD_DIR)/final.gds
 
@@ -111,8 +111,15 @@ $(BUILD_DIR)/eco2.odb: $(BUILD_DIR)/eco2_func.odb $(BUILD_DIR)/eco2_func.spef \
 	MODE=shift ROUND=2 $(LAYOUT) flow/eco.tcl > $(BUILD_DIR)/eco2.log 2>&1 || (tail -20 $(BUILD_DIR)/eco2.log; false)
 	cat $(BUILD_DIR)/eco2_before_timing_summary.rpt
 
+# A last functional round on the extraction of the shift round's wires
+$(BUILD_DIR)/eco2.def: $(BUILD_DIR)/eco2.odb ;
+$(BUILD_DIR)/eco3_func.odb: $(BUILD_DIR)/eco2.odb $(BUILD_DIR)/eco2.spef \
+		$(call src,$(FLOW_COMMON) flow/eco.tcl flow/timing_report.tcl)
+	MODE=func ROUND=3 $(LAYOUT) flow/eco.tcl > $(BUILD_DIR)/eco3_func.log 2>&1 || (tail -20 $(BUILD_DIR)/eco3_func.log; false)
+	cat $(BUILD_DIR)/eco3_func_before_timing_summary.rpt
+
 # Final layout and netlists
-$(BUILD_DIR)/final.def: $(BUILD_DIR)/eco2.odb $(call src,$(FLOW_COMMON) flow/final.tcl)
+$(BUILD_DIR)/final.def: $(BUILD_DIR)/eco3_func.odb $(call src,$(FLOW_COMMON) flow/final.tcl)
 	$(LAYOUT) flow/final.tcl > $(BUILD_DIR)/final.log 2>&1 || (tail -20 $(BUILD_DIR)/final.log; false)
 
 # Routed timing on the extracted parasitics, each mode and corner in a session of its own

@@ -1,9 +1,12 @@
 # Timing ECO of twb on the routed layout, one mode a round
 
-# The second pair of rounds repairs what the first pair's new wires still miss, on their extraction
+# The second pair of rounds repairs what the first pair's new wires still miss, on their extraction. A last
+# functional round follows, since the shift round's repair of load and slew cannot see the functional setup
+# paths: in run 81 it put two buffers on a sine table's read path and left it 0.232 ns short.
 set mode $::env(MODE)
 set round [expr {[info exists ::env(ROUND)] ? $::env(ROUND) : 1}]
-set rounds {func,1 {route eco_func} shift,1 {eco_func eco} func,2 {eco eco2_func} shift,2 {eco2_func eco2}}
+set rounds {func,1 {route eco_func} shift,1 {eco_func eco} func,2 {eco eco2_func} shift,2 {eco2_func eco2}
+  func,3 {eco2 eco3_func}}
 lassign [dict get $rounds $mode,$round] source_stage stage_name
 set corners {slow fast}
 source flow/setup.tcl
@@ -36,15 +39,17 @@ foreach inst [$block getInsts] {
 set setup_margin 0.05
 
 # The first round's repaired paths came out up to 0.12 ns slower once routed than its estimate, so the
-# second round keeps more in hand
-if {$round == 2} {
+# later rounds keep more in hand
+if {$round >= 2} {
   set setup_margin 0.2
 }
+# The last round mends only what breaks a limit, so that it adds cells only where it must
+set limit_margin [expr {$round == 3 ? 0 : 15}]
 set hold_margin 0.02
 remove_fillers
 global_route -start_incremental
 if {$mode eq "func"} {
-  repair_design -cap_margin 15 -slew_margin 15
+  repair_design -cap_margin $limit_margin -slew_margin $limit_margin
   repair_timing -setup -setup_margin $setup_margin {*}$eco_setup_options -skip_size_down
 } else {
   repair_design -cap_margin 0 -slew_margin 0

@@ -2,7 +2,7 @@
 
 set corners {slow fast}
 source flow/setup.tcl
-read_db $build_dir/eco2.odb
+read_db $build_dir/eco3_func.odb
 set block [ord::get_db_block]
 
 # Write the layout and netlists

@@ -7,7 +7,7 @@ import os
 import re
 import types
 
-STAGES = ["synth", "floorplan", "place", "cts", "shift_hold", "groute", "route", "eco_func", "eco", "eco2_func", "eco2", "final"]
+STAGES = ["synth", "floorplan", "place", "cts", "shift_hold", "groute", "route", "eco_func", "eco", "eco2_func", "eco2", "eco3_func", "final"]
 CLOCK_PORTS = ["core_clk", "rx_clk0", "rx_clk1", "rx_clk2", "rx_clk3", "pclk", "scan_clk"]
 REGISTER = re.compile(r"^sg13g2_(s?dfr|dfrbpq|sdfbb|dlh|dll)")
 TRANSPARENT = re.compile(r"^sg13g2_(buf|inv|dlygate)")
