@@ -13,7 +13,7 @@ Inveraray-TWB specification, Floorplan.
 .. figure:: twb_layout.png
    :width: 100%
 
-   The placed stage of release 1.2's layout (run 78), drawn by
+   The placed stage of release 1.2's layout (run 90), drawn by
    ``make picture``.
 
 Die and core
@@ -298,23 +298,23 @@ the following:
 Results
 -------
 
-The figures below are from release 1.2's layout, run 77 (one
-``make signoff`` on a clean checkout of ``ae28f6d``), from release 1.1's,
+The figures below are from release 1.2's layout, run 90 (one
+``make signoff`` on a clean checkout of ``54863c2``), from release 1.1's,
 run 52 at ``54b51df``, and from the closing layout of release 1.0 (run 26
 at ``6814b0c``), all with ``PIPES = 2``. Utilization is counted as in Die
 and core. Release 1.2's global route keeps to its tracks, so its overflow
 is counted against the same capacity as every floorplan tried for it
-(runs/, record 25).
+(runs/, records 25 and 26).
 
 ======================================== ====================== ====================== ======================
-Item                                     Release 1.0 (run 26)   Release 1.1 (run 52)   Release 1.2 (run 77)
+Item                                     Release 1.0 (run 26)   Release 1.1 (run 52)   Release 1.2 (run 90)
 ======================================== ====================== ====================== ======================
 die                                      2,862 x 2,207 um       2,862 x 2,207 um       2,770 x 2,146 um
 cells from synthesis                     172,164                153,231                153,805
 utilization at start, with scan flops    61.9%                  56.6%                  62.0%
 utilization with placement's cells       66.4%                  60.4%                  66.3%
-global-route overflow                    612 tracks             607 tracks             241 tracks
-detailed routing                         0 violations, 12.05 m  0 violations, 11.99 m  0 violations, 12.30 m
+global-route overflow                    612 tracks             607 tracks             305 tracks
+detailed routing                         0 violations, 12.05 m  0 violations, 11.99 m  0 violations, 12.31 m
 ======================================== ====================== ====================== ======================
 
 The overflow is counted against the adjusted capacity before detailed
@@ -323,17 +323,19 @@ write queue's nets. What is left lies at the east ends of the channels of
 banks 2 to 5, where those banks' read data and the window buffer's
 response data leave for the read spine and the pipelines, and at the
 read spine's north end, where the parser's nets meet the clock strip
-(115% of what detailed routing can fill at the tightest gcell). The
-picture below is the routed layout of run 77.
+(115% of what detailed routing can fill at the tightest gcell). On run
+77's clock tree the same places held 241 tracks; the clock-tree stage's
+balancing step (record 26) changed the tree and the repairs after it.
+The picture below is the routed layout of run 90.
 
 .. image:: twb_routed.png
    :width: 100%
 
-The congestion map below marks the gcells that the global route of run 77
+The congestion map below marks the gcells that the global route of run 90
 left over the adjusted capacity.
 
 .. figure:: twb_congestion.png
    :width: 100%
 
-   Global-route overflow of release 1.2's layout (run 77), drawn by
+   Global-route overflow of release 1.2's layout (run 90), drawn by
    ``make picture``.

@@ -8,9 +8,9 @@ on ``pclk``. You connect the SerDes on its west edge, the DFE on its east
 edge, and the clock generator, the air-interface time bus and the APB
 on its north edge. The test ports are on the south edge.
 
-The block is signed off (SIGNOFF PASS, runs/, record 25). Its views come
-from release 1.2's routed layout, run 77 (one ``make signoff`` on a clean
-checkout of ``23492ff``). The outline, the pin table and the hand-off
+The block is signed off (SIGNOFF PASS, runs/, record 26). Its views come
+from release 1.2's routed layout, run 90 (one ``make signoff`` on a clean
+checkout of ``54863c2``). The outline, the pin table and the hand-off
 read-back below are from that layout. Figures that name runs 52 to 55
 are release 1.1's, on the former outline, and were not measured again.
 Release 1.2 has a smaller outline and registers the window buffer's
@@ -35,7 +35,7 @@ on TopMetal2 only.
 
 Signal pins lie on Metal2 on the north and south edges and on Metal3 on
 the west and east edges. Each group below is kept together and in order.
-The places are those of the layout of run 77, and the abstract gives
+The places are those of the layout of run 90, and the abstract gives
 each pin's shape and place. The pin placer sets each group inside the
 stretch that the floorplan gives it, so the places follow the netlist:
 every group lies elsewhere along its stretch than in release 1.1
@@ -155,20 +155,18 @@ Use these figures to balance the chip's trees against the block. A
 sink's insertion is its clock arrival from the block's clock pin, midway
 between early and late arrival, and skew is the spread over every flop
 and SRAM clock pin of the tree. The figures were read by
-``make clock-report`` in mode ``func`` on release 1.2's layout (run 77,
-runs/, record 25), in ns. ``core_clk``'s skew at the slow corner is over
-the specification's limit of 0.60 ns, because the bank pairs' write
-registers are clocked 0.62 ns after the banks (``signoff/pending``).
+``make clock-report`` in mode ``func`` on release 1.2's layout (run 90,
+runs/, record 26), in ns.
 
 ============== ====== ============================ ============================
 Clock          Sinks  Slow: min, mean, max, skew   Fast: min, mean, max, skew
 ============== ====== ============================ ============================
-``rx_clk0``    358    1.072, 1.087, 1.113, 0.042   0.440, 0.449, 0.458, 0.018
-``rx_clk1``    358    1.200, 1.246, 1.292, 0.092   0.490, 0.506, 0.517, 0.026
-``rx_clk2``    358    1.104, 1.148, 1.206, 0.102   0.464, 0.475, 0.494, 0.031
-``rx_clk3``    358    1.034, 1.053, 1.083, 0.049   0.426, 0.436, 0.450, 0.024
-``core_clk``   21,711 2.248, 2.483, 2.873, 0.624   0.907, 1.035, 1.198, 0.291
-``pclk``       90     0.580, 0.584, 0.587, 0.007   0.251, 0.254, 0.259, 0.008
+``rx_clk0``    358    1.059, 1.080, 1.108, 0.049   0.433, 0.445, 0.454, 0.021
+``rx_clk1``    358    1.206, 1.255, 1.290, 0.084   0.495, 0.508, 0.519, 0.024
+``rx_clk2``    358    1.096, 1.144, 1.208, 0.112   0.461, 0.474, 0.493, 0.032
+``rx_clk3``    358    1.025, 1.040, 1.067, 0.042   0.425, 0.433, 0.445, 0.021
+``core_clk``   21,711 2.234, 2.470, 2.770, 0.536   0.888, 1.030, 1.186, 0.298
+``pclk``       90     0.577, 0.581, 0.584, 0.007   0.251, 0.254, 0.257, 0.006
 ============== ====== ============================ ============================
 
 The port budgets count from the mean clock arrival over all the
@@ -285,12 +283,13 @@ against the clock of its chain's domain. In mode ``shift`` every port
 except the clocks and resets is timed at 8.0 ns against ``scan_clk``. The
 reset pins are asynchronous and have no budget.
 
-On the layout of run 77, sign-off's worst setup slack is 0.282 ns (mode
-``func``, slow corner), on bank 0's read path from ``A_DOUT[8]`` to its
-read register. The worst hold slack is 0.027 ns in both modes at the fast
-corner, from pair 0's write register to bank 1's ``A_DIN[41]``. The worst
-port paths in ``func`` at the slow corner keep 2.22 ns of output setup
-(to ``scan_out[5]``) and 0.51 ns of output hold (to ``dfe_iq[51]``).
+On the layout of run 90, sign-off's worst setup slack is 0.291 ns and
+its worst hold slack 0.027 ns. The flow's own final timing on the same
+layout puts the worst setup end (+0.290 ns, mode ``func``, slow corner)
+on pipeline 1's sine-table read path, from ``A_DOUT[16]`` to
+``table_word[16]``. On run 77's layout the worst port paths in ``func``
+at the slow corner kept 2.22 ns of output setup (to ``scan_out[5]``) and
+0.51 ns of output hold (to ``dfe_iq[51]``); they were not read again.
 
 If your drivers are weaker than ``sg13g2_buf_4`` or your loads heavier
 than 10 fF, the block's port paths must be timed again in the chip, with
@@ -439,7 +438,7 @@ views, Timing models). Sign-off also ran the typical corner (1.2 V,
 Open items
 ----------
 
-These items stay open on the signed-off layout of run 77.
+These items stay open on the signed-off layout of run 90.
 
 * Not run: the kit's extra DRC rules and the metal density check.
   Sign-off runs only the kit's main rules on a design of over 10,000
@@ -458,11 +457,12 @@ These items stay open on the signed-off layout of run 77.
   master that keeps the protocol (see APB above). Sign-off lists it as an
   unread input.
 * The hand-off views of this layout were built by ``make handoff`` and
-  read back (run 78): the functional models' port windows lie within
+  read back (run 91, on run 89's build folder, whose final DEF is run
+  90's byte for byte): the functional models' port windows lie within
   0.018 ns of the block's own timing at both corners, and the shift
-  models' within 0.070 ns (runs/, record 25). The test top of record 16
+  models' within 0.055 ns (runs/, record 26). The test top of record 16
   routed all 332 signal pins of this abstract with no router or check
-  violation and no net over the antenna ratios (run 78). Your grid on the
+  violation and no net over the antenna ratios (run 91). Your grid on the
   TopMetal1 pins is untried.
 * The other measured figures of this guide that name runs 52 to 55 are
   release 1.1's and were not measured again on release 1.2's layout.

@@ -578,24 +578,34 @@ tree is built for the target, and ``make clock-report`` holds it to the
 limit at the slow and the fast corner.
 
 Each entry gives the skew, then the largest insertion, in ns. The
-measured figures are from release 1.1's signed-off layout (run 52),
-read by ``make clock-report`` in mode ``func`` during its sign-off
-(run 53, runs/, record 24). Release 1.0's are in runs/, record 15.
+measured figures are from release 1.2's layout (run 90), read by
+``make clock-report`` in mode ``func`` during its sign-off (runs/,
+record 26). Release 1.1's are in record 24 and release 1.0's in record 15.
 
 ============== ============ ============ ============== ==============
 Tree           Target       Limit        Measured, slow Measured, fast
 ============== ============ ============ ============== ==============
-``rx_clk0``    0.35, 1.2    0.5, 1.5     0.078, 1.176   0.031, 0.485
-``rx_clk1``    0.35, 1.2    0.5, 1.5     0.050, 1.095   0.023, 0.458
-``rx_clk2``    0.35, 1.2    0.5, 1.5     0.108, 1.086   0.037, 0.448
-``rx_clk3``    0.35, 1.2    0.5, 1.5     0.042, 1.037   0.025, 0.438
-``core_clk``   0.5, 2.7     0.6, 3.0     0.383, 2.544   0.246, 1.163
-``pclk``       0.4, 2.2     0.6, 2.7     0.007, 0.602   0.011, 0.269
+``rx_clk0``    0.35, 1.2    0.5, 1.5     0.049, 1.108   0.021, 0.454
+``rx_clk1``    0.35, 1.2    0.5, 1.5     0.084, 1.290   0.024, 0.519
+``rx_clk2``    0.35, 1.2    0.5, 1.5     0.112, 1.208   0.032, 0.493
+``rx_clk3``    0.35, 1.2    0.5, 1.5     0.042, 1.067   0.021, 0.445
+``core_clk``   0.5, 2.7     0.6, 3.0     0.536, 2.770   0.298, 1.186
+``pclk``       0.4, 2.2     0.6, 2.7     0.007, 0.584   0.006, 0.257
 ``scan_clk``   see below    none         see below      see below
 ============== ============ ============ ============== ==============
 
-Every tree meets its target at both corners. The lane trees are kept
-short because the lane inputs' minimum delay of 1.6 ns, counted at the
+Every tree meets its limit at both corners. ``core_clk`` misses its
+target at the slow corner, by 0.036 ns of skew and 0.070 ns of insertion
+(release 1.1: 0.383 and 2.544 ns). The latest sinks are the bank pairs'
+write registers, behind their leaf gates at the channels' west ends,
+and the earliest the banks' clock pins. After the tree is built, the
+clock-tree stage moves the clock pin of each leaf gate whose registers
+come late to an earlier net of the tree (record 26); without that step
+the slow corner's skew was 0.624 ns (run 77). ``rx_clk1`` and
+``rx_clk2`` are 0.090 and 0.008 ns over their insertion target at the
+slow corner, as on run 77's layout.
+
+The lane trees are kept short because the lane inputs' minimum delay of 1.6 ns, counted at the
 clock pin, must cover the insertion. To keep them short, each lane's
 own-clock logic is placed in a region beside its pins (Inveraray-TWB
 floorplan, Lane strip).
@@ -605,10 +615,10 @@ mux and functional tree. The flow adds delay ahead of the muxes of the
 shorter domains until each domain's mean arrival lies within 0.1 ns of
 the latest. The specification sets no limit on this tree beyond
 sign-off's bound on the spread over port registers, which is 1.2 ns in
-``shift``. The clock report was not run in ``shift``. On the same layout,
-sign-off gives the mean arrival of ``scan_clk`` as 4.773 ns slow and
-1.843 ns fast, and its 316 port registers lie within 0.186 ns and
-0.240 ns of that mean.
+``shift``. The clock report was not run in ``shift``. On release 1.1's
+layout (run 53), sign-off gave the mean arrival of ``scan_clk`` as 4.773 ns slow and
+1.843 ns fast, and its 316 port registers lay within 0.186 ns and
+0.240 ns of that mean. They were not read again for release 1.2.
 
 Clock gating
 ~~~~~~~~~~~~

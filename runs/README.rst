@@ -91,6 +91,17 @@ Run Commit                   Stage        WNS (ns)   TNS (ns)   Hold Overflow   
 78  ``ae28f6d`` views        hand-off                                                                25_release_1_2_write_register
 79  ``dceef0c`` on run 77    scan flush                                                              25_release_1_2_write_register
 80  ``9bbf964`` CI           routed       +0.268     0               241 tracks   0                  25_release_1_2_write_register
+81  tree variants, estimate  clock tree                                                              26_release_1_2_clock_balance
+82  clusters of 100 um       routed                                                                  26_release_1_2_clock_balance
+83  repair of the tree       routed                                                                  26_release_1_2_clock_balance
+84  repair on run 77         routed                                                                  26_release_1_2_clock_balance
+85  two-pass trees           clock tree                                                              26_release_1_2_clock_balance
+86  fitted wires in tree     routed                                                                  26_release_1_2_clock_balance
+87  balancing step           clock tree                                                              26_release_1_2_clock_balance
+88  ``e34a369`` clean        sign-off     -0.232     -0.23           305 tracks   0                  26_release_1_2_clock_balance
+89  ``54863c2`` on run 88    routed       +0.290     0               305 tracks   0                  26_release_1_2_clock_balance
+90  ``54863c2`` clean        sign-off     +0.291     0               305 tracks   0     3.01         26_release_1_2_clock_balance
+91  run 89's views           hand-off                                                                26_release_1_2_clock_balance
 === ======================== ============ ========== ========== ==== ============ ===== ============ ======================
 
 Runs 8 and 9 are one flow run; run 9 was repeated on a clean checkout
@@ -181,4 +192,17 @@ abstract. Run 79 is the scan flush with the corrected chain tracer of
 ``dceef0c`` on run 77's netlist. Run 80 is CI on a clean clone of
 ``9bbf964`` with an empty HOME (33 minutes), whose final DEF is run 77's
 byte for byte.
+
+Runs 81 to 91 are record 26's. Runs 81 to 87 started from run 77's
+placement; runs 81, 85 and 87 stopped after the clock tree and read it
+on the placement's estimate, and runs 82, 83 and 86 ran three side by
+side at five or six threads. Run 84 started from run 77's routed layout.
+Run 88 is ``make signoff`` on a clean checkout of ``e34a369``; its WNS
+is the flow's final timing on the one end that sign-off's slack check
+failed, and it was stopped after that check. Run 89 took run 88's build
+folder through the ECO rounds again on ``54863c2``. Run 90 is one
+``make signoff`` on a clean checkout of ``54863c2`` with the
+specification's lock beside it; its WNS is sign-off's, and its final DEF
+is run 89's byte for byte. Run 91 built the hand-off views on run 89's
+build folder, read them back and routed the test top to the abstract.
 
