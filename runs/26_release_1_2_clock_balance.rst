@@ -221,3 +221,7 @@ sign-off ``cell_area_um2``          2,998,800        3,020,090        3,007,790
 specification's target at the slow corner by 0.036 ns of skew and
 0.070 ns of insertion. Pairs 1 and 3 remain the latest sinks. Release
 1.2 is signed off, and ``core_clk_skew`` leaves ``signoff/pending``.
+
+Run 92 is CI (``.ci/run``) on a clean clone of ``54863c2`` with an empty
+HOME. It passed in 32 minutes, beside the end of run 90, and its final
+DEF is run 90's byte for byte.
