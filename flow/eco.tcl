@@ -2,7 +2,7 @@
 
 # The second pair of rounds repairs what the first pair's new wires still miss, on their extraction. A last
 # functional round follows, since the shift round's repair of load and slew cannot see the functional setup
-# paths: in run 81 it put two buffers on a sine table's read path and left it 0.232 ns short.
+# paths: in run 88 (runs/, record 26) it put two buffers on a sine table's read path, 0.232 ns short.
 set mode $::env(MODE)
 set round [expr {[info exists ::env(ROUND)] ? $::env(ROUND) : 1}]
 set rounds {func,1 {route eco_func} shift,1 {eco_func eco} func,2 {eco eco2_func} shift,2 {eco2_func eco2}
