@@ -225,3 +225,7 @@ specification's target at the slow corner by 0.036 ns of skew and
 Run 92 is CI (``.ci/run``) on a clean clone of ``54863c2`` with an empty
 HOME. It passed in 32 minutes, beside the end of run 90, and its final
 DEF is run 90's byte for byte.
+
+Run 93 took run 89's build folder through the ECO rounds and final views
+again on ``9d29956``, whose ``flow/eco.tcl`` differs from ``54863c2``'s
+in one comment. Its final DEF is run 90's byte for byte.

@@ -103,6 +103,7 @@ Run Commit                   Stage        WNS (ns)   TNS (ns)   Hold Overflow   
 90  ``54863c2`` clean        sign-off     +0.291     0               305 tracks   0     3.01         26_release_1_2_clock_balance
 91  run 89's views           hand-off                                                                26_release_1_2_clock_balance
 92  ``54863c2`` CI           routed       +0.290     0               305 tracks   0                  26_release_1_2_clock_balance
+93  ``9d29956`` on run 89    routed                                                                  26_release_1_2_clock_balance
 === ======================== ============ ========== ========== ==== ============ ===== ============ ======================
 
 Runs 8 and 9 are one flow run; run 9 was repeated on a clean checkout
@@ -194,7 +195,7 @@ abstract. Run 79 is the scan flush with the corrected chain tracer of
 ``9bbf964`` with an empty HOME (33 minutes), whose final DEF is run 77's
 byte for byte.
 
-Runs 81 to 92 are record 26's. Runs 81 to 87 started from run 77's
+Runs 81 to 93 are record 26's. Runs 81 to 87 started from run 77's
 placement; runs 81, 85 and 87 stopped after the clock tree and read it
 on the placement's estimate, and runs 82, 83 and 86 ran three side by
 side at five or six threads. Run 84 started from run 77's routed layout.
@@ -208,5 +209,7 @@ is run 89's byte for byte. Run 91 built the hand-off views on run 89's
 build folder, read them back and routed the test top to the abstract.
 Run 92 is CI on a clean clone of ``54863c2`` with an empty HOME (32
 minutes, beside the end of run 90), whose final DEF is run 90's byte for
-byte; its WNS is the flow's final timing.
+byte; its WNS is the flow's final timing. Run 93 repeated the ECO
+rounds and final views on ``9d29956`` in run 89's folder, after a
+comment change, and gave run 90's final DEF byte for byte.
 
