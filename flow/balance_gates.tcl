@@ -91,16 +91,6 @@ proc gate_branch_sinks {gate} {
   list $sinks $nested
 }
 
-# Driver instance of a net, or NULL
-proc net_driver_inst {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return NULL
-}
-
 proc inst_centre {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -118,8 +108,8 @@ proc remove_unloaded_tree_cells {net} {
     if {$loads > 0} {
       return
     }
-    set driver [net_driver_inst $net]
-    if {$driver eq "NULL" || [clock_cell_role $driver] ni {buffer inverter}} {
+    set driver [net_driver $net]
+    if {$driver eq "" || [clock_cell_role $driver] ni {buffer inverter}} {
       return
     }
     lassign [clock_cell_pins $driver] in out
@@ -187,16 +177,16 @@ proc balance_gated_branches {clock_name quantile margin reach} {
     set best ""
     set best_gain 0
     while {1} {
-      set driver [net_driver_inst $net]
-      if {$driver eq "NULL" || [clock_cell_role $driver] ni {buffer inverter}} break
+      set driver [net_driver $net]
+      if {$driver eq "" || [clock_cell_role $driver] ni {buffer inverter}} break
       lassign [clock_cell_pins $driver] driver_in driver_out
       if {$driver_in eq ""} break
       if {[clock_cell_role $driver] eq "inverter"} {
         set inverted [expr {!$inverted}]
       }
       set net [$driver_in getNet]
-      set up_driver [net_driver_inst $net]
-      if {$up_driver eq "NULL" || [clock_cell_role $up_driver] ni {buffer inverter}} break
+      set up_driver [net_driver $net]
+      if {$up_driver eq "" || [clock_cell_role $up_driver] ni {buffer inverter}} break
       if {$inverted} continue
       lassign [inst_centre $up_driver] dx dy
       set distance [expr {(abs($dx - $gx) + abs($dy - $gy)) / double($dbu)}]
