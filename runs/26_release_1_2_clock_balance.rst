@@ -229,3 +229,7 @@ DEF is run 90's byte for byte.
 Run 93 took run 89's build folder through the ECO rounds and final views
 again on ``9d29956``, whose ``flow/eco.tcl`` differs from ``54863c2``'s
 in one comment. Its final DEF is run 90's byte for byte.
+
+Run 94 ran the clock-tree stage again in run 89's folder after the
+balancing step took the flow's own ``net_driver`` in place of a copy of
+it; its DEF is run 90's clock-tree DEF byte for byte.

@@ -104,6 +104,7 @@ Run Commit                   Stage        WNS (ns)   TNS (ns)   Hold Overflow   
 91  run 89's views           hand-off                                                                26_release_1_2_clock_balance
 92  ``54863c2`` CI           routed       +0.290     0               305 tracks   0                  26_release_1_2_clock_balance
 93  ``9d29956`` on run 89    routed                                                                  26_release_1_2_clock_balance
+94  balancing step, cleanup clock tree                                                              26_release_1_2_clock_balance
 === ======================== ============ ========== ========== ==== ============ ===== ============ ======================
 
 Runs 8 and 9 are one flow run; run 9 was repeated on a clean checkout
@@ -195,7 +196,7 @@ abstract. Run 79 is the scan flush with the corrected chain tracer of
 ``9bbf964`` with an empty HOME (33 minutes), whose final DEF is run 77's
 byte for byte.
 
-Runs 81 to 93 are record 26's. Runs 81 to 87 started from run 77's
+Runs 81 to 94 are record 26's. Runs 81 to 87 started from run 77's
 placement; runs 81, 85 and 87 stopped after the clock tree and read it
 on the placement's estimate, and runs 82, 83 and 86 ran three side by
 side at five or six threads. Run 84 started from run 77's routed layout.
