@@ -104,7 +104,7 @@ Run Commit                   Stage        WNS (ns)   TNS (ns)   Hold Overflow   
 91  run 89's views           hand-off                                                                26_release_1_2_clock_balance
 92  ``54863c2`` CI           routed       +0.290     0               305 tracks   0                  26_release_1_2_clock_balance
 93  ``9d29956`` on run 89    routed                                                                  26_release_1_2_clock_balance
-94  balancing step, cleanup clock tree                                                              26_release_1_2_clock_balance
+94  ``b8669b5`` on run 89    clock tree                                                              26_release_1_2_clock_balance
 === ======================== ============ ========== ========== ==== ============ ===== ============ ======================
 
 Runs 8 and 9 are one flow run; run 9 was repeated on a clean checkout
