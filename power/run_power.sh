@@ -14,8 +14,8 @@ spef=${3:-}
 out=${POWER_BUILD:-build/power}
 limit=15.0
 
-# Release 1.1 holds the sustained workload 10% under release 1.0's 168.8 mW
-workload_limit=0.152
+# Sustained workload limit, in W
+workload_limit=0.107
 
 fail() {
   echo "POWER FAIL: $*"
