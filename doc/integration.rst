@@ -343,13 +343,13 @@ APB
 The bridge is an APB3 slave on ``pclk``. It takes an access on
 ``apb_sel`` in the access's first (setup) cycle and does not read
 ``apb_enable``. Each access crosses into the core and back, so
-``apb_ready`` rises four to eight ``pclk`` cycles after the access
-starts and stays high for one cycle. ``apb_rdata`` and ``apb_slverr`` are
-valid in that cycle. ``apb_slverr`` is set for an unaligned or unmapped
-address, a write to a read-only register, a refused carrier enable, and
-any access while the core is in reset. An access during core reset ends
-in its second cycle without reaching the core. A read that ends with an
-error returns zero.
+``apb_ready`` rises some ``pclk`` cycles after the access starts, within
+the bounds that the Inveraray-TWB interface gives (APB), and stays high
+for one cycle. ``apb_rdata`` and ``apb_slverr`` are valid in that cycle.
+``apb_slverr`` is set for an unaligned or unmapped address, a write to a
+read-only register, a refused carrier enable, and any access while the
+core is in reset. An access during core reset ends in its second cycle
+without reaching the core. A read that ends with an error returns zero.
 
 ``apb_ready`` is registered and never rises in the setup cycle, so it is
 safe to leave ``apb_enable`` unread for a master that keeps the APB

@@ -53,7 +53,14 @@ The bridge is an APB3 slave. An access starts with ``apb_sel`` high and
 ``apb_enable`` low, and ends in the first cycle with ``apb_enable`` and
 ``apb_ready`` both high. Each access crosses into the core and back, so
 ``apb_ready`` goes high four to eight ``pclk`` cycles after the access
-starts. ``apb_slverr`` is high in that cycle for:
+starts. A sine-table access can take up to three ``pclk`` cycles more
+while its pipeline reads the table in consecutive cycles. The bridge
+takes no access before the fifth rising edge of ``pclk`` after
+``presetn`` rises, so an access that starts before that edge can take up
+to four cycles more. The first access after the core leaves reset can
+take up to two cycles more.
+
+``apb_slverr`` is high in the cycle of ``apb_ready`` for:
 
 * an address with bits 1:0 not zero, or not in the register map,
 * a write to a read-only register (the write has no effect),
@@ -66,6 +73,9 @@ A read that ends with ``apb_slverr`` returns zero.
 Registers
 ---------
 
+Bits outside a register's fields read as zero, and writes to them are
+ignored.
+
 Global registers
 ~~~~~~~~~~~~~~~~
 
@@ -77,24 +87,24 @@ Address   Name                      Type Reset          Fields
 ``0x008`` ``LOOP_GAIN``             RW   ``0x0604``     [3:0] ``GD``, [11:8] ``GS``
 ``0x00C`` ``FRAME_LOG2``            RW   ``0x5``        [3:0] ``L``, log2 of the frame length in samples
 ``0x010`` ``LINK_STATUS``           RO                  [0] aligned, [7:4] lane ``N`` in reset (core view)
-``0x014`` ``ALIGN_LOSS_COUNT``      RC                  losses of alignment
-``0x018`` ``DESKEW_OVERFLOW_COUNT`` RC                  deskew FIFO overflows
-``0x01C`` ``FRAME_GOOD_COUNT``      RC                  frames parsed in full
-``0x020`` ``FRAME_ERROR_COUNT``     RC                  frames aborted
-``0x024`` ``TS_ERROR_COUNT``        RC                  frames dropped for their timestamp
-``0x028`` ``EB_OVERFLOW_COUNT0``    RC                  lane 0 elastic-buffer overflows
-``0x02C`` ``EB_OVERFLOW_COUNT1``    RC                  lane 1
-``0x030`` ``EB_OVERFLOW_COUNT2``    RC                  lane 2
-``0x034`` ``EB_OVERFLOW_COUNT3``    RC                  lane 3
-``0x038`` ``QUEUE_OVERRUN_COUNT``   RC                  words dropped at a full write queue
+``0x014`` ``ALIGN_LOSS_COUNT``      RC   0              losses of alignment
+``0x018`` ``DESKEW_OVERFLOW_COUNT`` RC   0              cycles in which any deskew FIFO overflows
+``0x01C`` ``FRAME_GOOD_COUNT``      RC   0              frames parsed in full
+``0x020`` ``FRAME_ERROR_COUNT``     RC   0              frames aborted
+``0x024`` ``TS_ERROR_COUNT``        RC   0              frames dropped for their timestamp
+``0x028`` ``EB_OVERFLOW_COUNT0``    RC   0              lane 0 elastic-buffer overflows
+``0x02C`` ``EB_OVERFLOW_COUNT1``    RC   0              lane 1
+``0x030`` ``EB_OVERFLOW_COUNT2``    RC   0              lane 2
+``0x034`` ``EB_OVERFLOW_COUNT3``    RC   0              lane 3
+``0x038`` ``QUEUE_OVERRUN_COUNT``   RC   0              words dropped at a full write queue
 ``0x040`` ``CARRIER_ENABLE``        RW   0              [11:0] carrier ``c`` enabled
 ``0x044`` ``TRACK_ENABLE``          RW   0              [11:0] carrier ``c`` in closed loop
 ========= ========================= ==== ============== ===========================================
 
 Counters (RC) are 16 bits wide, read in bits 15:0, and stop at
-``0xFFFF``. A write of any value clears a counter. An event in the cycle
-of the clearing write is counted after the clear, so the counter then
-reads 1.
+``0xFFFF``. A read leaves a counter unchanged. A write of any value
+clears it. An event in the cycle of the clearing write is counted after
+the clear, so the counter then reads 1.
 
 Carrier registers
 ~~~~~~~~~~~~~~~~~
@@ -113,13 +123,13 @@ Offset   Name                  Type Reset  Fields
 ``0x18`` ``DRIFT``             RW   0      drift, 2^-16 Tc per sample, signed
 ``0x1C`` ``DOPPLER``           RW   0      phase step, 2^-32 turns per sample, signed
 ``0x20`` ``DOPPLER_GAIN``      RW   0      [15:0] signed gain from drift to Doppler
-``0x24`` ``UNDERRUN_COUNT``    RC          samples released as underruns
-``0x28`` ``LATE_COUNT``        RC          sample words dropped as late
-``0x2C`` ``OVERRUN_COUNT``     RC          sample words dropped as overruns
-``0x30`` ``TRACK_DELAY_LO``    RO          loop state ``d`` bits 31:0
-``0x34`` ``TRACK_DELAY_HI``    RO          [15:0] ``d`` bits 47:32
-``0x38`` ``TRACK_DRIFT``       RO          loop state ``s``
-``0x3C`` ``TRACK_DOPPLER``     RO          loop state ``f``
+``0x24`` ``UNDERRUN_COUNT``    RC   0      samples released as underruns
+``0x28`` ``LATE_COUNT``        RC   0      sample words dropped as late
+``0x2C`` ``OVERRUN_COUNT``     RC   0      sample words dropped as overruns
+``0x30`` ``TRACK_DELAY_LO``    RO   0      loop state ``d`` bits 31:0
+``0x34`` ``TRACK_DELAY_HI``    RO   0      [15:0] ``d`` bits 47:32
+``0x38`` ``TRACK_DRIFT``       RO   0      loop state ``s``
+``0x3C`` ``TRACK_DOPPLER``     RO   0      loop state ``f``
 ======== ===================== ==== ====== ===================================================
 
 Sine tables
@@ -139,14 +149,22 @@ Software writes ``BASE``, ``START``, ``DELAY``, ``DRIFT``, ``DOPPLER`` and
 ``DOPPLER_GAIN``, then sets the carrier's bit in ``CARRIER_ENABLE``. A
 bit that goes from 0 to 1 starts the carrier: its ring, pointers, gap
 record, position, phase and loop state are set as the specification
-gives. A bit that goes from 1 to 0 stops the carrier at once: it releases
-no more samples and its frames are dropped without a count.
+gives. Its counters keep their values. A bit that goes from 1 to 0 stops
+the carrier at once: it releases no more samples (samples that have
+issued but not reached the port are dropped) and its frames are dropped
+without a count.
 
 The write is refused with ``apb_slverr``, and ``CARRIER_ENABLE`` keeps its
 old value, when a carrier being enabled has ``START - DELAY - BASE``
 outside ``[128, 672 x 128)`` Tc (``DELAY`` in 2^-16 Tc, so the test is
 on ``(START - BASE) x 2^16 - DELAY``), or when ``PIPES = 1`` and the write
 would enable more than seven carriers.
+
+``START`` must lie at least 1,024 Tc after the ``air_time`` at which the
+enable is written, and the block does not check this. A carrier whose
+``START`` has already passed issues a sample in every cycle until it has
+caught up, which holds back the other carriers of its pipeline and the
+pipeline's sine-table accesses.
 
 Where requests meet
 -------------------
@@ -166,6 +184,14 @@ reads its table                                     next cycle without one. A sa
 carrier is enabled
 ``DRIFT`` or ``DOPPLER`` written while the carrier  open loop: used from the next sample that issues.
 is enabled                                          Closed loop: not used until the carrier is enabled again
+                                                    or its ``TRACK_ENABLE`` bit is cleared
+the ``TRACK_ENABLE`` bit of an enabled carrier      the pipeline uses ``DRIFT`` and ``DOPPLER`` as they stand
+cleared                                             from the next sample that issues, and a pending
+                                                    correction is dropped
+``LOOP_GAIN``, ``FRAME_LOG2`` or ``DOPPLER_GAIN``   used from the next header that the tracking loop takes
+written while a carrier is enabled                  up after the write. A header that the loop has already
+                                                    taken up may use the old ``LOOP_GAIN`` or ``FRAME_LOG2``
+                                                    in some of its update lines and the new one in others
 a tracking update and an issue of one carrier in    the update is used from the next sample that issues
 one cycle
 a counter clear and an event in one cycle           the counter reads 1 after the write
