@@ -369,34 +369,32 @@ the bridge starts a new access.
 Scan
 ----
 
-The block has full scan. Every flop except the two stages of each
-``sync_2ff`` and ``reset_sync`` is a scan flop (22,790 of 22,922
-registers), stitched by location into 13 chains that never mix domains.
-Every clock gate is an ``sg13g2_slgcp_1`` with its test pin on
-``scan_en``.
+The block has full scan. Every flop except the 132 synchronizer flops
+(both stages of each ``sync_2ff`` and ``reset_sync``) is a scan flop,
+stitched by location into 13 chains that never mix domains. Every clock
+gate is an ``sg13g2_slgcp_1`` with its test pin on ``scan_en``.
 
-======== ============== ============ ============================
-Chain    Domain         Flops        ``scan_in``, ``scan_out``
-======== ============== ============ ============================
-0 to 3   lane 0 to 3    342 each     south, under the lane strip
-4        ``pclk``       82           south, under the east region
-5 to 12  ``core_clk``   2,667 (odd), south, under the east region
-                        2,668 (even)
-======== ============== ============ ============================
+======== ============== ============================= ==============================
+Chain    Domain         ``scan_in``, ``scan_out``     Flops, release 1.2 (run 90)
+======== ============== ============================= ==============================
+0 to 3   lane 0 to 3    south, under the lane strip   342 each
+4        ``pclk``       south, under the east region  82
+5 to 12  ``core_clk``   south, under the east region  2,705 each
+all                                                   23,090, a load of 2,705 cycles
+                                                      (108.2 us at 25 MHz)
+======== ============== ============================= ==============================
 
 To shift, hold ``test_mode`` high (it is static) and ``scan_en`` high,
 and clock ``scan_clk`` at 25 MHz. ``test_mode`` puts every domain on
 ``scan_clk`` and bypasses the reset synchronizers, and ``scan_en`` opens
 every clock gate. Keep the six reset pins high while you shift, because
-they reach their flops directly. A load of the longest chain takes
-2,668 cycles, 106.7 us at 25 MHz. The chain lengths are those of the
-layout of run 52, the same as release 1.0's.
+they reach their flops directly.
 
 The modes that are timed are ``func`` and ``shift``. A capture cycle
 (``test_mode`` high, ``scan_en`` low) is not constrained as a mode of its
 own. ``make scan-shift`` simulates a flush through every chain on the
-final netlist without delays, and it passed on the netlist of run 52
-(run 53, runs/, record 24).
+final netlist without delays, and it passed on the netlist of run 90
+(runs/, record 26).
 
 To time shift across the chip, you read ``twb_shift_slow.lib`` or
 ``twb_shift_fast.lib`` with ``twb_shift.sdc``, in place of the netlist
