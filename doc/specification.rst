@@ -145,9 +145,14 @@ progress. The flush is asserted in every cycle in which the FIFOs are
 cleared, so it stays high while a lane is in reset. A loss of alignment
 is reported one cycle after the mixed column and flushes one cycle
 later. A word that arrives at a full FIFO is an overflow even when the
-head leaves in that cycle. The link then realigns on the next ALIGN column. With 32 words
-per FIFO and up to 24 words of lane skew, the earliest lane holds at most
-25 words when the latest lane's marker arrives.
+head leaves in that cycle. The link then realigns on the next ALIGN
+column. After an elastic-buffer overflow it realigns on the first ALIGN
+column that no lane's buffer discards (Elastic buffers). On a link
+without frames every discarded pop is an ALIGN word, and a second
+overflow event starts the count of 16 again, so that column can be 25
+ALIGN columns after the first one discarded. With 32 words per FIFO and
+up to 24 words of lane skew, the earliest lane holds at most 25 words
+when the latest lane's marker arrives.
 
 Frames
 ------
@@ -179,10 +184,13 @@ a frame error when:
 
 An SOF inside a frame aborts it and starts a new frame. After any other
 abort the parser waits for the next SOF without further counts. Sample
-words already written before an abort stay written. Frames of a disabled
-carrier, or of a carrier that is started while its frame is in progress,
-are dropped without a count. A frame dropped for its timestamp counts
-only the timestamp error. Bits 7:0 of ``BASE`` are ignored.
+words already written before an abort stay written. A frame belongs to
+its carrier from its carrier header on. Frames of a disabled carrier, or
+of a carrier that is started while its frame is in progress, are dropped
+without a count. A carrier header that fails the tests above counts a
+frame error whether or not its carrier is enabled. A frame dropped for
+its timestamp counts only the timestamp error. Bits 7:0 of ``BASE`` are
+ignored.
 
 Sample format
 -------------
@@ -376,6 +384,8 @@ loop (zero in open loop). The step is computed exactly, in at least 33
 bits, and is always less than 258 samples in magnitude, so one
 correction of 672 keeps ``N`` in range. ``N`` wraps at 672. The update happens in one
 cycle, when sample ``k`` issues.
+The step must not be negative. The outcome of a step backwards is not
+specified.
 
 The absolute sample number ``n = floor(T / 128)`` gives the four taps
 ``x(n-1)``, ``x(n)``, ``x(n+1)``, ``x(n+2)`` and the fractional delay
@@ -505,6 +515,8 @@ timestamp ``H``, and measures the arrival latency
 ``m = sat32(A - H)``, in Tc, where ``A - H`` is the wrapped 64-bit
 difference taken as signed. It keeps, per carrier, 16 history words and
 its state in the 256x64 SRAM.
+A header whose frame is dropped for its timestamp does not update the
+loop.
 
 State per carrier: delay estimate ``d`` (48-bit signed, 2^-16 Tc), drift
 ``s`` (32-bit signed, 2^-16 Tc per sample), Doppler step ``f`` (32-bit
