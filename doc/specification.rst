@@ -518,7 +518,8 @@ that ``e`` uses the old ``d`` while ``d`` and ``f`` use the new ``s``:
     if h == 16:
         s_meas = sat32(((m - m16) << 16) >>> (4 + L))   m16: the latency 16 headers ago
         s  = sat32(s + ((s_meas - s) >>> GS))
-    d  = d + (s << L) + ((e << 8) >>> GD)              wraps at 48 bits
+    c  = clamp((e << 8) >>> GD, -2^22, 2^22)         correction, 2^-16 Tc, plus or minus 64 Tc
+    d  = d + (s << L) + c                             wraps at 48 bits
     f  = sat32((s * DOPPLER_GAIN) >>> 16)
     h  = min(h + 1, 16)
     j  = j + 1 (mod 16)
@@ -541,12 +542,12 @@ latest state.
 
 With the carrier's ``TRACK`` bit set (closed loop), each update also goes
 to the pipeline: ``DRIFT`` and ``DOPPLER`` are replaced by ``s`` and ``f``
-from the next sample that issues, and ``CORR = (e << 8) >>> GD``,
-limited to ``[-2^22, 2^22]`` (plus or minus 64 Tc), is applied once at
-that sample. The loop's own ``d`` takes the unlimited term, so after a
-correction larger than 64 Tc the pipeline follows over several headers. With
-``TRACK`` clear (open loop), the pipeline uses the registers alone and the
-loop only measures.
+from the next sample that issues, and ``CORR = c`` is applied once at
+that sample. Because ``d`` advances by the same limited ``c``, the
+pipeline's delay stays within one frame's drift of ``d``, and an error
+larger than 64 Tc is removed at 64 Tc per header. With ``TRACK`` clear
+(open loop), the pipeline uses the registers alone and the loop only
+measures.
 
 Clocks, resets and modes
 ------------------------

@@ -293,8 +293,9 @@ def tracking_update(d, s, f, h, m, m16, gain_delay, gain_drift, frame_log2, dopp
         measured = saturate(((m - m16) << 16) >> (4 + frame_log2), 32)
         s = saturate(s + ((measured - s) >> gain_drift), 32)
 
-    # advance the delay with the new drift
-    d = wrap(d + (s << frame_log2) + ((error << 8) >> gain_delay), 48)
+    # Advance d by the limited correction, which is the one the pipeline
+    # applies, so that d matches the pipeline's delay.
+    d = wrap(d + (s << frame_log2) + correction(error, gain_delay), 48)
 
     f = saturate((s * doppler_gain) >> 16, 32)
     h = min(h + 1, HISTORY_WORDS)

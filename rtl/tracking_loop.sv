@@ -266,7 +266,9 @@ module tracking_loop (
   assign latency_change_shifted = latency_change_scaled >>> (5'd4 + 5'(frame_log2));
   assign drift_difference = 33'(drift_measured) - 33'(drift_state);
   assign drift_advance = 48'(drift_new) <<< frame_log2;
-  assign delay_sum = delay_state + drift_advance + 48'(correction);
+
+  // Advance d by the limited correction, the one the pipeline applies, so that d matches the pipeline's delay
+  assign delay_sum = delay_state + drift_advance + 48'(correction_limited);
 
   // One 17 by 16 multiplier takes the low half of s in step 7 and the high half in step 8
   assign multiplier_drift = step == 5'd7 ? signed'({1'b0, drift_new[15:0]}) : 17'(signed'(drift_new[31:16]));
