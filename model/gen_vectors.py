@@ -142,28 +142,32 @@ def latency_sequence(generator, kind, frame_log2, headers):
         return [3000 if j < 20 else 9000 for j in range(headers)]
     if kind == "saturated":
         return [2 ** 31 - 1 if j % 3 else -2 ** 31 for j in range(headers)]
+    if kind == "late":
+        return [8600 + generator.randint(-30, 30) for _ in range(headers)]
     if kind == "wide":
         return [generator.randint(-2 ** 31, 2 ** 31 - 1) for _ in range(headers)]
     return [generator.randint(-50000, 50000) for _ in range(headers)]
 
 
 def tracking_vectors(generator):
-    # kind, GD, GS, L, DOPPLER_GAIN, DELAY, DRIFT, DOPPLER
+    # kind, headers, GD, GS, L, DOPPLER_GAIN, DELAY, DRIFT, DOPPLER
     sequences = [
-        ("steady", 4, 6, 5, 4660, 4000 << 16, 0, 0),
-        ("ramp", 4, 6, 5, -1200, 5000 << 16, 0, 123456),
-        ("falling", 2, 3, 8, 32767, 90000 << 16, -100000, -5),
-        ("jump", 6, 2, 4, -32768, 3000 << 16, 500, 0),
-        ("saturated", 0, 0, 0, 32767, 0, 2 ** 31 - 1, 2 ** 31 - 1),
-        ("wide", 1, 1, 15, -32768, 2 ** 47 - 1, -2 ** 31, -2 ** 31),
-        ("noise", 3, 4, 6, 777, 1000 << 16, 40000, 999),
-        ("steady", 15, 15, 15, 1, 4000 << 16, 2 ** 31 - 1, 0),
-        ("saturated", 5, 2, 3, -7, 1 << 47, 0, 0),
+        ("steady", 40, 4, 6, 5, 4660, 4000 << 16, 0, 0),
+        ("ramp", 40, 4, 6, 5, -1200, 5000 << 16, 0, 123456),
+        ("falling", 40, 2, 3, 8, 32767, 90000 << 16, -100000, -5),
+        ("jump", 40, 6, 2, 4, -32768, 3000 << 16, 500, 0),
+        ("saturated", 40, 0, 0, 0, 32767, 0, 2 ** 31 - 1, 2 ** 31 - 1),
+        ("wide", 40, 1, 1, 15, -32768, 2 ** 47 - 1, -2 ** 31, -2 ** 31),
+        ("noise", 40, 3, 4, 6, 777, 1000 << 16, 40000, 999),
+        ("steady", 40, 15, 15, 15, 1, 4000 << 16, 2 ** 31 - 1, 0),
+        ("saturated", 40, 5, 2, 3, -7, 1 << 47, 0, 0),
+        # DELAY 3,000 Tc below the target, so d moves at the 64 Tc limit for about 45 headers
+        ("late", 60, 2, 6, 6, 0, (8600 + 2048 - 3000) << 16, 0, 0),
     ]
     rows = []
-    for kind, gain_delay, gain_drift, frame_log2, doppler_gain, delay, drift, doppler in sequences:
+    for kind, headers, gain_delay, gain_drift, frame_log2, doppler_gain, delay, drift, doppler in sequences:
         tracker = model.Tracker(delay, drift, doppler)
-        for step, m in enumerate(latency_sequence(generator, kind, frame_log2, 40)):
+        for step, m in enumerate(latency_sequence(generator, kind, frame_log2, headers)):
             before = (tracker.d, tracker.s, tracker.f, tracker.h, tracker.j)
             m16, _ = tracker.header(m, gain_delay, gain_drift, frame_log2, doppler_gain)
             after = (tracker.d, tracker.s, tracker.f, tracker.h)

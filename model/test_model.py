@@ -33,6 +33,7 @@ MUTANTS = {
     "correction_inclusive": ("abs(correction) > CORRECTION_LIMIT", "abs(correction) >= CORRECTION_LIMIT"),
     "error_margin": ("(m + TRACKING_MARGIN) << 16", "m << 16"),
     "error_width": ("- d, ERROR_BITS)", "- d, ERROR_BITS - 1)"),
+    "unlimited_delay_step": ("correction(error, gain_delay), 48)", "((error << 8) >> gain_delay), 48)"),
     "history_order": ("m16 = self.history[self.j]\n        self.history[self.j] = m\n",
                       "self.history[self.j] = m\n        m16 = self.history[self.j]\n"),
     "history_index": ("(self.j + 1) % HISTORY_WORDS", "(self.j + 1) % (HISTORY_WORDS - 1)"),
@@ -330,6 +331,47 @@ def check_error(generator):
             continue
         raise AssertionError(f"CORR {corr} was accepted")
     return len(cases) + len(limits) + 6
+
+
+@check("tracking_closed_loop")
+def check_closed_loop(generator):
+    gains = dict(gain_delay=2, gain_drift=6, frame_log2=6, doppler_gain=0)
+    frame = 1 << gains["frame_log2"]
+    lead = 1024
+
+    # start DELAY 3,000 Tc below the loop's target
+    latency = 8600
+    delay = latency + model.TRACKING_MARGIN - 3000
+    base = 0
+    start = delay + 4096
+    position = model.start_position(start, base, 0) - (delay << 16)
+    tracker = model.Tracker(delay=delay << 16, drift=0, doppler=0)
+
+    sample = 0
+    for header in range(60):
+        m = latency + generator.randint(-30, 30)
+        _, error = tracker.header(m, **gains)
+
+        # issue one frame, the first sample with the correction
+        corr = model.correction(error, gains["gain_delay"])
+        for _ in range(frame):
+            position = model.advance_position(position, tracker.s, corr)
+            corr = 0
+            sample += 1
+        pipeline = ((start + model.SAMPLE_PERIOD_TC * sample - base) << 16) - position
+
+        expect(pipeline == tracker.d, f"header {header}: pipeline delay {pipeline / 65536:.1f} Tc, "
+                                      f"d {tracker.d / 65536:.1f} Tc")
+
+        # The 3,000 Tc error takes about 45 headers at 64 Tc each.
+        if header >= 40:
+            expect(pipeline >= (m + lead) << 16,
+                   f"header {header}: pipeline delay {pipeline / 65536:.1f} Tc fetches before the write")
+        target = (m + model.TRACKING_MARGIN) << 16
+        if header >= 50:
+            expect(abs(tracker.d - target) < 100 << 16,
+                   f"header {header}: d {tracker.d / 65536:.1f} Tc, target {target / 65536:.1f} Tc")
+    return 60
 
 
 # Carrier checks
