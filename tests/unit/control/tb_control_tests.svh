@@ -627,10 +627,14 @@
   function automatic void track_step(inout longint d, inout longint s, inout longint f, input longint m,
                                      input int gd, input int log2_length, input longint gain);
     longint e;
+    longint c;
     e = ((((m + 2048) <<< 16) - d) <<< 14) >>> 22;
     if (e > 64'sd2147483647) e = 64'sd2147483647;
     if (e < -64'sd2147483648) e = -64'sd2147483648;
-    d = d + (s <<< log2_length) + ((e <<< 8) >>> gd);
+    c = (e <<< 8) >>> gd;
+    if (c > 64'sd4194304) c = 64'sd4194304;
+    if (c < -64'sd4194304) c = -64'sd4194304;
+    d = d + (s <<< log2_length) + c;
     d = (d <<< 16) >>> 16;
     f = (s * gain) >>> 16;
     if (f > 64'sd2147483647) f = 64'sd2147483647;
