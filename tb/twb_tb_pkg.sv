@@ -172,7 +172,7 @@ package twb_tb_pkg;
                                                 int gain_d, int gain_s, longint doppler_gain);
     /* verilator no_inline_task */
     track_state_t next;
-    longint e, m16, s_meas, step;
+    longint e, m16, s_meas, correction;
     next = state;
     e = sat32((((m + 2048) <<< 16) - state.d) >>> 8);
     m16 = state.history[state.count % 16];
@@ -180,13 +180,15 @@ package twb_tb_pkg;
       s_meas = sat32(((m - m16) <<< 16) >>> (4 + frame_log2));
       next.s = sat32(state.s + ((s_meas - state.s) >>> gain_s));
     end
-    step = (e <<< 8) >>> gain_d;
-    next.d = wrap48(state.d + (next.s <<< frame_log2) + step);
+
+    // Advance d by the limited correction, the one that the pipeline applies
+    correction = sat_range((e <<< 8) >>> gain_d, -CORR_LIMIT, CORR_LIMIT);
+    next.d = wrap48(state.d + (next.s <<< frame_log2) + correction);
+    next.corr = correction;
     next.f = sat32((next.s * doppler_gain) >>> 16);
     next.h = (state.h < 16) ? state.h + 1 : 16;
     next.history[state.count % 16] = m;
     next.count = state.count + 1;
-    next.corr = sat_range(step, -CORR_LIMIT, CORR_LIMIT);
     return next;
   endfunction
 
