@@ -312,6 +312,15 @@ module twb_tb;
   longint      clear_from [COUNTERS];
   longint      clear_to [COUNTERS];
 
+  // A clipped correction leaves d independent of the arrival latency m, so each candidate keeps, per history
+  // slot, every latency that the reads still allow. The drift update chooses among them when it reads the slot.
+  localparam int CHOICES  = PATH_MAX - PATH_MIN + 3;
+  localparam int OUTCOMES = CHOICES * CHOICES;
+  typedef struct {
+    int     total [16];
+    longint value [16][CHOICES];
+  } latency_sets_t;
+
   // Tracking headers and candidate loop states
   bit           tracked [CARRIERS];
   int           header_total [CARRIERS];
@@ -326,6 +335,8 @@ module twb_tb;
   longint       candidate_update_drift [CARRIERS][CANDIDATES][HEADERS];
   longint       candidate_update_doppler [CARRIERS][CANDIDATES][HEADERS];
   longint       candidate_update_correction [CARRIERS][CANDIDATES][HEADERS];
+  longint       candidate_update_latest [CARRIERS][CANDIDATES][HEADERS];
+  latency_sets_t candidate_latency [CARRIERS][CANDIDATES];
   int           found_total;
   track_state_t found_state [CANDIDATES];
   int           found_next [CANDIDATES];
@@ -334,17 +345,27 @@ module twb_tb;
   longint       found_update_drift [CANDIDATES][HEADERS];
   longint       found_update_doppler [CANDIDATES][HEADERS];
   longint       found_update_correction [CANDIDATES][HEADERS];
+  longint       found_update_latest [CANDIDATES][HEADERS];
+  latency_sets_t found_latency [CANDIDATES];
   longint       path_cycle [8];
+  longint       path_latest [8];
   longint       path_drift [8];
   longint       path_doppler [8];
   longint       path_correction [8];
   bit           found_overflow;
   track_state_t search_state [SEARCH_STACK];
+  latency_sets_t search_latency [SEARCH_STACK];
   int           search_index [SEARCH_STACK];
   int           search_depth [SEARCH_STACK];
   int           search_stage [SEARCH_STACK];
-  longint       search_at [SEARCH_STACK];
-  logic [63:0]  search_previous [SEARCH_STACK];
+  int           search_outcome [SEARCH_STACK];
+  int           outcome_total [SEARCH_STACK];
+  int           outcome_first [SEARCH_STACK][OUTCOMES];
+  longint       outcome_m [SEARCH_STACK][OUTCOMES];
+  longint       outcome_m16 [SEARCH_STACK][OUTCOMES];
+  longint       outcome_cycle [SEARCH_STACK][OUTCOMES];
+  longint       outcome_d [SEARCH_STACK][OUTCOMES];
+  longint       outcome_s [SEARCH_STACK][OUTCOMES];
 
   // APB master state
   bit          request_go = 1'b0;
@@ -1530,6 +1551,7 @@ module twb_tb;
     candidate_state[c][0] = track_init(carrier_delay[c], carrier_drift[c], longint'($signed(carrier_doppler[c])));
     candidate_next[c][0] = 0;
     candidate_updates[c][0] = 0;
+    candidate_latency[c][0] = cleared_latency();
     mismatches[c] = 0;
   endfunction
 
@@ -1660,31 +1682,98 @@ module twb_tb;
     endcase
   endfunction
 
-  function automatic void keep_found(int c, int candidate, track_state_t state, int next, int depth);
+  function automatic latency_sets_t cleared_latency();
+    latency_sets_t sets;
+    for (int slot = 0; slot < 16; slot++) begin
+      sets.total[slot] = 1;
+      for (int k = 0; k < CHOICES; k++) sets.value[slot][k] = 0;
+    end
+    return sets;
+  endfunction
+
+  function automatic bit same_latency(latency_sets_t a, latency_sets_t b);
+    for (int slot = 0; slot < 16; slot++) begin
+      if (a.total[slot] != b.total[slot]) return 1'b0;
+      for (int k = 0; k < a.total[slot]; k++) if (a.value[slot][k] != b.value[slot][k]) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic void keep_found(int c, int candidate, track_state_t state, latency_sets_t latency, int next,
+                                     int depth);
+    int base;
     for (int i = 0; i < found_total; i++) begin
       if (found_state[i].d == state.d && found_state[i].s == state.s && found_state[i].f == state.f &&
-          found_state[i].h == state.h && found_next[i] == next && found_state[i].count == state.count) return;
+          found_state[i].h == state.h && found_next[i] == next && found_state[i].count == state.count &&
+          same_latency(found_latency[i], latency)) return;
     end
     if (found_total >= CANDIDATES) begin
       found_overflow = 1'b1;
       return;
     end
     found_state[found_total] = state;
+    found_latency[found_total] = latency;
     found_next[found_total] = next;
-    found_updates[found_total] = candidate_updates[c][candidate] + depth;
-    for (int u = 0; u < candidate_updates[c][candidate]; u++) begin
+    base = candidate_updates[c][candidate];
+    found_updates[found_total] = base + depth;
+    for (int u = 0; u < base; u++) begin
       found_update_cycle[found_total][u] = candidate_update_cycle[c][candidate][u];
+      found_update_latest[found_total][u] = candidate_update_latest[c][candidate][u];
       found_update_drift[found_total][u] = candidate_update_drift[c][candidate][u];
       found_update_doppler[found_total][u] = candidate_update_doppler[c][candidate][u];
       found_update_correction[found_total][u] = candidate_update_correction[c][candidate][u];
     end
     for (int u = 0; u < depth; u++) begin
-      found_update_cycle[found_total][candidate_updates[c][candidate] + u] = path_cycle[u];
-      found_update_drift[found_total][candidate_updates[c][candidate] + u] = path_drift[u];
-      found_update_doppler[found_total][candidate_updates[c][candidate] + u] = path_doppler[u];
-      found_update_correction[found_total][candidate_updates[c][candidate] + u] = path_correction[u];
+      found_update_cycle[found_total][base + u] = path_cycle[u];
+      found_update_latest[found_total][base + u] = path_latest[u];
+      found_update_drift[found_total][base + u] = path_drift[u];
+      found_update_doppler[found_total][base + u] = path_doppler[u];
+      found_update_correction[found_total][base + u] = path_correction[u];
     end
     found_total = found_total + 1;
+  endfunction
+
+  // List the outcomes of one header at stack level top, for each distinct arrival time and each latency that
+  // the drift update may read, and mark the first outcome of every distinct loop state
+  function automatic void list_outcomes(int c, int top, int index, longint read_hi);
+    track_state_t probe;
+    track_state_t next;
+    logic [63:0] air;
+    logic [63:0] previous;
+    longint m;
+    int slot;
+    int options;
+    int n;
+    slot = search_state[top].count % 16;
+    options = (search_state[top].h == 16) ? search_latency[top].total[slot] : 1;
+    previous = 64'h0;
+    n = 0;
+    for (longint at = header_cycle[c][index] + PATH_MIN - 2; at <= header_cycle[c][index] + PATH_MAX && at <= read_hi;
+         at++) begin
+      air = air_of_cycle(at);
+      if (air == previous) continue;
+      previous = air;
+      m = sat32(longint'(air - header_stamp[c][index]));
+      for (int k = 0; k < options; k++) begin
+        probe = search_state[top];
+        probe.history[slot] = search_latency[top].value[slot][k];
+        next = track_update(probe, m, frame_log2, gain_d, gain_s, carrier_gain[c]);
+        outcome_m[top][n] = m;
+        outcome_m16[top][n] = probe.history[slot];
+        outcome_cycle[top][n] = at + 1;
+        outcome_d[top][n] = next.d;
+        outcome_s[top][n] = next.s;
+        outcome_first[top][n] = n;
+        for (int q = 0; q < n; q++) begin
+          if (outcome_first[top][q] == q && outcome_d[top][q] == next.d && outcome_s[top][q] == next.s) begin
+            outcome_first[top][n] = q;
+            break;
+          end
+        end
+        n = n + 1;
+      end
+    end
+    outcome_total[top] = n;
   endfunction
 
   // Try every order-preserving outcome of the headers not yet accounted for, depth first. The search keeps
@@ -1694,12 +1783,15 @@ module twb_tb;
     int top;
     int index;
     int depth;
+    int first;
+    int slot;
+    int n;
     bit pushed;
+    track_state_t probe;
     track_state_t next;
-    logic [63:0] air;
-    longint m;
     top = 0;
     search_state[0] = candidate_state[c][candidate];
+    search_latency[0] = candidate_latency[c][candidate];
     search_index[0] = candidate_next[c][candidate];
     search_depth[0] = 0;
     search_stage[0] = 0;
@@ -1710,15 +1802,15 @@ module twb_tb;
         // Require every header older than LOOP_MAX cycles to be processed
         if (track_field(search_state[top], field) == value &&
             (index >= header_total[c] || header_cycle[c][index] + LOOP_MAX >= read_lo)) begin
-          keep_found(c, candidate, search_state[top], index, depth);
+          keep_found(c, candidate, search_state[top], search_latency[top], index, depth);
         end
         if (index >= header_total[c] || depth >= 3 || header_cycle[c][index] + PATH_MIN > read_hi) begin
           top = top - 1;
           continue;
         end
         search_stage[top] = 1;
-        search_at[top] = header_cycle[c][index] + PATH_MIN - 2;
-        search_previous[top] = 64'h0;
+        search_outcome[top] = 0;
+        list_outcomes(c, top, index, read_hi);
 
         // Try a header that may have been lost as skipped first
         if (header_maybe[c][index]) begin
@@ -1727,6 +1819,7 @@ module twb_tb;
             return;
           end
           search_state[top + 1] = search_state[top];
+          search_latency[top + 1] = search_latency[top];
           search_index[top + 1] = index + 1;
           search_depth[top + 1] = depth;
           search_stage[top + 1] = 0;
@@ -1735,23 +1828,37 @@ module twb_tb;
         continue;
       end
 
-      // Take the header at its next distinct arrival time
+      // Take the header with its next distinct loop state
       pushed = 1'b0;
-      while (!pushed && search_at[top] <= header_cycle[c][index] + PATH_MAX && search_at[top] <= read_hi) begin
-        air = air_of_cycle(search_at[top]);
-        search_at[top] = search_at[top] + 1;
-        if (air == search_previous[top]) continue;
-        search_previous[top] = air;
-        m = sat32(longint'(air - header_stamp[c][index]));
-        next = track_update(search_state[top], m, frame_log2, gain_d, gain_s, carrier_gain[c]);
-        path_cycle[depth] = search_at[top];
-        path_drift[depth] = next.s;
-        path_doppler[depth] = next.f;
-        path_correction[depth] = next.corr;
+      while (!pushed && search_outcome[top] < outcome_total[top]) begin
+        first = search_outcome[top];
+        search_outcome[top] = first + 1;
+        if (outcome_first[top][first] != first) continue;
         if (top + 1 >= SEARCH_STACK) begin
           fail($sformatf("carrier %0d: tracking search deeper than %0d", c, SEARCH_STACK));
           return;
         end
+        probe = search_state[top];
+        slot = probe.count % 16;
+        probe.history[slot] = outcome_m16[top][first];
+        next = track_update(probe, outcome_m[top][first], frame_log2, gain_d, gain_s, carrier_gain[c]);
+
+        // Gather the latencies and arrival cycles that reach this state
+        search_latency[top + 1] = search_latency[top];
+        search_latency[top + 1].total[slot] = 0;
+        for (int q = first; q < outcome_total[top]; q++) begin
+          if (outcome_first[top][q] != first) continue;
+          n = search_latency[top + 1].total[slot];
+          if (n == 0 || search_latency[top + 1].value[slot][n - 1] != outcome_m[top][q]) begin
+            search_latency[top + 1].value[slot][n] = outcome_m[top][q];
+            search_latency[top + 1].total[slot] = n + 1;
+          end
+          path_latest[depth] = outcome_cycle[top][q];
+        end
+        path_cycle[depth] = outcome_cycle[top][first];
+        path_drift[depth] = next.s;
+        path_doppler[depth] = next.f;
+        path_correction[depth] = next.corr;
         search_state[top + 1] = next;
         search_index[top + 1] = index + 1;
         search_depth[top + 1] = depth + 1;
@@ -1783,10 +1890,12 @@ module twb_tb;
     candidate_total[c] = found_total;
     for (int i = 0; i < found_total; i++) begin
       candidate_state[c][i] = found_state[i];
+      candidate_latency[c][i] = found_latency[i];
       candidate_next[c][i] = found_next[i];
       candidate_updates[c][i] = found_updates[i];
       for (int u = 0; u < found_updates[i]; u++) begin
         candidate_update_cycle[c][i][u] = found_update_cycle[i][u];
+        candidate_update_latest[c][i][u] = found_update_latest[i][u];
         candidate_update_drift[c][i][u] = found_update_drift[i][u];
         candidate_update_doppler[c][i][u] = found_update_doppler[i][u];
         candidate_update_correction[c][i][u] = found_update_correction[i][u];
@@ -1817,6 +1926,7 @@ module twb_tb;
   function automatic void replay_closed_loop(int c);
     int updates;
     longint parse;
+    longint latest;
     longint first;
     longint last;
     if (candidate_total[c] == 0) return;
@@ -1843,7 +1953,13 @@ module twb_tb;
     hypothesis_applied[c][0] = 0;
     change_total[c] = 0;
     for (int u = 0; u < updates && u < CHANGES; u++) begin
+      // Span every arrival cycle that the candidates leave open
       parse = candidate_update_cycle[c][0][u];
+      latest = candidate_update_latest[c][0][u];
+      for (int i = 1; i < candidate_total[c]; i++) begin
+        if (candidate_update_cycle[c][i][u] < parse) parse = candidate_update_cycle[c][i][u];
+        if (candidate_update_latest[c][i][u] > latest) latest = candidate_update_latest[c][i][u];
+      end
       first = out_k[c];
       last = out_k[c];
       for (longint k = 0; k < out_k[c]; k++) begin
@@ -1853,7 +1969,7 @@ module twb_tb;
         end
       end
       for (longint k = first; k < out_k[c]; k++) begin
-        if (due_cycle[c][int'(k % DUE_RING)] > parse + LOOP_MAX) begin
+        if (due_cycle[c][int'(k % DUE_RING)] > latest + LOOP_MAX) begin
           last = k;
           break;
         end
