@@ -695,10 +695,20 @@ Reset            Effect
 ``core_rst_n``   Every core register and the read sides of the elastic buffers are cleared.
                  The read side holds a flag for 16 core cycles after release, which the lane
                  write sides see through a ``sync_2ff``, and they stay cleared while it
-                 lasts, so lane words are dropped until about 18 core cycles after release. Carriers are disabled and ``dfe_valid`` is low. APB accesses end at
-                 once with ``apb_slverr`` until the core has left reset.
+                 lasts, so lane words are dropped until about 18 core cycles after release.
+                 Carriers are disabled and ``dfe_valid`` is low. The APB bridge sees the
+                 reset through a ``sync_2ff`` on ``pclk``, two or three ``pclk`` edges
+                 after it reaches the bridge. From
+                 then until the core has left reset, every APB access ends in its second
+                 cycle with ``apb_slverr``. An access in flight, or one that starts before
+                 the bridge has seen the reset, ends with ``apb_slverr`` by the fourth
+                 ``pclk`` edge after the reset reaches the bridge. A read that the core had
+                 already answered returns its data, because the reset does not clear the
+                 answer.
 ``presetn``      The APB bridge is cleared. An access in flight to the core completes there
-                 and its answer is discarded. The core keeps running.
+                 and its answer is discarded. The core keeps running. For two ``pclk``
+                 cycles after release the bridge takes the core to be up, and an access
+                 that starts then waits until it sees the core idle, or in reset.
 ================ ===========================================================================
 
 No port accepts a transfer while the logic behind it is in reset: lane
@@ -719,13 +729,23 @@ elastic-buffer overflow acknowledge, back       level, ``sync_2ff``             
 lane reset into core, core reset into lane      level, ``sync_2ff``                   8.0 ns
 APB request and acknowledge                     ``sync_2ff``, four-phase              8.0 ns
 APB address, write and read data                qualified by request or acknowledge   8.0 ns
-core reset state into ``pclk``                  level, ``sync_2ff``                   8.0 ns
+core reset state into ``pclk``                  level, ``sync_2ff``, set by presetn   8.0 ns
 resets, mode ``func``                           ``reset_sync``                        8.0 ns
 resets, mode ``shift``                          test-mode bypass                      none
 =============================================== ===================================== ==============
 
 The spread of a Gray bus is the difference between its bits' arrival
 times at the first synchronizer stage, launch clock latency included.
+
+The APB acknowledge is the core side's three-bit handshake state. Its
+four access states (IDLE, TAKEN, ANSWER, RELEASE) form a Gray cycle, and
+a core reset moves it to a fifth state, RESET, which differs from TAKEN
+in two bits and from ANSWER in three. A capture during that jump can
+show IDLE or an unused code, never ANSWER. While its request is up, the
+APB side ends the access with ``apb_slverr`` when it sees any state
+other than IDLE, TAKEN or ANSWER. RESET waits, as RELEASE does, for the
+request to be seen low, so a request left up across a core reset is
+never taken.
 
 Floorplan
 ---------

@@ -25,12 +25,13 @@ module apb_bridge (
   input  logic        reg_err
 );
 
-  // Core side handshake state, Gray coded so that it crosses as one bus. A core reset can move both bits at
-  // once, which is harmless because core_up falls first and the APB side then ignores this state.
-  localparam logic [1:0] CORE_IDLE = 2'b00;
-  localparam logic [1:0] CORE_TAKEN = 2'b01;
-  localparam logic [1:0] CORE_ANSWER = 2'b11;
-  localparam logic [1:0] CORE_RELEASE = 2'b10;
+  // Core side handshake state. The four states of an access form a Gray cycle. A core reset jumps to
+  // CORE_RESET, which differs from TAKEN in bits 2 and 0 only, so that the jump can never be seen as ANSWER.
+  localparam logic [2:0] CORE_IDLE = 3'b000;
+  localparam logic [2:0] CORE_TAKEN = 3'b001;
+  localparam logic [2:0] CORE_ANSWER = 3'b011;
+  localparam logic [2:0] CORE_RELEASE = 3'b010;
+  localparam logic [2:0] CORE_RESET = 3'b100;
 
   typedef enum logic [1:0] {
     APB_IDLE,
@@ -45,31 +46,33 @@ module apb_bridge (
   logic [11:0] held_addr;
   logic [31:0] held_wdata;
   logic        core_up;
-  logic [1:0]  core_seen;
+  logic [2:0]  core_seen;
   logic        core_idle_seen;
   logic        core_answer_seen;
+  logic        request_lost;
   logic        raise_request;
 
-  logic [1:0]  core_state;
+  logic [2:0]  core_state;
   logic        request_seen;
   logic        answer_err;
   logic [31:0] answer_rdata;
 
-  // Core reset state, cleared at once and released after two pclk edges
+  // Core reset state as a level into pclk
+  // presetn sets it, so that an access in the first cycle after presetn goes on to wait for the core.
   sync_2ff #(
     .WIDTH       (1),
-    .RESET_VALUE (1'b0)
+    .RESET_VALUE (1'b1)
   ) u_core_reset_sync (
     .clk   (pclk),
-    .rst_n (core_rst_n),
-    .d     (1'b1),
+    .rst_n (presetn),
+    .d     (core_rst_n),
     .q     (core_up)
   );
 
   // The acknowledge resets to RELEASE so that after presetn a new request waits until the core side is seen idle.
   // An access that reached the core before presetn then completes there and its answer is dropped.
   sync_2ff #(
-    .WIDTH       (2),
+    .WIDTH       (3),
     .RESET_VALUE (CORE_RELEASE)
   ) u_ack_sync (
     .clk   (pclk),
@@ -78,14 +81,18 @@ module apb_bridge (
     .q     (core_seen)
   );
 
+  // Decode the core side
+  // While the request is up the core can only be seen in IDLE, TAKEN or ANSWER, unless a core reset has dropped it.
   assign core_idle_seen = core_seen == CORE_IDLE;
   assign core_answer_seen = core_seen == CORE_ANSWER;
+  assign request_lost = !(core_idle_seen || core_answer_seen || core_seen == CORE_TAKEN);
 
   // Raise a request only while the core side is seen idle
   assign raise_request = core_up && core_idle_seen
                       && ((apb_state == APB_IDLE && apb_sel) || apb_state == APB_WAIT_CORE);
 
   // APB side
+  // The request is high only in APB_REQUEST, so every way out of that state drops it.
   always_ff @(posedge pclk or negedge presetn) begin
     if (!presetn) begin
       apb_state <= APB_IDLE;
@@ -94,6 +101,7 @@ module apb_bridge (
       apb_slverr <= 1'b0;
       apb_rdata <= '0;
     end else begin
+      request <= 1'b0;
       case (apb_state)
         APB_IDLE: begin
           if (apb_sel) begin
@@ -120,17 +128,17 @@ module apb_bridge (
           end
         end
         APB_REQUEST: begin
-          if (!core_up) begin
+          if (!core_up || request_lost) begin
             apb_state <= APB_DONE;
-            request <= 1'b0;
             apb_ready <= 1'b1;
             apb_slverr <= 1'b1;
           end else if (core_answer_seen) begin
             apb_state <= APB_DONE;
-            request <= 1'b0;
             apb_ready <= 1'b1;
             apb_slverr <= answer_err;
             apb_rdata <= (answer_err || held_write) ? '0 : answer_rdata;
+          end else begin
+            request <= 1'b1;
           end
         end
         default: begin
@@ -167,13 +175,11 @@ module apb_bridge (
   // Core side
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      core_state <= CORE_RELEASE;
+      core_state <= CORE_RESET;
       reg_req <= 1'b0;
       reg_write <= 1'b0;
       reg_addr <= '0;
       reg_wdata <= '0;
-      answer_err <= 1'b0;
-      answer_rdata <= '0;
     end else begin
       reg_req <= 1'b0;
       case (core_state)
@@ -189,8 +195,6 @@ module apb_bridge (
         CORE_TAKEN: begin
           if (reg_ack) begin
             core_state <= CORE_ANSWER;
-            answer_err <= reg_err;
-            answer_rdata <= reg_rdata;
           end
         end
         CORE_ANSWER: begin
@@ -204,6 +208,15 @@ module apb_bridge (
           end
         end
       endcase
+    end
+  end
+
+  // Keep the answer. These flops have no reset so that a core reset can never change them while the APB
+  // side is taking them.
+  always_ff @(posedge core_clk) begin
+    if (core_state == CORE_TAKEN && reg_ack) begin
+      answer_err <= reg_err;
+      answer_rdata <= reg_rdata;
     end
   end
 

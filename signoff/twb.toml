@@ -123,8 +123,9 @@ reason = "lane resets, each asserted at once and released through its lane's res
 [[crossing]]
 scheme = "reset"
 from = ["u_core_reset_sync.stage2"]
+to = ["u_apb_bridge.u_core_reset_sync.stage1"]
 modes = ["func"]
-reason = "the synchronized core reset clears the core-up synchronizers of the lanes and of the APB bridge at once, and they release on their own clocks"
+reason = "the synchronized core reset enters pclk only as the level into the APB bridge's core-up synchronizer, which presetn sets. The lanes see the core only through rd_core_up, listed above"
 
 # Synthesis splits the window buffer's gap flag array (one flag for each carrier) into one-bit registers
 # that the rtl check cannot pair with the array. The project's two-step equivalence proof (tools/, make
