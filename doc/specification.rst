@@ -107,6 +107,18 @@ and the counter counts events, not dropped words. While the core clock
 is stopped the acknowledge cannot return, so all the overflows of that
 time fall into one round trip.
 
+The core counts an event whenever the synchronized toggle differs from
+the last value it saw, so the toggle changes only for an overflow or
+while the core's read side is held clear. It has no lane reset and keeps
+its value through one. It is cleared while the write side sees the core
+in reset, and the read side, held clear by its own flag until 16 core
+cycles after release, takes the cleared value without counting it. For
+the same reason the lane reset does not clear the write side's
+synchronizer of that flag. The clear needs a running lane clock. If the
+toggle is set and the lane clock starts, without a lane reset, within
+about three lane cycles of the end of the core's hold, one event can
+still be counted.
+
 Each event flushes the deskew unit, and the buffer empties its output
 stages and discards the next 16 pops, so the deskew unit never aligns
 on words from before the gap. The second event of a round trip reaches
@@ -684,7 +696,8 @@ through a ``reset_sync`` of its own domain: ``rx0_rst_n`` to
 ================ ===========================================================================
 Reset            Effect
 ================ ===========================================================================
-``rxN_rst_n``    Lane ``N`` ignores its port and its buffer's write side is cleared at once.
+``rxN_rst_n``    Lane ``N`` ignores its port and its buffer's write side is cleared at once,
+                 except the overflow toggle, which keeps its value.
                  The write side holds a flag for 10 lane cycles after release, which the
                  core side sees through a ``sync_2ff`` and uses to clear its read side
                  synchronously, discarding words in its two output stages. Deskew flushes
@@ -695,16 +708,16 @@ Reset            Effect
 ``core_rst_n``   Every core register and the read sides of the elastic buffers are cleared.
                  The read side holds a flag for 16 core cycles after release, which the lane
                  write sides see through a ``sync_2ff``, and they stay cleared while it
-                 lasts, so lane words are dropped until about 18 core cycles after release.
-                 Carriers are disabled and ``dfe_valid`` is low. The APB bridge sees the
-                 reset through a ``sync_2ff`` on ``pclk``, two or three ``pclk`` edges
-                 after it reaches the bridge. From
-                 then until the core has left reset, every APB access ends in its second
-                 cycle with ``apb_slverr``. An access in flight, or one that starts before
-                 the bridge has seen the reset, ends with ``apb_slverr`` by the fourth
-                 ``pclk`` edge after the reset reaches the bridge. A read that the core had
-                 already answered returns its data, because the reset does not clear the
-                 answer.
+                 lasts, so lane words are dropped until about 18 core cycles after release
+                 and the overflow toggles are cleared. Carriers are disabled and
+                 ``dfe_valid`` is low. The APB bridge sees the reset through a
+                 ``sync_2ff`` on ``pclk``, two or three ``pclk`` edges after it reaches the
+                 bridge. From then until the core has left reset, every APB access ends in
+                 its second cycle with ``apb_slverr``. An access in flight, or one that
+                 starts before the bridge has seen the reset, ends with ``apb_slverr`` by
+                 the fourth ``pclk`` edge after the reset reaches the bridge. A read that
+                 the core had already answered returns its data, because the reset does
+                 not clear the answer.
 ``presetn``      The APB bridge is cleared. An access in flight to the core completes there
                  and its answer is discarded. The core keeps running. For two ``pclk``
                  cycles after release the bridge takes the core to be up, and an access

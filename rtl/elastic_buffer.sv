@@ -41,6 +41,7 @@ module elastic_buffer (
   logic       wr_overflow_pending;
   logic       wr_overflow_ack;
   logic       wr_overflow_idle;
+  logic       wr_overflow_send;
 
   logic        rd_core_up;
   logic [3:0]  rd_hold;
@@ -72,11 +73,13 @@ module elastic_buffer (
     end
   end
 
+  // The lane reset leaves this synchronizer alone, because the overflow toggle that it clears must keep its
+  // value through a lane reset.
   sync_2ff #(
     .WIDTH (1)
   ) u_core_reset_sync (
     .clk   (wr_clk),
-    .rst_n (wr_rst_n),
+    .rst_n (1'b1),
     .d     (rd_core_up),
     .q     (wr_core_up)
   );
@@ -141,18 +144,28 @@ module elastic_buffer (
   // so no overflow is lost while the core clock is slow or stopped. Overflows
   // in the meantime are merged into one.
   assign wr_overflow_idle = (wr_overflow_toggle == wr_overflow_ack);
+  assign wr_overflow_send = (wr_overflow || wr_overflow_pending) && wr_overflow_idle;
 
   always_ff @(posedge wr_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
-      wr_overflow_toggle  <= 1'b0;
       wr_overflow_pending <= 1'b0;
     end else if (!wr_core_up) begin
       wr_overflow_pending <= 1'b0;
-    end else if ((wr_overflow || wr_overflow_pending) && wr_overflow_idle) begin
-      wr_overflow_toggle  <= !wr_overflow_toggle;
+    end else if (wr_overflow_send) begin
       wr_overflow_pending <= 1'b0;
     end else if (wr_overflow) begin
       wr_overflow_pending <= 1'b1;
+    end
+  end
+
+  // The toggle has no lane reset, because the core would count its clearing
+  // as an overflow. It is cleared while the core is down instead, when the
+  // core's hold hides the change.
+  always_ff @(posedge wr_clk) begin
+    if (!wr_core_up) begin
+      wr_overflow_toggle <= 1'b0;
+    end else if (wr_overflow_send) begin
+      wr_overflow_toggle <= !wr_overflow_toggle;
     end
   end
 
