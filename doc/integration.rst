@@ -348,8 +348,8 @@ the bounds that the Inveraray-TWB interface gives (APB), and stays high
 for one cycle. ``apb_rdata`` and ``apb_slverr`` are valid in that cycle.
 ``apb_slverr`` is set for an unaligned or unmapped address, a write to a
 read-only register, a refused carrier enable, and any access while the
-core is in reset. An access during core reset ends in its second cycle
-without reaching the core. A read that ends with an error returns zero.
+core is in reset, without reaching the core. The Inveraray-TWB interface
+(APB) gives when such an access ends. A read that ends with an error returns zero.
 
 ``apb_ready`` is registered and never rises in the setup cycle, so it is
 safe to leave ``apb_enable`` unread for a master that keeps the APB

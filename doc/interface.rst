@@ -65,8 +65,11 @@ take up to two cycles more.
 * an address with bits 1:0 not zero, or not in the register map,
 * a write to a read-only register (the write has no effect),
 * a refused carrier enable (below),
-* any access while the core is in reset, which ends in the second cycle
-  of the access, without reaching the core.
+* any access while the core is in reset, without reaching the core. Once
+  the bridge has seen the reset, the access ends in its second cycle. An
+  access in flight, or one that starts before the bridge has seen the
+  reset, ends by the fourth ``pclk`` edge after the reset reaches the
+  bridge (Inveraray-TWB specification, Resets).
 
 A read that ends with ``apb_slverr`` returns zero.
 
