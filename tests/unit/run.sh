@@ -4,7 +4,7 @@ set -uo pipefail
 
 cd "$(dirname "$0")/../.."
 
-# RTL=folder tests another copy of the RTL, OUT=folder builds elsewhere
+# RTL=folder tests another copy of the RTL, OUT=folder builds elsewhere, JOBS=n sets the build jobs
 rtl=${RTL:-rtl}
 out=${OUT:-build/unit}
 units=("$@")
@@ -45,7 +45,7 @@ build() {
   local name=$1 obj=$2 top=$3
   shift 3
   mkdir -p "$(dirname "$obj")"
-  if verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+  if verilator --binary --timing -j "${JOBS:-4}" -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
       --top-module "$top" --Mdir "$obj" -o "$top" "$@" > "$obj.log" 2>&1; then
     return 0
   fi
