@@ -109,6 +109,12 @@ test_lanes() {
     check "lanes overflow merge seed $seed" "$dir/merge_seed$seed.log" '^BENCH PASS' "$obj/tb_lanes" +merge=1 +seed=$seed
   done
 
+  # Lane reset after one overflow, with the lane-up flag resolving a cycle after the overflow toggle
+  for seed in 1 2 3; do
+    check "lanes reset after overflow seed $seed" "$dir/reset_overflow_seed$seed.log" '^BENCH PASS' "$obj/tb_lanes" \
+      +reset_overflow=1 +seed=$seed
+  done
+
   # Flush that splits a marker, at the closest marker spacing and a wider one
   for period in 64 100; do
     for seed in 1 2 3; do

@@ -21,6 +21,7 @@ module tb_lanes;
   int marker_period = 100;
   int split = 0;
   int merge = 0;
+  int reset_overflow = 0;
   string skew_list;
   bit [3:0] inject = '0;
 
@@ -149,6 +150,7 @@ module tb_lanes;
     void'($value$plusargs("marker_period=%d", marker_period));
     void'($value$plusargs("split=%d", split));
     void'($value$plusargs("merge=%d", merge));
+    void'($value$plusargs("reset_overflow=%d", reset_overflow));
     void'($urandom(seed));
     if (meta >= 1) reset_lane = 3;
     if (reset_lane < 0) reset_lane = $urandom % 4;
@@ -572,7 +574,7 @@ module tb_lanes;
     #(5 * 8.2);
     for (int n = 0; n < 4; n++) begin
       drop_target[n] = targets[n];
-      pause[n] = 1'b0;
+      pause[n] = (targets[n] == 0);
     end
     #(60 * 8.2);
     core_run = 1'b1;
@@ -597,9 +599,12 @@ module tb_lanes;
     end
 
     // Send again and realign
+    // A lane held without an event lost the columns of its pause, and its
+    // buffer has been emptied since, so its order check starts afresh.
     for (int n = 0; n < 4; n++) begin
       drop_target[n] = -1;
       pause[n] = 1'b0;
+      if (round_events[n] == 0) lane_known[n] = 1'b0;
     end
     wait_aligned("after the overflow round", 4000);
     repeat (300 + $urandom_range(200, 0)) @(posedge core_clk);
@@ -674,6 +679,66 @@ module tb_lanes;
     end
   endtask
 
+  // Faults other than a lane's own reset
+  bit watch_faults = 1'b0;
+  int extra_faults = 0;
+
+  always @(posedge core_clk) begin
+    if (watch_faults && rd_rst_n) begin
+      for (int n = 0; n < 4; n++) begin
+        if (eb_overflow[n]) begin
+          $display("%t ERROR lane %0d: overflow event with no write dropped", $realtime, n);
+          extra_faults++;
+          errors++;
+        end else if (lane_fault[n] && !eb_lane_reset[n]) begin
+          $display("%t ERROR lane %0d: fault outside its lane reset", $realtime, n);
+          extra_faults++;
+          errors++;
+        end
+      end
+    end
+  end
+
+  // Lane 0 reset after an overflow, its lane-up flag resolving late
+  // The lane reset clears the overflow toggle and the lane-up flag together.
+  // Holding the lane-up synchronizer's first stage for one more edge gives the
+  // toggle's synchronizer a cycle's lead, as metastability or the skew of the
+  // two single-bit paths can.
+  task automatic lane_reset_after_overflow();
+    int count_before;
+    $display("phase R1: one overflow on lane 0");
+    overflow_round('{1, 0, 0, 0});
+    count_before = lane_overflows[0];
+    $display("%t lane 0: %0d overflow events counted, overflow toggle %b", $realtime, count_before, g_lane[0].u_eb.wr_overflow_toggle);
+    if (count_before != 1) begin
+      $display("%t ERROR lane 0: %0d overflow events before the reset, expected 1", $realtime, count_before);
+      errors++;
+    end
+
+    $display("phase R2: lane 0 reset 50 ps before a core edge, lane-up flag resolving one cycle after the toggle");
+    watch_faults = 1'b1;
+    @(posedge core_clk);
+    #(8.0 - 0.05);
+    rx_rst_port[0] = 1'b0;
+    force g_lane[0].u_eb.u_lane_reset_sync.stage1 = 1'b1;
+    @(posedge core_clk);
+    #(7.8);
+    release g_lane[0].u_eb.u_lane_reset_sync.stage1;
+    #(30.0);
+    rx_rst_port[0] = 1'b1;
+    $display("%t lane 0: reset released", $realtime);
+    repeat (60) @(posedge core_clk);
+    watch_faults = 1'b0;
+    wait_aligned("after lane 0 reset", 4000);
+    repeat (500) @(posedge core_clk);
+
+    $display("%t lane 0: %0d overflow events counted, %0d faults besides its reset", $realtime, lane_overflows[0], extra_faults);
+    if (lane_overflows[0] != count_before) begin
+      $display("%t ERROR lane 0: overflow count went from %0d to %0d over a lane reset", $realtime, count_before, lane_overflows[0]);
+      errors++;
+    end
+  endtask
+
   // Run the scenario
   initial begin
     int count_before;
@@ -736,6 +801,20 @@ module tb_lanes;
         $display("phase M%0d: core clock stopped, drops %0d %0d %0d %0d on lanes 0 to 3", r + 1, rounds[r][0], rounds[r][1], rounds[r][2], rounds[r][3]);
         overflow_round(rounds[r]);
       end
+      $display("columns %0d, flushes %0d, alignment losses %0d, deskew overflows %0d", columns, flushes, losses, overflows);
+      if (losses != 0) begin
+        $display("ERROR %0d alignment losses, expected none", losses);
+        errors++;
+      end
+      if (errors == 0) $display("BENCH PASS");
+      else $display("BENCH FAIL: %0d errors", errors);
+      $finish;
+      @(posedge core_clk);
+    end
+
+    // Reset lane 0 after one overflow, then stop
+    if (reset_overflow != 0) begin
+      lane_reset_after_overflow();
       $display("columns %0d, flushes %0d, alignment losses %0d, deskew overflows %0d", columns, flushes, losses, overflows);
       if (losses != 0) begin
         $display("ERROR %0d alignment losses, expected none", losses);
