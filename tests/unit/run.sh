@@ -233,6 +233,11 @@ test_control() {
   for seed in 1 2 3; do
     check "control seed $seed" "$dir/seed$seed.log" '^control: PASS' "$obj/tb_control" +verilator+seed+$seed
   done
+
+  # Core reset at a pclk edge that the bridge's registers capture apart, and at a read's answer
+  for test in core_reset_capture core_reset_answer; do
+    check "control ${test//_/ }" "$dir/$test.log" "^control ${test//_/ }: PASS" "$obj/tb_control" +test=$test
+  done
 }
 
 # Run the chosen units

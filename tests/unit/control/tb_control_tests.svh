@@ -681,6 +681,192 @@
     for (int c = 8; c < 10; c++) set_carrier(c, 0, 0, 0, 0, 0, 0);
   endtask
 
+  // Core reset crossing into pclk
+  localparam realtime PCLK_PERIOD = 20.14;
+  localparam realtime CAPTURE_LEAD = 0.3;
+  localparam int READY_LIMIT = 100;
+
+  realtime pclk_edge_time = 0;
+  always @(posedge pclk) pclk_edge_time = $realtime;
+
+  // Go to just before the first pclk edge after the core takes a request
+  task automatic before_edge_after_request(int requests_before, int later_edges);
+    realtime next_edge;
+    while (reg_requests == requests_before) @(posedge core_clk);
+    next_edge = pclk_edge_time + PCLK_PERIOD * (later_edges + 1);
+    if (next_edge - $realtime < CAPTURE_LEAD + 0.1) next_edge += PCLK_PERIOD;
+    #(next_edge - CAPTURE_LEAD - $realtime);
+  endtask
+
+  // One APB access that gives up after READY_LIMIT cycles
+  task automatic apb_bounded(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                             output logic [31:0] rdata, output bit err, output int cycles, output bit ready);
+    apb_sel = 1;
+    apb_enable = 0;
+    apb_write = write;
+    apb_addr = addr;
+    apb_wdata = wdata;
+    cycles = 1;
+    @(posedge pclk);
+    #1;
+    apb_enable = 1;
+    cycles = 2;
+    while (!apb_ready && cycles <= READY_LIMIT) begin
+      @(posedge pclk);
+      #1;
+      cycles++;
+    end
+    ready = apb_ready;
+    rdata = apb_rdata;
+    err = apb_slverr;
+    if (ready) @(posedge pclk);
+    #1;
+    apb_sel = 0;
+    apb_enable = 0;
+  endtask
+
+  // Hold the core in reset for 20 core cycles from its fall, then wait until the bridge sees it up
+  task automatic release_core(realtime fall_time);
+    #(fall_time + 20 * 8.0 - $realtime);
+    core_rst_port = 1;
+    wait (core_rst_n);
+    apb_idle(5);
+  endtask
+
+  // Two accesses once the core has left reset
+  task automatic accesses_after_core_reset(logic [31:0] value);
+    logic [31:0] rdata;
+    bit err;
+    int cycles;
+    bit ready;
+    apb_idle(1);
+    apb_bounded(1, carrier_reg(11, 24), value, rdata, err, cycles, ready);
+    $display("control: write after the core reset: ready %0d after %0d cycles, slverr %0d", ready, cycles, err);
+    if (!ready || err) begin
+      $display("ERROR write after the core reset: %s", ready ? "slverr" : $sformatf("no apb_ready within %0d pclk cycles", READY_LIMIT));
+      $display("control: bridge apb_state %0d, request %b, request_seen %b", u_bridge.apb_state, u_bridge.request,
+               u_bridge.request_seen);
+      errors++;
+    end
+    apb_idle(1);
+    apb_bounded(0, carrier_reg(11, 24), 0, rdata, err, cycles, ready);
+    $display("control: read after the core reset: ready %0d after %0d cycles, slverr %0d, data %08h", ready, cycles, err,
+             rdata);
+    if (!ready || err || rdata !== value) begin
+      $display("ERROR read after the core reset: %s", ready ? $sformatf("slverr %0d, data %08h, expected %08h", err,
+               rdata, value) : $sformatf("no apb_ready within %0d pclk cycles", READY_LIMIT));
+      errors++;
+    end
+  endtask
+
+  // Core reset at a pclk edge while a read waits for the core, captured apart
+  // The request flop is forced high across each edge that can take apb_state out of
+  // APB_REQUEST, so that it keeps its old value where apb_state takes the core-down branch.
+  // This is the split capture that metastability on core_up, or skew between the D inputs
+  // of the two flops, can give.
+  task automatic test_core_reset_capture();
+    logic [31:0] rdata;
+    bit          err;
+    int          cycles;
+    bit          ready;
+    int          requests_before;
+    bit          split;
+    realtime     fall_time;
+    split = 0;
+    $display("control core reset capture: read of ID waiting for the core");
+    apb_idle(2);
+    requests_before = reg_requests;
+    fork
+      apb_bounded(0, 12'h000, 0, rdata, err, cycles, ready);
+      begin
+        before_edge_after_request(requests_before, 0);
+        core_rst_port = 0;
+        fall_time = $realtime;
+        $display("control: core reset at %.2f ns, %.1f ns before a pclk edge", fall_time, CAPTURE_LEAD);
+        for (int edges = 0; edges < 6 && !split; edges++) begin
+          if (u_bridge.apb_state.name() == "APB_REQUEST") begin
+            force u_bridge.request = 1'b1;
+            @(posedge pclk);
+            #0.1;
+            release u_bridge.request;
+            if (u_bridge.apb_state.name() != "APB_REQUEST") begin
+              split = 1;
+              $display("control: apb_state went to %s with request held at %b, %0d edges after the core reset",
+                       u_bridge.apb_state.name(), u_bridge.request, edges + 1);
+            end
+          end else begin
+            @(posedge pclk);
+            #0.1;
+          end
+        end
+      end
+    join
+    $display("control: access in flight: ready %0d after %0d cycles, slverr %0d, data %08h", ready, cycles, err, rdata);
+    if (!split) begin
+      $display("ERROR the split capture was not made, apb_state %s", u_bridge.apb_state.name());
+      errors++;
+    end
+    if (!ready || !err || rdata != 0) begin
+      $display("ERROR access in flight across the core reset: ready %0d, slverr %0d, data %08h, expected slverr and zero",
+               ready, err, rdata);
+      errors++;
+    end
+
+    release_core(fall_time);
+    $display("control: core reset released after 20 core cycles");
+    accesses_after_core_reset(32'h600D_0C0E);
+    if (errors == 0) $display("control core reset capture: PASS");
+    else $display("control core reset capture: FAIL with %0d errors", errors);
+  endtask
+
+  // Core reset at the pclk edge that takes a read's answer
+  // core_up is held high across the edge at which the core reset falls, as a slower path
+  // from its synchronizer than from the answer registers can give. Each offset moves that
+  // edge one pclk cycle later, so that one of them is the edge that takes the answer.
+  task automatic test_core_reset_answer();
+    logic [31:0] rdata;
+    bit          err;
+    int          cycles;
+    bit          ready;
+    int          requests_before;
+    logic [31:0] value;
+    realtime     fall_time;
+    $display("control core reset answer: reads of DRIFT of carrier 11 with the core reset at the answer");
+    for (int offset = 0; offset < 5; offset++) begin
+      value = 32'hC3A5_5A3C ^ 32'(offset << 8);
+      apb_idle(1);
+      apb_bounded(1, carrier_reg(11, 24), value, rdata, err, cycles, ready);
+      if (!ready || err) begin
+        $display("ERROR offset %0d: write before the read failed", offset);
+        errors++;
+      end
+      apb_idle(2);
+      requests_before = reg_requests;
+      fork
+        apb_bounded(0, carrier_reg(11, 24), 0, rdata, err, cycles, ready);
+        begin
+          before_edge_after_request(requests_before, offset);
+          core_rst_port = 0;
+          fall_time = $realtime;
+          force u_bridge.core_up = 1'b1;
+          @(posedge pclk);
+          #0.1;
+          release u_bridge.core_up;
+        end
+      join
+      $display("control: offset %0d: read ended after %0d cycles, slverr %0d, data %08h", offset, cycles, err, rdata);
+      if (!ready || !(err ? rdata == 0 : rdata == value)) begin
+        $display("ERROR offset %0d: read across the core reset gave slverr %0d and %08h, expected %08h or slverr and zero",
+                 offset, err, rdata, value);
+        errors++;
+      end
+      release_core(fall_time);
+    end
+    accesses_after_core_reset(32'h600D_0A5E);
+    if (errors == 0) $display("control core reset answer: PASS");
+    else $display("control core reset answer: FAIL with %0d errors", errors);
+  endtask
+
   // Fail rather than hang when an awaited event never comes
   initial begin
     #10ms;
@@ -689,31 +875,43 @@
   end
 
   initial begin
+    string test_name;
     $display("control: reset");
     #200;
     presetn_port = 1;
     core_rst_port = 1;
     wait (presetn && core_rst_n);
     apb_idle(4);
-    test_reset_values();
-    test_register_map();
-    test_errors();
-    test_counters();
-    test_tables();
-    test_enable();
-    test_direct();
-    test_track_registers();
-    test_latency();
-    test_presetn();
-    test_core_reset();
-    test_latency();
-    apb_idle(10);
-    if (table_errors[0] + table_errors[1] + direct_table_errors[0] + direct_table_errors[1] != 0) errors++;
-    $display("control: %0d loop updates, %0d register requests", loop_updates, reg_requests);
-    if (errors != 0) begin
-      $display("control: FAIL with %0d errors", errors);
-      $fatal(1, "control test failed");
+
+    // Run one crossing test alone
+    if ($value$plusargs("test=%s", test_name)) begin
+      case (test_name)
+        "core_reset_capture": test_core_reset_capture();
+        "core_reset_answer": test_core_reset_answer();
+        default: $display("control: FAIL, no test %s", test_name);
+      endcase
+      $finish;
+    end else begin
+      test_reset_values();
+      test_register_map();
+      test_errors();
+      test_counters();
+      test_tables();
+      test_enable();
+      test_direct();
+      test_track_registers();
+      test_latency();
+      test_presetn();
+      test_core_reset();
+      test_latency();
+      apb_idle(10);
+      if (table_errors[0] + table_errors[1] + direct_table_errors[0] + direct_table_errors[1] != 0) errors++;
+      $display("control: %0d loop updates, %0d register requests", loop_updates, reg_requests);
+      if (errors != 0) begin
+        $display("control: FAIL with %0d errors", errors);
+        $fatal(1, "control test failed");
+      end
+      $display("control: PASS");
+      $finish;
     end
-    $display("control: PASS");
-    $finish;
   end
