@@ -4,7 +4,7 @@ set -uo pipefail
 
 cd "$(dirname "$0")/../.."
 
-# RTL=folder tests another copy of the RTL, OUT=folder builds elsewhere
+# RTL=folder tests another copy of the RTL, OUT=folder builds elsewhere, JOBS=n sets the build jobs
 rtl=${RTL:-rtl}
 out=${OUT:-build/unit}
 units=("$@")
@@ -45,7 +45,7 @@ build() {
   local name=$1 obj=$2 top=$3
   shift 3
   mkdir -p "$(dirname "$obj")"
-  if verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+  if verilator --binary --timing -j "${JOBS:-4}" -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
       --top-module "$top" --Mdir "$obj" -o "$top" "$@" > "$obj.log" 2>&1; then
     return 0
   fi
@@ -107,6 +107,12 @@ test_lanes() {
   # Overflows merged within one handshake while the core clock is stopped
   for seed in 1 2 3; do
     check "lanes overflow merge seed $seed" "$dir/merge_seed$seed.log" '^BENCH PASS' "$obj/tb_lanes" +merge=1 +seed=$seed
+  done
+
+  # Lane reset after one overflow, with the lane-up flag resolving a cycle after the overflow toggle
+  for seed in 1 2 3; do
+    check "lanes reset after overflow seed $seed" "$dir/reset_overflow_seed$seed.log" '^BENCH PASS' "$obj/tb_lanes" \
+      +reset_overflow=1 +seed=$seed
   done
 
   # Flush that splits a marker, at the closest marker spacing and a wider one
@@ -226,6 +232,11 @@ test_control() {
     tests/unit/control/tb_table_model.sv tests/unit/control/tb_control.sv || return
   for seed in 1 2 3; do
     check "control seed $seed" "$dir/seed$seed.log" '^control: PASS' "$obj/tb_control" +verilator+seed+$seed
+  done
+
+  # Core reset at a pclk edge that the bridge's registers capture apart, and at a read's answer
+  for test in core_reset_capture core_reset_answer; do
+    check "control ${test//_/ }" "$dir/$test.log" "^control ${test//_/ }: PASS" "$obj/tb_control" +test=$test
   done
 }
 
