@@ -5,7 +5,7 @@ module twb_tb;
 
   import twb_tb_pkg::*;
 
-  localparam int PIPES         = 2;
+  parameter int  PIPES         = 2;
   localparam int LANES         = 4;
   localparam int WORDS         = 8192;
   localparam int COLUMN_RING       = 4096;
@@ -127,7 +127,9 @@ module twb_tb;
   logic [12:0]         scan_in;
   logic [12:0]         scan_out;
 
-  twb dut (
+  twb #(
+    .PIPES (PIPES)
+  ) dut (
     .rx_clk0    (rx_clk[0]),
     .rx0_rst_n  (rx_rst_n[0]),
     .rx0_data   (rx_data[0]),
@@ -2092,7 +2094,7 @@ module twb_tb;
     note("lanes carry SKIP words only");
     wait_cycles(100);
     apb_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
-    apb_expect(REG_CONFIG, 32'h0000_0C02, 32'h0000_0F0F, "CONFIG");
+    apb_expect(REG_CONFIG, {20'h0, 4'hC, 4'h0, 4'(PIPES)}, 32'h0000_0F0F, "CONFIG");
     apb_expect(REG_LOOP_GAIN, 32'h0000_0604, 32'h0000_0F0F, "LOOP_GAIN");
     apb_expect(REG_FRAME_LOG2, 32'h0000_0005, 32'h0000_000F, "FRAME_LOG2");
     apb_expect(REG_LINK_STATUS, 32'h0, 32'h0000_00F1, "LINK_STATUS");
@@ -2598,10 +2600,14 @@ module twb_tb;
     apb_expect_error(1'b1, carrier_reg(2, CAR_TRACK_DELAY_LO), 32'h5, "read-only");
     apb_expect_error(1'b1, carrier_reg(2, CAR_TRACK_DOPPLER), 32'h5, "read-only");
     apb_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after a refused write");
-    apb_expect(REG_CONFIG, 32'h0C02, 32'h0F0F, "CONFIG after a refused write");
-    apb_expect_error(1'b0, 12'hC00, 32'h0, "table of a pipeline not built");
-    apb_expect_error(1'b1, 12'hC00, 32'h1, "table of a pipeline not built");
-    apb_expect_error(1'b0, 12'hFFC, 32'h0, "table of a pipeline not built");
+    apb_expect(REG_CONFIG, {20'h0, 4'hC, 4'h0, 4'(PIPES)}, 32'h0F0F, "CONFIG after a refused write");
+
+    // Three pipelines fill the table space, so no address is left unbuilt
+    if (PIPES < 3) begin
+      apb_expect_error(1'b0, table_reg(PIPES, 0), 32'h0, "table of a pipeline not built");
+      apb_expect_error(1'b1, table_reg(PIPES, 0), 32'h1, "table of a pipeline not built");
+      apb_expect_error(1'b0, 12'hFFC, 32'h0, "table of a pipeline not built");
+    end
 
     // Read-write registers
     apb_write_ok(REG_TRACK_ENABLE, 32'h0000_0A50);
