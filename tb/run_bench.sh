@@ -18,6 +18,7 @@ runs=(
   "+test=apb_errors"
   "+test=tracking"
   "+test=late_wrap"
+  "+test=retry_bank"
 )
 
 if [[ "${1:-}" == "--list" ]]; then

@@ -299,6 +299,8 @@ module twb_tb;
   int          min_latency;
   longint      overdue [CARRIERS];
   int          carrier_zeros [CARRIERS];
+  int          lost [CARRIERS];
+  longint      first_lost [CARRIERS];
 
   // Counter events and reads
   int          event_total;
@@ -1121,6 +1123,10 @@ module twb_tb;
     end
     if (kept == 0) begin
       mismatches[c] = mismatches[c] + 1;
+      if (got == 32'h0) begin
+        lost[c] = lost[c] + 1;
+        if (first_lost[c] < 0) first_lost[c] = k;
+      end
       fail($sformatf("carrier %0d sample %0d: got I=%0d Q=%0d, expected %s I=%0d Q=%0d (n %0d, mu %0d, phase %08h)",
                      c, k, $signed(got[31:16]), $signed(got[15:0]), mode_name(first_mode),
                      $signed(first_expected[31:16]), $signed(first_expected[15:0]), hypothesis_position[c][0] >>> 23,
@@ -1533,6 +1539,8 @@ module twb_tb;
     candidate_next[c][0] = 0;
     candidate_updates[c][0] = 0;
     mismatches[c] = 0;
+    lost[c] = 0;
+    first_lost[c] = -1;
   endfunction
 
   // Enable carriers, start their transmitters and scoreboards
@@ -3078,6 +3086,104 @@ module twb_tb;
     wait_cycles(100);
   endtask
 
+  // Retried words of one bank beside a carrier that writes into it
+  // Carriers 0 to 5 share one START and never get a frame, and the first tap word of each lies in one
+  // bank, so from 1,024 Tc before START their pipelines retry unwritten words of that bank in every read
+  // slot. Carrier 7 sends four frames back to back around that time, which fill its ring long before it
+  // needs them. None of its words may be lost.
+  task automatic test_retry_bank();
+    lane_reals_t ppm;
+    lane_ints_t skew;
+    logic [11:0] idle;
+    logic [63:0] start;
+    logic [63:0] base;
+    longint position;
+    longint first_tap;
+    longint queue_overruns;
+    longint released;
+    int bank;
+    int zeros_before;
+    int zeros;
+    int missed;
+    int wrong;
+    int checked;
+    ppm = '{35.0, -15.0, 60.0, -50.0};
+    skew = '{4, 12, 0, 7};
+    standard_bring_up(ppm, skew);
+    set_loop(6, 4, 6);
+    idle = 12'h03F;
+    bank = int'(random_range(0, 7));
+    checked = 480;
+
+    // Put START 170 Tc past a word boundary, which makes BASE a whole word for DELAY 20,000 Tc
+    start = start_after(7, 5000);
+    start = (start | 64'hFF) + 64'd171;
+
+    // Plan the idle carriers with their first tap word in the chosen bank
+    for (int c = 0; c < CARRIERS; c++) begin
+      if (idle[c]) begin
+        random_style(c);
+        first_tap = 8 + (bank - c + 8) % 8;
+        position = (2 * first_tap + 1) * SAMPLE_TC + 10;
+        carrier_start[c] = start;
+        carrier_delay[c] = 64'sd20000 <<< 16;
+        carrier_base[c] = start - 64'd20000 - 64'(position);
+        start_position[c] = position <<< 16;
+        send_lead[c] = 5000;
+        need_slack[c] = 0;
+        write_carrier(c);
+      end
+    end
+
+    // Plan carrier 7 with T(0) at 200 Tc and DELAY near 6,000 Tc
+    random_style(7);
+    frame_words[7] = 84;
+    carrier_start[7] = start + 64'd2000;
+    base = (carrier_start[7] - 64'd6200) & ~64'hFF;
+    carrier_base[7] = base;
+    carrier_delay[7] = longint'(carrier_start[7] - base - 64'd200) <<< 16;
+    start_position[7] = 64'sd200 <<< 16;
+    send_lead[7] = 5000;
+    need_slack[7] = 0;
+    write_carrier(7);
+    for (int c = 0; c < CARRIERS; c++) if (idle[c]) check_start(c);
+    for (int c = 0; c < CARRIERS; c++) if (idle[c] || c == 7) new_session(c);
+    enable_after_session(idle | 12'h080);
+    for (int c = 0; c < CARRIERS; c++) sending[c] = 1'b0;
+    note($sformatf("carriers 0 to 5 enabled without frames, first tap words in bank %0d", bank));
+    if (air_now >= start - 64'd3024) fail("carrier 7: configuration finished after its frames were due");
+
+    // Send carrier 7's frames back to back from 3,024 Tc before START
+    wait_air(start - 64'd3024);
+    next_word[7] = 0;
+    end_word[7] = 4 * frame_words[7];
+    send_lead[7] = 64'sd1 <<< 40;
+    sending[7] = 1'b1;
+    zeros_before = carrier_zeros[7];
+    note($sformatf("carrier 7 sends four %0d-word frames back to back", frame_words[7]));
+    wait_air(start - 64'd1024);
+    note("carriers 0 to 5 retry their unwritten words");
+
+    // Check carrier 7's samples up to where its words run out
+    wait_air(carrier_start[7] + 64'(checked * SAMPLE_TC + LATENCY_LIMIT * 16 + 64));
+    released = out_k[7];
+    zeros = carrier_zeros[7] - zeros_before;
+    missed = lost[7];
+    wrong = mismatches[7];
+    read_counter(COUNTER_QUEUE);
+    queue_overruns = longint'(read_value[read_total - 1][15:0]);
+    note($sformatf("QUEUE_OVERRUN_COUNT reads %0d, carrier 7 released %0d samples, %0d of them zero", queue_overruns,
+                   released, zeros));
+    final_counters(idle | 12'h080);
+    wait_cycles(200);
+    if (queue_overruns != 0) fail($sformatf("QUEUE_OVERRUN_COUNT reads %0d with bank %0d retried, 0 expected",
+                                            queue_overruns, bank), 1'b1);
+    if (missed != 0) fail($sformatf("carrier 7: %0d of %0d samples released as underruns, the first at sample %0d",
+                                    missed, released, first_lost[7]), 1'b1);
+    if (wrong > missed) fail($sformatf("carrier 7: %0d more samples differ from the input", wrong - missed), 1'b1);
+    if (released < checked) fail($sformatf("carrier 7 released %0d samples, %0d due", released, checked), 1'b1);
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -3092,6 +3198,7 @@ module twb_tb;
       "apb_errors": test_apb_errors();
       "tracking": test_tracking();
       "late_wrap": test_late_wrap();
+      "retry_bank": test_retry_bank();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
@@ -3259,6 +3366,8 @@ module twb_tb;
       mismatches[c] = 0;
       overdue[c] = -1;
       carrier_zeros[c] = 0;
+      lost[c] = 0;
+      first_lost[c] = -1;
       for (int w = 0; w < WORDS; w++) word_state[c][w] = UNSENT;
     end
   endfunction
