@@ -19,6 +19,7 @@ runs=(
   "+test=tracking"
   "+test=late_wrap"
   "+test=retry_bank"
+  "+test=track_settle"
 )
 
 if [[ "${1:-}" == "--list" ]]; then

@@ -15,7 +15,7 @@ module twb_tb;
   localparam int EVENTS        = 32768;
   localparam int READS         = 512;
   localparam int WINDOWS       = 64;
-  localparam int FAULTS        = 32;
+  localparam int FAULTS        = 64;
   localparam int CHANGES       = 64;
   localparam int HYPOTHESES    = 8;
   localparam int CANDIDATES    = 8;
@@ -3184,6 +3184,118 @@ module twb_tb;
     if (released < checked) fail($sformatf("carrier 7 released %0d samples, %0d due", released, checked), 1'b1);
   endtask
 
+  // Closed loop that starts 3,000 Tc below its target
+  // Frames of 32 words leave 100 to 160 Tc after the time of their last sample, so the arrival latency
+  // is about 8,600 Tc, and DELAY starts 3,000 Tc below the loop's target. The first samples are
+  // underruns. Once the loop has settled, none may be.
+  task automatic test_track_settle();
+    lane_reals_t ppm;
+    lane_ints_t skew;
+    logic [63:0] start;
+    logic [31:0] count;
+    longint latency;
+    longint first;
+    longint offset;
+    longint delay_tc;
+    longint from_k;
+    longint to_k;
+    longint first_underrun;
+    longint settled [3];
+    int underruns;
+    int early;
+    int settle_header;
+    int last_header;
+    ppm = '{-45.0, 10.0, 25.0, -65.0};
+    skew = '{0, 5, 16, 9};
+    standard_bring_up(ppm, skew);
+    set_loop(6, 2, 6);
+    latency = 8600;
+    settle_header = 40;
+    last_header = 52;
+
+    // Plan carrier 0 with no drift or Doppler
+    random_style(0);
+    carrier_drift[0] = 0;
+    carrier_doppler[0] = 32'h0;
+    carrier_gain[0] = 0;
+    frame_words[0] = 32;
+    closed_loop[0] = 1'b1;
+    deferred[0] = 1'b1;
+    tracked[0] = 1'b1;
+    start = start_after(1, 20000);
+    plan_carrier(0, start, latency + 2048 - 3000, 0);
+    delay_tc = carrier_delay[0] >>> 16;
+
+    // Send each frame 100 to 160 Tc after the time of its last sample
+    first = ((start_position[0] >>> 23) - 1) >>> 1;
+    offset = need_time(0, first + 64) - longint'(carrier_base[0]) - WORD_TC * (first + 64);
+    send_lead[0] = offset - 63 * SAMPLE_TC - 100;
+    apb_write_ok(REG_TRACK_ENABLE, 32'h0000_0001);
+    write_carrier(0);
+    check_start(0);
+    new_session(0);
+    for (int f = 0; f <= last_header; f++) add_fault(0, first + 32 * f, FAULT_DELAY, int'(random_range(0, 60)));
+    enable_after_session(12'h001);
+    note($sformatf("carrier 0 in closed loop with GD 2, DELAY %0d Tc", delay_tc));
+
+    // Let the loop settle, then clear the underrun count
+    while (header_total[0] < settle_header) wait_cycles(64);
+    wait_cycles(LOOP_MAX);
+    read_delay(0, settled[0]);
+    apb_write_ok(counter_addr(COUNTER_CARRIER), 32'h0);
+    from_k = out_k[0];
+    early = 0;
+    for (longint k = 0; k < from_k; k++) if (held_value[0][int'(k % DUE_RING)] == 32'h0) early++;
+    note($sformatf("header %0d: TRACK_DELAY %0d Tc, %0d of %0d samples so far were underruns", settle_header,
+                   settled[0], early, from_k));
+
+    // Follow the loop to the last header
+    while (header_total[0] < last_header - 1) wait_cycles(64);
+    wait_cycles(LOOP_MAX);
+    read_delay(0, settled[1]);
+    while (header_total[0] < last_header) wait_cycles(64);
+    wait_cycles(LOOP_MAX);
+    read_delay(0, settled[2]);
+    to_k = out_k[0];
+    apb_read_ok(counter_addr(COUNTER_CARRIER), count);
+    sending[0] = 1'b0;
+
+    // Count underruns released after the settling header
+    underruns = 0;
+    first_underrun = -1;
+    for (longint k = from_k; k < to_k; k++) begin
+      if (held_value[0][int'(k % DUE_RING)] == 32'h0) begin
+        underruns++;
+        if (first_underrun < 0) first_underrun = k;
+      end
+    end
+    note($sformatf("headers %0d to %0d: TRACK_DELAY %0d and %0d Tc, %0d underruns in %0d samples, UNDERRUN_COUNT %0d",
+                   settle_header, last_header, settled[1], settled[2], underruns, to_k - from_k, count[15:0]));
+    final_counters(12'h000);
+    wait_cycles(100);
+    if (settled[2] - delay_tc < 2000) fail($sformatf("TRACK_DELAY reads %0d Tc, only %0d Tc above DELAY", settled[2],
+                                                      settled[2] - delay_tc), 1'b1);
+    if (settled[2] - settled[1] > 128 || settled[1] - settled[2] > 128) begin
+      fail($sformatf("TRACK_DELAY still moves %0d Tc at header %0d", settled[2] - settled[1], last_header), 1'b1);
+    end
+    if (underruns != 0 || count[15:0] != 16'h0) begin
+      fail($sformatf("carrier 0: %0d underruns in %0d samples after header %0d, the first at sample %0d, UNDERRUN_COUNT %0d",
+                     underruns, to_k - from_k, settle_header, first_underrun, count[15:0]), 1'b1);
+    end
+    if (to_k - from_k < 64 * (last_header - settle_header - 1)) begin
+      fail($sformatf("carrier 0 released %0d samples after header %0d", to_k - from_k, settle_header), 1'b1);
+    end
+  endtask
+
+  // Loop delay estimate in whole Tc
+  task automatic read_delay(input int c, output longint delay_tc);
+    logic [31:0] low;
+    logic [31:0] high;
+    apb_read_ok(carrier_reg(c, CAR_TRACK_DELAY_LO), low);
+    apb_read_ok(carrier_reg(c, CAR_TRACK_DELAY_HI), high);
+    delay_tc = wrap48({16'h0, high[15:0], low}) >>> 16;
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -3199,6 +3311,7 @@ module twb_tb;
       "tracking": test_tracking();
       "late_wrap": test_late_wrap();
       "retry_bank": test_retry_bank();
+      "track_settle": test_track_settle();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
