@@ -20,6 +20,7 @@ runs=(
   "+test=late_wrap"
   "+test=retry_bank"
   "+test=track_settle"
+  "+test=fast_shared"
 )
 
 if [[ "${1:-}" == "--list" ]]; then

@@ -3296,6 +3296,87 @@ module twb_tb;
     delay_tc = wrap48({16'h0, high[15:0], low}) >>> 16;
   endtask
 
+  // Fast carrier sharing its pipeline
+  // Carrier 0 steps 2.6 samples per output sample beside the other carriers of pipeline 0 at random
+  // phases, then 1.5 with all of them on its own sample grid, so that their fetches fall due together.
+  // The others step one sample. Frames of 64 words are ready at least 7,000 Tc before their first use,
+  // so every sample of every carrier must be exact.
+  task automatic test_fast_shared();
+    lane_reals_t ppm;
+    lane_ints_t skew;
+    ppm = '{-30.0, 55.0, 0.0, 20.0};
+    skew = '{9, 0, 21, 3};
+    standard_bring_up(ppm, skew);
+    set_loop(6, 4, 6);
+    shared_session(2600, 400, 1'b0);
+    shared_session(1500, 400, 1'b1);
+  endtask
+
+  task automatic shared_session(input longint step_per_mille, input int checked, input bit one_grid);
+    logic [11:0] shared;
+    logic [63:0] start;
+    int zeros_before;
+    int zeros;
+    int missed;
+    int wrong;
+    int beside;
+    longint released;
+    longint lead;
+    string step;
+    shared = 12'h0;
+    for (int c = 0; c < CARRIERS; c += PIPES) shared[c] = 1'b1;
+    step = $sformatf("%0d.%0d", step_per_mille / 1000, (step_per_mille % 1000) / 100);
+
+    // Plan the pipeline's carriers at random phases, or all on the fast carrier's grid
+    // Frames of carriers on one grid fall due together and leave one after another, so they are sent
+    // earlier by the link time of the others' frames.
+    lead = one_grid ? 7000 + 1200 * (CARRIERS / PIPES - 1) : 7000;
+    start = start_after(CARRIERS / PIPES, lead);
+    for (int c = 0; c < CARRIERS; c++) begin
+      if (shared[c]) begin
+        random_style(c);
+        frame_words[c] = 64;
+        plan_carrier(c, start + 64'(random_range(0, 2047)), random_range(20000, 40000), lead);
+        carrier_drift[c] = 0;
+        if (one_grid && c > 0) begin
+          carrier_start[c] = carrier_start[0];
+          carrier_base[c] = carrier_base[0];
+          carrier_delay[c] = carrier_delay[0];
+          start_position[c] = start_position[0];
+        end
+      end
+    end
+    carrier_drift[0] = -(((step_per_mille - 1000) <<< 23) / 1000);
+    zeros_before = carrier_zeros[0];
+    enable_planned(shared);
+    if (one_grid) note($sformatf("carrier 0 steps %s samples per output sample beside carriers %03h on its grid", step,
+                                 shared & 12'hFFE));
+    else note($sformatf("carrier 0 steps %s samples per output sample beside carriers %03h", step, shared & 12'hFFE));
+
+    // Check the fast carrier over its first samples
+    wait_air(carrier_start[0] + 64'(checked * SAMPLE_TC + LATENCY_LIMIT * 16 + 64));
+    released = out_k[0];
+    zeros = carrier_zeros[0] - zeros_before;
+    missed = lost[0];
+    wrong = mismatches[0];
+    beside = 0;
+    for (int c = 1; c < CARRIERS; c++) if (shared[c]) beside += mismatches[c];
+    note($sformatf("carrier 0 at step %s: %0d samples, %0d of them zero", step, released, zeros));
+    for (int c = 0; c < CARRIERS; c++) if (shared[c]) sending[c] = 1'b0;
+    final_counters(shared);
+    wait_cycles(100);
+    if (missed != 0) begin
+      fail($sformatf("carrier 0 at step %s: %0d of %0d samples released as underruns, the first at sample %0d", step,
+                     missed, released, first_lost[0]), 1'b1);
+    end
+    if (wrong > missed) fail($sformatf("carrier 0 at step %s: %0d more samples differ from the input", step,
+                                       wrong - missed), 1'b1);
+    if (beside != 0) fail($sformatf("carriers beside carrier 0 at step %s: %0d samples differ", step, beside), 1'b1);
+    if (released < checked) fail($sformatf("carrier 0 released %0d samples, %0d due", released, checked), 1'b1);
+    disable_carriers(shared);
+    wait_cycles(100);
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -3312,6 +3393,7 @@ module twb_tb;
       "late_wrap": test_late_wrap();
       "retry_bank": test_retry_bank();
       "track_settle": test_track_settle();
+      "fast_shared": test_fast_shared();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
