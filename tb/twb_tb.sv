@@ -5,7 +5,7 @@ module twb_tb;
 
   import twb_tb_pkg::*;
 
-  localparam int PIPES         = 2;
+  parameter int  PIPES         = 2;
   localparam int LANES         = 4;
   localparam int WORDS         = 8192;
   localparam int COLUMN_RING       = 4096;
@@ -15,7 +15,7 @@ module twb_tb;
   localparam int EVENTS        = 32768;
   localparam int READS         = 512;
   localparam int WINDOWS       = 64;
-  localparam int FAULTS        = 32;
+  localparam int FAULTS        = 64;
   localparam int CHANGES       = 64;
   localparam int HYPOTHESES    = 8;
   localparam int CANDIDATES    = 8;
@@ -127,7 +127,9 @@ module twb_tb;
   logic [12:0]         scan_in;
   logic [12:0]         scan_out;
 
-  twb dut (
+  twb #(
+    .PIPES (PIPES)
+  ) dut (
     .rx_clk0    (rx_clk[0]),
     .rx0_rst_n  (rx_rst_n[0]),
     .rx0_data   (rx_data[0]),
@@ -297,6 +299,8 @@ module twb_tb;
   int          min_latency;
   longint      overdue [CARRIERS];
   int          carrier_zeros [CARRIERS];
+  int          lost [CARRIERS];
+  longint      first_lost [CARRIERS];
 
   // Counter events and reads
   int          event_total;
@@ -1140,6 +1144,10 @@ module twb_tb;
     end
     if (kept == 0) begin
       mismatches[c] = mismatches[c] + 1;
+      if (got == 32'h0) begin
+        lost[c] = lost[c] + 1;
+        if (first_lost[c] < 0) first_lost[c] = k;
+      end
       fail($sformatf("carrier %0d sample %0d: got I=%0d Q=%0d, expected %s I=%0d Q=%0d (n %0d, mu %0d, phase %08h)",
                      c, k, $signed(got[31:16]), $signed(got[15:0]), mode_name(first_mode),
                      $signed(first_expected[31:16]), $signed(first_expected[15:0]), hypothesis_position[c][0] >>> 23,
@@ -1553,6 +1561,8 @@ module twb_tb;
     candidate_updates[c][0] = 0;
     candidate_latency[c][0] = cleared_latency();
     mismatches[c] = 0;
+    lost[c] = 0;
+    first_lost[c] = -1;
   endfunction
 
   // Enable carriers, start their transmitters and scoreboards
@@ -2208,7 +2218,7 @@ module twb_tb;
     note("lanes carry SKIP words only");
     wait_cycles(100);
     apb_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
-    apb_expect(REG_CONFIG, 32'h0000_0C02, 32'h0000_0F0F, "CONFIG");
+    apb_expect(REG_CONFIG, {20'h0, 4'hC, 4'h0, 4'(PIPES)}, 32'h0000_0F0F, "CONFIG");
     apb_expect(REG_LOOP_GAIN, 32'h0000_0604, 32'h0000_0F0F, "LOOP_GAIN");
     apb_expect(REG_FRAME_LOG2, 32'h0000_0005, 32'h0000_000F, "FRAME_LOG2");
     apb_expect(REG_LINK_STATUS, 32'h0, 32'h0000_00F1, "LINK_STATUS");
@@ -2714,10 +2724,14 @@ module twb_tb;
     apb_expect_error(1'b1, carrier_reg(2, CAR_TRACK_DELAY_LO), 32'h5, "read-only");
     apb_expect_error(1'b1, carrier_reg(2, CAR_TRACK_DOPPLER), 32'h5, "read-only");
     apb_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after a refused write");
-    apb_expect(REG_CONFIG, 32'h0C02, 32'h0F0F, "CONFIG after a refused write");
-    apb_expect_error(1'b0, 12'hC00, 32'h0, "table of a pipeline not built");
-    apb_expect_error(1'b1, 12'hC00, 32'h1, "table of a pipeline not built");
-    apb_expect_error(1'b0, 12'hFFC, 32'h0, "table of a pipeline not built");
+    apb_expect(REG_CONFIG, {20'h0, 4'hC, 4'h0, 4'(PIPES)}, 32'h0F0F, "CONFIG after a refused write");
+
+    // Three pipelines fill the table space, so no address is left unbuilt
+    if (PIPES < 3) begin
+      apb_expect_error(1'b0, table_reg(PIPES, 0), 32'h0, "table of a pipeline not built");
+      apb_expect_error(1'b1, table_reg(PIPES, 0), 32'h1, "table of a pipeline not built");
+      apb_expect_error(1'b0, 12'hFFC, 32'h0, "table of a pipeline not built");
+    end
 
     // Read-write registers
     apb_write_ok(REG_TRACK_ENABLE, 32'h0000_0A50);
@@ -3188,6 +3202,297 @@ module twb_tb;
     wait_cycles(100);
   endtask
 
+  // Retried words of one bank beside a carrier that writes into it
+  // Carriers 0 to 5 share one START and never get a frame, and the first tap word of each lies in one
+  // bank, so from 1,024 Tc before START their pipelines retry unwritten words of that bank in every read
+  // slot. Carrier 7 sends four frames back to back around that time, which fill its ring long before it
+  // needs them. None of its words may be lost.
+  task automatic test_retry_bank();
+    lane_reals_t ppm;
+    lane_ints_t skew;
+    logic [11:0] idle;
+    logic [63:0] start;
+    logic [63:0] base;
+    longint position;
+    longint first_tap;
+    longint queue_overruns;
+    longint released;
+    int bank;
+    int zeros_before;
+    int zeros;
+    int missed;
+    int wrong;
+    int checked;
+    ppm = '{35.0, -15.0, 60.0, -50.0};
+    skew = '{4, 12, 0, 7};
+    standard_bring_up(ppm, skew);
+    set_loop(6, 4, 6);
+    idle = 12'h03F;
+    bank = int'(random_range(0, 7));
+    checked = 480;
+
+    // Put START 170 Tc past a word boundary, which makes BASE a whole word for DELAY 20,000 Tc
+    start = start_after(7, 5000);
+    start = (start | 64'hFF) + 64'd171;
+
+    // Plan the idle carriers with their first tap word in the chosen bank
+    for (int c = 0; c < CARRIERS; c++) begin
+      if (idle[c]) begin
+        random_style(c);
+        first_tap = 8 + (bank - c + 8) % 8;
+        position = (2 * first_tap + 1) * SAMPLE_TC + 10;
+        carrier_start[c] = start;
+        carrier_delay[c] = 64'sd20000 <<< 16;
+        carrier_base[c] = start - 64'd20000 - 64'(position);
+        start_position[c] = position <<< 16;
+        send_lead[c] = 5000;
+        need_slack[c] = 0;
+        write_carrier(c);
+      end
+    end
+
+    // Plan carrier 7 with T(0) at 200 Tc and DELAY near 6,000 Tc
+    random_style(7);
+    frame_words[7] = 84;
+    carrier_start[7] = start + 64'd2000;
+    base = (carrier_start[7] - 64'd6200) & ~64'hFF;
+    carrier_base[7] = base;
+    carrier_delay[7] = longint'(carrier_start[7] - base - 64'd200) <<< 16;
+    start_position[7] = 64'sd200 <<< 16;
+    send_lead[7] = 5000;
+    need_slack[7] = 0;
+    write_carrier(7);
+    for (int c = 0; c < CARRIERS; c++) if (idle[c]) check_start(c);
+    for (int c = 0; c < CARRIERS; c++) if (idle[c] || c == 7) new_session(c);
+    enable_after_session(idle | 12'h080);
+    for (int c = 0; c < CARRIERS; c++) sending[c] = 1'b0;
+    note($sformatf("carriers 0 to 5 enabled without frames, first tap words in bank %0d", bank));
+    if (air_now >= start - 64'd3024) fail("carrier 7: configuration finished after its frames were due");
+
+    // Send carrier 7's frames back to back from 3,024 Tc before START
+    wait_air(start - 64'd3024);
+    next_word[7] = 0;
+    end_word[7] = 4 * frame_words[7];
+    send_lead[7] = 64'sd1 <<< 40;
+    sending[7] = 1'b1;
+    zeros_before = carrier_zeros[7];
+    note($sformatf("carrier 7 sends four %0d-word frames back to back", frame_words[7]));
+    wait_air(start - 64'd1024);
+    note("carriers 0 to 5 retry their unwritten words");
+
+    // Check carrier 7's samples up to where its words run out
+    wait_air(carrier_start[7] + 64'(checked * SAMPLE_TC + LATENCY_LIMIT * 16 + 64));
+    released = out_k[7];
+    zeros = carrier_zeros[7] - zeros_before;
+    missed = lost[7];
+    wrong = mismatches[7];
+    read_counter(COUNTER_QUEUE);
+    queue_overruns = longint'(read_value[read_total - 1][15:0]);
+    note($sformatf("QUEUE_OVERRUN_COUNT reads %0d, carrier 7 released %0d samples, %0d of them zero", queue_overruns,
+                   released, zeros));
+    final_counters(idle | 12'h080);
+    wait_cycles(200);
+    if (queue_overruns != 0) fail($sformatf("QUEUE_OVERRUN_COUNT reads %0d with bank %0d retried, 0 expected",
+                                            queue_overruns, bank), 1'b1);
+    if (missed != 0) fail($sformatf("carrier 7: %0d of %0d samples released as underruns, the first at sample %0d",
+                                    missed, released, first_lost[7]), 1'b1);
+    if (wrong > missed) fail($sformatf("carrier 7: %0d more samples differ from the input", wrong - missed), 1'b1);
+    if (released < checked) fail($sformatf("carrier 7 released %0d samples, %0d due", released, checked), 1'b1);
+  endtask
+
+  // Closed loop that starts 3,000 Tc below its target
+  // Frames of 32 words leave 100 to 160 Tc after the time of their last sample, so the arrival latency
+  // is about 8,600 Tc, and DELAY starts 3,000 Tc below the loop's target. The first samples are
+  // underruns. Once the loop has settled, none may be.
+  task automatic test_track_settle();
+    lane_reals_t ppm;
+    lane_ints_t skew;
+    logic [63:0] start;
+    logic [31:0] count;
+    longint latency;
+    longint first;
+    longint offset;
+    longint delay_tc;
+    longint from_k;
+    longint to_k;
+    longint first_underrun;
+    longint settled [3];
+    int underruns;
+    int early;
+    int settle_header;
+    int last_header;
+    ppm = '{-45.0, 10.0, 25.0, -65.0};
+    skew = '{0, 5, 16, 9};
+    standard_bring_up(ppm, skew);
+    set_loop(6, 2, 6);
+    latency = 8600;
+    settle_header = 40;
+    last_header = 52;
+
+    // Plan carrier 0 with no drift or Doppler
+    random_style(0);
+    carrier_drift[0] = 0;
+    carrier_doppler[0] = 32'h0;
+    carrier_gain[0] = 0;
+    frame_words[0] = 32;
+    closed_loop[0] = 1'b1;
+    deferred[0] = 1'b1;
+    tracked[0] = 1'b1;
+    start = start_after(1, 20000);
+    plan_carrier(0, start, latency + 2048 - 3000, 0);
+    delay_tc = carrier_delay[0] >>> 16;
+
+    // Send each frame 100 to 160 Tc after the time of its last sample
+    first = ((start_position[0] >>> 23) - 1) >>> 1;
+    offset = need_time(0, first + 64) - longint'(carrier_base[0]) - WORD_TC * (first + 64);
+    send_lead[0] = offset - 63 * SAMPLE_TC - 100;
+    apb_write_ok(REG_TRACK_ENABLE, 32'h0000_0001);
+    write_carrier(0);
+    check_start(0);
+    new_session(0);
+    for (int f = 0; f <= last_header; f++) add_fault(0, first + 32 * f, FAULT_DELAY, int'(random_range(0, 60)));
+    enable_after_session(12'h001);
+    note($sformatf("carrier 0 in closed loop with GD 2, DELAY %0d Tc", delay_tc));
+
+    // Let the loop settle, then clear the underrun count
+    while (header_total[0] < settle_header) wait_cycles(64);
+    wait_cycles(LOOP_MAX);
+    read_delay(0, settled[0]);
+    apb_write_ok(counter_addr(COUNTER_CARRIER), 32'h0);
+    from_k = out_k[0];
+    early = 0;
+    for (longint k = 0; k < from_k; k++) if (held_value[0][int'(k % DUE_RING)] == 32'h0) early++;
+    note($sformatf("header %0d: TRACK_DELAY %0d Tc, %0d of %0d samples so far were underruns", settle_header,
+                   settled[0], early, from_k));
+
+    // Follow the loop to the last header
+    while (header_total[0] < last_header - 1) wait_cycles(64);
+    wait_cycles(LOOP_MAX);
+    read_delay(0, settled[1]);
+    while (header_total[0] < last_header) wait_cycles(64);
+    wait_cycles(LOOP_MAX);
+    read_delay(0, settled[2]);
+    to_k = out_k[0];
+    apb_read_ok(counter_addr(COUNTER_CARRIER), count);
+    sending[0] = 1'b0;
+
+    // Count underruns released after the settling header
+    underruns = 0;
+    first_underrun = -1;
+    for (longint k = from_k; k < to_k; k++) begin
+      if (held_value[0][int'(k % DUE_RING)] == 32'h0) begin
+        underruns++;
+        if (first_underrun < 0) first_underrun = k;
+      end
+    end
+    note($sformatf("headers %0d to %0d: TRACK_DELAY %0d and %0d Tc, %0d underruns in %0d samples, UNDERRUN_COUNT %0d",
+                   settle_header, last_header, settled[1], settled[2], underruns, to_k - from_k, count[15:0]));
+    final_counters(12'h000);
+    wait_cycles(100);
+    if (settled[2] - delay_tc < 2000) fail($sformatf("TRACK_DELAY reads %0d Tc, only %0d Tc above DELAY", settled[2],
+                                                      settled[2] - delay_tc), 1'b1);
+    if (settled[2] - settled[1] > 128 || settled[1] - settled[2] > 128) begin
+      fail($sformatf("TRACK_DELAY still moves %0d Tc at header %0d", settled[2] - settled[1], last_header), 1'b1);
+    end
+    if (underruns != 0 || count[15:0] != 16'h0) begin
+      fail($sformatf("carrier 0: %0d underruns in %0d samples after header %0d, the first at sample %0d, UNDERRUN_COUNT %0d",
+                     underruns, to_k - from_k, settle_header, first_underrun, count[15:0]), 1'b1);
+    end
+    if (to_k - from_k < 64 * (last_header - settle_header - 1)) begin
+      fail($sformatf("carrier 0 released %0d samples after header %0d", to_k - from_k, settle_header), 1'b1);
+    end
+  endtask
+
+  // Loop delay estimate in whole Tc
+  task automatic read_delay(input int c, output longint delay_tc);
+    logic [31:0] low;
+    logic [31:0] high;
+    apb_read_ok(carrier_reg(c, CAR_TRACK_DELAY_LO), low);
+    apb_read_ok(carrier_reg(c, CAR_TRACK_DELAY_HI), high);
+    delay_tc = wrap48({16'h0, high[15:0], low}) >>> 16;
+  endtask
+
+  // Fast carrier sharing its pipeline
+  // Carrier 0 steps 2.6 samples per output sample beside the other carriers of pipeline 0 at random
+  // phases, then 1.5 with all of them on its own sample grid, so that their fetches fall due together.
+  // The others step one sample. Frames of 64 words are ready at least 7,000 Tc before their first use,
+  // so every sample of every carrier must be exact.
+  task automatic test_fast_shared();
+    lane_reals_t ppm;
+    lane_ints_t skew;
+    ppm = '{-30.0, 55.0, 0.0, 20.0};
+    skew = '{9, 0, 21, 3};
+    standard_bring_up(ppm, skew);
+    set_loop(6, 4, 6);
+    shared_session(2600, 400, 1'b0);
+    shared_session(1500, 400, 1'b1);
+  endtask
+
+  task automatic shared_session(input longint step_per_mille, input int checked, input bit one_grid);
+    logic [11:0] shared;
+    logic [63:0] start;
+    int zeros_before;
+    int zeros;
+    int missed;
+    int wrong;
+    int beside;
+    longint released;
+    longint lead;
+    string step;
+    shared = 12'h0;
+    for (int c = 0; c < CARRIERS; c += PIPES) shared[c] = 1'b1;
+    step = $sformatf("%0d.%0d", step_per_mille / 1000, (step_per_mille % 1000) / 100);
+
+    // Plan the pipeline's carriers at random phases, or all on the fast carrier's grid
+    // Frames of carriers on one grid fall due together and leave one after another, so they are sent
+    // earlier by the link time of the others' frames.
+    lead = one_grid ? 7000 + 1200 * (CARRIERS / PIPES - 1) : 7000;
+    start = start_after(CARRIERS / PIPES, lead);
+    for (int c = 0; c < CARRIERS; c++) begin
+      if (shared[c]) begin
+        random_style(c);
+        frame_words[c] = 64;
+        plan_carrier(c, start + 64'(random_range(0, 2047)), random_range(20000, 40000), lead);
+        carrier_drift[c] = 0;
+        if (one_grid && c > 0) begin
+          carrier_start[c] = carrier_start[0];
+          carrier_base[c] = carrier_base[0];
+          carrier_delay[c] = carrier_delay[0];
+          start_position[c] = start_position[0];
+        end
+      end
+    end
+    carrier_drift[0] = -(((step_per_mille - 1000) <<< 23) / 1000);
+    zeros_before = carrier_zeros[0];
+    enable_planned(shared);
+    if (one_grid) note($sformatf("carrier 0 steps %s samples per output sample beside carriers %03h on its grid", step,
+                                 shared & 12'hFFE));
+    else note($sformatf("carrier 0 steps %s samples per output sample beside carriers %03h", step, shared & 12'hFFE));
+
+    // Check the fast carrier over its first samples
+    wait_air(carrier_start[0] + 64'(checked * SAMPLE_TC + LATENCY_LIMIT * 16 + 64));
+    released = out_k[0];
+    zeros = carrier_zeros[0] - zeros_before;
+    missed = lost[0];
+    wrong = mismatches[0];
+    beside = 0;
+    for (int c = 1; c < CARRIERS; c++) if (shared[c]) beside += mismatches[c];
+    note($sformatf("carrier 0 at step %s: %0d samples, %0d of them zero", step, released, zeros));
+    for (int c = 0; c < CARRIERS; c++) if (shared[c]) sending[c] = 1'b0;
+    final_counters(shared);
+    wait_cycles(100);
+    if (missed != 0) begin
+      fail($sformatf("carrier 0 at step %s: %0d of %0d samples released as underruns, the first at sample %0d", step,
+                     missed, released, first_lost[0]), 1'b1);
+    end
+    if (wrong > missed) fail($sformatf("carrier 0 at step %s: %0d more samples differ from the input", step,
+                                       wrong - missed), 1'b1);
+    if (beside != 0) fail($sformatf("carriers beside carrier 0 at step %s: %0d samples differ", step, beside), 1'b1);
+    if (released < checked) fail($sformatf("carrier 0 released %0d samples, %0d due", released, checked), 1'b1);
+    disable_carriers(shared);
+    wait_cycles(100);
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -3202,6 +3507,9 @@ module twb_tb;
       "apb_errors": test_apb_errors();
       "tracking": test_tracking();
       "late_wrap": test_late_wrap();
+      "retry_bank": test_retry_bank();
+      "track_settle": test_track_settle();
+      "fast_shared": test_fast_shared();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
@@ -3369,6 +3677,8 @@ module twb_tb;
       mismatches[c] = 0;
       overdue[c] = -1;
       carrier_zeros[c] = 0;
+      lost[c] = 0;
+      first_lost[c] = -1;
       for (int w = 0; w < WORDS; w++) word_state[c][w] = UNSENT;
     end
   endfunction
