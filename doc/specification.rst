@@ -391,9 +391,9 @@ error. The lower bound keeps the first tap ``x(n-1)`` at or after
 ``T(k+1) = T(k) + 128 x 2^16 - DRIFT - CORR``
 
 where ``DRIFT`` is the carrier's drift in 2^-16 Tc per sample (signed, 32
-bits) and ``CORR`` is the correction from the tracking loop that sample
-``k`` applies (zero in open loop). The step is computed exactly, in 34
-bits, and is always less than 594 samples in magnitude, so one
+bits) and ``CORR`` is a pending one-shot correction from the tracking
+loop (zero in open loop). The step is computed exactly, in at least 33
+bits, and is always less than 258 samples in magnitude, so one
 correction of 672 keeps ``N`` in range. ``N`` wraps at 672. The update happens in one
 cycle, when sample ``k`` issues.
 The step must not be negative. The outcome of a step backwards is not
@@ -482,10 +482,8 @@ read lead. A step above about 2.7 samples outruns the fetch as well,
 because each sample then needs more than 1.35 new words.
 
 In each cycle the scheduler issues the lowest-slot carrier that is due.
-A closed-loop update is applied by the first sample of its carrier that
-issues after the update's cycle. A newer update that arrives before that
-sample adds its correction to the one held, and clearing ``TRACK`` drops
-the held sum.
+A newer closed-loop update replaces a correction that has not yet been
+applied, and clearing ``TRACK`` drops it.
 With at most six carriers due at once, the last waits five cycles.
 
 ======================================================================================================================== ======
@@ -568,24 +566,16 @@ latest state.
 
 With the carrier's ``TRACK`` bit set (closed loop), each update also goes
 to the pipeline: ``DRIFT`` and ``DOPPLER`` are replaced by ``s`` and ``f``
-from the next sample that issues, and ``c`` is added to the ``CORR`` that
-this sample applies once. Several headers can be processed before that
-sample, for example every header between the enable and ``START``, and
-their corrections then add up (see Fetching and scheduling). Because ``d``
-advances by the same limited ``c`` and the pipeline applies every ``c``,
-the pipeline's delay stays within one frame's drift of ``d`` from that
-sample on, and an error larger than 64 Tc is removed at 64 Tc per header.
-With ``TRACK`` clear (open loop), the pipeline uses the registers alone
-and the loop only measures.
-
-``DELAY`` must exceed the arrival latency by less than one ring (86,016
-Tc), or words overrun the ring before ``START``. Since ``T(0)`` also lies
-within one ring, a header that arrives before ``START`` carries a
-timestamp less than two rings after ``BASE``. Headers lie at least one word (256 Tc) apart, so at most 672
-corrections of 64 Tc (43,008 Tc, 336 samples) are held at ``START``.
-After ``START`` a loop update takes 12 cycles and the samples of a
-carrier issue at most 14 cycles apart, so at most two corrections are
-held.
+from the next sample that issues, and ``CORR = c`` is applied once at
+that sample. Because ``d`` advances by the same limited ``c``, the
+pipeline's delay stays within one frame's drift of ``d``, and an error
+larger than 64 Tc is removed at 64 Tc per header. This holds only while
+each correction reaches a sample before the next update. A correction
+that a newer update replaces (Interpolator scheduler), for example one of
+two headers processed before START, stays in ``d`` but never reaches the
+pipeline. With ``TRACK`` clear
+(open loop), the pipeline uses the registers alone and the loop only
+measures.
 
 Clocks, resets and modes
 ------------------------

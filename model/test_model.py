@@ -323,27 +323,14 @@ def check_error(generator):
         corr = model.correction(error, 0)
         expect(corr == expected, f"e {error}: CORR {corr}, expected {expected}")
     for corr in (1 << 22, -(1 << 22)):
-        model.hold_correction(0, corr)
+        model.advance_position(0, 0, corr)
     for corr in ((1 << 22) + 1, -(1 << 22) - 1):
         try:
-            model.hold_correction(0, corr)
+            model.advance_position(0, 0, corr)
         except ValueError:
             continue
-        raise AssertionError(f"c {corr} was accepted")
-
-    # add corrections to the held one, up to 672 of 64 Tc
-    full = 672 << 22
-    held = [(5, 7, 12), (full - (1 << 22), 1 << 22, full), (-full + 1, -1, -full)]
-    for before, corr, expected in held:
-        after = model.hold_correction(before, corr)
-        expect(after == expected, f"held {before} with c {corr}: {after}, expected {expected}")
-    for before, corr in ((full, 1), (-full, -1)):
-        try:
-            model.hold_correction(before, corr)
-        except ValueError:
-            continue
-        raise AssertionError(f"held {before} with c {corr} was accepted")
-    return len(cases) + len(limits) + len(held) + 8
+        raise AssertionError(f"CORR {corr} was accepted")
+    return len(cases) + len(limits) + 6
 
 
 @check("tracking_closed_loop")

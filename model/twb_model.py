@@ -14,7 +14,6 @@ FRACTION_MASK = (1 << FRACTION_BITS) - 1
 SAMPLE_PERIOD_TC = 128
 SAMPLE_STEP = SAMPLE_PERIOD_TC << 16
 CORRECTION_LIMIT = 64 << 16
-HELD_CORRECTION_LIMIT = 672 * CORRECTION_LIMIT
 
 TABLE_WORDS = 256
 TABLE_SCALE = 32767
@@ -125,20 +124,10 @@ def start_position(start, base, delay):
     return position
 
 
-def hold_correction(held, correction):
-    # A correction that arrives before the held one is applied joins it
-    if abs(correction) > CORRECTION_LIMIT:
-        raise ValueError(f"c = {correction} exceeds 64 Tc")
-    held += correction
-    if abs(held) > HELD_CORRECTION_LIMIT:
-        raise ValueError(f"CORR = {held} exceeds 672 corrections of 64 Tc")
-    return held
-
-
 def advance_position(position, drift, correction):
     require_signed(drift, 32, "DRIFT")
-    if abs(correction) > HELD_CORRECTION_LIMIT:
-        raise ValueError(f"CORR = {correction} exceeds 672 corrections of 64 Tc")
+    if abs(correction) > CORRECTION_LIMIT:
+        raise ValueError(f"CORR = {correction} exceeds 64 Tc")
     return position + SAMPLE_STEP - drift - correction
 
 
@@ -155,7 +144,7 @@ def advance_ring(ring_sample, fraction, drift, correction):
     ring_sample = total >> FRACTION_BITS
     fraction = total & FRACTION_MASK
 
-    # A step is less than 594 samples either way, so one wrap is enough.
+    # A step is at most 258 samples either way, so one wrap is enough.
     if ring_sample >= RING_SAMPLES:
         ring_sample -= RING_SAMPLES
     elif ring_sample < 0:

@@ -122,15 +122,6 @@ module interp_carrier (
   // Without tracking the step follows the drift register, so it changes only when it differs from the plain step
   assign step_load = start | issue | upd_take | (~track & (plain_step != {step_whole, step_frac}));
 
-  // Correction held in the step
-  logic        correction_held;
-  logic [33:0] held_step;
-
-  // Add the held correction, the step less the plain step, as one sum of registers.
-  // While DELAY lies less than a ring above the arrival latency, at most 672 corrections (336 samples)
-  // are held, so the step stays below 594 samples and N wraps at most once.
-  assign held_step = upd_step + {step_whole, step_frac} + {{2{drift_used[31]}}, drift_used} - NOMINAL_STEP;
-
   // Position update, adders and wrap compares side by side
   logic [23:0] frac_sum;
   logic        frac_carry;
@@ -292,24 +283,17 @@ module interp_carrier (
     end
   end
 
-  // Step, adding a new correction to one that no sample has applied yet
+  // Step
   always_ff @(posedge step_clock or negedge rst_n) begin
     if (!rst_n) begin
       step_frac <= '0;
       step_whole <= '0;
-      correction_held <= 1'b0;
-    end else if (upd_take & ~start & correction_held & ~issue) begin
-      step_frac <= held_step[22:0];
-      step_whole <= held_step[33:23];
-      correction_held <= 1'b1;
     end else if (upd_take & ~start) begin
       step_frac <= upd_step[22:0];
       step_whole <= upd_step[33:23];
-      correction_held <= 1'b1;
     end else begin
       step_frac <= plain_step[22:0];
       step_whole <= plain_step[33:23];
-      correction_held <= 1'b0;
     end
   end
 
