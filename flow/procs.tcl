@@ -111,3 +111,17 @@ proc corner_layer_rc {} {
     }
   }
 }
+
+# Tell whether signoff/pending lists a key
+proc pending {key} {
+  set channel [open signoff/pending]
+  set rows [split [read $channel] "\n"]
+  close $channel
+  foreach row $rows {
+    set listed [lindex [split [string trim $row]] 0]
+    if {$listed ne "" && [string match $listed $key]} {
+      return 1
+    }
+  }
+  return 0
+}
