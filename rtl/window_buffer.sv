@@ -108,16 +108,35 @@ module window_buffer #(
   end
 
   // Bank that the slot's pipeline may read in the next cycle
-  // The grant takes it from the pipeline's chosen carrier, whether or not that carrier still wants the word,
-  // because the want test is too slow to reach the write registers in the same cycle.
-  logic [7:0] request_bank;
-  logic [7:0] blocked_bank;
+  // The grant takes it from the pipeline's chosen carrier, whether or not that carrier still wants the word, and
+  // only while that carrier's registered ready flag is set, because the want and status tests are too slow to
+  // reach the write registers in the same cycle. A read takes its bank under the same flag, so it never meets a
+  // write.
+  logic [11:0]      fetch_ready;
+  logic [PIPES-1:0] chosen_ready;
+  logic             request_ready;
+  logic [7:0]       request_bank;
+  logic [7:0]       blocked_bank;
 
+  // Select the chosen carrier's flag in each pipeline, so that the slot's flag is ready beside the bank decode
+  always_comb begin
+    for (int p = 0; p < PIPES; p++) begin
+      chosen_ready[p] = 1'b0;
+      for (int c = 0; c < CARRIERS; c++) begin
+        if (rd_carrier[4*p +: 4] == 4'(c)) begin
+          chosen_ready[p] = fetch_ready[c];
+        end
+      end
+    end
+  end
+
+  assign request_ready = |(chosen_ready & rd_slot);
   assign request_bank = bank_of(request_carrier[2:0], request_ring[2:0]);
-  assign blocked_bank = request_bank & {8{|(rd_chosen & rd_slot)}};
+  assign blocked_bank = request_bank & {8{|(rd_chosen & chosen_ready & rd_slot)}};
 
   // Address register
   logic             read_valid;
+  logic             read_ready;
   logic [PIPES-1:0] read_pipe;
   logic [3:0]       read_carrier;
   logic [15:0]      read_word;
@@ -127,6 +146,7 @@ module window_buffer #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
+      read_ready <= 1'b0;
       read_pipe <= '0;
       read_carrier <= '0;
       read_word <= '0;
@@ -134,10 +154,11 @@ module window_buffer #(
       read_row <= '0;
     end else begin
       read_valid <= |request_pipe;
+      read_ready <= request_ready;
       read_pipe <= request_pipe;
       read_carrier <= request_carrier;
       read_word <= request_word;
-      read_bank <= request_bank & {8{|request_pipe}};
+      read_bank <= request_bank & {8{|request_pipe & request_ready}};
       read_row <= row_of(request_carrier, request_ring[8:3]);
     end
   end
@@ -231,6 +252,7 @@ module window_buffer #(
   logic [8:0] write_row;
   logic [63:0] write_data;
   logic       queue_pending;
+  logic [11:0] fetch_queued;
 
   window_write_queue u_queue (
     .clk           (clk),
@@ -254,6 +276,7 @@ module window_buffer #(
     .probe_carrier (read_carrier),
     .probe_word    (read_word),
     .probe_pending (queue_pending),
+    .fetch_queued  (fetch_queued),
     .scan_en       (scan_en)
   );
 
@@ -358,6 +381,19 @@ module window_buffer #(
     assign gap_end[c] = end_word;
   end
 
+  // Register each carrier's ready flag
+  // A carrier is ready when its word at FP has arrived and does not wait in the queue. The flag is a cycle old when
+  // it is used, which can only turn a read into a retry, or keep a bank from writes for one cycle after FP jumps.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_ready <= '0;
+    end else begin
+      for (int c = 0; c < CARRIERS; c++) begin
+        fetch_ready[c] <= precedes(fetch_word[c], next_word[c]) & ~fetch_queued[c];
+      end
+    end
+  end
+
   // Drop counts
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -396,7 +432,7 @@ module window_buffer #(
   end
 
   assign status_gap = status_open & ~precedes(read_word, status_start) & precedes(read_word, status_end);
-  assign status_unwritten = ~precedes(read_word, status_next) | queue_pending;
+  assign status_unwritten = ~precedes(read_word, status_next) | queue_pending | ~read_ready;
 
   always_comb begin
     if (status_gap) begin

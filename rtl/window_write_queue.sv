@@ -21,6 +21,7 @@ module window_write_queue (
   input  logic [3:0]       probe_carrier,
   input  logic [15:0]      probe_word,
   output logic             probe_pending,
+  output logic [11:0]      fetch_queued,
   input  logic             scan_en
 );
 
@@ -55,6 +56,7 @@ module window_write_queue (
   logic [ENTRIES-1:0] free_slot;
   logic [ENTRIES-1:0] behind_fetch;
   logic [ENTRIES-1:0] probe_hit;
+  logic [ENTRIES-1:0] at_fetch;
   logic               allocate;
   logic [11:0]        late_next;
 
@@ -86,9 +88,23 @@ module window_write_queue (
     assign grant[e] = eligible[e] & ~|(entry_older[e] & eligible);
     assign behind_fetch[e] = precedes(entry_word[e], entry_fetch[e]);
     assign probe_hit[e] = entry_valid[e] & ~entry_drop[e] & (entry_carrier[e] == probe_carrier) & ~precedes(probe_word, entry_word[e]);
+    assign at_fetch[e] = entry_valid[e] & ~entry_drop[e] & (entry_word[e] == entry_fetch[e]);
   end
 
   assign probe_pending = |probe_hit;
+
+  // Flag the carriers whose word at FP waits in the queue
+  // Only the word at FP is compared, because an entry behind FP is marked late in the next cycle.
+  always_comb begin
+    fetch_queued = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      for (int c = 0; c < CARRIERS; c++) begin
+        if (at_fetch[e] && entry_carrier[e] == 4'(c)) begin
+          fetch_queued[c] = 1'b1;
+        end
+      end
+    end
+  end
 
   // Drive the granted entry to the write registers
   always_comb begin

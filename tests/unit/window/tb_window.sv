@@ -184,9 +184,30 @@ module tb_window #(
     assign pin_data[b] = u_buffer.g_bank[b].u_sram.u_mem.A_DIN;
   end
 
+  // Ready flags of the carriers' words at FP, as the grant rule defines them
+  // A carrier is ready in a cycle when in the cycle before its word at FP had arrived and did not wait in the queue.
+  logic [11:0] ready = '0;
+
+  always @(posedge clk) begin
+    for (int c = 0; c < 12; c++) begin
+      logic [15:0] fetch;
+      logic        queued;
+      fetch = fetch_ptr[16*c +: 16];
+      queued = 1'b0;
+      for (int e = 0; e < 8; e++) begin
+        if (u_buffer.u_queue.entry_valid[e] && u_buffer.u_queue.entry_live[e] && !u_buffer.u_queue.entry_late[e]
+            && u_buffer.u_queue.entry_carrier[e] == 4'(c) && u_buffer.u_queue.entry_word[e] == fetch) begin
+          queued = 1'b1;
+        end
+      end
+      ready[c] <= rst_n && $signed(fetch - u_buffer.next_word[c]) < 0 && !queued;
+    end
+  end
+
   // Bank accesses against the issued words and reads
-  // A word issued by the queue must reach its bank in the next cycle at its own row, and a read request
-  // must reach its bank in the next cycle with no write beside it.
+  // A word issued by the queue must reach its bank in the next cycle at its own row. A read request of a
+  // ready carrier must reach its bank in the next cycle with no write beside it, and any other read request
+  // must leave every bank alone.
   logic [7:0]  issued_bank = '0;
   logic [8:0]  issued_row = '0;
   logic [63:0] issued_data = '0;
@@ -204,7 +225,7 @@ module tb_window #(
         end else if (b == requested_bank && (!pin_read[b] || pin_address[b] != 9'(requested_row))) begin
           fail($sformatf("bank %0d not read at row %0d", b, requested_row));
         end else if (b != requested_bank && pin_read[b]) begin
-          fail($sformatf("bank %0d read without a request", b));
+          fail($sformatf("bank %0d read without a ready request", b));
         end
         if (pin_write[b] != issued_bank[b]) begin
           fail($sformatf("bank %0d write %0d, issued %0d in the cycle before", b, pin_write[b], issued_bank[b]));
@@ -219,9 +240,31 @@ module tb_window #(
       issued_data <= u_buffer.write_data;
       requested_bank <= -1;
       for (int p = 0; p < PIPES; p++) begin
-        if (rd_valid[p] && rd_slot[p]) begin
+        if (rd_valid[p] && rd_slot[p] && ready[rd_carrier[4*p +: 4]]) begin
           requested_bank <= bank_of(int'(rd_carrier[4*p +: 4]), int'(rd_ring[9*p +: 9]));
           requested_row <= row_of(int'(rd_carrier[4*p +: 4]), int'(rd_ring[9*p +: 9]));
+        end
+      end
+    end
+  end
+
+  // Grant against the chosen carrier
+  // The queue must pass over exactly the live entries in the bank of the carrier that the slot's pipeline has
+  // chosen, and only while that carrier is ready, whether or not the read goes ahead.
+  always @(posedge clk) begin
+    if (rst_n) begin
+      logic [7:0] kept;
+      kept = '0;
+      for (int p = 0; p < PIPES; p++) begin
+        if (rd_slot[p] && rd_chosen[p] && ready[rd_carrier[4*p +: 4]]) begin
+          kept = 8'd1 << bank_of(int'(rd_carrier[4*p +: 4]), int'(rd_ring[9*p +: 9]));
+        end
+      end
+      for (int e = 0; e < 8; e++) begin
+        if (u_buffer.u_queue.entry_valid[e] && u_buffer.u_queue.entry_live[e] && !u_buffer.u_queue.entry_late[e]
+            && u_buffer.u_queue.eligible[e] == (u_buffer.u_queue.entry_bank[e] == kept)) begin
+          fail($sformatf("queue entry %0d in banks %b %s, kept banks %b", e, u_buffer.u_queue.entry_bank[e],
+                         u_buffer.u_queue.eligible[e] ? "eligible" : "passed over", kept));
         end
       end
     end
@@ -466,14 +509,16 @@ module tb_window #(
   // Blocking reads of one bank from both pipelines
   logic             block_bank = 1'b0;
   logic [PIPES-1:0] block_pipes = '1;
+  int               block_carrier = 0;
+  int               block_word = 4;
 
   task automatic block_reads();
     while (block_bank) begin
       for (int p = 0; p < PIPES; p++) begin
         if (rd_slot[p] && block_pipes[p]) begin
           rd_valid[p] = 1'b1;
-          choose(p, 0, 4, 4);
-          expected_reads[p].push_back({4'd0, 16'd4, 2'd3, 64'd0, 1'b0});
+          choose(p, block_carrier, block_word, block_word);
+          expected_reads[p].push_back({4'(block_carrier), 16'(block_word), 2'd3, 64'd0, 1'b0});
         end
       end
       tick();
@@ -746,30 +791,80 @@ module tb_window #(
     bank_writes.delete();
     bank_write_cycle.delete();
 
-    // Queue word 29 (bank 4) and choose it in its first cycle in the queue without a read
+    $display("test: grant against the chosen carrier");
+
+    // Queue word 29 (bank 4) at carrier 7's FP and choose it in its first cycle in the queue
+    // The chosen word is not ready while it waits, so its bank stays open and word 29 issues at once.
+    set_pointer(7, 29, 13);
     direct_write(7, 29, 29, pattern(7, 29, 92));
     tick();
     first_queued = cycle;
     chooser = slot_owner();
     choose(chooser, 7, 29, 29);
     tick();
-
-    // Hold the choice into the next slot, which another pipeline owns
-    // Word 29 may wait for the chosen bank in the first cycle, though that bank is never read, but not in the
-    // second, because a choice counts only in its own slot.
-    tick();
     rd_chosen[chooser] = 1'b0;
     drain();
     if (bank_writes.size() != 1 || bank_writes[0] != 4 * 512 + row_of(7, 29)) begin
       fail("word 29 not written once at its row");
-    end else if (bank_write_cycle[0] > first_queued + 2) begin
-      fail($sformatf("word 29 written in cycle %0d, expected by %0d", bank_write_cycle[0], first_queued + 2));
-    end else if (bank_write_cycle[0] == first_queued + 2) begin
-      $display("  word 29 waited one cycle beside its chosen bank");
-    end else begin
-      $display("  word 29 issued beside its chosen bank");
+    end else if (bank_write_cycle[0] != first_queued + 1) begin
+      fail($sformatf("word 29 written in cycle %0d, expected %0d", bank_write_cycle[0], first_queued + 1));
+    end
+    bank_writes.delete();
+    bank_write_cycle.delete();
+
+    // Queue word 37 (bank 4) and choose word 29, now ready, in its first cycle in the queue without a read
+    // Word 37 must wait for the chosen bank in that cycle, though the bank is not read, and issue in the next,
+    // whose slot another pipeline owns.
+    direct_write(7, 37, 37, pattern(7, 37, 92));
+    tick();
+    first_queued = cycle;
+    chooser = slot_owner();
+    choose(chooser, 7, 29, 29);
+    tick(2);
+    rd_chosen[chooser] = 1'b0;
+    drain();
+    if (bank_writes.size() != 1 || bank_writes[0] != 4 * 512 + row_of(7, 37)) begin
+      fail("word 37 not written once at its row");
+    end else if (bank_write_cycle[0] != first_queued + 2) begin
+      fail($sformatf("word 37 written in cycle %0d, expected %0d", bank_write_cycle[0], first_queued + 2));
     end
     read_now(7, 29, 2'd0, pattern(7, 29, 92));
+    read_now(7, 37, 2'd0, pattern(7, 37, 92));
+    drain();
+    bank_writes.delete();
+    bank_write_cycle.delete();
+
+    $display("test: retries of an unwritten word leave its bank to writes");
+
+    // Retry carrier 7's word 45 (bank 4) in every slot while words 45 and 53 (bank 4) arrive
+    // Neither word may wait for the retries.
+    set_pointer(7, 45, 29);
+    block_carrier = 7;
+    block_word = 45;
+    block_bank = 1'b1;
+    fork
+      block_reads();
+      begin
+        tick(6);
+        direct_write(7, 45, 45, pattern(7, 45, 93));
+        first_queued = cycle + 1;
+        direct_write(7, 53, 53, pattern(7, 53, 93));
+        tick(8);
+        block_bank = 1'b0;
+      end
+    join
+    drain();
+    if (bank_writes.size() != 2 || bank_writes[0] != 4 * 512 + row_of(7, 45)
+        || bank_writes[1] != 4 * 512 + row_of(7, 53)) begin
+      fail("words 45 and 53 not written once each at their rows");
+    end else if (bank_write_cycle[0] != first_queued + 1 || bank_write_cycle[1] != first_queued + 2) begin
+      fail($sformatf("words 45 and 53 written in cycles %0d and %0d, expected %0d and %0d", bank_write_cycle[0],
+                     bank_write_cycle[1], first_queued + 1, first_queued + 2));
+    end
+    read_now(7, 45, 2'd0, pattern(7, 45, 93));
+    read_now(7, 53, 2'd0, pattern(7, 53, 93));
+    block_carrier = 0;
+    block_word = 4;
     drain();
 
     $display("test: late and overrun words");
