@@ -30,8 +30,9 @@ start because a tool is missing. A run that must end in a counterexample
 fails if the counterexample does not appear, or if it shows a different
 error. The trace of each run is in ``build/model/NAME.log``.
 
-The whole script takes about fourteen minutes. The figures below are from
-four threads on the build machine. Because the threads race, a
+The whole script takes about nineteen minutes on three cores of the build
+machine. The figures below are from four threads, for the ring runs on
+those three cores. Because the threads race, a
 counterexample can come out a cycle or two longer or shorter from one run
 to the next.
 
@@ -39,8 +40,9 @@ to the next.
 Run                                Constants changed                                           Result
 ================================== =========================================================== =================================
 ``lanes``                          none                                                        passes, 9,589,949 states in 77 s
-``ring``                           none                                                        passes, 3,433,622 states in 164 s
-``ring_direct_write``              ``REGISTERED_WRITE=false LOOKAHEAD_GRANT=false WAIT_MAX=9`` passes, 3,564,790 states in 174 s
+``ring``                           none                                                        passes, 2,854,692 states in 199 s
+``ring_direct_write``              ``REGISTERED_WRITE=false LOOKAHEAD_GRANT=false WAIT_MAX=9`` passes, 2,806,990 states in 203 s
+``ring_ready_grant``               ``CHOSEN_GRANT=true READY_GRANT=true GAP_MAX=1 LEAD=4``     passes, 3,179,036 states in 162 s
 ``lanes_marker_spacing``           ``FAULTS=1 ALIGN_MIN=6``                                    counterexample after 14 cycles
 ``lanes_marker_livelock``          ``FAULTS=1 ALIGN_MIN=7 ALIGN_MAX=7``                        counterexample after 24 cycles
 ``lanes_overflow_keeps_words``     ``FAULTS=1 OVERFLOW_DISCARD=false``                         counterexample after 8 cycles
@@ -51,21 +53,21 @@ Run                                Constants changed                            
 ``lanes_overflow_bound``           ``FAULTS=1 DESKEW_OVERFLOWS=1``                             counterexample after 19 cycles
 ``ring_naive_wp``                  ``NAIVE_WP=true``                                           counterexample after 11 cycles
 ``ring_overrun_passed``            ``DROP_TO_GAP=false``                                       counterexample after 8 cycles
-``ring_retry_holds_bank``          ``VALID_READS_ONLY=false QUEUE=2 GAP_MAX=1 LEAD=4``         counterexample after 14 cycles
-``ring_grant_current_read``        ``LOOKAHEAD_GRANT=false``                                   counterexample after 6 cycles
-``ring_lookahead_direct_write``    ``REGISTERED_WRITE=false``                                  counterexample after 4 cycles
-``ring_grant_any_read``            ``GRANT_ANY_READ=true QUEUE=2 GAP_MAX=1 LEAD=4``            counterexample after 15 cycles
-``ring_chosen_grant``              ``CHOSEN_GRANT=true QUEUE=2 GAP_MAX=1 LEAD=4``              counterexample after 14 cycles
-``ring_chosen_grant_retry_reads``  ``CHOSEN_GRANT=true VALID_READS_ONLY=false``                counterexample after 16 cycles
+``ring_retry_holds_bank``          ``VALID_READS_ONLY=false QUEUE=2 GAP_MAX=1 LEAD=4``         counterexample after 16 cycles
+``ring_grant_current_read``        ``LOOKAHEAD_GRANT=false``                                   counterexample after 5 cycles
+``ring_lookahead_direct_write``    ``REGISTERED_WRITE=false``                                  counterexample after 5 cycles
+``ring_grant_any_read``            ``GRANT_ANY_READ=true QUEUE=2 GAP_MAX=1 LEAD=4``            counterexample after 17 cycles
+``ring_chosen_grant``              ``CHOSEN_GRANT=true QUEUE=2 GAP_MAX=1 LEAD=4``              counterexample after 17 cycles
+``ring_chosen_grant_retry_reads``  ``CHOSEN_GRANT=true VALID_READS_ONLY=false``                counterexample after 14 cycles
                                    ``QUEUE=2 GAP_MAX=1 LEAD=4``
 ================================== =========================================================== =================================
 
 The counterexample runs stop within a minute and a half. The two bound
 runs show that the lane model's recovery bounds cannot be tightened. The
 ring's wait bound is tight too. With the write register it is ten cycles,
-and ``WAIT_MAX=9`` gives a counterexample after 24 cycles (3,078,620
-states in 154 s). With the direct write it is nine, and ``WAIT_MAX=8``
-gives a counterexample after 20 cycles (3,306,952 states in 166 s). Both
+and ``WAIT_MAX=9`` gives a counterexample after 24 cycles (2,765,156
+states in 197 s). With the direct write it is nine, and ``WAIT_MAX=8``
+gives a counterexample after 21 cycles (2,376,371 states in 160 s). Both
 bound runs are left out of the script. ``ring_direct_write`` keeps the
 direct write checked with its own bound. ``ring_retry_holds_bank`` uses a
 smaller queue and shorter gaps only to find its trace sooner.
@@ -73,6 +75,13 @@ smaller queue and shorter gaps only to find its trace sooner.
 minutes (25 million states) without a result, and the two
 ``ring_chosen_grant`` runs use them for the same reason. Under the chosen
 grant no wait bound holds, because the word waits until a release.
+
+``ring_ready_grant`` checks the rule of the RTL with gaps of one word and
+the parser at most four words ahead of KP, because at full size it runs
+past the limit. The full size passes too, with the same bound, after
+8,086,427 states in 655 s, and is left out of the script. The bound of ten
+cycles is tight at the smaller size as well: ``WAIT_MAX=9`` gives a
+counterexample after 19 cycles (2,972,606 states in 145 s).
 
 Lane model
 ----------
@@ -138,7 +147,9 @@ read status comes from WP and the gap record of that cycle. The bank is
 accessed in the next cycle, and the response is used four cycles after the
 decision, when FP is written. The write queue grants its oldest entry
 whose bank the read decided in that cycle will not take, and repeats the
-late test at the grant. The granted word is held for one cycle in the
+late test at the grant. An entry that FP has passed is marked late in the
+next cycle, and from then on it is granted whatever its bank and dropped,
+as in the RTL. The granted word is held for one cycle in the
 write register and reaches its bank in the next cycle, together with that
 read. Because the word has left the queue, it no longer holds WP back
 while it waits in the register. Set ``REGISTERED_WRITE`` and
@@ -146,14 +157,19 @@ while it waits in the register. Set ``REGISTERED_WRITE`` and
 in the cycle of its grant and grants against the read in the bank in that
 cycle.
 
-Set ``CHOSEN_GRANT`` for the grant that the RTL makes. Each pipeline
-chooses its carrier in the cycle before its slot, from the carriers that
-want a word in that cycle, and in the slot it reads that carrier's FP word
-only if the carrier still wants it. The grant in the slot cycle keeps free
-the bank of the chosen carrier's FP word whenever a carrier is chosen,
-whether or not the read goes ahead and whatever its status. The RTL also
-lets every read take its bank, which is ``VALID_READS_ONLY=false``. A
-carrier in the model wants a word while ``FP < KP + 2``.
+Set ``CHOSEN_GRANT`` for the grant against the chosen carrier. Each
+pipeline chooses its carrier in the cycle before its slot, from the
+carriers that want a word in that cycle, and in the slot it reads that
+carrier's FP word only if the carrier still wants it. The grant in the slot
+cycle keeps free the bank of the chosen carrier's FP word whenever a
+carrier is chosen, whether or not the read goes ahead and whatever its
+status. Set ``READY_GRANT`` as well for the rule of the RTL. A ready flag,
+registered in the cycle before the slot, is set when the carrier's FP word
+had arrived and did not wait in the queue. The grant keeps the chosen
+carrier's bank free only while the flag is set, and a read takes its bank
+only while it is set. A read without the flag returns *unwritten*, even if
+its word was written in the meantime. A carrier in the model wants a word
+while ``FP < KP + 2``.
 
 ============================ ==================== ===============
 Quantity                     Design               Model
@@ -220,13 +236,14 @@ as an overflow
 WP held to the last word written lets a read return the      Window buffer, Pointers               ``NAIVE_WP=false``, as specified
 previous lap
 A word dropped ahead of FP is later read as valid            Window buffer, Pointers               ``DROP_TO_GAP``
-Retry reads of unwritten words keep a bank busy forever      Window buffer, Reads                  ``VALID_READS_ONLY``
+Retry reads of unwritten words keep a bank busy forever      Window buffer, Reads                  ``VALID_READS_ONLY``, or
+                                                                                                   ``READY_GRANT`` in the RTL
 A registered write granted against the bank being read       Window buffer, Writes                 ``LOOKAHEAD_GRANT``
 meets the next cycle's read in its bank
 A look-ahead grant that also tests reads which take no bank  Window buffer, Writes                 ``GRANT_ANY_READ=false``
 keeps a bank from writes until a release
-A grant against the chosen carrier, as the RTL makes it,     Window buffer, Writes, and            ``CHOSEN_GRANT=false``
-keeps a bank from writes while that carrier retries          Fetching and scheduling
+A grant against the chosen carrier keeps a bank from writes  Window buffer, Writes, and            ``CHOSEN_GRANT=false``, or
+while that carrier retries                                   Fetching and scheduling               ``READY_GRANT`` in the RTL
 ============================================================ ===================================== =========================================
 
 **Marker spacing.** A flush cuts the lanes at different far-end columns,
@@ -300,17 +317,18 @@ still holds the previous lap, which the next fetch reads as valid. Such a
 drop must join the gap record as a missing word does, so that its fetch
 returns *gap* and its samples count as underruns.
 
-**Retry reads.** As specified, every read takes its bank, including a
-retry that returns *unwritten*. When both pipelines retry words that lie
-in one bank, that bank is read in every cycle, and a queued write to it
-never issues. The write can be the word that pipeline is waiting for, or a
-late word that holds WP back. It waits until a release gives the word up,
+**Retry reads.** If every read takes its bank, including a retry that
+returns *unwritten*, and both pipelines retry words that lie in one bank,
+that bank is read in every cycle, and a queued write to it never issues.
+The write can be the word that pipeline is waiting for, or a late word
+that holds WP back. It waits until a release gives the word up,
 so a word that arrived in time is lost. The model passes when a read whose
 status is not valid leaves its bank free. Its status is known from WP and
 the gap record without the bank, and its data is zero. With that rule no
 queued write waited more than nine cycles without a release, or ten with
-the write register. The RTL follows the specification here
-(``VALID_READS_ONLY=false``), so the finding stands for the RTL.
+the write register. The RTL reads under a ready flag instead (see Chosen
+grant), which leaves the bank of a word that has not arrived free in the
+same way.
 
 **Write register.** With the registered write, a word granted in cycle
 ``k`` reaches its bank in cycle ``k + 1``, so the grant must keep free the
@@ -324,7 +342,7 @@ that cycle has status *gap* and takes no bank. In the same cycle pipeline
 has left the queue. Carrier 1's word ``w`` and carrier 0's word ``w + 1``
 lie in one bank, so the read and the write of carrier 0's word 1 meet
 there in the cycle after. The look-ahead grant passes. It is not safe for
-the direct write, which fails the same way after four cycles, so the grant
+the direct write, which fails the same way after five cycles, so the grant
 test must change together with the write.
 
 A read decided while its word waits in the write register gets status
@@ -350,36 +368,42 @@ fetched in its cycle and takes its bank, which is a wanted word with
 status valid. The bench test Retries on one bank covers this case as well.
 
 **Chosen grant.** The RTL cannot test the read itself, because whether the
-chosen carrier still wants its word is known too late in the cycle to
-reach the write registers. Its grant keeps free the bank of the chosen
-carrier's FP word whenever a carrier is chosen (``CHOSEN_GRANT``). This
-grant never lets a write meet a read in its bank. With the wait count held
-at zero, ``CHOSEN_GRANT=true`` passes at full size with either read rule
-(5,240,586 states in 250 s with ``VALID_READS_ONLY=true`` and in 263 s
-with ``VALID_READS_ONLY=false``). Those two runs need the edit to the wait
-count and are left out of the script.
+chosen carrier still wants its word, and the word's status, are known too
+late in the cycle to reach the write registers. A grant that keeps free
+the bank of the chosen carrier's FP word whenever a carrier is chosen
+(``CHOSEN_GRANT``) never lets a write meet a read in its bank, but it has
+no wait bound. It tests the chosen carrier whatever the status of its
+word, so it keeps the bank of a retried word from writes even where the
+read takes no bank, as ``GRANT_ANY_READ`` does. Both ``ring_chosen_grant``
+runs end in the loop of ``ring_retry_holds_bank``. One carrier's FP word
+waits in the queue, and the other carrier's FP word, which lies in the same
+bank, has not arrived. Each pipeline chooses its carrier in every slot and
+retries, so the grant keeps that bank from writes in every cycle, and the
+queued word waits until a release gives it up. In ``ring_chosen_grant``
+(17 cycles) both reads return *unwritten* and take no bank, and the grant
+alone holds the bank. In ``ring_chosen_grant_retry_reads`` (14 cycles)
+every read takes its bank, and the reads hold the bank themselves.
 
-The chosen grant fails the wait bound, in both runs through retries. It tests
-the chosen carrier whatever the status of its word, so it keeps the bank
-of a retried word from writes even where the read takes no bank, as
-``GRANT_ANY_READ`` does. Both ``ring_chosen_grant`` runs end in the loop
-of ``ring_retry_holds_bank``. One carrier's FP word waits in the queue,
-and the other carrier's FP word, which lies in the same bank, has not
-arrived. Each pipeline chooses its carrier in every slot and retries, so
-the grant keeps that bank from writes in every cycle, and the queued word
-waits until a release gives it up. In ``ring_chosen_grant`` (14 cycles)
-both reads return *unwritten* and take no bank, and the grant alone holds
-the bank. With the reads of the RTL (``ring_chosen_grant_retry_reads``,
-16 cycles) the reads hold the bank themselves, and the grant adds no
-failure of its own.
+The RTL's grant (``READY_GRANT``) tests a ready flag for each carrier,
+registered in the cycle before the slot, so that the path to the write
+registers starts at a flop and not at the status test. The flag is set
+when the carrier's FP word has arrived and does not wait in the queue. The
+grant keeps the chosen carrier's bank free only while the flag is set, and
+the read takes its bank only while it is set, so a read and a write still
+never meet. A flag that is a cycle old can only turn a read into a retry,
+when the word became ready in the cycle before the slot, or keep a bank
+from writes for one cycle after FP has jumped. The flag tests the queue
+because a carrier that keeps retrying its own queued word would otherwise
+hold that word's bank. It does not test the gap record, so in the RTL a
+read of a missing word that the parser has passed takes its bank once, as
+a valid read does, and FP then moves on. ``ring_ready_grant`` passes with the wait
+bound of ten cycles.
 
-Changing the RTL's reads to ``VALID_READS_ONLY`` will therefore not remove
-the retry finding unless the grant also leaves the bank free when the
-chosen carrier's word is not valid. Note that the model lets a
-carrier retry in every slot of its pipeline. In the RTL, which holds a
-carrier to one read in flight, the loop needs three or more carriers of
-each pipeline waiting on words of one bank, for example at the start of
-fetching before the first frames arrive.
+Note that the model lets a carrier retry in every slot of its pipeline. In
+the RTL, which holds a carrier to one read in flight, the loop of the
+chosen grant needs three or more carriers of each pipeline that wait on
+words of one bank, such as carriers left enabled without frames while
+their beam is away.
 
 Decisions
 ---------
@@ -416,9 +440,9 @@ Ring:
 * The arrival tests use FP and KP at the start of the arrival cycle. A
   word can issue from the cycle after it arrives. The queue is full when
   it has no free entry after that cycle's issue.
-* A late entry leaves the queue only when it is chosen for issue, so it
-  still waits for its bank. The RTL issues an entry marked late whatever
-  its bank, which the model does not check.
+* A late entry leaves the queue only when it is chosen for issue. It is
+  marked late in the cycle after FP passes it, and from then on it is
+  chosen whatever its bank.
 * The late test is made at the grant. A word that FP passes while it
   waits in the write register is still written, and is not counted as
   late.
@@ -492,3 +516,12 @@ words in the same bank. Start fetching before the first frame arrives, and
 let each frame arrive at least 1,024 Tc before the release of its first
 sample. Expected: no underrun, late or overrun count, and every DFE sample
 equal to its input sample.
+
+**Idle carriers on one bank.** Enable carriers 0 to 5 on one ``START``
+without frames, with ``T(0)`` chosen so that the first tap word of each
+lies in one bank, and enable carrier 7 beside them, with its ``START``
+2,000 Tc later. Send four 256-word frames of carrier 7 back to back
+3,024 Tc before the others' ``START``, so that they arrive while the six
+carriers retry. Repeat with ``PIPES = 3``. Expected:
+``QUEUE_OVERRUN_COUNT`` stays 0, and every sample of carrier 7 is its
+input sample or a zero counted for an overrun word.

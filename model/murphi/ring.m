@@ -12,8 +12,9 @@ const
   LEAD: 5;
   WAIT_MAX: 10;
 
-  -- Rules under test (the model passes with NAIVE_WP, GRANT_ANY_READ and
-  -- CHOSEN_GRANT false and the others true)
+  -- Rules under test (the model passes with NAIVE_WP, GRANT_ANY_READ,
+  -- CHOSEN_GRANT and READY_GRANT false and the others true, and with
+  -- CHOSEN_GRANT and READY_GRANT both true)
   -- WP is one past the last word written
   NAIVE_WP: false;
   -- Overrun and full-queue drops join the gap record
@@ -28,11 +29,17 @@ const
   -- The look-ahead grant tests the bank of the slot's next word even when
   -- that word is not read or its read takes no bank
   GRANT_ANY_READ: false;
-  -- Grant of the RTL. The pipeline chooses its carrier in the cycle before
-  -- the slot and reads only if that carrier still wants the word, and the
-  -- grant keeps free the bank of the chosen carrier's FP whether or not the
-  -- read goes ahead or takes its bank.
+  -- Grant against the chosen carrier. The pipeline chooses its carrier in
+  -- the cycle before the slot and reads only if that carrier still wants
+  -- the word, and the grant keeps free the bank of the chosen carrier's FP
+  -- whether or not the read goes ahead or takes its bank.
   CHOSEN_GRANT: false;
+  -- Ready flag of the RTL, with CHOSEN_GRANT. The flag is registered in the
+  -- cycle before the slot and is set when the carrier's word at FP had
+  -- arrived and did not wait in the queue. The grant keeps the chosen
+  -- carrier's bank free, and a read takes its bank, only while the flag is
+  -- set, and a read without it returns unwritten.
+  READY_GRANT: false;
 
 type
   Carrier: 0..CARRIERS-1;
@@ -46,6 +53,7 @@ type
   Pending: record
     carrier: Carrier;
     word: Offset;
+    late: boolean;
     wait: 0..WAIT_MAX;
   end;
   Read: record
@@ -66,6 +74,8 @@ var
   queued: 0..QUEUE;
   held: Pending;
   choice: boolean;
+  ready: boolean;
+  taken: boolean;
   reads: array [Stage] of Read;
 
 -- Pipeline p reads in cycles whose parity is p, so the carrier of the
@@ -254,6 +264,12 @@ begin
   else
     undefine choice;
   end;
+  if READY_GRANT then
+    ready := false;
+  else
+    undefine ready;
+  end;
+  undefine taken;
   undefine reads;
 end;
 
@@ -274,6 +290,8 @@ ruleset pc: Carrier; op: 0..GAP_MAX+1; release0: boolean; release1: boolean do
     fp_start: array [Carrier] of 0..CACHE;
     fp_next: array [Carrier] of 0..CACHE;
     fetch: Read;
+    fetch_taken: boolean;
+    ready_next: boolean;
     response: Read;
     responder: Carrier;
     busy: Bank;
@@ -292,19 +310,43 @@ ruleset pc: Carrier; op: 0..GAP_MAX+1; release0: boolean; release1: boolean do
       fp_next[c] := fp[c];
     end;
 
+    -- Register the ready flag that the next slot uses, from the state at
+    -- the start of the cycle
+    if READY_GRANT then
+      ready_next := fp_start[1 - pipe] < next_word[1 - pipe];
+      for i := 0 to QUEUE - 1 do
+        if i < queued then
+          if queue[i].carrier = 1 - pipe & queue[i].word = fp_start[1 - pipe] then
+            ready_next := false;
+          end;
+        end;
+      end;
+    end;
+
     -- Decide this slot's fetch from the state at the start of the cycle
     undefine fetch;
+    undefine fetch_taken;
     if fp_start[pipe] < CACHE & (!CHOSEN_GRANT | choice) then
       fetch.word := fp_start[pipe];
       fetch.status := read_status(pipe, fetch.word);
+      if READY_GRANT then
+        if !ready & fetch.status = VALID then
+          fetch.status := UNWRITTEN;
+        end;
+        fetch_taken := ready;
+      end;
     end;
 
     -- Access the bank for the read decided in the last cycle
     busy_valid := false;
     if !isundefined(reads[1].word) then
-      if reads[1].status = VALID | !VALID_READS_ONLY then
+      if READY_GRANT then
+        busy_valid := taken;
+      else
+        busy_valid := reads[1].status = VALID | !VALID_READS_ONLY;
+      end;
+      if busy_valid then
         busy := bank(stage_carrier(1), reads[1].word);
-        busy_valid := true;
       end;
       if reads[1].status = VALID & reads[1].word >= fp_start[stage_carrier(1)] then
         if !stored[stage_carrier(1)][reads[1].word] then
@@ -340,8 +382,8 @@ ruleset pc: Carrier; op: 0..GAP_MAX+1; release0: boolean; release1: boolean do
 
     -- Choose the bank that the grant keeps free
     if CHOSEN_GRANT then
-      blocked_valid := choice;
-      if choice then
+      blocked_valid := choice & (!READY_GRANT | ready);
+      if blocked_valid then
         blocked := bank(pipe, fp_start[pipe]);
       end;
     elsif LOOKAHEAD_GRANT & GRANT_ANY_READ then
@@ -362,11 +404,12 @@ ruleset pc: Carrier; op: 0..GAP_MAX+1; release0: boolean; release1: boolean do
       end;
     end;
 
-    -- Grant the oldest queued write whose bank is free
+    -- Grant the oldest queued write whose bank is free, or that is marked
+    -- late and will not be written
     chosen := QUEUE;
     for i := QUEUE - 1 to 0 by -1 do
       if i < queued then
-        if !blocked_valid | bank(queue[i].carrier, queue[i].word) != blocked then
+        if !blocked_valid | bank(queue[i].carrier, queue[i].word) != blocked | queue[i].late then
           chosen := i;
         end;
       end;
@@ -405,8 +448,10 @@ ruleset pc: Carrier; op: 0..GAP_MAX+1; release0: boolean; release1: boolean do
       end;
     end;
 
-    -- Drop the register's wait count, which no later cycle reads
+    -- Drop the register's wait count and late mark, which no later cycle
+    -- reads
     undefine held.wait;
+    undefine held.late;
 
     -- Test the word arriving from the parser and queue it
     if op = 1 then
@@ -420,6 +465,7 @@ ruleset pc: Carrier; op: 0..GAP_MAX+1; release0: boolean; release1: boolean do
       else
         queue[queued].carrier := pc;
         queue[queued].word := word;
+        queue[queued].late := false;
         queue[queued].wait := 0;
         queued := queued + 1;
       end;
@@ -428,9 +474,23 @@ ruleset pc: Carrier; op: 0..GAP_MAX+1; release0: boolean; release1: boolean do
       next_word[pc] := next_word[pc] + op - 1;
     end;
 
+    -- Mark the entries that FP has passed, for the grant of the next cycle
+    for i := 0 to QUEUE - 1 do
+      if i < queued then
+        if queue[i].word < fp_start[queue[i].carrier] then
+          queue[i].late := true;
+        end;
+      end;
+    end;
+
     -- Choose the other pipeline's carrier for its slot in the next cycle
     if CHOSEN_GRANT then
       choice := fp_start[1 - pipe] < CACHE;
+    end;
+
+    -- Hold the ready flag for the next slot
+    if READY_GRANT then
+      ready := ready_next;
     end;
 
     -- Shift the read pipeline
@@ -438,6 +498,11 @@ ruleset pc: Carrier; op: 0..GAP_MAX+1; release0: boolean; release1: boolean do
       reads[s] := reads[s - 1];
     end;
     reads[1] := fetch;
+    if isundefined(fetch_taken) then
+      undefine taken;
+    else
+      taken := fetch_taken;
+    end;
     parity := 1 - parity;
 
     -- Write FP, then move KP
