@@ -211,9 +211,12 @@ and changes the RTL of the window buffer for release 1.2.
        the queue stands as one group beside the parser. The queue issues
        against the bank of the carrier that the slot's pipeline has chosen
        (``rd_chosen``), which covers the read of the next cycle whether or
-       not it goes ahead. A chosen carrier that keeps retrying unwritten
-       words holds a write back until a release, as the retry finding of
-       the ring model shows (Protocol models, Findings), which stands
-     - ring protocol model runs ``ring``, ``ring_grant_current_read`` and
-       ``ring_chosen_grant``, window unit test "write issued the cycle
-       before a read of its bank" and its bank-pin assertion
+       not it goes ahead, but only while that carrier's registered ready
+       flag is set, and a read takes its bank under the same flag, so a
+       carrier that retries an unwritten word leaves its bank to writes
+       (Protocol models, Findings)
+     - ring protocol model runs ``ring``, ``ring_grant_current_read``,
+       ``ring_chosen_grant`` and ``ring_ready_grant``, window unit tests
+       "write issued the cycle before a read of its bank", "grant against
+       the chosen carrier" and "retries of an unwritten word leave its bank
+       to writes", and the unit bench's bank-pin and grant assertions

@@ -232,12 +232,13 @@ that issues in one cycle is taken into its pair's register at the end of
 that cycle and written to its bank in the next. In every cycle the queue
 therefore issues its oldest entry that is dropped or whose bank is not the
 bank that the pipeline owning the cycle's read slot may read in the next
-cycle: the bank
-of the next word of the carrier that the pipeline has chosen for the slot
-(``rd_chosen``). The test holds whether or not the chosen carrier still
-wants the word, because the want test is too late in the cycle to reach
-the write registers, so a bank can be kept from writes in a cycle in which
-it is not read. Only entries of that one bank are passed over. When an
+cycle. That is the bank of the next word of the carrier that the pipeline
+has chosen for the slot (``rd_chosen``) while that carrier is ready (see
+Reads), and no bank otherwise. The test holds whether or not the chosen
+carrier still wants the word, because the want test is too late in the
+cycle to reach the write registers, so a bank can be kept from writes in a
+cycle in which it is not read. Only entries of that one bank are passed
+over. When an
 entry issues,
 the late test is repeated, and a word that has become late is dropped and
 counted instead of written. If the queue is full when a word arrives, the
@@ -289,16 +290,23 @@ decided in the cycle of the address register. A read of word ``w`` returns, afte
 and a status:
 
 * *gap*, with zero data, when ``w`` lies in the gap record,
-* *unwritten*, with zero data, when ``w >= WP``,
+* *unwritten*, with zero data, when ``w >= WP`` or the carrier was not
+  ready in the cycle before the slot (below),
 * *valid* otherwise.
 
 The read latency is four cycles: the address register, the bank, the
-read register at the bank's pins, and the bank select register. Every
-read takes its bank for its cycle, whatever its status. Two pipelines
-that keep retrying unwritten words in one bank therefore hold back a
-queued write to that bank until a release gives the words up. A chosen
-carrier that gives up its read (at a disable, a start, or when an issue
-moves ``KP`` past ``FP``) keeps its bank from writes for that one cycle.
+read register at the bank's pins, and the bank select register. Each
+carrier has a ready flag, registered in every cycle, which is set when
+its word at ``FP`` has arrived and does not wait in the write queue. A
+read takes its bank only if its carrier's flag was set in the cycle
+before the slot, so a carrier that retries a word that has not arrived,
+or that waits in the queue, leaves the bank to writes. Because the flag
+is a cycle old, a word that becomes ready in the cycle before the slot
+is read as *unwritten* and retried, and after ``FP`` jumps a read can
+take its bank for one cycle for a word that is not valid. A chosen and
+ready carrier that gives up its read (at a disable, a start, or when an
+issue moves ``KP`` past ``FP``) keeps its bank from writes for that one
+cycle.
 
 A write and a read of the same ring word therefore never meet: a word is
 read only after its write completed, and a word is written at most three
