@@ -23,6 +23,7 @@ module twb_tb;
   localparam int SEARCH_STACK  = 64;
   localparam longint READ_LEAD = 1024;
   localparam longint RING_WORDS = 336;
+  localparam longint PCLK_PS    = 20000;
 
   // Release latency counts from the cycle in which the bench drives air_time, one cycle ahead of the
   // specification's count: ten stages without a wait, and up to five cycles of scheduler wait. A sample
@@ -385,6 +386,10 @@ module twb_tb;
   longint      access_from;
   longint      access_to;
   int          access_edges;
+  longint      access_start_ps;
+  longint      access_end_ps;
+  longint      core_reset_ps;
+  longint      pclk_first_ps = -1;
 
   //--------------------------------------------------------------------------
   // Reporting
@@ -410,6 +415,10 @@ module twb_tb;
 
   function automatic longint random_range(longint low, longint high);
     return rand_between(random_state, low, high);
+  endfunction
+
+  function automatic longint now_ps();
+    return longint'($realtime * 1000.0);
   endfunction
 
   function automatic logic [63:0] air_at_now();
@@ -439,9 +448,16 @@ module twb_tb;
     wait (clocks_running);
     #(pclk_phase_ps / 1000.0);
     forever begin
-      #10.0;
+      #(real'(PCLK_PS) / 2000.0);
       pclk = ~pclk;
     end
+  end
+
+  // Note the first rising edge of pclk, so that later edges can be counted by time
+  initial begin
+    wait (clocks_running);
+    @(posedge pclk);
+    pclk_first_ps = now_ps();
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
@@ -1319,6 +1335,7 @@ module twb_tb;
     apb_sel = 1'b1;
     apb_enable = 1'b0;
     @(posedge pclk);
+    access_start_ps = now_ps();
     access_edges = access_edges + 1;
     #1.0;
     apb_enable = 1'b1;
@@ -1348,6 +1365,7 @@ module twb_tb;
     end
     if (!access_cut) begin
       @(posedge pclk);
+      access_end_ps = now_ps();
       access_edges = access_edges + 1;
       #1.0;
     end
@@ -1395,6 +1413,46 @@ module twb_tb;
   function automatic void check_access_length(logic [11:0] addr);
     if (!access_cut && (access_edges < 5 || access_edges > 9)) begin
       fail($sformatf("APB access to %03h took %0d cycles, outside 5 to 9", addr, access_edges));
+    end
+  endfunction
+
+  // Count rising edges of pclk up to a time
+  function automatic longint pclk_edges_by(longint at_ps);
+    if (pclk_first_ps < 0 || at_ps < pclk_first_ps) return 0;
+    return (at_ps - pclk_first_ps) / PCLK_PS + 1;
+  endfunction
+
+  // Judge an access that meets a core reset. The bridge sees the reset two or three pclk edges after it
+  // is asserted, so an access whose setup edge is the third edge or later must end in its second cycle, and
+  // one that starts earlier by the fourth edge. Only a read taken before the reset can end without
+  // apb_slverr, and it must then return the answer given before the reset.
+  function automatic void check_reset_access(string name, bit write, logic [31:0] data, logic slverr,
+                                             logic [31:0] answer);
+    longint reset_edge;
+    longint start_edge;
+    longint end_edge;
+    longint limit;
+    if (access_cut) begin
+      fail($sformatf("%s: the %s was cut", name, access_kind(write)));
+      return;
+    end
+    reset_edge = pclk_edges_by(core_reset_ps);
+    start_edge = pclk_edges_by(access_start_ps) - reset_edge;
+    end_edge = pclk_edges_by(access_end_ps) - reset_edge;
+    limit = (start_edge + 1 > 4) ? start_edge + 1 : 4;
+    if (end_edge < 1) fail($sformatf("%s: the %s ended before the core reset", name, access_kind(write)));
+    if (end_edge > limit) begin
+      fail($sformatf("%s: the %s set up on pclk edge %0d after the core reset ended on edge %0d, limit %0d", name,
+                     access_kind(write), start_edge, end_edge, limit));
+    end
+    if (slverr) return;
+    if (write || start_edge > 0) begin
+      fail($sformatf("%s: the %s set up on pclk edge %0d after the core reset ended without apb_slverr", name,
+                     access_kind(write), start_edge));
+    end else if (data != answer) begin
+      fail($sformatf("%s: the read answered before the core reset returned %08h, expected %08h", name, data, answer));
+    end else begin
+      note($sformatf("%s: the read answered before the core reset returned its data", name));
     end
   endfunction
 
@@ -2537,11 +2595,9 @@ module twb_tb;
     asserted = cycle;
     note("core reset asserted");
     apb_access(1'b0, REG_ID, 32'h0, data, slverr);
-    if (!slverr || data != 32'h0) fail($sformatf("read during core reset: apb_slverr %b, data %08h", slverr, data));
-    if (access_edges != 2) fail($sformatf("read during core reset took %0d cycles, not 2", access_edges));
+    check_reset_access("read during core reset", 1'b0, data, slverr, ID_VALUE);
     apb_access(1'b1, REG_LOOP_GAIN, 32'h0000_0101, data, slverr);
-    if (!slverr) fail("write during core reset ended without apb_slverr");
-    if (access_edges != 2) fail($sformatf("write during core reset took %0d cycles, not 2", access_edges));
+    check_reset_access("write during core reset", 1'b1, data, slverr, 32'h0);
     #(500.0);
 
     // Release, then access in the first pclk cycle after it
@@ -2586,30 +2642,62 @@ module twb_tb;
     final_counters(12'h00F);
     wait_cycles(200);
 
-    // Core reset again while a read waits for the core
-    fork
-      apb_access(1'b0, REG_FRAME_LOG2, 32'h0, data, slverr);
-      begin
-        wait (apb_sel);
-        @(posedge pclk);
-        #(real'(random_range(0, 7)) + 0.3);
-        assert_core_reset();
-        note("core reset asserted during a read");
+    // Core reset again while an access waits for the core, after edge 1 to 4 of a read and edge 1 of a write
+    for (int round = 0; round < 5; round++) begin
+      bit write;
+      write = round == 4;
+      if (round > 0) apb_write_ok(REG_FRAME_LOG2, 32'(frame_log2));
+      fork
+        begin
+          if (write) apb_access(1'b1, REG_LOOP_GAIN, 32'h0000_0101, data, slverr);
+          else apb_access(1'b0, REG_FRAME_LOG2, 32'h0, data, slverr);
+        end
+        begin
+          wait (apb_sel);
+          repeat (write ? 1 : round + 1) @(posedge pclk);
+          #(real'(random_range(0, 7)) + 0.3);
+          assert_core_reset();
+          note($sformatf("core reset asserted after edge %0d of a %s", write ? 1 : round + 1, access_kind(write)));
+        end
+      join
+      check_reset_access("access in flight at core reset", write, data, slverr, 32'(frame_log2));
+      release_core_reset();
+    end
+
+    // Start reads and writes on each of the first four pclk edges after a core reset
+    for (int round = 0; round < 8; round++) begin
+      @(posedge pclk);
+      #(real'(random_range(0, 17)) + 0.3);
+      assert_core_reset();
+      note($sformatf("core reset asserted before a %s", access_kind(1'(round % 2))));
+      repeat (round / 2) @(posedge pclk);
+      #1.0;
+      if (round % 2 == 0) begin
+        apb_access(1'b0, REG_ID, 32'h0, data, slverr, 1'b1);
+      end else begin
+        apb_access(1'b1, REG_LOOP_GAIN, 32'h0000_0101, data, slverr, 1'b1);
       end
-    join
-    if (!slverr || data != 32'h0) fail($sformatf("read cut by core reset: apb_slverr %b, data %08h", slverr, data));
+      check_reset_access($sformatf("access from pclk edge %0d of core reset", round / 2 + 1), 1'(round % 2), data,
+                         slverr, ID_VALUE);
+      release_core_reset();
+    end
+    wait_cycles(100);
+  endtask
+
+  // Release the core reset and read ID once the bridge has seen it
+  task automatic release_core_reset();
     #(300.0);
     core_rst_n = 1'b1;
     core_in_reset = 1'b0;
     note("core reset released");
     #(200.0);
-    apb_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after the second core reset");
-    wait_cycles(100);
+    apb_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after core reset");
   endtask
 
   // Assert the core reset and stop every carrier with it
   task automatic assert_core_reset();
     core_rst_n = 1'b0;
+    core_reset_ps = now_ps();
     core_in_reset = 1'b1;
     for (int c = 0; c < CARRIERS; c++) begin
       sending[c] = 1'b0;
