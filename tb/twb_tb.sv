@@ -1410,9 +1410,9 @@ module twb_tb;
     check_access_length(addr);
   endtask
 
-  function automatic void check_access_length(logic [11:0] addr);
-    if (!access_cut && (access_edges < 5 || access_edges > 9)) begin
-      fail($sformatf("APB access to %03h took %0d cycles, outside 5 to 9", addr, access_edges));
+  function automatic void check_access_length(logic [11:0] addr, int extra = 0);
+    if (!access_cut && (access_edges < 5 || access_edges > 9 + extra)) begin
+      fail($sformatf("APB access to %03h took %0d cycles, outside 5 to %0d", addr, access_edges, 9 + extra));
     end
   endfunction
 
@@ -2614,6 +2614,10 @@ module twb_tb;
     apb_access(1'b0, REG_ID, 32'h0, data, slverr, 1'b1);
     if (slverr && data != 32'h0) fail("first read after core reset ended with apb_slverr and data");
     if (!slverr && data != ID_VALUE) fail($sformatf("first read after core reset returned %08h", data));
+    if (slverr && access_edges != 2) begin
+      fail($sformatf("first read after core reset took %0d cycles with apb_slverr", access_edges));
+    end
+    if (!slverr) check_access_length(REG_ID, 2);
     if (slverr) note("first access after core reset ended with apb_slverr");
     else note("first access after core reset ended normally");
     apb_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after core reset");
@@ -2754,6 +2758,7 @@ module twb_tb;
       if (slverr || data != ID_VALUE) begin
         fail($sformatf("first read after APB reset: apb_slverr %b, data %08h", slverr, data));
       end
+      check_access_length(REG_ID, 4);
       apb_read_ok(carrier_reg(11, CAR_DOPPLER_GAIN), data);
       if (data != old_gain && data != 32'h0000_2345) begin
         fail($sformatf("DOPPLER_GAIN reads %08h after the cut write", data));
