@@ -740,9 +740,10 @@ Reset            Effect
                  bridge. From then until the core has left reset, every APB access ends in
                  its second cycle with ``apb_slverr``. An access in flight, or one that
                  starts before the bridge has seen the reset, ends with ``apb_slverr`` by
-                 the fourth ``pclk`` edge after the reset reaches the bridge. A read that
-                 the core had already answered returns its data, because the reset does
-                 not clear the answer.
+                 the fourth ``pclk`` edge after the reset reaches the bridge. An access
+                 that the core had already answered ends as answered (a read returns its
+                 data, a write ends without ``apb_slverr``), because the reset does not
+                 clear the answer.
 ``presetn``      The APB bridge is cleared. An access in flight to the core completes there
                  and its answer is discarded. The core keeps running. For two ``pclk``
                  cycles after release the bridge takes the core to be up, and an access
