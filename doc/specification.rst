@@ -297,8 +297,9 @@ read register at the bank's pins, and the bank select register. Every
 read takes its bank for its cycle, whatever its status. Two pipelines
 that keep retrying unwritten words in one bank therefore hold back a
 queued write to that bank until a release gives the words up. A chosen
-carrier that gives up its read (at a disable, a start, or when an issue
-moves ``KP`` past ``FP``) keeps its bank from writes for that one cycle.
+carrier that gives up its read (at a disable, a start, an *unwritten*
+response, or when an issue moves ``KP`` past ``FP``) keeps its bank from
+writes for that one cycle.
 
 A write and a read of the same ring word therefore never meet: a word is
 read only after its write completed, and a word is written at most three
@@ -427,37 +428,63 @@ Fetching and scheduling
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Each carrier has a cache of four consecutive sample words ending just
-before ``FP``. The pipeline fetches word ``FP`` whenever ``FP < WP`` (as
-the window buffer reports it through the read status) and
-``FP < KP + 4``, in its own read slots, carrier by carrier. After enable,
-fetching starts once the registered ``air_time`` reaches ``R(0) - 1024``
-Tc. The window buffer's read status decides a word: a *gap* or
-*unwritten* status stores a zero word marked not valid, except that an
-*unwritten* status is retried in the next slot for that carrier, and the
-word is given up as not valid only when a sample that needs it issues.
+before ``FP``. The pipeline fetches the words from ``FP`` on while they
+lie below ``WP`` (as the window buffer reports it through the read
+status) and below ``KP + 4``, in its own read slots, carrier by carrier.
+After enable, fetching starts once the registered ``air_time`` reaches
+``R(0) - 1024`` Tc. The window buffer's read status decides a word: a
+*gap* or *unwritten* status stores a zero word marked not valid, except
+that an *unwritten* status is retried in the next slot for that carrier,
+and the word is given up as not valid only when a sample that needs it
+issues.
 
-A carrier has at most one read in flight, and its next read leaves two
-cycles after the response at the earliest, so it fetches at most one
-word every six cycles (about 1.35 words per sample period). Carriers
-that want a word are served in turn, from the slot after the one served
-last. The pipeline chooses the carrier in the cycle before its slot and
-reads in the slot if that carrier still wants the word. It signals the
-choice on ``rd_chosen``, with the carrier and its next word's ring index
-on ``rd_carrier`` and ``rd_ring``, throughout the slot.
+A carrier has at most two reads in flight, for ``FP`` and the word after
+it, and their responses return in order. An *unwritten* response drops
+the read behind it, and the carrier then retries with one read in flight
+until a response finds its word written, a response dropped by a jump
+included, so that a carrier that retries takes no more slots than with a
+single read. A carrier starts that way after enable as well. A carrier
+that does not retry can read in every slot of its pipeline.
+
+The pipeline chooses a carrier in the cycle before its slot, by the
+sample that needs the carrier's next word:
+
+1. Critical carriers, whose next sample needs the word, or whose sample
+   after the next needs it when the next issues in that cycle.
+2. Urgent carriers, one of whose next two samples can need the word when
+   the taps are taken to advance by the whole step plus one sample.
+3. Every other carrier that wants a word.
+
+The first group that holds a carrier is served, and within it the
+carriers are served in turn, from the slot after the one served last. A
+carrier whose step is three samples or more belongs to the third group.
+A carrier that retries is never critical, and it is urgent only while
+none of its samples has given a tap up since a response last found a
+word written, because a carrier that fetches far ahead of the writes
+retries as well. The pipeline takes the chosen carrier's next word with
+the choice and reads it in the slot if that carrier still wants it. A
+carrier wants no word in the cycle after a jump of ``FP`` or an
+*unwritten* response that makes it retry, because the word taken with
+the choice may then be stale. The pipeline signals the choice on
+``rd_chosen``, with the carrier and its next word's ring index on
+``rd_carrier`` and ``rd_ring``, throughout the slot.
 
 An issue moves ``KP`` on by the step. When the taps advance by six
 samples or more, ``KP`` can pass ``FP``. In the next cycle in which the
 carrier does not issue, ``FP`` then moves to ``KP`` (catch-up): the
-words between are never fetched, a read in flight is dropped, and the
-cache holds none of the new taps. If the carrier issues in that cycle
-instead, the sample gives its taps up as above. At six or more samples
-per output sample every sample needs two or three words that the one
-before did not, and fetching them takes at least twelve cycles against
-about 8.1 between releases. Such a carrier therefore releases nearly
-all its samples as underruns for as long as the step lasts, each one
-zero and counted, while the other carriers of its pipeline keep their
-read lead. A step above about 2.7 samples outruns the fetch as well,
-because each sample then needs more than 1.35 new words.
+words between are never fetched, the reads in flight are dropped, and
+the cache holds none of the new taps. If the carrier issues in that
+cycle instead, the sample gives its taps up as above. At six or more
+samples per output sample every sample needs two or three words that the
+one before did not, and at most one of them can be fetched before the
+one before issues. The rest must be read and returned within the 8.1
+cycles or so between releases, and a sample that misses them gives its
+taps up, so the next sample starts with none of its words. Such a
+carrier therefore releases nearly all its samples as underruns for as
+long as the step lasts, each one zero and counted, while the other
+carriers of its pipeline keep their read lead. A carrier that steps
+three samples or more is served without precedence, so it can miss taps
+as well whenever other carriers of its pipeline fetch.
 
 In each cycle the scheduler issues the lowest-slot carrier that is due.
 A newer closed-loop update replaces a correction that has not yet been
@@ -491,10 +518,14 @@ Read lead
 A word is fetched about two sample periods before the first sample that
 needs it issues. A word that is written at least 1,024 Tc (about 65
 cycles) before the release of the first output sample that needs it is
-therefore always used, as long as the carrier's step stays below the
-2.7 samples that the fetch can follow. A word that arrives after the
-fetch pointer passed it is late and dropped, and the samples that needed
-it are underruns.
+therefore always used, as long as the carrier's step is at most 2.7
+samples and the steps of the enabled carriers of its pipeline add up to
+at most 8.0 samples with ``PIPES`` of 1 or 2, or 5.3 samples with
+``PIPES = 3``. The read slots carry two samples each, 8.14 samples per
+sample period with a slot every two cycles and 5.43 with one every
+three, and the limits keep a little of that in hand. A word that arrives
+after the fetch pointer passed it is late and dropped, and the samples
+that needed it are underruns.
 
 Tracking loop
 -------------

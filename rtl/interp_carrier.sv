@@ -22,8 +22,11 @@ module interp_carrier (
   input  logic [63:0]      resp_data,
   output logic             due,
   output logic             want,
+  output logic             urgent,
+  output logic             critical,
   output logic [15:0]      fetch_ptr,
-  output logic [8:0]       fetch_ring,
+  output logic [15:0]      request_ptr,
+  output logic [8:0]       request_ring,
   output logic [15:0]      keep_ptr,
   output logic [7:0][31:0] samples,
   output logic [2:0]       tap_phase,
@@ -55,8 +58,12 @@ module interp_carrier (
   logic [31:0] phase;
   logic [3:0][63:0] entry;
   logic [3:0]  entry_valid;
-  logic        inflight;
-  logic        cancel;
+  logic [8:0]  fetch_ring;
+  logic [1:0]  flight;
+  logic [1:0]  dead;
+  logic        moved;
+  logic        retrying;
+  logic        missing;
 
   // Run state
   assign running_next = enable & (start | running);
@@ -200,16 +207,70 @@ module interp_carrier (
   end
 
   // Fetch request and response
-  logic accept;
-  logic accept_word;
-  logic inflight_next;
+  logic       accept;
+  logic       accept_word;
+  logic       missed;
+  logic       found;
+  logic       flush;
+  logic [1:0] live;
+  logic [1:0] flight_next;
   logic [9:0] fetch_ring_sum;
+  logic [8:0] fetch_ring_next;
+  logic       room;
+  logic       close;
+  logic [2:0] ahead;
+  logic       next_two;
+  logic       next_one;
+  logic       step_fits;
+  logic       step_two_up;
+  logic       step_one_up;
 
-  assign want = running & fetch_on & ~inflight & ~behind & (distance < 16'd4);
-  assign accept = resp_hit & ~cancel & running & ~start & ~jump;
-  assign accept_word = accept & (resp_status != STATUS_UNWRITTEN);
-  assign inflight_next = fetch_issue | (inflight & ~resp_hit);
   assign fetch_ring_sum = {1'b0, fetch_ring} + 10'd1;
+  assign fetch_ring_next = (fetch_ring_sum == {1'b0, RING_WORDS}) ? 9'd0 : fetch_ring_sum[8:0];
+
+  // Two reads in flight at most, answered in order. The next read asks for the word after the live ones.
+  assign live = flight - dead;
+  assign request_ptr = live[0] ? fetch_ptr + 16'd1 : fetch_ptr;
+  assign request_ring = live[0] ? fetch_ring_next : fetch_ring;
+
+  // Words between KP and the next read, counted only when FP lies in the cache window
+  assign close = (distance[15:2] == 14'd0);
+  assign ahead = {1'b0, distance[1:0]} + {2'b00, live[0]};
+  assign room = close & ~ahead[2];
+
+  // Keep to one read in flight while retrying, so that a retrying carrier holds a bank no more often than
+  // before. Want nothing in the cycle after a jump or the first unwritten word, because the word chosen in
+  // that cycle is stale. A carrier that already retries had nothing to choose in that cycle.
+  assign want = running & fetch_on & ~moved & ~behind & room
+              & (flight != 2'd2) & ~(retrying & (flight != 2'd0));
+
+  // Precedence by the sample that needs the word
+  // A carrier that steps three samples or more gets none, and one that retries is never critical, so that
+  // neither can take the slots of carriers that can still be served in time. A retrying carrier stays
+  // urgent while none of its samples has given a tap up, because it may just fetch ahead of the writes.
+  // The taps advance by at most the whole step plus one.
+  assign step_fits = ~step_whole[10] & (step_whole[9:0] < 10'd3);
+  assign step_two_up = step_whole[1];
+  assign step_one_up = step_whole[1] | step_whole[0];
+
+  // One of the next two samples, or the next one alone
+  assign next_two = close & ((ahead < 3'd3) | ((ahead == 3'd3) & (step_two_up | (parity & step_one_up))));
+  assign next_one = close & (ahead < need);
+
+  // Critical counts a sample that issues in this cycle as gone
+  assign urgent = step_fits & ~(retrying & missing) & next_two;
+  assign critical = step_fits & ~retrying & (issue ? next_two : next_one);
+
+  assign accept = resp_hit & (dead == 2'd0) & running & ~start & ~jump;
+  assign accept_word = accept & (resp_status != STATUS_UNWRITTEN);
+  assign missed = accept & (resp_status == STATUS_UNWRITTEN);
+
+  // Any word found written ends a retry, also in a response dropped by a jump
+  assign found = resp_hit & (resp_status != STATUS_UNWRITTEN);
+  assign flight_next = flight + {1'b0, fetch_issue} - {1'b0, resp_hit};
+
+  // Drop every read in flight at a start, a jump, a stop or an unwritten word
+  assign flush = start | jump | missed | ~running_next;
 
   // Due compare against the release time of the next cycle
   always_ff @(posedge clk or negedge rst_n) begin
@@ -333,7 +394,7 @@ module interp_carrier (
       entry_valid <= entry_valid & jump_keep;
     end else begin
       fetch_ptr <= fetch_ptr + 16'd1;
-      fetch_ring <= (fetch_ring_sum == {1'b0, RING_WORDS}) ? 9'd0 : fetch_ring_sum[8:0];
+      fetch_ring <= fetch_ring_next;
       entry_valid[fetch_ptr[1:0]] <= (resp_status == STATUS_VALID);
     end
   end
@@ -365,14 +426,24 @@ module interp_carrier (
     assign entry[e] = word;
   end
 
-  // Read in flight, cancelled when FP moves under it
+  // Reads in flight, dropped when FP moves under them
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      inflight <= 1'b0;
-      cancel <= 1'b0;
+      flight <= '0;
+      dead <= '0;
+      moved <= 1'b0;
+      retrying <= 1'b0;
+      missing <= 1'b0;
     end else begin
-      inflight <= inflight_next;
-      cancel <= inflight_next & ((cancel & ~fetch_issue) | start | jump | ~running_next);
+      flight <= flight_next;
+      if (flush) begin
+        dead <= flight_next;
+      end else if (resp_hit & (dead != 2'd0)) begin
+        dead <= dead - 2'd1;
+      end
+      moved <= jump | (missed & ~retrying);
+      retrying <= start | missed | (retrying & ~found);
+      missing <= ~start & (give_up | (missing & ~found));
     end
   end
 

@@ -8,6 +8,8 @@ module interp_fetch #(
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic [SLOTS-1:0]       want,
+  input  logic [SLOTS-1:0]       urgent,
+  input  logic [SLOTS-1:0]       critical,
   input  logic [SLOTS-1:0][15:0] fetch_ptr,
   input  logic [SLOTS-1:0][8:0]  fetch_ring,
   input  logic                   rd_slot,
@@ -25,14 +27,45 @@ module interp_fetch #(
   logic [SLOTS-1:0] choice_next;
   logic [SLOTS-1:0] last;
   logic [SLOTS-1:0] above_last;
-  logic [SLOTS-1:0] want_above;
+  logic [SLOTS-1:0] want_critical;
+  logic [SLOTS-1:0] want_urgent;
+  logic [15:0]      word_next;
+  logic [8:0]       ring_next;
 
-  // Round robin from the slot after the last read
+  // First carrier of a group in turn from the slot after the last read
+  function automatic logic [SLOTS-1:0] pick(input logic [SLOTS-1:0] group, input logic [SLOTS-1:0] above);
+    logic [SLOTS-1:0] group_above;
+    group_above = group & above;
+    if (|group_above) begin
+      return group_above & (~group_above + {{(SLOTS-1){1'b0}}, 1'b1});
+    end
+    return group & (~group + {{(SLOTS-1){1'b0}}, 1'b1});
+  endfunction
+
+  // Critical carriers first, then urgent ones, then the rest, each group picked side by side
   assign above_last = ~((last << 1) - {{(SLOTS-1){1'b0}}, 1'b1});
+  assign want_critical = want & critical;
+  assign want_urgent = want & urgent;
 
-  assign want_above = want & above_last;
-  assign choice_next = (|want_above) ? (want_above & (~want_above + {{(SLOTS-1){1'b0}}, 1'b1}))
-                                     : (want & (~want + {{(SLOTS-1){1'b0}}, 1'b1}));
+  always_comb begin
+    if (|want_critical) begin
+      choice_next = pick(want_critical, above_last);
+    end else if (|want_urgent) begin
+      choice_next = pick(want_urgent, above_last);
+    end else begin
+      choice_next = pick(want, above_last);
+    end
+  end
+
+  // Take the chosen carrier's word with the choice, and hold it while no carrier wants one
+  always_comb begin
+    word_next = '0;
+    ring_next = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      word_next = word_next | (fetch_ptr[s] & {16{choice_next[s]}});
+      ring_next = ring_next | (fetch_ring[s] & {9{choice_next[s]}});
+    end
+  end
 
   // Issue the choice of the previous cycle if its carrier still wants the word
   assign fetch_issue = choice & want & {SLOTS{rd_slot}};
@@ -41,12 +74,8 @@ module interp_fetch #(
 
   always_comb begin
     rd_carrier = '0;
-    rd_word = '0;
-    rd_ring = '0;
     for (int s = 0; s < SLOTS; s++) begin
       rd_carrier = rd_carrier | (4'(s * PIPES + PIPE) & {4{choice[s]}});
-      rd_word = rd_word | (fetch_ptr[s] & {16{choice[s]}});
-      rd_ring = rd_ring | (fetch_ring[s] & {9{choice[s]}});
     end
   end
 
@@ -54,8 +83,14 @@ module interp_fetch #(
     if (!rst_n) begin
       choice <= '0;
       last <= '0;
+      rd_word <= '0;
+      rd_ring <= '0;
     end else begin
       choice <= choice_next;
+      if (|want) begin
+        rd_word <= word_next;
+        rd_ring <= ring_next;
+      end
       if (rd_valid) begin
         last <= fetch_issue;
       end

@@ -70,11 +70,14 @@ module interp_pipe #(
   logic [SLOTS-1:0]            alive;
   logic [SLOTS-1:0]            due;
   logic [SLOTS-1:0]            want;
+  logic [SLOTS-1:0]            urgent;
+  logic [SLOTS-1:0]            critical;
   logic [SLOTS-1:0]            grant;
   logic [SLOTS-1:0]            fetch_issue;
   logic [SLOTS-1:0]            resp_hit;
   logic [SLOTS-1:0][15:0]      carrier_fetch_ptr;
-  logic [SLOTS-1:0][8:0]       carrier_fetch_ring;
+  logic [SLOTS-1:0][15:0]      carrier_request_ptr;
+  logic [SLOTS-1:0][8:0]       carrier_request_ring;
   logic [SLOTS-1:0][15:0]      carrier_keep_ptr;
   logic [SLOTS-1:0][7:0][31:0] samples;
   logic [SLOTS-1:0][2:0]       tap_phase;
@@ -110,8 +113,11 @@ module interp_pipe #(
       .resp_data    (resp_data),
       .due          (due[s]),
       .want         (want[s]),
+      .urgent       (urgent[s]),
+      .critical     (critical[s]),
       .fetch_ptr    (carrier_fetch_ptr[s]),
-      .fetch_ring   (carrier_fetch_ring[s]),
+      .request_ptr  (carrier_request_ptr[s]),
+      .request_ring (carrier_request_ring[s]),
       .keep_ptr     (carrier_keep_ptr[s]),
       .samples      (samples[s]),
       .tap_phase    (tap_phase[s]),
@@ -145,8 +151,10 @@ module interp_pipe #(
     .clk         (clk),
     .rst_n       (rst_n),
     .want        (want),
-    .fetch_ptr   (carrier_fetch_ptr),
-    .fetch_ring  (carrier_fetch_ring),
+    .urgent      (urgent),
+    .critical    (critical),
+    .fetch_ptr   (carrier_request_ptr),
+    .fetch_ring  (carrier_request_ring),
     .rd_slot     (rd_slot),
     .rd_valid    (rd_valid),
     .rd_chosen   (rd_chosen),

@@ -37,8 +37,11 @@ module tb_carrier;
   logic [63:0]      resp_data = '0;
   logic             due;
   logic             want;
+  logic             urgent;
+  logic             critical;
   logic [15:0]      fetch_ptr;
-  logic [8:0]       fetch_ring;
+  logic [15:0]      request_ptr;
+  logic [8:0]       request_ring;
   logic [15:0]      keep_ptr;
   logic [7:0][31:0] samples;
   logic [2:0]       tap_phase;
@@ -53,8 +56,11 @@ module tb_carrier;
   bit          m_running;
   bit          m_due;
   bit          m_fetch_on;
-  bit          m_inflight;
-  bit          m_cancel;
+  int          m_flight;
+  int          m_dead;
+  bit          m_moved;
+  bit          m_retrying;
+  bit          m_missing;
   longint      m_release;
   longint      m_position;
   logic [15:0] m_fetch;
@@ -66,6 +72,9 @@ module tb_carrier;
   int stopped_behind = 0;
   int dropped_responses = 0;
   int words_taken = 0;
+  int second_reads = 0;
+  int urgent_wants = 0;
+  int critical_wants = 0;
 
   task automatic fail(string text);
     errors++;
@@ -94,10 +103,36 @@ module tb_carrier;
     return fetch - keep_of(position);
   endfunction
 
+  function automatic int model_live();
+    return m_flight - m_dead;
+  endfunction
+
   function automatic bit model_want();
     logic [15:0] distance;
     distance = distance_of(m_fetch, m_position);
-    return m_running & m_fetch_on & ~m_inflight & ~distance[15] & (distance < 16'd4);
+    return m_running & m_fetch_on & ~m_moved & ~distance[15] & (distance + 16'(model_live()) < 16'd4)
+         & (m_flight < 2) & ~(m_retrying & (m_flight != 0));
+  endfunction
+
+  // The requested word is urgent when the next sample or the one after may need it
+  function automatic bit model_urgent();
+    longint tap;
+    longint word;
+    longint advance;
+    tap = longint'(tap_of(m_position));
+    word = longint'(keep_of(m_position)) + longint'(distance_of(m_fetch, m_position)) + model_live();
+    advance = ((SAMPLE - longint'(signed'(drift))) >>> 23) + 1;
+    if ((m_retrying && m_missing) || advance > 3) return 1'b0;
+    return 2 * word <= 2 * (tap / 2) + (tap % 2) + advance + 3;
+  endfunction
+
+  // Critical when the next sample needs it, or the sample after one that issues now
+  function automatic bit model_critical();
+    longint word;
+    word = longint'(keep_of(m_position)) + longint'(distance_of(m_fetch, m_position)) + model_live();
+    if (m_retrying || ((SAMPLE - longint'(signed'(drift))) >>> 23) >= 3) return 1'b0;
+    if (issue) return model_urgent();
+    return word < longint'(keep_of(m_position)) + need_of(m_position);
   endfunction
 
   function automatic longint start_position();
@@ -116,7 +151,8 @@ module tb_carrier;
     bit          catch_up;
     bit          jump;
     bit          accept;
-    bit          inflight_next;
+    bit          missed;
+    int          flight_next;
     longint      release_next;
     logic [15:0] distance;
     logic [15:0] keep;
@@ -126,8 +162,11 @@ module tb_carrier;
       m_running = 1'b0;
       m_due = 1'b0;
       m_fetch_on = 1'b0;
-      m_inflight = 1'b0;
-      m_cancel = 1'b0;
+      m_flight = 0;
+      m_dead = 0;
+      m_moved = 1'b0;
+      m_retrying = 1'b0;
+      m_missing = 1'b0;
       m_release = 0;
       m_position = 0;
       m_fetch = '0;
@@ -144,8 +183,9 @@ module tb_carrier;
       catch_up = m_running & behind & ~issue;
       jump = give_up | catch_up;
       jump_to = give_up ? keep + 16'(need_of(m_position)) : keep;
-      accept = resp_hit & ~m_cancel & m_running & ~start & ~jump;
-      inflight_next = fetch_issue | (m_inflight & ~resp_hit);
+      accept = resp_hit & (m_dead == 0) & m_running & ~start & ~jump;
+      missed = accept && resp_status == STATUS_UNWRITTEN;
+      flight_next = m_flight + int'(fetch_issue) - int'(resp_hit);
 
       catch_ups += int'(catch_up);
       give_ups += int'(give_up);
@@ -171,8 +211,16 @@ module tb_carrier;
         m_position = m_position + SAMPLE - longint'(signed'(drift));
       end
 
-      m_cancel = inflight_next & ((m_cancel & ~fetch_issue) | start | jump | ~running_next);
-      m_inflight = inflight_next;
+      // A start, jump, stop or unwritten word drops every read still in flight
+      if (start || jump || missed || !running_next) begin
+        m_dead = flight_next;
+      end else if (resp_hit && m_dead > 0) begin
+        m_dead--;
+      end
+      m_flight = flight_next;
+      m_moved = jump | (missed & ~m_retrying);
+      m_retrying = start | missed | (m_retrying & ~(resp_hit && resp_status != STATUS_UNWRITTEN));
+      m_missing = ~start & (give_up | (m_missing & ~(resp_hit && resp_status != STATUS_UNWRITTEN)));
       m_fetch_on = running_next & ~start & (m_fetch_on | lead);
       m_due = running_next & (longint'(air_time) >= release_next);
       m_release = release_next;
@@ -193,6 +241,18 @@ module tb_carrier;
       if (want !== model_want()) begin
         fail($sformatf("want %b, expected %b", want, model_want()));
       end
+      if (model_want()) begin
+        if (urgent !== model_urgent()) fail($sformatf("urgent %b, expected %b", urgent, model_urgent()));
+        if (critical !== model_critical()) fail($sformatf("critical %b, expected %b", critical, model_critical()));
+        critical_wants += int'(critical === 1'b1);
+        if (request_ptr !== m_fetch + 16'(model_live())) begin
+          fail($sformatf("request %0d, expected %0d", request_ptr, m_fetch + 16'(model_live())));
+        end
+        if (request_ptr < 16'd32768 && int'(request_ring) != int'(request_ptr) % 336) begin
+          fail($sformatf("request ring index %0d for word %0d", request_ring, request_ptr));
+        end
+        urgent_wants += int'(urgent === 1'b1);
+      end
       if (due !== m_due) begin
         fail($sformatf("due %b, expected %b", due, m_due));
       end
@@ -200,18 +260,21 @@ module tb_carrier;
   end
 
   // Scheduler wait, read slots and window-buffer responses
-  int     wait_most = 2;
-  int     unwritten_percent = 0;
-  int     gap_percent = 0;
-  bit     pending = 1'b0;
-  int     response_in = 0;
-  int     rest = 0;
-  logic [15:0] pending_word;
-  bit     stop_at_issue = 1'b0;
-  bit     stopped_by_issue = 1'b0;
+  int          wait_most = 2;
+  int          unwritten_percent = 0;
+  int          gap_percent = 0;
+  longint      answer_at [$];
+  logic [15:0] answer_word [$];
+  longint      last_issue = -10;
+  bit          chosen = 1'b0;
+  logic [15:0] chosen_word;
+  logic [8:0]  chosen_ring;
+  bit          stop_at_issue = 1'b0;
+  bit          stopped_by_issue = 1'b0;
 
   always @(negedge clk) begin
     int roll;
+    longint due_at;
 
     air_time <= air_time + 64'(15 + (($urandom_range(0, 99) < 73) ? 1 : 0));
 
@@ -226,33 +289,42 @@ module tb_carrier;
       stopped_by_issue <= 1'b1;
     end
 
-    // One read in flight, the next leaving two cycles after its response
-    fetch_issue <= 1'b0;
+    // Answer in order, each read after three to five cycles
     resp_hit <= 1'b0;
-    if (pending) begin
-      response_in--;
-      if (response_in == 0) begin
-        pending <= 1'b0;
-        rest <= 2;
-        resp_hit <= 1'b1;
-        resp_data <= {16'(pending_word), 16'(~pending_word), 16'(pending_word), 16'hc0de};
-        roll = $urandom_range(0, 99);
-        if (roll < unwritten_percent) begin
-          resp_status <= STATUS_UNWRITTEN;
-        end else if (roll < unwritten_percent + gap_percent) begin
-          resp_status <= STATUS_GAP;
-        end else begin
-          resp_status <= STATUS_VALID;
-        end
+    if (answer_at.size() > 0 && answer_at[0] == cycle) begin
+      logic [15:0] word;
+      word = answer_word.pop_front();
+      void'(answer_at.pop_front());
+      resp_hit <= 1'b1;
+      resp_data <= {16'(word), 16'(~word), 16'(word), 16'hc0de};
+      roll = $urandom_range(0, 99);
+      if (roll < unwritten_percent) begin
+        resp_status <= STATUS_UNWRITTEN;
+      end else if (roll < unwritten_percent + gap_percent) begin
+        resp_status <= STATUS_GAP;
+      end else begin
+        resp_status <= STATUS_VALID;
       end
-    end else if (rest > 0) begin
-      rest <= rest - 1;
-    end else if (want && $urandom_range(0, 1) == 0) begin
-      fetch_issue <= 1'b1;
-      pending <= 1'b1;
-      pending_word <= fetch_ptr;
-      response_in = $urandom_range(3, 5);
     end
+
+    // Read the word chosen in the previous cycle, at most one read in two cycles as in the slots.
+    // A carrier that still wants must still ask for the word it was chosen with.
+    fetch_issue <= 1'b0;
+    if (chosen && want && cycle - last_issue >= 2 && $urandom_range(0, 1) == 0) begin
+      if (request_ptr !== chosen_word || request_ring !== chosen_ring) begin
+        fail($sformatf("read of word %0d, chosen with word %0d", request_ptr, chosen_word));
+      end
+      due_at = cycle + $urandom_range(3, 5);
+      if (answer_at.size() > 0 && due_at <= answer_at[$]) due_at = answer_at[$] + 1;
+      if (answer_at.size() > 0) second_reads++;
+      fetch_issue <= 1'b1;
+      answer_at.push_back(due_at);
+      answer_word.push_back(request_ptr);
+      last_issue = cycle;
+    end
+    chosen = want;
+    chosen_word = request_ptr;
+    chosen_ring = request_ring;
   end
 
   // Enable a carrier whose sample 0 is released a little ahead of the air time
@@ -287,7 +359,7 @@ module tb_carrier;
   endtask
 
   initial begin
-    int step_quarters [4] = '{4, 25, 29, 49};
+    int step_quarters [6] = '{4, 7, 11, 25, 29, 49};
 
     $display("carrier: reset");
     repeat (4) @(negedge clk);
@@ -318,8 +390,12 @@ module tb_carrier;
 
     $display("carrier: %0d checks, %0d catch-ups, %0d give-ups, %0d cycles stopped behind KP, %0d words taken, %0d responses dropped",
              checks, catch_ups, give_ups, stopped_behind, words_taken, dropped_responses);
+    $display("carrier: %0d reads behind another, %0d cycles urgent, %0d critical", second_reads, urgent_wants, critical_wants);
     if (catch_ups == 0 || stopped_behind == 0 || give_ups == 0) begin
       fail("the runs reached no catch-up, give-up or stop behind KP");
+    end
+    if (second_reads == 0 || urgent_wants == 0 || critical_wants == 0) begin
+      fail("the runs reached no second read in flight, or no urgent or critical word");
     end
     if (errors == 0) begin
       $display("carrier: PASS");

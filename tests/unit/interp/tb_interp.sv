@@ -305,6 +305,10 @@ module tb_interp;
   int          idle_cycles[12];
   longint      chosen_slots = 0;
   longint      chosen_unread = 0;
+  longint      last_read_cycle[12] = '{default: -100};
+  longint      second_read_cycle[12] = '{default: -100};
+  logic [15:0] last_read_word[12];
+  longint      reads_overlapped = 0;
 
   task automatic record_announce();
     announced_chosen = rd_chosen;
@@ -334,7 +338,19 @@ module tb_interp;
       return;
     end
     if (idle_cycles[c] > 3) fail($sformatf("carrier %0d chosen %0d cycles after it stopped", c, idle_cycles[c]));
-    if (rd_word !== fetch_ptr[16*c +: 16]) fail($sformatf("chosen word %0d of carrier %0d, FP %0d", rd_word, c, fetch_ptr[16*c +: 16]));
+    if (!rd_valid) return;
+    // A read asks for FP, or for the word after it while FP is in flight
+    if (rd_word !== fetch_ptr[16*c +: 16] && rd_word !== fetch_ptr[16*c +: 16] + 16'd1) begin
+      fail($sformatf("read of word %0d of carrier %0d, FP %0d", rd_word, c, fetch_ptr[16*c +: 16]));
+    end
+    if (cycle - last_read_cycle[c] < 4) begin
+      if (rd_word !== last_read_word[c] + 16'd1) fail($sformatf("carrier %0d read word %0d with word %0d in flight", c, rd_word, last_read_word[c]));
+      if (cycle - second_read_cycle[c] < 4) fail($sformatf("carrier %0d has three reads in flight", c));
+      second_read_cycle[c] = last_read_cycle[c];
+      reads_overlapped++;
+    end
+    last_read_cycle[c] = cycle;
+    last_read_word[c] = rd_word;
     w = longint'(rd_word);
     if (w < 32768 && int'(rd_ring) != int'(w % 336)) fail($sformatf("chosen ring index %0d for word %0d", rd_ring, rd_word));
   endtask
@@ -632,12 +648,12 @@ module tb_interp;
     end
   endtask
 
-  // Count check: every sample due 16 cycles ago reached the port
+  // Count check: every sample due 16 cycles ago reached the port, 17 with seven carriers on one pipeline
   task automatic check_counts(int slots_used);
     longint due_samples;
     longint air_back;
     int c;
-    air_back = air_at(cycle - 16);
+    air_back = air_at(cycle - ((slots_used > 6) ? 17 : 16));
     for (int s = 0; s < slots_used; s++) begin
       c = mine(s);
       if (stopped_at[c] >= 0) continue;
@@ -898,7 +914,8 @@ module tb_interp;
     $display("checks %0d, worst latency %0d cycles (DUT LATENCY %0d)", checks, max_latency, u_dut.LATENCY);
     if (max_latency > u_dut.LATENCY) fail("latency above the stated figure");
 `endif
-    $display("slots with a chosen carrier %0d, of them without a read %0d", chosen_slots, chosen_unread);
+    $display("slots with a chosen carrier %0d, of them without a read %0d, reads behind another of their carrier %0d",
+             chosen_slots, chosen_unread, reads_overlapped);
     if (chosen_slots == 0) fail("no carrier was ever chosen");
     if (checks == 0) fail("nothing was checked");
     if (errors == 0) begin
