@@ -887,6 +887,114 @@ module tb_interp;
     end
   endtask
 
+  // Carriers of one pipeline at the given steps (in thousandths, slot by slot), each word written lead Tc
+  // before its first use, so that none may miss a tap
+  task automatic run_shared(longint steps[$], longint samples, int seed, int spread, longint lead, int silent);
+    longint grid;
+    int unsigned state;
+    defaults();
+    state = 32'(seed) * 32'd2654435761 + 32'd12345;
+    grid = ((air_at(cycle + 400) + 3000) / 256) * 256;
+    for (int s = 0; s < steps.size(); s++) begin
+      state = state * 32'd1664525 + 32'd1013904223;
+      base_c[mine(s)] = grid - 38400;
+      start_c[mine(s)] = grid + longint'(state >> 16) % spread;
+      state = state * 32'd1664525 + 32'd1013904223;
+      delay_c[mine(s)] = (64'(128 * (30 + 5 * s)) <<< 16) + longint'(state >> 9);
+      drift_c[mine(s)] = int'(8388608 - (steps[s] * 8388608 + 500) / 1000);
+      doppler_c[mine(s)] = 32'(s * 5_000_011);
+      streaming[mine(s)] = 1'b1;
+      write_lead[mine(s)] = lead;
+      // A carrier of six samples or more per step, or one without frames, misses its taps, and the others
+      // must not suffer for it
+      never_written[mine(s)] = silent[s];
+      fast[mine(s)] = (steps[s] >= 6000) || silent[s];
+    end
+    $write("steps in thousandths:");
+    foreach (steps[s]) $write(" %0d", steps[s]);
+    $display(", seed %0d", seed);
+    drive_config();
+    for (int s = 0; s < steps.size(); s++) plan_stream(mine(s));
+    for (int s = 0; s < steps.size(); s++) start_carrier(mine(s));
+    running_checks = 1'b1;
+    wait_air(start_c[mine(0)] + 128 * samples);
+    wait_cycles(40);
+    check_counts(steps.size());
+    for (int s = 0; s < steps.size(); s++) begin
+      if (!fast[mine(s)] && !never_written[mine(s)] && underruns_seen[mine(s)] != 0) begin
+        fail($sformatf("carrier %0d: %0d underruns with words %0d Tc ahead", mine(s), underruns_seen[mine(s)], lead));
+      end
+    end
+
+    // Stop every carrier and let the pipeline drain
+    for (int s = 0; s < steps.size(); s++) begin
+      carrier_enable[mine(s)] = 1'b0;
+      stopped_at[mine(s)] = cycle;
+    end
+    wait_cycles(40);
+    running_checks = 1'b0;
+  endtask
+
+  // One carrier steps faster than the others of its pipeline, from 1.15 samples to 2.7
+  task automatic test_shared();
+    longint fast_steps[5] = '{1150, 1500, 1800, 2600, 2700};
+    longint steps[$];
+    longint samples;
+    longint lead;
+    longint limit;
+    longint left;
+    int seed;
+    int spread;
+    int silent;
+    int carriers;
+    string step_list;
+    if (!$value$plusargs("samples=%d", samples)) samples = 1200;
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("spread=%d", spread)) spread = 128;
+    if (!$value$plusargs("lead=%d", lead)) lead = 7000;
+    if (!$value$plusargs("silent=%h", silent)) silent = 0;
+
+    // One pipeline carries seven carriers at most, and the steps of its carriers add up to 8.0 samples at
+    // most with a read slot every two cycles, 5.3 with one every three
+    carriers = (SLOTS > 7) ? 7 : SLOTS;
+    limit = (PIPES > 2) ? 5300 : 8000;
+
+    // Run a given list of steps once
+    if ($value$plusargs("steps=%s", step_list)) begin
+      longint value = 0;
+      for (int i = 0; i <= step_list.len(); i++) begin
+        if (i == step_list.len() || step_list[i] == ",") begin
+          steps.push_back(value);
+          value = 0;
+        end else begin
+          value = value * 10 + longint'(step_list[i] - "0");
+        end
+      end
+      run_shared(steps, samples, seed, spread, lead, silent);
+      $display("reads %0d, of them unwritten %0d", reads, read_unwritten);
+      return;
+    end
+
+    // Run each fast step beside as many carriers of one sample as the limit allows
+    foreach (fast_steps[f]) begin
+      steps.delete();
+      steps.push_back(fast_steps[f]);
+      for (int s = 1; s < carriers && limit - fast_steps[f] >= 1000 * s; s++) steps.push_back(1000);
+      run_shared(steps, samples, seed + f, spread, lead, 0);
+    end
+
+    // Fill the pipeline up to the limit, with words only 1,024 Tc ahead
+    steps.delete();
+    steps.push_back(2700);
+    left = limit - 2700;
+    for (int s = 1; s < carriers && left >= 100; s++) begin
+      steps.push_back((left >= 1000) ? 1000 : left);
+      left -= steps[s];
+    end
+    run_shared(steps, samples, seed + 5, spread, 1024, 0);
+    $display("reads %0d, of them unwritten %0d", reads, read_unwritten);
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "basic";
     $display("interp_pipe PIPES=%0d PIPE=%0d test %s", PIPES, PIPE, test_name);
@@ -905,6 +1013,7 @@ module tb_interp;
       "events": test_events();
       "storm": test_storm();
       "fast": test_fast();
+      "shared": test_shared();
       default: fail("unknown test");
     endcase
 `ifdef NETLIST
