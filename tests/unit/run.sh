@@ -140,7 +140,7 @@ test_interp() {
       -Wno-TIMESCALEMOD "${cells[@]}" "$rtl/clock_gate.sv" "$rtl/interp_pipe.sv" "$rtl/interp_carrier.sv" \
       "$rtl/interp_scheduler.sv" "$rtl/interp_fetch.sv" "$rtl/interp_farrow.sv" "$rtl/interp_rotator.sv" \
       "$rtl/sram_256x32.sv" "$sram_256x32" "$sram_core" tests/unit/interp/tb_interp.sv || continue
-    for test in basic lead events storm fast; do
+    for test in basic lead events storm fast shared; do
       check "interp PIPES=$pipes PIPE=$pipe $test" "$dir/pipes${pipes}_pipe${pipe}_$test.log" '^PASS ' \
         "$obj/tb_interp" +test=$test
     done
