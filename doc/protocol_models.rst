@@ -214,11 +214,13 @@ The model leaves out the sample position arithmetic (a release moves KP by
 exactly one word), the release schedule (a sample may fall due in any
 cycle), more than one carrier per pipeline, enable and disable, the 16-bit
 word-number wrap and the separate ring index, counter values, and the
-tracking loop. It also leaves out the limit of one read in flight for each
-carrier, so a carrier can be chosen in every slot of its pipeline. In the
-RTL a carrier is chosen in at most one slot of three, and the model's
-carrier stands for a pipeline with three or more carriers that want words
-in one bank.
+tracking loop. It also leaves out the RTL's limit of reads in flight for
+each carrier (two, of FP and the word after it, and one while the carrier
+retries), so a carrier can be chosen in every slot of its pipeline. In
+the RTL a retrying carrier is chosen in at most one slot of three, and the
+model's carrier stands for a pipeline with three or more carriers that
+want words in one bank. The RTL's read of the word after FP, which takes
+its bank under the ready flag of FP, is not modelled.
 
 Findings
 --------
@@ -400,7 +402,7 @@ a valid read does, and FP then moves on. ``ring_ready_grant`` passes with the wa
 bound of ten cycles.
 
 Note that the model lets a carrier retry in every slot of its pipeline. In
-the RTL, which holds a carrier to one read in flight, the loop of the
+the RTL, which holds a retrying carrier to one read in flight, the loop of the
 chosen grant needs three or more carriers of each pipeline that wait on
 words of one bank, such as carriers left enabled without frames while
 their beam is away.
@@ -431,8 +433,8 @@ Ring:
   with no bypass into that cycle's fetch decision. A pipeline that fetches
   for one carrier in consecutive slots therefore reads the same word three
   times before FP moves, and each of those reads takes its bank. The RTL
-  holds each carrier to one read in flight instead, which the model leaves
-  out.
+  instead holds each carrier to two reads in flight, of FP and the word
+  after it, and to one while it retries, which the model leaves out.
 * A response carries its word number, and only a response for FP is used.
   Repeated reads and reads of words already given up are dropped.
 * A release gives up every tap word not yet fetched, and a response for
