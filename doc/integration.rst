@@ -369,19 +369,19 @@ the bridge starts a new access.
 Scan
 ----
 
-The block has full scan. Every flop except the 132 synchronizer flops
+The block has full scan. Every flop except the 134 synchronizer flops
 (both stages of each ``sync_2ff`` and ``reset_sync``) is a scan flop,
 stitched by location into 13 chains that never mix domains. Every clock
 gate is an ``sg13g2_slgcp_1`` with its test pin on ``scan_en``.
 
 ======== ============== ============================= ==============================
-Chain    Domain         ``scan_in``, ``scan_out``     Flops, release 1.2 (run 90)
+Chain    Domain         ``scan_in``, ``scan_out``     Flops, release 1.3 (run 96)
 ======== ============== ============================= ==============================
 0 to 3   lane 0 to 3    south, under the lane strip   342 each
 4        ``pclk``       south, under the east region  82
-5 to 12  ``core_clk``   south, under the east region  2,705 each
-all                                                   23,090, a load of 2,705 cycles
-                                                      (108.2 us at 25 MHz)
+5 to 12  ``core_clk``   south, under the east region  2,720 or 2,721
+all                                                   23,214, a load of 2,721 cycles
+                                                      (108.8 us at 25 MHz)
 ======== ============== ============================= ==============================
 
 To shift, hold ``test_mode`` high (it is static) and ``scan_en`` high,
