@@ -2977,7 +2977,7 @@ module twb_tb;
     fast_session();
   endtask
 
-  // Late words near the ring wrap, counter clears, and writes held back by reads
+  // Late words near the ring wrap, counter clears, retries beside writes, and a write queue overrun
   task automatic test_late_wrap();
     lane_reals_t ppm;
     lane_ints_t skew;
@@ -3053,10 +3053,10 @@ module twb_tb;
     disable_carriers(sweep | slow);
     wait_cycles(100);
 
-    // Hold back writes to one bank
-    // Six slow carriers without frames keep retrying unwritten words, three per pipeline, so one bank is
-    // read in every cycle. Carrier c starts c words behind carrier 0 to land in the same bank. The frames
-    // of carrier 2 meanwhile queue up to six writes to that bank, which must all land intact.
+    // Retry one bank beside writes into it
+    // Six slow carriers without frames keep retrying unwritten words of one bank, three per pipeline.
+    // Carrier c starts c words behind carrier 0 to land in the same bank. The frames of carrier 2 write
+    // into that bank meanwhile, and every one of its words must land intact.
     held = 12'h333;
     start = start_after(7, 12000);
     base = (start - 64'd24000) & ~64'hFF;
@@ -3081,80 +3081,182 @@ module twb_tb;
     for (int c = 0; c < CARRIERS; c++) if (held[c] || c == 2) new_session(c);
     enable_after_session(held | 12'h004);
     for (int c = 0; c < CARRIERS; c++) if (held[c]) sending[c] = 1'b0;
-    note("carrier 2 writes into a bank that six other carriers keep reading");
+    note("carrier 2 writes into a bank whose unwritten words six other carriers keep retrying");
     wait_air(start + 64'd46000);
     final_counters(held | 12'h004);
     wait_cycles(200);
     overrun_queue();
   endtask
 
-  // Fill the write queue with words of one bank, then overrun it
-  // Six carriers whose drift nearly cancels their step stay at sample 33 of their rings, one word behind
-  // each other. Their first sample gives up the two words of its taps, and each then retries the next word
-  // for good, which lies in bank 2 for all six, so their pipelines read bank 2 in every cycle. Carrier 3
-  // starts long after the run, so it fetches nothing, and sends one-word frames into bank 2 well ahead of
-  // need. The first eight fill the queue, and each later one must be dropped and counted.
+  // Overrun the write queue behind reads that keep one bank busy
+  // Carriers 0 to 9 step 16 samples per output sample over rings written in advance, so that every
+  // catch-up puts the fetch pointer back on a ready word of one bank, and five of them in each pipeline
+  // read that bank in every read slot. Carrier 10 then sends eight one-word frames into that bank, which
+  // fill the queue, and carrier 11 four one-word frames of its own stream, which must all be dropped and
+  // counted. Carrier 11 starts later. The samples that need its four words must be zero and counted as
+  // underruns, and all others exact.
   task automatic overrun_queue();
-    logic [11:0] held;
+    logic [11:0] fast;
     logic [63:0] start;
+    logic [63:0] victim_start;
     logic [63:0] base;
     longint      from;
     longint      columns;
-    int          frames;
+    longint      first_tap;
+    longint      position;
+    longint      word;
+    longint      victim_first;
+    int          bank;
+    int          filler;
+    int          victim;
+    int          ring_words;
+    int          fill_frames;
     int          dropped;
-    held = 12'h333;
-    frames = 12;
+    int          kept_words;
+    int          later_words;
+    int          checked;
+    int          zeros_before;
+    int          zeros;
+    longint      released;
+    bit          pending;
+    fast = 12'h3FF;
+    filler = 10;
+    victim = 11;
+    ring_words = 200;
+    fill_frames = 8;
+    dropped = 4;
+    kept_words = 24;
+    later_words = 40;
+    checked = 2 * (kept_words + dropped + later_words) - 8;
+    bank = int'(random_range(0, 7));
     for (int c = 0; c < CARRIERS; c++) sending[c] = 1'b0;
     disable_carriers(enable_mask);
     wait_cycles(200);
 
-    // Plan the held carriers and carrier 3
-    start = start_after(7, 12000);
-    base = (start - 64'd24000) & ~64'hFF;
+    // Plan the fast carriers with their first tap word in the chosen bank
+    // Slot s of each pipeline starts 76 Tc after slot s - 1, which spreads the pipeline's issues over the
+    // sample period. At the 8 ns core period this spacing never lets the round robin choose a carrier while
+    // its fetch pointer is off the bank, as it is for a cycle after a give-up or after a word is taken, so
+    // the bank is read in every slot once the carriers have settled within four samples. Spacings of 64 or
+    // 80 Tc leave it free in about one slot of twenty.
+    start = start_after(CARRIERS, 36000);
+    base = (start - 64'd20000) & ~64'hFF;
     for (int c = 0; c < CARRIERS; c++) begin
-      if (held[c]) begin
+      if (fast[c]) begin
         random_style(c);
-        carrier_drift[c] = (64'sd128 <<< 16) - 1;
-        carrier_start[c] = start;
-        carrier_base[c] = base + 64'(WORD_TC * c);
-        start_position[c] = (64'sd4288 - 64'(WORD_TC * c)) <<< 16;
-        carrier_delay[c] = (longint'(start - carrier_base[c]) <<< 16) - start_position[c];
+        carrier_drift[c] = ONE_SAMPLE - 16 * ONE_SAMPLE;
+        first_tap = 8 + (bank - c + 8) % 8;
+        position = (2 * first_tap + 1) * SAMPLE_TC + 10;
+        carrier_start[c] = start + 64'(76 * (c / PIPES));
+        carrier_base[c] = base;
+        start_position[c] = position <<< 16;
+        carrier_delay[c] = (longint'(carrier_start[c] - base) <<< 16) - start_position[c];
         send_lead[c] = 5000;
         need_slack[c] = 0;
+        fast_carrier[c] = 1'b1;
         write_carrier(c);
       end
     end
-    random_style(3);
-    frame_words[3] = 1;
-    plan_carrier(3, start + 64'd100000, 20000, 200000);
-    write_carrier(3);
-    for (int c = 0; c < CARRIERS; c++) if (held[c]) check_start(c);
-    for (int c = 0; c < CARRIERS; c++) if (held[c] || c == 3) new_session(c);
-    enable_after_session(held | 12'h008);
-    for (int c = 0; c < CARRIERS; c++) sending[c] = 1'b0;
-    wait_air(start + 64'(4 * SAMPLE_TC));
 
-    // Send frames at words 15, 23 and on, one at a time
-    note($sformatf("carrier 3 sends %0d one-word frames into the bank that six carriers keep reading", frames));
-    from = cycle;
-    for (int f = 0; f < frames; f++) begin
-      next_word[3] = 15 + 8 * f;
-      end_word[3] = next_word[3] + 1;
-      sending[3] = 1'b1;
-      while (next_word[3] < end_word[3]) @(posedge core_clk);
+    // Plan the filler and the victim to start after the fast carriers
+    victim_start = start + 64'd8000;
+    random_style(filler);
+    plan_carrier(filler, victim_start + 64'd100000, 20000, 5000);
+    write_carrier(filler);
+    random_style(victim);
+    plan_carrier(victim, victim_start, 20000, 5000);
+    write_carrier(victim);
+    for (int c = 0; c < CARRIERS; c++) if (fast[c] || c == victim) check_start(c);
+    for (int c = 0; c < CARRIERS; c++) if (fast[c] || c == filler || c == victim) new_session(c);
+    enable_after_session(fast | 12'(1 << filler) | 12'(1 << victim));
+    for (int c = 0; c < CARRIERS; c++) sending[c] = 1'b0;
+
+    // Send the fast carriers' rings and the victim's first words at once
+    for (int c = 0; c < CARRIERS; c++) begin
+      if (fast[c] || c == victim) begin
+        end_word[c] = next_word[c] + ((c == victim) ? kept_words : ring_words);
+        send_lead[c] = 64'sd1 <<< 40;
+        sending[c] = 1'b1;
+      end
     end
-    sending[3] = 1'b0;
+    victim_first = next_word[victim];
+    note($sformatf("carriers %03h step 16 samples per output sample with their fetch pointers on bank %0d", fast,
+                   bank));
+    do begin
+      @(posedge core_clk);
+      pending = 1'b0;
+      for (int c = 0; c < CARRIERS; c++) if (sending[c] && next_word[c] < end_word[c]) pending = 1'b1;
+    end while (pending);
     columns = columns_made;
     for (int lane = 0; lane < LANES; lane++) while (lane_column[lane] < columns) @(posedge core_clk);
     wait_cycles(PATH_MAX + 8);
+    for (int c = 0; c < CARRIERS; c++) sending[c] = 1'b0;
+    note($sformatf("rings written %0d Tc before the fast carriers fetch", longint'(start - 64'd1024 - air_now)));
+    if (air_now + 64'd1024 >= start) fail("fast carriers: rings still on the link when fetching started", 1'b1);
+    wait_air(start + 64'(6 * SAMPLE_TC));
 
-    // Every frame after the eighth finds the queue full
-    dropped = frames - 8;
-    for (int f = 0; f < dropped; f++) add_event(COUNTER_QUEUE, from, cycle - 1, 1'b0);
+    // Fill the queue with one-word frames of the filler into the busy bank
+    word = next_word[filler] + 1;
+    while ((word + filler) % 8 != bank) word++;
+    send_lead[filler] = 64'sd1 <<< 40;
+    note($sformatf("carrier %0d sends %0d one-word frames into bank %0d", filler, fill_frames, bank));
+    from = cycle;
+    for (int f = 0; f < fill_frames; f++) begin
+      next_word[filler] = word + 8 * f;
+      end_word[filler] = next_word[filler] + 1;
+      sending[filler] = 1'b1;
+      while (next_word[filler] < end_word[filler]) @(posedge core_clk);
+    end
+    sending[filler] = 1'b0;
+
+    // Send the victim's next words one frame each into the full queue
+    note($sformatf("carrier %0d sends words %0d to %0d in one-word frames", victim, victim_first + kept_words,
+                   victim_first + kept_words + dropped - 1));
+    for (int f = 0; f < dropped; f++) begin
+      end_word[victim] = next_word[victim] + 1;
+      sending[victim] = 1'b1;
+      while (next_word[victim] < end_word[victim]) @(posedge core_clk);
+    end
+    sending[victim] = 1'b0;
+    columns = columns_made;
+    for (int lane = 0; lane < LANES; lane++) while (lane_column[lane] < columns) @(posedge core_clk);
+    wait_cycles(PATH_MAX + 8);
+    if (air_now >= start + 64'(ring_words / 8 * SAMPLE_TC)) fail("fast carriers: rings ran out before the last frame",
+                                                                 1'b1);
+
+    // Drop and count every word of the victim, and read its words as a gap
+    for (int f = 0; f < dropped; f++) begin
+      add_event(COUNTER_QUEUE, from, cycle - 1, 1'b0);
+      set_word(victim, victim_first + kept_words + f, DROPPED);
+    end
     read_counter(COUNTER_QUEUE);
     note($sformatf("QUEUE_OVERRUN_COUNT reads %0d, %0d expected", read_value[read_total - 1], dropped));
-    read_counter(COUNTER_CARRIER + 3 * 3 + 2);
-    disable_carriers(held | 12'h008);
+    disable_carriers(fast | 12'(1 << filler));
+    wait_cycles(100);
+
+    // Send the victim's later words once the queue has drained
+    end_word[victim] = next_word[victim] + later_words;
+    sending[victim] = 1'b1;
+    while (next_word[victim] < end_word[victim]) @(posedge core_clk);
+    sending[victim] = 1'b0;
+    if (air_now + 64'd2048 >= victim_start) begin
+      fail($sformatf("carrier %0d: words still on the link when fetching started", victim), 1'b1);
+    end
+
+    // Check the victim's samples
+    zeros_before = carrier_zeros[victim];
+    wait_air(victim_start + 64'(checked * SAMPLE_TC + LATENCY_LIMIT * 16 + 64));
+    released = out_k[victim];
+    zeros = carrier_zeros[victim] - zeros_before;
+    note($sformatf("carrier %0d released %0d samples, %0d of them zero", victim, released, zeros));
+    final_counters(12'(1 << victim));
+    if (released < checked) begin
+      fail($sformatf("carrier %0d released %0d samples, %0d due", victim, released, checked), 1'b1);
+    end
+    if (mismatches[victim] != 0) fail($sformatf("carrier %0d: %0d samples differ", victim, mismatches[victim]), 1'b1);
+    if (zeros == 0) fail($sformatf("carrier %0d: no sample released as zero", victim), 1'b1);
+    disable_carriers(12'(1 << victim));
+    for (int c = 0; c < CARRIERS; c++) if (fast[c]) fast_carrier[c] = 1'b0;
     wait_cycles(100);
   endtask
 
