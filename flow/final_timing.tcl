@@ -21,6 +21,22 @@ set check_file [open $build_dir/${stage}_check_setup.rpt a]
 puts $check_file "check_setup done"
 close $check_file
 
+# List the endpoints above that a set_max_delay times all the same, since check_setup counts only clocked arrivals
+set check_file [open $build_dir/${stage}_check_setup.rpt]
+set listed [split [read $check_file] "\n"]
+close $check_file
+set delay_file [open $build_dir/${stage}_path_delay_ends.rpt w]
+foreach line $listed {
+  if {![regexp {^\s+(\S+)\s*$} $line -> endpoint]} continue
+  set pins [get_pins -quiet $endpoint]
+  if {[llength $pins] != 1} continue
+  set paths [find_timing_paths -to $pins -path_delay max]
+  if {[llength $paths] == 0} continue
+  puts $delay_file [format "%s %.4f" $endpoint [get_property [lindex $paths 0] slack]]
+}
+puts $delay_file "path delay ends done"
+close $delay_file
+
 # Note the worst setup and hold at register and macro pins, which sign-off reports apart from the ports
 set worst_file [open $build_dir/${stage}_worst.rpt w]
 foreach {check delay} {setup max hold min} {
