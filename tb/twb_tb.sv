@@ -3133,6 +3133,13 @@ module twb_tb;
     disable_carriers(enable_mask);
     wait_cycles(200);
 
+    // Refuse other pipeline counts, whose read slots these carriers do not fill
+    if (PIPES != 2) begin
+      fail($sformatf("write queue overrun: the fast carriers hold a bank in every slot only with 2 pipelines, not %0d",
+                     PIPES), 1'b1);
+      return;
+    end
+
     // Plan the fast carriers with their first tap word in the chosen bank
     // Slot s of each pipeline starts 76 Tc after slot s - 1, which spreads the pipeline's issues over the
     // sample period. At the 8 ns core period this spacing never lets the round robin choose a carrier while
