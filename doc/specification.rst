@@ -317,7 +317,8 @@ and a status:
 The read latency is four cycles: the address register, the bank, the
 read register at the bank's pins, and the bank select register. Each
 carrier has a ready flag, registered in every cycle, which is set when
-its word at ``FP`` has arrived and does not wait in the write queue. A
+``FP`` lies below ``WP``, so that its word has completed its write or
+lies in a gap that the parser has passed. A
 read, of ``FP`` or of the word after it, takes its bank only if its
 carrier's flag was set in the cycle before the slot, so a carrier that
 retries a word that has not arrived, or that waits in the queue, leaves
