@@ -33,13 +33,7 @@ if [[ "${1:-}" == "--list" ]]; then
   exit 0
 fi
 
-# Pipeline count of the build, the design's own unless BENCH_PIPES gives another
-pipes=${BENCH_PIPES:-2}
-if [[ "$pipes" == 2 ]]; then
-  out=${BENCH_OUT:-build/bench}
-else
-  out=${BENCH_OUT:-build/bench-pipes$pipes}
-fi
+out=${BENCH_OUT:-build/bench}
 kit=${PDK_ROOT:?PDK_ROOT must point at the PDK root}/ihp-sg13g2/libs.ref
 mkdir -p "$out"
 
@@ -58,10 +52,10 @@ done
 
 # Build once
 if [[ "${1:-}" != "--no-build" ]]; then
-  echo "building the testbench in $out with $pipes pipelines"
+  echo "building the testbench in $out"
   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY \
     --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
-    --top-module twb_tb -GPIPES="$pipes" --prefix Vbench -o bench --Mdir "$out/obj" -j "${BENCH_JOBS:-4}" \
+    --top-module twb_tb --prefix Vbench -o bench --Mdir "$out/obj" -j "${BENCH_JOBS:-4}" \
     --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
     "${models[@]}" rtl/*.sv tb/twb_tb_pkg.sv tb/twb_tb.sv > "$out/build.log" 2>&1 || {
       grep -m 5 '%Error' "$out/build.log" || tail -5 "$out/build.log"

@@ -5,7 +5,7 @@ module twb_tb;
 
   import twb_tb_pkg::*;
 
-  parameter int  PIPES         = 2;
+  localparam int PIPES         = 2;
   localparam int LANES         = 4;
   localparam int WORDS         = 8192;
   localparam int COLUMN_RING       = 4096;
@@ -128,9 +128,7 @@ module twb_tb;
   logic [12:0]         scan_in;
   logic [12:0]         scan_out;
 
-  twb #(
-    .PIPES (PIPES)
-  ) dut (
+  twb dut (
     .rx_clk0    (rx_clk[0]),
     .rx0_rst_n  (rx_rst_n[0]),
     .rx0_data   (rx_data[0]),
