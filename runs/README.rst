@@ -105,6 +105,8 @@ Run Commit                   Stage        WNS (ns)   TNS (ns)   Hold Overflow   
 92  ``54863c2`` CI           routed       +0.290     0               305 tracks   0                  26_release_1_2_clock_balance
 93  ``9d29956`` on run 89    routed                                                                  26_release_1_2_clock_balance
 94  ``b8669b5`` on run 89    clock tree                                                              26_release_1_2_clock_balance
+95  ``6301cb7`` working tree routed       +0.174     0               406 tracks   0                  27_release_1_3_faults
+96  ``ac453b3`` clean        sign-off     RUN96WNS   0               958 tracks   0     RUN96AREA    27_release_1_3_faults
 === ======================== ============ ========== ========== ==== ============ ===== ============ ======================
 
 Runs 8 and 9 are one flow run; run 9 was repeated on a clean checkout
@@ -214,3 +216,11 @@ byte; its WNS is the flow's final timing. Run 93 repeated the ECO
 rounds and final views on ``9d29956`` in run 89's folder, after a
 comment change, and gave run 90's final DEF byte for byte.
 
+Runs 95 and 96 are record 27's. Run 95 is a trial layout of ``6301cb7``
+with the window buffer's mend and a working copy of the pipelines'
+fetch; its WNS is the last ECO round's before it ran. Run 96 is
+``make flow`` on a clean checkout of ``ac453b3`` with the
+specification's lock beside it, then sign-off (``--record``) and the
+project's scripts on that build folder at ``SIGNOFF_COMMIT``, whose
+commits after ``ac453b3`` change no file that the flow reads; its WNS is
+sign-off's.
