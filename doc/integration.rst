@@ -8,16 +8,17 @@ on ``pclk``. You connect the SerDes on its west edge, the DFE on its east
 edge, and the clock generator, the air-interface time bus and the APB
 on its north edge. The test ports are on the south edge.
 
-The block is signed off (SIGNOFF PASS, runs/, record 26). Its views come
-from release 1.2's routed layout, run 90 (one ``make signoff`` on a clean
-checkout of ``54863c2``). The outline, the pin table and the hand-off
-read-back below are from that layout. Figures that name runs 52 to 55
-are release 1.1's, on the former outline, and were not measured again.
-Release 1.2 has a smaller outline and registers the window buffer's
-write bus at each bank pair. It keeps the pin edges, pin groups and their
-order, ports, registers and function of releases 1.0 and 1.1, and its
-pins moved along their stretches of edge (below). The few items that
-stay open are listed at the end.
+Its views come from release 1.3's routed layout, run 96 (``make flow``
+on a clean checkout of ``ac453b3``, runs/, record 27). Release 1.3 is not
+signed off: ``core_clk``'s tree misses its skew limit at the slow corner
+(below and Open items). Release 1.2 (run 90) is the last signed-off
+layout. The outline, the pin table and the hand-off read-back below are
+from run 96. Figures that name runs 52 to 55 are release 1.1's, on the
+former outline, and were not measured again. Release 1.3 mends five
+faults of release 1.2's RTL on release 1.2's outline. It keeps the pin
+edges, pin groups and their order, ports, registers and function of the
+earlier releases, and its pins moved along their stretches of edge with
+the netlist (below). The items that stay open are listed at the end.
 
 Ports and registers are given in the Inveraray-TWB interface, and the
 function behind them in the Inveraray-TWB specification.
@@ -35,7 +36,7 @@ on TopMetal2 only.
 
 Signal pins lie on Metal2 on the north and south edges and on Metal3 on
 the west and east edges. Each group below is kept together and in order.
-The places are those of the layout of run 90, and the abstract gives
+The places are those of the layout of run 96, and the abstract gives
 each pin's shape and place. The pin placer sets each group inside the
 stretch that the floorplan gives it, so the places follow the netlist:
 every group lies elsewhere along its stretch than in release 1.1
@@ -155,18 +156,19 @@ Use these figures to balance the chip's trees against the block. A
 sink's insertion is its clock arrival from the block's clock pin, midway
 between early and late arrival, and skew is the spread over every flop
 and SRAM clock pin of the tree. The figures were read by
-``make clock-report`` in mode ``func`` on release 1.2's layout (run 90,
-runs/, record 26), in ns.
+``make clock-report`` in mode ``func`` on release 1.3's layout (run 96,
+runs/, record 27), in ns. ``core_clk``'s skew misses its limit of 0.6 ns
+at the slow corner.
 
 ============== ====== ============================ ============================
 Clock          Sinks  Slow: min, mean, max, skew   Fast: min, mean, max, skew
 ============== ====== ============================ ============================
-``rx_clk0``    358    1.059, 1.080, 1.108, 0.049   0.433, 0.445, 0.454, 0.021
-``rx_clk1``    358    1.206, 1.255, 1.290, 0.084   0.495, 0.508, 0.519, 0.024
-``rx_clk2``    358    1.096, 1.144, 1.208, 0.112   0.461, 0.474, 0.493, 0.032
-``rx_clk3``    358    1.025, 1.040, 1.067, 0.042   0.425, 0.433, 0.445, 0.021
-``core_clk``   21,711 2.234, 2.470, 2.770, 0.536   0.888, 1.030, 1.186, 0.298
-``pclk``       90     0.577, 0.581, 0.584, 0.007   0.251, 0.254, 0.257, 0.006
+``rx_clk0``    358    1.041, 1.076, 1.111, 0.069   0.439, 0.450, 0.460, 0.020
+``rx_clk1``    358    1.126, 1.152, 1.181, 0.055   0.463, 0.476, 0.484, 0.020
+``rx_clk2``    358    1.103, 1.153, 1.215, 0.112   0.457, 0.476, 0.499, 0.043
+``rx_clk3``    358    1.087, 1.149, 1.203, 0.117   0.451, 0.477, 0.493, 0.041
+``core_clk``   21,835 1.982, 2.383, 2.836, 0.855   0.804, 1.010, 1.158, 0.354
+``pclk``       92     0.517, 0.521, 0.526, 0.009   0.219, 0.223, 0.226, 0.006
 ============== ====== ============================ ============================
 
 The port budgets count from the mean clock arrival over all the
@@ -283,11 +285,10 @@ against the clock of its chain's domain. In mode ``shift`` every port
 except the clocks and resets is timed at 8.0 ns against ``scan_clk``. The
 reset pins are asynchronous and have no budget.
 
-On the layout of run 90, sign-off's worst setup slack is 0.291 ns and
-its worst hold slack 0.027 ns. The flow's own final timing on the same
-layout puts the worst setup end (+0.290 ns, mode ``func``, slow corner)
-on pipeline 1's sine-table read path, from ``A_DOUT[16]`` to
-``table_word[16]``. On run 77's layout the worst port paths in ``func``
+On the layout of run 96, sign-off's worst setup slack is SIGN_SETUP ns and
+its worst hold slack SIGN_HOLD ns. The flow's own final timing on the same
+layout puts the worst setup end (+0.200 ns, mode ``func``, slow corner)
+on bank 6's read data register, ``read_data[15]`` of the window buffer. On run 77's layout the worst port paths in ``func``
 at the slow corner kept 2.22 ns of output setup (to ``scan_out[5]``) and
 0.51 ns of output hold (to ``dfe_iq[51]``); they were not read again.
 
@@ -393,8 +394,8 @@ they reach their flops directly.
 The modes that are timed are ``func`` and ``shift``. A capture cycle
 (``test_mode`` high, ``scan_en`` low) is not constrained as a mode of its
 own. ``make scan-shift`` simulates a flush through every chain on the
-final netlist without delays, and it passed on the netlist of run 90
-(runs/, record 26).
+final netlist without delays, and it passed on the netlist of run 96
+(runs/, record 27).
 
 To time shift across the chip, you read ``twb_shift_slow.lib`` or
 ``twb_shift_fast.lib`` with ``twb_shift.sdc``, in place of the netlist
@@ -436,8 +437,13 @@ views, Timing models). Sign-off also ran the typical corner (1.2 V,
 Open items
 ----------
 
-These items stay open on the signed-off layout of run 90.
+These items stay open on release 1.3's layout of run 96.
 
+* ``core_clk``'s tree has 0.855 ns of skew at the slow corner, against
+  the limit of 0.6 ns (insertion 2.836 ns, within 3.0 ns). Bank pair 1's
+  write registers are the earliest sinks and pair 3's the latest. Balance
+  your tree against the mean arrival in the table above. Release 1.3 is
+  not signed off for this reason.
 * Not run: the kit's extra DRC rules and the metal density check.
   Sign-off runs only the kit's main rules on a design of over 10,000
   cells.
@@ -445,25 +451,17 @@ These items stay open on the signed-off layout of run 90.
   extraction at the typical corner only.
 * The write path still crosses the bank column twice (deskew unit to
   parser, and write queue to the write spine through the clock strip),
-  and global route overflows by 241 tracks at the east ends of the
-  channels of banks 2 to 5 and at the read spine's north end. Detailed
-  routing clears it. The write queue's bus to the bank pairs' write
-  registers, and several other paths that cross more than 1 mm of the
-  block, run through chains of repair buffers. They meet timing in both
-  modes at both corners.
+  and global route overflows by 958 tracks, mostly at the read spine's
+  north end. Detailed routing clears it. The write queue's bus to the
+  bank pairs' write registers, and several other paths that cross more
+  than 1 mm of the block, run through chains of repair buffers. They meet
+  timing in both modes at both corners.
 * The APB bridge does not read ``apb_enable``, which is allowed for a
   master that keeps the protocol (see APB above). Sign-off lists it as an
   unread input.
-* The hand-off views of this layout were built by ``make handoff`` and
-  read back (run 91, on run 89's build folder, whose final DEF is run
-  90's byte for byte): the functional models' port windows lie within
-  0.018 ns of the block's own timing at both corners, and the shift
-  models' within 0.055 ns (runs/, record 26). The test top of record 16
-  routed all 332 signal pins of this abstract with no router or check
-  violation and no net over the antenna ratios (run 91). Your grid on the
-  TopMetal1 pins is untried.
+* HANDOFF_ITEM
 * The other measured figures of this guide that name runs 52 to 55 are
-  release 1.1's and were not measured again on release 1.2's layout.
+  release 1.1's and were not measured again on later layouts.
 
 The views change with any change to the layout, and every figure in
 this guide must then be read again.

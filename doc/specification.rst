@@ -648,32 +648,34 @@ tree is built for the target, and ``make clock-report`` holds it to the
 limit at the slow and the fast corner.
 
 Each entry gives the skew, then the largest insertion, in ns. The
-measured figures are from release 1.2's layout (run 90), read by
-``make clock-report`` in mode ``func`` during its sign-off (runs/,
-record 26). Release 1.1's are in record 24 and release 1.0's in record 15.
+measured figures are from release 1.3's layout (run 96), read by
+``make clock-report`` in mode ``func`` (runs/, record 27). Release 1.2's
+are in record 26, release 1.1's in record 24 and release 1.0's in record
+15.
 
 ============== ============ ============ ============== ==============
 Tree           Target       Limit        Measured, slow Measured, fast
 ============== ============ ============ ============== ==============
-``rx_clk0``    0.35, 1.2    0.5, 1.5     0.049, 1.108   0.021, 0.454
-``rx_clk1``    0.35, 1.2    0.5, 1.5     0.084, 1.290   0.024, 0.519
-``rx_clk2``    0.35, 1.2    0.5, 1.5     0.112, 1.208   0.032, 0.493
-``rx_clk3``    0.35, 1.2    0.5, 1.5     0.042, 1.067   0.021, 0.445
-``core_clk``   0.5, 2.7     0.6, 3.0     0.536, 2.770   0.298, 1.186
-``pclk``       0.4, 2.2     0.6, 2.7     0.007, 0.584   0.006, 0.257
+``rx_clk0``    0.35, 1.2    0.5, 1.5     0.069, 1.111   0.020, 0.460
+``rx_clk1``    0.35, 1.2    0.5, 1.5     0.055, 1.181   0.020, 0.484
+``rx_clk2``    0.35, 1.2    0.5, 1.5     0.112, 1.215   0.043, 0.499
+``rx_clk3``    0.35, 1.2    0.5, 1.5     0.117, 1.203   0.041, 0.493
+``core_clk``   0.5, 2.7     0.6, 3.0     0.855, 2.836   0.354, 1.158
+``pclk``       0.4, 2.2     0.6, 2.7     0.009, 0.526   0.006, 0.226
 ``scan_clk``   see below    none         see below      see below
 ============== ============ ============ ============== ==============
 
-Every tree meets its limit at both corners. ``core_clk`` misses its
-target at the slow corner, by 0.036 ns of skew and 0.070 ns of insertion
-(release 1.1: 0.383 and 2.544 ns). The latest sinks are the bank pairs'
-write registers, behind their leaf gates at the channels' west ends,
-and the earliest the banks' clock pins. After the tree is built, the
-clock-tree stage moves the clock pin of each leaf gate whose registers
-come late to an earlier net of the tree (record 26); without that step
-the slow corner's skew was 0.624 ns (run 77). ``rx_clk1`` and
-``rx_clk2`` are 0.090 and 0.008 ns over their insertion target at the
-slow corner, as on run 77's layout.
+``core_clk`` misses its limit at the slow corner by 0.255 ns of skew,
+and the release is not signed off (release 1.2: 0.536 ns). After the
+tree is built, the clock-tree stage moves the clock pin of each leaf
+gate whose registers come late to an earlier net of the tree (record
+26). On release 1.3's netlist that step moved bank pair 1's leaf gate
+0.748 ns up the tree for 0.074 ns of lateness, so pair 1's write
+registers are the earliest sinks (1.982 ns) and pair 3's the latest
+(2.836 ns); the other sinks spread over 0.642 ns (record 27). Every
+other tree meets its limit at both corners, and ``rx_clk2`` and
+``rx_clk3`` are 0.015 and 0.003 ns over their insertion target at the
+slow corner.
 
 The lane trees are kept short because the lane inputs' minimum delay of 1.6 ns, counted at the
 clock pin, must cover the insertion. To keep them short, each lane's
@@ -823,7 +825,8 @@ Floorplan
 ---------
 
 The die is sized for 62% utilization at the start of placement, and
-release 1.2's is 2,770 by 2,146 um. From west to east the block follows
+release 1.2's is 2,770 by 2,146 um, which release 1.3 keeps at 62.6%.
+From west to east the block follows
 the data: a lane strip about 270 um wide with the four lanes from north
 to south and the deskew unit beside them, a bank column about 900 um wide
 with the eight banks as four facing pairs (upper bank R0 with its pins
