@@ -12,7 +12,9 @@ settles.
 Cases L1 and L2 were found on the layout after RTL freeze. Each is a
 fault of the flow that a run showed, and each fix changes the flow, not
 the RTL. Case L3 was found on the global-route overflow of release 1.1
-and changes the RTL of the window buffer for release 1.2.
+and changes the RTL of the window buffer for release 1.2. Cases T1 to
+T5 were found by tests on release 1.2's RTL, and release 1.3 mends them
+(runs/, record 27). T1 is the part of L3 that the chosen grant left open.
 
 .. list-table::
    :header-rows: 1
@@ -220,3 +222,52 @@ and changes the RTL of the window buffer for release 1.2.
        "write issued the cycle before a read of its bank", "grant against
        the chosen carrier" and "retries of an unwritten word leave its bank
        to writes", and the unit bench's bank-pin and grant assertions
+
+   * - T1
+     - Six carriers left enabled without frames retry unwritten words of
+       one bank, and the chosen grant keeps that bank from writes in every
+       cycle, so a healthy carrier's queued words for it wait until the
+       queue overruns and about 200 of its samples are released as
+       underruns
+     - high
+     - The grant and the reads follow each carrier's ready flag (L3)
+     - bench run ``retry_bank``, ring model run ``ring_ready_grant``
+
+   * - T2
+     - The loop's ``d`` takes the unlimited correction while the pipeline
+       applies it limited to 64 Tc, so after a larger error the pipeline
+       stays behind ``d`` for good and keeps releasing underruns
+     - high
+     - ``d`` advances by the limited correction (Tracking loop). A
+       correction replaced before it reaches a sample is still lost to
+       the pipeline and stays open
+     - bench run ``track_settle``, model check ``tracking_closed_loop``
+
+   * - T3
+     - A core reset inside the setup window of a pclk edge is captured
+       apart by the bridge's registers, which can leave ``request`` high
+       with the handshake at its end, so that every later APB access waits
+       until presetn
+     - high
+     - The core's reset state enters pclk through a synchronizer that
+       presetn sets, ``request`` falls on every way out of its state, and
+       the answer data have no reset
+     - control unit tests ``core_reset_capture`` and ``core_reset_answer``
+
+   * - T4
+     - A carrier stepping 1.5 to 2.6 samples beside five carriers of step
+       1 in its pipeline misses most of its fetches, because one read in
+       flight and plain round robin do not cover the wait for its slot
+     - high
+     - Two reads in flight for each carrier, and need-first service
+       (Fetching and scheduling)
+     - bench run ``fast_shared``, pipeline unit test ``shared``
+
+   * - T5
+     - A lane reset clears the overflow toggle while the core side keeps
+       its last value, so a toggle synchronizer that resolves a cycle
+       before the lane-up flag's counts an overflow that did not happen
+     - medium
+     - The toggle has no lane reset and is cleared only while the write
+       side sees the core in reset
+     - lanes unit run ``reset_overflow``, lane model ``lanes_toggle_cleared``
