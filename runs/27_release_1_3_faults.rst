@@ -13,8 +13,8 @@ The faults and their tests
 ============================== ============================================== ===========================================
 Fault                          Mend                                           Test, and what it gave on release 1.2
 ============================== ============================================== ===========================================
-Retrying carriers held a       Each carrier has a ready flag (FP below WP),   Bench run ``retry_bank``: QUEUE_OVERRUN_
-bank's writes back until the   registered every cycle. A read takes its bank  COUNT read 5 and carrier 7 released 21
+Retrying carriers held a       Each carrier has a ready flag (FP below WP),   Bench run ``retry_bank``: the queue overrun
+bank's writes back until the   registered every cycle. A read takes its bank  counter read 5 and carrier 7 released 21
 write queue overran            and the grant keeps the chosen carrier's bank  underruns from sample 291. Window unit
                                free only under that flag                      bench: grant against the flag in every
                                                                               cycle. Ring model ``ring_ready_grant``
