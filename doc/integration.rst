@@ -285,8 +285,8 @@ against the clock of its chain's domain. In mode ``shift`` every port
 except the clocks and resets is timed at 8.0 ns against ``scan_clk``. The
 reset pins are asynchronous and have no budget.
 
-On the layout of run 96, sign-off's worst setup slack is SIGN_SETUP ns and
-its worst hold slack SIGN_HOLD ns. The flow's own final timing on the same
+On the layout of run 96, sign-off's worst setup slack is 0.210 ns and
+its worst hold slack 0.029 ns. The flow's own final timing on the same
 layout puts the worst setup end (+0.200 ns, mode ``func``, slow corner)
 on bank 6's read data register, ``read_data[15]`` of the window buffer. On run 77's layout the worst port paths in ``func``
 at the slow corner kept 2.22 ns of output setup (to ``scan_out[5]``) and
@@ -459,7 +459,13 @@ These items stay open on release 1.3's layout of run 96.
 * The APB bridge does not read ``apb_enable``, which is allowed for a
   master that keeps the protocol (see APB above). Sign-off lists it as an
   unread input.
-* HANDOFF_ITEM
+* The hand-off views of this layout were built by ``make handoff`` and
+  read back (run 97, on a copy of run 96's build folder): the functional
+  models' port windows lie within 0.018 ns of the block's own timing at
+  both corners, and the shift models' within 0.091 ns (runs/, record 27).
+  The test top of record 16 routed all 332 signal pins of this abstract
+  with no router or check violation and no net over the antenna ratios
+  (run 97). Your grid on the TopMetal1 pins is untried.
 * The other measured figures of this guide that name runs 52 to 55 are
   release 1.1's and were not measured again on later layouts.
 

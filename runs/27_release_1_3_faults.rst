@@ -77,8 +77,9 @@ Run 96, release layout
 
 Run 96 is ``make flow`` on a clean checkout of ``ac453b3`` (28 minutes at
 eight threads), then sign-off and the project's scripts on that build
-folder with the commits after it, which change no file that the flow
-reads. Synthesis gave 156,391 cells, 146,238 without buffers and ties
+folder at ``6869711``, whose commits after ``ac453b3`` change no layout
+stage (the final timing reports were made again with the path-delay
+list below). Synthesis gave 156,391 cells, 146,238 without buffers and ties
 (143,845 for release 1.2).
 
 Global route missed by 0.185 ns on five endpoints (TNS -0.63 ns). The
@@ -129,13 +130,44 @@ global route overflow               305 tracks       958 tracks
 routed before the ECO, setup WNS    +0.196 ns        +0.127 ns
 cells changed by the routed ECO     16               29
 detailed-route violations           0                0
-sign-off setup slack                +0.291 ns        SIGNOFF_SETUP
-sign-off hold slack                 +0.027 ns        SIGNOFF_HOLD
-sign-off ``power_mw``               35.37 mW         SIGNOFF_POWER
-sign-off ``cell_area_um2``          3,007,790        SIGNOFF_AREA
+sign-off setup slack                +0.291 ns        +0.210 ns
+sign-off hold slack                 +0.027 ns        +0.029 ns
+sign-off ``power_mw``               35.37 mW         35.36 mW
+sign-off ``cell_area_um2``          3,007,790        3,043,000
 ``core_clk`` skew, insertion, slow  0.536, 2.770 ns  0.855, 2.836 ns
 ``core_clk`` skew, insertion, fast  0.298, 1.186 ns  0.354, 1.158 ns
 scan flops, chains                  23,090, 13       23,214, 13
-``make power``, sustained           106.36 mW        MAKE_POWER
-``make power``, idle ratio          9.18%            MAKE_IDLE
+``make power``, sustained           106.36 mW        106.94 mW
+``make power``, idle ratio          9.18%            8.74%
 =================================== ================ ================
+
+Run 97 built the hand-off views on a copy of run 96's build folder, read
+them back and routed the test top to the new abstract. The functional
+models' port windows lie within 0.018 ns of the block's own timing, and
+the shift models' within 0.091 ns (0.055 ns on release 1.2's layout).
+The test top reached all 332 block pins with no router, check or
+antenna violation. ``scan_clk`` presents 0.216 pF at the slow corner
+(0.133 pF on release 1.2's layout).
+
+Run 98 is CI (``.ci/run``) on a clean clone of ``a2232fa`` with an empty
+HOME. It passed in 41 minutes, beside run 96's sign-off and run 97, and
+its final DEF is run 96's byte for byte. Its mutant check caught 83.3%
+in the whole design and 90.0% in the control logic, and both bars pass.
+Survivors 6 (a stuck bit of the write queue's copy of a fetch pointer)
+and 110 (a stuck bit of a start fetch pointer) are new with the mends
+and have no better test yet.
+
+Run 96's sign-off passed 28 checks and failed one: the goal on
+``cell_area_um2`` of at most 3,030,000 um2, which release 1.2 set, read
+3,043,000 um2. ::
+
+    FAIL  goals        4 of 5 items passed, 0 s
+            fail cell_area_um2: 3.043e+06 (at most 3.03e+06)
+    SIGNOFF FAIL twb (not signed off): 28 passed; failed: goals; not applicable: frozen, rebuilt, levels, faults, record
+
+The miss now stands in ``signoff/pending``. The mutant check caught
+83.3% in the whole design and 90.0% in the control logic, and gate-level
+simulation passed 24 of 24 runs on the synthesized and final netlists.
+The project's scripts on run 96: scan flush, reset states, crossings,
+equivalence and power pass (106.94 mW sustained against 107 mW, 8.74%
+idle), and the clock report fails on ``core_clk``'s skew.

@@ -106,7 +106,9 @@ Run Commit                   Stage        WNS (ns)   TNS (ns)   Hold Overflow   
 93  ``9d29956`` on run 89    routed                                                                  26_release_1_2_clock_balance
 94  ``b8669b5`` on run 89    clock tree                                                              26_release_1_2_clock_balance
 95  ``6301cb7`` working tree routed       +0.174     0               406 tracks   0                  27_release_1_3_faults
-96  ``ac453b3`` clean        sign-off     RUN96WNS   0               958 tracks   0     RUN96AREA    27_release_1_3_faults
+96  ``ac453b3`` clean        sign-off     +0.210     0               958 tracks   0     3.04         27_release_1_3_faults
+97  run 96's views           hand-off                                                                27_release_1_3_faults
+98  ``a2232fa`` CI           routed       +0.200     0               958 tracks   0                  27_release_1_3_faults
 === ======================== ============ ========== ========== ==== ============ ===== ============ ======================
 
 Runs 8 and 9 are one flow run; run 9 was repeated on a clean checkout
@@ -221,6 +223,11 @@ with the window buffer's mend and a working copy of the pipelines'
 fetch; its WNS is the last ECO round's before it ran. Run 96 is
 ``make flow`` on a clean checkout of ``ac453b3`` with the
 specification's lock beside it, then sign-off (``--record``) and the
-project's scripts on that build folder at ``SIGNOFF_COMMIT``, whose
-commits after ``ac453b3`` change no file that the flow reads; its WNS is
-sign-off's.
+project's scripts on that build folder at ``6869711``, whose
+commits after ``ac453b3`` change no layout stage (the final timing
+reports were made again with ``b02d0ca``'s path-delay list); its WNS is
+sign-off's. Run 97 built the hand-off views on a copy of run 96's build
+folder, read them back and routed the test top to the abstract.
+Run 98 is CI on a clean clone of ``a2232fa`` with an empty HOME (41
+minutes, beside run 96's sign-off and run 97), whose final DEF is run
+96's byte for byte; its WNS is the flow's final timing.
