@@ -11,7 +11,8 @@ on its north edge. The test ports are on the south edge.
 Its views come from release 1.3's routed layout, run 96 (``make flow``
 on a clean checkout of ``ac453b3``, runs/, record 27). Release 1.3 is not
 signed off: ``core_clk``'s tree misses its skew limit at the slow corner
-(below and Open items). Release 1.2 (run 90) is the last signed-off
+(below and Open items), and sign-off's cell area misses the goal that
+release 1.2 set (3,043,000 against 3,030,000 um2). Release 1.2 (run 90) is the last signed-off
 layout. The outline, the pin table and the hand-off read-back below are
 from run 96. Figures that name runs 52 to 55 are release 1.1's, on the
 former outline, and were not measured again. Release 1.3 mends five
