@@ -55,7 +55,8 @@ $(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/synth.v $(call src,$(FLOW_COMMON) flow/
 	$(LAYOUT) flow/floorplan.tcl > $(BUILD_DIR)/floorplan.log 2>&1 || (tail -20 $(BUILD_DIR)/floorplan.log; false)
 
 # Global placement, scan stitching, repair and detailed placement
-$(BUILD_DIR)/place.odb: $(BUILD_DIR)/floorplan.odb $(call src,$(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/timing_report.tcl)
+$(BUILD_DIR)/place.odb: $(BUILD_DIR)/floorplan.odb $(call src,$(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/share_ties.tcl \
+  flow/timing_report.tcl)
 	$(LAYOUT) flow/place.tcl > $(BUILD_DIR)/place.log 2>&1 || (tail -20 $(BUILD_DIR)/place.log; false)
 	cat $(BUILD_DIR)/place_timing_summary.rpt
 

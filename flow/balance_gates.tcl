@@ -4,8 +4,9 @@
 # A leaf gate that stands far from its clock's trunk, and whose own branch is long, takes its clock at
 # the same level as the registers beside it, and its registers then come last by the gate's delay and
 # its branch's depth. This moves such a gate's clock pin up the tree, to the nearest net of the same
-# polarity that is early enough, within a given distance of the gate. It adds no cell. A tree cell that
-# then drives nothing is removed.
+# polarity that is early enough, within a given distance of the gate, and no further than keeps the
+# branch's earliest register from coming before the early end of the clock's arrivals. It adds no cell.
+# A tree cell that then drives nothing is removed.
 #
 # Arrivals are the late rising ones of the session's parasitics, at the slowest corner loaded.
 
@@ -141,8 +142,11 @@ proc balance_gated_branches {clock_name quantile margin reach} {
     error "balance: no register arrivals for $clock_name"
   }
   set target [lindex $arrivals [expr {int($quantile * ([llength $arrivals] - 1))}]]
-  puts [format "balance: %s, %d registers, latest %.3f ns, quantile %.3f at %.3f ns" $clock_name \
-    [llength $arrivals] [lindex $arrivals end] $quantile $target]
+  # No branch is brought forward past the same quantile from the early end, so that a move cannot
+  # widen the skew at that end by more than it takes off at the late end
+  set floor [lindex $arrivals [expr {int((1.0 - $quantile) * ([llength $arrivals] - 1))}]]
+  puts [format "balance: %s, %d registers, latest %.3f ns, quantile %.3f at %.3f ns, floor %.3f ns" \
+    $clock_name [llength $arrivals] [lindex $arrivals end] $quantile $target $floor]
 
   # Take the gates first, since the moves below remove tree cells
   set gates {}
@@ -160,14 +164,19 @@ proc balance_gated_branches {clock_name quantile margin reach} {
     lassign [lindex $sinks 0] first_inst first_pin
     if {![info exists member([plain_name $first_inst]/$first_pin)]} continue
     set latest -1e9
+    set earliest 1e9
     foreach sink $sinks {
       set arrival [pin_arrival {*}$sink]
       if {$arrival ne "" && $arrival > $latest} {
         set latest $arrival
       }
+      if {$arrival ne "" && $arrival < $earliest} {
+        set earliest $arrival
+      }
     }
     set excess [expr {$latest - $target}]
     if {$excess <= $margin} continue
+    set allowed [expr {$earliest - $floor}]
 
     # Walk up the tree from the gate's clock net, keeping the nets of the same polarity
     set now [pin_arrival $gate [[$gate_in getMTerm] getName]]
@@ -195,6 +204,9 @@ proc balance_gated_branches {clock_name quantile margin reach} {
       set arrival [pin_arrival $up_driver [[$up_out getMTerm] getName]]
       if {$arrival eq ""} continue
       set gain [expr {$now - $arrival}]
+      # Nets further up are earlier still, so the walk ends at the first that brings the branch's
+      # earliest register before the floor
+      if {$gain > $allowed} break
       if {$gain > $best_gain} {
         set best $net
         set best_gain $gain
@@ -202,8 +214,9 @@ proc balance_gated_branches {clock_name quantile margin reach} {
       if {$gain >= $excess} break
     }
     if {$best eq ""} {
-      puts [format "balance: %s is %.3f ns late, with no earlier net of its polarity within %.0f um" \
-        [$gate getName] $excess $reach]
+      puts [format "balance: %s is %.3f ns late, with no earlier net of its polarity within %.0f um %s" \
+        [$gate getName] $excess $reach \
+        [format "that keeps its earliest register (%.3f ns) at or after the floor" $earliest]]
       continue
     }
     set old [$gate_in getNet]

@@ -10,8 +10,9 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold}
 # Spread the cells
 global_placement -timing_driven -density $place_density
 
-# Stitch the chains on the first placement
+# Stitch the chains on the first placement, then let nearby pins share their ties
 source flow/scan_stitch.tcl
+source flow/share_ties.tcl
 
 # Buffer the ports and repair slew, load and fanout, scan_en included
 buffer_ports

@@ -33,6 +33,8 @@ set pair_gap 20.0
 set clock_strip_height [flow_setting CLOCK_STRIP_HEIGHT 150.0]
 set east_margin 10.0
 set tie_separation 1.0
+set tie_share_bin 40.0
+set tie_share_loads 8
 set table_east_gap [flow_setting TABLE_EAST_GAP 100.0]
 set table_drop [flow_setting TABLE_DROP 1.0]
 
