@@ -5,8 +5,10 @@
 # the same level as the registers beside it, and its registers then come last by the gate's delay and
 # its branch's depth. This moves such a gate's clock pin up the tree, to the nearest net of the same
 # polarity that is early enough, within a given distance of the gate, and no further than keeps the
-# branch's earliest register from coming before the early end of the clock's arrivals. It adds no cell.
-# A tree cell that then drives nothing is removed.
+# branch's earliest register from coming before the early end of the clock's arrivals. A move is kept
+# only if, timed again with the gate's load on its new net, the branch ends earlier and still starts
+# after that floor; otherwise the next net down is tried. It adds no cell. A tree cell that then drives
+# nothing is removed.
 #
 # Arrivals are the late rising ones of the session's parasitics, at the slowest corner loaded.
 
@@ -92,6 +94,23 @@ proc gate_branch_sinks {gate} {
   list $sinks $nested
 }
 
+# Latest and earliest arrival over a branch's sinks
+proc branch_span {sinks} {
+  set latest -1e9
+  set earliest 1e9
+  foreach sink $sinks {
+    set arrival [pin_arrival {*}$sink]
+    if {$arrival eq ""} continue
+    if {$arrival > $latest} {
+      set latest $arrival
+    }
+    if {$arrival < $earliest} {
+      set earliest $arrival
+    }
+  }
+  list $latest $earliest
+}
+
 proc inst_centre {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -163,28 +182,19 @@ proc balance_gated_branches {clock_name quantile margin reach} {
     if {$nested || [llength $sinks] == 0} continue
     lassign [lindex $sinks 0] first_inst first_pin
     if {![info exists member([plain_name $first_inst]/$first_pin)]} continue
-    set latest -1e9
-    set earliest 1e9
-    foreach sink $sinks {
-      set arrival [pin_arrival {*}$sink]
-      if {$arrival ne "" && $arrival > $latest} {
-        set latest $arrival
-      }
-      if {$arrival ne "" && $arrival < $earliest} {
-        set earliest $arrival
-      }
-    }
+    lassign [branch_span $sinks] latest earliest
     set excess [expr {$latest - $target}]
     if {$excess <= $margin} continue
     set allowed [expr {$earliest - $floor}]
 
-    # Walk up the tree from the gate's clock net, keeping the nets of the same polarity
+    # Walk up the tree from the gate's clock net, keeping the nets of the same polarity. Nets further
+    # up are earlier still, so the walk ends at the first that would bring the branch's earliest
+    # register before the floor.
     set now [pin_arrival $gate [[$gate_in getMTerm] getName]]
     lassign [inst_centre $gate] gx gy
     set net [$gate_in getNet]
     set inverted 0
-    set best ""
-    set best_gain 0
+    set candidates {}
     while {1} {
       set driver [net_driver $net]
       if {$driver eq "" || [clock_cell_role $driver] ni {buffer inverter}} break
@@ -204,27 +214,45 @@ proc balance_gated_branches {clock_name quantile margin reach} {
       set arrival [pin_arrival $up_driver [[$up_out getMTerm] getName]]
       if {$arrival eq ""} continue
       set gain [expr {$now - $arrival}]
-      # Nets further up are earlier still, so the walk ends at the first that brings the branch's
-      # earliest register before the floor
       if {$gain > $allowed} break
-      if {$gain > $best_gain} {
-        set best $net
-        set best_gain $gain
+      if {$gain > 0} {
+        lappend candidates [list $net $gain]
       }
       if {$gain >= $excess} break
     }
-    if {$best eq ""} {
-      puts [format "balance: %s is %.3f ns late, with no earlier net of its polarity within %.0f um %s" \
+
+    # Try the nets from the latest that covers the lateness (the walk's last) down, and keep the first
+    # move after which, with the gate's load on its new net, the branch ends earlier and starts no
+    # earlier than the floor
+    set old [$gate_in getNet]
+    set done 0
+    foreach candidate [lreverse $candidates] {
+      lassign $candidate new gain
+      $gate_in disconnect
+      $gate_in connect $new
+      estimate_parasitics -placement
+      lassign [branch_span $sinks] new_latest new_earliest
+      if {$new_latest < $latest - $margin && $new_earliest >= $floor} {
+        puts [format "balance: %s is %.3f ns late; its clock pin moves from %s to %s, %s" \
+          [$gate getName] $excess [$old getName] [$new getName] \
+          [format "%.3f ns estimated, %.3f ns earlier at its latest register" $gain [expr {$latest - $new_latest}]]]
+        set done 1
+        break
+      }
+      puts [format "balance: %s to %s not taken: its registers would span %.3f to %.3f ns" \
+        [$gate getName] [$new getName] $new_earliest $new_latest]
+      $gate_in disconnect
+      $gate_in connect $old
+      estimate_parasitics -placement
+    }
+    if {!$done} {
+      puts [format "balance: %s is %.3f ns late, and no net of its polarity within %.0f um helps %s" \
         [$gate getName] $excess $reach \
-        [format "that keeps its earliest register (%.3f ns) at or after the floor" $earliest]]
+        [format "without its earliest register (%.3f ns) coming before the floor" $earliest]]
       continue
     }
-    set old [$gate_in getNet]
-    puts [format "balance: %s is %.3f ns late; its clock pin moves from %s to %s, %.3f ns earlier" \
-      [$gate getName] $excess [$old getName] [$best getName] $best_gain]
-    $gate_in disconnect
-    $gate_in connect $best
     remove_unloaded_tree_cells $old
+    estimate_parasitics -placement
     incr moved
   }
   puts "balance: $clock_name, $moved gates moved"
