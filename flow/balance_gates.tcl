@@ -3,12 +3,12 @@
 # The tree builder balances the branches behind clock gates against the rest of the tree only coarsely.
 # A leaf gate that stands far from its clock's trunk, and whose own branch is long, takes its clock at
 # the same level as the registers beside it, and its registers then come last by the gate's delay and
-# its branch's depth. This moves such a gate's clock pin up the tree, to the nearest net of the same
-# polarity that is early enough, within a given distance of the gate, and no further than keeps the
-# branch's earliest register from coming before the early end of the clock's arrivals. A move is kept
-# only if, timed again with the gate's load on its new net, the branch ends earlier and still starts
-# after that floor; otherwise the next net down is tried. It adds no cell. A tree cell that then drives
-# nothing is removed.
+# its branch's depth. This moves such a gate's clock pin to another net of the same polarity in its
+# subtree, within a given distance of the gate, whose earlier arrival best makes up the lateness
+# without bringing the branch's earliest register before the early end of the clock's arrivals. A move
+# is kept only if, timed again with the gate's load on its new net, the branch ends earlier and still
+# starts after that floor; otherwise the next candidate is tried. It adds no cell. A tree cell that
+# then drives nothing is removed.
 #
 # Arrivals are the late rising ones of the session's parasitics, at the slowest corner loaded.
 
@@ -144,7 +144,7 @@ proc remove_unloaded_tree_cells {net} {
 # Move the clock pins of leaf gates whose latest register comes more than `margin` after the quantile
 # `quantile` of all register arrivals of the clock, at most `reach` microns from the new driver
 proc balance_gated_branches {clock_name quantile margin reach} {
-  global block dbu
+  global block dbu balance_tries
   set clock [get_clocks $clock_name]
 
   # Arrivals of every register of the clock
@@ -187,14 +187,13 @@ proc balance_gated_branches {clock_name quantile margin reach} {
     if {$excess <= $margin} continue
     set allowed [expr {$earliest - $floor}]
 
-    # Walk up the tree from the gate's clock net, keeping the nets of the same polarity. Nets further
-    # up are earlier still, so the walk ends at the first that would bring the branch's earliest
-    # register before the floor.
+    # Walk up from the gate's clock net through buffers and inverters to the top of its subtree (the net
+    # that a gate, a root cell or the port drives), counting the inversions
     set now [pin_arrival $gate [[$gate_in getMTerm] getName]]
     lassign [inst_centre $gate] gx gy
-    set net [$gate_in getNet]
+    set old [$gate_in getNet]
+    set net $old
     set inverted 0
-    set candidates {}
     while {1} {
       set driver [net_driver $net]
       if {$driver eq "" || [clock_cell_role $driver] ni {buffer inverter}} break
@@ -204,38 +203,56 @@ proc balance_gated_branches {clock_name quantile margin reach} {
         set inverted [expr {!$inverted}]
       }
       set net [$driver_in getNet]
-      set up_driver [net_driver $net]
-      if {$up_driver eq "" || [clock_cell_role $up_driver] ni {buffer inverter}} break
-      if {$inverted} continue
-      lassign [inst_centre $up_driver] dx dy
-      set distance [expr {(abs($dx - $gx) + abs($dy - $gy)) / double($dbu)}]
-      if {$distance > $reach} continue
-      lassign [clock_cell_pins $up_driver] up_in up_out
-      set arrival [pin_arrival $up_driver [[$up_out getMTerm] getName]]
-      if {$arrival eq ""} continue
-      set gain [expr {$now - $arrival}]
-      if {$gain > $allowed} break
-      if {$gain > 0} {
-        lappend candidates [list $net $gain]
-      }
-      if {$gain >= $excess} break
     }
 
-    # Try the nets from the latest that covers the lateness (the walk's last) down, and keep the first
-    # move after which, with the gate's load on its new net, the branch ends earlier and starts no
-    # earlier than the floor
-    set old [$gate_in getNet]
+    # Candidates: the nets of that subtree with the gate's polarity whose buffer or inverter stands
+    # within reach, and which bring the branch forward without its earliest register coming before
+    # the floor. Staying in the subtree keeps the gate behind the same root gate, so behind the same
+    # enables.
+    set candidates {}
+    set front [list [list $net 0]]
+    while {[llength $front]} {
+      lassign [lindex $front end] net parity
+      set front [lrange $front 0 end-1]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set role [clock_cell_role $inst]
+        if {$role ni {buffer inverter}} continue
+        lassign [clock_cell_pins $inst] cell_in cell_out
+        if {$cell_out eq "" || [$cell_out getNet] eq "NULL"} continue
+        set child [$cell_out getNet]
+        set child_parity [expr {$parity ^ ($role eq "inverter")}]
+        lappend front [list $child $child_parity]
+        if {$child_parity != $inverted || $child eq $old} continue
+        lassign [inst_centre $inst] dx dy
+        set distance [expr {(abs($dx - $gx) + abs($dy - $gy)) / double($dbu)}]
+        if {$distance > $reach} continue
+        set arrival [pin_arrival $inst [[$cell_out getMTerm] getName]]
+        if {$arrival eq ""} continue
+        set gain [expr {$now - $arrival}]
+        if {$gain <= 0 || $gain > $allowed} continue
+        # Rank by how far the gain misses the lateness, a tenth of a nanosecond weighing as 100 um
+        set score [expr {1000.0 * abs($gain - $excess) + $distance}]
+        lappend candidates [list $child $gain $score]
+      }
+    }
+    set candidates [lrange [lsort -real -index 2 $candidates] 0 [expr {$balance_tries - 1}]]
+
+    # Keep the first move after which, with the gate's load on its new net, the branch ends earlier and
+    # starts no earlier than the floor
     set done 0
-    foreach candidate [lreverse $candidates] {
+    foreach candidate $candidates {
       lassign $candidate new gain
       $gate_in disconnect
       $gate_in connect $new
       estimate_parasitics -placement
       lassign [branch_span $sinks] new_latest new_earliest
       if {$new_latest < $latest - $margin && $new_earliest >= $floor} {
+        set gained [expr {$latest - $new_latest}]
         puts [format "balance: %s is %.3f ns late; its clock pin moves from %s to %s, %s" \
           [$gate getName] $excess [$old getName] [$new getName] \
-          [format "%.3f ns estimated, %.3f ns earlier at its latest register" $gain [expr {$latest - $new_latest}]]]
+          [format "%.3f ns estimated, %.3f ns earlier at its latest register" $gain $gained]]
         set done 1
         break
       }
@@ -246,8 +263,8 @@ proc balance_gated_branches {clock_name quantile margin reach} {
       estimate_parasitics -placement
     }
     if {!$done} {
-      puts [format "balance: %s is %.3f ns late, and no net of its polarity within %.0f um helps %s" \
-        [$gate getName] $excess $reach \
+      puts [format "balance: %s is %.3f ns late, and none of %d nets of its polarity within %.0f um helps %s" \
+        [$gate getName] $excess [llength $candidates] $reach \
         [format "without its earliest register (%.3f ns) coming before the floor" $earliest]]
       continue
     }

@@ -109,6 +109,7 @@ set tree_max_skew 0.3
 set balance_quantile 0.99
 set balance_margin 0.03
 set balance_reach 700.0
+set balance_tries 6
 set hold_margin 0.05
 set shift_setup_margin 0.4
 set scan_balance_rounds 12
