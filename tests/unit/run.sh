@@ -214,9 +214,9 @@ test_proofs() {
     "if ({1'b0, error_shifted[40:31]} == '0 ||"
 
   # Bit 40 of the same test, which matters, so the proof must find the difference. The equivalence
-  # checker's search for a differing trace is not repeatable: on the same inputs, at one thread or two,
-  # 2 of 10 runs ended without an answer (unmatched registers, no trace), so up to five attempts are
-  # made, each only after one without an answer, and only a found difference passes.
+  # checker's search for a differing trace is not repeatable: on the same inputs, 2 of 10 runs at one
+  # thread and 1 of 3 at two ended without an answer (unmatched registers, no trace), so up to five
+  # attempts are made, each only after one without an answer, and only a found difference passes.
   echo "proofs: tracking loop, bit 40 of the error's zero test held at 0"
   check "proof error zero test bit 40 differs" "$dir/error_bit40.log" '^MUTANT DIFFERS$' \
     bash -c 'for attempt in 1 2 3 4 5; do tools/mutant_equivalence.sh "$@"; status=$?; [[ $status -eq 2 ]] || break;
