@@ -180,8 +180,11 @@ T5 were found by tests on release 1.2's RTL, and release 1.3 mends them
      - Every constant input gets its own tie cell in the floorplan stage,
        before timing-driven placement can buffer a shared one. The loads of
        the buffers that synthesis put behind its ties move onto the ties,
-       and the tie nets are kept out of later repairs
-     - sign-off electrical check (runs/, records 09 and 10)
+       and the tie nets are kept out of later repairs. Once the first global
+       placement has spread the cells, up to eight standard-cell pins in a
+       40 um square share one tie at their centre; the SRAMs' pins keep
+       their own
+     - sign-off electrical check (runs/, records 09, 10 and 28)
 
    * - L2
      - The flow times both corners on the nominal extraction, while

@@ -13,7 +13,7 @@ Inveraray-TWB specification, Floorplan.
 .. figure:: twb_layout.png
    :width: 100%
 
-   The placed stage of release 1.3's layout (run 96), drawn by
+   The placed stage of release 1.3's layout (run 101), drawn by
    ``make picture``.
 
 Die and core
@@ -25,11 +25,13 @@ Item                         Value
 die                          2,770 by 2,146 um (5.94 mm2, 1.29:1)
 core                         (10.08, 11.34) to (2,760.00, 2,135.70) um
 rows                         562, CoreSite 0.48 by 3.78 um
-utilization at start         62.6% on release 1.3 (62% planned)
+utilization at start         61.7% on release 1.3 (62% planned)
 ============================ =======================================
 
 Utilization is the standard-cell area with the scan flops and the tie
-cells in, over the core area less the macros and their halos. Cells that
+cells in, over the core area less the macros and their halos. From
+release 1.3 on, nearby standard-cell pins share their ties, so the
+placed ties are fewer than the constant inputs. Cells that
 placement and repair add (port buffers, repair buffers, later the clock
 tree) are left out. Release 1.2 derives the outline by the method of RTL
 freeze from its own placed netlist, which carries the leaf clock gates,
@@ -52,8 +54,9 @@ reports the figure after every placement and fails when it is more than
 ``floorplan_utilization``. On release 1.1's layout it failed as it must:
 ``FAIL utilization 56.6% is more than 0.5 from 62.0%`` (run 57).
 Release 1.3 keeps release 1.2's outline, since the ``die_area_um2`` goal
-holds it, and its mends bring the cells to 2,688,736 um2, so the check
-reads 62.6%, which stays listed (runs/, record 27).
+holds it. Its mends bring about 26,000 um2 of cells, and the ties that
+nearby pins now share take about 38,000 um2 away, so the check reads
+61.7% (2,651,092 um2; runs/, record 28).
 
 Regions
 -------
@@ -302,24 +305,24 @@ the following:
 Results
 -------
 
-The figures below are from release 1.3's layout, run 96 (``make flow``
-on a clean checkout of ``ac453b3``), from release 1.2's, run 90 (one
+The figures below are from release 1.3's layout, run 101 (``make flow``
+on a checkout of ``0d85201``), from release 1.2's, run 90 (one
 ``make signoff`` on a clean checkout of ``54863c2``), and from release
 1.1's, run 52 at ``54b51df``, all with ``PIPES = 2``. Release 1.0's are
 in runs/, record 14. Utilization is counted as in Die and core. Global
 route keeps to its tracks from release 1.2 on, so its overflow is
 counted against the same capacity as every floorplan tried for it
-(runs/, records 25 to 27).
+(runs/, records 25 to 28).
 
 ======================================== ====================== ====================== ======================
-Item                                     Release 1.1 (run 52)   Release 1.2 (run 90)   Release 1.3 (run 96)
+Item                                     Release 1.1 (run 52)   Release 1.2 (run 90)   Release 1.3 (run 101)
 ======================================== ====================== ====================== ======================
 die                                      2,862 x 2,207 um       2,770 x 2,146 um       2,770 x 2,146 um
 cells from synthesis                     153,231                153,805                156,391
-utilization at start, with scan flops    56.6%                  62.0%                  62.6%
-utilization with placement's cells       60.4%                  66.3%                  66.9%
-global-route overflow                    607 tracks             305 tracks             958 tracks
-detailed routing                         0 violations, 11.99 m  0 violations, 12.31 m  0 violations, 12.59 m
+utilization at start, with scan flops    56.6%                  62.0%                  61.7%
+utilization with placement's cells       60.4%                  66.3%                  66.1%
+global-route overflow                    607 tracks             305 tracks             699 tracks
+detailed routing                         0 violations, 11.99 m  0 violations, 12.31 m  0 violations, 12.54 m
 ======================================== ====================== ====================== ======================
 
 The overflow is counted against the adjusted capacity before detailed
@@ -329,20 +332,22 @@ banks 2 to 5, where those banks' read data and the window buffer's
 response data leave for the read spine and the pipelines, and at the
 read spine's north end, where the parser's nets meet the clock strip
 (115% of what detailed routing can fill at the tightest gcell, on
-release 1.2's layout). Release 1.3's overflow lies two thirds at the
-read spine's north end (x 1,000 to 1,200 um, y 1,600 to 2,150 um), and
-its start of 62.6% on release 1.2's outline is listed open in
-``signoff/pending`` (runs/, record 27). The picture below is the routed
-layout of run 96.
+release 1.2's layout). Of release 1.3's 699 tracks, 397 lie at the read
+spine's north end (x 1,000 to 1,200 um, y 1,600 to 2,150 um) and 152
+along the boundary between the pipelines' bands, and the overflow is
+listed open in ``signoff/pending`` (runs/, record 28). Its start
+of 61.7% on release 1.2's outline counts the shared ties; with one tie
+for each constant input it read 62.6% (run 96, record 27). The picture
+below is the routed layout of run 101.
 
 .. image:: twb_routed.png
    :width: 100%
 
-The congestion map below marks the gcells that the global route of run 96
+The congestion map below marks the gcells that the global route of run 101
 left over the adjusted capacity.
 
 .. figure:: twb_congestion.png
    :width: 100%
 
-   Global-route overflow of release 1.3's layout (run 96), drawn by
+   Global-route overflow of release 1.3's layout (run 101), drawn by
    ``make picture``.

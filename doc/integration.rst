@@ -8,13 +8,13 @@ on ``pclk``. You connect the SerDes on its west edge, the DFE on its east
 edge, and the clock generator, the air-interface time bus and the APB
 on its north edge. The test ports are on the south edge.
 
-Its views come from release 1.3's routed layout, run 96 (``make flow``
-on a clean checkout of ``ac453b3``, runs/, record 27). Release 1.3 is not
-signed off: ``core_clk``'s tree misses its skew limit at the slow corner
-(below and Open items), and sign-off's cell area misses the goal that
-release 1.2 set (3,043,000 against 3,030,000 um2). Release 1.2 (run 90) is the last signed-off
-layout. The outline, the pin table and the hand-off read-back below are
-from run 96. Figures that name runs 52 to 55 are release 1.1's, on the
+Its views come from release 1.3's routed layout, run 101 (``make flow``
+on a checkout of ``0d85201``, runs/, record 28). Sign-off on it gives
+SIGNOFF PASS, but release 1.3 is not signed off: ``core_clk``'s tree misses its skew and insertion limits at
+the slow corner (below and Open items). Release 1.2 (run 90) is the last
+signed-off layout. The outline, the pin table and the hand-off read-back
+below are from run 101, whose floorplan and pins are those of release
+1.3's first layout (run 96). Figures that name runs 52 to 55 are release 1.1's, on the
 former outline, and were not measured again. Release 1.3 mends five
 faults of release 1.2's RTL on release 1.2's outline. It keeps the pin
 edges, pin groups and their order, ports, registers and function of the
@@ -37,7 +37,7 @@ on TopMetal2 only.
 
 Signal pins lie on Metal2 on the north and south edges and on Metal3 on
 the west and east edges. Each group below is kept together and in order.
-The places are those of the layout of run 96, and the abstract gives
+The places are those of the layout of run 101, and the abstract gives
 each pin's shape and place. The pin placer sets each group inside the
 stretch that the floorplan gives it, so the places follow the netlist:
 every group lies elsewhere along its stretch than in release 1.1
@@ -157,19 +157,19 @@ Use these figures to balance the chip's trees against the block. A
 sink's insertion is its clock arrival from the block's clock pin, midway
 between early and late arrival, and skew is the spread over every flop
 and SRAM clock pin of the tree. The figures were read by
-``make clock-report`` in mode ``func`` on release 1.3's layout (run 96,
-runs/, record 27), in ns. ``core_clk``'s skew misses its limit of 0.6 ns
-at the slow corner.
+``make clock-report`` in mode ``func`` on release 1.3's layout (run 101,
+runs/, record 28), in ns. ``core_clk``'s skew misses its limit of 0.6 ns,
+and its latest sink the insertion limit of 3.0 ns, at the slow corner.
 
 ============== ====== ============================ ============================
 Clock          Sinks  Slow: min, mean, max, skew   Fast: min, mean, max, skew
 ============== ====== ============================ ============================
-``rx_clk0``    358    1.041, 1.076, 1.111, 0.069   0.439, 0.450, 0.460, 0.020
-``rx_clk1``    358    1.126, 1.152, 1.181, 0.055   0.463, 0.476, 0.484, 0.020
-``rx_clk2``    358    1.103, 1.153, 1.215, 0.112   0.457, 0.476, 0.499, 0.043
-``rx_clk3``    358    1.087, 1.149, 1.203, 0.117   0.451, 0.477, 0.493, 0.041
-``core_clk``   21,835 1.982, 2.383, 2.836, 0.855   0.804, 1.010, 1.158, 0.354
-``pclk``       92     0.517, 0.521, 0.526, 0.009   0.219, 0.223, 0.226, 0.006
+``rx_clk0``    358    1.011, 1.035, 1.059, 0.049   0.417, 0.429, 0.441, 0.024
+``rx_clk1``    358    1.047, 1.066, 1.093, 0.046   0.435, 0.447, 0.456, 0.021
+``rx_clk2``    358    1.080, 1.113, 1.148, 0.068   0.445, 0.456, 0.469, 0.024
+``rx_clk3``    358    1.020, 1.058, 1.094, 0.073   0.428, 0.438, 0.447, 0.018
+``core_clk``   21,835 2.212, 2.479, 3.046, 0.833   0.918, 1.053, 1.307, 0.389
+``pclk``       92     0.513, 0.516, 0.519, 0.005   0.218, 0.221, 0.225, 0.007
 ============== ====== ============================ ============================
 
 The port budgets count from the mean clock arrival over all the
@@ -286,10 +286,11 @@ against the clock of its chain's domain. In mode ``shift`` every port
 except the clocks and resets is timed at 8.0 ns against ``scan_clk``. The
 reset pins are asynchronous and have no budget.
 
-On the layout of run 96, sign-off's worst setup slack is 0.210 ns and
-its worst hold slack 0.029 ns. The flow's own final timing on the same
-layout puts the worst setup end (+0.200 ns, mode ``func``, slow corner)
-on bank 6's read data register, ``read_data[15]`` of the window buffer. On run 77's layout the worst port paths in ``func``
+On the layout of run 101, sign-off's worst setup slack is 0.239 ns and
+its worst hold slack 0.044 ns. The flow's own final timing on the same
+layout puts the worst setup end (+0.236 ns, mode ``func``, slow corner)
+on bit 0 of the window buffer's read status at read stage 2
+(``stage_status[2]``). On run 77's layout the worst port paths in ``func``
 at the slow corner kept 2.22 ns of output setup (to ``scan_out[5]``) and
 0.51 ns of output hold (to ``dfe_iq[51]``); they were not read again.
 
@@ -377,7 +378,7 @@ stitched by location into 13 chains that never mix domains. Every clock
 gate is an ``sg13g2_slgcp_1`` with its test pin on ``scan_en``.
 
 ======== ============== ============================= ==============================
-Chain    Domain         ``scan_in``, ``scan_out``     Flops, release 1.3 (run 96)
+Chain    Domain         ``scan_in``, ``scan_out``     Flops, release 1.3 (run 101)
 ======== ============== ============================= ==============================
 0 to 3   lane 0 to 3    south, under the lane strip   342 each
 4        ``pclk``       south, under the east region  82
@@ -395,8 +396,8 @@ they reach their flops directly.
 The modes that are timed are ``func`` and ``shift``. A capture cycle
 (``test_mode`` high, ``scan_en`` low) is not constrained as a mode of its
 own. ``make scan-shift`` simulates a flush through every chain on the
-final netlist without delays, and it passed on the netlist of run 96
-(runs/, record 27).
+final netlist without delays, and it passed on the netlist of run 101
+(runs/, record 28).
 
 To time shift across the chip, you read ``twb_shift_slow.lib`` or
 ``twb_shift_fast.lib`` with ``twb_shift.sdc``, in place of the netlist
@@ -438,13 +439,14 @@ views, Timing models). Sign-off also ran the typical corner (1.2 V,
 Open items
 ----------
 
-These items stay open on release 1.3's layout of run 96.
+These items stay open on release 1.3's layout of run 101.
 
-* ``core_clk``'s tree has 0.855 ns of skew at the slow corner, against
-  the limit of 0.6 ns (insertion 2.836 ns, within 3.0 ns). Bank pair 1's
-  write registers are the earliest sinks and pair 3's the latest. Balance
-  your tree against the mean arrival in the table above. Release 1.3 is
-  not signed off for this reason.
+* ``core_clk``'s tree has 0.833 ns of skew at the slow corner, against
+  the limit of 0.6 ns, and its latest sink arrives at 3.046 ns, against
+  3.0 ns. The window buffer's start- and end-word registers of carrier 7
+  are the latest sinks (3.00 to 3.046 ns), and the tracking loop's
+  history SRAM the earliest (2.212 ns). Balance your tree against the mean arrival in
+  the table above. Release 1.3 is not signed off for this reason.
 * Not run: the kit's extra DRC rules and the metal density check.
   Sign-off runs only the kit's main rules on a design of over 10,000
   cells.
@@ -461,12 +463,12 @@ These items stay open on release 1.3's layout of run 96.
   master that keeps the protocol (see APB above). Sign-off lists it as an
   unread input.
 * The hand-off views of this layout were built by ``make handoff`` and
-  read back (run 97, on a copy of run 96's build folder): the functional
+  read back (run 102, on run 101's build folder): the functional
   models' port windows lie within 0.018 ns of the block's own timing at
-  both corners, and the shift models' within 0.091 ns (runs/, record 27).
+  both corners, and the shift models' within 0.096 ns (runs/, record 28).
   The test top of record 16 routed all 332 signal pins of this abstract
   with no router or check violation and no net over the antenna ratios
-  (run 97). Your grid on the TopMetal1 pins is untried.
+  (run 102). Your grid on the TopMetal1 pins is untried.
 * The other measured figures of this guide that name runs 52 to 55 are
   release 1.1's and were not measured again on later layouts.
 

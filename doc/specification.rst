@@ -649,34 +649,36 @@ tree is built for the target, and ``make clock-report`` holds it to the
 limit at the slow and the fast corner.
 
 Each entry gives the skew, then the largest insertion, in ns. The
-measured figures are from release 1.3's layout (run 96), read by
-``make clock-report`` in mode ``func`` (runs/, record 27). Release 1.2's
+measured figures are from release 1.3's layout (run 101), read by
+``make clock-report`` in mode ``func`` (runs/, record 28). Release 1.2's
 are in record 26, release 1.1's in record 24 and release 1.0's in record
 15.
 
 ============== ============ ============ ============== ==============
 Tree           Target       Limit        Measured, slow Measured, fast
 ============== ============ ============ ============== ==============
-``rx_clk0``    0.35, 1.2    0.5, 1.5     0.069, 1.111   0.020, 0.460
-``rx_clk1``    0.35, 1.2    0.5, 1.5     0.055, 1.181   0.020, 0.484
-``rx_clk2``    0.35, 1.2    0.5, 1.5     0.112, 1.215   0.043, 0.499
-``rx_clk3``    0.35, 1.2    0.5, 1.5     0.117, 1.203   0.041, 0.493
-``core_clk``   0.5, 2.7     0.6, 3.0     0.855, 2.836   0.354, 1.158
-``pclk``       0.4, 2.2     0.6, 2.7     0.009, 0.526   0.006, 0.226
+``rx_clk0``    0.35, 1.2    0.5, 1.5     0.049, 1.059   0.024, 0.441
+``rx_clk1``    0.35, 1.2    0.5, 1.5     0.046, 1.093   0.021, 0.456
+``rx_clk2``    0.35, 1.2    0.5, 1.5     0.068, 1.148   0.024, 0.469
+``rx_clk3``    0.35, 1.2    0.5, 1.5     0.073, 1.094   0.018, 0.447
+``core_clk``   0.5, 2.7     0.6, 3.0     0.833, 3.046   0.389, 1.307
+``pclk``       0.4, 2.2     0.6, 2.7     0.005, 0.519   0.007, 0.225
 ``scan_clk``   see below    none         see below      see below
 ============== ============ ============ ============== ==============
 
-``core_clk`` misses its limit at the slow corner by 0.255 ns of skew,
-and the release is not signed off (release 1.2: 0.536 ns). After the
-tree is built, the clock-tree stage moves the clock pin of each leaf
-gate whose registers come late to an earlier net of the tree (record
-26). On release 1.3's netlist that step moved bank pair 1's leaf gate
-0.748 ns up the tree for 0.074 ns of lateness, so pair 1's write
-registers are the earliest sinks (1.982 ns) and pair 3's the latest
-(2.836 ns); the other sinks spread over 0.642 ns (record 27). Every
-other tree meets its limit at both corners, and ``rx_clk2`` and
-``rx_clk3`` are 0.015 and 0.003 ns over their insertion target at the
-slow corner.
+``core_clk`` misses its limits at the slow corner by 0.233 ns of skew
+and 0.046 ns of insertion, and the release is not signed off (release
+1.2: 0.536 and 2.770 ns). After the tree is built, the clock-tree stage
+moves the clock pin of each leaf gate whose registers come late to
+another net of the same polarity behind the same root gate, and keeps a
+move only if, timed again, the branch ends earlier without its earliest
+register coming before the clock's 1% point (records 26 and 28). On
+release 1.3's layout the tree as built ended at bank pairs 0 and 1,
+0.16 ns past the clock's 99% point, and no move in reach brought pairs
+0, 1 and 3 further in. After routing, the latest sinks are the window
+buffer's start- and end-word registers of carrier 7 (3.046 ns) and the
+earliest is the tracking loop's history SRAM (2.212 ns). Every other tree meets its limit at both corners, within its
+target.
 
 The lane trees are kept short because the lane inputs' minimum delay of 1.6 ns, counted at the
 clock pin, must cover the insertion. To keep them short, each lane's

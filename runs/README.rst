@@ -109,6 +109,11 @@ Run Commit                   Stage        WNS (ns)   TNS (ns)   Hold Overflow   
 96  ``ac453b3`` clean        sign-off     +0.210     0               958 tracks   0     3.04         27_release_1_3_faults
 97  run 96's views           hand-off                                                                27_release_1_3_faults
 98  ``a2232fa`` CI           routed       +0.200     0               958 tracks   0                  27_release_1_3_faults
+99  ``6118f02`` trial        routed       +0.235     0               611 tracks   0     2.99         28_release_1_3_ties_balance
+100 ``1a132be`` trial        clock tree                                                              28_release_1_3_ties_balance
+101 ``0d85201``              sign-off     +0.239     0               699 tracks   0     3.02         28_release_1_3_ties_balance
+102 run 101's views          hand-off                                                                28_release_1_3_ties_balance
+103 ``658df74`` CI           routed       +0.236     0               699 tracks   0                  28_release_1_3_ties_balance
 === ======================== ============ ========== ========== ==== ============ ===== ============ ======================
 
 Runs 8 and 9 are one flow run; run 9 was repeated on a clean checkout
@@ -231,3 +236,16 @@ folder, read them back and routed the test top to the abstract.
 Run 98 is CI on a clean clone of ``a2232fa`` with an empty HOME (41
 minutes, beside run 96's sign-off and run 97), whose final DEF is run
 96's byte for byte; its WNS is the flow's final timing.
+
+Runs 99 to 103 are record 28's. Run 99 is ``make flow`` on a checkout
+of ``6118f02`` with run 96's synthesized netlist; its WNS is the flow's
+final timing and its area sign-off's cell area from a partial run
+(``--only slack,electrical,placement,goals,clocks``). Run 100 took the
+same netlist through the clock-tree stage of ``1a132be`` and was stopped
+at global route. Run 101 is ``make flow`` on a checkout of ``0d85201``
+with run 96's synthesized netlist, then sign-off (``--record``) and the
+project's scripts on that build folder; its WNS is sign-off's. Run 102
+built the hand-off views on run 101's build folder, read them back and
+routed the test top to the abstract. Run 103 is CI on a clean clone of
+``658df74`` with an empty HOME (34 minutes), whose final DEF is run
+101's byte for byte; its WNS is the flow's final timing.
