@@ -153,3 +153,9 @@ pins with no router, check or antenna violation. ``scan_clk`` presents
 Run 103 is CI (``.ci/run``) on a clean clone of ``658df74`` with an
 empty HOME. It passed in 34 minutes, and its final DEF is run 101's
 byte for byte.
+
+Run 104 is CI on a clean clone of ``bbcd81e`` with an empty HOME. It
+passed in 34 minutes with run 101's final DEF byte for byte; the
+bit-40 proof took 72 s there, so its retry was used. An attempt before
+it, in which two CI runs were started in one clone by mistake, failed
+on files that each wrote under the other and is not counted.

@@ -114,6 +114,7 @@ Run Commit                   Stage        WNS (ns)   TNS (ns)   Hold Overflow   
 101 ``0d85201``              sign-off     +0.239     0               699 tracks   0     3.02         28_release_1_3_ties_balance
 102 run 101's views          hand-off                                                                28_release_1_3_ties_balance
 103 ``658df74`` CI           routed       +0.236     0               699 tracks   0                  28_release_1_3_ties_balance
+104 ``bbcd81e`` CI           routed       +0.236     0               699 tracks   0                  28_release_1_3_ties_balance
 === ======================== ============ ========== ========== ==== ============ ===== ============ ======================
 
 Runs 8 and 9 are one flow run; run 9 was repeated on a clean checkout
@@ -248,4 +249,9 @@ project's scripts on that build folder; its WNS is sign-off's. Run 102
 built the hand-off views on run 101's build folder, read them back and
 routed the test top to the abstract. Run 103 is CI on a clean clone of
 ``658df74`` with an empty HOME (34 minutes), whose final DEF is run
-101's byte for byte; its WNS is the flow's final timing.
+101's byte for byte; its WNS is the flow's final timing. Run 104 is CI
+on a clean clone of ``bbcd81e``, the commit that names release 1.3,
+with an empty HOME (34 minutes), whose final DEF is run 101's byte for
+byte. Two CI attempts failed and are not rows: one on ``0d85201`` beside
+run 101's sign-off and power run stopped when the disk filled, and one
+on ``bbcd81e`` was spoiled by a second CI started in the same clone.
