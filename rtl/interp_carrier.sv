@@ -15,6 +15,9 @@ module interp_carrier (
   input  logic [31:0]      upd_drift,
   input  logic [31:0]      upd_doppler,
   input  logic [33:0]      upd_step,
+  output logic             seat_wanted,
+  output logic [16:0]      release_low,
+  output logic [32:0]      tap_position,
   input  logic             issue,
   input  logic             fetch_issue,
   input  logic             resp_hit,
@@ -44,6 +47,12 @@ module interp_carrier (
 
   logic        running;
   logic        running_next;
+  logic        due_compare;
+  logic        in_step;
+  logic        pending;
+  logic        seat;
+  logic        seating;
+  logic        issued;
   logic        fetch_on;
   logic        lead_reached;
   logic [63:0] release_time;
@@ -119,6 +128,16 @@ module interp_carrier (
 
   assign upd_take = upd_hit & track & running;
 
+  // An update that finds a correction not yet applied, or the pipeline out of step with the loop since TRACK
+  // was clear, moves the position to the loop's delay instead. The pipeline computes that move from the next
+  // sample's release time as the step, and the position takes it in the next cycle. A sample that issues with
+  // the update keeps its position, and none issues while the move is taken.
+  assign seat_wanted = track & running & (pending | ~in_step);
+  assign seat = upd_take & seat_wanted;
+  assign due = due_compare & ~seating;
+  assign release_low = release_next[16:0];
+  assign tap_position = {tap_number[9:0], frac};
+
   // Without tracking the values in use follow the registers, so they can change only when a register differs
   assign used_load = start | upd_take | (~track & ((drift != drift_used) | (doppler != doppler_used)));
 
@@ -127,7 +146,7 @@ module interp_carrier (
   assign plain_step = NOMINAL_STEP - {{2{plain_drift[31]}}, plain_drift};
 
   // Without tracking the step follows the drift register, so it changes only when it differs from the plain step
-  assign step_load = start | issue | upd_take | (~track & (plain_step != {step_whole, step_frac}));
+  assign step_load = start | issue | upd_take | seating | (~track & (plain_step != {step_whole, step_frac}));
 
   // Position update, adders and wrap compares side by side
   logic [23:0] frac_sum;
@@ -156,6 +175,7 @@ module interp_carrier (
   logic        parity;
   logic [15:0] distance;
   logic        behind;
+  logic        beyond;
   logic [2:0]  need;
   logic        short_of_taps;
   logic [1:0]  first_entry;
@@ -165,6 +185,7 @@ module interp_carrier (
   assign parity = tap_number[0];
   assign distance = fetch_ptr - keep_ptr;
   assign behind = distance[15];
+  assign beyond = ~behind & (distance > 16'd4);
   assign need = parity ? 3'd3 : 3'd2;
   assign short_of_taps = behind | (distance < {13'd0, need});
   assign first_entry = keep_ptr[1:0];
@@ -190,7 +211,7 @@ module interp_carrier (
   logic [3:0]  jump_keep;
 
   assign give_up = issue & short_of_taps;
-  assign catch_up = running & behind & ~issue;
+  assign catch_up = running & (behind | beyond) & ~issue;
   assign jump = give_up | catch_up;
   assign jump_ptr = give_up ? keep_ptr + {13'd0, need} : keep_ptr;
   assign jump_ring_sum = {1'b0, keep_ring} + (give_up ? {7'd0, need} : 10'd0);
@@ -258,8 +279,8 @@ module interp_carrier (
   assign next_one = close & (ahead < need);
 
   // Critical counts a sample that issues in this cycle as gone
-  assign urgent = step_fits & ~(retrying & missing) & next_two;
-  assign critical = step_fits & ~retrying & (issue ? next_two : next_one);
+  assign urgent = issued & step_fits & ~(retrying & missing) & next_two;
+  assign critical = issued & step_fits & ~retrying & (issue ? next_two : next_one);
 
   assign accept = resp_hit & (dead == 2'd0) & running & ~start & ~jump;
   assign accept_word = accept & (resp_status != STATUS_UNWRITTEN);
@@ -276,11 +297,11 @@ module interp_carrier (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
-      due <= 1'b0;
+      due_compare <= 1'b0;
       fetch_on <= 1'b0;
     end else begin
       running <= running_next;
-      due <= running_next & (air_time >= release_next);
+      due_compare <= running_next & (air_time >= release_next);
       fetch_on <= running_next & ~start & (fetch_on | lead_reached);
     end
   end
@@ -289,6 +310,7 @@ module interp_carrier (
   // Every gate stands open in reset so that its flops also reset on a clock
   // edge, as two-state simulation needs.
   logic sample_clock;
+  logic position_clock;
   logic used_clock;
   logic step_clock;
   logic fetch_clock;
@@ -298,6 +320,13 @@ module interp_carrier (
     .enable  (start || issue || !rst_n),
     .scan_en (scan_en),
     .gclk    (sample_clock)
+  );
+
+  clock_gate u_position_gate (
+    .clk     (clk),
+    .enable  (start || (issue && !seat) || seating || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (position_clock)
   );
 
   clock_gate u_used_gate (
@@ -358,23 +387,31 @@ module interp_carrier (
     end
   end
 
-  // Position and phase accumulators
+  // Phase accumulator
   always_ff @(posedge sample_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      phase <= '0;
+    end else if (start) begin
+      phase <= '0;
+    end else begin
+      phase <= phase + doppler_used;
+    end
+  end
+
+  // Position accumulator, also moved by a seat
+  always_ff @(posedge position_clock or negedge rst_n) begin
     if (!rst_n) begin
       frac <= '0;
       tap_ring <= '0;
       tap_number <= '0;
-      phase <= '0;
     end else if (start) begin
       frac <= start_position[22:0];
       tap_ring <= start_tap_ring;
       tap_number <= start_tap_number;
-      phase <= '0;
     end else begin
       frac <= frac_sum[22:0];
       tap_ring <= ring_next;
       tap_number <= number_next;
-      phase <= phase + doppler_used;
     end
   end
 
@@ -432,6 +469,10 @@ module interp_carrier (
       flight <= '0;
       dead <= '0;
       moved <= 1'b0;
+      seating <= 1'b0;
+      issued <= 1'b0;
+      pending <= 1'b0;
+      in_step <= 1'b0;
       retrying <= 1'b0;
       missing <= 1'b0;
     end else begin
@@ -442,6 +483,10 @@ module interp_carrier (
         dead <= dead - 2'd1;
       end
       moved <= jump | (missed & ~retrying);
+      seating <= seat & ~start;
+      issued <= ~start & (issued | issue);
+      pending <= ~start & track & (upd_take ? ~seat : (pending & ~issue));
+      in_step <= start | (track & (in_step | upd_take));
       retrying <= start | missed | (retrying & ~found);
       missing <= ~start & (give_up | (missing & ~found));
     end

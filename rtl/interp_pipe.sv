@@ -22,6 +22,10 @@ module interp_pipe #(
   input  logic [31:0]       upd_drift,
   input  logic [31:0]       upd_doppler,
   input  logic [31:0]       upd_corr,
+  /* verilator lint_off UNUSEDSIGNAL */
+  // The position moves modulo 2^17 Tc, so the low bits of the loop's delay suffice
+  input  logic [47:0]       upd_delay,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic              rd_slot,
   output logic              rd_valid,
   output logic              rd_chosen,
@@ -61,10 +65,42 @@ module interp_pipe #(
   localparam int LATENCY        = 1 + (SLOTS - 1) + STAGES + 1;
   /* verilator lint_on UNUSEDPARAM */
 
-  // Inputs common to all carriers
+  // Carrier state that a seat reads
+  logic [SLOTS-1:0]            seat_wanted;
+  logic [SLOTS-1:0][16:0]      release_low;
+  logic [SLOTS-1:0][32:0]      position;
+
+  // Select the updated carrier's release time, BASE and position
+  logic [SLOTS-1:0] upd_slot;
+  logic             seat_hit;
+  logic [16:0]      seat_release;
+  logic [16:0]      seat_base;
+  logic [32:0]      seat_position;
+
+  always_comb begin
+    seat_hit = 1'b0;
+    seat_release = '0;
+    seat_base = '0;
+    seat_position = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      upd_slot[s] = upd_valid & (upd_carrier == 4'(s * PIPES + PIPE));
+      seat_hit = seat_hit | (upd_slot[s] & seat_wanted[s]);
+      seat_release = seat_release | (release_low[s] & {17{upd_slot[s]}});
+      seat_base = seat_base | (base_time[64*(s*PIPES+PIPE) +: 17] & {17{upd_slot[s]}});
+      seat_position = seat_position | (position[s] & {33{upd_slot[s]}});
+    end
+  end
+
+  // Step of an update: the correction applied at the next issue, or for a seat the move that puts the next
+  // sample's position at (R - BASE) x 2^16 - d. Positions are kept one sample low.
+  logic [16:0] seat_offset;
+  logic [32:0] seat_move;
   logic [33:0] upd_step;
 
-  assign upd_step = 34'd8388608 - {{2{upd_drift[31]}}, upd_drift} - {{2{upd_corr[31]}}, upd_corr};
+  assign seat_offset = seat_release - seat_base;
+  assign seat_move = {seat_offset, 16'd0} - upd_delay[32:0] - 33'd8388608 - seat_position;
+  assign upd_step = seat_hit ? {seat_move[32], seat_move}
+                             : 34'd8388608 - {{2{upd_drift[31]}}, upd_drift} - {{2{upd_corr[31]}}, upd_corr};
 
   // Carriers
   logic [SLOTS-1:0]            alive;
@@ -102,10 +138,13 @@ module interp_pipe #(
       .delay        (delay[48*C +: 33]),
       .drift        (drift[32*C +: 32]),
       .doppler      (doppler[32*C +: 32]),
-      .upd_hit      (upd_valid & (upd_carrier == 4'(C))),
+      .upd_hit      (upd_slot[s]),
       .upd_drift    (upd_drift),
       .upd_doppler  (upd_doppler),
       .upd_step     (upd_step),
+      .seat_wanted  (seat_wanted[s]),
+      .release_low  (release_low[s]),
+      .tap_position (position[s]),
       .issue        (grant[s]),
       .fetch_issue  (fetch_issue[s]),
       .resp_hit     (resp_hit[s]),

@@ -485,6 +485,7 @@ module twb #(
       .upd_drift      (upd_drift),
       .upd_doppler    (upd_doppler),
       .upd_corr       (upd_corr),
+      .upd_delay      (upd_delay),
       .rd_slot        (rd_slot[pipe]),
       .rd_valid       (rd_valid[pipe]),
       .rd_chosen      (rd_chosen[pipe]),
