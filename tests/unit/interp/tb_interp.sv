@@ -37,6 +37,7 @@ module tb_interp;
   logic [31:0]      upd_drift = '0;
   logic [31:0]      upd_doppler = '0;
   logic [31:0]      upd_corr = '0;
+  logic [47:0]      upd_delay = '0;
   logic             rd_slot = 1'b0;
   logic             rd_valid;
   logic             rd_chosen;
