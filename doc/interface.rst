@@ -191,12 +191,17 @@ is enabled                                          Closed loop: not used until 
 the ``TRACK_ENABLE`` bit of an enabled carrier      the pipeline uses ``DRIFT`` and ``DOPPLER`` as they stand
 cleared                                             from the next sample that issues, and a pending
                                                     correction is dropped
+the ``TRACK_ENABLE`` bit of an enabled carrier set  the pipeline keeps its values until the carrier's next
+                                                    tracking update, which moves its position to the loop's
+                                                    delay (specification, Tracking loop)
+two tracking updates of one carrier before one of   the second moves the position to the loop's delay, so no
+its samples issues (as before ``START``)            correction is lost
 ``LOOP_GAIN``, ``FRAME_LOG2`` or ``DOPPLER_GAIN``   used from the next header that the tracking loop takes
 written while a carrier is enabled                  up after the write. A header that the loop has already
                                                     taken up may use the old ``LOOP_GAIN`` or ``FRAME_LOG2``
                                                     in some of its update lines and the new one in others
 a tracking update and an issue of one carrier in    the update is used from the next sample that issues
-one cycle
+one cycle                                           (a move to the loop's delay as well)
 a counter clear and an event in one cycle           the counter reads 1 after the write
 ``CARRIER_ENABLE`` written with a bit unchanged     no effect on that carrier
 =================================================== ===========================================================

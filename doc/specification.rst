@@ -404,12 +404,15 @@ error. The lower bound keeps the first tap ``x(n-1)`` at or after
 
 where ``DRIFT`` is the carrier's drift in 2^-16 Tc per sample (signed, 32
 bits) and ``CORR`` is a pending one-shot correction from the tracking
-loop (zero in open loop). The step is computed exactly, in at least 33
+loop (zero in open loop). In closed loop an update can instead move the
+position to the loop's delay (Tracking loop). The step is computed exactly, in at least 33
 bits, and is always less than 258 samples in magnitude, so one
 correction of 672 keeps ``N`` in range. ``N`` wraps at 672. The update happens in one
 cycle, when sample ``k`` issues.
 The step must not be negative. The outcome of a step backwards is not
-specified.
+specified. A move to the loop's delay can go backwards, and when the taps
+then lie below the cache, ``FP`` moves back to ``KP`` in the next cycle
+as in a catch-up.
 
 The absolute sample number ``n = floor(T / 128)`` gives the four taps
 ``x(n-1)``, ``x(n)``, ``x(n+1)``, ``x(n+2)`` and the fractional delay
@@ -490,7 +493,9 @@ sample that needs the carrier's next word:
 
 The first group that holds a carrier is served, and within it the
 carriers are served in turn, from the slot after the one served last. A
-carrier whose step is three samples or more belongs to the third group.
+carrier whose step is three samples or more belongs to the third group,
+and so does a carrier whose first sample since the enable has not yet
+issued, because that sample can still be up to 1,024 Tc away.
 A carrier that retries is never critical, and it is urgent only while
 none of its samples has given a tap up since a response last found a
 word written, because a carrier that fetches far ahead of the writes
@@ -504,7 +509,9 @@ the choice may then be stale. The pipeline signals the choice on
 
 An issue moves ``KP`` on by the step. When the taps advance by six
 samples or more, ``KP`` can pass ``FP``. In the next cycle in which the
-carrier does not issue, ``FP`` then moves to ``KP`` (catch-up): the
+carrier does not issue, ``FP`` then moves to ``KP`` (catch-up), and
+likewise when a move to the loop's delay leaves ``KP`` more than four
+words below ``FP``. In a catch-up the
 words between are never fetched, the reads in flight are dropped, and
 the cache holds none of the new taps. If the carrier issues in that
 cycle instead, the sample gives its taps up as above. At six or more
@@ -520,24 +527,24 @@ three samples or more is served without precedence, so it can miss taps
 as well whenever other carriers of its pipeline fetch.
 
 In each cycle the scheduler issues the lowest-slot carrier that is due.
-A newer closed-loop update replaces a correction that has not yet been
-applied, and clearing ``TRACK`` drops it.
-With at most six carriers due at once, the last waits five cycles.
+A carrier is not due in the cycle in which it takes a move to the loop's
+delay. With at most six carriers due at once, the last waits five
+cycles, or six when its own move falls in its turn.
 
 ======================================================================================================================== ======
 Stage                                                                                                                    Cycles
 ======================================================================================================================== ======
 due compare on the registered ``air_time``                                                                               1
-scheduler wait, worst case                                                                                               5
+scheduler wait, worst case                                                                                               6
 issue (taps and ``mu``)                                                                                                  1
 Farrow differences and ``M2``, products by ``mu`` and ``M2``, product by ``M3`` with the sum, scaling by 1/6, saturation 5
 rotator products, sums and rounding                                                                                      2
 output register with saturation                                                                                          1
-total                                                                                                                    15
+total                                                                                                                    16
 ======================================================================================================================== ======
 
 The count starts in the cycle after the ``air_time`` port register, so a
-testbench that counts from the port sees one cycle more (16 at most). The
+testbench that counts from the port sees one cycle more (17 at most). The
 sine and cosine word is read two cycles after issue and registered at
 the table's pins and again beside the multipliers, inside the Farrow
 stages, so it adds no stage. A sample that issues after the cycle of an
@@ -611,13 +618,31 @@ to the pipeline: ``DRIFT`` and ``DOPPLER`` are replaced by ``s`` and ``f``
 from the next sample that issues, and ``CORR = c`` is applied once at
 that sample. Because ``d`` advances by the same limited ``c``, the
 pipeline's delay stays within one frame's drift of ``d``, and an error
-larger than 64 Tc is removed at 64 Tc per header. This holds only while
-each correction reaches a sample before the next update. A correction
-that a newer update replaces (Interpolator scheduler), for example one of
-two headers processed before START, stays in ``d`` but never reaches the
-pipeline. With ``TRACK`` clear
-(open loop), the pipeline uses the registers alone and the loop only
-measures.
+larger than 64 Tc is removed at 64 Tc per header.
+
+An update that would lose a correction moves the position to ``d``
+instead, so that ``d`` and the pipeline's delay never part. This is the
+case when the previous update's correction has not yet reached a sample
+(two headers before a sample issues, as before ``START``), and for the
+first update after the carrier's ``TRACK`` bit was clear (``TRACK`` set
+on an enabled carrier, or set again). The next sample ``k`` that issues
+then has
+
+``T(k) = (R(k) - BASE) x 2^16 - d``
+
+taken modulo 2^17 Tc, with ``s`` and ``f`` in use from that sample. The
+pipeline computes the move in the cycle of the update and takes it in the
+next cycle, in which the carrier issues no sample. A sample that issues
+in the cycle of the update keeps its old position. A carrier enabled with
+its ``TRACK`` bit set starts in step, with ``d = DELAY``. Before
+``START`` the moves must keep ``T(0)`` within the enable rule's range, as
+``DELAY`` must, and otherwise the outcome is not specified. A move of
+more than a few samples, as when ``TRACK`` is set on a carrier whose
+``DELAY`` lies far from ``d``, leaves the cache without the new taps, so
+the samples that issue before they are fetched are underruns.
+
+With ``TRACK`` clear (open loop), the pipeline uses the registers alone,
+a correction not yet applied is dropped, and the loop only measures.
 
 Clocks, resets and modes
 ------------------------
