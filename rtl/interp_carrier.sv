@@ -16,7 +16,7 @@ module interp_carrier (
   input  logic [31:0]      upd_doppler,
   input  logic [33:0]      upd_step,
   output logic             seat_wanted,
-  output logic [16:0]      release_low,
+  output logic [16:0]      release_offset,
   output logic [32:0]      tap_position,
   input  logic             issue,
   input  logic             fetch_issue,
@@ -107,8 +107,9 @@ module interp_carrier (
   logic [15:0] start_fetch_ptr;
   logic [8:0]  start_fetch_ring;
 
-  // Subtract one sample with the rest so that the top bits give the first tap x(n-1), where 1023 stands for -1
-  assign start_offset = start_time[16:0] - base_time;
+  // Subtract one sample with the rest so that the top bits give the first tap x(n-1), where 1023 stands for -1.
+  // The next release time is START in the cycle of a start, and the pipeline reads the offset for a seat.
+  assign start_offset = release_next[16:0] - base_time;
   assign start_position = {start_offset, 16'd0} - delay - 33'd8388608;
   assign start_tap = start_position[32:23];
   assign start_at_zero = &start_tap;
@@ -135,7 +136,7 @@ module interp_carrier (
   assign seat_wanted = track & running & (pending | ~in_step);
   assign seat = upd_take & seat_wanted;
   assign due = due_compare & ~seating;
-  assign release_low = release_next[16:0];
+  assign release_offset = start_offset;
   assign tap_position = {tap_number[9:0], frac};
 
   // Without tracking the values in use follow the registers, so they can change only when a register differs
@@ -146,7 +147,8 @@ module interp_carrier (
   assign plain_step = NOMINAL_STEP - {{2{plain_drift[31]}}, plain_drift};
 
   // Without tracking the step follows the drift register, so it changes only when it differs from the plain step
-  assign step_load = start | issue | upd_take | seating | (~track & (plain_step != {step_whole, step_frac}));
+  assign step_load = start | issue | upd_take | seating
+                   | (~track & ((plain_step != {step_whole, step_frac}) | in_step | pending));
 
   // Position update, adders and wrap compares side by side
   logic [23:0] frac_sum;
@@ -398,6 +400,21 @@ module interp_carrier (
     end
   end
 
+  // Correction and seat state, which changes only where the step may
+  always_ff @(posedge step_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      seating <= 1'b0;
+      issued <= 1'b0;
+      pending <= 1'b0;
+      in_step <= 1'b0;
+    end else begin
+      seating <= seat & ~start;
+      issued <= ~start & (issued | issue);
+      pending <= ~start & track & (upd_take ? ~seat : (pending & ~issue));
+      in_step <= start | (track & (in_step | upd_take));
+    end
+  end
+
   // Position accumulator, also moved by a seat
   always_ff @(posedge position_clock or negedge rst_n) begin
     if (!rst_n) begin
@@ -469,10 +486,6 @@ module interp_carrier (
       flight <= '0;
       dead <= '0;
       moved <= 1'b0;
-      seating <= 1'b0;
-      issued <= 1'b0;
-      pending <= 1'b0;
-      in_step <= 1'b0;
       retrying <= 1'b0;
       missing <= 1'b0;
     end else begin
@@ -483,10 +496,6 @@ module interp_carrier (
         dead <= dead - 2'd1;
       end
       moved <= jump | (missed & ~retrying);
-      seating <= seat & ~start;
-      issued <= ~start & (issued | issue);
-      pending <= ~start & track & (upd_take ? ~seat : (pending & ~issue));
-      in_step <= start | (track & (in_step | upd_take));
       retrying <= start | missed | (retrying & ~found);
       missing <= ~start & (give_up | (missing & ~found));
     end

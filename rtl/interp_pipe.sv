@@ -67,37 +67,32 @@ module interp_pipe #(
 
   // Carrier state that a seat reads
   logic [SLOTS-1:0]            seat_wanted;
-  logic [SLOTS-1:0][16:0]      release_low;
+  logic [SLOTS-1:0][16:0]      release_offset;
   logic [SLOTS-1:0][32:0]      position;
 
-  // Select the updated carrier's release time, BASE and position
+  // Select the updated carrier's release offset from BASE and its position
   logic [SLOTS-1:0] upd_slot;
   logic             seat_hit;
-  logic [16:0]      seat_release;
-  logic [16:0]      seat_base;
+  logic [16:0]      seat_offset;
   logic [32:0]      seat_position;
 
   always_comb begin
     seat_hit = 1'b0;
-    seat_release = '0;
-    seat_base = '0;
+    seat_offset = '0;
     seat_position = '0;
     for (int s = 0; s < SLOTS; s++) begin
       upd_slot[s] = upd_valid & (upd_carrier == 4'(s * PIPES + PIPE));
       seat_hit = seat_hit | (upd_slot[s] & seat_wanted[s]);
-      seat_release = seat_release | (release_low[s] & {17{upd_slot[s]}});
-      seat_base = seat_base | (base_time[64*(s*PIPES+PIPE) +: 17] & {17{upd_slot[s]}});
+      seat_offset = seat_offset | (release_offset[s] & {17{upd_slot[s]}});
       seat_position = seat_position | (position[s] & {33{upd_slot[s]}});
     end
   end
 
   // Step of an update: the correction applied at the next issue, or for a seat the move that puts the next
   // sample's position at (R - BASE) x 2^16 - d. Positions are kept one sample low.
-  logic [16:0] seat_offset;
   logic [32:0] seat_move;
   logic [33:0] upd_step;
 
-  assign seat_offset = seat_release - seat_base;
   assign seat_move = {seat_offset, 16'd0} - upd_delay[32:0] - 33'd8388608 - seat_position;
   assign upd_step = seat_hit ? {seat_move[32], seat_move}
                              : 34'd8388608 - {{2{upd_drift[31]}}, upd_drift} - {{2{upd_corr[31]}}, upd_corr};
@@ -143,7 +138,7 @@ module interp_pipe #(
       .upd_doppler  (upd_doppler),
       .upd_step     (upd_step),
       .seat_wanted  (seat_wanted[s]),
-      .release_low  (release_low[s]),
+      .release_offset (release_offset[s]),
       .tap_position (position[s]),
       .issue        (grant[s]),
       .fetch_issue  (fetch_issue[s]),

@@ -31,7 +31,7 @@ module tb_carrier;
   logic [31:0]      upd_doppler = '0;
   logic [33:0]      upd_step = '0;
   logic             seat_wanted;
-  logic [16:0]      release_low;
+  logic [16:0]      release_offset;
   logic [32:0]      tap_position;
   logic             issue = 1'b0;
   logic             fetch_issue = 1'b0;
