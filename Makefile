@@ -24,7 +24,7 @@ FORCE:
 # Keep the stamps that pattern rules name, which make would otherwise delete as intermediate files
 .PRECIOUS: $(STAMPS)/%.sha
 
-.PHONY: flow synth floorplan place cts shift-hold groute route eco final final-timing gds routed-picture \
+.PHONY: flow synth floorplan place cts shift-hold groute route eco sram-clocks final final-timing gds routed-picture \
 	picture check-floorplan check-route
 
 flow: final-timing gds
@@ -37,6 +37,7 @@ shift-hold: $(BUILD_DIR)/shift_hold.odb
 groute: $(BUILD_DIR)/groute.odb
 route: $(BUILD_DIR)/route.odb
 eco: $(BUILD_DIR)/eco3_func.odb
+sram-clocks: $(BUILD_DIR)/sram_clocks.odb
 final: $(BUILD_DIR)/final.def
 gds: $(BUILD_DIR)/final.gds
 
@@ -88,8 +89,15 @@ $(BUILD_DIR)/eco_func.def: $(BUILD_DIR)/eco_func.odb ;
 $(BUILD_DIR)/%.spef: $(BUILD_DIR)/%.def $(EXTRACTION)
 	STAGE=$* $(EXTRACT) flow/extract.tcl > $(BUILD_DIR)/$*_extract.log 2>&1 || (tail -20 $(BUILD_DIR)/$*_extract.log; false)
 
+# A buffer in front of each SRAM clock pin that arrives before every flop of the core clock tree
+$(BUILD_DIR)/sram_clocks.odb: $(BUILD_DIR)/route.odb $(BUILD_DIR)/route.spef \
+		$(call src,$(FLOW_COMMON) flow/sram_clocks.tcl)
+	$(LAYOUT) flow/sram_clocks.tcl > $(BUILD_DIR)/sram_clocks.log 2>&1 || (tail -20 $(BUILD_DIR)/sram_clocks.log; false)
+	grep '^sram clocks:' $(BUILD_DIR)/sram_clocks.log
+
 # Repair on the routed wires: load, slew, setup and hold in the functional mode, then hold in shift
-$(BUILD_DIR)/eco_func.odb: $(BUILD_DIR)/route.odb $(BUILD_DIR)/route.spef \
+$(BUILD_DIR)/sram_clocks.def: $(BUILD_DIR)/sram_clocks.odb ;
+$(BUILD_DIR)/eco_func.odb: $(BUILD_DIR)/sram_clocks.odb $(BUILD_DIR)/sram_clocks.spef \
 		$(call src,$(FLOW_COMMON) flow/eco.tcl flow/timing_report.tcl)
 	MODE=func $(LAYOUT) flow/eco.tcl > $(BUILD_DIR)/eco_func.log 2>&1 || (tail -20 $(BUILD_DIR)/eco_func.log; false)
 	cat $(BUILD_DIR)/eco_func_before_timing_summary.rpt

@@ -5,7 +5,7 @@
 # paths: in run 88 (runs/, record 26) it put two buffers on a sine table's read path, 0.232 ns short.
 set mode $::env(MODE)
 set round [expr {[info exists ::env(ROUND)] ? $::env(ROUND) : 1}]
-set rounds {func,1 {route eco_func} shift,1 {eco_func eco} func,2 {eco eco2_func} shift,2 {eco2_func eco2}
+set rounds {func,1 {sram_clocks eco_func} shift,1 {eco_func eco} func,2 {eco eco2_func} shift,2 {eco2_func eco2}
   func,3 {eco2 eco3_func}}
 lassign [dict get $rounds $mode,$round] source_stage stage_name
 set corners {slow fast}
