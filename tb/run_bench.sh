@@ -4,7 +4,7 @@ set -euo pipefail
 
 cd "$(dirname "$0")/.."
 
-# Runs, one plusargs entry each
+# Runs, one plusargs entry each. An entry with +pipes=N runs on a bench built with N pipelines.
 runs=(
   "+test=workload"
   "+test=idle"
@@ -50,18 +50,43 @@ for model in "${models[@]}"; do
   [[ -f "$model" ]] || { echo "missing kit model $model"; exit 1; }
 done
 
-# Build once
+# Name suffix of a build: none at the design's own pipeline count (2), else -pipesN
+suffix_of() {
+  [[ "$1" == 2 ]] || echo "-pipes$1"
+}
+
+# Pipeline count that a run asks for with +pipes=N, else the design's own
+pipes_of() {
+  local pipes
+  pipes=$(sed -n 's/.*+pipes=\([0-9]\).*/\1/p' <<< "$1")
+  echo "${pipes:-2}"
+}
+
+# Program that runs one entry of the list
+if [[ "${1:-}" == "--program" ]]; then
+  echo "$out/obj$(suffix_of "$(pipes_of "${2:?--program needs a run entry}")")/bench"
+  exit 0
+fi
+
+# Build once for each pipeline count in the list
+counts=$(for args in "${runs[@]}"; do pipes_of "$args"; done | sort -u)
 if [[ "${1:-}" != "--no-build" ]]; then
-  echo "building the testbench in $out"
-  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY \
-    --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
-    --top-module twb_tb --prefix Vbench -o bench --Mdir "$out/obj" -j "${BENCH_JOBS:-4}" \
-    --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
-    "${models[@]}" rtl/*.sv tb/twb_tb_pkg.sv tb/twb_tb.sv > "$out/build.log" 2>&1 || {
-      grep -m 5 '%Error' "$out/build.log" || tail -5 "$out/build.log"
-      echo "testbench build failed, see $out/build.log"
-      exit 1
-    }
+  for pipes in $counts; do
+    folder="$out/obj$(suffix_of "$pipes")"
+    log="$out/build$(suffix_of "$pipes").log"
+    defines=()
+    [[ "$pipes" == 2 ]] || defines=("-DBENCH_PIPES=$pipes")
+    echo "building the testbench with $pipes pipelines in $folder"
+    verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY \
+      --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= "${defines[@]}" --x-initial unique --x-assign unique \
+      --top-module twb_tb --prefix Vbench -o bench --Mdir "$folder" -j "${BENCH_JOBS:-4}" \
+      --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+      "${models[@]}" rtl/*.sv tb/twb_tb_pkg.sv tb/twb_tb.sv > "$log" 2>&1 || {
+        grep -m 5 '%Error' "$log" || tail -5 "$log"
+        echo "testbench build failed, see $log"
+        exit 1
+      }
+  done
 fi
 if [[ "${1:-}" == "--build-only" ]]; then
   exit 0
@@ -74,7 +99,7 @@ for args in "${runs[@]}"; do
   name=$(echo "${args#+}" | sed 's/ +/,/g')
   log="$out/${name//[^A-Za-z0-9_,=-]/_}.log"
   # shellcheck disable=SC2086
-  "$out/obj/bench" +verilator+seed+1 $args +period_ns=8 > "$log" 2>&1 || true
+  "$out/obj$(suffix_of "$(pipes_of "$args")")/bench" +verilator+seed+1 $args +period_ns=8 > "$log" 2>&1 || true
   seconds=$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' "$log" | tail -1)
   last=$(grep -v -E '^(FIGURE |- )' "$log" | grep -v '^\s*$' | tail -1)
   figures=$(grep '^FIGURE' "$log" | sed 's/^FIGURE //' | tr '\n' ' ' || true)

@@ -24,8 +24,9 @@ for args in "${runs[@]}"; do
   for seed in $seeds; do
     name="$(echo "${args#+}" | sed 's/ +/,/g'),seed=$seed"
     log="$out/${name//[^A-Za-z0-9_,=-]/_}.log"
+    program=$(tb/run_bench.sh --program "$args")
     # shellcheck disable=SC2086
-    timeout 600 "$out/obj/bench" +verilator+seed+1 $args +seed="$seed" +period_ns=8 > "$log" 2>&1
+    timeout 600 "$program" +verilator+seed+1 $args +seed="$seed" +period_ns=8 > "$log" 2>&1
     status=$?
     last=$(grep -v -E '^(FIGURE |- )' "$log" | grep -v '^\s*$' | tail -1)
     if [[ $status -eq 0 && "$last" == "BENCH PASS" ]] && ! grep -q -E 'BENCH FAIL|%Error|%Fatal' "$log"; then

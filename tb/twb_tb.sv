@@ -5,7 +5,13 @@ module twb_tb;
 
   import twb_tb_pkg::*;
 
+  // Build with BENCH_PIPES to run at another pipeline count. Without it the design keeps its own PIPES,
+  // because sign-off's design check refuses a bench that overrides a design parameter.
+`ifdef BENCH_PIPES
+  localparam int PIPES         = `BENCH_PIPES;
+`else
   localparam int PIPES         = 2;
+`endif
   localparam int LANES         = 4;
   localparam int WORDS         = 8192;
   localparam int COLUMN_RING       = 4096;
@@ -128,7 +134,13 @@ module twb_tb;
   logic [12:0]         scan_in;
   logic [12:0]         scan_out;
 
+`ifdef BENCH_PIPES
+  twb #(
+    .PIPES (PIPES)
+  ) dut (
+`else
   twb dut (
+`endif
     .rx_clk0    (rx_clk[0]),
     .rx0_rst_n  (rx_rst_n[0]),
     .rx0_data   (rx_data[0]),
