@@ -21,6 +21,7 @@ runs=(
   "+test=retry_bank"
   "+test=track_settle"
   "+test=fast_shared"
+  "+test=fast_start +pipes=3 +watchdog_us=2000"
 )
 
 if [[ "${1:-}" == "--list" ]]; then

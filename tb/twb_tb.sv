@@ -3705,6 +3705,151 @@ module twb_tb;
     wait_cycles(100);
   endtask
 
+  // Fast carrier while the others of its pipeline start
+  // The four carriers of pipeline 0 are enabled in one write with their STARTs spread over 4,000 Tc, one
+  // stepping 2.3 samples beside three at one, then two at 1.65 beside two at one, so the steps add up to
+  // the read lead's 5.3 samples at three pipelines. Frames of 64 words are ready 7,000 Tc before their
+  // first use, so every sample of every carrier must be exact.
+  task automatic test_fast_start();
+    lane_reals_t ppm;
+    lane_ints_t skew;
+    logic [11:0] carriers;
+    int sessions;
+    if (PIPES != 3) begin
+      fail($sformatf("fast_start needs a bench built with 3 pipelines, this one has %0d", PIPES), 1'b1);
+      return;
+    end
+
+    // Bring up the link with the table of pipeline 0 alone, leaving the run's time to the sessions
+    // Give every lane one frequency, as the far end's one transmit clock does, because lanes 100 ppm apart
+    // slip further than the deskew FIFOs hold within a run this long.
+    ppm = '{45.0, 45.0, 45.0, 45.0};
+    skew = '{0, 17, 6, 23};
+    start_clocks(ppm, skew);
+    reset_all();
+    link_mode = LINK_RUN;
+    apb_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+    load_tables(0);
+    wait_aligned();
+
+    // Enable and disable again at new phases, 60 times for each mix unless +sessions gives another count
+    // A start can take the fast carrier's read slots only while it fetches ahead of its first sample, so
+    // a miss shows in few sessions and the run holds many.
+    if (!$value$plusargs("sessions=%d", sessions)) sessions = 60;
+    carriers = 12'h0;
+    for (int c = 0; c < CARRIERS; c += PIPES) carriers[c] = 1'b1;
+    for (int i = 0; i < sessions; i++) start_session(carriers, 12'h001, 2300);
+    for (int i = 0; i < sessions; i++) start_session(carriers, 12'h009, 1650);
+    final_counters(carriers);
+    wait_cycles(100);
+  endtask
+
+  typedef logic [31:0] carrier_words_t [9];
+
+  // Carrier registers from BASE_LO to DOPPLER_GAIN, as the bench last planned them
+  function automatic carrier_words_t carrier_words(int c);
+    return '{carrier_base[c][31:0], carrier_base[c][63:32], carrier_start[c][31:0], carrier_start[c][63:32],
+             carrier_delay[c][31:0], {16'h0, carrier_delay[c][47:32]}, carrier_drift[c][31:0], carrier_doppler[c],
+             {16'h0, carrier_gain[c][15:0]}};
+  endfunction
+
+  task automatic start_session(input logic [11:0] carriers, input logic [11:0] fast, input longint step_per_mille);
+    logic [63:0] start;
+    logic [63:0] latest;
+    carrier_words_t previous;
+    carrier_words_t planned;
+    longint lead;
+    longint lost_at;
+    longint offset;
+    int zeros_before [CARRIERS];
+    int neighbour;
+    int checked;
+    int zeros;
+    int writes;
+    string step;
+    string this_step;
+    string side;
+    step = $sformatf("%0d.%02d", step_per_mille / 1000, (step_per_mille % 1000) / 10);
+    checked = 8;
+    lead = 7000;
+
+    // Plan new phases, with STARTs spread over 4,000 Tc after the writes
+    // A carrier's first session writes every register, and later ones only those that change.
+    writes = 0;
+    for (int c = 0; c < CARRIERS; c++) if (carriers[c]) writes += session[c] == 0 ? 9 : 4;
+    start = air_now + 64'(writes * 420 + 1500 + lead);
+    latest = start;
+    for (int c = 0; c < CARRIERS; c++) begin
+      if (carriers[c]) begin
+        previous = carrier_words(c);
+        if (session[c] == 0) random_style(c);
+        frame_words[c] = 64;
+        plan_carrier(c, start + 64'(random_range(0, 3999)), random_range(20000, 40000), lead);
+        carrier_drift[c] = fast[c] ? -(((step_per_mille - 1000) <<< 23) / 1000) : 0;
+        if (carrier_start[c] > latest) latest = carrier_start[c];
+        zeros_before[c] = carrier_zeros[c];
+        if (session[c] == 0) begin
+          write_carrier(c);
+        end else begin
+          session[c] = session[c] + 1;
+          position_step[c] = ONE_SAMPLE - carrier_drift[c];
+          planned = carrier_words(c);
+          for (int i = 0; i < 9; i++) begin
+            if (planned[i] != previous[i]) apb_write_ok(carrier_reg(c, 12'(4 * i)), planned[i]);
+          end
+        end
+      end
+    end
+    for (int c = 0; c < CARRIERS; c++) if (carriers[c]) check_start(c);
+    enable_carriers(carriers);
+    note($sformatf("carriers %03h enabled, %03h stepping %s samples", carriers, fast, step));
+    for (int c = 0; c < CARRIERS; c++) begin
+      if (carriers[c]) note($sformatf("carrier %0d: START %0d Tc after the first", c, carrier_start[c] - start));
+    end
+
+    // Run past the last START, then let the last frame land, because a disable drops it without a count
+    wait_air(latest + 64'(checked * SAMPLE_TC + LATENCY_LIMIT * 16 + 64));
+    for (int c = 0; c < CARRIERS; c++) if (carriers[c]) sending[c] = 1'b0;
+    wait_cycles(2 * frame_words[0] + SETTLE);
+
+    // Check each carrier, naming the nearest START of another carrier to its first underrun
+    for (int c = 0; c < CARRIERS; c++) begin
+      if (!carriers[c]) continue;
+      this_step = fast[c] ? step : "1.00";
+      zeros = carrier_zeros[c] - zeros_before[c];
+      note($sformatf("carrier %0d at step %s: %0d samples, %0d of them zero", c, this_step, out_k[c], zeros));
+      if (lost[c] != 0) begin
+        lost_at = longint'(carrier_start[c]) + first_lost[c] * SAMPLE_TC;
+        neighbour = -1;
+        offset = 0;
+        for (int other = 0; other < CARRIERS; other++) begin
+          if (carriers[other] && other != c && (neighbour < 0 ||
+              abs_tc(longint'(carrier_start[other]) - lost_at) < abs_tc(offset))) begin
+            neighbour = other;
+            offset = longint'(carrier_start[other]) - lost_at;
+          end
+        end
+        side = offset >= 0 ? "before" : "after";
+        fail($sformatf("carrier %0d at step %s: %0d underruns from sample %0d, %0d Tc %s carrier %0d's START", c,
+                       this_step, lost[c], first_lost[c], abs_tc(offset), side, neighbour), 1'b1);
+      end
+      if (mismatches[c] > lost[c]) begin
+        fail($sformatf("carrier %0d at step %s: %0d more samples differ from the input", c, this_step,
+                       mismatches[c] - lost[c]), 1'b1);
+      end
+      if (zeros > lost[c]) begin
+        fail($sformatf("carrier %0d at step %s: %0d more samples zero, from words that the link delivered late", c,
+                       this_step, zeros - lost[c]), 1'b1);
+      end
+      if (out_k[c] < checked) fail($sformatf("carrier %0d released %0d samples, %0d due", c, out_k[c], checked), 1'b1);
+    end
+    disable_carriers(carriers);
+  endtask
+
+  function automatic longint abs_tc(longint value);
+    return value < 0 ? -value : value;
+  endfunction
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -3722,6 +3867,7 @@ module twb_tb;
       "retry_bank": test_retry_bank();
       "track_settle": test_track_settle();
       "fast_shared": test_fast_shared();
+      "fast_start": test_fast_start();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
@@ -3742,10 +3888,12 @@ module twb_tb;
     finish_run();
   end
 
-  // Stop a run that hangs
+  // Stop a run that hangs, after 400 us unless +watchdog_us gives more
   initial begin
-    #(400_000.0);
-    fail("watchdog: run exceeded 400 us of simulated time");
+    int watchdog_us;
+    if (!$value$plusargs("watchdog_us=%d", watchdog_us)) watchdog_us = 400;
+    #(real'(watchdog_us) * 1000.0);
+    fail($sformatf("watchdog: run exceeded %0d us of simulated time", watchdog_us));
     finish_run();
   end
 
