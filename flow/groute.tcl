@@ -19,7 +19,12 @@ estimate_parasitics -global_routing
 read_sdc constraints/twb_func.sdc
 repair_design -cap_margin $repair_cap_margin -slew_margin $repair_slew_margin
 repair_timing -setup
+set recover_setup_margin 0.02
 repair_timing -hold -hold_margin $hold_margin
+
+# Give the spare setup slack back as smaller cells. The routed layouts have met setup by 0.17 to 0.28 ns
+# more than global route estimates (runs 101 and 105), so a small margin is kept here.
+repair_timing -recover_power 100 -setup_margin $recover_setup_margin
 detailed_placement
 check_placement
 
