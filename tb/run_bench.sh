@@ -21,6 +21,10 @@ runs=(
   "+test=retry_bank"
   "+test=track_settle"
   "+test=fast_shared"
+  "+test=track_late"
+  "+test=track_early"
+  "+test=track_early_long"
+  "+test=track_again"
 )
 
 if [[ "${1:-}" == "--list" ]]; then

@@ -187,6 +187,7 @@ module twb_tb;
   logic [63:0] measure_from;
   logic [63:0] measure_to;
   longint      measure_count;
+  real         watchdog_us;
 
   // Clock settings
   real         core_period_ps;
@@ -257,6 +258,8 @@ module twb_tb;
   int          fault_kind [CARRIERS][FAULTS];
   int          fault_arg [CARRIERS][FAULTS];
   longint      gap_end [CARRIERS];
+  longint      send_after [CARRIERS];
+  longint      send_spread [CARRIERS];
 
   // Word bookkeeping
   byte         word_state [CARRIERS][WORDS];
@@ -551,7 +554,8 @@ module twb_tb;
     for (int pass = 0; pass < 2 && best < 0; pass++) begin
       for (int c = 0; c < CARRIERS; c++) begin
         if (sending[c] && background[c] == (pass == 1) && next_word[c] < end_word[c]) begin
-          ready = need_time(c, next_word[c]) - send_lead[c] + fault_delay(c, next_word[c]);
+          if (send_after[c] >= 0) ready = stamp_time_ready(c, next_word[c]);
+          else ready = need_time(c, next_word[c]) - send_lead[c] + fault_delay(c, next_word[c]);
           if (ready <= now_tc && (best < 0 || ready < best_time)) begin
             best = c;
             best_time = ready;
@@ -560,6 +564,13 @@ module twb_tb;
       end
     end
     return best;
+  endfunction
+
+  // Send time of a frame that leaves a while after the time of its last sample, spread per frame
+  function automatic longint stamp_time_ready(int c, longint word);
+    longint spread;
+    spread = longint'(mix64({16'(seed), 8'(c), 8'(session[c]), 32'(word)}) % 64'(send_spread[c] + 1));
+    return longint'(carrier_base[c]) + WORD_TC * (word + frame_words[c]) - SAMPLE_TC + send_after[c] + spread;
   endfunction
 
   function automatic int fault_of(int c, longint word, output int arg);
@@ -3612,6 +3623,436 @@ module twb_tb;
     delay_tc = wrap48({16'h0, high[15:0], low}) >>> 16;
   endtask
 
+  //--------------------------------------------------------------------------
+  // Pipeline delay against the loop
+
+  localparam int WATCHES = 256;
+
+  int          watch_total [CARRIERS];
+  int          watch_next [CARRIERS];
+  longint      watch_from [CARRIERS][WATCHES];
+  longint      watch_to [CARRIERS][WATCHES];
+  longint      watch_delay [CARRIERS][WATCHES];
+  longint      watch_drift [CARRIERS][WATCHES];
+
+  // Carrier 0 without drift or Doppler, its frames of 2^L samples leaving 100 to 160 Tc after their last
+  // sample, and DELAY 3,000 Tc below the loop's target for a given arrival latency
+  task automatic plan_loop_carrier(input int log2_length, input logic [63:0] start, input longint latency,
+                                   input longint position_tc);
+    random_style(0);
+    carrier_drift[0] = 0;
+    carrier_doppler[0] = 32'h0;
+    carrier_gain[0] = 0;
+    frame_words[0] = 1 << (log2_length - 1);
+    deferred[0] = 1'b1;
+    tracked[0] = 1'b1;
+    plan_carrier(0, start, latency + 2048 - 3000, 0, position_tc);
+    send_after[0] = 100;
+    send_spread[0] = 60;
+    watch_total[0] = 0;
+    watch_next[0] = 0;
+  endtask
+
+  // Read d and s, again if an update fell between the reads
+  task automatic watch_loop(input int c);
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [31:0] drift;
+    logic [31:0] again;
+    longint from;
+    for (int tries = 0; tries < 4; tries++) begin
+      apb_read_ok(carrier_reg(c, CAR_TRACK_DELAY_LO), low);
+      from = access_from;
+      apb_read_ok(carrier_reg(c, CAR_TRACK_DELAY_HI), high);
+      apb_read_ok(carrier_reg(c, CAR_TRACK_DRIFT), drift);
+      apb_read_ok(carrier_reg(c, CAR_TRACK_DELAY_LO), again);
+      if (again == low) break;
+    end
+    if (again != low) fail($sformatf("carrier %0d: TRACK_DELAY changed in four reads in a row", c));
+    if (watch_total[c] >= WATCHES) return;
+    watch_from[c][watch_total[c]] = from;
+    watch_to[c][watch_total[c]] = access_to;
+    watch_delay[c][watch_total[c]] = wrap48({16'h0, high[15:0], low});
+    watch_drift[c][watch_total[c]] = longint'($signed(drift));
+    watch_total[c] = watch_total[c] + 1;
+  endtask
+
+  // Read the loop state after each header, once the header has certainly been taken up, until count headers
+  task automatic watch_headers(input int c, input int count);
+    while (watch_next[c] < count) begin
+      while (header_total[c] <= watch_next[c]) wait_cycles(8);
+      watch_next[c] = header_total[c];
+      while (cycle < header_cycle[c][watch_next[c] - 1] + LOOP_MAX) wait_cycles(1);
+      watch_loop(c);
+    end
+  endtask
+
+  function automatic longint latest_delay(int c);
+    return watch_delay[c][watch_total[c] - 1];
+  endfunction
+
+  function automatic longint magnitude(longint value);
+    return (value < 0) ? -value : value;
+  endfunction
+
+  function automatic int held_zeros(int c, longint from_k, longint to_k, output longint first);
+    int zeros;
+    zeros = 0;
+    first = -1;
+    for (longint k = from_k; k < to_k; k++) begin
+      if (held_value[c][int'(k % DUE_RING)] == 32'h0) begin
+        zeros++;
+        if (first < 0) first = k;
+      end
+    end
+    return zeros;
+  endfunction
+
+  // Delay in [low, high] at which the input interpolates to sample k's output, or the closest one. The carrier
+  // has no Doppler, so every sample uses table word 0.
+  function automatic longint fit_delay(int c, longint k, logic [31:0] got, longint low, longint high,
+                                       output bit exact);
+    logic [31:0] entry;
+    logic [31:0] value;
+    longint at;
+    longint error;
+    longint best;
+    longint best_error;
+    entry = table_value[c % PIPES][0];
+    at = (longint'(carrier_start[c] - carrier_base[c]) + SAMPLE_TC * k) <<< 16;
+    best = low;
+    best_error = -1;
+
+    // Search in steps of 1/16 Tc, then in steps of mu's last bit around the best
+    for (longint x = low; x <= high; x += 4096) begin
+      value = interpolate(c, at - x, entry);
+      error = magnitude(longint'($signed(value[31:16])) - longint'($signed(got[31:16]))) +
+              magnitude(longint'($signed(value[15:0])) - longint'($signed(got[15:0])));
+      if (best_error < 0 || error < best_error) begin
+        best = x;
+        best_error = error;
+      end
+    end
+    exact = 1'b0;
+    for (longint x = best - 8192; x <= best + 8192; x += 128) begin
+      if (x >= low && x <= high && interpolate(c, at - x, entry) == got) begin
+        exact = 1'b1;
+        return x;
+      end
+    end
+    return best;
+  endfunction
+
+  // Check that samples from_k to to_k - 1 follow the loop. Sample k must match the input interpolated at
+  // T(k) = (R(k) - BASE) x 2^16 - d', with d' within one correction and one frame's drift of the d of an
+  // update that may be the last one taken up when the sample issued. A read that an update may overtake is
+  // not used, and zero samples are left to the underrun count.
+  function automatic void check_follows(int c, longint from_k, longint to_k);
+    int read_of [HEADERS];
+    int header;
+    int r;
+    bit clean;
+    bit exact;
+    bit matched;
+    int candidates;
+    int checked;
+    int misses;
+    longint first_miss;
+    longint miss_delay;
+    longint tolerance;
+    longint due;
+    longint seen;
+    longint fitted;
+    logic [31:0] value;
+    for (int h = 0; h < HEADERS; h++) read_of[h] = -1;
+    for (r = 0; r < watch_total[c]; r++) begin
+      header = -1;
+      clean = 1'b1;
+      for (int h = 0; h < header_total[c]; h++) begin
+        if (header_cycle[c][h] + LOOP_MAX <= watch_from[c][r]) header = h;
+        else if (header_cycle[c][h] + PATH_MIN <= watch_to[c][r]) clean = 1'b0;
+      end
+      if (header >= 0 && clean) read_of[header] = r;
+    end
+
+    checked = 0;
+    misses = 0;
+    first_miss = -1;
+    miss_delay = 0;
+    for (longint k = from_k; k < to_k; k++) begin
+      value = held_value[c][int'(k % DUE_RING)];
+      if (value == 32'h0) continue;
+      due = due_cycle[c][int'(k % DUE_RING)];
+      seen = held_cycle[c][int'(k % DUE_RING)];
+      matched = 1'b0;
+      candidates = 0;
+      for (int h = 0; h < header_total[c] && !matched; h++) begin
+        if (header_cycle[c][h] + PATH_MIN > seen) break;
+        if (h + 1 < header_total[c] && header_cycle[c][h + 1] + LOOP_MAX < due) continue;
+        r = read_of[h];
+        if (r < 0) continue;
+        candidates++;
+        tolerance = CORR_LIMIT + magnitude(watch_drift[c][r]) * ((64'sd1 <<< frame_log2) + 8) + (64'sd1 <<< 16);
+        void'(fit_delay(c, k, value, watch_delay[c][r] - tolerance, watch_delay[c][r] + tolerance, exact));
+        matched = exact;
+        if (!matched && first_miss < 0) miss_delay = watch_delay[c][r];
+      end
+      if (candidates == 0) continue;
+      checked++;
+      if (!matched) begin
+        misses++;
+        if (first_miss < 0) first_miss = k;
+      end
+    end
+    note($sformatf("carrier %0d: %0d of samples %0d to %0d checked against TRACK_DELAY, %0d do not follow it", c,
+                   checked, from_k, to_k - 1, misses));
+    if (misses > 0) begin
+      value = held_value[c][int'(first_miss % DUE_RING)];
+      fitted = fit_delay(c, first_miss, value, miss_delay - (64'sd4000 <<< 16), miss_delay + (64'sd4000 <<< 16), exact);
+      fail($sformatf("carrier %0d: %0d of %0d samples from sample %0d do not follow TRACK_DELAY; sample %0d fits %s %0d Tc from it",
+                     c, misses, checked, from_k, first_miss, exact ? "exactly" : "at best", (fitted - miss_delay) >>> 16),
+           1'b1);
+    end
+    if (checked < (to_k - from_k) / 2) begin
+      fail($sformatf("carrier %0d: only %0d of samples %0d to %0d could be checked against TRACK_DELAY", c, checked,
+                     from_k, to_k - 1), 1'b1);
+    end
+  endfunction
+
+  // Count the underruns of samples from_k to to_k - 1 against UNDERRUN_COUNT, cleared before from_k was taken
+  task automatic judge_underruns(input int c, input longint from_k, input longint to_k, input string after);
+    logic [31:0] count;
+    longint first;
+    int zeros;
+    apb_read_ok(counter_addr(COUNTER_CARRIER + 3 * c), count);
+    zeros = held_zeros(c, from_k, to_k, first);
+    note($sformatf("carrier %0d: %0d underruns in samples %0d to %0d, UNDERRUN_COUNT %0d", c, zeros, from_k, to_k - 1,
+                   count[15:0]));
+    if (zeros != 0 || count[15:0] != 16'h0) begin
+      fail($sformatf("carrier %0d: %0d underruns in %0d samples %s, the first at sample %0d, UNDERRUN_COUNT %0d", c, zeros,
+                     to_k - from_k, after, first, count[15:0]), 1'b1);
+    end
+  endtask
+
+  // TRACK set on a running carrier
+  // Carrier 0 runs in open loop until d is near the loop's target, about 2,600 Tc above DELAY, and then takes
+  // TRACK. Its pipeline must move to d, so that from the fourth closed-loop header on no sample is an
+  // underrun and every sample follows TRACK_DELAY.
+  task automatic test_track_late();
+    lane_reals_t ppm;
+    lane_ints_t skew;
+    longint from_k;
+    longint to_k;
+    longint delay_tc;
+    longint step_tc;
+    int closed_from;
+    ppm = '{20.0, -35.0, 60.0, -10.0};
+    skew = '{7, 0, 12, 3};
+    watchdog_us = 600.0;
+    standard_bring_up(ppm, skew);
+    set_loop(6, 2, 6);
+    plan_loop_carrier(6, start_after(1, 20000), 8620, 160);
+    delay_tc = carrier_delay[0] >>> 16;
+    apb_write_ok(REG_TRACK_ENABLE, 32'h0);
+    write_carrier(0);
+    check_start(0);
+    new_session(0);
+    enable_after_session(12'h001);
+    note($sformatf("carrier 0 in open loop with GD 2, DELAY %0d Tc", delay_tc));
+
+    // Set TRACK between two updates once d is near its target
+    while (header_total[0] < 40) wait_cycles(64);
+    wait_cycles(LOOP_MAX);
+    watch_loop(0);
+    apb_write_ok(REG_TRACK_ENABLE, 32'h1);
+    closed_from = header_total[0];
+    note($sformatf("header %0d: TRACK_DELAY %0d Tc, %0d Tc above DELAY, TRACK set", closed_from,
+                   latest_delay(0) >>> 16, (latest_delay(0) >>> 16) - delay_tc));
+
+    // Allow four closed-loop headers for the pipeline's move to d
+    watch_next[0] = closed_from;
+    watch_headers(0, closed_from + 4);
+    from_k = out_k[0];
+    apb_write_ok(counter_addr(COUNTER_CARRIER), 32'h0);
+    watch_headers(0, closed_from + 24);
+    to_k = out_k[0];
+    sending[0] = 1'b0;
+    judge_underruns(0, from_k, to_k, $sformatf("after closed-loop header 4"));
+    step_tc = (watch_delay[0][watch_total[0] - 1] - watch_delay[0][watch_total[0] - 2]) >>> 16;
+    note($sformatf("closed-loop header 24: TRACK_DELAY %0d Tc, last step %0d Tc", latest_delay(0) >>> 16, step_tc));
+    if ((latest_delay(0) >>> 16) - delay_tc < 2000) begin
+      fail($sformatf("TRACK_DELAY reads %0d Tc, only %0d Tc above DELAY", latest_delay(0) >>> 16,
+                     (latest_delay(0) >>> 16) - delay_tc), 1'b1);
+    end
+    if (magnitude(step_tc) > 128) fail($sformatf("TRACK_DELAY still moves %0d Tc per header", step_tc), 1'b1);
+    check_follows(0, from_k, to_k);
+    if (to_k - from_k < 64 * 19) fail($sformatf("carrier 0 released %0d samples in 20 headers", to_k - from_k), 1'b1);
+    final_counters(12'h000);
+    wait_cycles(100);
+  endtask
+
+  // Headers before START
+  // Carrier 0 is enabled in closed loop about 68,000 Tc before its START, with T(0) near the top of the ring.
+  // The far end sends every frame in real time from the first one due after the enable, so the loop takes
+  // about 68,000 / 2^(L+7) headers before START and d gains up to 64 Tc on each. The pipeline must start at
+  // the d of the last of them. With L = 4, d is then within about 1,000 Tc of its target, and no sample may
+  // be an underrun from the eighth header after START on. With L = 5 fewer headers come before START, so
+  // underruns are counted from the twelfth, and every sample must follow TRACK_DELAY.
+  task automatic test_track_early(input int log2_length);
+    lane_reals_t ppm;
+    lane_ints_t skew;
+    logic [63:0] start;
+    logic [63:0] enabled_at;
+    longint latency;
+    longint delay_tc;
+    longint from_k;
+    longint to_k;
+    longint step_tc;
+    longint first_word;
+    int early;
+    int settle;
+    int last;
+    ppm = '{-15.0, 40.0, -70.0, 5.0};
+    skew = '{2, 11, 0, 6};
+    standard_bring_up(ppm, skew);
+    set_loop(log2_length, 2, 6);
+    latency = SAMPLE_TC * ((64'sd1 <<< log2_length) - 1) + 556;
+    start = start_after(1, 64000);
+    plan_loop_carrier(log2_length, start, latency, 84000);
+    delay_tc = carrier_delay[0] >>> 16;
+    apb_write_ok(REG_TRACK_ENABLE, 32'h1);
+    write_carrier(0);
+    check_start(0);
+    new_session(0);
+    enable_after_session(12'h001);
+    enabled_at = air_now;
+
+    // Send from the first frame due after the enable
+    first_word = (longint'(air_now - carrier_base[0]) + SAMPLE_TC - send_after[0] + WORD_TC - 1) / WORD_TC - frame_words[0];
+    next_word[0] = first_word;
+    note($sformatf("carrier 0 in closed loop with GD 2, L %0d, DELAY %0d Tc, T(0) %0d Tc, START %0d Tc after the enable, first word %0d",
+                   log2_length, delay_tc, start_position[0] >>> 16, longint'(start - enabled_at), first_word));
+
+    // Follow every header when the frames are long enough to read d between them
+    if (log2_length >= 5) watch_headers(0, 1);
+    while (air_now < start) begin
+      if (log2_length >= 5) watch_headers(0, watch_next[0] + 1);
+      else wait_cycles(64);
+    end
+    early = header_total[0];
+    if (log2_length < 5) watch_loop(0);
+    note($sformatf("%0d headers before START, TRACK_DELAY %0d Tc, %0d Tc above DELAY", early, latest_delay(0) >>> 16,
+                   (latest_delay(0) >>> 16) - delay_tc));
+
+    // Count underruns once d is within 1,000 Tc of its target
+    settle = (log2_length < 5) ? early + 8 : early + 12;
+    last = (log2_length < 5) ? settle + 40 : settle + 28;
+    if (log2_length >= 5) watch_headers(0, settle);
+    while (header_total[0] < settle) wait_cycles(16);
+    from_k = out_k[0];
+    apb_write_ok(counter_addr(COUNTER_CARRIER), 32'h0);
+    if (log2_length >= 5) watch_headers(0, last);
+    while (header_total[0] < last) wait_cycles(16);
+    wait_cycles(LOOP_MAX);
+    to_k = out_k[0];
+    sending[0] = 1'b0;
+    judge_underruns(0, from_k, to_k, $sformatf("after header %0d", settle));
+    watch_loop(0);
+    step_tc = (watch_delay[0][watch_total[0] - 1] - watch_delay[0][watch_total[0] - 2]) >>> 16;
+    note($sformatf("header %0d: TRACK_DELAY %0d Tc, %0d Tc above DELAY", last, latest_delay(0) >>> 16,
+                   (latest_delay(0) >>> 16) - delay_tc));
+    if ((latest_delay(0) >>> 16) - delay_tc < 2000) begin
+      fail($sformatf("TRACK_DELAY reads %0d Tc, only %0d Tc above DELAY", latest_delay(0) >>> 16,
+                     (latest_delay(0) >>> 16) - delay_tc), 1'b1);
+    end
+    if (log2_length >= 5) begin
+      if (magnitude(step_tc) > 128) fail($sformatf("TRACK_DELAY still moves %0d Tc per header", step_tc), 1'b1);
+      check_follows(0, 0, to_k);
+    end
+    if (to_k - from_k < (64'sd1 <<< log2_length) * (last - settle - 1)) begin
+      fail($sformatf("carrier 0 released %0d samples after header %0d", to_k - from_k, settle), 1'b1);
+    end
+    final_counters(12'h000);
+    wait_cycles(100);
+  endtask
+
+  // TRACK cleared and set again
+  // Carrier 0 runs in closed loop until the loop has settled. TRACK is then cleared about when an update
+  // reaches the pipeline, and the far end sends 600 Tc later from the next frame on, so that d moves while
+  // the pipeline stays. Once TRACK is set again the pipeline must move to d, and after four headers every
+  // sample must follow TRACK_DELAY without an underrun.
+  task automatic test_track_again();
+    lane_reals_t ppm;
+    lane_ints_t skew;
+    logic [63:0] stamp;
+    longint from_k;
+    longint to_k;
+    longint delay_tc;
+    longint settled;
+    longint latency;
+    int frame;
+    int again_from;
+    ppm = '{50.0, -20.0, 0.0, -60.0};
+    skew = '{0, 14, 5, 9};
+    watchdog_us = 650.0;
+    standard_bring_up(ppm, skew);
+    set_loop(6, 2, 6);
+    plan_loop_carrier(6, start_after(1, 20000), 8620, 160);
+    delay_tc = carrier_delay[0] >>> 16;
+    apb_write_ok(REG_TRACK_ENABLE, 32'h1);
+    write_carrier(0);
+    check_start(0);
+    new_session(0);
+    enable_after_session(12'h001);
+    note($sformatf("carrier 0 in closed loop with GD 2, DELAY %0d Tc", delay_tc));
+
+    // Let the loop settle
+    while (header_total[0] < 48) wait_cycles(64);
+    wait_cycles(LOOP_MAX);
+    watch_loop(0);
+    settled = latest_delay(0);
+
+    // Clear TRACK about when the next header's update arrives, taking the header's latency as d - 2,048 Tc
+    frame = header_total[0];
+    stamp = carrier_base[0] + 64'(WORD_TC * (start_word_of(0) + longint'(frame) * frame_words[0]));
+    latency = (settled >>> 16) - 2048;
+    wait_air(stamp + 64'(latency + 100));
+    apb_write_ok(REG_TRACK_ENABLE, 32'h0);
+    send_after[0] = send_after[0] + 600;
+    note($sformatf("header %0d: TRACK_DELAY %0d Tc, TRACK cleared near the update of header %0d, frames sent 600 Tc later", frame,
+                   settled >>> 16, frame + 1));
+
+    // Set TRACK again between two updates, eight headers later
+    while (header_total[0] < frame + 9) wait_cycles(64);
+    wait_cycles(LOOP_MAX);
+    watch_loop(0);
+    apb_write_ok(REG_TRACK_ENABLE, 32'h1);
+    again_from = header_total[0];
+    note($sformatf("header %0d: TRACK_DELAY %0d Tc, %0d Tc above the settled value, TRACK set", again_from,
+                   latest_delay(0) >>> 16, (latest_delay(0) - settled) >>> 16));
+    if ((latest_delay(0) - settled) >>> 16 < 300) begin
+      fail($sformatf("TRACK_DELAY moved only %0d Tc while TRACK was clear", (latest_delay(0) - settled) >>> 16), 1'b1);
+    end
+
+    // Allow four headers for the pipeline's move to d
+    watch_next[0] = again_from;
+    watch_headers(0, again_from + 4);
+    from_k = out_k[0];
+    apb_write_ok(counter_addr(COUNTER_CARRIER), 32'h0);
+    watch_headers(0, again_from + 20);
+    to_k = out_k[0];
+    sending[0] = 1'b0;
+    judge_underruns(0, from_k, to_k, "after the fourth header with TRACK set again");
+    check_follows(0, from_k, to_k);
+    if (to_k - from_k < 64 * 15) fail($sformatf("carrier 0 released %0d samples in 16 headers", to_k - from_k), 1'b1);
+    final_counters(12'h000);
+    wait_cycles(100);
+  endtask
+
+  function automatic longint start_word_of(int c);
+    return ((start_position[c] >>> 23) - 1) >>> 1;
+  endfunction
+
   // Fast carrier sharing its pipeline
   // Carrier 0 steps 2.6 samples per output sample beside the other carriers of pipeline 0 at random
   // phases, then 1.5 with all of them on its own sample grid, so that their fetches fall due together.
@@ -3710,6 +4151,10 @@ module twb_tb;
       "retry_bank": test_retry_bank();
       "track_settle": test_track_settle();
       "fast_shared": test_fast_shared();
+      "track_late": test_track_late();
+      "track_early": test_track_early(4);
+      "track_early_long": test_track_early(5);
+      "track_again": test_track_again();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
@@ -3732,8 +4177,9 @@ module twb_tb;
 
   // Stop a run that hangs
   initial begin
-    #(400_000.0);
-    fail("watchdog: run exceeded 400 us of simulated time");
+    #(1.0);
+    while ($realtime < watchdog_us * 1000.0) #(watchdog_us * 1000.0 - $realtime);
+    fail($sformatf("watchdog: run exceeded %0.0f us of simulated time", watchdog_us));
     finish_run();
   end
 
@@ -3775,6 +4221,7 @@ module twb_tb;
     measure_from = 64'hFFFF_FFFF_FFFF_FFFF;
     measure_to = 64'h0;
     measure_count = 0;
+    watchdog_us = 400.0;
     link_mode = LINK_SKIP;
     columns_made = 0;
     next_judged = 0;
@@ -3874,6 +4321,8 @@ module twb_tb;
       candidate_total[c] = 0;
       fault_total[c] = 0;
       gap_end[c] = -1;
+      send_after[c] = -1;
+      send_spread[c] = 0;
       mismatches[c] = 0;
       overdue[c] = -1;
       carrier_zeros[c] = 0;
