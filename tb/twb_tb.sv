@@ -289,10 +289,14 @@ module twb_tb;
   longint      hypothesis_drift [CARRIERS][HYPOTHESES];
   logic [31:0] hypothesis_doppler [CARRIERS][HYPOTHESES];
   int          hypothesis_applied [CARRIERS][HYPOTHESES];
+  longint      hypothesis_pending [CARRIERS][HYPOTHESES];
+  bit          hypothesis_corrected [CARRIERS][HYPOTHESES];
   int          change_total [CARRIERS];
   longint      change_drift [CARRIERS][CHANGES];
   logic [31:0] change_doppler [CARRIERS][CHANGES];
   longint      change_correction [CARRIERS][CHANGES];
+  longint      change_delay [CARRIERS][CHANGES];
+  bit          change_update [CARRIERS][CHANGES];
   longint      change_first [CARRIERS][CHANGES];
   longint      change_last [CARRIERS][CHANGES];
   int          mismatches [CARRIERS];
@@ -303,6 +307,26 @@ module twb_tb;
   int          carrier_zeros [CARRIERS];
   int          lost [CARRIERS];
   longint      first_lost [CARRIERS];
+
+  // A carrier is not due in the cycle in which it takes a move to the loop's delay, so the sample after the
+  // move can wait one cycle more, in which no lower slot need release. Such a wait is held until the update
+  // that may have caused it is known, and one update explains one wait.
+  localparam int SEAT_WAIT  = 1;
+  localparam int SEAT_WAITS = 64;
+  int          seat_wait_total;
+  int          seat_wait_carrier [SEAT_WAITS];
+  longint      seat_wait_sample [SEAT_WAITS];
+  longint      seat_wait_due [SEAT_WAITS];
+  longint      seat_wait_seen [SEAT_WAITS];
+  longint      seat_wait_first [SEAT_WAITS];
+  int          seat_wait_pipe [SEAT_WAITS];
+  bit          seat_wait_open [SEAT_WAITS];
+  bit          seat_taken [CARRIERS][HEADERS];
+  logic [11:0] track_mask;
+  bit          track_ever [CARRIERS];
+  int          track_rise_total [CARRIERS];
+  longint      track_rise_from [CARRIERS][8];
+  longint      track_rise_to [CARRIERS][8];
 
   // Counter events and reads
   int          event_total;
@@ -341,6 +365,7 @@ module twb_tb;
   longint       candidate_update_drift [CARRIERS][CANDIDATES][HEADERS];
   longint       candidate_update_doppler [CARRIERS][CANDIDATES][HEADERS];
   longint       candidate_update_correction [CARRIERS][CANDIDATES][HEADERS];
+  longint       candidate_update_delay [CARRIERS][CANDIDATES][HEADERS];
   longint       candidate_update_latest [CARRIERS][CANDIDATES][HEADERS];
   latency_sets_t candidate_latency [CARRIERS][CANDIDATES];
   int           found_total;
@@ -351,6 +376,7 @@ module twb_tb;
   longint       found_update_drift [CANDIDATES][HEADERS];
   longint       found_update_doppler [CANDIDATES][HEADERS];
   longint       found_update_correction [CANDIDATES][HEADERS];
+  longint       found_update_delay [CANDIDATES][HEADERS];
   longint       found_update_latest [CANDIDATES][HEADERS];
   latency_sets_t found_latency [CANDIDATES];
   longint       path_cycle [8];
@@ -358,6 +384,7 @@ module twb_tb;
   longint       path_drift [8];
   longint       path_doppler [8];
   longint       path_correction [8];
+  longint       path_delay [8];
   bit           found_overflow;
   track_state_t search_state [SEARCH_STACK];
   latency_sets_t search_latency [SEARCH_STACK];
@@ -985,12 +1012,7 @@ module twb_tb;
     due_k[c] = 0;
     out_k[c] = 0;
     overdue[c] = -1;
-    hypothesis_total[c] = 1;
-    hypothesis_position[c][0] = start_position[c];
-    hypothesis_phase[c][0] = 32'h0;
-    hypothesis_drift[c][0] = carrier_drift[c];
-    hypothesis_doppler[c][0] = carrier_doppler[c];
-    hypothesis_applied[c][0] = 0;
+    restart_hypotheses(c);
     change_total[c] = 0;
   endfunction
 
@@ -1063,14 +1085,19 @@ module twb_tb;
   endfunction
 
   function automatic void keep_hypothesis(longint position, logic [31:0] phase, longint drift, logic [31:0] doppler,
-                                          int applied, inout int n, inout longint next_position [HYPOTHESES],
+                                          int applied, longint pending, bit corrected, inout int n,
+                                          inout longint next_position [HYPOTHESES],
                                           inout logic [31:0] next_phase [HYPOTHESES],
                                           inout longint next_drift [HYPOTHESES],
                                           inout logic [31:0] next_doppler [HYPOTHESES],
-                                          inout int next_applied [HYPOTHESES]);
+                                          inout int next_applied [HYPOTHESES],
+                                          inout longint next_pending [HYPOTHESES],
+                                          inout bit next_corrected [HYPOTHESES]);
+    /* verilator no_inline_task */
     for (int j = 0; j < n; j++) begin
       if (next_position[j] == position && next_phase[j] == phase && next_drift[j] == drift &&
-          next_doppler[j] == doppler && next_applied[j] == applied) return;
+          next_doppler[j] == doppler && next_applied[j] == applied && next_pending[j] == pending &&
+          next_corrected[j] == corrected) return;
     end
     if (n >= HYPOTHESES) return;
     next_position[n] = position;
@@ -1078,55 +1105,97 @@ module twb_tb;
     next_drift[n] = drift;
     next_doppler[n] = doppler;
     next_applied[n] = applied;
+    next_pending[n] = pending;
+    next_corrected[n] = corrected;
     n = n + 1;
   endfunction
 
-  // Step each hypothesis past sample k. Pending changes may take effect at k, several at once if they
-  // arrived together, with their corrections either added or replaced by the latest.
-  function automatic void advance_hypotheses(int c, longint k);
+  // Position of sample k at the loop's delay d
+  function automatic longint seat_position(int c, longint k, longint delay);
+    return ((longint'(carrier_start[c] - carrier_base[c]) + SAMPLE_TC * k) <<< 16) - delay;
+  endfunction
+
+  // Branch a hypothesis on the changes that reach sample k, before the sample is checked. Changes from the
+  // applied one on may reach it from their first sample, and must by their last. A tracking update sets its
+  // correction pending for sample k, unless it finds one still pending, when it moves the position to
+  // (R(k) - BASE) x 2^16 - d instead and leaves none pending. The first update finds one pending only if
+  // it arrives in the very cycle in which the sample before takes its own, so both outcomes are kept then.
+  function automatic void expand_hypothesis(int c, longint k, longint position, logic [31:0] phase, longint drift,
+                                            logic [31:0] doppler, int applied, bit corrected, inout int n,
+                                            inout longint next_position [HYPOTHESES],
+                                            inout logic [31:0] next_phase [HYPOTHESES],
+                                            inout longint next_drift [HYPOTHESES],
+                                            inout logic [31:0] next_doppler [HYPOTHESES],
+                                            inout int next_applied [HYPOTHESES],
+                                            inout longint next_pending [HYPOTHESES],
+                                            inout bit next_corrected [HYPOTHESES]);
+    longint moved;
+    longint used_drift;
+    logic [31:0] used_doppler;
+    longint pending;
+    bit waiting;
+    bit updated;
+    for (int last = applied; last <= change_total[c]; last++) begin
+      if (last > applied && k < change_first[c][last - 1]) break;
+      if (last < change_total[c] && k >= change_last[c][last]) continue;
+      for (int seats = 0; seats < 2; seats++) begin
+        if (seats == 1 && !(last > applied && corrected && change_update[c][applied])) continue;
+        moved = position;
+        used_drift = drift;
+        used_doppler = doppler;
+        pending = 0;
+        waiting = seats == 1;
+        updated = 1'b0;
+        for (int u = applied; u < last; u++) begin
+          used_drift = change_drift[c][u];
+          used_doppler = change_doppler[c][u];
+          if (!change_update[c][u]) continue;
+          updated = 1'b1;
+          if (waiting) begin
+            moved = seat_position(c, k, change_delay[c][u]);
+            pending = 0;
+          end else begin
+            pending = change_correction[c][u];
+          end
+          waiting = !waiting;
+        end
+        keep_hypothesis(moved, phase, used_drift, used_doppler, last, pending, updated && waiting, n, next_position,
+                        next_phase, next_drift, next_doppler, next_applied, next_pending, next_corrected);
+      end
+    end
+  endfunction
+
+  // One hypothesis at the start position
+  function automatic void restart_hypotheses(int c);
+    hypothesis_total[c] = 1;
+    hypothesis_position[c][0] = start_position[c];
+    hypothesis_phase[c][0] = 32'h0;
+    hypothesis_drift[c][0] = carrier_drift[c];
+    hypothesis_doppler[c][0] = carrier_doppler[c];
+    hypothesis_applied[c][0] = 0;
+    hypothesis_pending[c][0] = 0;
+    hypothesis_corrected[c][0] = 1'b0;
+  endfunction
+
+  // Take up the changes that reach sample k, as late as the sample is checked, so that a change noted while
+  // the carrier runs can still reach it
+  function automatic void take_up_changes(int c, longint k);
     int n;
     longint next_position [HYPOTHESES];
     logic [31:0] next_phase [HYPOTHESES];
     longint next_drift [HYPOTHESES];
     logic [31:0] next_doppler [HYPOTHESES];
     int next_applied [HYPOTHESES];
-    int a;
-    int last;
-    longint sum;
-    longint position;
-    logic [31:0] phase;
+    longint next_pending [HYPOTHESES];
+    bit next_corrected [HYPOTHESES];
     n = 0;
     for (int h = 0; h < hypothesis_total[c]; h++) begin
-      position = hypothesis_position[c][h] + ONE_SAMPLE;
-      phase = hypothesis_phase[c][h];
-      a = hypothesis_applied[c][h];
-      if (!(a < change_total[c] && k >= change_last[c][a])) begin
-        keep_hypothesis(position - hypothesis_drift[c][h], phase + hypothesis_doppler[c][h], hypothesis_drift[c][h],
-                        hypothesis_doppler[c][h], a, n, next_position, next_phase, next_drift, next_doppler,
-                        next_applied);
-      end
-      sum = 0;
-      for (last = a; last < change_total[c] && k >= change_first[c][last]; last++) begin
-        sum = sum + change_correction[c][last];
-        if (last + 1 < change_total[c] && k >= change_last[c][last + 1]) continue;
-        keep_hypothesis(position - change_drift[c][last] - change_correction[c][last],
-                        phase + change_doppler[c][last], change_drift[c][last], change_doppler[c][last], last + 1,
-                        n, next_position, next_phase, next_drift, next_doppler, next_applied);
-        if (last > a) begin
-          keep_hypothesis(position - change_drift[c][last] - sum, phase + change_doppler[c][last],
-                          change_drift[c][last], change_doppler[c][last], last + 1, n, next_position, next_phase,
-                          next_drift, next_doppler, next_applied);
-        end
-      end
+      expand_hypothesis(c, k, hypothesis_position[c][h], hypothesis_phase[c][h], hypothesis_drift[c][h],
+                        hypothesis_doppler[c][h], hypothesis_applied[c][h], hypothesis_corrected[c][h], n,
+                        next_position, next_phase, next_drift, next_doppler, next_applied, next_pending,
+                        next_corrected);
     end
-    if (n == 0) begin
-      n = 1;
-      next_position[0] = hypothesis_position[c][0] + ONE_SAMPLE - hypothesis_drift[c][0];
-      next_phase[0] = hypothesis_phase[c][0] + hypothesis_doppler[c][0];
-      next_drift[0] = hypothesis_drift[c][0];
-      next_doppler[0] = hypothesis_doppler[c][0];
-      next_applied[0] = hypothesis_applied[c][0];
-    end
+    if (n == 0) return;
     hypothesis_total[c] = n;
     for (int h = 0; h < n; h++) begin
       hypothesis_position[c][h] = next_position[h];
@@ -1134,7 +1203,24 @@ module twb_tb;
       hypothesis_drift[c][h] = next_drift[h];
       hypothesis_doppler[c][h] = next_doppler[h];
       hypothesis_applied[c][h] = next_applied[h];
+      hypothesis_pending[c][h] = next_pending[h];
+      hypothesis_corrected[c][h] = next_corrected[h];
     end
+  endfunction
+
+  // Step each hypothesis past its sample with the pending correction
+  function automatic void step_hypotheses(int c);
+    for (int h = 0; h < hypothesis_total[c]; h++) begin
+      hypothesis_position[c][h] = hypothesis_position[c][h] + ONE_SAMPLE - hypothesis_drift[c][h] -
+                                  hypothesis_pending[c][h];
+      hypothesis_phase[c][h] = hypothesis_phase[c][h] + hypothesis_doppler[c][h];
+      hypothesis_pending[c][h] = 0;
+    end
+  endfunction
+
+  function automatic void advance_hypotheses(int c, longint k);
+    take_up_changes(c, k);
+    step_hypotheses(c);
   endfunction
 
   function automatic string mode_name(int mode);
@@ -1151,6 +1237,7 @@ module twb_tb;
     int first_mode;
     longint due;
     due = due_cycle[c][int'(k % DUE_RING)];
+    take_up_changes(c, k);
     kept = 0;
     first_expected = 32'h0;
     first_mode = EXPECT_EXACT;
@@ -1161,6 +1248,8 @@ module twb_tb;
         hypothesis_drift[c][kept] = hypothesis_drift[c][h];
         hypothesis_doppler[c][kept] = hypothesis_doppler[c][h];
         hypothesis_applied[c][kept] = hypothesis_applied[c][h];
+        hypothesis_pending[c][kept] = hypothesis_pending[c][h];
+        hypothesis_corrected[c][kept] = hypothesis_corrected[c][h];
         kept = kept + 1;
       end else if (h == 0) begin
         first_expected = expected;
@@ -1185,7 +1274,7 @@ module twb_tb;
       carrier_zeros[c] = carrier_zeros[c] + 1;
       add_event(COUNTER_CARRIER + 3 * c, due - 4 * 8 - PATH_MAX, seen, 1'b0);
     end
-    advance_hypotheses(c, k);
+    step_hypotheses(c);
   endfunction
 
   // An output that fits the next sample and not this one means this one was left out
@@ -1201,20 +1290,100 @@ module twb_tb;
     return interpolate(c, position, entry) == value;
   endfunction
 
-  // First cycle of a sample's wait in which its pipeline released no carrier of a lower slot, or -1. A lower
-  // slot that is being stopped may issue a sample that never reaches the port, so it also explains a wait.
-  function automatic longint unexplained_wait(int p, int slot, longint wait_cycles);
+  // Cycles of a sample's wait in which its pipeline released no carrier of a lower slot, and the first of them
+  // or -1. A lower slot that is being stopped may issue a sample that never reaches the port, so it also
+  // explains a wait.
+  function automatic int unexplained_wait(int p, int slot, longint wait_cycles, output longint first);
     longint at;
     bit explained;
+    int count;
+    count = 0;
+    first = -1;
     for (longint j = 1; j <= wait_cycles; j++) begin
       at = cycle - j;
       explained = release_log_cycle[p][int'(at % RELEASE_LOG)] == at && release_log_slot[p][int'(at % RELEASE_LOG)] < slot;
       for (int lower = p; lower < slot * PIPES; lower += PIPES) begin
         if (at >= stop_from[lower] && at <= stop_cycle[lower]) explained = 1'b1;
       end
-      if (!explained) return at;
+      if (!explained) begin
+        count++;
+        if (first < 0) first = at;
+      end
     end
-    return -1;
+    return count;
+  endfunction
+
+  function automatic void report_wait(int p, int c, longint k, longint latency, longint first_wait);
+    if (latency > LATENCY_LIMIT) fail($sformatf("carrier %0d sample %0d: latency %0d cycles", c, k, latency));
+    if (first_wait >= 0) begin
+      fail($sformatf("carrier %0d sample %0d: latency %0d cycles, but pipeline %0d released no lower slot at cycle %0d",
+                     c, k, latency, p, first_wait));
+    end
+  endfunction
+
+  function automatic void hold_seat_wait(int p, int c, longint k, longint first_wait);
+    seat_wait_carrier[seat_wait_total] = c;
+    seat_wait_pipe[seat_wait_total] = p;
+    seat_wait_sample[seat_wait_total] = k;
+    seat_wait_due[seat_wait_total] = due_cycle[c][int'(k % DUE_RING)];
+    seat_wait_seen[seat_wait_total] = cycle;
+    seat_wait_first[seat_wait_total] = first_wait;
+    seat_wait_open[seat_wait_total] = 1'b1;
+    seat_wait_total = seat_wait_total + 1;
+  endfunction
+
+  // Whether the update of header h can move carrier c's position: the first one after TRACK was set on the
+  // running carrier, or one that can find the correction of the one before still pending
+  function automatic bit may_seat(int c, int h);
+    longint earliest;
+    longint latest;
+    longint slot;
+    if (!track_ever[c]) return 1'b0;
+    earliest = (h > 0) ? header_cycle[c][h - 1] + PATH_MIN : 0;
+    latest = header_cycle[c][h] + LOOP_MAX;
+    for (int r = 0; r < track_rise_total[c]; r++) begin
+      if (track_rise_to[c][r] >= earliest && track_rise_from[c][r] <= latest) return 1'b1;
+    end
+    if (h == 0) return 1'b0;
+
+    // A sample that certainly issued between the two updates took the correction. A sample issues nine
+    // cycles before it reaches the port.
+    earliest = header_cycle[c][h - 1] + LOOP_MAX;
+    latest = header_cycle[c][h] + PATH_MIN;
+    for (longint k = out_k[c] - 1; k >= 0 && k > out_k[c] - DUE_RING; k--) begin
+      slot = k % DUE_RING;
+      if (due_cycle[c][int'(slot)] <= earliest) break;
+      if (held_cycle[c][int'(slot)] - 9 < latest) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Whether an update that may move the position explains a wait of sample due at one cycle and seen at
+  // another. The carrier takes the move in the cycle after the update, in which the sample could have issued.
+  function automatic bit seat_explains(int c, longint due, longint seen);
+    for (int h = 0; h < header_total[c]; h++) begin
+      if (header_cycle[c][h] + PATH_MIN + 1 > seen - 10) break;
+      if (header_cycle[c][h] + LOOP_MAX + 1 < due || seat_taken[c][h] || !may_seat(c, h)) continue;
+      seat_taken[c][h] = 1'b1;
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // Judge held waits once every header that may explain them is known, or all of them at the end
+  function automatic void judge_seat_waits(bit all);
+    int c;
+    for (int i = 0; i < seat_wait_total; i++) begin
+      if (!seat_wait_open[i] || (!all && cycle <= seat_wait_seen[i] + SETTLE)) continue;
+      seat_wait_open[i] = 1'b0;
+      c = seat_wait_carrier[i];
+      if (seat_explains(c, seat_wait_due[i], seat_wait_seen[i])) begin
+        note($sformatf("carrier %0d sample %0d waited one cycle for the carrier's move to the loop's delay", c,
+                       seat_wait_sample[i]));
+        continue;
+      end
+      report_wait(seat_wait_pipe[i], c, seat_wait_sample[i], seat_wait_seen[i] - seat_wait_due[i], seat_wait_first[i]);
+    end
   endfunction
 
   function automatic void log_release(int p, int c);
@@ -1226,6 +1395,8 @@ module twb_tb;
     int c;
     longint k;
     longint latency;
+    int waits;
+    longint first_wait;
     logic [31:0] value;
     logic [3:0] tag;
     logic [63:0] release_time;
@@ -1258,27 +1429,29 @@ module twb_tb;
           k = k + 1;
         end
         latency = cycle - due_cycle[c][int'(k % DUE_RING)];
-        if (latency > LATENCY_LIMIT) fail($sformatf("carrier %0d sample %0d: latency %0d cycles", c, k, latency));
         if (latency < LATENCY_MIN) begin
           fail($sformatf("carrier %0d sample %0d: latency %0d cycles, below %0d", c, k, latency, LATENCY_MIN));
-        end else if (unexplained_wait(p, c / PIPES, latency - LATENCY_MIN) >= 0) begin
-          fail($sformatf("carrier %0d sample %0d: latency %0d cycles, but pipeline %0d released no lower slot at cycle %0d",
-                         c, k, latency, p, unexplained_wait(p, c / PIPES, latency - LATENCY_MIN)));
+        end else begin
+          waits = unexplained_wait(p, c / PIPES, latency - LATENCY_MIN, first_wait);
+          if ((latency > LATENCY_LIMIT || waits > 0) && latency <= LATENCY_LIMIT + SEAT_WAIT && waits <= SEAT_WAIT &&
+              track_ever[c] && seat_wait_total < SEAT_WAITS) begin
+            hold_seat_wait(p, c, k, first_wait);
+          end else begin
+            report_wait(p, c, k, latency, first_wait);
+          end
         end
         if (latency > max_latency) max_latency = int'(latency);
         if (latency < min_latency) min_latency = int'(latency);
         samples_seen = samples_seen + 1;
         release_time = carrier_start[c] + 64'(SAMPLE_TC * k);
         if (release_time >= measure_from && release_time < measure_to) measure_count = measure_count + 1;
-        if (deferred[c]) begin
-          held_value[c][int'(k % DUE_RING)] = value;
-          held_cycle[c][int'(k % DUE_RING)] = cycle;
-        end else begin
-          check_sample(c, k, value, cycle);
-        end
+        held_cycle[c][int'(k % DUE_RING)] = cycle;
+        if (deferred[c]) held_value[c][int'(k % DUE_RING)] = value;
+        else check_sample(c, k, value, cycle);
         out_k[c] = k + 1;
       end
     end
+    if (seat_wait_total > 0) judge_seat_waits(1'b0);
 
     // Samples overdue, reported once and still awaited
     for (c = 0; c < CARRIERS; c++) begin
@@ -1579,6 +1752,22 @@ module twb_tb;
     apb_write_ok(REG_LOOP_GAIN, {20'h0, 4'(gs), 4'h0, 4'(gd)});
   endtask
 
+  // Write TRACK_ENABLE, noting where it sets the bit of a running carrier
+  task automatic write_track(input logic [11:0] mask);
+    logic [11:0] rising;
+    rising = mask & ~track_mask & enable_mask;
+    apb_write_ok(REG_TRACK_ENABLE, {20'h0, mask});
+    for (int c = 0; c < CARRIERS; c++) begin
+      if (mask[c]) track_ever[c] = 1'b1;
+      if (rising[c] && track_rise_total[c] < 8) begin
+        track_rise_from[c][track_rise_total[c]] = access_from;
+        track_rise_to[c][track_rise_total[c]] = access_to;
+        track_rise_total[c] = track_rise_total[c] + 1;
+      end
+    end
+    track_mask = mask;
+  endtask
+
   // Choose a carrier's timing around a start time, with T(0) at a given position in Tc
   function automatic void plan_carrier(int c, logic [63:0] start, longint delay_tc, longint lead,
                                        longint position_tc = 160);
@@ -1799,6 +1988,7 @@ module twb_tb;
       found_update_drift[found_total][u] = candidate_update_drift[c][candidate][u];
       found_update_doppler[found_total][u] = candidate_update_doppler[c][candidate][u];
       found_update_correction[found_total][u] = candidate_update_correction[c][candidate][u];
+      found_update_delay[found_total][u] = candidate_update_delay[c][candidate][u];
     end
     for (int u = 0; u < depth; u++) begin
       found_update_cycle[found_total][base + u] = path_cycle[u];
@@ -1806,6 +1996,7 @@ module twb_tb;
       found_update_drift[found_total][base + u] = path_drift[u];
       found_update_doppler[found_total][base + u] = path_doppler[u];
       found_update_correction[found_total][base + u] = path_correction[u];
+      found_update_delay[found_total][base + u] = path_delay[u];
     end
     found_total = found_total + 1;
   endfunction
@@ -1936,6 +2127,7 @@ module twb_tb;
         path_drift[depth] = next.s;
         path_doppler[depth] = next.f;
         path_correction[depth] = next.corr;
+        path_delay[depth] = next.d;
         search_state[top + 1] = next;
         search_index[top + 1] = index + 1;
         search_depth[top + 1] = depth + 1;
@@ -1976,6 +2168,7 @@ module twb_tb;
         candidate_update_drift[c][i][u] = found_update_drift[i][u];
         candidate_update_doppler[c][i][u] = found_update_doppler[i][u];
         candidate_update_correction[c][i][u] = found_update_correction[i][u];
+        candidate_update_delay[c][i][u] = found_update_delay[i][u];
       end
     end
   endtask
@@ -2016,18 +2209,13 @@ module twb_tb;
       for (int u = 0; u < updates; u++) begin
         if (candidate_update_drift[c][i][u] != candidate_update_drift[c][0][u] ||
             candidate_update_doppler[c][i][u] != candidate_update_doppler[c][0][u] ||
-            candidate_update_correction[c][i][u] != candidate_update_correction[c][0][u]) begin
+            candidate_update_correction[c][i][u] != candidate_update_correction[c][0][u] ||
+            candidate_update_delay[c][i][u] != candidate_update_delay[c][0][u]) begin
           fail($sformatf("carrier %0d: tracking updates not resolved to one sequence", c));
           return;
         end
       end
     end
-    hypothesis_total[c] = 1;
-    hypothesis_position[c][0] = start_position[c];
-    hypothesis_phase[c][0] = 32'h0;
-    hypothesis_drift[c][0] = carrier_drift[c];
-    hypothesis_doppler[c][0] = carrier_doppler[c];
-    hypothesis_applied[c][0] = 0;
     change_total[c] = 0;
     for (int u = 0; u < updates && u < CHANGES; u++) begin
       // Span every arrival cycle that the candidates leave open
@@ -2054,10 +2242,13 @@ module twb_tb;
       change_drift[c][u] = candidate_update_drift[c][0][u];
       change_doppler[c][u] = candidate_update_doppler[c][0][u][31:0];
       change_correction[c][u] = candidate_update_correction[c][0][u];
+      change_delay[c][u] = candidate_update_delay[c][0][u];
+      change_update[c][u] = 1'b1;
       change_first[c][u] = first;
       change_last[c][u] = last;
       change_total[c] = u + 1;
     end
+    restart_hypotheses(c);
     note($sformatf("carrier %0d: checking %0d closed-loop samples against %0d updates", c, out_k[c], change_total[c]));
     for (longint k = 0; k < out_k[c]; k++) begin
       check_sample(c, k, held_value[c][int'(k % DUE_RING)], held_cycle[c][int'(k % DUE_RING)]);
@@ -2982,6 +3173,8 @@ module twb_tb;
     change_drift[c][change_total[c]] = drift;
     change_doppler[c][change_total[c]] = doppler;
     change_correction[c][change_total[c]] = 0;
+    change_delay[c][change_total[c]] = 0;
+    change_update[c][change_total[c]] = 1'b0;
     change_first[c][change_total[c]] = low;
     change_last[c][change_total[c]] = high;
     change_total[c] = change_total[c] + 1;
@@ -3045,7 +3238,7 @@ module twb_tb;
     need_slack[4] = 0;
     start_position[4] = start_position[3];
 
-    apb_write_ok(REG_TRACK_ENABLE, 32'h0000_0003);
+    write_track(12'h003);
     for (int c = 0; c < 5; c++) write_carrier(c);
     for (int c = 0; c < 5; c++) check_start(c);
     for (int c = 0; c < 5; c++) new_session(c);
@@ -3557,7 +3750,7 @@ module twb_tb;
     first = ((start_position[0] >>> 23) - 1) >>> 1;
     offset = need_time(0, first + 64) - longint'(carrier_base[0]) - WORD_TC * (first + 64);
     send_lead[0] = offset - 63 * SAMPLE_TC - 100;
-    apb_write_ok(REG_TRACK_ENABLE, 32'h0000_0001);
+    write_track(12'h001);
     write_carrier(0);
     check_start(0);
     new_session(0);
@@ -3709,8 +3902,8 @@ module twb_tb;
   endfunction
 
   // Delay in [low, high] at which the input interpolates to sample k's output, or the closest one. The carrier
-  // has no Doppler, so every sample uses table word 0.
-  function automatic longint fit_delay(int c, longint k, logic [31:0] got, longint low, longint high,
+  // has no Doppler, so every sample uses table word 0. A thorough search tries every value of mu in the range.
+  function automatic longint fit_delay(int c, longint k, logic [31:0] got, longint low, longint high, bit thorough,
                                        output bit exact);
     logic [31:0] entry;
     logic [31:0] value;
@@ -3740,6 +3933,13 @@ module twb_tb;
         return x;
       end
     end
+    if (!thorough) return best;
+    for (longint x = low; x <= high; x += 128) begin
+      if (interpolate(c, at - x, entry) == got) begin
+        exact = 1'b1;
+        return x;
+      end
+    end
     return best;
   endfunction
 
@@ -3759,6 +3959,7 @@ module twb_tb;
     int misses;
     longint first_miss;
     longint miss_delay;
+    longint reference;
     longint tolerance;
     longint due;
     longint seen;
@@ -3793,25 +3994,34 @@ module twb_tb;
         if (r < 0) continue;
         candidates++;
         tolerance = CORR_LIMIT + magnitude(watch_drift[c][r]) * ((64'sd1 <<< frame_log2) + 8) + (64'sd1 <<< 16);
-        void'(fit_delay(c, k, value, watch_delay[c][r] - tolerance, watch_delay[c][r] + tolerance, exact));
+        fitted = fit_delay(c, k, value, watch_delay[c][r] - tolerance, watch_delay[c][r] + tolerance, misses < 16,
+                           exact);
         matched = exact;
-        if (!matched && first_miss < 0) miss_delay = watch_delay[c][r];
+        reference = watch_delay[c][r];
       end
       if (candidates == 0) continue;
       checked++;
       if (!matched) begin
         misses++;
-        if (first_miss < 0) first_miss = k;
+        if (first_miss < 0) begin
+          first_miss = k;
+          miss_delay = reference;
+        end
+        if (misses <= 4) begin
+          note($sformatf("carrier %0d sample %0d: I=%0d Q=%0d fits no delay near TRACK_DELAY, at best %0d/65536 Tc from it",
+                         c, k, $signed(value[31:16]), $signed(value[15:0]), fitted - reference));
+        end
       end
     end
     note($sformatf("carrier %0d: %0d of samples %0d to %0d checked against TRACK_DELAY, %0d do not follow it", c,
                    checked, from_k, to_k - 1, misses));
     if (misses > 0) begin
       value = held_value[c][int'(first_miss % DUE_RING)];
-      fitted = fit_delay(c, first_miss, value, miss_delay - (64'sd4000 <<< 16), miss_delay + (64'sd4000 <<< 16), exact);
+      fitted = fit_delay(c, first_miss, value, miss_delay - (64'sd4000 <<< 16), miss_delay + (64'sd4000 <<< 16), 1'b0,
+                         exact);
       fail($sformatf("carrier %0d: %0d of %0d samples from sample %0d do not follow TRACK_DELAY; sample %0d fits %s %0d Tc from it",
-                     c, misses, checked, from_k, first_miss, exact ? "exactly" : "at best", (fitted - miss_delay) >>> 16),
-           1'b1);
+                     c, misses, checked, from_k, first_miss, exact ? "exactly" : "at best",
+                     (fitted - miss_delay) >>> 16), 1'b1);
     end
     if (checked < (to_k - from_k) / 2) begin
       fail($sformatf("carrier %0d: only %0d of samples %0d to %0d could be checked against TRACK_DELAY", c, checked,
@@ -3853,7 +4063,7 @@ module twb_tb;
     set_loop(6, 2, 6);
     plan_loop_carrier(6, start_after(1, 20000), 8620, 160);
     delay_tc = carrier_delay[0] >>> 16;
-    apb_write_ok(REG_TRACK_ENABLE, 32'h0);
+    write_track(12'h000);
     write_carrier(0);
     check_start(0);
     new_session(0);
@@ -3864,7 +4074,7 @@ module twb_tb;
     while (header_total[0] < 40) wait_cycles(64);
     wait_cycles(LOOP_MAX);
     watch_loop(0);
-    apb_write_ok(REG_TRACK_ENABLE, 32'h1);
+    write_track(12'h001);
     closed_from = header_total[0];
     note($sformatf("header %0d: TRACK_DELAY %0d Tc, %0d Tc above DELAY, TRACK set", closed_from,
                    latest_delay(0) >>> 16, (latest_delay(0) >>> 16) - delay_tc));
@@ -3920,7 +4130,7 @@ module twb_tb;
     start = start_after(1, 64000);
     plan_loop_carrier(log2_length, start, latency, 84000);
     delay_tc = carrier_delay[0] >>> 16;
-    apb_write_ok(REG_TRACK_ENABLE, 32'h1);
+    write_track(12'h001);
     write_carrier(0);
     check_start(0);
     new_session(0);
@@ -3928,7 +4138,8 @@ module twb_tb;
     enabled_at = air_now;
 
     // Send from the first frame due after the enable
-    first_word = (longint'(air_now - carrier_base[0]) + SAMPLE_TC - send_after[0] + WORD_TC - 1) / WORD_TC - frame_words[0];
+    first_word = (longint'(air_now - carrier_base[0]) + SAMPLE_TC - send_after[0] + WORD_TC - 1) / WORD_TC -
+                 frame_words[0];
     next_word[0] = first_word;
     note($sformatf("carrier 0 in closed loop with GD 2, L %0d, DELAY %0d Tc, T(0) %0d Tc, START %0d Tc after the enable, first word %0d",
                    log2_length, delay_tc, start_position[0] >>> 16, longint'(start - enabled_at), first_word));
@@ -3999,7 +4210,7 @@ module twb_tb;
     set_loop(6, 2, 6);
     plan_loop_carrier(6, start_after(1, 20000), 8620, 160);
     delay_tc = carrier_delay[0] >>> 16;
-    apb_write_ok(REG_TRACK_ENABLE, 32'h1);
+    write_track(12'h001);
     write_carrier(0);
     check_start(0);
     new_session(0);
@@ -4017,7 +4228,7 @@ module twb_tb;
     stamp = carrier_base[0] + 64'(WORD_TC * (start_word_of(0) + longint'(frame) * frame_words[0]));
     latency = (settled >>> 16) - 2048;
     wait_air(stamp + 64'(latency + 100));
-    apb_write_ok(REG_TRACK_ENABLE, 32'h0);
+    write_track(12'h000);
     send_after[0] = send_after[0] + 600;
     note($sformatf("header %0d: TRACK_DELAY %0d Tc, TRACK cleared near the update of header %0d, frames sent 600 Tc later", frame,
                    settled >>> 16, frame + 1));
@@ -4026,7 +4237,7 @@ module twb_tb;
     while (header_total[0] < frame + 9) wait_cycles(64);
     wait_cycles(LOOP_MAX);
     watch_loop(0);
-    apb_write_ok(REG_TRACK_ENABLE, 32'h1);
+    write_track(12'h001);
     again_from = header_total[0];
     note($sformatf("header %0d: TRACK_DELAY %0d Tc, %0d Tc above the settled value, TRACK set", again_from,
                    latest_delay(0) >>> 16, (latest_delay(0) - settled) >>> 16));
@@ -4184,6 +4395,7 @@ module twb_tb;
   end
 
   function automatic void finish_run();
+    judge_seat_waits(1'b1);
     judge_counters();
     for (int c = 0; c < CARRIERS; c++) begin
       if (session[c] > 0) begin
@@ -4222,6 +4434,8 @@ module twb_tb;
     measure_to = 64'h0;
     measure_count = 0;
     watchdog_us = 400.0;
+    seat_wait_total = 0;
+    track_mask = 12'h0;
     link_mode = LINK_SKIP;
     columns_made = 0;
     next_judged = 0;
@@ -4317,6 +4531,9 @@ module twb_tb;
       hypothesis_total[c] = 0;
       change_total[c] = 0;
       tracked[c] = 1'b0;
+      track_ever[c] = 1'b0;
+      track_rise_total[c] = 0;
+      for (int h = 0; h < HEADERS; h++) seat_taken[c][h] = 1'b0;
       header_total[c] = 0;
       candidate_total[c] = 0;
       fault_total[c] = 0;
