@@ -22,6 +22,10 @@ runs=(
   "+test=track_settle"
   "+test=fast_shared"
   "+test=fast_start +pipes=3 +watchdog_us=2000"
+  "+test=track_late"
+  "+test=track_early"
+  "+test=track_early_long"
+  "+test=track_again"
 )
 
 if [[ "${1:-}" == "--list" ]]; then
