@@ -1105,7 +1105,6 @@ module twb_tb;
                                           inout int next_applied [HYPOTHESES],
                                           inout longint next_pending [HYPOTHESES],
                                           inout bit next_corrected [HYPOTHESES]);
-    /* verilator no_inline_task */
     for (int j = 0; j < n; j++) begin
       if (next_position[j] == position && next_phase[j] == phase && next_drift[j] == drift &&
           next_doppler[j] == doppler && next_applied[j] == applied && next_pending[j] == pending &&
