@@ -388,7 +388,7 @@ SIGNOFF_EARLY_CORES ?= 2
 # by side. A group that runs in the background keeps its output in build/ci/ until the end.
 CI_DIR := build/ci
 .PHONY: ci-sources ci-placed ci-final-sim ci-final-equivalence
-ci-sources: model-check unit signoff-ci
+ci-sources: model-check unit signoff-ci bench
 ci-placed: check-floorplan early
 ci-final-sim: scan-shift reset-states gate-faults
 ci-final-equivalence: equivalence equivalence-fault
