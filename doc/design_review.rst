@@ -15,6 +15,9 @@ the RTL. Case L3 was found on the global-route overflow of release 1.1
 and changes the RTL of the window buffer for release 1.2. Cases T1 to
 T5 were found by tests on release 1.2's RTL, and release 1.3 mends them
 (runs/, record 27). T1 is the part of L3 that the chosen grant left open.
+Cases T6 and T7 were found on release 1.3's RTL, and release 1.4 mends
+them (runs/, record 29). T6 is the part of T2 that release 1.3 left
+open.
 
 .. list-table::
    :header-rows: 1
@@ -241,9 +244,7 @@ T5 were found by tests on release 1.2's RTL, and release 1.3 mends them
        applies it limited to 64 Tc, so after a larger error the pipeline
        stays behind ``d`` for good and keeps releasing underruns
      - high
-     - ``d`` advances by the limited correction (Tracking loop). A
-       correction replaced before it reaches a sample is still lost to
-       the pipeline and stays open
+     - ``d`` advances by the limited correction (Tracking loop)
      - bench run ``track_settle``, model check ``tracking_closed_loop``
 
    * - T3
@@ -274,3 +275,25 @@ T5 were found by tests on release 1.2's RTL, and release 1.3 mends them
      - The toggle has no lane reset and is cleared only while the write
        side sees the core in reset
      - lanes unit run ``reset_overflow``, lane model ``lanes_toggle_cleared``
+
+   * - T6
+     - In closed loop the pipeline takes only the corrections that reach a
+       sample, while ``d`` takes all of them. Headers before START replace
+       each other's pending correction, corrections of an open-loop spell
+       or one dropped by clearing ``TRACK`` never reach the pipeline, and
+       the loop, which measures against ``d``, never sees the difference,
+       so a carrier keeps releasing underruns once ``d`` has settled
+     - high
+     - An update that would lose a correction, or the first one after
+       ``TRACK`` was clear, moves the position to ``d`` (Tracking loop)
+     - bench runs ``track_early``, ``track_late`` and ``track_again``
+
+   * - T7
+     - With three pipelines a carrier at 2.3 samples beside three of step
+       1 misses fetches while another carrier of its pipeline starts,
+       because the starting carrier's first words count as critical about
+       60 cycles before its first sample
+     - high
+     - A carrier has no precedence before its first sample since the
+       enable (Fetching and scheduling)
+     - bench run ``fast_start``

@@ -8,18 +8,18 @@ on ``pclk``. You connect the SerDes on its west edge, the DFE on its east
 edge, and the clock generator, the air-interface time bus and the APB
 on its north edge. The test ports are on the south edge.
 
-Its views come from release 1.3's routed layout, run 101 (``make flow``
-on a checkout of ``0d85201``, runs/, record 28). Sign-off on it gives
-SIGNOFF PASS, but release 1.3 is not signed off: ``core_clk``'s tree misses its skew and insertion limits at
-the slow corner (below and Open items). Release 1.2 (run 90) is the last
-signed-off layout. The outline, the pin table and the hand-off read-back
-below are from run 101, whose floorplan and pins are those of release
-1.3's first layout (run 96). Figures that name runs 52 to 55 are release 1.1's, on the
-former outline, and were not measured again. Release 1.3 mends five
-faults of release 1.2's RTL on release 1.2's outline. It keeps the pin
-edges, pin groups and their order, ports, registers and function of the
-earlier releases, and its pins moved along their stretches of edge with
-the netlist (below). The items that stay open are listed at the end.
+Its views come from release 1.4's routed layout, run 112 (``make flow``
+on a checkout of ``a148b4e``, runs/, record 29). Sign-off on it fails on
+two items, so release 1.4 is not signed off (Open items), and the
+project's scripts pass. Release 1.2 (run 90) is the last signed-off
+layout. The outline, the pin table,
+the clock figures and the hand-off read-back below are from run 112.
+Figures that name runs 52 to 55 are release 1.1's, on the former
+outline, and were not measured again. Release 1.4 mends two faults of
+release 1.3's RTL on release 1.2's outline. It keeps the pin edges, pin
+groups and their order, ports, registers and function of the earlier
+releases, and its pins moved along their stretches of edge with the
+netlist (below). The items that stay open are listed at the end.
 
 Ports and registers are given in the Inveraray-TWB interface, and the
 function behind them in the Inveraray-TWB specification.
@@ -37,7 +37,7 @@ on TopMetal2 only.
 
 Signal pins lie on Metal2 on the north and south edges and on Metal3 on
 the west and east edges. Each group below is kept together and in order.
-The places are those of the layout of run 101, and the abstract gives
+The places are those of the layout of run 112, and the abstract gives
 each pin's shape and place. The pin placer sets each group inside the
 stretch that the floorplan gives it, so the places follow the netlist:
 every group lies elsewhere along its stretch than in release 1.1
@@ -46,20 +46,20 @@ every group lies elsewhere along its stretch than in release 1.1
 ===== ====== ===================================================== ======= ========================= =========================
 Edge  Layer  Pins                                                  Count   Place along the edge (um) Release 1.1 (um)
 ===== ====== ===================================================== ======= ========================= =========================
-west  Metal3 lane 0: ``rx0_data``, ``rx0_k``, ``rx0_rst_n``,       20      y 1,986.2 to 2,002.1      y 2,043.3 to 2,059.3
+west  Metal3 lane 0: ``rx0_data``, ``rx0_k``, ``rx0_rst_n``,       20      y 1,979.5 to 1,995.4      y 2,043.3 to 2,059.3
              ``rx_clk0``
-west  Metal3 lane 1                                                20      y 1,297.4 to 1,313.3      y 1,368.8 to 1,384.7
+west  Metal3 lane 1                                                20      y 1,455.3 to 1,471.3      y 1,368.8 to 1,384.7
 west  Metal3 lane 2                                                20      y 675.8 to 691.7          y 942.1 to 958.0
-west  Metal3 lane 3                                                20      y 354.1 to 370.0          y 360.8 to 376.7
-east  Metal3 pipeline 0: ``dfe_iq[31:0]``, ``dfe_tag[3:0]``,       37      y 1,397.3 to 1,427.6      y 1,239.4 to 1,269.7
+west  Metal3 lane 3                                                20      y 210.4 to 226.4          y 360.8 to 376.7
+east  Metal3 pipeline 0: ``dfe_iq[31:0]``, ``dfe_tag[3:0]``,       37      y 1,215.1 to 1,245.3      y 1,239.4 to 1,269.7
              ``dfe_valid[0]``
 east  Metal3 pipeline 1: ``dfe_iq[63:32]``, ``dfe_tag[7:4]``,      37      y 576.7 to 606.9          y 414.5 to 444.8
              ``dfe_valid[1]``
-north Metal2 ``air_time``                                          64      x 850.1 to 910.6          x 1,072.8 to 1,133.3
+north Metal2 ``air_time``                                          64      x 846.2 to 906.7          x 1,072.8 to 1,133.3
 north Metal2 ``core_rst_n``, ``core_clk``                          2       x 1,165.9 to 1,166.9      x 1,225.4 to 1,226.4
-north Metal2 ``pclk``, ``presetn``, APB                            83      x 1,838.9 to 1,917.6      x 1,938.7 to 2,017.4
+north Metal2 ``pclk``, ``presetn``, APB                            83      x 1,748.6 to 1,827.4      x 1,938.7 to 2,017.4
 south Metal2 ``scan_in``, ``scan_out`` of chains 0 to 3            8       x 192.5 to 199.2          x 253.0 to 259.7
-south Metal2 ``scan_clk``, ``test_mode``, ``scan_en``              3       x 267.4 to 269.3          x 327.8 to 329.8
+south Metal2 ``scan_clk``, ``test_mode``, ``scan_en``              3       x 220.3 to 222.2          x 327.8 to 329.8
 south Metal2 ``scan_in``, ``scan_out`` of chains 4 to 12           18      x 1,230.2 to 1,246.6      x 1,291.7 to 1,308.0
 ===== ====== ===================================================== ======= ========================= =========================
 
@@ -157,19 +157,18 @@ Use these figures to balance the chip's trees against the block. A
 sink's insertion is its clock arrival from the block's clock pin, midway
 between early and late arrival, and skew is the spread over every flop
 and SRAM clock pin of the tree. The figures were read by
-``make clock-report`` in mode ``func`` on release 1.3's layout (run 101,
-runs/, record 28), in ns. ``core_clk``'s skew misses its limit of 0.6 ns,
-and its latest sink the insertion limit of 3.0 ns, at the slow corner.
+``make clock-report`` in mode ``func`` on release 1.4's layout (run 112,
+runs/, record 29), in ns. Every tree meets its limits at both corners.
 
 ============== ====== ============================ ============================
 Clock          Sinks  Slow: min, mean, max, skew   Fast: min, mean, max, skew
 ============== ====== ============================ ============================
-``rx_clk0``    358    1.011, 1.035, 1.059, 0.049   0.417, 0.429, 0.441, 0.024
-``rx_clk1``    358    1.047, 1.066, 1.093, 0.046   0.435, 0.447, 0.456, 0.021
-``rx_clk2``    358    1.080, 1.113, 1.148, 0.068   0.445, 0.456, 0.469, 0.024
-``rx_clk3``    358    1.020, 1.058, 1.094, 0.073   0.428, 0.438, 0.447, 0.018
-``core_clk``   21,835 2.212, 2.479, 3.046, 0.833   0.918, 1.053, 1.307, 0.389
-``pclk``       92     0.513, 0.516, 0.519, 0.005   0.218, 0.221, 0.225, 0.007
+``rx_clk0``    358    1.150, 1.204, 1.270, 0.120   0.482, 0.498, 0.518, 0.036
+``rx_clk1``    358    1.037, 1.063, 1.090, 0.053   0.425, 0.439, 0.451, 0.026
+``rx_clk2``    358    1.113, 1.147, 1.235, 0.122   0.468, 0.478, 0.502, 0.035
+``rx_clk3``    358    1.026, 1.059, 1.104, 0.078   0.426, 0.439, 0.451, 0.024
+``core_clk``   21,883 2.322, 2.488, 2.853, 0.531   0.962, 1.047, 1.191, 0.229
+``pclk``       92     0.627, 0.632, 0.638, 0.011   0.276, 0.280, 0.282, 0.006
 ============== ====== ============================ ============================
 
 The port budgets count from the mean clock arrival over all the
@@ -286,11 +285,11 @@ against the clock of its chain's domain. In mode ``shift`` every port
 except the clocks and resets is timed at 8.0 ns against ``scan_clk``. The
 reset pins are asynchronous and have no budget.
 
-On the layout of run 101, sign-off's worst setup slack is 0.239 ns and
-its worst hold slack 0.044 ns. The flow's own final timing on the same
-layout puts the worst setup end (+0.236 ns, mode ``func``, slow corner)
-on bit 0 of the window buffer's read status at read stage 2
-(``stage_status[2]``). On run 77's layout the worst port paths in ``func``
+On the layout of run 112, sign-off's worst setup slack is 0.234 ns and
+its worst hold slack 0.022 ns. The flow's own final timing on the same
+layout puts the worst setup end (+0.235 ns, mode ``func``, slow corner)
+on the step register of pipeline 1's carrier 5, where a tracking
+update's move to the loop's delay arrives. On run 77's layout the worst port paths in ``func``
 at the slow corner kept 2.22 ns of output setup (to ``scan_out[5]``) and
 0.51 ns of output hold (to ``dfe_iq[51]``); they were not read again.
 
@@ -378,13 +377,13 @@ stitched by location into 13 chains that never mix domains. Every clock
 gate is an ``sg13g2_slgcp_1`` with its test pin on ``scan_en``.
 
 ======== ============== ============================= ==============================
-Chain    Domain         ``scan_in``, ``scan_out``     Flops, release 1.3 (run 101)
+Chain    Domain         ``scan_in``, ``scan_out``     Flops, release 1.4 (run 112)
 ======== ============== ============================= ==============================
 0 to 3   lane 0 to 3    south, under the lane strip   342 each
 4        ``pclk``       south, under the east region  82
-5 to 12  ``core_clk``   south, under the east region  2,720 or 2,721
-all                                                   23,214, a load of 2,721 cycles
-                                                      (108.8 us at 25 MHz)
+5 to 12  ``core_clk``   south, under the east region  2,726 or 2,727
+all                                                   23,262, a load of 2,727 cycles
+                                                      (109.1 us at 25 MHz)
 ======== ============== ============================= ==============================
 
 To shift, hold ``test_mode`` high (it is static) and ``scan_en`` high,
@@ -396,8 +395,8 @@ they reach their flops directly.
 The modes that are timed are ``func`` and ``shift``. A capture cycle
 (``test_mode`` high, ``scan_en`` low) is not constrained as a mode of its
 own. ``make scan-shift`` simulates a flush through every chain on the
-final netlist without delays, and it passed on the netlist of run 101
-(runs/, record 28).
+final netlist without delays, and it passed on the netlist of run 112
+(runs/, record 29).
 
 To time shift across the chip, you read ``twb_shift_slow.lib`` or
 ``twb_shift_fast.lib`` with ``twb_shift.sdc``, in place of the netlist
@@ -439,14 +438,17 @@ views, Timing models). Sign-off also ran the typical corner (1.2 V,
 Open items
 ----------
 
-These items stay open on release 1.3's layout of run 101.
+These items stay open on release 1.4's layout of run 112.
 
-* ``core_clk``'s tree has 0.833 ns of skew at the slow corner, against
-  the limit of 0.6 ns, and its latest sink arrives at 3.046 ns, against
-  3.0 ns. The window buffer's start- and end-word registers of carrier 7
-  are the latest sinks (3.00 to 3.046 ns), and the tracking loop's
-  history SRAM the earliest (2.212 ns). Balance your tree against the mean arrival in
-  the table above. Release 1.3 is not signed off for this reason.
+* In mode ``shift`` the port registers of ``scan_clk`` spread over 1.847
+  ns at the slow corner, against sign-off's bound of 1.2 ns, because
+  global route's area recovery shrank the delay cells that bring the
+  shorter domains' ``scan_clk`` arrivals in line: the lane registers
+  arrive about 1.8 ns before the mean. Leave that spread in your shift
+  timing at the ports. Sign-off's ``power_mw`` reads 36.12 mW against the
+  goal of 35.6 mW, and ``make power`` gives 108.45 mW of sustained
+  standard-cell power against 107 mW. Release 1.4 is not signed off for
+  these reasons.
 * Not run: the kit's extra DRC rules and the metal density check.
   Sign-off runs only the kit's main rules on a design of over 10,000
   cells.
@@ -454,21 +456,22 @@ These items stay open on release 1.3's layout of run 101.
   extraction at the typical corner only.
 * The write path still crosses the bank column twice (deskew unit to
   parser, and write queue to the write spine through the clock strip),
-  and global route overflows by 958 tracks, mostly at the read spine's
-  north end. Detailed routing clears it. The write queue's bus to the
-  bank pairs' write registers, and several other paths that cross more
-  than 1 mm of the block, run through chains of repair buffers. They meet
-  timing in both modes at both corners.
+  and global route overflows by 255 tracks, mostly along the boundary
+  between the pipelines' bands and at the read spine's north end.
+  Detailed routing clears it. The write queue's bus to the bank pairs'
+  write registers, and several other paths that cross more than 1 mm of
+  the block, run through chains of repair buffers. They meet timing in
+  both modes at both corners.
 * The APB bridge does not read ``apb_enable``, which is allowed for a
   master that keeps the protocol (see APB above). Sign-off lists it as an
   unread input.
 * The hand-off views of this layout were built by ``make handoff`` and
-  read back (run 102, on run 101's build folder): the functional
-  models' port windows lie within 0.018 ns of the block's own timing at
-  both corners, and the shift models' within 0.096 ns (runs/, record 28).
+  read back (run 113, on run 112's build folder): the functional
+  models' port windows lie within 0.017 ns of the block's own timing at
+  both corners, and the shift models' within 0.069 ns (runs/, record 29).
   The test top of record 16 routed all 332 signal pins of this abstract
   with no router or check violation and no net over the antenna ratios
-  (run 102). Your grid on the TopMetal1 pins is untried.
+  (run 113). Your grid on the TopMetal1 pins is untried.
 * The other measured figures of this guide that name runs 52 to 55 are
   release 1.1's and were not measured again on later layouts.
 

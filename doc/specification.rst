@@ -674,36 +674,38 @@ tree is built for the target, and ``make clock-report`` holds it to the
 limit at the slow and the fast corner.
 
 Each entry gives the skew, then the largest insertion, in ns. The
-measured figures are from release 1.3's layout (run 101), read by
-``make clock-report`` in mode ``func`` (runs/, record 28). Release 1.2's
-are in record 26, release 1.1's in record 24 and release 1.0's in record
-15.
+measured figures are from release 1.4's layout (run 112), read by
+``make clock-report`` in mode ``func`` (runs/, record 29). Release 1.3's
+are in record 28, release 1.2's in record 26, release 1.1's in record 24
+and release 1.0's in record 15.
 
 ============== ============ ============ ============== ==============
 Tree           Target       Limit        Measured, slow Measured, fast
 ============== ============ ============ ============== ==============
-``rx_clk0``    0.35, 1.2    0.5, 1.5     0.049, 1.059   0.024, 0.441
-``rx_clk1``    0.35, 1.2    0.5, 1.5     0.046, 1.093   0.021, 0.456
-``rx_clk2``    0.35, 1.2    0.5, 1.5     0.068, 1.148   0.024, 0.469
-``rx_clk3``    0.35, 1.2    0.5, 1.5     0.073, 1.094   0.018, 0.447
-``core_clk``   0.5, 2.7     0.6, 3.0     0.833, 3.046   0.389, 1.307
-``pclk``       0.4, 2.2     0.6, 2.7     0.005, 0.519   0.007, 0.225
+``rx_clk0``    0.35, 1.2    0.5, 1.5     0.120, 1.270   0.036, 0.518
+``rx_clk1``    0.35, 1.2    0.5, 1.5     0.053, 1.090   0.026, 0.451
+``rx_clk2``    0.35, 1.2    0.5, 1.5     0.122, 1.235   0.035, 0.502
+``rx_clk3``    0.35, 1.2    0.5, 1.5     0.078, 1.104   0.024, 0.451
+``core_clk``   0.5, 2.7     0.6, 3.0     0.531, 2.853   0.229, 1.191
+``pclk``       0.4, 2.2     0.6, 2.7     0.011, 0.638   0.006, 0.282
 ``scan_clk``   see below    none         see below      see below
 ============== ============ ============ ============== ==============
 
-``core_clk`` misses its limits at the slow corner by 0.233 ns of skew
-and 0.046 ns of insertion, and the release is not signed off (release
-1.2: 0.536 and 2.770 ns). After the tree is built, the clock-tree stage
+Every tree meets its limit at both corners. At the slow corner
+``core_clk`` misses its target by 0.031 ns of skew and 0.153 ns of
+insertion, and the insertion of ``rx_clk0`` and ``rx_clk2`` exceeds the
+target by up to 0.070 ns. After the tree is built, the clock-tree stage
 moves the clock pin of each leaf gate whose registers come late to
 another net of the same polarity behind the same root gate, and keeps a
 move only if, timed again, the branch ends earlier without its earliest
-register coming before the clock's 1% point (records 26 and 28). On
-release 1.3's layout the tree as built ended at bank pairs 0 and 1,
-0.16 ns past the clock's 99% point, and no move in reach brought pairs
-0, 1 and 3 further in. After routing, the latest sinks are the window
-buffer's start- and end-word registers of carrier 7 (3.046 ns) and the
-earliest is the tracking loop's history SRAM (2.212 ns). Every other tree meets its limit at both corners, within its
-target.
+register coming before the clock's 1% point (records 26 and 28). On the
+routed layout, before the ECO rounds, a buffer is put beside the leaf
+driver of each SRAM clock pin that arrives before every flop of the
+tree, because an SRAM alone on a short leaf otherwise sets the tree's
+early end. On release 1.4's layout that moved banks 0 and 1, the
+tracking loop's history SRAM and pipeline 1's sine table from 2.247 to
+2.260 ns to after the earliest flop (2.322 ns), and the latest sinks are
+the window buffer's start-word registers of carrier 10 (2.853 ns).
 
 The lane trees are kept short because the lane inputs' minimum delay of 1.6 ns, counted at the
 clock pin, must cover the insertion. To keep them short, each lane's
@@ -853,7 +855,8 @@ Floorplan
 ---------
 
 The die is sized for 62% utilization at the start of placement, and
-release 1.2's is 2,770 by 2,146 um, which release 1.3 keeps at 62.6%.
+release 1.2's is 2,770 by 2,146 um, which release 1.4 keeps at 62.2%
+(floorplan check, run 112).
 From west to east the block follows
 the data: a lane strip about 270 um wide with the four lanes from north
 to south and the deskew unit beside them, a bank column about 900 um wide

@@ -115,6 +115,15 @@ Run Commit                   Stage        WNS (ns)   TNS (ns)   Hold Overflow   
 102 run 101's views          hand-off                                                                28_release_1_3_ties_balance
 103 ``658df74`` CI           routed       +0.236     0               699 tracks   0                  28_release_1_3_ties_balance
 104 ``bbcd81e`` CI           routed       +0.236     0               699 tracks   0                  28_release_1_3_ties_balance
+105 ``742ed2a``              routed       +0.261     0               254 tracks   0                  29_release_1_4_seat
+106 working tree             routed       +0.241     0               254 tracks   0                  29_release_1_4_seat
+107 ``c1f477f`` on run 105   sign-off     +0.276     0               254 tracks   0     3.04         29_release_1_4_seat
+108 run 105's clock tree     global route +0.06      0                                  3.02         29_release_1_4_seat
+109 ``98a882d`` on run 105   routed       +0.203     0               275 tracks   0                  29_release_1_4_seat
+110 working tree on run 105  routed       +0.235     0               255 tracks   0                  29_release_1_4_seat
+111 working tree on run 105  global route -1.989     -70.43          241 tracks                      29_release_1_4_seat
+112 ``a148b4e`` on run 105   sign-off     +0.234     0               255 tracks   0     3.03         29_release_1_4_seat
+113 run 112's views          hand-off                                                                29_release_1_4_seat
 === ======================== ============ ========== ========== ==== ============ ===== ============ ======================
 
 Runs 8 and 9 are one flow run; run 9 was repeated on a clean checkout
@@ -255,3 +264,22 @@ with an empty HOME (34 minutes), whose final DEF is run 101's byte for
 byte. Two CI attempts failed and are not rows: one on ``0d85201`` beside
 run 101's sign-off and power run stopped when the disk filled, and one
 on ``bbcd81e`` was spoiled by a second CI started in the same clone.
+
+Runs 105 to 113 are record 29's. Run 105 is ``make flow`` of
+``742ed2a``, the mended RTL with release 1.3's flow, in a build folder
+whose stages all ran again; its WNS is the flow's final timing. Runs 106
+to 112 take run 105's stages up to the clock tree as they are, since
+their inputs did not change, and run the later stages again in the same
+folder. Run 106 put the SRAM clock buffers after the ECO rounds and was
+taken back. Run 107 (``c1f477f``) puts them before the ECO rounds; its
+WNS and area are those of a partial sign-off (``--only
+slack,electrical,placement,goals,clocks``). Run 108 is global route
+alone on a copy of run 105's shift-hold stage, with the area recovery
+added by hand; its WNS is global route's and its area run 107's less
+the cells it took away. Runs 109 and 110 took the recovery through
+routing and were stopped in the ECO rounds; their WNS is the routed
+timing before the ECO. Run 111 was stopped after global route. Run 112
+(``a148b4e``) is the release layout; sign-off (``--record``) and the
+project's scripts ran on its build folder, and its WNS is sign-off's.
+Run 113 built the hand-off views on run 112's build folder, read them
+back and routed the test top to the abstract.
