@@ -276,3 +276,7 @@ back: the functional models' port windows lie within 0.017 ns of the
 block's own timing and the shift models' within 0.069 ns, and the test
 top reached 332 of 332 pins with no violation. ``scan_clk`` presents
 0.153 pF at the slow corner and 0.123 pF at the fast one.
+
+Run 114 is CI on a clean clone of ``85a781c`` with an empty HOME. It
+passed in 50 minutes with every bench run (20 runs, two builds), and its
+final DEF is run 112's byte for byte.

@@ -124,6 +124,7 @@ Run Commit                   Stage        WNS (ns)   TNS (ns)   Hold Overflow   
 111 working tree on run 105  global route -1.989     -70.43          241 tracks                      29_release_1_4_seat
 112 ``a148b4e`` on run 105   sign-off     +0.234     0               255 tracks   0     3.03         29_release_1_4_seat
 113 run 112's views          hand-off                                                                29_release_1_4_seat
+114 ``85a781c`` CI           routed       +0.235     0               255 tracks   0                  29_release_1_4_seat
 === ======================== ============ ========== ========== ==== ============ ===== ============ ======================
 
 Runs 8 and 9 are one flow run; run 9 was repeated on a clean checkout
@@ -283,3 +284,6 @@ timing before the ECO. Run 111 was stopped after global route. Run 112
 project's scripts ran on its build folder, and its WNS is sign-off's.
 Run 113 built the hand-off views on run 112's build folder, read them
 back and routed the test top to the abstract.
+Run 114 is CI on a clean clone of ``85a781c`` with an empty HOME (50
+minutes, every bench run included), whose final DEF is run 112's byte
+for byte; its WNS is the flow's final timing.
