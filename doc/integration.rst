@@ -440,6 +440,12 @@ Open items
 
 These items stay open on release 1.4's layout of run 112.
 
+* If you set a carrier's ``TRACK_ENABLE`` bit while it runs, and the
+  first tracking update moves its position backwards over words that
+  were dropped as late, those samples come out with the previous lap's
+  data instead of as underruns (specification, Tracking loop). Set the
+  bit before the enable, or start the carrier with ``DELAY`` near the
+  arrival latency plus 2,048 Tc.
 * In mode ``shift`` the port registers of ``scan_clk`` spread over 1.847
   ns at the slow corner, against sign-off's bound of 1.2 ns, because
   global route's area recovery shrank the delay cells that bring the

@@ -639,7 +639,11 @@ its ``TRACK`` bit set starts in step, with ``d = DELAY``. Before
 ``DELAY`` must, and otherwise the outcome is not specified. A move of
 more than a few samples, as when ``TRACK`` is set on a carrier whose
 ``DELAY`` lies far from ``d``, leaves the cache without the new taps, so
-the samples that issue before they are fetched are underruns.
+the samples that issue before they are fetched are underruns. A move
+backwards over words that were dropped as late reads them again, and the
+window buffer returns them as valid with the previous lap's data, so
+those samples are released as wrong values, not as underruns. This is a
+fault of release 1.4 and stays open.
 
 With ``TRACK`` clear (open loop), the pipeline uses the registers alone,
 a correction not yet applied is dropped, and the loop only measures.

@@ -280,3 +280,18 @@ top reached 332 of 332 pins with no violation. ``scan_clk`` presents
 Run 114 is CI on a clean clone of ``85a781c`` with an empty HOME. It
 passed in 50 minutes with every bench run (20 runs, two builds), and its
 final DEF is run 112's byte for byte.
+
+Fault found after the release layout
+------------------------------------
+
+A stricter form of ``track_late``, written apart from the one in the
+tree, compares every released sample with the input. On release 1.4's
+RTL it found 13 wrong samples (samples 2,576 to 2,588) right after TRACK
+was set, for example ``got I=-7457 Q=1426, expected this or zero
+I=-6046 Q=-348``. The pipeline had moved back about 20 samples, over
+ring words 1,280 to 1,284, which had been dropped as late while the
+carrier ran ahead in open loop; the window buffer returned them as
+valid, and the samples interpolate input sample n - 672. Its underrun
+and delay checks pass. That form is not in the tree, because it fails
+and CI runs every bench run, and the fault is listed in
+``signoff/pending``. The RTL was not mended.
