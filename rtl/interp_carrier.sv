@@ -27,6 +27,7 @@ module interp_carrier (
   output logic             want,
   output logic             urgent,
   output logic             critical,
+  output logic             issued,
   output logic [15:0]      fetch_ptr,
   output logic [15:0]      request_ptr,
   output logic [8:0]       request_ring,
@@ -52,7 +53,7 @@ module interp_carrier (
   logic        pending;
   logic        seat;
   logic        seating;
-  logic        issued;
+  logic        seated;
   logic        fetch_on;
   logic        lead_reached;
   logic [63:0] release_time;
@@ -212,8 +213,9 @@ module interp_carrier (
   logic [15:0] jump_length;
   logic [3:0]  jump_keep;
 
+  // Take FP back to the new taps after a move, unless the cache holds every word from KP to FP
   assign give_up = issue & short_of_taps;
-  assign catch_up = running & (behind | beyond) & ~issue;
+  assign catch_up = running & (behind | beyond | (seated & ~&entry_valid)) & ~issue;
   assign jump = give_up | catch_up;
   assign jump_ptr = give_up ? keep_ptr + {13'd0, need} : keep_ptr;
   assign jump_ring_sum = {1'b0, keep_ring} + (give_up ? {7'd0, need} : 10'd0);
@@ -486,6 +488,7 @@ module interp_carrier (
       flight <= '0;
       dead <= '0;
       moved <= 1'b0;
+      seated <= 1'b0;
       retrying <= 1'b0;
       missing <= 1'b0;
     end else begin
@@ -496,6 +499,7 @@ module interp_carrier (
         dead <= dead - 2'd1;
       end
       moved <= jump | (missed & ~retrying);
+      seated <= seating;
       retrying <= start | missed | (retrying & ~found);
       missing <= ~start & (give_up | (missing & ~found));
     end

@@ -10,6 +10,7 @@ module interp_fetch #(
   input  logic [SLOTS-1:0]       want,
   input  logic [SLOTS-1:0]       urgent,
   input  logic [SLOTS-1:0]       critical,
+  input  logic [SLOTS-1:0]       starting,
   input  logic [SLOTS-1:0][15:0] fetch_ptr,
   input  logic [SLOTS-1:0][8:0]  fetch_ring,
   input  logic                   rd_slot,
@@ -29,6 +30,7 @@ module interp_fetch #(
   logic [SLOTS-1:0] above_last;
   logic [SLOTS-1:0] want_critical;
   logic [SLOTS-1:0] want_urgent;
+  logic [SLOTS-1:0] want_starting;
   logic [15:0]      word_next;
   logic [8:0]       ring_next;
 
@@ -42,16 +44,19 @@ module interp_fetch #(
     return group & (~group + {{(SLOTS-1){1'b0}}, 1'b1});
   endfunction
 
-  // Critical carriers first, then urgent ones, then the rest, each group picked side by side
+  // Critical carriers first, then urgent ones, then those whose first sample is still to come, then the rest
   assign above_last = ~((last << 1) - {{(SLOTS-1){1'b0}}, 1'b1});
   assign want_critical = want & critical;
   assign want_urgent = want & urgent;
+  assign want_starting = want & starting;
 
   always_comb begin
     if (|want_critical) begin
       choice_next = pick(want_critical, above_last);
     end else if (|want_urgent) begin
       choice_next = pick(want_urgent, above_last);
+    end else if (|want_starting) begin
+      choice_next = pick(want_starting, above_last);
     end else begin
       choice_next = pick(want, above_last);
     end

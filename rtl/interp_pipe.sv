@@ -38,6 +38,7 @@ module interp_pipe #(
   output logic [16*12-1:0]  fetch_ptr,
   output logic [16*12-1:0]  keep_ptr,
   output logic [11:0]       ptr_mine,
+  output logic [11:0]       releasing,
   input  logic              tbl_req,
   input  logic              tbl_write,
   input  logic [7:0]        tbl_addr,
@@ -103,6 +104,7 @@ module interp_pipe #(
   logic [SLOTS-1:0]            want;
   logic [SLOTS-1:0]            urgent;
   logic [SLOTS-1:0]            critical;
+  logic [SLOTS-1:0]            issued;
   logic [SLOTS-1:0]            grant;
   logic [SLOTS-1:0]            fetch_issue;
   logic [SLOTS-1:0]            resp_hit;
@@ -149,6 +151,7 @@ module interp_pipe #(
       .want         (want[s]),
       .urgent       (urgent[s]),
       .critical     (critical[s]),
+      .issued       (issued[s]),
       .fetch_ptr    (carrier_fetch_ptr[s]),
       .request_ptr  (carrier_request_ptr[s]),
       .request_ring (carrier_request_ring[s]),
@@ -168,10 +171,12 @@ module interp_pipe #(
       assign fetch_ptr[16*c +: 16] = carrier_fetch_ptr[c / PIPES];
       assign keep_ptr[16*c +: 16] = carrier_keep_ptr[c / PIPES];
       assign ptr_mine[c] = 1'b1;
+      assign releasing[c] = issued[c / PIPES];
     end else begin : g_other
       assign fetch_ptr[16*c +: 16] = 16'd0;
       assign keep_ptr[16*c +: 16] = 16'd0;
       assign ptr_mine[c] = 1'b0;
+      assign releasing[c] = 1'b0;
     end
   end
 
@@ -187,6 +192,7 @@ module interp_pipe #(
     .want        (want),
     .urgent      (urgent),
     .critical    (critical),
+    .starting    (~issued),
     .fetch_ptr   (carrier_request_ptr),
     .fetch_ring  (carrier_request_ring),
     .rd_slot     (rd_slot),

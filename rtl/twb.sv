@@ -226,6 +226,7 @@ module twb #(
 
   logic [16*CARRIERS-1:0] fetch_ptr;
   logic [16*CARRIERS-1:0] keep_ptr;
+  logic [11:0]            releasing;
   logic [PIPES-1:0]       rd_slot;
   logic [PIPES-1:0]       rd_valid;
   logic [PIPES-1:0]       rd_chosen;
@@ -386,6 +387,7 @@ module twb #(
     .gap_hi        (gap_hi),
     .fetch_ptr     (fetch_ptr),
     .keep_ptr      (keep_ptr),
+    .releasing     (releasing),
     .rd_slot       (rd_slot),
     .rd_valid      (rd_valid),
     .rd_chosen     (rd_chosen),
@@ -433,6 +435,7 @@ module twb #(
   logic [16*CARRIERS-1:0] pipe_fetch_ptr [PIPES];
   logic [16*CARRIERS-1:0] pipe_keep_ptr [PIPES];
   logic [11:0]            pipe_underrun [PIPES];
+  logic [11:0]            pipe_releasing [PIPES];
 
   for (genvar pipe = 0; pipe < PIPES; pipe++) begin : g_pipe
     logic clk_pipe;
@@ -498,6 +501,7 @@ module twb #(
       .fetch_ptr      (pipe_fetch_ptr[pipe]),
       .keep_ptr       (pipe_keep_ptr[pipe]),
       .ptr_mine       (ptr_mine),
+      .releasing      (pipe_releasing[pipe]),
       .tbl_req        (tbl_req[pipe]),
       .tbl_write      (tbl_write),
       .tbl_addr       (tbl_addr),
@@ -517,10 +521,12 @@ module twb #(
     fetch_ptr = '0;
     keep_ptr = '0;
     underrun = '0;
+    releasing = '0;
     for (int pipe = 0; pipe < PIPES; pipe++) begin
       fetch_ptr = fetch_ptr | pipe_fetch_ptr[pipe];
       keep_ptr = keep_ptr | pipe_keep_ptr[pipe];
       underrun = underrun | pipe_underrun[pipe];
+      releasing = releasing | pipe_releasing[pipe];
     end
   end
 

@@ -16,6 +16,7 @@ module window_buffer #(
   input  logic [15:0]         gap_hi,
   input  logic [16*12-1:0]    fetch_ptr,
   input  logic [16*12-1:0]    keep_ptr,
+  input  logic [11:0]         releasing,
   output logic [PIPES-1:0]    rd_slot,
   input  logic [PIPES-1:0]    rd_valid,
   input  logic [PIPES-1:0]    rd_chosen,
@@ -167,14 +168,17 @@ module window_buffer #(
   logic [15:0] incoming_fetch;
   logic [15:0] incoming_keep;
   logic [15:0] incoming_limit;
+  logic        incoming_releasing;
 
   always_comb begin
     incoming_fetch = '0;
     incoming_keep = '0;
+    incoming_releasing = 1'b0;
     for (int c = 0; c < CARRIERS; c++) begin
       if (wr_carrier == 4'(c)) begin
         incoming_fetch = fetch_word[c];
         incoming_keep = keep_word[c];
+        incoming_releasing = releasing[c];
       end
     end
   end
@@ -211,7 +215,7 @@ module window_buffer #(
       arrival_carrier <= wr_carrier;
       arrival_word <= wr_word;
       arrival_ring <= wr_ring;
-      arrival_late <= precedes(wr_word, incoming_fetch);
+      arrival_late <= precedes(wr_word, incoming_fetch) & incoming_releasing;
       arrival_beyond <= ~precedes(wr_word, incoming_limit);
       gap_pending <= gap_valid & ~|(carrier_start & carrier_hot(gap_carrier));
       gap_pending_carrier <= gap_carrier;
@@ -241,8 +245,8 @@ module window_buffer #(
   assign queue_push = arrival_live & ~overrun_drop;
   assign full_drop = queue_push & queue_full;
 
-  // A word dropped ahead of FP will never be written, so it joins the gap record.
-  assign gap_insert = overrun_drop | (full_drop & ~arrival_late);
+  // A dropped word will never be written, so it joins the gap record.
+  assign gap_insert = overrun_drop | full_drop;
 
   // Write queue
   // A granted word reaches its bank one cycle later, through its pair's write register, so the grant

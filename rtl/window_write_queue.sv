@@ -54,7 +54,6 @@ module window_write_queue (
   logic [ENTRIES-1:0] eligible;
   logic [ENTRIES-1:0] grant;
   logic [ENTRIES-1:0] free_slot;
-  logic [ENTRIES-1:0] behind_fetch;
   logic [ENTRIES-1:0] probe_hit;
   logic [ENTRIES-1:0] at_fetch;
   logic               allocate;
@@ -68,7 +67,7 @@ module window_write_queue (
   assign empty = ~|entry_valid;
   assign allocate = push & ~full;
   assign free_slot = ~entry_valid & (entry_valid + 8'd1);
-  assign entry_drop = entry_late | ~entry_live;
+  assign entry_drop = ~entry_live;
 
   // FP of each entry's carrier
   always_comb begin
@@ -86,7 +85,6 @@ module window_write_queue (
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
     assign eligible[e] = entry_valid[e] & (entry_drop[e] | ~|(entry_bank[e] & blocked_bank));
     assign grant[e] = eligible[e] & ~|(entry_older[e] & eligible);
-    assign behind_fetch[e] = precedes(entry_word[e], entry_fetch[e]);
     assign probe_hit[e] = entry_valid[e] & ~entry_drop[e] & (entry_carrier[e] == probe_carrier) & ~precedes(probe_word, entry_word[e]);
     assign at_fetch[e] = entry_valid[e] & ~entry_drop[e] & (entry_word[e] == entry_fetch[e]);
   end
@@ -94,7 +92,6 @@ module window_write_queue (
   assign probe_pending = |probe_hit;
 
   // Flag the carriers whose word at FP waits in the queue
-  // Only the word at FP is compared, because an entry behind FP is marked late in the next cycle.
   always_comb begin
     fetch_queued = '0;
     for (int e = 0; e < ENTRIES; e++) begin
@@ -153,7 +150,6 @@ module window_write_queue (
             entry_valid[e] <= 1'b0;
           end
           entry_live[e] <= entry_live[e] & ~|(carrier_start & carrier_hot(entry_carrier[e]));
-          entry_late[e] <= entry_late[e] | behind_fetch[e];
           entry_older[e] <= entry_older[e] & ~(free_slot & {ENTRIES{allocate}});
         end
       end

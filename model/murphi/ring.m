@@ -19,6 +19,9 @@ const
   NAIVE_WP: false;
   -- Overrun and full-queue drops join the gap record
   DROP_TO_GAP: true;
+  -- A word that arrives behind FP is counted late but still queued and
+  -- written, because a move of the position backwards can fetch it again
+  LATE_WRITTEN: true;
   -- Only a read with status valid takes its bank
   VALID_READS_ONLY: true;
   -- A granted word waits in the write register and is written in the next cycle
@@ -409,7 +412,7 @@ ruleset pc: Carrier; op: 0..GAP_MAX+1; release0: boolean; release1: boolean do
     chosen := QUEUE;
     for i := QUEUE - 1 to 0 by -1 do
       if i < queued then
-        if !blocked_valid | bank(queue[i].carrier, queue[i].word) != blocked | queue[i].late then
+        if !blocked_valid | bank(queue[i].carrier, queue[i].word) != blocked | (queue[i].late & !LATE_WRITTEN) then
           chosen := i;
         end;
       end;
@@ -417,7 +420,7 @@ ruleset pc: Carrier; op: 0..GAP_MAX+1; release0: boolean; release1: boolean do
     if chosen < QUEUE then
       entry := queue[chosen];
       remove_entry(chosen);
-      if entry.word >= fp_start[entry.carrier] then
+      if entry.word >= fp_start[entry.carrier] | LATE_WRITTEN then
         if REGISTERED_WRITE then
           held := entry;
         else
@@ -457,7 +460,7 @@ ruleset pc: Carrier; op: 0..GAP_MAX+1; release0: boolean; release1: boolean do
     if op = 1 then
       word := next_word[pc];
       next_word[pc] := word + 1;
-      if word < fp_start[pc] then
+      if word < fp_start[pc] & !LATE_WRITTEN then
       elsif word >= RING | queued = QUEUE then
         if DROP_TO_GAP then
           add_gap(pc, word, word + 1);
@@ -465,7 +468,7 @@ ruleset pc: Carrier; op: 0..GAP_MAX+1; release0: boolean; release1: boolean do
       else
         queue[queued].carrier := pc;
         queue[queued].word := word;
-        queue[queued].late := false;
+        queue[queued].late := word < fp_start[pc] & !LATE_WRITTEN;
         queue[queued].wait := 0;
         queued := queued + 1;
       end;
@@ -477,7 +480,7 @@ ruleset pc: Carrier; op: 0..GAP_MAX+1; release0: boolean; release1: boolean do
     -- Mark the entries that FP has passed, for the grant of the next cycle
     for i := 0 to QUEUE - 1 do
       if i < queued then
-        if queue[i].word < fp_start[queue[i].carrier] then
+        if queue[i].word < fp_start[queue[i].carrier] & !LATE_WRITTEN then
           queue[i].late := true;
         end;
       end;

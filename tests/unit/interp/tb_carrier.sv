@@ -42,6 +42,7 @@ module tb_carrier;
   logic             want;
   logic             urgent;
   logic             critical;
+  logic             issued;
   logic [15:0]      fetch_ptr;
   logic [15:0]      request_ptr;
   logic [8:0]       request_ring;

@@ -50,6 +50,7 @@ module tb_interp;
   logic [16*12-1:0] fetch_ptr;
   logic [16*12-1:0] keep_ptr;
   logic [11:0]      ptr_mine;
+  logic [11:0]      releasing;
   logic             tbl_req = 1'b0;
   logic             tbl_write = 1'b0;
   logic [7:0]       tbl_addr = '0;

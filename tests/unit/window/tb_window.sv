@@ -75,6 +75,7 @@ module tb_window #(
   logic [63:0] d_wr_data = '0;
 
   logic [16*12-1:0]     fetch_ptr = '0;
+  logic [11:0]          releasing = '1;
   logic [16*12-1:0]     keep_ptr = '0;
   logic [PIPES-1:0]     rd_slot;
   logic [PIPES-1:0]     rd_valid = '0;
@@ -105,6 +106,7 @@ module tb_window #(
     .gap_hi        (p_gap_hi),
     .fetch_ptr     (fetch_ptr),
     .keep_ptr      (keep_ptr),
+    .releasing     (releasing),
     .rd_slot       (rd_slot),
     .rd_valid      (rd_valid),
     .rd_chosen     (rd_chosen),
@@ -195,7 +197,7 @@ module tb_window #(
       fetch = fetch_ptr[16*c +: 16];
       queued = 1'b0;
       for (int e = 0; e < 8; e++) begin
-        if (u_buffer.u_queue.entry_valid[e] && u_buffer.u_queue.entry_live[e] && !u_buffer.u_queue.entry_late[e]
+        if (u_buffer.u_queue.entry_valid[e] && u_buffer.u_queue.entry_live[e]
             && u_buffer.u_queue.entry_carrier[e] == 4'(c) && u_buffer.u_queue.entry_word[e] == fetch) begin
           queued = 1'b1;
         end
@@ -261,7 +263,7 @@ module tb_window #(
         end
       end
       for (int e = 0; e < 8; e++) begin
-        if (u_buffer.u_queue.entry_valid[e] && u_buffer.u_queue.entry_live[e] && !u_buffer.u_queue.entry_late[e]
+        if (u_buffer.u_queue.entry_valid[e] && u_buffer.u_queue.entry_live[e]
             && u_buffer.u_queue.eligible[e] == (u_buffer.u_queue.entry_bank[e] == kept)) begin
           fail($sformatf("queue entry %0d in banks %b %s, kept banks %b", e, u_buffer.u_queue.entry_bank[e],
                          u_buffer.u_queue.eligible[e] ? "eligible" : "passed over", kept));
@@ -884,7 +886,29 @@ module tb_window #(
     read_word(0, 4, 436, 436 % 336, 2'd2, 64'd0);
     drain();
 
-    $display("test: word late at issue");
+    // Read the late word again after FP moves back to it
+    set_pointer(4, 50, 50);
+    tick(2);
+    read_word(0, 4, 50, 50, 2'd0, pattern(4, 50, 40));
+    set_pointer(4, 100, 100);
+    drain();
+
+    $display("test: word behind FP before the first release");
+    releasing[4] = 1'b0;
+    tick();
+    direct_write(4, 60, 60, pattern(4, 60, 42));
+    drain();
+    if (late_count[4] != 1) begin
+      fail($sformatf("late %0d before the first release, expected 1", late_count[4]));
+    end
+    set_pointer(4, 60, 60);
+    tick(2);
+    read_word(0, 4, 60, 60, 2'd0, pattern(4, 60, 42));
+    set_pointer(4, 100, 100);
+    releasing[4] = 1'b1;
+    drain();
+
+    $display("test: word that FP passes in the queue");
     bank_writes.delete();
     block_bank = 1'b1;
     fork
@@ -899,14 +923,26 @@ module tb_window #(
       end
     join
     drain();
-    if (late_count[4] != 2) begin
-      fail($sformatf("late %0d, expected 2", late_count[4]));
+    if (late_count[4] != 1) begin
+      fail($sformatf("late %0d, expected 1", late_count[4]));
     end
-    foreach (bank_writes[i]) begin
-      if (bank_writes[i] == bank_of(4, 120) * 512 + row_of(4, 120)) begin
-        fail("late word written");
+    begin
+      bit written;
+      written = 1'b0;
+      foreach (bank_writes[i]) begin
+        if (bank_writes[i] == bank_of(4, 120) * 512 + row_of(4, 120)) begin
+          written = 1'b1;
+        end
+      end
+      if (!written) begin
+        fail("word passed by FP in the queue not written");
       end
     end
+    set_pointer(4, 120, 100);
+    tick(2);
+    read_word(0, 4, 120, 120, 2'd0, pattern(4, 120, 41));
+    set_pointer(4, 121, 100);
+    drain();
 
     $display("test: full queue");
     start_carriers(12'b0000_0100_0000);
