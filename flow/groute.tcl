@@ -10,14 +10,17 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold}
 routing_layers
 corner_layer_rc
 
-# Note the hold cells that the clock-tree and shift stages put in
+# Note the hold cells that the clock-tree and shift stages put in, and the shift stage's scan clock delay cells
 set earlier_hold_cells {}
+set scan_delay_cells {}
 foreach inst [$block getInsts] {
   if {[regexp {^hold\d+$} [$inst getName]]} {
     lappend earlier_hold_cells [$inst getName]
+  } elseif {[regexp {^scan_delay\d+$} [$inst getName]]} {
+    lappend scan_delay_cells [$inst getName]
   }
 }
-puts "groute: [llength $earlier_hold_cells] hold cells from earlier stages"
+puts "groute: [llength $earlier_hold_cells] hold cells and [llength $scan_delay_cells] scan clock delay cells from earlier stages"
 
 global_route -allow_congestion {*}$groute_options
 
@@ -32,13 +35,14 @@ repair_timing -hold -hold_margin $hold_margin
 
 # Give the spare setup slack back as smaller cells. The routed layouts have met setup by 0.17 to 0.28 ns
 # more than global route estimates (runs 101 and 105), so a small margin is kept here. This session times
-# only the functional mode, so the hold cells of the earlier stages stay as they are. The step still speeds
-# up some shift paths, whose hold the routed ECO's shift round repairs (record 29).
+# only the functional mode, so the hold cells of the earlier stages and the delay cells that balance the
+# scan clock's domains stay as they are. The step still speeds up some shift paths, whose hold the routed
+# ECO's shift round repairs.
 set recover_setup_margin 0.02
-set kept_hold_cells [get_cells -quiet $earlier_hold_cells]
-set_dont_touch $kept_hold_cells
+set kept_cells [get_cells -quiet [concat $earlier_hold_cells $scan_delay_cells]]
+set_dont_touch $kept_cells
 repair_timing -recover_power 100 -setup_margin $recover_setup_margin
-unset_dont_touch $kept_hold_cells
+unset_dont_touch $kept_cells
 detailed_placement
 check_placement
 
