@@ -28,12 +28,6 @@ module window_write_queue (
   localparam int ENTRIES = 8;
   localparam int CARRIERS = 12;
 
-  function automatic logic precedes(input logic [15:0] word, input logic [15:0] limit);
-    logic signed [15:0] difference;
-    difference = word - limit;
-    return difference < 16'sd0;
-  endfunction
-
   function automatic logic [11:0] carrier_hot(input logic [3:0] carrier);
     return 12'd1 << carrier;
   endfunction
@@ -81,11 +75,13 @@ module window_write_queue (
     end
   end
 
-  // Pick the oldest entry whose bank is free in the next cycle
+  // Pick the oldest entry whose bank is free in the next cycle, and find the word of the read
+  // A read waits only for its own word, because a late word can wait for the bank that its carrier's reads
+  // keep taking.
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
     assign eligible[e] = entry_valid[e] & (entry_drop[e] | ~|(entry_bank[e] & blocked_bank));
     assign grant[e] = eligible[e] & ~|(entry_older[e] & eligible);
-    assign probe_hit[e] = entry_valid[e] & ~entry_drop[e] & (entry_carrier[e] == probe_carrier) & ~precedes(probe_word, entry_word[e]);
+    assign probe_hit[e] = entry_valid[e] & ~entry_drop[e] & (entry_carrier[e] == probe_carrier) & (entry_word[e] == probe_word);
     assign at_fetch[e] = entry_valid[e] & ~entry_drop[e] & (entry_word[e] == entry_fetch[e]);
   end
 

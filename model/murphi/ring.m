@@ -22,6 +22,10 @@ const
   -- A word that arrives behind FP is counted late but still queued and
   -- written, because a move of the position backwards can fetch it again
   LATE_WRITTEN: true;
+  -- A read returns unwritten when its own word waits in the queue, not
+  -- when an earlier word does, so that a late word waiting for its bank
+  -- holds back no read of the words after it
+  EXACT_PROBE: true;
   -- Only a read with status valid takes its bank
   VALID_READS_ONLY: true;
   -- A granted word waits in the write register and is written in the next cycle
@@ -120,6 +124,19 @@ begin
     if gap_lo[c] <= w & w < gap_hi[c] then
       return GAP;
     end;
+  end;
+  if EXACT_PROBE then
+    if w >= next_word[c] then
+      return UNWRITTEN;
+    end;
+    for i := 0 to QUEUE - 1 do
+      if i < queued then
+        if queue[i].carrier = c & queue[i].word = w then
+          return UNWRITTEN;
+        end;
+      end;
+    end;
+    return VALID;
   end;
   if w >= written_pointer(c) then
     return UNWRITTEN;

@@ -102,7 +102,7 @@ check lanes_overflow_bound lanes "too many deskew FIFO overflows" FAULTS=1 DESKE
 
 # Window buffer ring and fetch pipelines
 check ring ring pass
-check ring_naive_wp ring "another lap" NAIVE_WP=true
+check ring_naive_wp ring "another lap" NAIVE_WP=true EXACT_PROBE=false
 check ring_overrun_passed ring "another lap" DROP_TO_GAP=false
 check ring_retry_holds_bank ring "waited too long" VALID_READS_ONLY=false QUEUE=2 GAP_MAX=1 LEAD=4
 
