@@ -451,14 +451,18 @@ ruleset pc: Carrier; op: 0..GAP_MAX+1; release0: boolean; release1: boolean do
 
     -- Count the cycles a write waits while no sample is released. A run of
     -- releases can move both fetch pointers along one bank, so only the
-    -- quiet cycles are bounded.
+    -- quiet cycles are bounded. A late write is left out: its carrier's
+    -- reads of the words after it can keep its bank, and no read waits
+    -- for it.
     if !release0 & !release1 then
       for i := 0 to QUEUE - 1 do
         if i < queued then
-          if queue[i].wait = WAIT_MAX then
-            error "a queued write waited too long for its bank";
+          if !LATE_WRITTEN | queue[i].word >= fp_start[queue[i].carrier] then
+            if queue[i].wait = WAIT_MAX then
+              error "a queued write waited too long for its bank";
+            end;
+            queue[i].wait := queue[i].wait + 1;
           end;
-          queue[i].wait := queue[i].wait + 1;
         end;
       end;
       if !isundefined(held.word) then

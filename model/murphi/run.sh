@@ -115,7 +115,7 @@ check ring_grant_any_read ring "waited too long" GRANT_ANY_READ=true QUEUE=2 GAP
 # Grant against the chosen carrier, with either read rule, and with the ready flag of the RTL
 check ring_chosen_grant ring "waited too long" CHOSEN_GRANT=true QUEUE=2 GAP_MAX=1 LEAD=4
 check ring_chosen_grant_retry_reads ring "waited too long" CHOSEN_GRANT=true VALID_READS_ONLY=false QUEUE=2 GAP_MAX=1 LEAD=4
-check ring_ready_grant ring pass CHOSEN_GRANT=true READY_GRANT=true GAP_MAX=1 LEAD=4
+check ring_ready_grant ring pass CHOSEN_GRANT=true READY_GRANT=true QUEUE=2 GAP_MAX=1 LEAD=4
 
 if [ $failed -ne 0 ]; then
   echo "model: $failed check(s) failed"
