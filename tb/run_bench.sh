@@ -26,6 +26,7 @@ runs=(
   "+test=track_early"
   "+test=track_early_long"
   "+test=track_again"
+  "+test=stale_after_move"
 )
 
 if [[ "${1:-}" == "--list" ]]; then

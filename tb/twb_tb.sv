@@ -276,6 +276,14 @@ module twb_tb;
   // Word bookkeeping
   byte         word_state [CARRIERS][WORDS];
 
+  // Carriers whose samples are judged against the input alone, each word's arrival (cycle and air time),
+  // the earliest release that may need it, and whether a sample that certainly used it was seen
+  bit          input_checked [CARRIERS];
+  longint      word_done [CARRIERS][WORDS];
+  longint      word_air [CARRIERS][WORDS];
+  longint      word_need [CARRIERS][WORDS];
+  byte         word_use [CARRIERS][WORDS];
+
   // Sine tables as loaded
   logic [31:0] table_value [PIPES][256];
   logic [31:0] table_previous [PIPES][256];
@@ -295,6 +303,7 @@ module twb_tb;
   longint      due_cycle [CARRIERS][DUE_RING];
   logic [31:0] held_value [CARRIERS][DUE_RING];
   longint      held_cycle [CARRIERS][DUE_RING];
+  longint      held_total [CARRIERS];
   int          hypothesis_total [CARRIERS];
   longint      hypothesis_position [CARRIERS][HYPOTHESES];
   logic [31:0] hypothesis_phase [CARRIERS][HYPOTHESES];
@@ -841,6 +850,16 @@ module twb_tb;
       set_word(c, word, DROPPED);
       return;
     end
+
+    // Leave a word of an input-checked carrier to the samples that use it
+    if (input_checked[c] && !frame_disrupted[slot]) begin
+      set_word(c, word, GOOD);
+      if (word >= 0 && word < WORDS) begin
+        word_done[c][word] = done;
+        word_air[c][word] = longint'(air_of_cycle(done));
+      end
+      return;
+    end
     keep_low = keep_word(c, air_of_cycle(done + PATH_MIN) - 64'(SAMPLE_TC)) + RING_WORDS;
     keep_high = keep_word(c, air_of_cycle(done + PATH_MAX)) + RING_WORDS;
     if (frame_disrupted[slot]) begin
@@ -1023,6 +1042,7 @@ module twb_tb;
     optional_from[c] = 64'sh3FFF_FFFF_FFFF_FFFF;
     due_k[c] = 0;
     out_k[c] = 0;
+    held_total[c] = 0;
     overdue[c] = -1;
     restart_hypotheses(c);
     change_total[c] = 0;
@@ -1457,6 +1477,7 @@ module twb_tb;
         release_time = carrier_start[c] + 64'(SAMPLE_TC * k);
         if (release_time >= measure_from && release_time < measure_to) measure_count = measure_count + 1;
         held_cycle[c][int'(k % DUE_RING)] = cycle;
+        held_total[c] = k + 1;
         if (deferred[c]) held_value[c][int'(k % DUE_RING)] = value;
         else check_sample(c, k, value, cycle);
         out_k[c] = k + 1;
@@ -1818,7 +1839,13 @@ module twb_tb;
 
   // Clear the bookkeeping of a new carrier session
   function automatic void new_session(int c);
-    for (int w = 0; w < WORDS; w++) word_state[c][w] = UNSENT;
+    for (int w = 0; w < WORDS; w++) begin
+      word_state[c][w] = UNSENT;
+      word_done[c][w] = -1;
+      word_air[c][w] = -1;
+      word_need[c][w] = 64'sh3FFF_FFFF_FFFF_FFFF;
+      word_use[c][w] = 0;
+    end
     fault_total[c] = 0;
     gap_end[c] = -1;
     header_total[c] = 0;
@@ -4055,6 +4082,390 @@ module twb_tb;
     end
   endtask
 
+  //--------------------------------------------------------------------------
+  // Samples against the input
+
+  // A closed-loop carrier without Doppler is checked sample by sample against its own input. A released
+  // value must be the interpolation of its own taps at a delay near the last one fitted, near a TRACK_DELAY
+  // read of a nearby header, or near DELAY. A zero must be an underrun whose taps were at risk: a tap word
+  // that never arrived, or that arrived less than the read lead and the receive path before the earliest
+  // release that may need it, or a move of the position by more than eight samples just before it.
+  localparam longint FIT_REACH  = 66 <<< 16;
+  localparam longint MOVE_LIMIT = 1024 <<< 16;
+
+  longint      input_fitted [CARRIERS][DUE_RING];
+  bit          input_known [CARRIERS][DUE_RING];
+  longint      input_next [CARRIERS];
+  longint      input_judged [CARRIERS];
+  longint      fit_last_k [CARRIERS];
+  longint      fit_last [CARRIERS];
+  longint      fit_rate [CARRIERS];
+  longint      left_k [CARRIERS];
+  longint      lowest_word [CARRIERS];
+  int          input_exact [CARRIERS];
+  int          input_zeros [CARRIERS];
+  int          input_wrong [CARRIERS];
+  int          input_unexplained [CARRIERS];
+  int          thorough_left [CARRIERS];
+
+  function automatic void start_input_check(int c);
+    input_checked[c] = 1'b1;
+    deferred[c] = 1'b1;
+    tracked[c] = 1'b1;
+    input_next[c] = 0;
+    input_judged[c] = 0;
+    fit_last_k[c] = -1;
+    fit_last[c] = carrier_delay[c];
+    fit_rate[c] = 0;
+    left_k[c] = -1;
+    lowest_word[c] = WORDS;
+    input_exact[c] = 0;
+    input_zeros[c] = 0;
+    input_wrong[c] = 0;
+    input_unexplained[c] = 0;
+    thorough_left[c] = 16;
+  endfunction
+
+  // Output of sample k at a delay, with the taps that mask marks taken from the previous lap of the ring
+  function automatic logic [31:0] output_at(int c, longint k, longint delay, logic [3:0] mask);
+    logic [31:0] tap [4];
+    logic [31:0] entry;
+    longint position;
+    longint n;
+    longint mu;
+    longint i;
+    longint q;
+    position = seat_position(c, k, delay);
+    n = position >>> 23;
+    mu = (position >>> 7) & 64'hFFFF;
+    for (int t = 0; t < 4; t++) tap[t] = sample_of(c, n - 1 + t - (mask[t] ? 672 : 0));
+    entry = table_value[c % PIPES][0];
+    i = farrow(longint'($signed(tap[0][31:16])), longint'($signed(tap[1][31:16])), longint'($signed(tap[2][31:16])),
+               longint'($signed(tap[3][31:16])), mu);
+    q = farrow(longint'($signed(tap[0][15:0])), longint'($signed(tap[1][15:0])), longint'($signed(tap[2][15:0])),
+               longint'($signed(tap[3][15:0])), mu);
+    return rotate(i, q, longint'($signed(entry[31:16])), longint'($signed(entry[15:0])));
+  endfunction
+
+  function automatic longint output_error(logic [31:0] a, logic [31:0] b);
+    return magnitude(longint'($signed(a[31:16])) - longint'($signed(b[31:16]))) +
+           magnitude(longint'($signed(a[15:0])) - longint'($signed(b[15:0])));
+  endfunction
+
+  // Search delays from low to high for one that gives the output exactly. A coarse pass keeps the delay of
+  // least error, then steps of mu's last bit try its neighbourhood, or the whole range when thorough.
+  function automatic bit fit_range(int c, longint k, logic [31:0] got, longint low, longint high, bit thorough,
+                                   inout longint best, inout longint best_error, output longint fitted);
+    longint error;
+    longint from;
+    longint to;
+    fitted = 0;
+    if (!thorough) begin
+      for (longint x = low; x <= high; x += 4096) begin
+        error = output_error(output_at(c, k, x, 4'h0), got);
+        if (best_error < 0 || error < best_error) begin
+          best = x;
+          best_error = error;
+        end
+      end
+    end
+    from = thorough ? low : best - 8192;
+    to = thorough ? high : best + 8192;
+    for (longint x = from; x <= to; x += 128) begin
+      if (output_at(c, k, x, 4'h0) == got) begin
+        fitted = x;
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Report a value that fits no delay: the value at the delay of the next fitted sample (else the previous
+  // one, else the nearest fit), and any mix of taps from the previous lap of the ring that gives it near one
+  // of those delays
+  function automatic void report_wrong(int c, longint k, logic [31:0] got, longint next_delay, longint previous_delay,
+                                       longint nearest_delay);
+    logic [31:0] expected;
+    logic [3:0] lap_mask;
+    longint centers [3];
+    longint n;
+    string laps;
+    centers = '{next_delay, previous_delay, nearest_delay};
+    n = seat_position(c, k, next_delay) >>> 23;
+    expected = output_at(c, k, next_delay, 4'h0);
+    laps = "";
+    lap_mask = 4'h0;
+    if (input_wrong[c] <= 16) begin
+      for (int i = 0; i < 3 && lap_mask == 4'h0; i++) begin
+        for (int mask = 1; mask < 16 && lap_mask == 4'h0; mask++) begin
+          for (longint x = centers[i] - (64'sd2 <<< 16); x <= centers[i] + (64'sd2 <<< 16); x += 128) begin
+            if (output_at(c, k, x, 4'(mask)) == got) begin
+              lap_mask = 4'(mask);
+              n = seat_position(c, k, x) >>> 23;
+              break;
+            end
+          end
+        end
+      end
+    end
+    for (int t = 0; t < 4; t++) begin
+      if (lap_mask[t]) laps = {laps, $sformatf(" x(%0d) for x(%0d)", n - 1 + t - 672, n - 1 + t)};
+    end
+    if (lap_mask != 4'h0) laps = {"; it interpolates the previous lap,", laps};
+    fail($sformatf("carrier %0d sample %0d: got I=%0d Q=%0d, expected I=%0d Q=%0d from taps x(%0d) to x(%0d) (delay %0d Tc)%s",
+                   c, k, $signed(got[31:16]), $signed(got[15:0]), $signed(expected[31:16]), $signed(expected[15:0]),
+                   n - 1, n + 2, next_delay >>> 16, laps));
+  endfunction
+
+  // Fit one released sample
+  function automatic void fit_sample(int c, longint k);
+    int slot;
+    logic [31:0] value;
+    longint gap;
+    longint center;
+    longint reach;
+    longint tolerance;
+    longint best;
+    longint best_error;
+    longint fitted;
+    longint seen;
+    longint period;
+    bit found;
+    slot = int'(k % DUE_RING);
+    value = held_value[c][slot];
+    input_known[c][slot] = 1'b0;
+    if (value == 32'h0) return;
+    seen = held_cycle[c][slot];
+    gap = (fit_last_k[c] >= 0) ? k - fit_last_k[c] : 0;
+    center = fit_last[c] + fit_rate[c] * gap;
+    best = center;
+    best_error = -1;
+
+    // Try the delay that the last fit predicts, then a correction's reach around it
+    found = fit_range(c, k, value, center - 384, center + 384, 1'b1, best, best_error, fitted);
+    if (!found) begin
+      reach = FIT_REACH + magnitude(fit_rate[c] * gap);
+      found = fit_range(c, k, value, center - reach, center + reach, 1'b0, best, best_error, fitted);
+    end
+
+    // Try the loop's delay as read after each header near the sample, for a move to d
+    period = (SAMPLE_TC <<< frame_log2) * 64'sd1000 / 64'sd15729;
+    for (int r = 0; r < watch_total[c] && !found; r++) begin
+      if (watch_from[c][r] < seen - 3 * period || watch_from[c][r] > seen + 3 * period) continue;
+      tolerance = CORR_LIMIT + magnitude(watch_drift[c][r]) * ((64'sd1 <<< frame_log2) + 8) + (64'sd1 <<< 16);
+      found = fit_range(c, k, value, watch_delay[c][r] - tolerance, watch_delay[c][r] + tolerance, 1'b0, best,
+                        best_error, fitted);
+    end
+    if (!found) begin
+      found = fit_range(c, k, value, carrier_delay[c] - FIT_REACH, carrier_delay[c] + FIT_REACH, 1'b0, best,
+                        best_error, fitted);
+    end
+    if (!found && thorough_left[c] > 0) begin
+      thorough_left[c] = thorough_left[c] - 1;
+      found = fit_range(c, k, value, best - (64'sd4 <<< 16), best + (64'sd4 <<< 16), 1'b1, best, best_error, fitted);
+    end
+    input_fitted[c][slot] = found ? fitted : best;
+    if (!found) return;
+    input_known[c][slot] = 1'b1;
+    input_fitted[c][slot] = fitted;
+    input_exact[c] = input_exact[c] + 1;
+
+    // Follow the delay's rate, but not across a move
+    fit_rate[c] = 0;
+    if (fit_last_k[c] >= 0 && magnitude(fitted - fit_last[c]) <= FIT_REACH * gap) fit_rate[c] = (fitted - fit_last[c]) / gap;
+    fit_last_k[c] = k;
+    fit_last[c] = fitted;
+  endfunction
+
+  // Word of a carrier at risk for a sample: never arrived, or arrived too close to the first release that
+  // may need it
+  function automatic bit word_at_risk(int c, longint word, output longint margin);
+    margin = 0;
+    if (word < 0 || word >= WORDS || word_done[c][word] < 0) return 1'b1;
+    margin = word_need[c][word] - word_air[c][word];
+    return word_air[c][word] + PATH_MAX * 16 + READ_LEAD > word_need[c][word];
+  endfunction
+
+  // Judge the taps of one sample once its neighbours are fitted: note what it may need, and excuse a zero
+  // only when its taps were at risk
+  function automatic void judge_taps(int c, longint k);
+    int slot;
+    logic [31:0] value;
+    longint release_at;
+    longint n;
+    longint low_n;
+    longint high_n;
+    longint right;
+    longint left_delay;
+    longint margin;
+    longint least;
+    bit moved;
+    bit risk;
+    slot = int'(k % DUE_RING);
+    value = held_value[c][slot];
+    release_at = longint'(carrier_start[c]) + SAMPLE_TC * k;
+    moved = 1'b0;
+    if (input_known[c][slot]) begin
+      n = seat_position(c, k, input_fitted[c][slot]) >>> 23;
+      low_n = n;
+      high_n = n;
+      for (longint w = n >>> 1; w <= (n + 1) >>> 1; w++) if (w >= 0 && w < WORDS) word_use[c][w] = 2;
+    end else begin
+      // Bound the position by the fitted samples on either side
+      right = -1;
+      for (longint j = k + 1; j < input_next[c]; j++) begin
+        if (input_known[c][int'(j % DUE_RING)]) begin
+          right = j;
+          break;
+        end
+      end
+      left_delay = carrier_delay[c];
+      if (left_k[c] >= 0) left_delay = input_fitted[c][int'(left_k[c] % DUE_RING)];
+      else if (right >= 0) left_delay = input_fitted[c][int'(right % DUE_RING)];
+      if (value != 32'h0) begin
+        input_wrong[c] = input_wrong[c] + 1;
+        mismatches[c] = mismatches[c] + 1;
+        report_wrong(c, k, value, (right >= 0) ? input_fitted[c][int'(right % DUE_RING)] : left_delay, left_delay,
+                     input_fitted[c][slot]);
+      end
+      low_n = seat_position(c, k, left_delay) >>> 23;
+      high_n = low_n;
+      if (right >= 0) begin
+        n = seat_position(c, k, input_fitted[c][int'(right % DUE_RING)]) >>> 23;
+        if (n < low_n) low_n = n;
+        if (n > high_n) high_n = n;
+        moved = left_k[c] >= 0 && magnitude(input_fitted[c][int'(right % DUE_RING)] - left_delay) > MOVE_LIMIT;
+      end
+    end
+
+    // Note the earliest release that may need each tap word, one sample either way
+    for (longint w = (low_n - 2) >>> 1; w <= (high_n + 3) >>> 1; w++) begin
+      if (w < 0 || w >= WORDS) continue;
+      if (release_at < word_need[c][w]) word_need[c][w] = release_at;
+      if (word_use[c][w] == 0) word_use[c][w] = 1;
+    end
+    if (((low_n - 2) >>> 1) < lowest_word[c]) lowest_word[c] = (low_n - 2) >>> 1;
+    if (input_known[c][slot]) begin
+      left_k[c] = k;
+      return;
+    end
+    if (value != 32'h0) return;
+
+    // A zero is an underrun, counted, and its taps must have been at risk
+    input_zeros[c] = input_zeros[c] + 1;
+    carrier_zeros[c] = carrier_zeros[c] + 1;
+    zeros_seen = zeros_seen + 1;
+    add_event(COUNTER_CARRIER + 3 * c, due_cycle[c][slot] - 4 * 8 - PATH_MAX, held_cycle[c][slot], 1'b0);
+    risk = moved;
+    least = 64'sh3FFF_FFFF_FFFF_FFFF;
+    for (longint w = (low_n - 2) >>> 1; w <= (high_n + 3) >>> 1 && !risk; w++) begin
+      risk = word_at_risk(c, w, margin);
+      if (margin < least) least = margin;
+    end
+    if (!risk) begin
+      input_unexplained[c] = input_unexplained[c] + 1;
+      lost[c] = lost[c] + 1;
+      if (first_lost[c] < 0) first_lost[c] = k;
+      fail($sformatf("carrier %0d sample %0d: underrun, but tap words %0d to %0d arrived at least %0d Tc before the first release that may need them",
+                     c, k, (low_n - 2) >>> 1, (high_n + 3) >>> 1, least));
+    end
+  endfunction
+
+  // Check the samples released so far, or all of them once the carrier has stopped. A zero waits for the
+  // next fitted sample, which bounds its position.
+  function automatic void check_input(int c, bit all);
+    longint limit;
+    while (input_next[c] < held_total[c]) begin
+      fit_sample(c, input_next[c]);
+      input_next[c] = input_next[c] + 1;
+    end
+    limit = all ? input_next[c] : fit_last_k[c] + 1;
+    while (input_judged[c] < limit) begin
+      judge_taps(c, input_judged[c]);
+      input_judged[c] = input_judged[c] + 1;
+    end
+  endfunction
+
+  // Check the rest of a stopped carrier's samples and note the late count that its words allow. A word below
+  // every tap is late for certain, a word that a sample certainly used in time is not, and the rest may be.
+  function automatic void finish_input_check(int c, string name);
+    longint margin;
+    int certain;
+    int maybe;
+    check_input(c, 1'b1);
+    certain = 0;
+    maybe = 0;
+    for (longint w = 0; w < WORDS; w++) begin
+      if (word_done[c][w] < 0) continue;
+      if (word_use[c][w] == 0 && w < lowest_word[c]) begin
+        add_event(COUNTER_CARRIER + 3 * c + 1, word_done[c][w] + PATH_MIN, word_done[c][w] + PATH_MAX, 1'b0);
+        certain++;
+      end else if (word_use[c][w] != 2 || word_at_risk(c, w, margin)) begin
+        add_event(COUNTER_CARRIER + 3 * c + 1, word_done[c][w] + PATH_MIN, word_done[c][w] + PATH_MAX, 1'b1);
+        maybe++;
+      end
+    end
+    note($sformatf("%s: carrier %0d released %0d samples, %0d exact, %0d underruns, %0d of them unexplained, %0d wrong; %0d words late, %0d more may be",
+                   name, c, held_total[c], input_exact[c], input_zeros[c], input_unexplained[c], input_wrong[c],
+                   certain, maybe));
+  endfunction
+
+  // Read the loop state after each header and check the samples released so far, until count headers
+  task automatic follow_headers(input int c, input int count);
+    while (watch_next[c] < count) begin
+      watch_headers(c, watch_next[c] + 1);
+      check_input(c, 1'b0);
+    end
+  endtask
+
+  // Stop an input-checked carrier once its last frame has landed, and check the rest of its samples
+  task automatic stop_input_session(input int c, input string name);
+    sending[c] = 1'b0;
+    wait_cycles(2 * frame_words[c] + SETTLE);
+    disable_carriers(12'h001 << c);
+    wait_cycles(LATENCY_LIMIT + 8);
+    finish_input_check(c, name);
+  endtask
+
+  // TRACK set on a carrier whose taps run ahead of its writes
+  // Carrier 0 runs in open loop with DELAY 3,000 Tc below the loop's target, so the first words of each frame
+  // arrive after the fetch pointer has passed them and are dropped as late. TRACK is set after 40 headers, and
+  // the next update moves the position back about 20 samples to d, over words that were dropped. Every
+  // sample from the enable on is checked against the input.
+  task automatic test_stale_after_move();
+    lane_reals_t ppm;
+    lane_ints_t skew;
+    int gd;
+    int closed_from;
+    ppm = '{-25.0, 30.0, 5.0, -50.0};
+    skew = '{4, 0, 13, 8};
+    if (watchdog_us < 600.0) watchdog_us = 600.0;
+    standard_bring_up(ppm, skew);
+    gd = int'(random_range(1, 3));
+    set_loop(6, gd, 6);
+    plan_loop_carrier(6, start_after(1, 20000), 8620, 160);
+    start_input_check(0);
+    write_track(12'h000);
+    write_carrier(0);
+    check_start(0);
+    new_session(0);
+    enable_after_session(12'h001);
+    note($sformatf("carrier 0 in open loop with GD %0d, DELAY %0d Tc", gd, carrier_delay[0] >>> 16));
+
+    follow_headers(0, 40);
+    write_track(12'h001);
+    closed_from = header_total[0];
+    note($sformatf("header %0d: TRACK_DELAY %0d Tc, %0d Tc above DELAY, TRACK set; %0d samples checked, %0d underruns",
+                   closed_from, latest_delay(0) >>> 16, (latest_delay(0) - carrier_delay[0]) >>> 16, input_judged[0],
+                   input_zeros[0]));
+    follow_headers(0, closed_from + 12);
+    note($sformatf("header %0d: TRACK_DELAY %0d Tc, %0d samples checked", header_total[0], latest_delay(0) >>> 16,
+                   input_judged[0]));
+    stop_input_session(0, "TRACK set after 40 open-loop headers");
+    final_counters(12'h001);
+    wait_cycles(100);
+  endtask
+
   // TRACK set on a running carrier
   // Carrier 0 runs in open loop until d is near the loop's target, about 2,600 Tc above DELAY, and then takes
   // TRACK. Its pipeline must move to d, so that from the fourth closed-loop header on no sample is an
@@ -4523,6 +4934,7 @@ module twb_tb;
       "track_early": test_track_early(4);
       "track_early_long": test_track_early(5);
       "track_again": test_track_again();
+      "stale_after_move": test_stale_after_move();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
@@ -4687,6 +5099,8 @@ module twb_tb;
       optional_from[c] = 0;
       due_k[c] = 0;
       out_k[c] = 0;
+      held_total[c] = 0;
+      input_checked[c] = 1'b0;
       hypothesis_total[c] = 0;
       change_total[c] = 0;
       tracked[c] = 1'b0;
