@@ -27,6 +27,7 @@ runs=(
   "+test=track_early_long"
   "+test=track_again"
   "+test=stale_after_move"
+  "+test=stale_after_drift"
 )
 
 if [[ "${1:-}" == "--list" ]]; then

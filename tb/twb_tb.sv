@@ -3867,9 +3867,9 @@ module twb_tb;
   longint      watch_drift [CARRIERS][WATCHES];
 
   // Carrier 0 without drift or Doppler, its frames of 2^L samples leaving 100 to 160 Tc after their last
-  // sample, and DELAY 3,000 Tc below the loop's target for a given arrival latency
+  // sample, and DELAY below the loop's target for a given arrival latency, by 3,000 Tc unless told
   task automatic plan_loop_carrier(input int log2_length, input logic [63:0] start, input longint latency,
-                                   input longint position_tc);
+                                   input longint position_tc, input longint below = 3000);
     random_style(0);
     carrier_drift[0] = 0;
     carrier_doppler[0] = 32'h0;
@@ -3877,7 +3877,7 @@ module twb_tb;
     frame_words[0] = 1 << (log2_length - 1);
     deferred[0] = 1'b1;
     tracked[0] = 1'b1;
-    plan_carrier(0, start, latency + 2048 - 3000, 0, position_tc);
+    plan_carrier(0, start, latency + 2048 - below, 0, position_tc);
     send_after[0] = 100;
     send_spread[0] = 60;
     watch_total[0] = 0;
@@ -4466,6 +4466,57 @@ module twb_tb;
     wait_cycles(100);
   endtask
 
+  // TRACK set again after DRIFT ran the taps ahead of the writes
+  // Carrier 0 starts in closed loop at the loop's target. TRACK is then cleared with DRIFT at -16 Tc per
+  // sample, so over four headers the taps gain about 4,000 Tc on the writes and the first words of each frame
+  // are dropped as late. TRACK is set again, and the next update moves the position back to d over them.
+  // Two sessions, every sample checked against the input.
+  task automatic drift_session(input int index);
+    int gd;
+    int cleared;
+    int again;
+    gd = int'(random_range(1, 3));
+    set_loop(6, gd, 6);
+    plan_loop_carrier(6, start_after(1, 20000), 8600 + random_range(0, 40), 160, 0);
+    start_input_check(0);
+    write_track(12'h001);
+    write_carrier(0);
+    check_start(0);
+    new_session(0);
+    enable_after_session(12'h001);
+    note($sformatf("session %0d: carrier 0 in closed loop with GD %0d, DELAY %0d Tc", index, gd,
+                   carrier_delay[0] >>> 16));
+    follow_headers(0, 8);
+
+    // Write DRIFT, which closed loop leaves unused, then clear TRACK
+    carrier_drift[0] = -(64'sd16 <<< 16);
+    apb_write_ok(carrier_reg(0, CAR_DRIFT), carrier_drift[0][31:0]);
+    write_track(12'h000);
+    cleared = header_total[0];
+    note($sformatf("header %0d: TRACK_DELAY %0d Tc, TRACK cleared with DRIFT -16 Tc per sample", cleared,
+                   latest_delay(0) >>> 16));
+    follow_headers(0, cleared + 4);
+    write_track(12'h001);
+    again = header_total[0];
+    note($sformatf("header %0d: TRACK_DELAY %0d Tc, TRACK set again; %0d samples checked, %0d underruns", again,
+                   latest_delay(0) >>> 16, input_judged[0], input_zeros[0]));
+    follow_headers(0, again + 10);
+    stop_input_session(0, $sformatf("session %0d", index));
+    wait_cycles(200);
+  endtask
+
+  task automatic test_stale_after_drift();
+    lane_reals_t ppm;
+    lane_ints_t skew;
+    ppm = '{15.0, -45.0, 35.0, 0.0};
+    skew = '{10, 3, 0, 19};
+    if (watchdog_us < 600.0) watchdog_us = 600.0;
+    standard_bring_up(ppm, skew);
+    for (int i = 0; i < 2; i++) drift_session(i);
+    final_counters(12'h001);
+    wait_cycles(100);
+  endtask
+
   // TRACK set on a running carrier
   // Carrier 0 runs in open loop until d is near the loop's target, about 2,600 Tc above DELAY, and then takes
   // TRACK. Its pipeline must move to d, so that from the fourth closed-loop header on no sample is an
@@ -4935,6 +4986,7 @@ module twb_tb;
       "track_early_long": test_track_early(5);
       "track_again": test_track_again();
       "stale_after_move": test_stale_after_move();
+      "stale_after_drift": test_stale_after_drift();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
