@@ -28,6 +28,7 @@ runs=(
   "+test=track_again"
   "+test=stale_after_move"
   "+test=stale_after_drift"
+  "+test=seat_before_start"
 )
 
 if [[ "${1:-}" == "--list" ]]; then

@@ -4517,6 +4517,63 @@ module twb_tb;
     wait_cycles(100);
   endtask
 
+  // Headers before START
+  // Carrier 0 is enabled in closed loop 70,000 Tc before its START with frames of 16 words sent in real
+  // time, so 16 to 18 headers come before START and each moves the position a fraction of a sample back.
+  // DELAY lies 300 to 1,500 Tc below the loop's target. Every word arrives well over 1,024 Tc before its first
+  // use, so every sample from START on must be valid, exact and without a late word. Four sessions at new
+  // values.
+  task automatic seat_session(input int index);
+    logic [63:0] start;
+    logic [63:0] enabled_at;
+    longint below;
+    longint position_tc;
+    longint first_word;
+    int gd;
+    int early;
+    gd = int'(random_range(1, 3));
+    set_loop(5, gd, 6);
+    below = random_range(300, 1500);
+    position_tc = random_range(60000, 80000);
+
+    // Leave about 70,000 Tc from the enable, after ten register writes, to START
+    start = air_now + 64'd72500;
+    plan_loop_carrier(5, start, SAMPLE_TC * 31 + 556, position_tc, below);
+    start_input_check(0);
+    write_track(12'h001);
+    write_carrier(0);
+    check_start(0);
+    new_session(0);
+    enable_after_session(12'h001);
+    enabled_at = air_now;
+
+    // Send from the first frame due after the enable
+    first_word = (longint'(air_now - carrier_base[0]) + SAMPLE_TC - send_after[0] + WORD_TC - 1) / WORD_TC -
+                 frame_words[0];
+    if (first_word < 0) first_word = 0;
+    next_word[0] = first_word;
+    note($sformatf("session %0d: carrier 0 in closed loop with GD %0d, DELAY %0d Tc, T(0) %0d Tc, START %0d Tc after the enable",
+                   index, gd, carrier_delay[0] >>> 16, start_position[0] >>> 16, longint'(start - enabled_at)));
+
+    while (air_now < start) follow_headers(0, watch_next[0] + 1);
+    early = header_total[0];
+    note($sformatf("session %0d: %0d headers by START, TRACK_DELAY %0d Tc", index, early, latest_delay(0) >>> 16));
+    follow_headers(0, early + 6);
+    stop_input_session(0, $sformatf("session %0d", index));
+    wait_cycles(200);
+  endtask
+
+  task automatic test_seat_before_start();
+    lane_reals_t ppm;
+    lane_ints_t skew;
+    ppm = '{-35.0, 20.0, 60.0, -10.0};
+    skew = '{0, 8, 15, 2};
+    standard_bring_up(ppm, skew);
+    for (int i = 0; i < 4; i++) seat_session(i);
+    final_counters(12'h001);
+    wait_cycles(100);
+  endtask
+
   // TRACK set on a running carrier
   // Carrier 0 runs in open loop until d is near the loop's target, about 2,600 Tc above DELAY, and then takes
   // TRACK. Its pipeline must move to d, so that from the fourth closed-loop header on no sample is an
@@ -4987,6 +5044,7 @@ module twb_tb;
       "track_again": test_track_again();
       "stale_after_move": test_stale_after_move();
       "stale_after_drift": test_stale_after_drift();
+      "seat_before_start": test_seat_before_start();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
