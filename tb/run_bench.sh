@@ -29,6 +29,7 @@ runs=(
   "+test=stale_after_move"
   "+test=stale_after_drift"
   "+test=seat_before_start"
+  "+test=start_beside_fast +pipes=3"
 )
 
 if [[ "${1:-}" == "--list" ]]; then
