@@ -4918,7 +4918,7 @@ module twb_tb;
   // The four carriers of pipeline 0 are enabled in one write with their STARTs spread over 4,000 Tc, the one
   // in slot 0 stepping 2.3 samples beside three at one, so the steps add up to the read lead's 5.3 samples at
   // three pipelines. Frames of 64 words are ready 7,000 Tc before their first use, so every sample of every
-  // carrier must be exact. A start misses only in a few sessions in a hundred, so the run holds 80.
+  // carrier must be exact. A start misses in about one session in a few hundred, so the run holds 240.
   task automatic test_start_beside_fast();
     lane_reals_t ppm;
     lane_ints_t skew;
@@ -4927,7 +4927,7 @@ module twb_tb;
       fail($sformatf("start_beside_fast needs a bench built with 3 pipelines, this one has %0d", PIPES), 1'b1);
       return;
     end
-    if (watchdog_us < 1600.0) watchdog_us = 1600.0;
+    if (watchdog_us < 3600.0) watchdog_us = 3600.0;
     ppm = '{-20.0, -20.0, -20.0, -20.0};
     skew = '{12, 0, 21, 5};
     start_clocks(ppm, skew);
@@ -4938,7 +4938,7 @@ module twb_tb;
     wait_aligned();
     carriers = 12'h0;
     for (int c = 0; c < CARRIERS; c += PIPES) carriers[c] = 1'b1;
-    for (int i = 0; i < 80; i++) start_session(carriers, 12'h001, 2300);
+    for (int i = 0; i < 240; i++) start_session(carriers, 12'h001, 2300);
     final_counters(carriers);
     wait_cycles(100);
   endtask
