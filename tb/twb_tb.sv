@@ -4386,21 +4386,27 @@ module twb_tb;
     end
   endfunction
 
-  // Check the rest of a stopped carrier's samples and note the late count that its words allow. A word below
-  // every tap is late for certain, a word that a sample certainly used in time is not, and the rest may be.
+  // Check the rest of a stopped carrier's samples and note the late count that its words allow. No word counts
+  // as late before the carrier's first sample issues, which is within a few hundred Tc of START. After that a word
+  // below every tap is late for certain, a word that a sample certainly used in time is not, and the rest may be.
   function automatic void finish_input_check(int c, string name);
     longint margin;
+    longint early_tc;
     int certain;
     int maybe;
+    bit unsure;
     check_input(c, 1'b1);
     certain = 0;
     maybe = 0;
+    early_tc = longint'(PATH_MAX) * 16;
     for (longint w = 0; w < WORDS; w++) begin
       if (word_done[c][w] < 0) continue;
-      if (word_use[c][w] == 0 && w < lowest_word[c]) begin
+      if (word_air[c][w] + early_tc < longint'(carrier_start[c])) continue;
+      unsure = word_air[c][w] < longint'(carrier_start[c]) + 512;
+      if (!unsure && word_use[c][w] == 0 && w < lowest_word[c]) begin
         add_event(COUNTER_CARRIER + 3 * c + 1, word_done[c][w] + PATH_MIN, word_done[c][w] + PATH_MAX, 1'b0);
         certain++;
-      end else if (word_use[c][w] != 2 || word_at_risk(c, w, margin)) begin
+      end else if (unsure || word_use[c][w] != 2 || word_at_risk(c, w, margin)) begin
         add_event(COUNTER_CARRIER + 3 * c + 1, word_done[c][w] + PATH_MIN, word_done[c][w] + PATH_MAX, 1'b1);
         maybe++;
       end
