@@ -26,6 +26,10 @@ runs=(
   "+test=track_early"
   "+test=track_early_long"
   "+test=track_again"
+  "+test=stale_after_move"
+  "+test=stale_after_drift"
+  "+test=seat_before_start"
+  "+test=start_beside_fast +pipes=3"
 )
 
 if [[ "${1:-}" == "--list" ]]; then
