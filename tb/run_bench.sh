@@ -30,6 +30,7 @@ runs=(
   "+test=stale_after_drift"
   "+test=seat_before_start"
   "+test=start_beside_fast +pipes=3"
+  "+test=move_underruns"
 )
 
 if [[ "${1:-}" == "--list" ]]; then

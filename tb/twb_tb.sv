@@ -1857,6 +1857,8 @@ module twb_tb;
     mismatches[c] = 0;
     lost[c] = 0;
     first_lost[c] = -1;
+    track_rise_total[c] = 0;
+    for (int h = 0; h < HEADERS; h++) seat_taken[c][h] = 1'b0;
   endfunction
 
   // Enable carriers, start their transmitters and scoreboards
@@ -4089,7 +4091,8 @@ module twb_tb;
   // value must be the interpolation of its own taps at a delay near the last one fitted, near a TRACK_DELAY
   // read of a nearby header, or near DELAY. A zero must be an underrun whose taps were at risk: a tap word
   // that never arrived, or that arrived less than the read lead and the receive path before the earliest
-  // release that may need it, or a move of the position by more than eight samples just before it.
+  // release that may need it, a move of the position by more than eight samples just before it, or a sample
+  // due in a window that the run opens for a move of its own.
   localparam longint FIT_REACH  = 66 <<< 16;
   localparam longint MOVE_LIMIT = 1024 <<< 16;
 
@@ -4107,6 +4110,8 @@ module twb_tb;
   int          input_wrong [CARRIERS];
   int          input_unexplained [CARRIERS];
   int          thorough_left [CARRIERS];
+  longint      excuse_from [CARRIERS];
+  longint      excuse_to [CARRIERS];
 
   function automatic void start_input_check(int c);
     input_checked[c] = 1'b1;
@@ -4124,6 +4129,8 @@ module twb_tb;
     input_wrong[c] = 0;
     input_unexplained[c] = 0;
     thorough_left[c] = 16;
+    excuse_from[c] = -1;
+    excuse_to[c] = -2;
   endfunction
 
   // Output of sample k at a delay, with the taps that mask marks taken from the previous lap of the ring
@@ -4356,7 +4363,7 @@ module twb_tb;
     carrier_zeros[c] = carrier_zeros[c] + 1;
     zeros_seen = zeros_seen + 1;
     add_event(COUNTER_CARRIER + 3 * c, due_cycle[c][slot] - 4 * 8 - PATH_MAX, held_cycle[c][slot], 1'b0);
-    risk = moved;
+    risk = moved || (due_cycle[c][slot] >= excuse_from[c] && due_cycle[c][slot] <= excuse_to[c]);
     least = 64'sh3FFF_FFFF_FFFF_FFFF;
     for (longint w = (low_n - 2) >>> 1; w <= (high_n + 3) >>> 1 && !risk; w++) begin
       risk = word_at_risk(c, w, margin);
@@ -4513,6 +4520,120 @@ module twb_tb;
     if (watchdog_us < 600.0) watchdog_us = 600.0;
     standard_bring_up(ppm, skew);
     for (int i = 0; i < 2; i++) drift_session(i);
+    final_counters(12'h001);
+    wait_cycles(100);
+  endtask
+
+  // Underruns after a move to the loop's delay
+  // Carrier 0 runs in open loop with frames of 32 samples, its words ready at least 2,300 Tc before their
+  // first use. GD and GS of 15 hold d at DELAY. DRIFT slides the pipeline by M samples away from d, TRACK is
+  // set, and the first update moves the position back to d. The zeros from the TRACK write on are counted,
+  // and each must be due within MOVE_REACH cycles of that update. Every sample is checked against the input.
+  localparam int MOVES         = 15;
+  localparam int MOVE_SESSIONS = 2;
+  localparam int MOVE_REACH    = 300;
+
+  // Moves in half samples, positive forward (less delay after the move)
+  localparam int MOVE_HALVES [MOVES] = '{-80, -32, -16, -8, -4, -2, -1, 1, 2, 4, 6, 8, 16, 32, 80};
+
+  task automatic move_session(input int index, input int run, output int zeros);
+    longint move_tc;
+    longint speed_tc;
+    longint below;
+    longint from_k;
+    longint held_delay;
+    longint loop_delay;
+    longint moved_delay;
+    longint reach_to;
+    longint due;
+    int closed;
+    int stray;
+    int slot;
+    bit found;
+    string name;
+    move_tc = 64 * longint'(MOVE_HALVES[index]);
+    name = $sformatf("move %0.1f, session %0d", real'(MOVE_HALVES[index]) / 2.0, run);
+
+    // Keep the pipeline at least 300 Tc above the loop's target before and after the move
+    below = -(300 + random_range(0, 127) + ((move_tc < 0) ? -move_tc : 0));
+    set_loop(5, 15, 15);
+    plan_loop_carrier(5, start_after(1, 20000), SAMPLE_TC * 31 + 556, 160, below);
+    start_input_check(0);
+    write_track(12'h000);
+    write_carrier(0);
+    check_start(0);
+    new_session(0);
+    enable_after_session(12'h001);
+    while (out_k[0] < 16) follow_headers(0, watch_next[0] + 1);
+
+    // Slide the pipeline over at least 16 samples, at most 32 Tc per sample
+    speed_tc = magnitude(move_tc) / 16;
+    if (speed_tc > 32) speed_tc = 32;
+    carrier_drift[0] = ((move_tc > 0) ? speed_tc : -speed_tc) <<< 16;
+    apb_write_ok(carrier_reg(0, CAR_DRIFT), carrier_drift[0][31:0]);
+    from_k = out_k[0];
+    while (out_k[0] < from_k + magnitude(move_tc) / speed_tc) wait_cycles(1);
+    carrier_drift[0] = 0;
+    apb_write_ok(carrier_reg(0, CAR_DRIFT), 32'h0);
+
+    // Fit the held delay, then set TRACK
+    follow_headers(0, watch_next[0] + 2);
+    held_delay = fit_last[0];
+    loop_delay = latest_delay(0);
+    excuse_from[0] = cycle;
+    excuse_to[0] = 64'sh3FFF_FFFF_FFFF_FFFF;
+    write_track(12'h001);
+    closed = header_total[0];
+    follow_headers(0, closed + 4);
+    reach_to = header_cycle[0][closed] + LOOP_MAX + MOVE_REACH;
+    stop_input_session(0, name);
+
+    // Count the zeros after the TRACK write and find the first fitted delay past the reach
+    zeros = 0;
+    stray = 0;
+    found = 1'b0;
+    moved_delay = 0;
+    for (longint k = 0; k < held_total[0]; k++) begin
+      slot = int'(k % DUE_RING);
+      due = due_cycle[0][slot];
+      if (due < excuse_from[0]) continue;
+      if (held_value[0][slot] == 32'h0) begin
+        if (due <= reach_to) zeros++;
+        else stray++;
+      end else if (!found && due > reach_to && input_known[0][slot]) begin
+        found = 1'b1;
+        moved_delay = input_fitted[0][slot];
+      end
+    end
+    note($sformatf("%s: pipeline %0.2f samples from d before the move, %0.2f after it, %0d underruns after the move",
+                   name, real'(held_delay - loop_delay) / 8388608.0, real'(moved_delay - loop_delay) / 8388608.0, zeros));
+    if (stray > 0) fail($sformatf("%s: %0d zeros more than %0d cycles after the move", name, stray, MOVE_REACH), 1'b1);
+    if (!found || magnitude(moved_delay - loop_delay) > (64'sd4 <<< 16)) begin
+      fail($sformatf("%s: the pipeline did not move to d", name), 1'b1);
+    end
+    wait_cycles(200);
+  endtask
+
+  task automatic test_move_underruns();
+    lane_reals_t ppm;
+    lane_ints_t skew;
+    int zeros;
+    int low;
+    int high;
+    ppm = '{10.0, -30.0, 45.0, -5.0};
+    skew = '{3, 9, 0, 14};
+    if (watchdog_us < 2500.0) watchdog_us = 2500.0;
+    standard_bring_up(ppm, skew);
+    for (int i = 0; i < MOVES; i++) begin
+      low = -1;
+      high = -1;
+      for (int run = 0; run < MOVE_SESSIONS; run++) begin
+        move_session(i, run, zeros);
+        if (low < 0 || zeros < low) low = zeros;
+        if (zeros > high) high = zeros;
+      end
+      $display("FIGURE move_%0.1f_underruns %0d..%0d", real'(MOVE_HALVES[i]) / 2.0, low, high);
+    end
     final_counters(12'h001);
     wait_cycles(100);
   endtask
@@ -5075,6 +5196,7 @@ module twb_tb;
       "stale_after_drift": test_stale_after_drift();
       "seat_before_start": test_seat_before_start();
       "start_beside_fast": test_start_beside_fast();
+      "move_underruns": test_move_underruns();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
