@@ -1,9 +1,10 @@
-# SRAM clock delay on the routed layout
+# Early clock leaves on the routed layout
 
 # An SRAM clock pin sits alone on a short leaf of the core clock tree and can arrive ahead of every flop,
-# which the tree builder does not balance. Where an SRAM pin of core_clk arrives before the earliest flop,
-# a buffer beside the leaf's driver moves it later, and the tree's skew no longer counts it. The ECO
-# rounds after this stage repair the hold time that the SRAM's inputs lose.
+# which the tree builder does not balance, and a few leaves of flops can arrive early too. Every core_clk
+# sink that arrives more than the skew aim before the latest one, and every SRAM pin that arrives before the
+# earliest flop, is moved behind a chain of buffers beside its leaf's driver, one buffer for each step of
+# lateness that it lacks. The ECO rounds after this stage repair the hold time that those sinks' inputs lose.
 set corners {slow}
 source flow/setup.tcl
 read_db $build_dir/route.odb
@@ -14,69 +15,98 @@ read_corner_parasitics route
 read_sdc constraints/twb_func.sdc
 
 # Take the arrival of every core_clk clock pin, midway between early and late as the clock report does
-set sram_pins {}
+set sinks {}
 set earliest_flop 1e9
+set latest 0.0
 foreach pin [all_registers -clock core_clk -clock_pins] {
   set early [get_property $pin arrival_min_rise]
   set late [get_property $pin arrival_max_rise]
   if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e6} continue
   set arrival [expr {($early + $late) / 2.0}]
   set inst [$block findInst [get_full_name [get_property $pin instance]]]
-  if {[[$inst getMaster] isBlock]} {
-    lappend sram_pins [list $pin $arrival]
-  } elseif {$arrival < $earliest_flop} {
+  set sram [[$inst getMaster] isBlock]
+  lappend sinks [list $pin $arrival $sram]
+  if {!$sram && $arrival < $earliest_flop} {
     set earliest_flop $arrival
   }
+  set latest [expr {max($latest, $arrival)}]
 }
-puts "sram clocks: earliest flop at [format %.3f $earliest_flop] ns"
+set leaf_skew_aim 0.55
+set floor [expr {$latest - $leaf_skew_aim}]
+puts "sram clocks: earliest flop at [format %.3f $earliest_flop] ns, latest sink at [format %.3f $latest] ns,\
+  floor [format %.3f $floor] ns"
 
-# Group the early SRAM pins by the leaf that drives them
+# Group the early pins by the leaf that drives them, with the earliest and latest arrival of each group
 set early_pins {}
-foreach entry $sram_pins {
-  lassign $entry pin arrival
-  puts "sram clocks: [get_full_name $pin] at [format %.3f $arrival] ns"
-  if {$arrival >= $earliest_flop} continue
+set group_early {}
+set group_late {}
+foreach entry $sinks {
+  lassign $entry pin arrival sram
+  if {$sram} {
+    puts "sram clocks: [get_full_name $pin] at [format %.3f $arrival] ns"
+  }
+  set aim [expr {$sram ? max($floor, $earliest_flop) : $floor}]
+  if {$arrival >= $aim} continue
   set inst [$block findInst [get_full_name [get_property $pin instance]]]
   set iterm [$inst findITerm [get_property $pin lib_pin_name]]
-  dict lappend early_pins [[$iterm getNet] getName] $iterm
+  set net_name [[$iterm getNet] getName]
+  dict lappend early_pins $net_name $iterm
+  if {![dict exists $group_early $net_name]} {
+    dict set group_early $net_name $aim
+    dict set group_late $net_name 0.0
+  }
+  dict set group_early $net_name [expr {min([dict get $group_early $net_name], $arrival - $aim)}]
+  dict set group_late $net_name [expr {max([dict get $group_late $net_name], $arrival)}]
 }
 
-# Put a buffer beside the driver of each group's leaf, with the group on a net of its own. The buffer is as
-# strong as a leaf driver, so that the pins keep the slew they had.
+# Put a chain of buffers beside the driver of each group's leaf, with the group on a net of its own. Each
+# buffer is as strong as a leaf driver, so that the pins keep the slew they had, and adds about 0.1 ns on
+# this tree. A chain never takes its group past the latest sink.
 set sram_clock_buffer sg13g2_buf_2
+set buffer_step 0.1
 remove_fillers
 global_route -start_incremental
 set master [[ord::get_db] findMaster $sram_clock_buffer]
 set changed {}
 set count 0
 dict for {net_name iterms} $early_pins {
-  set leaf [$block findNet $net_name]
-  set name clkbuf[expr {900000 + $count}]
-  set buffer [odb::dbInst_create $block $master $name]
-  set branch [odb::dbNet_create $block ${name}_net]
-  $branch setSigType CLOCK
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect $branch
+  set lack [expr {-[dict get $group_early $net_name]}]
+  set room [expr {$latest - [dict get $group_late $net_name] - 0.02}]
+  set length [expr {min(3, int(ceil($lack / $buffer_step)), int(floor($room / $buffer_step)))}]
+  if {$length < 1} {
+    puts "sram clocks: $net_name lacks [format %.3f $lack] ns but has no room for a buffer"
+    continue
   }
+  set leaf [$block findNet $net_name]
   foreach iterm [$leaf getITerms] {
     if {[$iterm isOutputSignal]} {
       lassign [[$iterm getInst] getLocation] x y
     }
   }
-  [$buffer findITerm A] connect $leaf
-  [$buffer findITerm X] connect $branch
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  lappend changed $buffer
-  foreach net [list $leaf $branch] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
+  set wire [$leaf getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
   }
-  puts "sram clocks: $name drives [llength $iterms] SRAM clock pins from $net_name"
-  incr count
+  set source $leaf
+  for {set step 0} {$step < $length} {incr step} {
+    set name clkbuf[expr {900000 + $count}]
+    set buffer [odb::dbInst_create $block $master $name]
+    set branch [odb::dbNet_create $block ${name}_net]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm X] connect $branch
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend changed $buffer
+    set source $branch
+    incr count
+  }
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $source
+  }
+  puts "sram clocks: $length buffers in front of [llength $iterms] clock pins of $net_name, which lack\
+    [format %.3f $lack] ns"
 }
 puts "sram clocks: $count buffers"
 
