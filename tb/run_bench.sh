@@ -4,7 +4,8 @@ set -euo pipefail
 
 cd "$(dirname "$0")/.."
 
-# Runs, one plusargs entry each. An entry with +pipes=N runs on a bench built with N pipelines.
+# Runs, one plusargs entry each. An entry with +pipes=N runs on a bench built with N pipelines, and
+# +carrier=N moves track_late or track_early_long to that carrier's pipeline slot.
 runs=(
   "+test=workload"
   "+test=idle"
@@ -26,6 +27,9 @@ runs=(
   "+test=track_early"
   "+test=track_early_long"
   "+test=track_again"
+  "+test=track_late +carrier=2"
+  "+test=track_early_long +carrier=10"
+  "+test=track_early_long +carrier=11"
   "+test=stale_after_move"
   "+test=stale_after_drift"
   "+test=seat_before_start"

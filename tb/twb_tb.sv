@@ -183,6 +183,7 @@ module twb_tb;
   // Run state
   string       test_name;
   int          seed;
+  int          loop_carrier;
   real         period_ns;
   int          errors;
   longint      cycle;
@@ -3866,22 +3867,22 @@ module twb_tb;
   longint      watch_delay [CARRIERS][WATCHES];
   longint      watch_drift [CARRIERS][WATCHES];
 
-  // Carrier 0 without drift or Doppler, its frames of 2^L samples leaving 100 to 160 Tc after their last
-  // sample, and DELAY below the loop's target for a given arrival latency, by 3,000 Tc unless told
+  // One carrier (0 unless told) without drift or Doppler, its frames of 2^L samples leaving 100 to 160 Tc after
+  // their last sample, and DELAY below the loop's target for a given arrival latency, by 3,000 Tc unless told
   task automatic plan_loop_carrier(input int log2_length, input logic [63:0] start, input longint latency,
-                                   input longint position_tc, input longint below = 3000);
-    random_style(0);
-    carrier_drift[0] = 0;
-    carrier_doppler[0] = 32'h0;
-    carrier_gain[0] = 0;
-    frame_words[0] = 1 << (log2_length - 1);
-    deferred[0] = 1'b1;
-    tracked[0] = 1'b1;
-    plan_carrier(0, start, latency + 2048 - below, 0, position_tc);
-    send_after[0] = 100;
-    send_spread[0] = 60;
-    watch_total[0] = 0;
-    watch_next[0] = 0;
+                                   input longint position_tc, input longint below = 3000, input int c = 0);
+    random_style(c);
+    carrier_drift[c] = 0;
+    carrier_doppler[c] = 32'h0;
+    carrier_gain[c] = 0;
+    frame_words[c] = 1 << (log2_length - 1);
+    deferred[c] = 1'b1;
+    tracked[c] = 1'b1;
+    plan_carrier(c, start, latency + 2048 - below, 0, position_tc);
+    send_after[c] = 100;
+    send_spread[c] = 60;
+    watch_total[c] = 0;
+    watch_next[c] = 0;
   endtask
 
   // Read d and s, again if an update fell between the reads
@@ -4581,12 +4582,13 @@ module twb_tb;
   endtask
 
   // TRACK set on a running carrier
-  // Carrier 0 runs in open loop until d is near the loop's target, about 2,600 Tc above DELAY, and then takes
+  // The loop carrier runs in open loop until d is near the loop's target, about 2,600 Tc above DELAY, and then takes
   // TRACK. Its pipeline must move to d, so that from the fourth closed-loop header on no sample is an
   // underrun and every sample follows TRACK_DELAY.
   task automatic test_track_late();
     lane_reals_t ppm;
     lane_ints_t skew;
+    int c;
     longint from_k;
     longint to_k;
     longint delay_tc;
@@ -4594,51 +4596,52 @@ module twb_tb;
     int closed_from;
     ppm = '{20.0, -35.0, 60.0, -10.0};
     skew = '{7, 0, 12, 3};
+    c = loop_carrier;
     if (watchdog_us < 600.0) watchdog_us = 600.0;
     standard_bring_up(ppm, skew);
     set_loop(6, 2, 6);
-    plan_loop_carrier(6, start_after(1, 20000), 8620, 160);
-    delay_tc = carrier_delay[0] >>> 16;
+    plan_loop_carrier(6, start_after(1, 20000), 8620, 160, 3000, c);
+    delay_tc = carrier_delay[c] >>> 16;
     write_track(12'h000);
-    write_carrier(0);
-    check_start(0);
-    new_session(0);
-    enable_after_session(12'h001);
-    note($sformatf("carrier 0 in open loop with GD 2, DELAY %0d Tc", delay_tc));
+    write_carrier(c);
+    check_start(c);
+    new_session(c);
+    enable_after_session(12'h001 << c);
+    note($sformatf("carrier %0d in open loop with GD 2, DELAY %0d Tc", c, delay_tc));
 
     // Set TRACK between two updates once d is near its target
-    while (header_total[0] < 40) wait_cycles(64);
+    while (header_total[c] < 40) wait_cycles(64);
     wait_cycles(LOOP_MAX);
-    watch_loop(0);
-    write_track(12'h001);
-    closed_from = header_total[0];
+    watch_loop(c);
+    write_track(12'h001 << c);
+    closed_from = header_total[c];
     note($sformatf("header %0d: TRACK_DELAY %0d Tc, %0d Tc above DELAY, TRACK set", closed_from,
-                   latest_delay(0) >>> 16, (latest_delay(0) >>> 16) - delay_tc));
+                   latest_delay(c) >>> 16, (latest_delay(c) >>> 16) - delay_tc));
 
     // Allow four closed-loop headers for the pipeline's move to d
-    watch_next[0] = closed_from;
-    watch_headers(0, closed_from + 4);
-    from_k = out_k[0];
-    apb_write_ok(counter_addr(COUNTER_CARRIER), 32'h0);
-    watch_headers(0, closed_from + 24);
-    to_k = out_k[0];
-    sending[0] = 1'b0;
-    judge_underruns(0, from_k, to_k, $sformatf("after closed-loop header 4"));
-    step_tc = (watch_delay[0][watch_total[0] - 1] - watch_delay[0][watch_total[0] - 2]) >>> 16;
-    note($sformatf("closed-loop header 24: TRACK_DELAY %0d Tc, last step %0d Tc", latest_delay(0) >>> 16, step_tc));
-    if ((latest_delay(0) >>> 16) - delay_tc < 2000) begin
-      fail($sformatf("TRACK_DELAY reads %0d Tc, only %0d Tc above DELAY", latest_delay(0) >>> 16,
-                     (latest_delay(0) >>> 16) - delay_tc), 1'b1);
+    watch_next[c] = closed_from;
+    watch_headers(c, closed_from + 4);
+    from_k = out_k[c];
+    apb_write_ok(counter_addr(COUNTER_CARRIER + 3 * c), 32'h0);
+    watch_headers(c, closed_from + 24);
+    to_k = out_k[c];
+    sending[c] = 1'b0;
+    judge_underruns(c, from_k, to_k, $sformatf("after closed-loop header 4"));
+    step_tc = (watch_delay[c][watch_total[c] - 1] - watch_delay[c][watch_total[c] - 2]) >>> 16;
+    note($sformatf("closed-loop header 24: TRACK_DELAY %0d Tc, last step %0d Tc", latest_delay(c) >>> 16, step_tc));
+    if ((latest_delay(c) >>> 16) - delay_tc < 2000) begin
+      fail($sformatf("TRACK_DELAY reads %0d Tc, only %0d Tc above DELAY", latest_delay(c) >>> 16,
+                     (latest_delay(c) >>> 16) - delay_tc), 1'b1);
     end
     if (magnitude(step_tc) > 128) fail($sformatf("TRACK_DELAY still moves %0d Tc per header", step_tc), 1'b1);
-    check_follows(0, from_k, to_k);
-    if (to_k - from_k < 64 * 19) fail($sformatf("carrier 0 released %0d samples in 20 headers", to_k - from_k), 1'b1);
+    check_follows(c, from_k, to_k);
+    if (to_k - from_k < 64 * 19) fail($sformatf("carrier %0d released %0d samples in 20 headers", c, to_k - from_k), 1'b1);
     final_counters(12'h000);
     wait_cycles(100);
   endtask
 
   // Headers before START
-  // Carrier 0 is enabled in closed loop about 68,000 Tc before its START, with T(0) near the top of the ring.
+  // The loop carrier is enabled in closed loop about 68,000 Tc before its START, with T(0) near the top of the ring.
   // The far end sends every frame in real time from the first one due after the enable, so the loop takes
   // about 68,000 / 2^(L+7) headers before START and d gains up to 64 Tc on each. The pipeline must start at
   // the d of the last of them. With L = 4, d is then within about 1,000 Tc of its target, and no sample may
@@ -4658,66 +4661,68 @@ module twb_tb;
     int early;
     int settle;
     int last;
+    int c;
     ppm = '{-15.0, 40.0, -70.0, 5.0};
     skew = '{2, 11, 0, 6};
+    c = loop_carrier;
     standard_bring_up(ppm, skew);
     set_loop(log2_length, 2, 6);
     latency = SAMPLE_TC * ((64'sd1 <<< log2_length) - 1) + 556;
     start = start_after(1, 64000);
-    plan_loop_carrier(log2_length, start, latency, 84000);
-    delay_tc = carrier_delay[0] >>> 16;
-    write_track(12'h001);
-    write_carrier(0);
-    check_start(0);
-    new_session(0);
-    enable_after_session(12'h001);
+    plan_loop_carrier(log2_length, start, latency, 84000, 3000, c);
+    delay_tc = carrier_delay[c] >>> 16;
+    write_track(12'h001 << c);
+    write_carrier(c);
+    check_start(c);
+    new_session(c);
+    enable_after_session(12'h001 << c);
     enabled_at = air_now;
 
     // Send from the first frame due after the enable
-    first_word = (longint'(air_now - carrier_base[0]) + SAMPLE_TC - send_after[0] + WORD_TC - 1) / WORD_TC -
-                 frame_words[0];
-    next_word[0] = first_word;
-    note($sformatf("carrier 0 in closed loop with GD 2, L %0d, DELAY %0d Tc, T(0) %0d Tc, START %0d Tc after the enable, first word %0d",
-                   log2_length, delay_tc, start_position[0] >>> 16, longint'(start - enabled_at), first_word));
+    first_word = (longint'(air_now - carrier_base[c]) + SAMPLE_TC - send_after[c] + WORD_TC - 1) / WORD_TC -
+                 frame_words[c];
+    next_word[c] = first_word;
+    note($sformatf("carrier %0d in closed loop with GD 2, L %0d, DELAY %0d Tc, T(0) %0d Tc, START %0d Tc after the enable, first word %0d",
+                   c, log2_length, delay_tc, start_position[c] >>> 16, longint'(start - enabled_at), first_word));
 
     // Follow every header when the frames are long enough to read d between them
-    if (log2_length >= 5) watch_headers(0, 1);
+    if (log2_length >= 5) watch_headers(c, 1);
     while (air_now < start) begin
-      if (log2_length >= 5) watch_headers(0, watch_next[0] + 1);
+      if (log2_length >= 5) watch_headers(c, watch_next[c] + 1);
       else wait_cycles(64);
     end
-    early = header_total[0];
-    if (log2_length < 5) watch_loop(0);
-    note($sformatf("%0d headers before START, TRACK_DELAY %0d Tc, %0d Tc above DELAY", early, latest_delay(0) >>> 16,
-                   (latest_delay(0) >>> 16) - delay_tc));
+    early = header_total[c];
+    if (log2_length < 5) watch_loop(c);
+    note($sformatf("%0d headers before START, TRACK_DELAY %0d Tc, %0d Tc above DELAY", early, latest_delay(c) >>> 16,
+                   (latest_delay(c) >>> 16) - delay_tc));
 
     // Count underruns once d is within 1,000 Tc of its target
     settle = (log2_length < 5) ? early + 8 : early + 12;
     last = (log2_length < 5) ? settle + 40 : settle + 28;
-    if (log2_length >= 5) watch_headers(0, settle);
-    while (header_total[0] < settle) wait_cycles(16);
-    from_k = out_k[0];
-    apb_write_ok(counter_addr(COUNTER_CARRIER), 32'h0);
-    if (log2_length >= 5) watch_headers(0, last);
-    while (header_total[0] < last) wait_cycles(16);
+    if (log2_length >= 5) watch_headers(c, settle);
+    while (header_total[c] < settle) wait_cycles(16);
+    from_k = out_k[c];
+    apb_write_ok(counter_addr(COUNTER_CARRIER + 3 * c), 32'h0);
+    if (log2_length >= 5) watch_headers(c, last);
+    while (header_total[c] < last) wait_cycles(16);
     wait_cycles(LOOP_MAX);
-    to_k = out_k[0];
-    sending[0] = 1'b0;
-    judge_underruns(0, from_k, to_k, $sformatf("after header %0d", settle));
-    watch_loop(0);
-    step_tc = (watch_delay[0][watch_total[0] - 1] - watch_delay[0][watch_total[0] - 2]) >>> 16;
-    note($sformatf("header %0d: TRACK_DELAY %0d Tc, %0d Tc above DELAY", last, latest_delay(0) >>> 16,
-                   (latest_delay(0) >>> 16) - delay_tc));
-    if ((latest_delay(0) >>> 16) - delay_tc < 2000) begin
-      fail($sformatf("TRACK_DELAY reads %0d Tc, only %0d Tc above DELAY", latest_delay(0) >>> 16,
-                     (latest_delay(0) >>> 16) - delay_tc), 1'b1);
+    to_k = out_k[c];
+    sending[c] = 1'b0;
+    judge_underruns(c, from_k, to_k, $sformatf("after header %0d", settle));
+    watch_loop(c);
+    step_tc = (watch_delay[c][watch_total[c] - 1] - watch_delay[c][watch_total[c] - 2]) >>> 16;
+    note($sformatf("header %0d: TRACK_DELAY %0d Tc, %0d Tc above DELAY", last, latest_delay(c) >>> 16,
+                   (latest_delay(c) >>> 16) - delay_tc));
+    if ((latest_delay(c) >>> 16) - delay_tc < 2000) begin
+      fail($sformatf("TRACK_DELAY reads %0d Tc, only %0d Tc above DELAY", latest_delay(c) >>> 16,
+                     (latest_delay(c) >>> 16) - delay_tc), 1'b1);
     end
     if (log2_length >= 5) begin
       if (magnitude(step_tc) > 128) fail($sformatf("TRACK_DELAY still moves %0d Tc per header", step_tc), 1'b1);
-      check_follows(0, 0, to_k);
+      check_follows(c, 0, to_k);
     end
     if (to_k - from_k < (64'sd1 <<< log2_length) * (last - settle - 1)) begin
-      fail($sformatf("carrier 0 released %0d samples after header %0d", to_k - from_k, settle), 1'b1);
+      fail($sformatf("carrier %0d released %0d samples after header %0d", c, to_k - from_k, settle), 1'b1);
     end
     final_counters(12'h000);
     wait_cycles(100);
@@ -5092,6 +5097,13 @@ module twb_tb;
     init_state();
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+
+    // Carrier of the runs track_late and track_early, which keeps its own seat and correction state
+    if (!$value$plusargs("carrier=%d", loop_carrier)) loop_carrier = 0;
+    if (loop_carrier < 0 || loop_carrier >= CARRIERS) begin
+      fail($sformatf("carrier %0d out of range", loop_carrier));
+      finish_run();
+    end
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 8.0;
     random_state = 64'(seed) * 64'h9E37_79B9 + 64'(test_name.len());
     for (int i = 0; i < test_name.len(); i++) random_state = mix64(random_state ^ 64'(test_name.getc(i)));
