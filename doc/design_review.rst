@@ -17,7 +17,9 @@ T5 were found by tests on release 1.2's RTL, and release 1.3 mends them
 (runs/, record 27). T1 is the part of L3 that the chosen grant left open.
 Cases T6 and T7 were found on release 1.3's RTL, and release 1.4 mends
 them (runs/, record 29). T6 is the part of T2 that release 1.3 left
-open.
+open. Cases T8 to T10 were found on release 1.4's RTL, and release 1.5
+mends them (runs/, record 30). T8 and T9 are what the mends of T6 and T7
+left, and the ring model found T10 in the mend of T8.
 
 .. list-table::
    :header-rows: 1
@@ -297,3 +299,40 @@ open.
      - A carrier has no precedence before its first sample since the
        enable (Fetching and scheduling)
      - bench run ``fast_start``
+
+   * - T8
+     - A move of the position backwards to ``d`` sets ``KP`` below ``FP``.
+       The words between that were dropped as late are fetched again and
+       returned as valid with the previous lap's data, and before ``START``
+       the words between arrive after ``FP`` passed them and are dropped
+       as late, so the first samples are underruns
+     - high
+     - A late word is counted and still written, no word counts as late
+       before the carrier's first sample, and ``FP`` goes back to ``KP``
+       after a move unless the cache holds four valid words (Pointers,
+       Fetching and scheduling)
+     - bench runs ``stale_after_move``, ``stale_after_drift`` and
+       ``seat_before_start``, window unit test
+
+   * - T9
+     - With three pipelines at the stated sum of 5.3 samples, the last
+       carrier of a pipeline to start beside one at 2.3 gets 3 of the 21
+       read slots before its first sample, because it is served only in
+       turn with carriers that fetch ahead of need, and its first five
+       samples are underruns
+     - high
+     - Starting carriers form a group of their own, served after the
+       critical and urgent ones and before the rest (Fetching and
+       scheduling)
+     - bench run ``start_beside_fast``
+
+   * - T10
+     - With late words written, a late word waits for its bank. While it
+       waits, every read of its carrier returns *unwritten*, because a
+       queued word holds ``WP`` back, yet the carrier's ready flag lets
+       those reads take their banks, its own among them. The ring model
+       found the late word waiting past the bound that every other
+       write keeps
+     - medium
+     - A read waits only for its own word in the queue (Reads)
+     - ring model ``ring_ready_grant``

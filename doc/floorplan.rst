@@ -13,7 +13,7 @@ Inveraray-TWB specification, Floorplan.
 .. figure:: twb_layout.png
    :width: 100%
 
-   The placed stage of release 1.4's layout (run 112), drawn by
+   The placed stage of release 1.5's layout (run 116), drawn by
    ``make picture``.
 
 Die and core
@@ -25,7 +25,7 @@ Item                         Value
 die                          2,770 by 2,146 um (5.94 mm2, 1.29:1)
 core                         (10.08, 11.34) to (2,760.00, 2,135.70) um
 rows                         562, CoreSite 0.48 by 3.78 um
-utilization at start         62.2% on release 1.4 (62% planned)
+utilization at start         62.2% on release 1.5 (62% planned)
 ============================ =======================================
 
 Utilization is the standard-cell area with the scan flops and the tie
@@ -53,11 +53,11 @@ reports the figure after every placement and fails when it is more than
 0.5 points from 62%, unless ``signoff/pending`` lists
 ``floorplan_utilization``. On release 1.1's layout it failed as it must:
 ``FAIL utilization 56.6% is more than 0.5 from 62.0%`` (run 57).
-Releases 1.3 and 1.4 keep release 1.2's outline, since the
+Releases 1.3 to 1.5 keep release 1.2's outline, since the
 ``die_area_um2`` goal holds it. Release 1.3's mends brought about 26,000
 um2 of cells, and the ties that nearby pins now share took about 38,000
-um2 away. Release 1.4's mends bring about 21,000 um2 more, so the check
-reads 62.2% (2,672,423 um2; runs/, record 29).
+um2 away. Release 1.4's mends bring about 21,000 um2 more, and the check
+reads 62.2% on release 1.5 (2,670,454 um2, run 116; runs/, record 30).
 
 Regions
 -------
@@ -306,50 +306,45 @@ the following:
 Results
 -------
 
-The figures below are from release 1.4's layout, run 112 (``make flow``
-on a checkout of ``a148b4e``), from release 1.3's, run 101 (``make
-flow`` on a checkout of ``0d85201``), and from release 1.2's, run 90
-(one ``make signoff`` on a clean checkout of ``54863c2``), all with
-``PIPES = 2``. Release 1.1's are in runs/, record 24, and release 1.0's
-in record 14. Utilization is counted as in Die and core. Global
+The figures below are from release 1.5's layout, run 118 (the routed
+stages of ``46a28d3`` on the build folder of run 116, ``make flow`` of
+``64c9931``), from release 1.4's, run 112 (``make flow`` on a checkout of
+``a148b4e``), and from release 1.3's, run 101 (``make flow`` on a
+checkout of ``0d85201``), all with ``PIPES = 2``. Release 1.2's are in
+runs/, record 26, release 1.1's in record 24, and release 1.0's in
+record 14. Utilization is counted as in Die and core. Global
 route keeps to its tracks from release 1.2 on, so its overflow is
 counted against the same capacity as every floorplan tried for it
 (runs/, records 25 to 28).
 
 ======================================== ====================== ====================== ======================
-Item                                     Release 1.2 (run 90)   Release 1.3 (run 101)  Release 1.4 (run 112)
+Item                                     Release 1.3 (run 101)  Release 1.4 (run 112)  Release 1.5 (run 118)
 ======================================== ====================== ====================== ======================
 die                                      2,770 x 2,146 um       2,770 x 2,146 um       2,770 x 2,146 um
-cells from synthesis                     153,805                156,391                158,183
-utilization at start, with scan flops    62.0%                  61.7%                  62.2%
-utilization with placement's cells       66.3%                  66.1%                  66.6%
-global-route overflow                    305 tracks             699 tracks             255 tracks
-detailed routing                         0 violations, 12.31 m  0 violations, 12.54 m  0 violations, WIRE m
+cells from synthesis                     156,391                158,183                158,248
+utilization at start, with scan flops    61.7%                  62.2%                  62.2%
+utilization with placement's cells       66.1%                  66.6%                  66.5%
+global-route overflow                    699 tracks             255 tracks             466 tracks
+detailed routing                         0 violations, 12.54 m  0 violations, 13.03 m  0 violations, 12.58 m
 ======================================== ====================== ====================== ======================
 
 The overflow is counted against the adjusted capacity before detailed
 routing, which clears it. The channels' east ends no longer carry the
-write queue's nets. What is left lies at the east ends of the channels of
-banks 2 to 5, where those banks' read data and the window buffer's
-response data leave for the read spine and the pipelines, and at the
-read spine's north end, where the parser's nets meet the clock strip
-(116% of what detailed routing can fill at the tightest gcell, on
-release 1.4's layout). Of release 1.4's 255 tracks, 107 lie along the
-boundary between the pipelines' bands (x 1,500 to 2,770 um, y 800 to
-1,500 um), 62 at the read spine's north end (x 1,000 to 1,200 um, y
-1,600 to 2,150 um) and 47 along the north and south edges, and the
-overflow is listed open in ``signoff/pending`` (runs/, record 29). Its
-start counts the shared ties. The picture below is the routed layout of
-run 112.
+write queue's nets. Of release 1.5's 466 tracks, 370 lie in a band at
+the south end of the bank column (x 330 to 1,120 um, y 230 to 310 um),
+where the write bus and the bank pairs' write data cross pipeline 0's
+nets and clock branches (116% of what detailed routing can fill at the
+tightest gcell), and the overflow is listed open in ``signoff/pending``
+(runs/, record 30). The picture below is the routed layout of run 118.
 
 .. image:: twb_routed.png
    :width: 100%
 
-The congestion map below marks the gcells that the global route of run 112
+The congestion map below marks the gcells that the global route of run 116
 left over the adjusted capacity.
 
 .. figure:: twb_congestion.png
    :width: 100%
 
-   Global-route overflow of release 1.4's layout (run 112), drawn by
+   Global-route overflow of release 1.5's layout (run 116), drawn by
    ``make picture``.

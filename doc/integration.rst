@@ -8,15 +8,16 @@ on ``pclk``. You connect the SerDes on its west edge, the DFE on its east
 edge, and the clock generator, the air-interface time bus and the APB
 on its north edge. The test ports are on the south edge.
 
-Its views come from release 1.4's routed layout, run 112 (``make flow``
-on a checkout of ``a148b4e``, runs/, record 29). Sign-off on it fails on
-two items, so release 1.4 is not signed off (Open items), and the
-project's scripts pass. Release 1.2 (run 90) is the last signed-off
-layout. The outline, the pin table,
-the clock figures and the hand-off read-back below are from run 112.
-Figures that name runs 52 to 55 are release 1.1's, on the former
-outline, and were not measured again. Release 1.4 mends two faults of
-release 1.3's RTL on release 1.2's outline. It keeps the pin edges, pin
+Its views come from release 1.5's routed layout, run 118 (the routed
+stages of the flow of ``46a28d3`` on the build folder of run 116, runs/,
+record 30). Sign-off on it passes 28 checks and fails on the slew of 13
+register clock pins at the typical corner, so release 1.5 is not signed
+off (Open items), and ``make power`` misses its sustained limit by 0.40
+mW. Release 1.2 (run 90) is the last signed-off layout. The outline, the pin table, the clock
+figures and the hand-off read-back below are from run 118. Figures that
+name runs 52 to 55 are release 1.1's, on the former outline, and were
+not measured again. Release 1.5 mends three faults of release 1.4's RTL
+on release 1.2's outline. It keeps the pin edges, pin
 groups and their order, ports, registers and function of the earlier
 releases, and its pins moved along their stretches of edge with the
 netlist (below). The items that stay open are listed at the end.
@@ -37,8 +38,9 @@ on TopMetal2 only.
 
 Signal pins lie on Metal2 on the north and south edges and on Metal3 on
 the west and east edges. Each group below is kept together and in order.
-The places are those of the layout of run 112, and the abstract gives
-each pin's shape and place. The pin placer sets each group inside the
+The places are those of the layout of run 118, read from its DEF by
+``handoff/pin_places.py``, and the abstract gives each pin's shape and
+place. The pin placer sets each group inside the
 stretch that the floorplan gives it, so the places follow the netlist:
 every group lies elsewhere along its stretch than in release 1.1
 (run 52), whose places are in the last column.
@@ -46,21 +48,21 @@ every group lies elsewhere along its stretch than in release 1.1
 ===== ====== ===================================================== ======= ========================= =========================
 Edge  Layer  Pins                                                  Count   Place along the edge (um) Release 1.1 (um)
 ===== ====== ===================================================== ======= ========================= =========================
-west  Metal3 lane 0: ``rx0_data``, ``rx0_k``, ``rx0_rst_n``,       20      y 1,979.5 to 1,995.4      y 2,043.3 to 2,059.3
+west  Metal3 lane 0: ``rx0_data``, ``rx0_k``, ``rx0_rst_n``,       20      y 1,817.3 to 1,833.3      y 2,043.3 to 2,059.3
              ``rx_clk0``
-west  Metal3 lane 1                                                20      y 1,455.3 to 1,471.3      y 1,368.8 to 1,384.7
+west  Metal3 lane 1                                                20      y 1,206.7 to 1,222.6      y 1,368.8 to 1,384.7
 west  Metal3 lane 2                                                20      y 675.8 to 691.7          y 942.1 to 958.0
-west  Metal3 lane 3                                                20      y 210.4 to 226.4          y 360.8 to 376.7
-east  Metal3 pipeline 0: ``dfe_iq[31:0]``, ``dfe_tag[3:0]``,       37      y 1,215.1 to 1,245.3      y 1,239.4 to 1,269.7
+west  Metal3 lane 3                                                20      y 393.5 to 409.5          y 360.8 to 376.7
+east  Metal3 pipeline 0: ``dfe_iq[31:0]``, ``dfe_tag[3:0]``,       37      y 1,203.3 to 1,233.5      y 1,239.4 to 1,269.7
              ``dfe_valid[0]``
 east  Metal3 pipeline 1: ``dfe_iq[63:32]``, ``dfe_tag[7:4]``,      37      y 576.7 to 606.9          y 414.5 to 444.8
              ``dfe_valid[1]``
-north Metal2 ``air_time``                                          64      x 846.2 to 906.7          x 1,072.8 to 1,133.3
+north Metal2 ``air_time``                                          64      x 753.1 to 813.6          x 1,072.8 to 1,133.3
 north Metal2 ``core_rst_n``, ``core_clk``                          2       x 1,165.9 to 1,166.9      x 1,225.4 to 1,226.4
-north Metal2 ``pclk``, ``presetn``, APB                            83      x 1,748.6 to 1,827.4      x 1,938.7 to 2,017.4
+north Metal2 ``pclk``, ``presetn``, APB                            83      x 1,866.7 to 1,945.4      x 1,938.7 to 2,017.4
 south Metal2 ``scan_in``, ``scan_out`` of chains 0 to 3            8       x 192.5 to 199.2          x 253.0 to 259.7
-south Metal2 ``scan_clk``, ``test_mode``, ``scan_en``              3       x 220.3 to 222.2          x 327.8 to 329.8
-south Metal2 ``scan_in``, ``scan_out`` of chains 4 to 12           18      x 1,230.2 to 1,246.6      x 1,291.7 to 1,308.0
+south Metal2 ``scan_clk``, ``test_mode``, ``scan_en``              3       x 267.4 to 269.3          x 327.8 to 329.8
+south Metal2 ``scan_in``, ``scan_out`` of chains 4 to 12           18      x 1,231.2 to 1,247.5      x 1,291.7 to 1,308.0
 ===== ====== ===================================================== ======= ========================= =========================
 
 Each lane's clock pin stands in the middle of its word, between
@@ -157,18 +159,18 @@ Use these figures to balance the chip's trees against the block. A
 sink's insertion is its clock arrival from the block's clock pin, midway
 between early and late arrival, and skew is the spread over every flop
 and SRAM clock pin of the tree. The figures were read by
-``make clock-report`` in mode ``func`` on release 1.4's layout (run 112,
-runs/, record 29), in ns. Every tree meets its limits at both corners.
+``make clock-report`` in mode ``func`` on release 1.5's layout (run 118,
+runs/, record 30), in ns. Every tree meets its limits at both corners.
 
 ============== ====== ============================ ============================
 Clock          Sinks  Slow: min, mean, max, skew   Fast: min, mean, max, skew
 ============== ====== ============================ ============================
-``rx_clk0``    358    1.150, 1.204, 1.270, 0.120   0.482, 0.498, 0.518, 0.036
-``rx_clk1``    358    1.037, 1.063, 1.090, 0.053   0.425, 0.439, 0.451, 0.026
-``rx_clk2``    358    1.113, 1.147, 1.235, 0.122   0.468, 0.478, 0.502, 0.035
-``rx_clk3``    358    1.026, 1.059, 1.104, 0.078   0.426, 0.439, 0.451, 0.024
-``core_clk``   21,883 2.322, 2.488, 2.853, 0.531   0.962, 1.047, 1.191, 0.229
-``pclk``       92     0.627, 0.632, 0.638, 0.011   0.276, 0.280, 0.282, 0.006
+``rx_clk0``    358    1.003, 1.049, 1.111, 0.108   0.418, 0.432, 0.450, 0.032
+``rx_clk1``    358    1.076, 1.117, 1.160, 0.084   0.457, 0.469, 0.484, 0.027
+``rx_clk2``    358    1.033, 1.053, 1.077, 0.044   0.425, 0.434, 0.445, 0.020
+``rx_clk3``    358    1.042, 1.085, 1.117, 0.075   0.426, 0.441, 0.452, 0.026
+``core_clk``   21,895 2.272, 2.396, 2.856, 0.584   0.909, 1.011, 1.222, 0.313
+``pclk``       92     0.582, 0.587, 0.591, 0.009   0.245, 0.250, 0.253, 0.008
 ============== ====== ============================ ============================
 
 The port budgets count from the mean clock arrival over all the
@@ -285,11 +287,11 @@ against the clock of its chain's domain. In mode ``shift`` every port
 except the clocks and resets is timed at 8.0 ns against ``scan_clk``. The
 reset pins are asynchronous and have no budget.
 
-On the layout of run 112, sign-off's worst setup slack is 0.234 ns and
-its worst hold slack 0.022 ns. The flow's own final timing on the same
-layout puts the worst setup end (+0.235 ns, mode ``func``, slow corner)
-on the step register of pipeline 1's carrier 5, where a tracking
-update's move to the loop's delay arrives. On run 77's layout the worst port paths in ``func``
+On the layout of run 118, sign-off's worst setup slack is 0.174 ns and
+its worst hold slack 0.021 ns. The flow's own final timing on the same
+layout puts the worst setup end (+0.172 ns, mode ``func``, slow corner)
+on pipeline 1's register of the sine-table word, which the table SRAM
+drives. On run 77's layout the worst port paths in ``func``
 at the slow corner kept 2.22 ns of output setup (to ``scan_out[5]``) and
 0.51 ns of output hold (to ``dfe_iq[51]``); they were not read again.
 
@@ -377,12 +379,12 @@ stitched by location into 13 chains that never mix domains. Every clock
 gate is an ``sg13g2_slgcp_1`` with its test pin on ``scan_en``.
 
 ======== ============== ============================= ==============================
-Chain    Domain         ``scan_in``, ``scan_out``     Flops, release 1.4 (run 112)
+Chain    Domain         ``scan_in``, ``scan_out``     Flops, release 1.5 (run 118)
 ======== ============== ============================= ==============================
 0 to 3   lane 0 to 3    south, under the lane strip   342 each
 4        ``pclk``       south, under the east region  82
-5 to 12  ``core_clk``   south, under the east region  2,726 or 2,727
-all                                                   23,262, a load of 2,727 cycles
+5 to 12  ``core_clk``   south, under the east region  2,728 each
+all                                                   23,274, a load of 2,728 cycles
                                                       (109.1 us at 25 MHz)
 ======== ============== ============================= ==============================
 
@@ -395,8 +397,8 @@ they reach their flops directly.
 The modes that are timed are ``func`` and ``shift``. A capture cycle
 (``test_mode`` high, ``scan_en`` low) is not constrained as a mode of its
 own. ``make scan-shift`` simulates a flush through every chain on the
-final netlist without delays, and it passed on the netlist of run 112
-(runs/, record 29).
+final netlist without delays, and it passed on the netlist of run 118
+(runs/, record 30).
 
 To time shift across the chip, you read ``twb_shift_slow.lib`` or
 ``twb_shift_fast.lib`` with ``twb_shift.sdc``, in place of the netlist
@@ -438,23 +440,20 @@ views, Timing models). Sign-off also ran the typical corner (1.2 V,
 Open items
 ----------
 
-These items stay open on release 1.4's layout of run 112.
+These items stay open on release 1.5's layout of run 118.
 
-* If you set a carrier's ``TRACK_ENABLE`` bit while it runs, and the
-  first tracking update moves its position backwards over words that
-  were dropped as late, those samples come out with the previous lap's
-  data instead of as underruns (specification, Tracking loop). Set the
-  bit before the enable, or start the carrier with ``DELAY`` near the
-  arrival latency plus 2,048 Tc.
-* In mode ``shift`` the port registers of ``scan_clk`` spread over 1.847
-  ns at the slow corner, against sign-off's bound of 1.2 ns, because
-  global route's area recovery shrank the delay cells that bring the
-  shorter domains' ``scan_clk`` arrivals in line: the lane registers
-  arrive about 1.8 ns before the mean. Leave that spread in your shift
-  timing at the ports. Sign-off's ``power_mw`` reads 36.12 mW against the
-  goal of 35.6 mW, and ``make power`` gives 108.45 mW of sustained
-  standard-cell power against 107 mW. Release 1.4 is not signed off for
-  these reasons.
+* After a move of a carrier's position to the tracking loop's ``d``
+  (the first update after you set its ``TRACK_ENABLE`` bit while it
+  runs), up to seven samples can be underruns (specification, Tracking
+  loop). Set the bit before the enable, or start the carrier with
+  ``DELAY`` near the arrival latency plus 2,048 Tc, to avoid the move.
+* 13 register clock pins of the write queue see a slew of up to 197 ps
+  at the typical corner, against sign-off's bound of 150 ps, behind a
+  buffer that the routed clock stage puts in front of an early leaf
+  (runs/, record 30). Release 1.5 is not signed off for this reason.
+* ``make power`` gives 107.40 mW of sustained standard-cell power at
+  the typical corner against the project's limit of 107 mW (runs/,
+  record 30); the idle ratio is 8.97%.
 * Not run: the kit's extra DRC rules and the metal density check.
   Sign-off runs only the kit's main rules on a design of over 10,000
   cells.
@@ -462,9 +461,8 @@ These items stay open on release 1.4's layout of run 112.
   extraction at the typical corner only.
 * The write path still crosses the bank column twice (deskew unit to
   parser, and write queue to the write spine through the clock strip),
-  and global route overflows by 255 tracks, mostly along the boundary
-  between the pipelines' bands and at the read spine's north end.
-  Detailed routing clears it. The write queue's bus to the bank pairs'
+  and global route overflows by 466 tracks, mostly at the south end of
+  the bank column. Detailed routing clears it. The write queue's bus to the bank pairs'
   write registers, and several other paths that cross more than 1 mm of
   the block, run through chains of repair buffers. They meet timing in
   both modes at both corners.
@@ -472,12 +470,12 @@ These items stay open on release 1.4's layout of run 112.
   master that keeps the protocol (see APB above). Sign-off lists it as an
   unread input.
 * The hand-off views of this layout were built by ``make handoff`` and
-  read back (run 113, on run 112's build folder): the functional
-  models' port windows lie within 0.017 ns of the block's own timing at
-  both corners, and the shift models' within 0.069 ns (runs/, record 29).
+  read back (run 121, on run 118's build folder): the functional
+  models' port windows lie within 0.022 ns of the block's own timing at
+  both corners, and the shift models' within 0.050 ns (runs/, record 30).
   The test top of record 16 routed all 332 signal pins of this abstract
   with no router or check violation and no net over the antenna ratios
-  (run 113). Your grid on the TopMetal1 pins is untried.
+  (run 121). Your grid on the TopMetal1 pins is untried.
 * The other measured figures of this guide that name runs 52 to 55 are
   release 1.1's and were not measured again on later layouts.
 

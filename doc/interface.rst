@@ -127,7 +127,7 @@ Offset   Name                  Type Reset  Fields
 ``0x1C`` ``DOPPLER``           RW   0      phase step, 2^-32 turns per sample, signed
 ``0x20`` ``DOPPLER_GAIN``      RW   0      [15:0] signed gain from drift to Doppler
 ``0x24`` ``UNDERRUN_COUNT``    RC   0      samples released as underruns
-``0x28`` ``LATE_COUNT``        RC   0      sample words dropped as late
+``0x28`` ``LATE_COUNT``        RC   0      sample words that arrived late (still written)
 ``0x2C`` ``OVERRUN_COUNT``     RC   0      sample words dropped as overruns
 ``0x30`` ``TRACK_DELAY_LO``    RO   0      loop state ``d`` bits 31:0
 ``0x34`` ``TRACK_DELAY_HI``    RO   0      [15:0] ``d`` bits 47:32
@@ -178,8 +178,8 @@ Case                                                Outcome
 a bank read slot and a queued write on one bank     the read goes ahead, the write waits in the queue
 two pipelines on one bank                           cannot happen: each has its own read slot
 a write and a fetch of one ring word                cannot meet: a word is fetched only after its write
-                                                    completed, and dropped as late once the fetch pointer
-                                                    has passed it
+                                                    completed. A word that arrives after the fetch pointer
+                                                    passed it is counted as late and still written
 a table write or read from APB while the pipeline   the pipeline's read goes ahead, the APB access uses the
 reads its table                                     next cycle without one. A sample that issues after the
                                                     cycle of the write sees the new word
@@ -193,9 +193,7 @@ cleared                                             from the next sample that is
                                                     correction is dropped
 the ``TRACK_ENABLE`` bit of an enabled carrier set  the pipeline keeps its values until the carrier's next
                                                     tracking update, which moves its position to the loop's
-                                                    delay (specification, Tracking loop). Words dropped as
-                                                    late before a move backwards can then be released with
-                                                    the previous lap's data (an open fault)
+                                                    delay (specification, Tracking loop)
 two tracking updates of one carrier before one of   the second moves the position to the loop's delay, so no
 its samples issues (as before ``START``)            correction is lost
 ``LOOP_GAIN``, ``FRAME_LOG2`` or ``DOPPLER_GAIN``   used from the next header that the tracking loop takes

@@ -30,9 +30,10 @@ start because a tool is missing. A run that must end in a counterexample
 fails if the counterexample does not appear, or if it shows a different
 error. The trace of each run is in ``build/model/NAME.log``.
 
-The whole script takes about nineteen minutes on three cores of the build
-machine. The figures below are from four threads, for the ring runs on
-those three cores. Because the threads race, a
+The figures below are from four threads. The lane runs' figures are
+from an earlier run of the script on three cores and were not repeated,
+since the lane model did not change. The ring runs took about twenty
+minutes on a machine busy with other work. Because the threads race, a
 counterexample can come out a cycle or two longer or shorter from one run
 to the next.
 
@@ -40,9 +41,10 @@ to the next.
 Run                                Constants changed                                           Result
 ================================== =========================================================== =================================
 ``lanes``                          none                                                        passes, 9,589,949 states in 77 s
-``ring``                           none                                                        passes, 2,854,692 states in 199 s
-``ring_direct_write``              ``REGISTERED_WRITE=false LOOKAHEAD_GRANT=false WAIT_MAX=9`` passes, 2,806,990 states in 203 s
-``ring_ready_grant``               ``CHOSEN_GRANT=true READY_GRANT=true GAP_MAX=1 LEAD=4``     passes, 3,179,036 states in 162 s
+``ring``                           none                                                        passes, 3,965,283 states in 276 s
+``ring_direct_write``              ``REGISTERED_WRITE=false LOOKAHEAD_GRANT=false WAIT_MAX=9`` passes, 3,530,597 states in 257 s
+``ring_ready_grant``               ``CHOSEN_GRANT=true READY_GRANT=true QUEUE=2``              passes, 4,010,832 states in 139 s
+                                   ``GAP_MAX=1 LEAD=4``
 ``lanes_marker_spacing``           ``FAULTS=1 ALIGN_MIN=6``                                    counterexample after 14 cycles
 ``lanes_marker_livelock``          ``FAULTS=1 ALIGN_MIN=7 ALIGN_MAX=7``                        counterexample after 24 cycles
 ``lanes_overflow_keeps_words``     ``FAULTS=1 OVERFLOW_DISCARD=false``                         counterexample after 8 cycles
@@ -51,37 +53,38 @@ Run                                Constants changed                            
 ``lanes_toggle_cleared``           ``TOGGLE_KEPT=false``                                       counterexample after 4 cycles
 ``lanes_marker_bound``             ``FAULTS=1 MARKER_BOUND=2``                                 counterexample after 16 cycles
 ``lanes_overflow_bound``           ``FAULTS=1 DESKEW_OVERFLOWS=1``                             counterexample after 19 cycles
-``ring_naive_wp``                  ``NAIVE_WP=true``                                           counterexample after 11 cycles
+``ring_naive_wp``                  ``NAIVE_WP=true EXACT_PROBE=false``                         counterexample after 10 cycles
 ``ring_overrun_passed``            ``DROP_TO_GAP=false``                                       counterexample after 8 cycles
 ``ring_retry_holds_bank``          ``VALID_READS_ONLY=false QUEUE=2 GAP_MAX=1 LEAD=4``         counterexample after 16 cycles
-``ring_grant_current_read``        ``LOOKAHEAD_GRANT=false``                                   counterexample after 5 cycles
-``ring_lookahead_direct_write``    ``REGISTERED_WRITE=false``                                  counterexample after 5 cycles
-``ring_grant_any_read``            ``GRANT_ANY_READ=true QUEUE=2 GAP_MAX=1 LEAD=4``            counterexample after 17 cycles
-``ring_chosen_grant``              ``CHOSEN_GRANT=true QUEUE=2 GAP_MAX=1 LEAD=4``              counterexample after 17 cycles
+``ring_grant_current_read``        ``LOOKAHEAD_GRANT=false``                                   counterexample after 6 cycles
+``ring_lookahead_direct_write``    ``REGISTERED_WRITE=false``                                  counterexample after 4 cycles
+``ring_grant_any_read``            ``GRANT_ANY_READ=true QUEUE=2 GAP_MAX=1 LEAD=4``            counterexample after 14 cycles
+``ring_chosen_grant``              ``CHOSEN_GRANT=true QUEUE=2 GAP_MAX=1 LEAD=4``              counterexample after 14 cycles
 ``ring_chosen_grant_retry_reads``  ``CHOSEN_GRANT=true VALID_READS_ONLY=false``                counterexample after 14 cycles
                                    ``QUEUE=2 GAP_MAX=1 LEAD=4``
 ================================== =========================================================== =================================
 
-The counterexample runs stop within a minute and a half. The two bound
-runs show that the lane model's recovery bounds cannot be tightened. The
-ring's wait bound is tight too. With the write register it is ten cycles,
-and ``WAIT_MAX=9`` gives a counterexample after 24 cycles (2,765,156
-states in 197 s). With the direct write it is nine, and ``WAIT_MAX=8``
-gives a counterexample after 21 cycles (2,376,371 states in 160 s). Both
-bound runs are left out of the script. ``ring_direct_write`` keeps the
-direct write checked with its own bound. ``ring_retry_holds_bank`` uses a
-smaller queue and shorter gaps only to find its trace sooner.
+The counterexample runs stop within two and a half minutes. The two
+bound runs show that the lane model's recovery bounds cannot be
+tightened. The ring's wait bound was tight too before late words were
+written: with the write register it was ten cycles, and ``WAIT_MAX=9``
+gave a counterexample after 24 cycles, and with the direct write it was
+nine. Those bound runs were not repeated with late words written, and
+are left out of the script. ``ring_direct_write`` keeps the direct write
+checked with its own bound. ``ring_retry_holds_bank`` uses a smaller
+queue and shorter gaps only to find its trace sooner.
 ``ring_grant_any_read`` uses them because at full size it ran past 15
 minutes (25 million states) without a result, and the two
 ``ring_chosen_grant`` runs use them for the same reason. Under the chosen
 grant no wait bound holds, because the word waits until a release.
 
-``ring_ready_grant`` checks the rule of the RTL with gaps of one word and
-the parser at most four words ahead of KP, because at full size it runs
-past the limit. The full size passes too, with the same bound, after
-8,086,427 states in 655 s, and is left out of the script. The bound of ten
-cycles is tight at the smaller size as well: ``WAIT_MAX=9`` gives a
-counterexample after 19 cycles (2,972,606 states in 145 s).
+``ring_ready_grant`` checks the rule of the RTL with a queue of two
+entries, gaps of one word and the parser at most four words ahead of KP.
+With a queue of three it ran past 15 minutes without a result once late
+words were written, so the model does not show the RTL's rule with a
+full queue. The figures of the ring runs above are from the model with
+late words written (``LATE_WRITTEN``) and a read that waits only for its
+own word (``EXACT_PROBE``), run on a busy machine.
 
 Lane model
 ----------
@@ -146,13 +149,15 @@ Pipeline ``p`` decides a fetch of FP only in cycles of parity ``p``. The
 read status comes from WP and the gap record of that cycle. The bank is
 accessed in the next cycle, and the response is used four cycles after the
 decision, when FP is written. The write queue grants its oldest entry
-whose bank the read decided in that cycle will not take, and repeats the
-late test at the grant. An entry that FP has passed is marked late in the
-next cycle, and from then on it is granted whatever its bank and dropped,
-as in the RTL. The granted word is held for one cycle in the
-write register and reaches its bank in the next cycle, together with that
-read. Because the word has left the queue, it no longer holds WP back
-while it waits in the register. Set ``REGISTERED_WRITE`` and
+whose bank the read decided in that cycle will not take. A word that
+arrives behind FP is queued and written like any other
+(``LATE_WRITTEN``), as in the RTL. The granted word is held for one cycle
+in the write register and reaches its bank in the next cycle, together
+with that read. A read returns *unwritten* when its own word waits in the
+queue (``EXACT_PROBE``), and a word in the write register no longer
+does. With ``EXACT_PROBE`` false a read returns *unwritten* when any
+earlier word of its carrier waits, which is the rule of WP as the oldest
+queued word. Set ``REGISTERED_WRITE`` and
 ``LOOKAHEAD_GRANT`` to false for the direct write, which writes the word
 in the cycle of its grant and grants against the read in the bank in that
 cycle.
@@ -194,11 +199,13 @@ no word-number wrap. The model checks that:
   underrun,
 * no bank is read and written in the same cycle,
 * no write lands on a ring word that an unreleased sample still needs,
-* a queued word leaves the queue only by its write or by a late count,
-  and no word waits more than ten cycles after its arrival for its bank
+* a queued word leaves the queue only by its write, and no word at or
+  after FP waits more than ten cycles after its arrival for its bank
   write, counting only cycles in which no sample is released (a run of
   releases can move both fetch pointers along one bank in a model with
-  two banks),
+  two banks). A late word is left out of that bound, because its
+  carrier's reads of the words after it can keep its bank, and no read
+  waits for it,
 * no state is without a successor.
 
 A word in the write register is covered by the same checks. Its write is
@@ -240,6 +247,8 @@ previous lap
 A word dropped ahead of FP is later read as valid            Window buffer, Pointers               ``DROP_TO_GAP``
 Retry reads of unwritten words keep a bank busy forever      Window buffer, Reads                  ``VALID_READS_ONLY``, or
                                                                                                    ``READY_GRANT`` in the RTL
+A late word that holds back its carrier's reads keeps its    Window buffer, Reads                  ``EXACT_PROBE``
+own bank busy
 A registered write granted against the bank being read       Window buffer, Writes                 ``LOOKAHEAD_GRANT``
 meets the next cycle's read in its bank
 A look-ahead grant that also tests reads which take no bank  Window buffer, Writes                 ``GRANT_ANY_READ=false``
@@ -306,18 +315,29 @@ The toggle must keep its value through a lane reset.
 fails as found in review. Carrier 1's words 2 and 3 are queued. Word 2
 waits because its bank is being read, word 3 issues and moves WP past word
 2, and pipeline 1's fetch of word 2 reaches the bank before word 2 is
-written and returns the previous lap. WP as the specification defines it
-passes.
+written and returns the previous lap. The rule of the specification, in
+which a read of a word that waits in the queue returns *unwritten*,
+passes. ``ring_naive_wp`` runs with ``EXACT_PROBE`` false, since the
+naive WP is only read under the older rule.
 
-**Dropped words.** The specification defines WP as the word before which
-every word has completed its write or lies in the gap record. A word
-dropped as late, as an overrun or at a full queue does neither, so by that
-definition WP would stop at it for good. The model lets WP pass dropped
-words. That is safe for a late word, which lies behind FP and is never read
-again. An overrun or a full-queue drop lies ahead of FP, and its ring word
-still holds the previous lap, which the next fetch reads as valid. Such a
-drop must join the gap record as a missing word does, so that its fetch
-returns *gap* and its samples count as underruns.
+**Dropped words.** An overrun or a full-queue drop is never written, and
+its ring word still holds the previous lap, which the next fetch reads as
+valid. Such a drop must join the gap record as a missing word does, so
+that its fetch returns *gap* and its samples count as underruns. A late
+word is written, because a move of the position backwards can fetch it
+again, and the model has no such move.
+
+**Late word holding its carrier's reads.** With late words written, a
+late word waits for its bank like any other. If it held back every read
+of its carrier, as WP as the oldest queued word does, the carrier's ready
+flag would still let those reads take their banks, and in the model with
+two banks the late word's bank is then kept busy by its own carrier's
+retries. A first form of the model, which still bounded the wait of late
+words, found one waiting past the bound in that way. Under
+``EXACT_PROBE`` a read waits only for its own word and the carrier's
+fetch pointer moves on. No read waits for a late word, so the bound
+leaves late words out, and the model does not show that a late word is
+written within any bound.
 
 **Retry reads.** If every read takes its bank, including a retry that
 returns *unwritten*, and both pipelines retry words that lie in one bank,
@@ -442,13 +462,9 @@ Ring:
 * The arrival tests use FP and KP at the start of the arrival cycle. A
   word can issue from the cycle after it arrives. The queue is full when
   it has no free entry after that cycle's issue.
-* A late entry leaves the queue only when it is chosen for issue. It is
-  marked late in the cycle after FP passes it, and from then on it is
-  chosen whatever its bank.
-* The late test is made at the grant. A word that FP passes while it
-  waits in the write register is still written, and is not counted as
-  late.
-* A word in the write register does not hold WP back.
+* A late word is queued and written like any other word, and the model
+  does not count it.
+* A word in the write register does not hold back a read of itself.
 * A gap that arrives while the record is not empty extends the record to
   the new end. The record empties once FP, and so KP, has passed its end.
 

@@ -258,28 +258,24 @@ Reads), and no bank otherwise. The test holds whether or not the chosen
 carrier still wants the word, because the want test is too late in the
 cycle to reach the write registers, so a bank can be kept from writes in a
 cycle in which it is not read. Only entries of that one bank are passed
-over. When an
-entry issues,
-the late test is repeated, and a word that has become late is dropped and
-counted instead of written. If the queue is full when a word arrives, the
-word is dropped and counted as an overrun.
+over. An entry is written even when ``FP`` has passed it while it waited.
+If the queue is full when a word arrives, the word is dropped and counted
+as an overrun.
 
 Pointers
 ~~~~~~~~
 
 Each carrier has:
 
-* the written pointer ``WP``: all words before ``WP`` have completed their
-  bank write, stand in a write register, were dropped as late, or lie in
-  the carrier's gap record. A word in a write register is written at the
-  next clock edge, at which no read of its bank takes place.
-  ``WP`` is the carrier's oldest queued word, or else one past the last
-  word that arrived. It therefore advances only over consecutive
-  completed words, and a word that waits in the queue while a later one
-  issues holds ``WP`` back.
+* the written pointer ``WP``: one past the last word that arrived. Every
+  word before ``WP`` has completed its bank write, stands in a write
+  register, waits in the write queue, or lies in the carrier's gap record.
+  A word in a write register is written at the next clock edge, at which
+  no read of its bank takes place.
 * the fetch pointer ``FP``, kept by the carrier's pipeline: the next word
   that the pipeline will fetch. Every word before ``FP`` has been fetched
-  or given up.
+  or given up, and ``FP`` moves back only after a move of the position
+  (Tracking loop).
 * the keep pointer ``KP``, kept by the pipeline: the oldest word still
   needed for a sample that is not yet released.
 * the gap record: one range ``[GAP_LO, GAP_HI)`` of words that will never
@@ -287,18 +283,18 @@ Each carrier has:
 
 A word ``w`` arriving from the parser is:
 
-* late, and dropped, when ``w < FP``,
 * an overrun, and dropped, when ``w >= KP + 336``,
-* queued otherwise.
+* queued otherwise, and counted as late when ``w < FP`` and the carrier
+  has released a sample since its enable.
 
-An overrun or a word dropped at a full queue that is not late joins the
-gap record by the merge rule below, so a read of it returns *gap* and
-never the previous lap. The arrival tests use ``FP`` and ``KP`` of the
-cycle in which the word enters the buffer, and the test at issue uses
-``FP`` of the cycle before. An entry that issues in its first cycle in the
-queue has only the arrival test, which uses ``FP`` of two cycles before
-the issue. Late words pass through the queue marked
-late and are counted as they leave it.
+A late word is still written, so a move of the position backwards (see
+Tracking loop) reads it with its own data, and it is counted as it leaves
+the queue. Before its first sample a carrier moves ``FP`` back with each
+move of the position, so no word counts as late then. An overrun or a
+word dropped at a full queue joins the gap record by the merge rule below,
+so a read of it returns *gap* and never the previous lap. The arrival
+tests use ``FP`` and ``KP`` of the cycle in which the word enters the
+buffer.
 
 Reads
 ~~~~~
@@ -310,8 +306,9 @@ decided in the cycle of the address register. A read of word ``w`` returns, afte
 and a status:
 
 * *gap*, with zero data, when ``w`` lies in the gap record,
-* *unwritten*, with zero data, when ``w >= WP`` or the carrier was not
-  ready in the cycle before the slot (below),
+* *unwritten*, with zero data, when ``w >= WP``, when ``w`` waits in the
+  write queue, or when the carrier was not ready in the cycle before the
+  slot (below),
 * *valid* otherwise.
 
 The read latency is four cycles: the address register, the bank, the
@@ -332,11 +329,14 @@ that is not valid. A chosen and ready carrier that gives up its read (at
 a disable, a start, an *unwritten* response, or when an issue moves
 ``KP`` past ``FP``) keeps its bank from writes for that one cycle.
 
-A write and a read of the same ring word therefore never meet: a word is
-read only after its write completed, and a word is written at most three
-cycles after ``FP`` has passed it, when it will never be fetched again.
-Words ``w`` and ``w + 336`` share a bank and a write register, so they are
-written in order.
+A write and a read of the same ring word therefore never meet, because a
+word is read as valid only after its write completed. A queued word holds
+back the reads of itself alone. A late word can wait for the bank that
+its carrier's reads keep taking, and if it held back the reads of the
+words after it, neither would go ahead. Words ``w`` and ``w + 336`` share
+a bank and a write register, so they are written in order. A late word
+``w`` lies below ``KP + 4``, so the ring index it overwrites holds
+``w - 336``, which no sample needs any more.
 
 Gaps
 ~~~~
@@ -410,9 +410,8 @@ bits, and is always less than 258 samples in magnitude, so one
 correction of 672 keeps ``N`` in range. ``N`` wraps at 672. The update happens in one
 cycle, when sample ``k`` issues.
 The step must not be negative. The outcome of a step backwards is not
-specified. A move to the loop's delay can go backwards, and when the taps
-then lie below the cache, ``FP`` moves back to ``KP`` in the next cycle
-as in a catch-up.
+specified. A move to the loop's delay can go backwards (Fetching and
+scheduling).
 
 The absolute sample number ``n = floor(T / 128)`` gives the four taps
 ``x(n-1)``, ``x(n)``, ``x(n+1)``, ``x(n+2)`` and the fractional delay
@@ -489,13 +488,16 @@ sample that needs the carrier's next word:
    after the next needs it when the next issues in that cycle.
 2. Urgent carriers, one of whose next two samples can need the word when
    the taps are taken to advance by the whole step plus one sample.
-3. Every other carrier that wants a word.
+3. Starting carriers, whose first sample since the enable has not yet
+   issued.
+4. Every other carrier that wants a word.
 
 The first group that holds a carrier is served, and within it the
 carriers are served in turn, from the slot after the one served last. A
-carrier whose step is three samples or more belongs to the third group,
-and so does a carrier whose first sample since the enable has not yet
-issued, because that sample can still be up to 1,024 Tc away.
+starting carrier is neither critical nor urgent, because its first sample
+can still be up to 1,024 Tc away, but it comes before the carriers that
+fetch ahead of need. A carrier whose step is three samples or more is
+neither critical nor urgent either.
 A carrier that retries is never critical, and it is urgent only while
 none of its samples has given a tap up since a response last found a
 word written, because a carrier that fetches far ahead of the writes
@@ -509,11 +511,14 @@ the choice may then be stale. The pipeline signals the choice on
 
 An issue moves ``KP`` on by the step. When the taps advance by six
 samples or more, ``KP`` can pass ``FP``. In the next cycle in which the
-carrier does not issue, ``FP`` then moves to ``KP`` (catch-up), and
-likewise when a move to the loop's delay leaves ``KP`` more than four
-words below ``FP``. In a catch-up the
-words between are never fetched, the reads in flight are dropped, and
-the cache holds none of the new taps. If the carrier issues in that
+carrier does not issue, ``FP`` then moves to ``KP`` (catch-up). The same
+happens when ``KP`` lies more than four words below ``FP``, and in the
+cycle after a move to the loop's delay unless the cache holds four valid
+words or the carrier issues in that cycle. In a catch-up forwards the words between are never fetched, the
+reads in flight are dropped, and the cache holds none of the new taps. A
+catch-up backwards fetches the words from ``KP`` on again, and those that
+arrived late were still written (Pointers), so each returns its own
+data. If the carrier issues in that
 cycle instead, the sample gives its taps up as above. At six or more
 samples per output sample every sample needs two or three words that the
 one before did not, and at most one of them can be fetched before the
@@ -564,8 +569,8 @@ at most 8.0 samples with ``PIPES`` of 1 or 2, or 5.3 samples with
 ``PIPES = 3``. The read slots carry two samples each, 8.14 samples per
 sample period with a slot every two cycles and 5.43 with one every
 three, and the limits keep a little of that in hand. A word that arrives
-after the fetch pointer passed it is late and dropped, and the samples
-that needed it are underruns.
+after the fetch pointer passed it is late. The samples that issued
+before it arrived are underruns, and it is still written.
 
 Tracking loop
 -------------
@@ -630,20 +635,24 @@ then has
 
 ``T(k) = (R(k) - BASE) x 2^16 - d``
 
-taken modulo 2^17 Tc, with ``s`` and ``f`` in use from that sample. The
-pipeline computes the move in the cycle of the update and takes it in the
-next cycle, in which the carrier issues no sample. A sample that issues
-in the cycle of the update keeps its old position. A carrier enabled with
-its ``TRACK`` bit set starts in step, with ``d = DELAY``. Before
-``START`` the moves must keep ``T(0)`` within the enable rule's range, as
-``DELAY`` must, and otherwise the outcome is not specified. A move of
-more than a few samples, as when ``TRACK`` is set on a carrier whose
-``DELAY`` lies far from ``d``, leaves the cache without the new taps, so
-the samples that issue before they are fetched are underruns. A move
-backwards over words that were dropped as late reads them again, and the
-window buffer returns them as valid with the previous lap's data, so
-those samples are released as wrong values, not as underruns. This is a
-fault of release 1.4 and stays open.
+with ``s`` and ``f`` in use from that sample. The position moves by the
+difference between that value and its own, taken modulo 2^17 Tc as a
+signed value, so it reaches ``d`` when the move is shorter than 512
+samples. The pipeline computes the move in the cycle of the update and
+takes it in the next cycle, in which the carrier issues no sample. A
+sample that issues in the cycle of the update keeps its old position. A
+carrier enabled with its ``TRACK`` bit set starts in step, with
+``d = DELAY``. Before ``START`` the moves must keep ``T(0)`` within the
+enable rule's range, as ``DELAY`` must, and otherwise the outcome is not
+specified.
+
+A move that takes the taps out of the cache starts a catch-up (Fetching
+and scheduling), and the samples that issue before the new taps are
+fetched are underruns. A move backwards can do so from half a sample on,
+when the first tap crosses into an earlier word, and a move forwards from
+a little over two samples. After such a move, up to seven samples can be
+underruns, whatever the size of the move. Moves forwards of up to two
+samples cost none.
 
 With ``TRACK`` clear (open loop), the pipeline uses the registers alone,
 a correction not yet applied is dropped, and the loop only measures.
@@ -678,38 +687,39 @@ tree is built for the target, and ``make clock-report`` holds it to the
 limit at the slow and the fast corner.
 
 Each entry gives the skew, then the largest insertion, in ns. The
-measured figures are from release 1.4's layout (run 112), read by
-``make clock-report`` in mode ``func`` (runs/, record 29). Release 1.3's
-are in record 28, release 1.2's in record 26, release 1.1's in record 24
+measured figures are from release 1.5's layout (run 118), read by
+``make clock-report`` in mode ``func`` (runs/, record 30). Release 1.4's
+are in record 29, release 1.3's in record 28, release 1.2's in record 26, release 1.1's in record 24
 and release 1.0's in record 15.
 
 ============== ============ ============ ============== ==============
 Tree           Target       Limit        Measured, slow Measured, fast
 ============== ============ ============ ============== ==============
-``rx_clk0``    0.35, 1.2    0.5, 1.5     0.120, 1.270   0.036, 0.518
-``rx_clk1``    0.35, 1.2    0.5, 1.5     0.053, 1.090   0.026, 0.451
-``rx_clk2``    0.35, 1.2    0.5, 1.5     0.122, 1.235   0.035, 0.502
-``rx_clk3``    0.35, 1.2    0.5, 1.5     0.078, 1.104   0.024, 0.451
-``core_clk``   0.5, 2.7     0.6, 3.0     0.531, 2.853   0.229, 1.191
-``pclk``       0.4, 2.2     0.6, 2.7     0.011, 0.638   0.006, 0.282
+``rx_clk0``    0.35, 1.2    0.5, 1.5     0.108, 1.111   0.032, 0.450
+``rx_clk1``    0.35, 1.2    0.5, 1.5     0.084, 1.160   0.027, 0.484
+``rx_clk2``    0.35, 1.2    0.5, 1.5     0.044, 1.077   0.020, 0.445
+``rx_clk3``    0.35, 1.2    0.5, 1.5     0.075, 1.117   0.026, 0.452
+``core_clk``   0.5, 2.7     0.6, 3.0     0.584, 2.856   0.313, 1.222
+``pclk``       0.4, 2.2     0.6, 2.7     0.009, 0.591   0.008, 0.253
 ``scan_clk``   see below    none         see below      see below
 ============== ============ ============ ============== ==============
 
 Every tree meets its limit at both corners. At the slow corner
-``core_clk`` misses its target by 0.031 ns of skew and 0.153 ns of
-insertion, and the insertion of ``rx_clk0`` and ``rx_clk2`` exceeds the
-target by up to 0.070 ns. After the tree is built, the clock-tree stage
+``core_clk`` misses its target by 0.084 ns of skew and 0.156 ns of
+insertion. After the tree is built, the clock-tree stage
 moves the clock pin of each leaf gate whose registers come late to
 another net of the same polarity behind the same root gate, and keeps a
 move only if, timed again, the branch ends earlier without its earliest
 register coming before the clock's 1% point (records 26 and 28). On the
-routed layout, before the ECO rounds, a buffer is put beside the leaf
-driver of each SRAM clock pin that arrives before every flop of the
-tree, because an SRAM alone on a short leaf otherwise sets the tree's
-early end. On release 1.4's layout that moved banks 0 and 1, the
-tracking loop's history SRAM and pipeline 1's sine table from 2.247 to
-2.260 ns to after the earliest flop (2.322 ns), and the latest sinks are
-the window buffer's start-word registers of carrier 10 (2.853 ns).
+routed layout, before the ECO rounds, every sink that arrives more than
+0.55 ns before the latest one, and every SRAM clock pin that arrives
+before the earliest flop, is moved behind a chain of buffers beside its
+leaf's driver, one buffer for each 0.1 ns that it lacks, because an SRAM
+alone on a short leaf and a few short leaves of flops otherwise set the
+tree's early end. On release 1.5's layout that put 56 buffers in front
+of 51 leaves, among them the tracking loop's history SRAM (2.077 ns on
+the routed layout, behind three buffers), and the latest sinks are the
+window buffer's write registers of bank pair 3 (2.856 ns).
 
 The lane trees are kept short because the lane inputs' minimum delay of 1.6 ns, counted at the
 clock pin, must cover the insertion. To keep them short, each lane's
@@ -859,8 +869,8 @@ Floorplan
 ---------
 
 The die is sized for 62% utilization at the start of placement, and
-release 1.2's is 2,770 by 2,146 um, which release 1.4 keeps at 62.2%
-(floorplan check, run 112).
+release 1.2's is 2,770 by 2,146 um, which release 1.5 keeps at 62.2%
+(floorplan check, run 116).
 From west to east the block follows
 the data: a lane strip about 270 um wide with the four lanes from north
 to south and the deskew unit beside them, a bank column about 900 um wide

@@ -125,6 +125,13 @@ Run Commit                   Stage        WNS (ns)   TNS (ns)   Hold Overflow   
 112 ``a148b4e`` on run 105   sign-off     +0.234     0               255 tracks   0     3.03         29_release_1_4_seat
 113 run 112's views          hand-off                                                                29_release_1_4_seat
 114 ``85a781c`` CI           routed       +0.235     0               255 tracks   0                  29_release_1_4_seat
+115 working tree of 2dedf36  routed       +0.199     0               1,297 tracks 0                  30_release_1_5_move
+116 ``64c9931``              routed       +0.188     0               466 tracks   0                  30_release_1_5_move
+117 run 116                  sign-off     +0.189     0               466 tracks   0     3.01         30_release_1_5_move
+118 ``46a28d3`` on run 116   routed       +0.172     0               466 tracks   0                  30_release_1_5_move
+119 run 118                  sign-off     +0.174     0               466 tracks   0     3.01         30_release_1_5_move
+120 run 118                  power                                                                   30_release_1_5_move
+121 run 118                  hand-off                                                                30_release_1_5_move
 === ======================== ============ ========== ========== ==== ============ ===== ============ ======================
 
 Runs 8 and 9 are one flow run; run 9 was repeated on a clean checkout
@@ -287,3 +294,17 @@ back and routed the test top to the abstract.
 Run 114 is CI on a clean clone of ``85a781c`` with an empty HOME (50
 minutes, every bench run included), whose final DEF is run 112's byte
 for byte; its WNS is the flow's final timing.
+
+Runs 115 to 121 are record 30's. Run 115 is ``make flow`` on a working
+tree of ``2dedf36`` with global route's recovery keeping the scan clock
+delay cells, stopped after its final timing when an edit of the RTL made
+its last step build again from synthesis; its WNS is the flow's final
+timing and its overflow global route's. Run 116 is ``make flow`` on a
+checkout of ``64c9931``; its WNS is the flow's final timing. Run 117 is
+sign-off (``--record``) and the project's scripts on run 116's build
+folder. Run 118 takes run 116's build folder from the routed clock stage
+on with the flow files of ``46a28d3``; its WNS is the flow's final
+timing. Run 119 is sign-off (``--record``) on run 118's views from a
+checkout of ``46a28d3``, run 120 is ``make power`` on run 118, and run
+121 built the hand-off views on run 118's build folder, read them back,
+routed the test top to the abstract and ran the project's other scripts.
