@@ -36,9 +36,10 @@ set floor [expr {$latest - $leaf_skew_aim}]
 puts "sram clocks: earliest flop at [format %.3f $earliest_flop] ns, latest sink at [format %.3f $latest] ns,\
   floor [format %.3f $floor] ns"
 
-# Group the early pins by the leaf that drives them, with the earliest and latest arrival of each group
+# Group the early pins by the leaf that drives them, with the most that a pin of each group lacks and the
+# group's latest arrival
 set early_pins {}
-set group_early {}
+set group_lack {}
 set group_late {}
 foreach entry $sinks {
   lassign $entry pin arrival sram
@@ -51,11 +52,11 @@ foreach entry $sinks {
   set iterm [$inst findITerm [get_property $pin lib_pin_name]]
   set net_name [[$iterm getNet] getName]
   dict lappend early_pins $net_name $iterm
-  if {![dict exists $group_early $net_name]} {
-    dict set group_early $net_name $aim
+  if {![dict exists $group_lack $net_name]} {
+    dict set group_lack $net_name 0.0
     dict set group_late $net_name 0.0
   }
-  dict set group_early $net_name [expr {min([dict get $group_early $net_name], $arrival - $aim)}]
+  dict set group_lack $net_name [expr {max([dict get $group_lack $net_name], $aim - $arrival)}]
   dict set group_late $net_name [expr {max([dict get $group_late $net_name], $arrival)}]
 }
 
@@ -70,7 +71,7 @@ set master [[ord::get_db] findMaster $sram_clock_buffer]
 set changed {}
 set count 0
 dict for {net_name iterms} $early_pins {
-  set lack [expr {-[dict get $group_early $net_name]}]
+  set lack [dict get $group_lack $net_name]
   set room [expr {$latest - [dict get $group_late $net_name] - 0.02}]
   set length [expr {min(3, int(ceil($lack / $buffer_step)), int(floor($room / $buffer_step)))}]
   if {$length < 1} {
