@@ -4137,22 +4137,12 @@ module twb_tb;
   // Output of sample k at a delay, with the taps that mask marks taken from the previous lap of the ring
   function automatic logic [31:0] output_at(int c, longint k, longint delay, logic [3:0] mask);
     logic [31:0] tap [4];
-    logic [31:0] entry;
     longint position;
     longint n;
-    longint mu;
-    longint i;
-    longint q;
     position = seat_position(c, k, delay);
     n = position >>> 23;
-    mu = (position >>> 7) & 64'hFFFF;
     for (int t = 0; t < 4; t++) tap[t] = sample_of(c, n - 1 + t - (mask[t] ? 672 : 0));
-    entry = table_value[c % PIPES][0];
-    i = farrow(longint'($signed(tap[0][31:16])), longint'($signed(tap[1][31:16])), longint'($signed(tap[2][31:16])),
-               longint'($signed(tap[3][31:16])), mu);
-    q = farrow(longint'($signed(tap[0][15:0])), longint'($signed(tap[1][15:0])), longint'($signed(tap[2][15:0])),
-               longint'($signed(tap[3][15:0])), mu);
-    return rotate(i, q, longint'($signed(entry[31:16])), longint'($signed(entry[15:0])));
+    return interpolate_taps(tap[0], tap[1], tap[2], tap[3], (position >>> 7) & 64'hFFFF, table_value[c % PIPES][0]);
   endfunction
 
   function automatic longint output_error(logic [31:0] a, logic [31:0] b);

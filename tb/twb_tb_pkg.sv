@@ -240,25 +240,29 @@ package twb_tb_pkg;
     return low + longint'(rand_next(state) % 64'(high - low + 1));
   endfunction
 
+  // Interpolated and rotated output of four taps
+  function automatic logic [31:0] interpolate_taps(logic [31:0] a, logic [31:0] b, logic [31:0] x, logic [31:0] d,
+                                                   longint mu, logic [31:0] entry);
+    longint i, q;
+    i = farrow(longint'($signed(a[31:16])), longint'($signed(b[31:16])), longint'($signed(x[31:16])),
+               longint'($signed(d[31:16])), mu);
+    q = farrow(longint'($signed(a[15:0])), longint'($signed(b[15:0])), longint'($signed(x[15:0])),
+               longint'($signed(d[15:0])), mu);
+    return rotate(i, q, longint'($signed(entry[31:16])), longint'($signed(entry[15:0])));
+  endfunction
+
   // Interpolated and rotated output for one input position
   function automatic logic [31:0] interpolate_sample(int seed, int session, int carrier, int kind, int amplitude,
                                                      longint position, logic [31:0] entry);
     /* verilator no_inline_task */
     longint n;
     longint mu;
-    logic [31:0] a, b, x, d;
-    longint i, q;
     n = position >>> 23;
     mu = (position >>> 7) & 64'hFFFF;
-    a = sample_value(seed, session, carrier, kind, amplitude, n - 1);
-    b = sample_value(seed, session, carrier, kind, amplitude, n);
-    x = sample_value(seed, session, carrier, kind, amplitude, n + 1);
-    d = sample_value(seed, session, carrier, kind, amplitude, n + 2);
-    i = farrow(longint'($signed(a[31:16])), longint'($signed(b[31:16])), longint'($signed(x[31:16])),
-               longint'($signed(d[31:16])), mu);
-    q = farrow(longint'($signed(a[15:0])), longint'($signed(b[15:0])), longint'($signed(x[15:0])),
-               longint'($signed(d[15:0])), mu);
-    return rotate(i, q, longint'($signed(entry[31:16])), longint'($signed(entry[15:0])));
+    return interpolate_taps(sample_value(seed, session, carrier, kind, amplitude, n - 1),
+                            sample_value(seed, session, carrier, kind, amplitude, n),
+                            sample_value(seed, session, carrier, kind, amplitude, n + 1),
+                            sample_value(seed, session, carrier, kind, amplitude, n + 2), mu, entry);
   endfunction
 
   // Release time of the first output sample whose taps reach word w
