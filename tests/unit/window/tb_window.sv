@@ -187,6 +187,17 @@ module tb_window #(
   end
 
   // Ready flags of the carriers' words at FP, as the grant rule defines them
+  // True while a word of a carrier waits in the write queue
+  function automatic logic word_queued(input int carrier, input int word);
+    for (int e = 0; e < 8; e++) begin
+      if (u_buffer.u_queue.entry_valid[e] && u_buffer.u_queue.entry_carrier[e] == 4'(carrier)
+          && u_buffer.u_queue.entry_word[e] == 16'(word)) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   // A carrier is ready in a cycle when in the cycle before its word at FP had arrived and did not wait in the queue.
   logic [11:0] ready = '0;
 
@@ -713,7 +724,9 @@ module tb_window #(
     $display("  %0d cycles with a blocked queue entry, %0d of them beside a bank chosen without a read", blocked_cycles,
              chosen_held_cycles);
 
-    $display("test: written pointer held back by an out-of-order issue");
+    // A read waits only for its own queued word: word 11 issues ahead of word 10, and its read returns it as
+    // valid while word 10 still waits in the queue
+    $display("test: read of a word written ahead of an older queued word of its carrier");
     start_carriers(12'b0000_0000_0100);
     direct_write(2, 10, 10, pattern(2, 10, 30));
     direct_write(2, 11, 11, pattern(2, 11, 30));
@@ -730,7 +743,10 @@ module tb_window #(
           read_word(0, 0, 4, 4, 2'd3, 64'd0, 1'b0);
         end
         read_word(0, 2, 10, 10, 2'd1, 64'd0);
-        read_word(0, 2, 11, 11, 2'd1, 64'd0);
+        read_word(0, 2, 11, 11, 2'd0, pattern(2, 11, 31));
+        if (!word_queued(2, 10)) begin
+          fail("word 10 left the queue before the read of word 11");
+        end
         block_bank = 1'b0;
       end
       begin
