@@ -15,6 +15,9 @@ read_corner_parasitics route
 read_sdc constraints/twb_func.sdc
 
 # Take the arrival of every core_clk clock pin, midway between early and late as the clock report does
+# At most this clock-pin slew (ns) at the slow corner on estimated wires, for the typical corner's 0.15 ns
+set clock_pin_slew_aim 0.20
+
 set sinks {}
 set earliest_flop 1e9
 set latest 0.0
@@ -61,14 +64,15 @@ foreach entry $sinks {
 }
 
 # Put a chain of buffers beside the driver of each group's leaf, with the group on a net of its own. Each
-# buffer is as strong as a leaf driver, so that the pins keep the slew they had, and adds about 0.1 ns on
-# this tree. A chain never takes its group past the latest sink.
+# buffer is the smallest leaf driver and adds about 0.1 ns on this tree. A chain never takes its group past
+# the latest sink. The last buffer of a chain is sized below by the slew at its pins.
 set sram_clock_buffer sg13g2_buf_2
 set buffer_step 0.1
 remove_fillers
 global_route -start_incremental
 set master [[ord::get_db] findMaster $sram_clock_buffer]
 set changed {}
+set chain_ends {}
 set count 0
 dict for {net_name iterms} $early_pins {
   set lack [dict get $group_lack $net_name]
@@ -102,6 +106,7 @@ dict for {net_name iterms} $early_pins {
     set source $branch
     incr count
   }
+  lappend chain_ends $buffer
   foreach iterm $iterms {
     $iterm disconnect
     $iterm connect $source
@@ -111,20 +116,61 @@ dict for {net_name iterms} $early_pins {
 }
 puts "sram clocks: $count buffers"
 
-# Legalize the new buffers beside the locked cells, then route their nets
-set status {}
-foreach inst [$block getInsts] {
-  if {[lsearch -exact $changed $inst] >= 0} continue
-  dict set status [$inst getName] [$inst getPlacementStatus]
-  $inst setPlacementStatus LOCKED
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $status $name]} {
-    $inst setPlacementStatus [dict get $status $name]
+# Legalize the new or resized buffers beside the locked cells
+proc legalize_buffers {block changed} {
+  set status {}
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $changed $inst] >= 0} continue
+    dict set status [$inst getName] [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $status $name]} {
+      $inst setPlacementStatus [dict get $status $name]
+    }
   }
 }
+legalize_buffers $block $changed
+
+# Size each chain's last buffer up, one drive step a round, while a pin of its group sees more slew than
+# the aim. The slew is read at the slow corner on wires estimated from the placement, scaled as the clock
+# tree stage scales them. A chain from a large leaf can drive pins spread over a few hundred microns, which
+# its leaf gave a stronger driver than the smallest.
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+foreach layer [$tech getLayers] {
+  if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > 5} continue
+  set width [expr {[$layer getWidth] / double($dbu)}]
+  set resistance [expr {[$layer getResistance] / $width / 1000.0}]
+  set capacitance [expr {[$layer getCapacitance] * $width + 2.0 * [$layer getEdgeCapacitance]}]
+  set_layer_rc -layer [$layer getName] -resistance $resistance \
+    -capacitance [expr {$capacitance * $estimate_cap_fit * [dict get $corner_cap_scale slow]}]
+}
+set drive_steps {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -placement
+  set resized {}
+  foreach buffer $chain_ends {
+    set net [[$buffer findITerm X] getNet]
+    set worst 0.0
+    foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    set step [lsearch -exact $drive_steps [[$buffer getMaster] getName]]
+    if {$worst <= $clock_pin_slew_aim || $step < 0 || $step == [llength $drive_steps] - 1} continue
+    set larger [lindex $drive_steps [expr {$step + 1}]]
+    puts "sram clocks: round $round, [$buffer getName] drives [expr {[llength [$net getITerms]] - 1}] pins at up to\
+      [format %.3f $worst] ns of slew, now a $larger"
+    replace_cell [get_cells [$buffer getName]] $larger
+    lappend resized $buffer
+  }
+  if {[llength $resized] == 0} break
+  legalize_buffers $block $resized
+}
+
+# Route the new nets
 filler_placement $fill_cells
 global_connect
 check_placement
