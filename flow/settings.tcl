@@ -104,6 +104,10 @@ set place_density 0.70
 set clock_root_inset 20.0
 set root_gate_pitch 12.0
 set tree_max_skew 0.3
+# Slew (ns) that the tree's leaves aim at on register clock pins at the slow corner. The clock-pin limit is
+# 0.15 ns at the typical corner, where slews read about two thirds of the slow corner's, and the registers'
+# clock power barely moves between 0.1 and 0.3 ns, while a tighter aim takes larger leaf drivers.
+set tree_max_slew 0.15
 # Leaf gates whose latest register comes more than the margin (ns) after this quantile of the clock's
 # registers take their clock from an earlier net of the tree, at most the reach (um) from its driver
 set balance_quantile 0.99
