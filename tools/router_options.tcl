@@ -1,7 +1,8 @@
 # Router options beyond OpenROAD's
 
-# Bound the trees' skew, which the tree builder otherwise spends on timing, and copy no clock gate
-set tree_options [list -max_skew $tree_max_skew -no_gate_clones]
+# Bound the trees' skew, which the tree builder otherwise spends on timing, aim the leaves at the settings'
+# slew, where the tree builder otherwise takes a tighter aim from the libraries, and copy no clock gate
+set tree_options [list -max_skew $tree_max_skew -max_slew $tree_max_slew -no_gate_clones]
 
 # Buffer the ports under case analysis too, which repair_design otherwise leaves with all their loads
 set port_repair_options {-case_ports}
