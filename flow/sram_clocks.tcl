@@ -1,10 +1,13 @@
-# Early clock leaves on the routed layout
+# Clock leaves on the routed layout
 
-# An SRAM clock pin sits alone on a short leaf of the core clock tree and can arrive ahead of every flop,
-# which the tree builder does not balance, and a few leaves of flops can arrive early too. Every core_clk
-# sink that arrives more than the skew aim before the latest one, and every SRAM pin that arrives before the
-# earliest flop, is moved behind a chain of buffers beside its leaf's driver, one buffer for each step of
-# lateness that it lacks. The ECO rounds after this stage repair the hold time that those sinks' inputs lose.
+# The tree builder sizes its leaf drivers on estimated wires, and a routed leaf can come out slower than
+# its aim. First, the driver of every register clock pin that reads more slew than the aim on the routed
+# wires is sized up. Then the early sinks: an SRAM clock pin sits alone on a short leaf of the core clock
+# tree and can arrive ahead of every flop, which the tree builder does not balance, and a few leaves of
+# flops can arrive early too. Every core_clk sink that arrives more than the skew aim before the latest one,
+# and every SRAM pin that arrives before the earliest flop, is moved behind a chain of buffers beside its
+# leaf's driver, one buffer for each step of lateness that it lacks. The ECO rounds after this stage repair
+# the hold time that those sinks' inputs lose.
 set corners {slow}
 source flow/setup.tcl
 read_db $build_dir/route.odb
@@ -14,10 +17,135 @@ routing_layers
 read_corner_parasitics route
 read_sdc constraints/twb_func.sdc
 
-# Take the arrival of every core_clk clock pin, midway between early and late as the clock report does
-# At most this clock-pin slew (ns) at the slow corner on estimated wires, for the typical corner's 0.15 ns
+# At most this clock-pin slew (ns) at the slow corner, for the limit of 0.15 ns at the typical corner,
+# where slews read about two thirds of the slow corner's
 set clock_pin_slew_aim 0.20
+set drive_steps {
+  sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+  sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
+}
 
+# Return the next larger cell of a clock buffer's or inverter's kind, or nothing
+proc larger_drive {master_name} {
+  global drive_steps
+  set step [lsearch -exact $drive_steps $master_name]
+  if {$step < 0 || $step % 5 == 4} {
+    return ""
+  }
+  return [lindex $drive_steps [expr {$step + 1}]]
+}
+
+# Legalize the new or resized buffers beside the locked cells
+proc legalize_buffers {block changed} {
+  set status {}
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $changed $inst] >= 0} continue
+    dict set status [$inst getName] [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $status $name]} {
+      $inst setPlacementStatus [dict get $status $name]
+    }
+  }
+}
+
+remove_fillers
+global_route -start_incremental
+
+# Size up, one drive step a round, the driver of each register clock pin that reads more slew than the aim
+# on the routed wires, whose extraction stands for a resized driver's wires too. Where the driver has no larger drive, or is no buffer or inverter, the pins over the
+# aim go behind a buffer each, beside the pin, since the tree builder can put far pins on one leaf; those
+# buffers are sized with the chains below, on estimated wires. Resized drivers' wires and split leaves' wires
+# are taken up and routed again with the stage's new nets.
+set split_buffer sg13g2_buf_4
+set resized_leaves 0
+set split_leaves 0
+set split_buffers {}
+set split_drivers {}
+for {set round 1} {$round <= 4} {incr round} {
+  set drivers {}
+  set driver_slew {}
+  set driver_pins {}
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew] || $slew <= $clock_pin_slew_aim} continue
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} continue
+    set cell [get_cells -of_objects $driver]
+    set name [get_full_name $cell]
+    if {[lsearch -exact $split_drivers $name] >= 0} continue
+    dict set drivers $name $cell
+    dict lappend driver_pins $name $pin
+    if {![dict exists $driver_slew $name] || [dict get $driver_slew $name] < $slew} {
+      dict set driver_slew $name $slew
+    }
+  }
+  set resized {}
+  dict for {name cell} $drivers {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      puts "sram clocks: ERROR no instance $name in the database"
+      exit 1
+    }
+    set master_name [[$inst getMaster] getName]
+    set larger [larger_drive $master_name]
+    set slew [format %.3f [dict get $driver_slew $name]]
+    if {$larger ne ""} {
+      puts "sram clocks: leaf round $round, $name drives clock pins at up to $slew ns of slew, now a $larger"
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+        }
+      }
+      replace_cell $cell $larger
+      lappend resized $inst
+      incr resized_leaves
+      continue
+    }
+
+    # Put each pin over the aim behind a buffer of its own beside it, since the pins of such a leaf can lie
+    # hundreds of microns apart
+    set leaf [get_nets -of_objects [lindex [dict get $driver_pins $name] 0]]
+    set leaf [$block findNet [get_full_name $leaf]]
+    set wire [$leaf getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    foreach pin [dict get $driver_pins $name] {
+      set sink [$block findInst [get_full_name [get_property $pin instance]]]
+      set iterm [$sink findITerm [get_property $pin lib_pin_name]]
+      set buffer_name clkbuf[expr {910000 + [llength $split_buffers]}]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $split_buffer] $buffer_name]
+      set branch [odb::dbNet_create $block ${buffer_name}_net]
+      $branch setSigType CLOCK
+      [$buffer findITerm A] connect $leaf
+      [$buffer findITerm X] connect $branch
+      $iterm disconnect
+      $iterm connect $branch
+      lassign [$sink getLocation] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      lappend resized $buffer
+      lappend split_buffers $buffer
+    }
+    puts "sram clocks: leaf round $round, $name ($master_name) drives\
+      [llength [dict get $driver_pins $name]] clock pins at up to $slew ns of slew, each now behind a\
+      buffer of its own"
+    lappend split_drivers $name
+    incr split_leaves
+  }
+  if {[llength $resized] == 0} break
+  legalize_buffers $block $resized
+}
+puts "sram clocks: $resized_leaves leaf drivers sized up, $split_leaves leaves split"
+
+# Take the arrival of every core_clk clock pin, midway between early and late as the clock report does
 set sinks {}
 set earliest_flop 1e9
 set latest 0.0
@@ -68,8 +196,6 @@ foreach entry $sinks {
 # the latest sink. The last buffer of a chain is sized below by the slew at its pins.
 set sram_clock_buffer sg13g2_buf_2
 set buffer_step 0.1
-remove_fillers
-global_route -start_incremental
 set master [[ord::get_db] findMaster $sram_clock_buffer]
 set changed {}
 set chain_ends {}
@@ -116,28 +242,12 @@ dict for {net_name iterms} $early_pins {
 }
 puts "sram clocks: $count buffers"
 
-# Legalize the new or resized buffers beside the locked cells
-proc legalize_buffers {block changed} {
-  set status {}
-  foreach inst [$block getInsts] {
-    if {[lsearch -exact $changed $inst] >= 0} continue
-    dict set status [$inst getName] [$inst getPlacementStatus]
-    $inst setPlacementStatus LOCKED
-  }
-  detailed_placement
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $status $name]} {
-      $inst setPlacementStatus [dict get $status $name]
-    }
-  }
-}
 legalize_buffers $block $changed
 
-# Size each chain's last buffer up, one drive step a round, while a pin of its group sees more slew than
-# the aim. The slew is read at the slow corner on wires estimated from the placement, scaled as the clock
-# tree stage scales them. A chain from a large leaf can drive pins spread over a few hundred microns, which
-# its leaf gave a stronger driver than the smallest.
+# Size each chain's last buffer, and each buffer of a split leaf, up one drive step a round, while a pin
+# that it drives sees more slew than the aim. The slew is read at the slow corner on wires estimated from
+# the placement, scaled as the clock tree stage scales them. A chain from a large leaf can drive pins spread
+# over a few hundred microns, which its leaf gave a stronger driver than the smallest.
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
 foreach layer [$tech getLayers] {
@@ -148,19 +258,17 @@ foreach layer [$tech getLayers] {
   set_layer_rc -layer [$layer getName] -resistance $resistance \
     -capacitance [expr {$capacitance * $estimate_cap_fit * [dict get $corner_cap_scale slow]}]
 }
-set drive_steps {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 for {set round 1} {$round <= 3} {incr round} {
   estimate_parasitics -placement
   set resized {}
-  foreach buffer $chain_ends {
+  foreach buffer [concat $chain_ends $split_buffers] {
     set net [[$buffer findITerm X] getNet]
     set worst 0.0
     foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
       set worst [expr {max($worst, [get_property $pin slew_max])}]
     }
-    set step [lsearch -exact $drive_steps [[$buffer getMaster] getName]]
-    if {$worst <= $clock_pin_slew_aim || $step < 0 || $step == [llength $drive_steps] - 1} continue
-    set larger [lindex $drive_steps [expr {$step + 1}]]
+    set larger [larger_drive [[$buffer getMaster] getName]]
+    if {$worst <= $clock_pin_slew_aim || $larger eq ""} continue
     puts "sram clocks: round $round, [$buffer getName] drives [expr {[llength [$net getITerms]] - 1}] pins at up to\
       [format %.3f $worst] ns of slew, now a $larger"
     replace_cell [get_cells [$buffer getName]] $larger
