@@ -17,9 +17,10 @@ routing_layers
 read_corner_parasitics route
 read_sdc constraints/twb_func.sdc
 
-# At most this clock-pin slew (ns) at the slow corner, for the limit of 0.15 ns at the typical corner,
-# where slews read about two thirds of the slow corner's
-set clock_pin_slew_aim 0.20
+# At most this clock-pin slew (ns) at the slow corner, for the limit of 0.15 ns at the typical corner. A
+# slew at the typical corner reads two thirds of the slow corner's where the driver sets it, and up to
+# three quarters of it on a long leaf wire, whose resistance sets it.
+set clock_pin_slew_aim 0.18
 set drive_steps {
   sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
   sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
