@@ -13,7 +13,7 @@ Inveraray-TWB specification, Floorplan.
 .. figure:: twb_layout.png
    :width: 100%
 
-   The placed stage of release 1.5's layout (run 116), drawn by
+   The placed stage of release 1.5's layout (run 123), drawn by
    ``make picture``.
 
 Die and core
@@ -57,7 +57,8 @@ Releases 1.3 to 1.5 keep release 1.2's outline, since the
 ``die_area_um2`` goal holds it. Release 1.3's mends brought about 26,000
 um2 of cells, and the ties that nearby pins now share took about 38,000
 um2 away. Release 1.4's mends bring about 21,000 um2 more, and the check
-reads 62.2% on release 1.5 (2,670,454 um2, run 116; runs/, record 30).
+reads 62.2% on release 1.5 (2,670,454 um2, run 116, whose placement run
+123 repeats; runs/, records 30 and 31).
 
 Regions
 -------
@@ -306,9 +307,9 @@ the following:
 Results
 -------
 
-The figures below are from release 1.5's layout, run 118 (the routed
-stages of ``46a28d3`` on the build folder of run 116, ``make flow`` of
-``64c9931``), from release 1.4's, run 112 (``make flow`` on a checkout of
+The figures below are from release 1.5's layout, run 127 (the routed
+stages of ``1a7a13a`` on the build folder of run 123, ``make flow`` of
+``07313f4``'s flow files on run 116's synthesis), from release 1.4's, run 112 (``make flow`` on a checkout of
 ``a148b4e``), and from release 1.3's, run 101 (``make flow`` on a
 checkout of ``0d85201``), all with ``PIPES = 2``. Release 1.2's are in
 runs/, record 26, release 1.1's in record 24, and release 1.0's in
@@ -318,33 +319,33 @@ counted against the same capacity as every floorplan tried for it
 (runs/, records 25 to 28).
 
 ======================================== ====================== ====================== ======================
-Item                                     Release 1.3 (run 101)  Release 1.4 (run 112)  Release 1.5 (run 118)
+Item                                     Release 1.3 (run 101)  Release 1.4 (run 112)  Release 1.5 (run 127)
 ======================================== ====================== ====================== ======================
 die                                      2,770 x 2,146 um       2,770 x 2,146 um       2,770 x 2,146 um
 cells from synthesis                     156,391                158,183                158,248
 utilization at start, with scan flops    61.7%                  62.2%                  62.2%
 utilization with placement's cells       66.1%                  66.6%                  66.5%
-global-route overflow                    699 tracks             255 tracks             466 tracks
-detailed routing                         0 violations, 12.54 m  0 violations, 13.03 m  0 violations, 12.58 m
+global-route overflow                    699 tracks             255 tracks             356 tracks
+detailed routing                         0 violations, 12.54 m  0 violations, 13.03 m  0 violations, 12.50 m
 ======================================== ====================== ====================== ======================
 
 The overflow is counted against the adjusted capacity before detailed
 routing, which clears it. The channels' east ends no longer carry the
-write queue's nets. Of release 1.5's 466 tracks, 370 lie in a band at
+write queue's nets. Of release 1.5's 356 tracks, 309 lie in a band at
 the south end of the bank column (x 330 to 1,120 um, y 230 to 310 um),
 where the write bus and the bank pairs' write data cross pipeline 0's
-nets and clock branches (116% of what detailed routing can fill at the
-tightest gcell), and the overflow is listed open in ``signoff/pending``
-(runs/, record 30). The picture below is the routed layout of run 118.
+nets and clock branches (30 tracks used where the adjusted capacity is
+23 at the tightest gcell), and the overflow is listed open in ``signoff/pending``
+(runs/, record 31). The picture below is the routed layout of run 127.
 
 .. image:: twb_routed.png
    :width: 100%
 
-The congestion map below marks the gcells that the global route of run 116
+The congestion map below marks the gcells that the global route of run 123
 left over the adjusted capacity.
 
 .. figure:: twb_congestion.png
    :width: 100%
 
-   Global-route overflow of release 1.5's layout (run 116), drawn by
+   Global-route overflow of release 1.5's layout (run 123), drawn by
    ``make picture``.

@@ -8,19 +8,17 @@ on ``pclk``. You connect the SerDes on its west edge, the DFE on its east
 edge, and the clock generator, the air-interface time bus and the APB
 on its north edge. The test ports are on the south edge.
 
-Its views come from release 1.5's routed layout, run 118 (the routed
-stages of the flow of ``46a28d3`` on the build folder of run 116, runs/,
-record 30). Sign-off on it passes 28 checks and fails on the slew of 13
-register clock pins at the typical corner, so release 1.5 is not signed
-off (Open items), and ``make power`` misses its sustained limit by 0.40
-mW. Release 1.2 (run 90) is the last signed-off layout. The outline, the pin table, the clock
-figures and the hand-off read-back below are from run 118. Figures that
-name runs 52 to 55 are release 1.1's, on the former outline, and were
-not measured again. Release 1.5 mends three faults of release 1.4's RTL
-on release 1.2's outline. It keeps the pin edges, pin
-groups and their order, ports, registers and function of the earlier
-releases, and its pins moved along their stretches of edge with the
-netlist (below). The items that stay open are listed at the end.
+Its views come from release 1.5's routed layout, run 127 (the routed
+stages of the flow of ``1a7a13a`` on the build folder of run 123, runs/,
+record 31). Sign-off on it gives SIGNOFF PASS (run 128), so release 1.5 is signed
+off. The outline, the pin table, the clock figures and
+the hand-off read-back below are from run 127. Figures that name runs 52
+to 55 are release 1.1's, on the former outline, and were not measured
+again. Release 1.5 mends three faults of release 1.4's RTL on release
+1.2's outline. It keeps the pin edges, pin groups and their order,
+ports, registers and function of the earlier releases, and its pins
+moved along their stretches of edge with the netlist (below). The items
+that stay open are listed at the end.
 
 Ports and registers are given in the Inveraray-TWB interface, and the
 function behind them in the Inveraray-TWB specification.
@@ -38,7 +36,7 @@ on TopMetal2 only.
 
 Signal pins lie on Metal2 on the north and south edges and on Metal3 on
 the west and east edges. Each group below is kept together and in order.
-The places are those of the layout of run 118, read from its DEF by
+The places are those of the layout of run 127, read from its DEF by
 ``handoff/pin_places.py``, and the abstract gives each pin's shape and
 place. The pin placer sets each group inside the
 stretch that the floorplan gives it, so the places follow the netlist:
@@ -159,18 +157,18 @@ Use these figures to balance the chip's trees against the block. A
 sink's insertion is its clock arrival from the block's clock pin, midway
 between early and late arrival, and skew is the spread over every flop
 and SRAM clock pin of the tree. The figures were read by
-``make clock-report`` in mode ``func`` on release 1.5's layout (run 118,
-runs/, record 30), in ns. Every tree meets its limits at both corners.
+``make clock-report`` in mode ``func`` on release 1.5's layout (run 127,
+runs/, record 31), in ns. Every tree meets its limits at both corners.
 
 ============== ====== ============================ ============================
 Clock          Sinks  Slow: min, mean, max, skew   Fast: min, mean, max, skew
 ============== ====== ============================ ============================
-``rx_clk0``    358    1.003, 1.049, 1.111, 0.108   0.418, 0.432, 0.450, 0.032
-``rx_clk1``    358    1.076, 1.117, 1.160, 0.084   0.457, 0.469, 0.484, 0.027
-``rx_clk2``    358    1.033, 1.053, 1.077, 0.044   0.425, 0.434, 0.445, 0.020
-``rx_clk3``    358    1.042, 1.085, 1.117, 0.075   0.426, 0.441, 0.452, 0.026
-``core_clk``   21,895 2.272, 2.396, 2.856, 0.584   0.909, 1.011, 1.222, 0.313
-``pclk``       92     0.582, 0.587, 0.591, 0.009   0.245, 0.250, 0.253, 0.008
+``rx_clk0``    358    1.017, 1.065, 1.138, 0.120   0.414, 0.443, 0.460, 0.047
+``rx_clk1``    358    1.101, 1.125, 1.146, 0.045   0.444, 0.456, 0.465, 0.021
+``rx_clk2``    358    1.163, 1.238, 1.314, 0.151   0.479, 0.506, 0.525, 0.046
+``rx_clk3``    358    1.068, 1.124, 1.168, 0.100   0.439, 0.459, 0.473, 0.034
+``core_clk``   21,895 2.189, 2.327, 2.662, 0.473   0.899, 0.988, 1.169, 0.270
+``pclk``       92     0.497, 0.502, 0.509, 0.012   0.215, 0.217, 0.220, 0.006
 ============== ====== ============================ ============================
 
 The port budgets count from the mean clock arrival over all the
@@ -287,11 +285,10 @@ against the clock of its chain's domain. In mode ``shift`` every port
 except the clocks and resets is timed at 8.0 ns against ``scan_clk``. The
 reset pins are asynchronous and have no budget.
 
-On the layout of run 118, sign-off's worst setup slack is 0.174 ns and
-its worst hold slack 0.021 ns. The flow's own final timing on the same
-layout puts the worst setup end (+0.172 ns, mode ``func``, slow corner)
-on pipeline 1's register of the sine-table word, which the table SRAM
-drives. On run 77's layout the worst port paths in ``func``
+On the layout of run 127, sign-off's worst setup slack is 0.254 ns and
+its worst hold slack 0.016 ns. The flow's own final timing on the same
+layout puts the worst setup end (+0.25 ns, mode ``func``, slow corner) on
+the window buffer's read register of bank 2, which the bank SRAM drives. On run 77's layout the worst port paths in ``func``
 at the slow corner kept 2.22 ns of output setup (to ``scan_out[5]``) and
 0.51 ns of output hold (to ``dfe_iq[51]``); they were not read again.
 
@@ -379,7 +376,7 @@ stitched by location into 13 chains that never mix domains. Every clock
 gate is an ``sg13g2_slgcp_1`` with its test pin on ``scan_en``.
 
 ======== ============== ============================= ==============================
-Chain    Domain         ``scan_in``, ``scan_out``     Flops, release 1.5 (run 118)
+Chain    Domain         ``scan_in``, ``scan_out``     Flops, release 1.5 (run 127)
 ======== ============== ============================= ==============================
 0 to 3   lane 0 to 3    south, under the lane strip   342 each
 4        ``pclk``       south, under the east region  82
@@ -397,8 +394,8 @@ they reach their flops directly.
 The modes that are timed are ``func`` and ``shift``. A capture cycle
 (``test_mode`` high, ``scan_en`` low) is not constrained as a mode of its
 own. ``make scan-shift`` simulates a flush through every chain on the
-final netlist without delays, and it passed on the netlist of run 118
-(runs/, record 30).
+final netlist without delays, and it passed on the netlist of run 127
+(runs/, record 31).
 
 To time shift across the chip, you read ``twb_shift_slow.lib`` or
 ``twb_shift_fast.lib`` with ``twb_shift.sdc``, in place of the netlist
@@ -440,20 +437,16 @@ views, Timing models). Sign-off also ran the typical corner (1.2 V,
 Open items
 ----------
 
-These items stay open on release 1.5's layout of run 118.
+These items stay open on release 1.5's layout of run 127.
 
 * After a move of a carrier's position to the tracking loop's ``d``
   (the first update after you set its ``TRACK_ENABLE`` bit while it
   runs), up to seven samples can be underruns (specification, Tracking
   loop). Set the bit before the enable, or start the carrier with
   ``DELAY`` near the arrival latency plus 2,048 Tc, to avoid the move.
-* 13 register clock pins of the write queue see a slew of up to 197 ps
-  at the typical corner, against sign-off's bound of 150 ps, behind a
-  buffer that the routed clock stage puts in front of an early leaf
-  (runs/, record 30). Release 1.5 is not signed off for this reason.
-* ``make power`` gives 107.40 mW of sustained standard-cell power at
-  the typical corner against the project's limit of 107 mW (runs/,
-  record 30); the idle ratio is 8.97%.
+* ``make power`` gives 105.77 mW of sustained standard-cell power at the
+  typical corner against the project's limit of 107 mW, and an idle
+  ratio of 8.58% (run 129, runs/, record 31).
 * Not run: the kit's extra DRC rules and the metal density check.
   Sign-off runs only the kit's main rules on a design of over 10,000
   cells.
@@ -461,7 +454,7 @@ These items stay open on release 1.5's layout of run 118.
   extraction at the typical corner only.
 * The write path still crosses the bank column twice (deskew unit to
   parser, and write queue to the write spine through the clock strip),
-  and global route overflows by 466 tracks, mostly at the south end of
+  and global route overflows by 356 tracks, mostly at the south end of
   the bank column. Detailed routing clears it. The write queue's bus to the bank pairs'
   write registers, and several other paths that cross more than 1 mm of
   the block, run through chains of repair buffers. They meet timing in
@@ -470,12 +463,12 @@ These items stay open on release 1.5's layout of run 118.
   master that keeps the protocol (see APB above). Sign-off lists it as an
   unread input.
 * The hand-off views of this layout were built by ``make handoff`` and
-  read back (run 121, on run 118's build folder): the functional
-  models' port windows lie within 0.022 ns of the block's own timing at
-  both corners, and the shift models' within 0.050 ns (runs/, record 30).
+  read back (run 130, on run 127's build folder): the functional
+  models' port windows lie within 0.018 ns of the block's own timing at
+  both corners, and the shift models' within 0.035 ns (runs/, record 31).
   The test top of record 16 routed all 332 signal pins of this abstract
   with no router or check violation and no net over the antenna ratios
-  (run 121). Your grid on the TopMetal1 pins is untried.
+  (run 130). Your grid on the TopMetal1 pins is untried.
 * The other measured figures of this guide that name runs 52 to 55 are
   release 1.1's and were not measured again on later layouts.
 

@@ -687,39 +687,45 @@ tree is built for the target, and ``make clock-report`` holds it to the
 limit at the slow and the fast corner.
 
 Each entry gives the skew, then the largest insertion, in ns. The
-measured figures are from release 1.5's layout (run 118), read by
-``make clock-report`` in mode ``func`` (runs/, record 30). Release 1.4's
-are in record 29, release 1.3's in record 28, release 1.2's in record 26, release 1.1's in record 24
-and release 1.0's in record 15.
+measured figures are from release 1.5's layout (run 127), read by
+``make clock-report`` in mode ``func`` (runs/, record 31). Release 1.5's
+first layout is in record 30, release 1.4's in record 29, release 1.3's
+in record 28, release 1.2's in record 26, release 1.1's in record 24 and
+release 1.0's in record 15.
 
 ============== ============ ============ ============== ==============
 Tree           Target       Limit        Measured, slow Measured, fast
 ============== ============ ============ ============== ==============
-``rx_clk0``    0.35, 1.2    0.5, 1.5     0.108, 1.111   0.032, 0.450
-``rx_clk1``    0.35, 1.2    0.5, 1.5     0.084, 1.160   0.027, 0.484
-``rx_clk2``    0.35, 1.2    0.5, 1.5     0.044, 1.077   0.020, 0.445
-``rx_clk3``    0.35, 1.2    0.5, 1.5     0.075, 1.117   0.026, 0.452
-``core_clk``   0.5, 2.7     0.6, 3.0     0.584, 2.856   0.313, 1.222
-``pclk``       0.4, 2.2     0.6, 2.7     0.009, 0.591   0.008, 0.253
+``rx_clk0``    0.35, 1.2    0.5, 1.5     0.120, 1.138   0.047, 0.460
+``rx_clk1``    0.35, 1.2    0.5, 1.5     0.045, 1.146   0.021, 0.465
+``rx_clk2``    0.35, 1.2    0.5, 1.5     0.151, 1.314   0.046, 0.525
+``rx_clk3``    0.35, 1.2    0.5, 1.5     0.100, 1.168   0.034, 0.473
+``core_clk``   0.5, 2.7     0.6, 3.0     0.473, 2.662   0.270, 1.169
+``pclk``       0.4, 2.2     0.6, 2.7     0.012, 0.509   0.006, 0.220
 ``scan_clk``   see below    none         see below      see below
 ============== ============ ============ ============== ==============
 
-Every tree meets its limit at both corners. At the slow corner
-``core_clk`` misses its target by 0.084 ns of skew and 0.156 ns of
-insertion. After the tree is built, the clock-tree stage
-moves the clock pin of each leaf gate whose registers come late to
-another net of the same polarity behind the same root gate, and keeps a
-move only if, timed again, the branch ends earlier without its earliest
-register coming before the clock's 1% point (records 26 and 28). On the
-routed layout, before the ECO rounds, every sink that arrives more than
-0.55 ns before the latest one, and every SRAM clock pin that arrives
-before the earliest flop, is moved behind a chain of buffers beside its
+Every tree meets its limit at both corners, and its target but for
+``rx_clk2``'s insertion at the slow corner (1.314 ns against 1.2). The tree
+builder aims each leaf at 0.15 ns of slew on its register clock pins at
+the slow corner, where the limit is 0.15 ns at the typical corner, and
+it bounds each tree's skew at 0.3 ns. After the tree is built, the
+clock-tree stage moves the clock pin of each leaf gate whose registers
+come late to another net of the same polarity behind the same root
+gate, and keeps a move only if, timed again, the branch ends earlier
+without its earliest register coming before the clock's 1% point
+(records 26 and 28). On the routed layout, before the ECO rounds, a
+routed clock stage first sizes up the driver of every register clock
+pin that reads more than 0.18 ns of slew at the slow corner, and puts
+each such pin of a leaf whose driver is already the largest behind a
+buffer of its own beside it, since one leaf can hold flops that lie
+hundreds of microns apart. It then moves every sink that arrives more
+than 0.55 ns before the latest one, and every SRAM clock pin that
+arrives before the earliest flop, behind a chain of buffers beside its
 leaf's driver, one buffer for each 0.1 ns that it lacks, because an SRAM
-alone on a short leaf and a few short leaves of flops otherwise set the
-tree's early end. On release 1.5's layout that put 56 buffers in front
-of 51 leaves, among them the tracking loop's history SRAM (2.077 ns on
-the routed layout, behind three buffers), and the latest sinks are the
-window buffer's write registers of bank pair 3 (2.856 ns).
+alone on a short leaf otherwise sets the tree's early end. On release
+1.5's layout the stage sized up eight leaf drivers, split two leaves and
+put 6 buffers in front of three SRAM clock pins.
 
 The lane trees are kept short because the lane inputs' minimum delay of 1.6 ns, counted at the
 clock pin, must cover the insertion. To keep them short, each lane's

@@ -132,6 +132,15 @@ Run Commit                   Stage        WNS (ns)   TNS (ns)   Hold Overflow   
 119 run 118                  sign-off     +0.174     0               466 tracks   0     3.01         30_release_1_5_move
 120 run 118                  power                                                                   30_release_1_5_move
 121 run 118                  hand-off                                                                30_release_1_5_move
+122 ``bddce05`` on run 116   routed       +0.213     0               466 tracks   0                  31_release_1_5_clock_tree
+123 ``07313f4``              routed       +0.203     0               356 tracks   0                  31_release_1_5_clock_tree
+124 ``d70a0c8`` on run 123   routed       +0.203     0               356 tracks   0                  31_release_1_5_clock_tree
+125 run 123                  sign-off     +0.205     0               356 tracks   0     3.02         31_release_1_5_clock_tree
+126 ``bae352e`` CI           routed       +0.172     0               466 tracks   0                  31_release_1_5_clock_tree
+127 ``1a7a13a`` on run 123   routed       +0.247     0               356 tracks   0                  31_release_1_5_clock_tree
+128 run 127                  sign-off     +0.254     0               356 tracks   0     3.02         31_release_1_5_clock_tree
+129 run 127                  power                                                                   31_release_1_5_clock_tree
+130 run 127                  hand-off                                                                31_release_1_5_clock_tree
 === ======================== ============ ========== ========== ==== ============ ===== ============ ======================
 
 Runs 8 and 9 are one flow run; run 9 was repeated on a clean checkout
@@ -308,3 +317,23 @@ timing. Run 119 is sign-off (``--record``) on run 118's views from a
 checkout of ``46a28d3``, run 120 is ``make power`` on run 118, and run
 121 built the hand-off views on run 118's build folder, read them back,
 routed the test top to the abstract and ran the project's other scripts.
+
+Runs 122 to 130 are record 31's. Run 122 is ``make flow`` of a working
+tree of ``bddce05`` on run 116's build folder, which took the routed
+stages from the clock stage on. Run 123 is ``make flow`` of a working
+tree of ``07313f4``'s content with run 116's synthesis copied in, which
+took every stage from the floorplan on. Run 124 is ``make flow`` of a
+working tree of ``d70a0c8``'s content on a copy of run 123's build
+folder, which took the routed stages from the clock stage on; its
+sign-off was stopped. Run 125 is sign-off (``--record``) on run 123's
+views from a working tree of ``07313f4``'s content. Run 126 is CI on a
+clean clone of ``bae352e`` with an empty HOME (88 minutes on a busy
+machine), whose final DEF is run 118's byte for byte; its WNS is the
+flow's final timing. Run 127 is ``make flow`` of a working tree of
+``1a7a13a``'s content on another copy of run 123's build folder, from
+the clock stage on. Run 128 is sign-off (``--record``) on run 127's
+views, run 129 ``make power`` on run 127, and run 130 built the hand-off
+views on run 127's build folder, read them back, routed the test top to
+the abstract and ran the project's other scripts. The WNS of runs 122 to
+124 and 127 is the flow's final timing, and that of runs 125 and 128
+sign-off's.
