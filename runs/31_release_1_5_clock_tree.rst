@@ -223,7 +223,9 @@ it passed. Synthesis, placement and global route are run 123's, whose
 floorplan check and early sign-off are those of CI on run 116's
 placement (run 126), which is the same placement byte for byte.
 
-Not run: ``make flow`` of the release commit from scratch, which would
-check that run 127's stages come out the same from synthesis on, and CI
-on it. The earlier stages were run by ``make`` in separate build folders
-(runs 123 and 127), and CI on ``bae352e`` gave run 118 byte for byte.
+Run 131 is ``make flow`` of a clean clone of ``1a7a13a`` from synthesis
+on, at eight threads: its final DEF and netlist are run 127's byte for
+byte, so the stages that runs 123 and 127 took in separate build folders
+come out the same from one build. Run 132 is CI on a clean clone of
+``36df232`` with an empty HOME: it passed in 91 minutes, every bench run
+included, and its final DEF is run 127's byte for byte.

@@ -141,6 +141,8 @@ Run Commit                   Stage        WNS (ns)   TNS (ns)   Hold Overflow   
 128 run 127                  sign-off     +0.254     0               356 tracks   0     3.02         31_release_1_5_clock_tree
 129 run 127                  power                                                                   31_release_1_5_clock_tree
 130 run 127                  hand-off                                                                31_release_1_5_clock_tree
+131 ``1a7a13a``              routed       +0.247     0               356 tracks   0                  31_release_1_5_clock_tree
+132 ``36df232`` CI           routed       +0.247     0               356 tracks   0                  31_release_1_5_clock_tree
 === ======================== ============ ========== ========== ==== ============ ===== ============ ======================
 
 Runs 8 and 9 are one flow run; run 9 was repeated on a clean checkout
@@ -334,6 +336,9 @@ flow's final timing. Run 127 is ``make flow`` of a working tree of
 the clock stage on. Run 128 is sign-off (``--record``) on run 127's
 views, run 129 ``make power`` on run 127, and run 130 built the hand-off
 views on run 127's build folder, read them back, routed the test top to
-the abstract and ran the project's other scripts. The WNS of runs 122 to
-124 and 127 is the flow's final timing, and that of runs 125 and 128
-sign-off's.
+the abstract and ran the project's other scripts. Run 131 is ``make flow`` of
+a clean clone of ``1a7a13a``, whose final DEF is run 127's byte for
+byte. Run 132 is CI on a
+clean clone of ``36df232`` with an empty HOME (91 minutes, every bench
+run included), whose final DEF is run 127's byte for byte. The WNS of runs 122 to 124, 127 and 131 is the flow's final
+timing, and that of runs 125 and 128 sign-off's.
