@@ -132,8 +132,12 @@ The routed clock stage now starts by sizing up, one drive step a round,
 the driver of every register clock pin that reads more than the aim on
 the routed wires at the slow corner, and puts each such pin of a leaf
 whose driver has no larger drive behind a buffer of its own beside it
-(``d70a0c8``). Run 124 is the routed stages of ``d70a0c8`` on run 123's
-build folder: the stage sized up five leaf drivers and split the leaf
+(``d70a0c8``). A first form of the stage, never committed, put all the
+pins over the aim of such a leaf behind one buffer at their centre; on
+run 123's routed database that buffer was taken up to ``sg13g2_buf_16``
+for three pins about 770 um apart, so the stage was stopped there and
+each pin got a buffer of its own. Run 124 is the routed stages of
+``d70a0c8`` on run 123's build folder: the stage sized up five leaf drivers and split the leaf
 above. Its final layout, read with its extraction at the slow corner,
 still had four pins of another leaf of ``sg13g2_inv_16`` at 0.196 to
 0.199 ns, which read 0.171 to 0.175 ns at the typical corner on the same
