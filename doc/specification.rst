@@ -267,9 +267,10 @@ Pointers
 
 Each carrier has:
 
-* the written pointer ``WP``: one past the last word that arrived. Every
-  word before ``WP`` has completed its bank write, stands in a write
-  register, waits in the write queue, or lies in the carrier's gap record.
+* the written pointer ``WP``: one past the last word that arrived and was
+  queued. Every word before ``WP`` has completed its bank write, stands in
+  a write register, waits in the write queue, or lies in the carrier's gap
+  record.
   A word in a write register is written at the next clock edge, at which
   no read of its bank takes place.
 * the fetch pointer ``FP``, kept by the carrier's pipeline: the next word
@@ -279,7 +280,7 @@ Each carrier has:
 * the keep pointer ``KP``, kept by the pipeline: the oldest word still
   needed for a sample that is not yet released.
 * the gap record: one range ``[GAP_LO, GAP_HI)`` of words that will never
-  be written, or empty.
+  be written, or empty, in plain or floor form (Gaps).
 
 A word ``w`` arriving from the parser is:
 
@@ -291,10 +292,10 @@ A late word is still written, so a move of the position backwards (see
 Tracking loop) reads it with its own data, and it is counted as it leaves
 the queue. Before its first sample a carrier moves ``FP`` back with each
 move of the position, so no word counts as late then. An overrun or a
-word dropped at a full queue joins the gap record by the merge rule below,
-so a read of it returns *gap* and never the previous lap. The arrival
-tests use ``FP`` and ``KP`` of the cycle in which the word enters the
-buffer.
+word dropped at a full queue does not move ``WP``, and it joins the gap
+record by the rules of Gaps, so a read of it returns *gap* and never the
+previous lap. The arrival tests use ``FP`` and ``KP`` of the cycle in
+which the word enters the buffer.
 
 Reads
 ~~~~~
@@ -305,7 +306,9 @@ never waits. A read outside its slot gets no response. The status is
 decided in the cycle of the address register. A read of word ``w`` returns, after a fixed latency, the word
 and a status:
 
-* *gap*, with zero data, when ``w`` lies in the gap record,
+* *gap*, with zero data, when ``w`` lies in the gap record, or when
+  ``w < WP - 336``, because the ring index of such a word holds a later
+  word,
 * *unwritten*, with zero data, when ``w >= WP``, when ``w`` waits in the
   write queue, or when the carrier was not ready in the cycle before the
   slot (below),
@@ -359,10 +362,38 @@ After a link outage longer than one ring (43.75 us), every later header
 of a carrier is a timestamp error, so software must disable and enable
 the carrier again, with a new ``BASE`` and ``START``.
 
-The gap record holds one range. If a new gap arrives while the record is
-not empty, the record becomes ``[GAP_LO, new GAP_HI)``: the words written
-between the two gaps are then also released as zero and counted as
-underruns. The record empties once ``KP`` is at or past ``GAP_HI``.
+An overrun or a word ``w`` dropped at a full queue is a gap
+``[w, w + 1)`` of its own. The gap record holds one range, and a move of
+the position backwards (Tracking loop) can reach its words after ``KP``
+has passed them, so the record is kept until the ring no longer holds any
+of its words:
+
+* A gap that arrives while the record is empty starts a plain record
+  ``[GAP_LO, GAP_HI)``.
+* A gap that arrives while ``KP`` lies below ``GAP_HI`` merges: the record
+  becomes ``[GAP_LO, new GAP_HI)``, and the words written between the two
+  gaps are then also released as zero and counted as underruns.
+* A gap that arrives once ``KP`` is at or past ``GAP_HI`` starts a plain
+  record of its own, and the record notes that an older gap lies below
+  it. Once ``KP`` is at or past the new ``GAP_HI``, or when a move of the
+  position backwards is taken while ``KP`` is still below it, the record
+  takes floor form: every word below ``GAP_HI`` reads as *gap*. Until then
+  the words below the new gap stay valid, so a gap that follows another
+  zeroes no word that ``KP`` has not passed, unless a move backwards is
+  taken in between. After a move backwards past a record in floor form,
+  the words below its plain range are released as zero and counted as
+  underruns, even where they were written.
+* The record empties when a word is queued that takes ``WP`` to
+  ``GAP_HI + 336`` or beyond. The ring indexes of all its words then hold
+  later words, and a read of any of them returns *gap* by the rule of
+  Reads.
+
+A record kept after ``KP`` has passed it changes no read that a sample
+uses until the position moves backwards, because a sample uses only words
+at or after ``KP``, and so does the rule for words below ``WP - 336``. A word that was never written in the current lap of the ring (a
+missing word, an overrun or a word dropped at a full queue) therefore
+reads as *gap* after any move that Tracking loop allows, and so does a
+word whose ring index already holds the next lap.
 
 When a carrier is enabled, its expected timestamp becomes ``BASE``, its
 word number, ring index, ``WP`` and gap record are cleared, words of the

@@ -28,6 +28,7 @@ module interp_carrier (
   output logic             urgent,
   output logic             critical,
   output logic             issued,
+  output logic             move_back,
   output logic [15:0]      fetch_ptr,
   output logic [15:0]      request_ptr,
   output logic [8:0]       request_ring,
@@ -137,6 +138,9 @@ module interp_carrier (
   assign seat_wanted = track & running & (pending | ~in_step);
   assign seat = upd_take & seat_wanted;
   assign due = due_compare & ~seating;
+
+  // A move that takes the position backwards, in the cycle in which it is taken
+  assign move_back = seating & step_whole[10];
   assign release_offset = start_offset;
   assign tap_position = {tap_number[9:0], frac};
 

@@ -39,6 +39,7 @@ module interp_pipe #(
   output logic [16*12-1:0]  keep_ptr,
   output logic [11:0]       ptr_mine,
   output logic [11:0]       releasing,
+  output logic [11:0]       move_back,
   input  logic              tbl_req,
   input  logic              tbl_write,
   input  logic [7:0]        tbl_addr,
@@ -105,6 +106,7 @@ module interp_pipe #(
   logic [SLOTS-1:0]            urgent;
   logic [SLOTS-1:0]            critical;
   logic [SLOTS-1:0]            issued;
+  logic [SLOTS-1:0]            carrier_move_back;
   logic [SLOTS-1:0]            grant;
   logic [SLOTS-1:0]            fetch_issue;
   logic [SLOTS-1:0]            resp_hit;
@@ -152,6 +154,7 @@ module interp_pipe #(
       .urgent       (urgent[s]),
       .critical     (critical[s]),
       .issued       (issued[s]),
+      .move_back    (carrier_move_back[s]),
       .fetch_ptr    (carrier_fetch_ptr[s]),
       .request_ptr  (carrier_request_ptr[s]),
       .request_ring (carrier_request_ring[s]),
@@ -172,11 +175,13 @@ module interp_pipe #(
       assign keep_ptr[16*c +: 16] = carrier_keep_ptr[c / PIPES];
       assign ptr_mine[c] = 1'b1;
       assign releasing[c] = issued[c / PIPES];
+      assign move_back[c] = carrier_move_back[c / PIPES];
     end else begin : g_other
       assign fetch_ptr[16*c +: 16] = 16'd0;
       assign keep_ptr[16*c +: 16] = 16'd0;
       assign ptr_mine[c] = 1'b0;
       assign releasing[c] = 1'b0;
+      assign move_back[c] = 1'b0;
     end
   end
 

@@ -227,6 +227,7 @@ module twb #(
   logic [16*CARRIERS-1:0] fetch_ptr;
   logic [16*CARRIERS-1:0] keep_ptr;
   logic [11:0]            releasing;
+  logic [11:0]            move_back;
   logic [PIPES-1:0]       rd_slot;
   logic [PIPES-1:0]       rd_valid;
   logic [PIPES-1:0]       rd_chosen;
@@ -388,6 +389,7 @@ module twb #(
     .fetch_ptr     (fetch_ptr),
     .keep_ptr      (keep_ptr),
     .releasing     (releasing),
+    .move_back     (move_back),
     .rd_slot       (rd_slot),
     .rd_valid      (rd_valid),
     .rd_chosen     (rd_chosen),
@@ -436,6 +438,7 @@ module twb #(
   logic [16*CARRIERS-1:0] pipe_keep_ptr [PIPES];
   logic [11:0]            pipe_underrun [PIPES];
   logic [11:0]            pipe_releasing [PIPES];
+  logic [11:0]            pipe_move_back [PIPES];
 
   for (genvar pipe = 0; pipe < PIPES; pipe++) begin : g_pipe
     logic clk_pipe;
@@ -502,6 +505,7 @@ module twb #(
       .keep_ptr       (pipe_keep_ptr[pipe]),
       .ptr_mine       (ptr_mine),
       .releasing      (pipe_releasing[pipe]),
+      .move_back      (pipe_move_back[pipe]),
       .tbl_req        (tbl_req[pipe]),
       .tbl_write      (tbl_write),
       .tbl_addr       (tbl_addr),
@@ -522,11 +526,13 @@ module twb #(
     keep_ptr = '0;
     underrun = '0;
     releasing = '0;
+    move_back = '0;
     for (int pipe = 0; pipe < PIPES; pipe++) begin
       fetch_ptr = fetch_ptr | pipe_fetch_ptr[pipe];
       keep_ptr = keep_ptr | pipe_keep_ptr[pipe];
       underrun = underrun | pipe_underrun[pipe];
       releasing = releasing | pipe_releasing[pipe];
+      move_back = move_back | pipe_move_back[pipe];
     end
   end
 

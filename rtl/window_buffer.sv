@@ -17,6 +17,7 @@ module window_buffer #(
   input  logic [16*12-1:0]    fetch_ptr,
   input  logic [16*12-1:0]    keep_ptr,
   input  logic [11:0]         releasing,
+  input  logic [11:0]         move_back,
   output logic [PIPES-1:0]    rd_slot,
   input  logic [PIPES-1:0]    rd_valid,
   input  logic [PIPES-1:0]    rd_chosen,
@@ -248,6 +249,11 @@ module window_buffer #(
   // A dropped word will never be written, so it joins the gap record.
   assign gap_insert = overrun_drop | full_drop;
 
+  // A queued word is written, and its ring index then no longer holds the word 336 below it
+  logic queue_write;
+
+  assign queue_write = queue_push & ~queue_full;
+
   // Write queue
   // A granted word reaches its bank one cycle later, through its pair's write register, so the grant
   // keeps clear of the bank that the slot's pipeline may read in that cycle.
@@ -285,32 +291,80 @@ module window_buffer #(
   );
 
   // Written pointers and gap records
+  // A record is live while KP lies below GAP_HI, and a gap that arrives then merges with it. Once KP has passed
+  // GAP_HI the record is kept, because a move of the position backwards can still reach its words, until the
+  // ring indexes of all of them hold later words. A gap that arrives while the record is kept starts a record of
+  // its own and marks that an older gap lies below it. Once KP passes that record's GAP_HI, or when a move
+  // backwards is taken, every word below GAP_HI reads as a gap (floor form).
   logic [15:0] next_word [CARRIERS];
   logic        gap_open  [CARRIERS];
+  logic        gap_floor [CARRIERS];
+  logic        gap_below [CARRIERS];
   logic [15:0] gap_start [CARRIERS];
   logic [15:0] gap_end   [CARRIERS];
   logic        gap_open_next  [CARRIERS];
+  logic        gap_floor_next [CARRIERS];
+  logic        gap_below_next [CARRIERS];
   logic [15:0] gap_start_next [CARRIERS];
   logic [15:0] gap_end_next   [CARRIERS];
 
+  // The arriving word's carrier's record, which a queued word empties when WP then lies 336 words past GAP_HI.
+  // Words arrive in order and every recorded gap lies before the next word queued, so a queued word lies less
+  // than 336 words past the end of a record that has not emptied, and the low twelve bits of the difference
+  // suffice.
+  logic [11:0] arrival_gap_end;
+  logic [11:0] arrival_gap_distance;
+  logic        arrival_passes_gap;
+
+  always_comb begin
+    arrival_gap_end = '0;
+    for (int c = 0; c < CARRIERS; c++) begin
+      if (arrival_carrier == 4'(c)) begin
+        arrival_gap_end = gap_end[c][11:0];
+      end
+    end
+  end
+
+  assign arrival_gap_distance = arrival_word[11:0] - 12'(RING_WORDS - 1) - arrival_gap_end;
+  assign arrival_passes_gap = ~arrival_gap_distance[11];
+
+  // A second gap of the carrier in the same cycle merges with the first
+  logic gap_live [CARRIERS];
+
   always_comb begin
     for (int c = 0; c < CARRIERS; c++) begin
-      gap_open_next[c] = gap_open[c] & precedes(keep_word[c], gap_end[c]);
+      gap_live[c] = gap_open[c] & precedes(keep_word[c], gap_end[c]);
+      gap_open_next[c] = gap_open[c];
+      gap_floor_next[c] = gap_floor[c] | (gap_open[c] & ~gap_live[c] & gap_below[c]);
+      gap_below_next[c] = gap_below[c];
       gap_start_next[c] = gap_start[c];
       gap_end_next[c] = gap_end[c];
+      if (queue_write && arrival_carrier == 4'(c) && arrival_passes_gap) begin
+        gap_open_next[c] = 1'b0;
+        gap_floor_next[c] = 1'b0;
+        gap_below_next[c] = 1'b0;
+      end
       if (gap_pending && gap_pending_carrier == 4'(c)) begin
-        if (!gap_open_next[c]) begin
+        if (!gap_open_next[c] || !gap_live[c]) begin
           gap_start_next[c] = gap_pending_lo;
+          gap_floor_next[c] = 1'b0;
+          gap_below_next[c] = gap_open_next[c];
         end
         gap_end_next[c] = gap_pending_hi;
         gap_open_next[c] = 1'b1;
+        gap_live[c] = 1'b1;
       end
       if (gap_insert && arrival_carrier == 4'(c)) begin
-        if (!gap_open_next[c]) begin
+        if (!gap_open_next[c] || !gap_live[c]) begin
           gap_start_next[c] = arrival_word;
+          gap_floor_next[c] = 1'b0;
+          gap_below_next[c] = gap_open_next[c];
         end
         gap_end_next[c] = arrival_word + 16'd1;
         gap_open_next[c] = 1'b1;
+      end
+      if (move_back[c] && gap_below_next[c]) begin
+        gap_floor_next[c] = 1'b1;
       end
     end
   end
@@ -319,13 +373,19 @@ module window_buffer #(
     if (!rst_n) begin
       for (int c = 0; c < CARRIERS; c++) begin
         gap_open[c] <= 1'b0;
+        gap_floor[c] <= 1'b0;
+        gap_below[c] <= 1'b0;
       end
     end else begin
       for (int c = 0; c < CARRIERS; c++) begin
         if (carrier_start[c]) begin
           gap_open[c] <= 1'b0;
+          gap_floor[c] <= 1'b0;
+          gap_below[c] <= 1'b0;
         end else begin
           gap_open[c] <= gap_open_next[c];
+          gap_floor[c] <= gap_floor_next[c];
+          gap_below[c] <= gap_below_next[c];
         end
       end
     end
@@ -335,7 +395,7 @@ module window_buffer #(
   // Both gates stand open in reset so that their flops also reset on a clock
   // edge, as two-state simulation needs.
   for (genvar c = 0; c < CARRIERS; c++) begin : g_carrier
-    logic        arrival_here;
+    logic        write_here;
     logic        gap_here;
     logic        written_clock;
     logic        gap_clock;
@@ -343,12 +403,12 @@ module window_buffer #(
     logic [15:0] start_word;
     logic [15:0] end_word;
 
-    assign arrival_here = arrival_live && arrival_carrier == 4'(c);
+    assign write_here = queue_write && arrival_carrier == 4'(c);
     assign gap_here = (gap_pending && gap_pending_carrier == 4'(c)) || (gap_insert && arrival_carrier == 4'(c));
 
     clock_gate u_written_gate (
       .clk     (clk),
-      .enable  (carrier_start[c] || arrival_here || !rst_n),
+      .enable  (carrier_start[c] || write_here || !rst_n),
       .scan_en (scan_en),
       .gclk    (written_clock)
     );
@@ -413,6 +473,7 @@ module window_buffer #(
 
   // Status of the word being read
   logic        status_open;
+  logic        status_floor;
   logic [15:0] status_start;
   logic [15:0] status_end;
   logic [15:0] status_next;
@@ -422,12 +483,14 @@ module window_buffer #(
 
   always_comb begin
     status_open = 1'b0;
+    status_floor = 1'b0;
     status_start = '0;
     status_end = '0;
     status_next = '0;
     for (int c = 0; c < CARRIERS; c++) begin
       if (read_carrier == 4'(c)) begin
         status_open = gap_open[c];
+        status_floor = gap_floor[c];
         status_start = gap_start[c];
         status_end = gap_end[c];
         status_next = next_word[c];
@@ -435,7 +498,9 @@ module window_buffer #(
     end
   end
 
-  assign status_gap = status_open & ~precedes(read_word, status_start) & precedes(read_word, status_end);
+  // A word 336 or more below WP is a gap too, because its ring index holds a later word.
+  assign status_gap = (status_open & (status_floor | ~precedes(read_word, status_start)) & precedes(read_word, status_end))
+                    | precedes(read_word, status_next - 16'(RING_WORDS));
   assign status_unwritten = ~precedes(read_word, status_next) | queue_pending | ~read_ready;
 
   always_comb begin

@@ -43,6 +43,7 @@ module tb_carrier;
   logic             urgent;
   logic             critical;
   logic             issued;
+  logic             move_back;
   logic [15:0]      fetch_ptr;
   logic [15:0]      request_ptr;
   logic [8:0]       request_ring;

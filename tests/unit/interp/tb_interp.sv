@@ -51,6 +51,7 @@ module tb_interp;
   logic [16*12-1:0] keep_ptr;
   logic [11:0]      ptr_mine;
   logic [11:0]      releasing;
+  logic [11:0]      move_back;
   logic             tbl_req = 1'b0;
   logic             tbl_write = 1'b0;
   logic [7:0]       tbl_addr = '0;

@@ -76,6 +76,7 @@ module tb_window #(
 
   logic [16*12-1:0]     fetch_ptr = '0;
   logic [11:0]          releasing = '1;
+  logic [11:0]          move_back = '0;
   logic [16*12-1:0]     keep_ptr = '0;
   logic [PIPES-1:0]     rd_slot;
   logic [PIPES-1:0]     rd_valid = '0;
@@ -107,6 +108,7 @@ module tb_window #(
     .fetch_ptr     (fetch_ptr),
     .keep_ptr      (keep_ptr),
     .releasing     (releasing),
+    .move_back     (move_back),
     .rd_slot       (rd_slot),
     .rd_valid      (rd_valid),
     .rd_chosen     (rd_chosen),
