@@ -448,7 +448,10 @@ Ring:
 * The read status is taken in the slot cycle, from WP and the gap record
   of that cycle, and travels with the read.
 * WP is the carrier's oldest queued word, or the parser's next word
-  number when none is queued.
+  number when none is queued. The parser's next word moves past a dropped
+  word as well. The RTL's WP moves only with queued words, so its ready
+  flag stays clear for a dropped word at FP, which then reads as a gap
+  without taking its bank, as a retried word does.
 * FP is written at the end of the cycle in which the response is used,
   with no bypass into that cycle's fetch decision. A pipeline that fetches
   for one carrier in consecutive slots therefore reads the same word three
@@ -466,7 +469,9 @@ Ring:
   does not count it.
 * A word in the write register does not hold back a read of itself.
 * A gap that arrives while the record is not empty extends the record to
-  the new end. The record empties once FP, and so KP, has passed its end.
+  the new end. The model forgets the record once FP, and so KP, has passed
+  its end. The RTL keeps it longer, for a move of the position backwards
+  (Inveraray-TWB specification, Gaps), and the model has no such move.
 
 Bench tests
 -----------

@@ -217,8 +217,9 @@ begin
 end;
 
 -- Forget what no later cycle can observe. Words before FP are never
--- fetched or written again, the gap record empties once KP passes GAP_HI,
--- and a written pointer behind FP acts like one at FP. A late word waiting
+-- fetched or written again, because the model takes no move of the
+-- position backwards, so the gap record can be forgotten once FP passes
+-- GAP_HI, and a written pointer behind FP acts like one at FP. A late word waiting
 -- in the queue keeps only its bank. A read of a word behind FP still takes
 -- its bank in the next cycle, and is forgotten after that, because its
 -- response will be dropped.
