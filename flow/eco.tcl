@@ -15,6 +15,48 @@ set ::clock_tree_built 1
 set block [ord::get_db_block]
 routing_layers
 
+# List each SRAM output's read path: its worst setup slack, the nets and buffers from the pin on through
+# single buffers and inverters, and the pin. Antenna diodes on a net are not counted as its loads.
+proc sram_read_chains {block} {
+  set chains {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+      set slack [get_property [get_pins [sdc_name "[plain_name $inst]/[[$iterm getMTerm] getName]"]] slack_max]
+      set nets {}
+      set cells {}
+      while {$net ne "NULL"} {
+        lappend nets [get_nets [sdc_name [plain_name $net]]]
+        set loads {}
+        foreach sink [$net getITerms] {
+          if {[$sink isInputSignal] && ![string match {sg13g2_antenna*} [[[$sink getInst] getMaster] getName]]} {
+            lappend loads $sink
+          }
+        }
+        if {[llength $loads] != 1} break
+        set cell [[lindex $loads 0] getInst]
+        if {![string match {sg13g2_[bi][un][fv]_*} [[$cell getMaster] getName]]} break
+        lappend cells [get_cells [sdc_name [plain_name $cell]]]
+        set net "NULL"
+        foreach output [$cell getITerms] {
+          if {[$output isOutputSignal]} {
+            set net [$output getNet]
+          }
+        }
+      }
+      lappend chains [list $slack $nets $cells $iterm]
+    }
+  }
+  return $chains
+}
+
+# Escape the brackets of a name for the timing commands
+proc sdc_name {name} {
+  string map {[ \\[ ] \\]} $name
+}
+
 # Time the mode on the routed wires as sign-off extracts them. The constraints come after the parasitics,
 # because their port budgets count from the clock arrivals that the parasitics give.
 read_corner_parasitics $source_stage
@@ -48,9 +90,44 @@ set limit_margin [expr {$round == 3 ? 0 : 15}]
 set hold_margin 0.02
 remove_fillers
 global_route -start_incremental
+set reopened {}
 if {$mode eq "func"} {
+
+  # Take the buffers out of the SRAM read paths that still miss setup in the last round, so that the
+  # repair buffers each such net afresh from the macro's pin. The shift rounds' load repair and the
+  # functional rounds' setup repair can string a chain there that doubles back around the macro: on run
+  # 134 a sine table's read path came out of the rounds with 14 buffers and 0.021 ns short.
+  if {$round == 3} {
+    set chain_cells {}
+    foreach chain [sram_read_chains $block] {
+      lassign $chain slack nets cells source
+      if {$slack < 0 && [llength $cells] > 0} {
+        lappend chain_cells {*}$cells
+        lappend reopened $source
+      }
+    }
+    puts "eco $mode: [llength $chain_cells] buffers taken out of [llength $reopened] SRAM read paths"
+    if {[llength $chain_cells] > 0} {
+      remove_buffers {*}$chain_cells
+    }
+  }
   repair_design -cap_margin $limit_margin -slew_margin $limit_margin
+
+  # Keep the SRAM read paths that meet setup out of the setup repair. Their delay is nearly all the
+  # macro's, and the buffers that the repair adds there to reach its margin come out slower once routed:
+  # on run 134 a bank's read path went from +0.230 ns before the rounds to -0.102 ns after them. A read
+  # path that misses, such as one that the shift round has buffered for load, is still repaired.
+  set kept {}
+  foreach chain [sram_read_chains $block] {
+    lassign $chain slack nets cells source
+    if {$slack >= 0} {
+      lappend kept {*}$nets {*}$cells
+    }
+  }
+  puts "eco $mode: [llength $kept] nets and cells of SRAM read paths kept"
+  set_dont_touch $kept
   repair_timing -setup -setup_margin $setup_margin {*}$eco_setup_options -skip_size_down
+  unset_dont_touch $kept
 } else {
   repair_design -cap_margin 0 -slew_margin 0
 }
@@ -86,6 +163,13 @@ foreach inst $changed {
       odb::dbWire_destroy $wire
       incr rerouted
     }
+  }
+}
+foreach source $reopened {
+  set net [$source getNet]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
   }
 }
 puts "eco $mode: wires taken off $rerouted nets"
