@@ -271,6 +271,7 @@ module twb_tb;
   int          fault_kind [CARRIERS][FAULTS];
   int          fault_arg [CARRIERS][FAULTS];
   longint      gap_end [CARRIERS];
+  longint      floor_word [CARRIERS];
   longint      send_after [CARRIERS];
   longint      send_spread [CARRIERS];
 
@@ -895,9 +896,15 @@ module twb_tb;
     end
   endfunction
 
-  // Gap records that the parser may still hold merge the words between two gaps
+  // Gap records
+  // A gap merges with the record while KP lies below the record's GAP_HI, and the words written between the two
+  // gaps then read as gap. The record is kept until WP lies a ring past GAP_HI, so a move of the position
+  // backwards can make it merge again, and a gap that arrives while it is kept can give a record in floor form,
+  // which after a move backwards reads every word below the new gap as gap. A carrier that may take a move
+  // backwards therefore has the words below such a gap marked uncertain, at the gap or when TRACK rises.
   function automatic void check_gap_merge(int c, longint first, longint done);
     longint low;
+    longint passed;
     byte state;
     low = first;
     while (low > 0) begin
@@ -906,16 +913,24 @@ module twb_tb;
       else break;
     end
     if (low == first && !(first > 0 && word_status(c, first - 1) == UNSENT)) return;
-    if (gap_end[c] >= 0) begin
-      longint empties;
-      empties = need_time(c, gap_end[c]) + 5 * SAMPLE_TC + LATENCY_LIMIT * 16;
-      if (longint'(air_of_cycle(done)) - 64 * 16 <= empties) begin
+    if (gap_end[c] >= 0 && low < gap_end[c] + RING_WORDS) begin
+      passed = need_time(c, gap_end[c]) + 5 * SAMPLE_TC + LATENCY_LIMIT * 16;
+      if (longint'(air_of_cycle(done)) - 64 * 16 <= passed) begin
         for (longint w = gap_end[c]; w < low; w++) begin
           if (word_status(c, w) == GOOD) set_word(c, w, UNCERTAIN);
         end
       end
+      floor_word[c] = low;
+      if (track_ever[c]) mark_below_floor(c);
     end
     gap_end[c] = first;
+  endfunction
+
+  function automatic void mark_below_floor(int c);
+    if (floor_word[c] < 0) return;
+    for (longint w = floor_word[c] - RING_WORDS; w < floor_word[c]; w++) begin
+      if (word_status(c, w) == GOOD) set_word(c, w, UNCERTAIN);
+    end
   endfunction
 
   function automatic void judge_column(longint column);
@@ -1791,6 +1806,7 @@ module twb_tb;
     rising = mask & ~track_mask & enable_mask;
     apb_write_ok(REG_TRACK_ENABLE, {20'h0, mask});
     for (int c = 0; c < CARRIERS; c++) begin
+      if (mask[c] && !track_ever[c]) mark_below_floor(c);
       if (mask[c]) track_ever[c] = 1'b1;
       if (rising[c] && track_rise_total[c] < 8) begin
         track_rise_from[c][track_rise_total[c]] = access_from;
@@ -1849,6 +1865,7 @@ module twb_tb;
     end
     fault_total[c] = 0;
     gap_end[c] = -1;
+    floor_word[c] = -1;
     header_total[c] = 0;
     candidate_total[c] = 1;
     candidate_state[c][0] = track_init(carrier_delay[c], carrier_drift[c], longint'($signed(carrier_doppler[c])));
@@ -4284,6 +4301,15 @@ module twb_tb;
     return word_air[c][word] + PATH_MAX * 16 + READ_LEAD > word_need[c][word];
   endfunction
 
+  // Word that arrived and can still read as gap: its ring index held the word a ring later when the sample
+  // issued, or a gap record may have merged it or may take floor form over it
+  function automatic bit read_as_gap(int c, longint word, longint seen);
+    if (word < 0 || word >= WORDS) return 1'b0;
+    if (word_status(c, word) == UNCERTAIN) return 1'b1;
+    if (word + RING_WORDS >= WORDS) return 1'b0;
+    return word_done[c][word + RING_WORDS] >= 0 && word_done[c][word + RING_WORDS] + PATH_MIN <= seen;
+  endfunction
+
   // Judge the taps of one sample once its neighbours are fitted: note what it may need, and excuse a zero
   // only when its taps were at risk
   function automatic void judge_taps(int c, longint k);
@@ -4357,7 +4383,7 @@ module twb_tb;
     risk = moved || (due_cycle[c][slot] >= excuse_from[c] && due_cycle[c][slot] <= excuse_to[c]);
     least = 64'sh3FFF_FFFF_FFFF_FFFF;
     for (longint w = (low_n - 2) >>> 1; w <= (high_n + 3) >>> 1 && !risk; w++) begin
-      risk = word_at_risk(c, w, margin);
+      risk = word_at_risk(c, w, margin) || read_as_gap(c, w, held_cycle[c][slot]);
       if (margin < least) least = margin;
     end
     if (!risk) begin
@@ -5381,6 +5407,7 @@ module twb_tb;
       candidate_total[c] = 0;
       fault_total[c] = 0;
       gap_end[c] = -1;
+      floor_word[c] = -1;
       send_after[c] = -1;
       send_spread[c] = 0;
       mismatches[c] = 0;
