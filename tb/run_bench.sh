@@ -35,6 +35,8 @@ runs=(
   "+test=seat_before_start"
   "+test=start_beside_fast +pipes=3"
   "+test=move_underruns"
+  "+test=move_into_gap"
+  "+test=move_into_gap +pipes=3"
 )
 
 if [[ "${1:-}" == "--list" ]]; then

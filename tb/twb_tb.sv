@@ -4496,6 +4496,167 @@ module twb_tb;
     wait_cycles(100);
   endtask
 
+  // TRACK set just before a missing frame
+  // The carrier runs in open loop with DELAY 2,500 to 3,500 Tc below the loop's target, so its taps run ahead of
+  // its writes. TRACK is set just after header 41 updates the loop, and the far end leaves the next frame out.
+  // By the time the frame after it arrives, KP has passed the missing words, and the frame's header moves the
+  // position about 20 samples back into them. Every sample is checked against the input. Two sessions, on
+  // carriers of different pipelines.
+  localparam int MOVE_UNDERRUNS = 7;
+
+  // Whether sample k's taps at a delay reach a word of [low, high)
+  function automatic bit taps_reach(int c, longint k, longint delay, longint low, longint high);
+    longint n;
+    n = seat_position(c, k, delay) >>> 23;
+    return ((n + 2) >>> 1) >= low && ((n - 1) >>> 1) < high;
+  endfunction
+
+  // Judge the samples from the header that moves the position into the missing words [low, high). The move falls
+  // between the last sample fitted at DELAY and the first fitted away from it. From there on a sample whose taps
+  // reach a missing word at the delay of the next fitted sample must be zero. Any other zero before the first
+  // fitted sample may be an open-loop underrun if its taps were at risk at DELAY, and the rest are underruns of
+  // the move, at most seven.
+  function automatic void judge_gap_move(int c, longint low, longint high, longint header_at, string name);
+    longint first_k;
+    longint before_k;
+    longint after_k;
+    longint delay;
+    longint margin;
+    longint n;
+    int slot;
+    int in_gap;
+    int open_loop;
+    int others;
+    longint first_other;
+    bit risk;
+
+    // Find the samples fitted on either side of the move
+    first_k = held_total[c];
+    for (longint k = (held_total[c] > DUE_RING) ? held_total[c] - DUE_RING : 0; k < held_total[c]; k++) begin
+      if (due_cycle[c][int'(k % DUE_RING)] >= header_at) begin
+        first_k = k;
+        break;
+      end
+    end
+    before_k = first_k - 1;
+    after_k = -1;
+    for (longint k = first_k; k < held_total[c] && after_k < 0; k++) begin
+      slot = int'(k % DUE_RING);
+      if (!input_known[c][slot]) continue;
+      if (magnitude(input_fitted[c][slot] - carrier_delay[c]) > CORR_LIMIT) after_k = k;
+      else before_k = k;
+    end
+    if (after_k < 0) begin
+      fail($sformatf("%s: no sample after the header of word %0d fits a delay away from DELAY", name, high), 1'b1);
+      return;
+    end
+
+    // Sort the samples after the move
+    in_gap = 0;
+    open_loop = 0;
+    others = 0;
+    first_other = -1;
+    delay = input_fitted[c][int'(after_k % DUE_RING)];
+    for (longint k = before_k + 1; k < held_total[c]; k++) begin
+      slot = int'(k % DUE_RING);
+      if (k >= after_k) begin
+        for (longint j = k; j < held_total[c]; j++) begin
+          if (input_known[c][int'(j % DUE_RING)]) begin
+            delay = input_fitted[c][int'(j % DUE_RING)];
+            break;
+          end
+        end
+      end
+      if (taps_reach(c, k, delay, low, high)) begin
+        if (held_value[c][slot] != 32'h0) begin
+          fail($sformatf("%s: carrier %0d sample %0d needs a missing word but was released as I=%0d Q=%0d", name, c, k,
+                         $signed(held_value[c][slot][31:16]), $signed(held_value[c][slot][15:0])), 1'b1);
+        end else begin
+          in_gap++;
+        end
+        continue;
+      end
+      if (held_value[c][slot] != 32'h0) continue;
+      if (k < after_k) begin
+        risk = 1'b0;
+        n = seat_position(c, k, carrier_delay[c]) >>> 23;
+        for (longint w = (n - 1) >>> 1; w <= (n + 2) >>> 1; w++) risk = risk || word_at_risk(c, w, margin);
+        if (risk) begin
+          open_loop++;
+          continue;
+        end
+      end
+      others++;
+      if (first_other < 0) first_other = k;
+    end
+    note($sformatf("%s: moved between samples %0d and %0d by %0.2f samples; %0d samples needed missing words %0d to %0d, %0d zeros before the move, %0d underruns of the move",
+                   name, before_k, after_k, real'(delay - carrier_delay[c]) / 8388608.0, in_gap, low, high - 1,
+                   open_loop, others));
+    if (in_gap == 0) fail($sformatf("%s: the move did not take the taps into the missing words", name), 1'b1);
+    if (others > MOVE_UNDERRUNS) begin
+      fail($sformatf("%s: %0d underruns after the move besides the missing words, the first at sample %0d, at most %0d allowed",
+                     name, others, first_other, MOVE_UNDERRUNS), 1'b1);
+    end
+  endfunction
+
+  task automatic gap_session(input int index, input int c);
+    int gd;
+    int closed;
+    longint below;
+    longint low;
+    longint high;
+    longint keep;
+    string name;
+    name = $sformatf("session %0d", index);
+    gd = int'(random_range(1, 3));
+    below = random_range(2500, 3500);
+    set_loop(6, gd, 6);
+    plan_loop_carrier(6, start_after(1, 20000), 8620, 160, below, c);
+    start_input_check(c);
+    write_track(12'h000);
+    write_carrier(c);
+    check_start(c);
+    new_session(c);
+    enable_after_session(12'h001 << c);
+    note($sformatf("%s: carrier %0d in open loop with GD %0d, DELAY %0d Tc, %0d Tc below the loop's target", name, c,
+                   gd, carrier_delay[c] >>> 16, below));
+    follow_headers(c, 41);
+
+    // Leave out the next frame and set TRACK before it is due
+    low = next_word[c];
+    high = low + frame_words[c];
+    add_fault(c, low, FAULT_DROP, 0);
+    write_track(12'h001 << c);
+    closed = header_total[c];
+    note($sformatf("%0d headers: TRACK_DELAY %0d Tc, %0d Tc above DELAY, TRACK set; words %0d to %0d left out", closed,
+                   latest_delay(c) >>> 16, (latest_delay(c) - carrier_delay[c]) >>> 16, low, high - 1));
+    follow_headers(c, closed + 6);
+    keep = keep_word(c, air_of_cycle(header_cycle[c][closed]));
+    note($sformatf("header %0d, the first since TRACK, starts at word %0d; KP then at about word %0d in open loop",
+                   closed + 1, high, keep));
+    stop_input_session(c, name);
+    if (header_stamp[c][closed] != carrier_base[c] + 64'(high) * 64'(WORD_TC)) begin
+      fail($sformatf("%s: the first header after TRACK is not that of word %0d", name, high), 1'b1);
+    end
+    judge_gap_move(c, low, high, header_cycle[c][closed], name);
+    wait_cycles(200);
+  endtask
+
+  task automatic test_move_into_gap();
+    lane_reals_t ppm;
+    lane_ints_t skew;
+    int c;
+    ppm = '{40.0, -15.0, -60.0, 20.0};
+    skew = '{6, 17, 0, 11};
+    if (watchdog_us < 1200.0) watchdog_us = 1200.0;
+    standard_bring_up(ppm, skew);
+    if (!$value$plusargs("carrier=%d", c)) c = 3;
+    gap_session(0, c);
+    gap_session(1, (c + 5) % CARRIERS);
+    final_counters((12'h001 << c) | (12'h001 << ((c + 5) % CARRIERS)));
+    wait_cycles(100);
+  endtask
+
   // TRACK set again after DRIFT ran the taps ahead of the writes
   // Carrier 0 starts in closed loop at the loop's target. TRACK is then cleared with DRIFT at -16 Tc per
   // sample, so over four headers the taps gain about 4,000 Tc on the writes and the first words of each frame
@@ -5224,6 +5385,7 @@ module twb_tb;
       "seat_before_start": test_seat_before_start();
       "start_beside_fast": test_start_beside_fast();
       "move_underruns": test_move_underruns();
+      "move_into_gap": test_move_into_gap();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
