@@ -480,6 +480,15 @@ module tb_window #(
     keep_ptr[16*carrier +: 16] = 16'(keep);
   endtask
 
+  // Move a carrier's pointers, with or without a move of the position backwards in the same cycle
+  task automatic move_pointers(input int carrier, input int fetch, input int keep, input logic back);
+    set_pointer(carrier, fetch, keep);
+    move_back[carrier] = back;
+    tick();
+    move_back[carrier] = 1'b0;
+    tick();
+  endtask
+
   function automatic logic [63:0] base_of(input int carrier);
     return base_time[64*carrier +: 64];
   endfunction
@@ -504,6 +513,24 @@ module tb_window #(
                        got.carrier, got.word, got.ring, carrier, first + i, ring));
       end
       ring = (ring + 1) % 336;
+    end
+  endtask
+
+  // Send words first to first + count - 1 through the parser, in frames of up to 256 words
+  task automatic send_words(input int carrier, input int first, input int count, input int tag);
+    for (int w = first; w < first + count; w += 256) begin
+      send_frame(carrier, stamp_of(carrier, w), w, (first + count - w < 256) ? first + count - w : 256, tag);
+    end
+    expect_parsed(carrier, first, count, first % 336, tag);
+    gaps.delete();
+    stamps.delete();
+  endtask
+
+  // Read words first to last - 1, each with one status, from both pipelines in turn
+  task automatic expect_words(input int carrier, input int first, input int last, input logic [1:0] status,
+                              input int tag);
+    for (int w = first; w < last; w++) begin
+      read_word(w % 2, carrier, w, w % 336, status, (status == 2'd0) ? pattern(carrier, w, tag) : 64'd0);
     end
   endtask
 
@@ -893,6 +920,15 @@ module tb_window #(
     tick();
     direct_write(4, 50, 50, pattern(4, 50, 40));
     direct_write(4, 100, 100, pattern(4, 100, 40));
+    drain();
+
+    // Read the late word again after FP moves back to it, while WP still lies within a ring of it
+    move_pointers(4, 50, 50, 1'b1);
+    read_word(0, 4, 50, 50, 2'd0, pattern(4, 50, 40));
+    set_pointer(4, 100, 100);
+    drain();
+
+    // Queue KP + 335 and drop KP + 336 as an overrun
     direct_write(4, 435, 435 % 336, pattern(4, 435, 40));
     direct_write(4, 436, 436 % 336, pattern(4, 436, 40));
     drain();
@@ -900,15 +936,9 @@ module tb_window #(
       fail($sformatf("late %0d overrun %0d, expected 1 and 1", late_count[4], overrun_count[4]));
     end
     read_word(0, 4, 100, 100, 2'd0, pattern(4, 100, 40));
-    read_word(0, 4, 437, 437 % 336, 2'd1, 64'd0);
+    read_word(1, 4, 435, 435 % 336, 2'd0, pattern(4, 435, 40));
     read_word(0, 4, 436, 436 % 336, 2'd2, 64'd0);
-    drain();
-
-    // Read the late word again after FP moves back to it
-    set_pointer(4, 50, 50);
-    tick(2);
-    read_word(0, 4, 50, 50, 2'd0, pattern(4, 50, 40));
-    set_pointer(4, 100, 100);
+    read_word(1, 4, 437, 437 % 336, 2'd1, 64'd0);
     drain();
 
     $display("test: word behind FP before the first release");
@@ -1065,10 +1095,114 @@ module tb_window #(
     end
     drain();
 
-    $display("test: gap record empties once KP passes it");
+    $display("test: gap record kept after KP passes it");
     set_pointer(8, 150, 150);
     tick(2);
-    read_word(0, 8, 130, 130, 2'd0, 64'd0, 1'b0);
+    move_pointers(8, 125, 125, 1'b1);
+    expect_words(8, 116, 120, 2'd0, 60);
+    expect_words(8, 120, 150, 2'd2, 60);
+    expect_words(8, 150, 154, 2'd0, 61);
+    drain();
+
+    // Carriers 0, 1 and 2 each have a gap [20, 30) that KP passes, and then a gap [60, 70)
+    $display("test: gap after KP has passed the record starts one of its own");
+    start_carriers(12'b0000_0000_0111);
+    for (int c = 0; c < 3; c++) begin
+      send_words(c, 0, 20, 80);
+      send_words(c, 30, 30, 80);
+      set_pointer(c, 40, 40);
+    end
+    tick(2);
+
+    // Move carrier 2 back below the first record, which then merges with the next gap
+    move_pointers(2, 25, 25, 1'b1);
+    for (int c = 0; c < 3; c++) begin
+      send_words(c, 70, 10, 81);
+    end
+    drain();
+    expect_words(0, 40, 60, 2'd0, 80);
+    expect_words(0, 60, 70, 2'd2, 80);
+    expect_words(0, 70, 80, 2'd0, 81);
+
+    $display("test: gap after KP moved back below a kept record merges with it");
+    expect_words(2, 16, 20, 2'd0, 80);
+    expect_words(2, 20, 70, 2'd2, 80);
+    expect_words(2, 70, 74, 2'd0, 81);
+    drain();
+
+    // No move is signalled, so only KP passing the second record can have put it in floor form
+    $display("test: second record in floor form once KP passes it");
+    set_pointer(0, 75, 75);
+    tick(2);
+    set_pointer(0, 25, 25);
+    tick(2);
+    expect_words(0, 16, 70, 2'd2, 80);
+    expect_words(0, 70, 80, 2'd0, 81);
+    drain();
+
+    $display("test: second record in floor form after a move backwards while KP is below it");
+    expect_words(1, 40, 44, 2'd0, 80);
+    move_pointers(1, 25, 25, 1'b1);
+    expect_words(1, 16, 70, 2'd2, 80);
+    expect_words(1, 70, 80, 2'd0, 81);
+    drain();
+
+    // Words 352 to 355 take ring indexes 16 to 19 from words 16 to 19
+    $display("test: word below WP - 336 reads as gap");
+    start_carriers(12'b0000_0000_1000);
+    send_words(3, 0, 200, 82);
+    set_pointer(3, 100, 100);
+    send_words(3, 200, 156, 82);
+    drain();
+    move_pointers(3, 16, 16, 1'b1);
+    expect_words(3, 16, 20, 2'd2, 82);
+    expect_words(3, 20, 24, 2'd0, 82);
+    expect_words(3, 352, 356, 2'd0, 82);
+    drain();
+
+    // Carrier 5 queues words up to 355, which takes WP to GAP_HI + 336 = 356 and empties the record [10, 20).
+    // Carrier 6 stops one word short, so its record is kept and the next gap notes an older gap below it.
+    $display("test: gap record empties when WP reaches GAP_HI + 336");
+    start_carriers(12'b0000_0110_0000);
+    for (int c = 5; c < 7; c++) begin
+      send_words(c, 0, 10, 83);
+      send_words(c, 20, 10, 83);
+      set_pointer(c, 30, 30);
+      send_words(c, 30, (c == 5) ? 326 : 325, 83);
+      set_pointer(c, 50, 50);
+      send_words(c, 360, 10, 84);
+      set_pointer(c, 370, 370);
+    end
+    tick(2);
+    move_pointers(5, 350, 350, 1'b1);
+    move_pointers(6, 350, 350, 1'b1);
+    expect_words(5, 350, 356, 2'd0, 83);
+    expect_words(5, 356, 360, 2'd2, 83);
+    expect_words(5, 360, 364, 2'd0, 84);
+    expect_words(6, 350, 360, 2'd2, 83);
+    expect_words(6, 360, 364, 2'd0, 84);
+    drain();
+
+    // Words 400 to 435 take WP to 436 = KP + 336, and word 436 is then an overrun
+    $display("test: overrun leaves WP");
+    direct = 1'b1;
+    start_carriers(12'b0000_1000_0000);
+    set_pointer(7, 100, 100);
+    tick();
+    for (int w = 400; w < 437; w++) begin
+      direct_write(7, w, w % 336, pattern(7, w, 85));
+    end
+    drain();
+    if (overrun_count[7] != 1) begin
+      fail($sformatf("carrier 7: %0d overruns, expected 1", overrun_count[7]));
+    end
+    if (u_buffer.next_word[7] != 16'd436) begin
+      fail($sformatf("carrier 7: WP %0d after the overrun of word 436, expected 436", u_buffer.next_word[7]));
+    end
+    read_word(0, 7, 99, 99, 2'd2, 64'd0);
+    read_word(1, 7, 100, 100, 2'd0, 64'd0, 1'b0);
+    read_word(0, 7, 435, 435 % 336, 2'd0, pattern(7, 435, 85));
+    read_word(1, 7, 436, 436 % 336, 2'd2, 64'd0);
     drain();
 
     for (int p = 0; p < PIPES; p++) begin
