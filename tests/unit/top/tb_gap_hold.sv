@@ -1,4 +1,4 @@
-// Gap record emptied at its upper bound
+// Gap record with KP at its upper bound
 `timescale 1ns/1ps
 module tb_gap_hold;
 
@@ -335,7 +335,8 @@ module tb_gap_hold;
     $display("gap hold: carrier 0 released %0d samples, %0d of them zero", seen[0], zeros[0]);
     check_counters(1'b1, 2);
 
-    // KP at the gap's end empties the record, so a later gap starts a record of its own
+    // KP at the gap's end stops the record merging, so a later gap starts a record of its own. That record
+    // notes the older gap and takes floor form once KP passes it, which zeroes no word that KP has not passed.
     $display("gap hold: KP held at word %0d, the end of the gap [0, %0d), then a gap [%0d, %0d)", GAP_END,
              GAP_END, SECOND_LO, SECOND_HI);
     start_held(GAP_END, base, start);
