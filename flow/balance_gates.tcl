@@ -12,6 +12,21 @@
 #
 # Arrivals are the late rising ones of the session's parasitics, at the slowest corner loaded.
 
+# The cells' fanout limit in the libraries, which binds the tree's nets too. A gate's clock pin is not
+# moved onto a net that already has that many loads: on run 134 two moves left a leaf with nine.
+set clock_max_fanout 8
+
+# Count the loads of a net
+proc net_load_count {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
 # Role of an instance in a clock network: gate, buffer, inverter or other
 proc clock_cell_role {inst} {
   set master [$inst getMaster]
@@ -144,7 +159,7 @@ proc remove_unloaded_tree_cells {net} {
 # Move the clock pins of leaf gates whose latest register comes more than `margin` after the quantile
 # `quantile` of all register arrivals of the clock, at most `reach` microns from the new driver
 proc balance_gated_branches {clock_name quantile margin reach} {
-  global block dbu balance_tries
+  global block dbu balance_tries clock_max_fanout
   set clock [get_clocks $clock_name]
 
   # Arrivals of every register of the clock
@@ -225,6 +240,7 @@ proc balance_gated_branches {clock_name quantile margin reach} {
         set child_parity [expr {$parity ^ ($role eq "inverter")}]
         lappend front [list $child $child_parity]
         if {$child_parity != $inverted || $child eq $old} continue
+        if {[net_load_count $child] >= $clock_max_fanout} continue
         lassign [inst_centre $inst] dx dy
         set distance [expr {(abs($dx - $gx) + abs($dy - $gy)) / double($dbu)}]
         if {$distance > $reach} continue

@@ -13,6 +13,7 @@ source flow/setup.tcl
 read_db $build_dir/$source_stage.odb
 set ::clock_tree_built 1
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 routing_layers
 
 # List each SRAM output's read path: its worst setup slack, the nets and buffers from the pin on through
@@ -88,27 +89,41 @@ if {$round >= 2} {
 # The last round mends only what breaks a limit, so that it adds cells only where it must
 set limit_margin [expr {$round == 3 ? 0 : 15}]
 set hold_margin 0.02
+
+# Buffer that drives a read path's wire from an SRAM's output pin
+set sram_read_buffer sg13g2_buf_8
 remove_fillers
 global_route -start_incremental
 set reopened {}
 if {$mode eq "func"} {
 
-  # Take the buffers out of the SRAM read paths that still miss setup in the last round, so that the
-  # repair buffers each such net afresh from the macro's pin. The shift rounds' load repair and the
-  # functional rounds' setup repair can string a chain there that doubles back around the macro: on run
-  # 134 a sine table's read path came out of the rounds with 14 buffers and 0.021 ns short.
+  # Give each SRAM read path that still misses setup in the last round one buffer at the macro's pin in
+  # place of its chain. The shift rounds' load repair and the functional rounds' setup repair, which time
+  # new nets without wires, can string a chain there that doubles back around the macro: on run 134 a sine
+  # table's read path came out of the rounds with 14 buffers and 0.021 ns short, and taking the chain out
+  # alone left the pin driving 145 fF against its limit of 64 fF (run 136).
   if {$round == 3} {
     set chain_cells {}
+    set sources {}
     foreach chain [sram_read_chains $block] {
       lassign $chain slack nets cells source
       if {$slack < 0 && [llength $cells] > 0} {
         lappend chain_cells {*}$cells
-        lappend reopened $source
+        lappend sources $source
       }
     }
-    puts "eco $mode: [llength $chain_cells] buffers taken out of [llength $reopened] SRAM read paths"
+    puts "eco $mode: [llength $chain_cells] buffers taken out of [llength $sources] SRAM read paths"
     if {[llength $chain_cells] > 0} {
       remove_buffers {*}$chain_cells
+    }
+    foreach source $sources {
+      set box [$source getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      set net [get_nets [sdc_name [plain_name [$source getNet]]]]
+      insert_buffer -net $net -buffer_cell $sram_read_buffer -location [list $x $y] -buffer_name sram_read \
+        -net_name sram_read
+      lappend reopened $source
     }
   }
   repair_design -cap_margin $limit_margin -slew_margin $limit_margin
