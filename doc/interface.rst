@@ -193,7 +193,11 @@ cleared                                             from the next sample that is
                                                     correction is dropped
 the ``TRACK_ENABLE`` bit of an enabled carrier set  the pipeline keeps its values until the carrier's next
                                                     tracking update, which moves its position to the loop's
-                                                    delay (specification, Tracking loop)
+                                                    delay (specification, Tracking loop). After a move
+                                                    backwards, a sample that needs a word that the ring does
+                                                    not hold from the current lap (missing, dropped, or
+                                                    already overwritten) is released as zero and counted in
+                                                    ``UNDERRUN_COUNT`` (specification, Gaps)
 two tracking updates of one carrier before one of   the second moves the position to the loop's delay, so no
 its samples issues (as before ``START``)            correction is lost
 ``LOOP_GAIN``, ``FRAME_LOG2`` or ``DOPPLER_GAIN``   used from the next header that the tracking loop takes

@@ -317,9 +317,10 @@ and a status:
 The read latency is four cycles: the address register, the bank, the
 read register at the bank's pins, and the bank select register. Each
 carrier has a ready flag, registered in every cycle, which is set when
-``FP`` lies below the carrier's next arriving word number and the word at
-``FP`` does not wait in the write queue, so that it has completed its
-write or lies in a gap that the parser has passed. A
+``FP`` lies below ``WP`` and the word at ``FP`` does not wait in the
+write queue, so that it has completed its write or lies in a gap that a
+later queued word has passed. A read of a gap word without the flag still
+returns *gap*. A
 read, of ``FP`` or of the word after it, takes its bank only if its
 carrier's flag was set in the cycle before the slot, so a carrier that
 retries a word that has not arrived, or that waits in the queue, leaves
