@@ -1205,6 +1205,62 @@ module tb_window #(
     read_word(1, 7, 436, 436 % 336, 2'd2, 64'd0);
     drain();
 
+    // Carriers 10 and 11 each drop word 436 as an overrun and keep that record once KP reaches 450. Carrier 10 then
+    // drops word 786, skipping the words between, so its new record must note the older gap below it. Carrier 11's
+    // kept record must stay plain, or its written words below the record would read as gap.
+    $display("test: overrun after KP passed a kept record notes the older gap");
+    start_carriers(12'b1100_0000_0000);
+
+    // Drop word 436 on both carriers
+    // Each drop arrives a cycle after its write, so wait for it before carrier 11 starts, while carrier 10's record
+    // is still live.
+    for (int c = 10; c < 12; c++) begin
+      set_pointer(c, 100, 100);
+      tick();
+      for (int w = 400; w < 437; w++) begin
+        direct_write(c, w, w % 336, pattern(c, w, 86));
+      end
+      drain();
+    end
+
+    // Queue words 437 to 459 and move KP past the record
+    for (int c = 10; c < 12; c++) begin
+      set_pointer(c, 437, 437);
+      tick();
+      for (int w = 437; w < 460; w++) begin
+        direct_write(c, w, w % 336, pattern(c, w, 86));
+      end
+      set_pointer(c, 450, 450);
+    end
+    tick(2);
+
+    // Drop word 786 on carrier 10
+    direct_write(10, 786, 786 % 336, pattern(10, 786, 86));
+    drain();
+    if (overrun_count[10] != 2 || overrun_count[11] != 1) begin
+      fail($sformatf("overruns %0d and %0d on carriers 10 and 11, expected 2 and 1", overrun_count[10],
+                     overrun_count[11]));
+    end
+
+    // Check words below the new gap before any move
+    expect_words(10, 440, 444, 2'd0, 86);
+    expect_words(11, 430, 436, 2'd0, 86);
+    expect_words(11, 436, 437, 2'd2, 86);
+    expect_words(11, 437, 441, 2'd0, 86);
+    drain();
+
+    // Move carrier 10 back into the older gap, which puts the new record in floor form
+    move_pointers(10, 436, 436, 1'b1);
+    expect_words(10, 436, 441, 2'd2, 86);
+    expect_words(10, 455, 460, 2'd2, 86);
+    expect_words(10, 786, 787, 2'd2, 86);
+    expect_words(10, 787, 788, 2'd1, 86);
+
+    // Check that carrier 11 still reads the words below and above its own record
+    expect_words(11, 430, 436, 2'd0, 86);
+    expect_words(11, 455, 460, 2'd0, 86);
+    drain();
+
     for (int p = 0; p < PIPES; p++) begin
       if (expected_reads[p].size() != 0) begin
         fail($sformatf("pipe %0d: %0d reads without a response", p, expected_reads[p].size()));
