@@ -127,12 +127,13 @@ to = ["u_apb_bridge.u_core_reset_sync.stage1"]
 modes = ["func"]
 reason = "the synchronized core reset enters pclk only as the level into the APB bridge's core-up synchronizer, which presetn sets. The lanes see the core only through rd_core_up, listed above"
 
-# Synthesis splits the window buffer's gap flag array (one flag for each carrier) into one-bit registers
-# that the rtl check cannot pair with the array. The project's two-step equivalence proof (tools/, make
-# equivalence) proves the final netlist equal to the RTL, these registers included.
+# Synthesis splits the window buffer's gap flag arrays (one flag for each carrier: open, floor form and
+# older gap) into one-bit registers that the rtl check cannot pair with the arrays. The project's two-step
+# equivalence proof (tools/, make equivalence) proves the final netlist equal to the RTL, these registers
+# included.
 [[retimed]]
-registers = ["u_window_buffer.gap_open*"]
-reason = "synthesis splits the gap flag array into one-bit registers named by carrier; the final netlist is proved equal to the RTL by make equivalence"
+registers = ["u_window_buffer.gap_open*", "u_window_buffer.gap_floor*", "u_window_buffer.gap_below*"]
+reason = "synthesis splits the gap flag arrays into one-bit registers named by carrier; the final netlist is proved equal to the RTL by make equivalence"
 
 # Open-loop Doppler writes on every carrier, which the main bench makes on one carrier only
 [[extra_bench]]
