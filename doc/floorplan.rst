@@ -13,7 +13,8 @@ Inveraray-TWB specification, Floorplan.
 .. figure:: twb_layout.png
    :width: 100%
 
-   The placed stage of release 1.5's layout (run 123), drawn by
+   The placed stage of release 1.6's layout (run 134, whose placement run
+   137 keeps), drawn by
    ``make picture``.
 
 Die and core
@@ -25,7 +26,7 @@ Item                         Value
 die                          2,770 by 2,146 um (5.94 mm2, 1.29:1)
 core                         (10.08, 11.34) to (2,760.00, 2,135.70) um
 rows                         562, CoreSite 0.48 by 3.78 um
-utilization at start         62.2% on release 1.5 (62% planned)
+utilization at start         62.3% on release 1.6 (62% planned)
 ============================ =======================================
 
 Utilization is the standard-cell area with the scan flops and the tie
@@ -53,12 +54,13 @@ reports the figure after every placement and fails when it is more than
 0.5 points from 62%, unless ``signoff/pending`` lists
 ``floorplan_utilization``. On release 1.1's layout it failed as it must:
 ``FAIL utilization 56.6% is more than 0.5 from 62.0%`` (run 57).
-Releases 1.3 to 1.5 keep release 1.2's outline, since the
+Releases 1.3 to 1.6 keep release 1.2's outline, since the
 ``die_area_um2`` goal holds it. Release 1.3's mends brought about 26,000
 um2 of cells, and the ties that nearby pins now share took about 38,000
 um2 away. Release 1.4's mends bring about 21,000 um2 more, and the check
 reads 62.2% on release 1.5 (2,670,454 um2, run 116, whose placement run
-123 repeats; runs/, records 30 and 31).
+123 repeats; runs/, records 30 and 31) and 62.3% on release 1.6
+(2,674,928 um2, run 134, whose placement run 137 keeps; record 32).
 
 Regions
 -------
@@ -271,11 +273,11 @@ clock mux at the head of their tree and stitched by location, in 40 um
 horizontal stripes that turn at each end.
 
 ======== =========== =============================
-Chains   Domain      Flops
+Chains   Domain      Flops (run 137)
 ======== =========== =============================
 0 to 3   lane 0 to 3 342 each
 4        ``pclk``    82
-5 to 12  core        2,720 or 2,721
+5 to 12  core        2,731
 ======== =========== =============================
 
 ``scan_en`` reaches every scan flop and every clock gate's test pin through
@@ -307,45 +309,47 @@ the following:
 Results
 -------
 
-The figures below are from release 1.5's layout, run 127 (the routed
-stages of ``1a7a13a`` on the build folder of run 123, ``make flow`` of
-``07313f4``'s flow files on run 116's synthesis), from release 1.4's, run 112 (``make flow`` on a checkout of
-``a148b4e``), and from release 1.3's, run 101 (``make flow`` on a
-checkout of ``0d85201``), all with ``PIPES = 2``. Release 1.2's are in
-runs/, record 26, release 1.1's in record 24, and release 1.0's in
-record 14. Utilization is counted as in Die and core. Global
-route keeps to its tracks from release 1.2 on, so its overflow is
-counted against the same capacity as every floorplan tried for it
-(runs/, records 25 to 28).
+The figures below are from release 1.6's layout, run 137 (``make
+flow`` of ``b312787`` from the clock tree on, on the build folder of run
+134, which is ``make flow`` of ``90aac05`` from synthesis on), from
+release 1.5's, run 127 (the routed stages of ``1a7a13a`` on the build
+folder of run 123), and from release 1.4's, run 112 (``make flow`` on a
+checkout of ``a148b4e``), all with ``PIPES = 2``. Release 1.3's are in
+runs/, record 28, release 1.2's in record 26, release 1.1's in record 24,
+and release 1.0's in record 14. Utilization is counted as in Die and
+core. Global route keeps to its tracks from release 1.2 on, so its
+overflow is counted against the same capacity as every floorplan tried
+for it (runs/, records 25 to 28).
 
 ======================================== ====================== ====================== ======================
-Item                                     Release 1.3 (run 101)  Release 1.4 (run 112)  Release 1.5 (run 127)
+Item                                     Release 1.4 (run 112)  Release 1.5 (run 127)  Release 1.6 (run 137)
 ======================================== ====================== ====================== ======================
 die                                      2,770 x 2,146 um       2,770 x 2,146 um       2,770 x 2,146 um
-cells from synthesis                     156,391                158,183                158,248
-utilization at start, with scan flops    61.7%                  62.2%                  62.2%
-utilization with placement's cells       66.1%                  66.6%                  66.5%
-global-route overflow                    699 tracks             255 tracks             356 tracks
-detailed routing                         0 violations, 12.54 m  0 violations, 13.03 m  0 violations, 12.50 m
+cells from synthesis                     158,183                158,248                158,824
+utilization at start, with scan flops    62.2%                  62.2%                  62.3%
+utilization with placement's cells       66.6%                  66.5%                  66.6%
+global-route overflow                    255 tracks             356 tracks             1,104 tracks
+detailed routing                         0 violations, 13.03 m  0 violations, 12.50 m  0 violations, 13.00 m
 ======================================== ====================== ====================== ======================
 
 The overflow is counted against the adjusted capacity before detailed
-routing, which clears it. The channels' east ends no longer carry the
-write queue's nets. Of release 1.5's 356 tracks, 309 lie in a band at
-the south end of the bank column (x 330 to 1,120 um, y 230 to 310 um),
-where the write bus and the bank pairs' write data cross pipeline 0's
-nets and clock branches (30 tracks used where the adjusted capacity is
-23 at the tightest gcell), and the overflow is listed open in ``signoff/pending``
-(runs/, record 31). The picture below is the routed layout of run 127.
+routing, which clears it. Of release 1.6's 1,104 tracks, 852 lie at the
+north-east end of the bank column (x 900 to 1,300 um, y 1,500 to 2,200
+um), where the write queue and the window buffer's carrier state lie
+beside the banks' read data, and 22 in the band at the south end of the
+bank column that held 309 of release 1.5's 356. The first layout of the
+same RTL (run 134) overflowed by 841 tracks, 625 of them in the same
+place. The overflow is listed open in ``signoff/pending`` (runs/, record
+32). The picture below is the routed layout of run 137.
 
 .. image:: twb_routed.png
    :width: 100%
 
-The congestion map below marks the gcells that the global route of run 123
+The congestion map below marks the gcells that the global route of run 137
 left over the adjusted capacity.
 
 .. figure:: twb_congestion.png
    :width: 100%
 
-   Global-route overflow of release 1.5's layout (run 123), drawn by
+   Global-route overflow of release 1.6's layout (run 137), drawn by
    ``make picture``.

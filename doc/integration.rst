@@ -8,17 +8,18 @@ on ``pclk``. You connect the SerDes on its west edge, the DFE on its east
 edge, and the clock generator, the air-interface time bus and the APB
 on its north edge. The test ports are on the south edge.
 
-Its views come from release 1.5's routed layout, run 127 (the routed
-stages of the flow of ``1a7a13a`` on the build folder of run 123, runs/,
-record 31). Sign-off on it gives SIGNOFF PASS (run 128), so release 1.5 is signed
-off. The outline, the pin table, the clock figures and
-the hand-off read-back below are from run 127. Figures that name runs 52
-to 55 are release 1.1's, on the former outline, and were not measured
-again. Release 1.5 mends three faults of release 1.4's RTL on release
-1.2's outline. It keeps the pin edges, pin groups and their order,
-ports, registers and function of the earlier releases, and its pins
-moved along their stretches of edge with the netlist (below). The items
-that stay open are listed at the end.
+Its views come from release 1.6's routed layout, run 137 (``make flow``
+of ``b312787`` from the clock tree on, runs/, record 32). Sign-off on it
+gives {SOWORD} (run 138){SOTAIL}. The outline, the pin table, the clock figures
+and the hand-off read-back below are from run 137. Figures that name runs
+52 to 55 are release 1.1's, on the former outline, and were not measured
+again. Release 1.6 mends one fault of release 1.5's RTL on release 1.2's
+outline: after a move of a carrier's position backwards, a sample that
+needs a word the ring does not hold from the current lap is now zero and
+counted as an underrun. It keeps the pin edges, pin groups and their
+order, ports, registers and function of the earlier releases, and its
+pins moved along their stretches of edge with the netlist (below). The
+items that stay open are listed at the end.
 
 Ports and registers are given in the Inveraray-TWB interface, and the
 function behind them in the Inveraray-TWB specification.
@@ -36,7 +37,7 @@ on TopMetal2 only.
 
 Signal pins lie on Metal2 on the north and south edges and on Metal3 on
 the west and east edges. Each group below is kept together and in order.
-The places are those of the layout of run 127, read from its DEF by
+The places are those of the layout of run 137, read from its DEF by
 ``handoff/pin_places.py``, and the abstract gives each pin's shape and
 place. The pin placer sets each group inside the
 stretch that the floorplan gives it, so the places follow the netlist:
@@ -46,21 +47,21 @@ every group lies elsewhere along its stretch than in release 1.1
 ===== ====== ===================================================== ======= ========================= =========================
 Edge  Layer  Pins                                                  Count   Place along the edge (um) Release 1.1 (um)
 ===== ====== ===================================================== ======= ========================= =========================
-west  Metal3 lane 0: ``rx0_data``, ``rx0_k``, ``rx0_rst_n``,       20      y 1,817.3 to 1,833.3      y 2,043.3 to 2,059.3
+west  Metal3 lane 0: ``rx0_data``, ``rx0_k``, ``rx0_rst_n``,       20      y 1,737.5 to 1,753.5      y 2,043.3 to 2,059.3
              ``rx_clk0``
-west  Metal3 lane 1                                                20      y 1,206.7 to 1,222.6      y 1,368.8 to 1,384.7
-west  Metal3 lane 2                                                20      y 675.8 to 691.7          y 942.1 to 958.0
-west  Metal3 lane 3                                                20      y 393.5 to 409.5          y 360.8 to 376.7
-east  Metal3 pipeline 0: ``dfe_iq[31:0]``, ``dfe_tag[3:0]``,       37      y 1,203.3 to 1,233.5      y 1,239.4 to 1,269.7
+west  Metal3 lane 1                                                20      y 1,455.3 to 1,471.3      y 1,368.8 to 1,384.7
+west  Metal3 lane 2                                                20      y 924.4 to 940.4          y 942.1 to 958.0
+west  Metal3 lane 3                                                20      y 146.6 to 162.5          y 360.8 to 376.7
+east  Metal3 pipeline 0: ``dfe_iq[31:0]``, ``dfe_tag[3:0]``,       37      y 1,253.7 to 1,283.9      y 1,239.4 to 1,269.7
              ``dfe_valid[0]``
 east  Metal3 pipeline 1: ``dfe_iq[63:32]``, ``dfe_tag[7:4]``,      37      y 576.7 to 606.9          y 414.5 to 444.8
              ``dfe_valid[1]``
-north Metal2 ``air_time``                                          64      x 753.1 to 813.6          x 1,072.8 to 1,133.3
+north Metal2 ``air_time``                                          64      x 940.3 to 1,000.8         x 1,072.8 to 1,133.3
 north Metal2 ``core_rst_n``, ``core_clk``                          2       x 1,165.9 to 1,166.9      x 1,225.4 to 1,226.4
-north Metal2 ``pclk``, ``presetn``, APB                            83      x 1,866.7 to 1,945.4      x 1,938.7 to 2,017.4
+north Metal2 ``pclk``, ``presetn``, APB                            83      x 1,738.1 to 1,816.8      x 1,938.7 to 2,017.4
 south Metal2 ``scan_in``, ``scan_out`` of chains 0 to 3            8       x 192.5 to 199.2          x 253.0 to 259.7
 south Metal2 ``scan_clk``, ``test_mode``, ``scan_en``              3       x 267.4 to 269.3          x 327.8 to 329.8
-south Metal2 ``scan_in``, ``scan_out`` of chains 4 to 12           18      x 1,231.2 to 1,247.5      x 1,291.7 to 1,308.0
+south Metal2 ``scan_in``, ``scan_out`` of chains 4 to 12           18      x 1,230.2 to 1,246.6      x 1,291.7 to 1,308.0
 ===== ====== ===================================================== ======= ========================= =========================
 
 Each lane's clock pin stands in the middle of its word, between
@@ -157,18 +158,18 @@ Use these figures to balance the chip's trees against the block. A
 sink's insertion is its clock arrival from the block's clock pin, midway
 between early and late arrival, and skew is the spread over every flop
 and SRAM clock pin of the tree. The figures were read by
-``make clock-report`` in mode ``func`` on release 1.5's layout (run 127,
-runs/, record 31), in ns. Every tree meets its limits at both corners.
+``make clock-report`` in mode ``func`` on release 1.6's layout (run 137,
+runs/, record 32), in ns. Every tree meets its limits at both corners.
 
 ============== ====== ============================ ============================
 Clock          Sinks  Slow: min, mean, max, skew   Fast: min, mean, max, skew
 ============== ====== ============================ ============================
-``rx_clk0``    358    1.017, 1.065, 1.138, 0.120   0.414, 0.443, 0.460, 0.047
-``rx_clk1``    358    1.101, 1.125, 1.146, 0.045   0.444, 0.456, 0.465, 0.021
-``rx_clk2``    358    1.163, 1.238, 1.314, 0.151   0.479, 0.506, 0.525, 0.046
-``rx_clk3``    358    1.068, 1.124, 1.168, 0.100   0.439, 0.459, 0.473, 0.034
-``core_clk``   21,895 2.189, 2.327, 2.662, 0.473   0.899, 0.988, 1.169, 0.270
-``pclk``       92     0.497, 0.502, 0.509, 0.012   0.215, 0.217, 0.220, 0.006
+``rx_clk0``    358    1.055, 1.099, 1.138, 0.083   0.439, 0.456, 0.468, 0.029
+``rx_clk1``    358    1.043, 1.139, 1.199, 0.156   0.436, 0.466, 0.491, 0.055
+``rx_clk2``    358    1.015, 1.057, 1.107, 0.092   0.427, 0.444, 0.458, 0.031
+``rx_clk3``    358    1.131, 1.168, 1.204, 0.073   0.465, 0.480, 0.496, 0.032
+``core_clk``   21,919 2.294, 2.422, 2.719, 0.425   0.899, 1.011, 1.199, 0.300
+``pclk``       92     0.904, 0.911, 0.928, 0.023   0.393, 0.398, 0.410, 0.017
 ============== ====== ============================ ============================
 
 The port budgets count from the mean clock arrival over all the
@@ -285,10 +286,12 @@ against the clock of its chain's domain. In mode ``shift`` every port
 except the clocks and resets is timed at 8.0 ns against ``scan_clk``. The
 reset pins are asynchronous and have no budget.
 
-On the layout of run 127, sign-off's worst setup slack is 0.254 ns and
-its worst hold slack 0.016 ns. The flow's own final timing on the same
-layout puts the worst setup end (+0.25 ns, mode ``func``, slow corner) on
-the window buffer's read register of bank 2, which the bank SRAM drives. On run 77's layout the worst port paths in ``func``
+On the layout of run 137, sign-off's worst setup slack is 0.008 ns and
+its worst hold slack 0.023 ns. The flow's own final timing on the same
+layout puts its worst setup end (+0.007 ns, mode ``func``, slow corner)
+on pipeline 1's sine-table read register, and the next ones on the bank
+read registers, all driven by SRAMs, whose paths are nearly all the
+macros' own delay. On run 77's layout the worst port paths in ``func``
 at the slow corner kept 2.22 ns of output setup (to ``scan_out[5]``) and
 0.51 ns of output hold (to ``dfe_iq[51]``); they were not read again.
 
@@ -376,13 +379,13 @@ stitched by location into 13 chains that never mix domains. Every clock
 gate is an ``sg13g2_slgcp_1`` with its test pin on ``scan_en``.
 
 ======== ============== ============================= ==============================
-Chain    Domain         ``scan_in``, ``scan_out``     Flops, release 1.5 (run 127)
+Chain    Domain         ``scan_in``, ``scan_out``     Flops, release 1.6 (run 137)
 ======== ============== ============================= ==============================
 0 to 3   lane 0 to 3    south, under the lane strip   342 each
 4        ``pclk``       south, under the east region  82
-5 to 12  ``core_clk``   south, under the east region  2,728 each
-all                                                   23,274, a load of 2,728 cycles
-                                                      (109.1 us at 25 MHz)
+5 to 12  ``core_clk``   south, under the east region  2,731 each
+all                                                   23,298, a load of 2,731 cycles
+                                                      (109.2 us at 25 MHz)
 ======== ============== ============================= ==============================
 
 To shift, hold ``test_mode`` high (it is static) and ``scan_en`` high,
@@ -394,8 +397,8 @@ they reach their flops directly.
 The modes that are timed are ``func`` and ``shift``. A capture cycle
 (``test_mode`` high, ``scan_en`` low) is not constrained as a mode of its
 own. ``make scan-shift`` simulates a flush through every chain on the
-final netlist without delays, and it passed on the netlist of run 127
-(runs/, record 31).
+final netlist without delays, and it passed on the netlist of run 137
+(runs/, record 32).
 
 To time shift across the chip, you read ``twb_shift_slow.lib`` or
 ``twb_shift_fast.lib`` with ``twb_shift.sdc``, in place of the netlist
@@ -437,16 +440,21 @@ views, Timing models). Sign-off also ran the typical corner (1.2 V,
 Open items
 ----------
 
-These items stay open on release 1.5's layout of run 127.
+These items stay open on release 1.6's layout of run 137.
 
 * After a move of a carrier's position to the tracking loop's ``d``
   (the first update after you set its ``TRACK_ENABLE`` bit while it
   runs), up to seven samples can be underruns (specification, Tracking
   loop). Set the bit before the enable, or start the carrier with
   ``DELAY`` near the arrival latency plus 2,048 Tc, to avoid the move.
-* ``make power`` gives 105.77 mW of sustained standard-cell power at the
+  After a move backwards, the samples that need a word which the ring
+  does not hold from the current lap are zero and counted as underruns,
+  and once two gaps of a carrier lie within a ring of each other, a move
+  backwards past the later one also zeroes the written words below it
+  (specification, Gaps).
+* ``make power`` gives 105.93 mW of sustained standard-cell power at the
   typical corner against the project's limit of 107 mW, and an idle
-  ratio of 8.58% (run 129, runs/, record 31).
+  ratio of 8.89% (run 139, runs/, record 32).
 * Not run: the kit's extra DRC rules and the metal density check.
   Sign-off runs only the kit's main rules on a design of over 10,000
   cells.
@@ -454,8 +462,8 @@ These items stay open on release 1.5's layout of run 127.
   extraction at the typical corner only.
 * The write path still crosses the bank column twice (deskew unit to
   parser, and write queue to the write spine through the clock strip),
-  and global route overflows by 356 tracks, mostly at the south end of
-  the bank column. Detailed routing clears it. The write queue's bus to the bank pairs'
+  and global route overflows by 1,104 tracks, mostly at the north-east
+  end of the bank column. Detailed routing clears it. The write queue's bus to the bank pairs'
   write registers, and several other paths that cross more than 1 mm of
   the block, run through chains of repair buffers. They meet timing in
   both modes at both corners.
@@ -463,12 +471,12 @@ These items stay open on release 1.5's layout of run 127.
   master that keeps the protocol (see APB above). Sign-off lists it as an
   unread input.
 * The hand-off views of this layout were built by ``make handoff`` and
-  read back (run 130, on run 127's build folder): the functional
+  read back (run 140, on run 137's build folder): the functional
   models' port windows lie within 0.018 ns of the block's own timing at
-  both corners, and the shift models' within 0.035 ns (runs/, record 31).
+  both corners, and the shift models' within 0.060 ns (runs/, record 32).
   The test top of record 16 routed all 332 signal pins of this abstract
   with no router or check violation and no net over the antenna ratios
-  (run 130). Your grid on the TopMetal1 pins is untried.
+  (run 140). Your grid on the TopMetal1 pins is untried.
 * The other measured figures of this guide that name runs 52 to 55 are
   release 1.1's and were not measured again on later layouts.
 

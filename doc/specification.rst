@@ -719,26 +719,28 @@ tree is built for the target, and ``make clock-report`` holds it to the
 limit at the slow and the fast corner.
 
 Each entry gives the skew, then the largest insertion, in ns. The
-measured figures are from release 1.5's layout (run 127), read by
-``make clock-report`` in mode ``func`` (runs/, record 31). Release 1.5's
-first layout is in record 30, release 1.4's in record 29, release 1.3's
+measured figures are from release 1.6's layout (run 137), read by
+``make clock-report`` in mode ``func`` (runs/, record 32). Release 1.5's
+layout is in record 31, its first layout in record 30, release 1.4's in
+record 29, release 1.3's
 in record 28, release 1.2's in record 26, release 1.1's in record 24 and
 release 1.0's in record 15.
 
 ============== ============ ============ ============== ==============
 Tree           Target       Limit        Measured, slow Measured, fast
 ============== ============ ============ ============== ==============
-``rx_clk0``    0.35, 1.2    0.5, 1.5     0.120, 1.138   0.047, 0.460
-``rx_clk1``    0.35, 1.2    0.5, 1.5     0.045, 1.146   0.021, 0.465
-``rx_clk2``    0.35, 1.2    0.5, 1.5     0.151, 1.314   0.046, 0.525
-``rx_clk3``    0.35, 1.2    0.5, 1.5     0.100, 1.168   0.034, 0.473
-``core_clk``   0.5, 2.7     0.6, 3.0     0.473, 2.662   0.270, 1.169
-``pclk``       0.4, 2.2     0.6, 2.7     0.012, 0.509   0.006, 0.220
+``rx_clk0``    0.35, 1.2    0.5, 1.5     0.083, 1.138   0.029, 0.468
+``rx_clk1``    0.35, 1.2    0.5, 1.5     0.156, 1.199   0.055, 0.491
+``rx_clk2``    0.35, 1.2    0.5, 1.5     0.092, 1.107   0.031, 0.458
+``rx_clk3``    0.35, 1.2    0.5, 1.5     0.073, 1.204   0.032, 0.496
+``core_clk``   0.5, 2.7     0.6, 3.0     0.425, 2.719   0.300, 1.199
+``pclk``       0.4, 2.2     0.6, 2.7     0.023, 0.928   0.017, 0.410
 ``scan_clk``   see below    none         see below      see below
 ============== ============ ============ ============== ==============
 
 Every tree meets its limit at both corners, and its target but for
-``rx_clk2``'s insertion at the slow corner (1.314 ns against 1.2). The tree
+``rx_clk3``'s insertion at the slow corner (1.204 ns against 1.2) and
+``core_clk``'s (2.719 ns against 2.7). The tree
 builder aims each leaf at 0.15 ns of slew on its register clock pins at
 the slow corner, where the limit is 0.15 ns at the typical corner, and
 it bounds each tree's skew at 0.3 ns. After the tree is built, the
@@ -746,7 +748,8 @@ clock-tree stage moves the clock pin of each leaf gate whose registers
 come late to another net of the same polarity behind the same root
 gate, and keeps a move only if, timed again, the branch ends earlier
 without its earliest register coming before the clock's 1% point
-(records 26 and 28). On the routed layout, before the ECO rounds, a
+(records 26 and 28). It moves no clock pin onto a net that already has
+eight loads, the cells' fanout limit. On the routed layout, before the ECO rounds, a
 routed clock stage first sizes up the driver of every register clock
 pin that reads more than 0.18 ns of slew at the slow corner, and puts
 each such pin of a leaf whose driver is already the largest behind a
@@ -756,8 +759,8 @@ than 0.55 ns before the latest one, and every SRAM clock pin that
 arrives before the earliest flop, behind a chain of buffers beside its
 leaf's driver, one buffer for each 0.1 ns that it lacks, because an SRAM
 alone on a short leaf otherwise sets the tree's early end. On release
-1.5's layout the stage sized up eight leaf drivers, split two leaves and
-put 6 buffers in front of three SRAM clock pins.
+1.6's layout the stage sized up eight leaf drivers, split one leaf and
+put 8 buffers in front of seven early clock pins.
 
 The lane trees are kept short because the lane inputs' minimum delay of 1.6 ns, counted at the
 clock pin, must cover the insertion. To keep them short, each lane's

@@ -143,6 +143,15 @@ Run Commit                   Stage        WNS (ns)   TNS (ns)   Hold Overflow   
 130 run 127                  hand-off                                                                31_release_1_5_clock_tree
 131 ``1a7a13a``              routed       +0.247     0               356 tracks   0                  31_release_1_5_clock_tree
 132 ``36df232`` CI           routed       +0.247     0               356 tracks   0                  31_release_1_5_clock_tree
+133 ``fc7ad48``              routed       +0.247     0               356 tracks   0                  32_release_1_6_gap_record
+134 ``90aac05``              routed       -0.102     -0.37           841 tracks   0                  32_release_1_6_gap_record
+135 ECO on run 134           routed       -0.021     -0.02           841 tracks                      32_release_1_6_gap_record
+136 ``69e1065`` on run 134   routed       +0.014     0               841 tracks                      32_release_1_6_gap_record
+137 ``b312787`` on run 134   routed       +0.007     0               1,104 tracks 0                  32_release_1_6_gap_record
+138 run 137                  sign-off     +0.008     0               1,104 tracks 0     3.02         32_release_1_6_gap_record
+139 run 137                  power                                                                   32_release_1_6_gap_record
+140 run 137                  hand-off                                                                32_release_1_6_gap_record
+141 run 137                  sign-off     +0.008     0               1,104 tracks 0     3.02         32_release_1_6_gap_record
 === ======================== ============ ========== ========== ==== ============ ===== ============ ======================
 
 Runs 8 and 9 are one flow run; run 9 was repeated on a clean checkout
@@ -342,3 +351,19 @@ byte. Run 132 is CI on a
 clean clone of ``36df232`` with an empty HOME (91 minutes, every bench
 run included), whose final DEF is run 127's byte for byte. The WNS of runs 122 to 124, 127 and 131 is the flow's final
 timing, and that of runs 125 and 128 sign-off's.
+
+Runs 133 to 141 are record 32's. Run 133 is ``make flow`` of a working
+tree of ``fc7ad48``'s content on this machine, release 1.5's flow, whose
+figures are run 127's. Run 134 is ``make flow`` of a working tree of
+``90aac05`` from synthesis on. Run 135 took run 134's routed database
+through the ECO rounds again, keeping the SRAM read paths that meet setup
+out of the setup repair, and run 136 did so with ``69e1065``; its
+sign-off was run for the electrical, slack and clock checks alone, and
+electrical failed. Run 137 is ``make flow`` of a working tree of
+``b312787`` on run 134's build folder, from the clock tree on. Run 138 is
+sign-off (``--record``) on run 137's views from a working tree of
+``4146db6``, run 139 ``make power`` on run 137, run 140 the project's
+other scripts and the hand-off on run 137's build folder, and run 141 the
+whole sign-off again (``--record``) from a working tree of ``b83c567``.
+The WNS of runs 133 to 137 is the flow's final timing, and that of runs
+138 and 141 sign-off's.
