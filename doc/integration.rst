@@ -10,7 +10,8 @@ on its north edge. The test ports are on the south edge.
 
 Its views come from release 1.6's routed layout, run 137 (``make flow``
 of ``b312787`` from the clock tree on, runs/, record 32). Sign-off on it
-gives {SOWORD} (run 138){SOTAIL}. The outline, the pin table, the clock figures
+gives SIGNOFF PASS (run 141), so release 1.6 is signed
+off. The outline, the pin table, the clock figures
 and the hand-off read-back below are from run 137. Figures that name runs
 52 to 55 are release 1.1's, on the former outline, and were not measured
 again. Release 1.6 mends one fault of release 1.5's RTL on release 1.2's

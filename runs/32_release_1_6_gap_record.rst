@@ -179,7 +179,7 @@ The project's equivalence proof (``make equivalence``, run 140) proves
 the final netlist equal to the RTL, these registers included. The two new
 arrays are now listed beside ``gap_open`` (``b83c567``). Run 141 is the
 whole sign-off again (``--record``) on the same views, from a working
-tree of ``b83c567``: RUN141.
+tree of ``b83c567``: SIGNOFF PASS, 29 checks.
 
 ================================== ================== ==================
 Figure (sign-off)                  Run 128 (1.5)      Run 138
